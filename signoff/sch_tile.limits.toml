@@ -1,0 +1,23 @@
+# Scheduling tile, placed eight times in the top
+kind = "block"
+kit = "asap7"
+cells = 54000                 # ceiling: twice the 27,000-cell estimate
+
+[limits]
+ir_drop_pct = 0.8             # the tile's share of 2.4% at full load, which is 3% at 1.25 times full load
+
+[routing]
+top_layer = "M6"
+top_supply_layer = "M6"
+
+[[timing.clock]]
+name = "clk"
+modes = ["func"]
+period_ns = 1.111
+uncertainty_ns = [0.008, 0.035]
+
+[[timing.clock]]
+name = "clk"
+modes = ["shift"]
+period_ns = 10.0
+uncertainty_ns = [0.008, 0.035]
