@@ -1,0 +1,371 @@
+Desna-SCH specification
+=======================
+
+Desna-SCH is the crossbar scheduler of the fabric chip. The fabric moves 128-byte
+cells in slots of 16 cycles of the 900 MHz fabric clock, which gives 57.6 Gb/s per
+port and a speedup of 1.15 for 50G ports. Every slot, ingress reports at most one
+arrival per input, and the scheduler returns at most one grant per input to ingress
+and one crossbar setting per output to the datapath. Between the two it keeps a
+finish tag for every one of the 32 x 32 virtual output queues (VOQs) and runs three
+request-grant-accept iterations.
+
+Each input has 32 VOQs, and each VOQ has four class queues. Tags order the VOQs
+against each other, and within a VOQ the classes share its grants by weighted round
+robin. This is the layered scheme of *A Layered and Hybrid Fair Scheduling (LHFS)
+Scheme for CICQ Switches* (section 2.2): timestamps between groups, round robin
+inside them. Backlog follows the queue-length recursion of *Matrix Model for Input-queued
+Crossbar Fabric and MM-LQF Scheduling Scheme* (section 2.5, theorem 1).
+
+The design has two levels. The tile ``sch_tile`` serves four inputs and is placed
+eight times. The top ``desna_sch`` holds the tiles, their 16 SRAMs and the logic
+that joins them. :doc:`interface` gives every port and register, and
+:doc:`physical` the floorplan, budgets and power grid.
+
+Clocks and modes
+----------------
+
+There is one clock, ``clk``, and the AHB-Lite port runs on it too. The only
+asynchronous inputs are the two resets.
+
+======  ======  ===========  ==============================================
+Mode    Level   Period       What is timed
+======  ======  ===========  ==============================================
+func    both    1.111 ns     scheduling, AHB-Lite, SRAM access
+shift   both    10 ns        scan shift (``scan_en`` and ``test_mode`` at 1)
+bist    top     1.111 ns     BIST driving all 16 SRAMs (``test_mode`` at 0)
+======  ======  ===========  ==============================================
+
+Setup is met at the slow corner (SS, 0.63 V, 100 C) and hold at the fast corner,
+with 35 ps of setup and 8 ps of hold uncertainty and 5% OCV derates.
+
+The slot
+--------
+
+A slot is 16 cycles. We number the cycles of slot n from 0, where cycle 0 is the
+cycle in which its arrivals are on the north pins, and we call the cycle number
+modulo 16 the phase. ``slot_sync`` is high in phase 15, the cycle before cycle 0.
+The work of one slot runs past its end into the next one, so consecutive slots
+overlap, but only one matching is in the iteration logic at a time.
+
+=============  =====  ================================================================
+Cycle          Where  Step
+=============  =====  ================================================================
+0              top    arrivals captured at the north pins
+1              tile   arrivals and the previous slot's services applied to the backlog
+                      states, tag commit, class choice and grant of the previous slot
+2, 7, 12       tile   request and local minimum per output over four inputs (R)
+3, 8, 13       top    pair and quad nodes of the reduction, registered (T1)
+4, 9, 14       top    root, matched-output mask, winner registered (T2)
+5, 10, 15      tile   winner broadcast, grant match, first half of the accept tree (A1)
+6, 11, 16      tile   second half of the accept tree, accept registered (A2)
+7, 12, 17      top    accepted outputs gathered into the matched-output mask (M)
+17             tile   class choice for the slot's grants, grants to the top (cycle 1
+                      of the next slot)
+18             top    grant and crossbar output registers loaded
+19             pins   grants and crossbar settings valid, ``xbar_load`` high
+18 to 22       tile   SRAM operations of the slot's services (cycles 2 to 6 of the next
+                      slot)
+33             tile   the slot's tag updates become visible (cycle 1 of slot n+2)
+=============  =====  ================================================================
+
+Slot n+1 applies its arrivals in cycle 17 and makes its first requests in cycle 18,
+right after slot n's last accept. Grants and crossbar settings are at the pins 19
+cycles after the slot begins, which is inside the bound of 26. The bench measures
+both figures (``grant_latency_cycles`` and ``match_interval_cycles``).
+
+An iteration takes five cycles: one in the tile for the request trees, two in the top
+for the reduction over eight tiles, and two in the tile for the accept. Every
+partition output comes straight from a flip-flop, and the receiving side may put
+logic behind the port within its budget (:doc:`physical`). A third cycle in any of
+these stages would not fit three iterations into a slot without a second matching in
+flight.
+
+Matching
+--------
+
+In each iteration every unmatched input requests every output for which it has a
+backlogged VOQ. Every output that is not yet matched grants the request with the
+smallest key, and every input that received grants and is not yet matched accepts
+the grant with the smallest key. A request to an output that an earlier iteration
+matched is simply not granted. Input and output are then matched for the rest of the
+slot.
+
+The key of VOQ (i, j) is its tag lead ``K[i][j]`` (see below), which is constant for
+the whole slot. Ties are broken by rotating priority. With the pointer
+``p = n mod 32`` of slot n:
+
+* output j ranks input i at ``(i - p - j) mod 32``,
+* input i ranks output j at ``(j - p - i) mod 32``,
+
+and the lower rank wins between equal keys. Output j therefore starts its order at
+input ``p + j`` and input i at output ``p + i``, so equal keys after reset do not
+line every output up on one input. Slot 0 is the first slot after the
+initialization sweep, which is the slot whose ``slot_sync`` is the first one after
+reset.
+
+A request is the pair (key, rank), compared as one number with the key in the upper
+bits. That is ``W + 5`` bits (17 at W = 12). The root of each output's reduction
+turns the winning rank back into the input number, ``i = (rank + p + j) mod 32``, and
+broadcasts it with a valid bit.
+
+Tags and virtual time
+---------------------
+
+Each input i has a virtual time ``V[i]`` and each VOQ a finish tag ``T[i][j]``.
+Slot n sees the values ``V[i](n)`` and ``T[i][j](n)``, which are constant for the
+whole slot. Written with unbounded numbers, the rules are:
+
+* The key of VOQ (i, j) in slot n is ``max(T[i][j](n) - V[i](n), 0)``.
+* After slot n, ``V[i](n+1) = V[i](n) + max(1, k)`` where k is the key of the VOQ
+  that input i was granted in slot n, or ``V[i](n+1) = V[i](n) + 1`` if input i was
+  not matched. The virtual time therefore advances every slot, and jumps to the
+  finish tag that was served, as in self-clocked fair queueing.
+* A grant of slot n to VOQ (i, j) is turned into a new tag in slot n+1:
+  ``max(T[i][j](n+1), V[i](n+1)) + increment[i][j]``. It becomes visible as
+  ``T[i][j](n+2)``. Tags seen by slot n+2 thus reflect the grants of slot n.
+* Both values start at 0 after a fabric reset.
+
+A VOQ that was served in slot n can win again in slot n+1 on its old tag. Its update
+for slot n+1 then starts from the tag that slot n's grant produced, which by then is
+visible, so back-to-back services each add their increment.
+
+The hardware never holds V or T. It holds the lead ``K[i][j] = max(T[i][j] - V[i], 0)``
+of every VOQ, which is the key itself. At the tag commit in cycle 1 every lead of
+input i drops by the input's step ``s = max(1, k)`` (or 1), saturating at 0, and the
+lead of a VOQ with a pending update is replaced by that update less the step:
+
+====================================  ============================================
+Case                                  New lead
+====================================  ============================================
+pending update P for this VOQ         ``max(P - s, 0)``
+otherwise                             ``max(K - s, 0)``
+====================================  ============================================
+
+The pending update of a grant of slot n is formed in cycles 4 and 5 of slot n+1, when
+the SRAM has returned the increment, as ``P = K + increment`` from that slot's lead.
+Because ``max(T, V)`` only ever meets a V that has grown, saturating the lead at 0
+loses nothing, and a VOQ that waited empty starts from its input's virtual time, as
+equation 2 of the LHFS paper (section 2.2.1) has it for a queue that was empty.
+
+Bounds. Increments lie between 1 and ``2^(W-1) - 1``. A served VOQ ends at most one
+increment ahead of the virtual time that its own service set, and a VOQ served twice
+in a row ends at most ``2 x increment - 1`` ahead, so every lead stays below ``2^W``
+and the lead is W bits wide. Pending updates are W + 1 bits. There is no wrap, no
+saturation at an upper limit and no global virtual time, and a tile whose clock is
+stopped keeps consistent leads, because every value it holds is relative to its own
+inputs' virtual times (see `Clock gating`_).
+
+Example, W = 12. Input 0 alone has two VOQs backlogged to outputs 1 and 2, with
+increments 32 and 64 and both leads at 0. Slots 0 and 1 both grant output 1 on rank,
+because the first update is visible only in slot 2, where VOQ 1 leads by 31. Slots 2
+and 3 then grant output 2 in the same way. From slot 8 on the pattern repeats every
+six slots with four grants to VOQ 1 and two to VOQ 2, the 2:1 share of the
+increments, and no lead exceeds 66.
+
+The tag width W sets the weight resolution, not the throughput. It is planned at
+12 and may be 10 to 14. The first synthesis sets it (see `Sizes`_).
+
+Class queues and weighted round robin
+-------------------------------------
+
+Every class queue (i, j, c) has a backlog state in flip-flops: empty, one or many.
+The exact count lives in the class queue's SRAM word. A VOQ is backlogged when any of
+its four class states is not empty.
+
+Within a VOQ the classes share its grants by weighted round robin. Each VOQ has a
+class pointer and a fresh bit in flip-flops, and each class word holds a quantum
+(grants per turn, 1 to 15) and a credit. When slot n grants VOQ (i, j), the tile
+chooses the class in cycle 1 of slot n+1:
+
+1. The class c is the first class, counting up from the pointer and wrapping, whose
+   state is not empty.
+2. The service is fresh if the fresh bit is set or c differs from the pointer.
+3. The new credit is ``(fresh ? quantum : credit) - 1``.
+4. If the new credit is 0, or the class queue is now empty, the pointer moves to
+   ``c + 1 mod 4`` and the fresh bit is set. Otherwise the pointer stays on c and the
+   fresh bit is cleared.
+
+Steps 3 and 4 happen in the service's SRAM operation. The grant to ingress carries
+the class c.
+
+The backlog states change in cycle 1 for the previous slot's grants and this slot's
+arrivals, in that order: a grant turns one into empty and leaves many as many, and an
+arrival turns empty into one and one into many. The service's SRAM operation then
+sets the served class from its exact count, counting this slot's arrival to the same
+class queue if there is one, since that arrival's own SRAM operation comes later.
+Only many can change there, to one or to many, so requests never depend on an SRAM
+result. All of a slot's service operations finish before cycle 6, and the next class
+choice is in cycle 1 of the following slot, so a class choice always sees settled
+states, pointers and fresh bits.
+
+Backlog seen by slot n+1 therefore reflects the grants of slot n and the arrivals of
+slot n+1, which is the recursion ``L(n+1) = L(n) - M(n) + A(n+1)`` of the matrix
+model (section 2.5).
+
+Class-queue memory
+------------------
+
+Each tile has two SRAMs (``fakeram7_256x32``), one for its inputs 0 and 1 and one for
+inputs 2 and 3. Word ``{input[0], output[4:0], class[1:0]}`` of an SRAM belongs to
+class queue (input, output, class). The word layout at W = 12 is:
+
+=============  ==============================  =======================================
+Bits (W = 12)  Field                           Meaning
+=============  ==============================  =======================================
+31:19          count (``25 - W`` bits)         cells waiting, saturates when full
+18:15          credit (4 bits)                 grants left in the current turn
+14:11          quantum (4 bits)                grants per turn, 1 to 15
+10:0           increment (``W - 1`` bits)      tag increment, 1 to ``2^(W-1) - 1``
+=============  ==============================  =======================================
+
+Field positions follow W: increment in the low W - 1 bits, then quantum, credit and
+count upwards. All four class words of a VOQ hold the same increment. The count
+limits each class queue to ``2^(25-W) - 1`` cells (8,191 at W = 12), which ingress
+must respect. An arrival to a full count leaves it full and sets the tile's sticky
+overflow bit in ``STATUS``, because the cell would otherwise be lost without trace.
+
+Each SRAM has one port and does at most one access per cycle. Every access has its
+fixed place in the slot, and an operation is a read, then a write three cycles later:
+
+=====  ==================================  ======  =======
+Order  Operation                           Read    Write
+=====  ==================================  ======  =======
+1      service of the first input          2       5
+2      service of the second input         3       6
+3      arrival of the first input          4       7
+4      arrival of the second input         8       11
+5      configuration access                9       12
+=====  ==================================  ======  =======
+
+Phases 0, 1, 10 and 13 to 15 are idle. The initialization sweep stops all of the
+above and writes one word per cycle. Every operation sees the word as all earlier
+operations left it. Where a word is read before an earlier operation's write to it
+has landed, the tile forwards the newer value, so an arrival to a queue that was
+served in the same slot counts on top of the service, and a configuration write
+follows both. Read data is captured only in the cycle after a read, because the
+SRAM's read data is unknown after a cycle without ``ce_in``, and the chip enable is
+high only in cycles with an access.
+
+The kit's simulation model of this SRAM ORs each write into the old word, while its
+Liberty describes a plain write. We simulate with our own model of the macro (plain
+write, unknown read data after a cycle without ``ce_in``), and both sign-off
+configurations name it as the macro's model.
+
+Configuration accesses
+----------------------
+
+The AHB-Lite slave at the top turns an access to the queue window into a request on
+the configuration bus, which every tile sees. The tile that holds the input carries
+it out in its configuration slot and answers with ``cfg_done``. A quantum write is
+one read-modify-write. An increment write goes to all four class words of the VOQ,
+one per slot, starting with class 0, and is done after the fourth. A service in
+those slots uses the increment that its own class word holds at that moment.
+Reads of count and credit return the value after the slot's service and arrival
+operations. The slave holds ``hreadyout`` low until ``cfg_done``. Zero and
+out-of-range values are refused by the slave with an ERROR response and never reach
+a tile. :doc:`interface` has the register map.
+
+Initialization sweep
+--------------------
+
+SRAM contents survive both resets. When the scheduler leaves reset, and only once
+the BIST engine is idle and has released the SRAMs, each tile writes all 256 words
+of both SRAMs, one per cycle, with count 0, credit 0, the default quantum (1) and the
+default increment (32). The sweep takes 256 cycles. When every tile has finished, the
+top sets ``STATUS.ready`` and the sticky ``STATUS.defaults`` bit, and starts the slot
+counter: ``slot_sync`` rises in phase 15 before slot 0. Until then arrivals are
+ignored, grants and crossbar settings are invalid, and AHB-Lite accesses to the
+queue window get an ERROR response.
+
+Clock gating
+------------
+
+Clock gating has three levels, all with ICG cells behind the ``sch_clock_gate``
+wrapper and opened by ``test_mode``:
+
+* Tile. The gate at each tile's clock pin sits at the top. Its enable is the
+  scheduler reset, ``test_mode``, the tile's registered ``tile_busy``, an arrival
+  for one of the tile's inputs in the top's capture register (so the edge that
+  applies it in cycle 1 runs), and a configuration request addressed to the tile.
+* Input row. Every input's tag leads, backlog states and class pointers sit behind a
+  gate that is open only in cycles in which one of them can change: the tag commit
+  (phase 1) when the row has a non-zero lead, a backlog or a pending update, and the
+  phases in which an arrival, a service or its SRAM result reaches the row.
+* Register group. Each row is split into four groups of eight VOQs with their own
+  gates, opened by the same events for the group's VOQs.
+
+``tile_busy`` is high while any class queue of the tile is backlogged, any lead is
+non-zero, any pending update, SRAM operation or configuration request is
+outstanding, the sweep runs, or any request, accept or grant output is valid. A
+tile with no backlog thus keeps running until its leads have decayed to 0, at most
+``2^W`` slots, and then stops. While stopped its outputs are all invalid and nothing
+it holds needs to change, which is why the leads must have reached 0 first: the
+virtual time of an idle input keeps advancing.
+
+Resets
+------
+
+``rst_n`` resets the scheduler and ``hresetn`` the AHB-Lite slave and the BIST
+engine. Each passes through its own two-flop synchronizer, which synchronizes both
+edges, and only the synchronizer's output reaches any logic or clock-gate enable.
+The reset is then an ordinary timed signal and every register sees it assert and
+release on the same edge, so a reset cannot catch half of a register group in the
+middle of a transfer. All other registers have synchronous resets, because no ASAP7
+scan flop has an asynchronous one. Each tile's reset comes from a register at the
+top on the ungated clock, and the scheduler reset opens every tile gate.
+
+========================  ==============================================================
+Event                     Effect
+========================  ==============================================================
+``rst_n`` low             ``slot_sync``, grants and crossbar settings are low within
+                          three cycles. Arrivals are ignored. Queue-window accesses get ERROR.
+                          A configuration request in a tile is dropped, and the slave
+                          answers it with ERROR. SRAM contents are kept.
+``rst_n`` released        The sweep starts once BIST is idle, then slot 0 follows.
+``hresetn`` low           ``hreadyout`` is high and no transfer is taken. The BIST
+                          engine stops and releases the SRAMs. A tile request that was
+                          outstanding completes in the tile, and its answer is dropped.
+``hresetn`` released      The slave takes the next transfer, but holds a queue-window
+                          access with ``hreadyout`` low until no tile reports
+                          ``cfg_busy``, so that it never meets the old request.
+========================  ==============================================================
+
+BIST starts only while ``rst_n`` holds the scheduler in reset. It leaves the SRAMs in
+an unknown state, and because the scheduler reset is extended until the BIST engine
+is idle, the sweep that follows cannot run while BIST still drives the SRAMs. Scan
+leaves every register unknown, so leaving ``test_mode`` requires both ``rst_n`` and
+``hresetn`` to be asserted before ``test_mode`` falls and held for 4 cycles after.
+
+Memory BIST
+-----------
+
+One March C- engine at the top tests all 16 SRAMs in parallel through a multiplexer
+in each SRAM wrapper. It writes the same address and data to every SRAM and compares
+every SRAM's read data in the cycle after each read. The elements are
+up(w0), up(r0, w1), up(r1, w0), down(r0, w1), down(r1, w0), up(r0) over the 256
+words, with all-zeros and all-ones data words, 2,560 accesses in all.
+``bist_start`` is sampled on the clock. A rising edge while the scheduler is in
+reset and the engine is idle starts a run, and any other ``bist_start`` has no
+effect. ``bist_done`` rises when the run ends and stays high until the next run or
+``hresetn``, and ``bist_fail`` is high with it if any SRAM read a wrong word.
+
+Sizes
+-----
+
+The requirements estimate about 27,000 cells per tile and 18,000 in the top's own
+logic, 234,000 placed cells in all. A tile holds ``128 x W`` lead flip-flops,
+``512 x 2`` backlog-state flip-flops, ``128 x 3`` for class pointers and fresh bits,
+about 550 for the requests, and the accept and SRAM-operation registers. Its logic is
+dominated by the 32 request trees (three comparators each), the four accept trees
+(31 comparators each) and the 128 lead updates. W is chosen once from the first
+synthesis so that ``8 x tile + top`` comes nearest 234,000 placed cells, and the
+run record of that synthesis gives both counts and the choice.
+
+Verification
+------------
+
+A slot-accurate reference model in SystemVerilog follows this document. It holds
+unbounded tags and virtual times, not leads, so it checks the lead arithmetic rather
+than repeating it. The self-checking testbench drives the top's ports, compares every
+grant, crossbar setting, status and register read with the model, and runs the
+workloads of :doc:`verification`.
