@@ -5,79 +5,206 @@ The plan was reviewed before any design work by readers who had only the
 requirements and the plan, and again once the tag arithmetic, the resets and the
 tile clock gate had changed. Each row is a fault that a worked case showed, with the
 fix that the specification now carries and the run that covers it. Runs named
-``test=...`` are runs of the top-level testbench (:doc:`verification`).
+``test=...`` are runs of the top-level testbench (*Verification plan*).
 
 First review of the plan
 ------------------------
 
-===  ==========================================  ========  ==============================================  ==============================
-#    Failing case                                Severity  Fix                                             Covered by
-===  ==========================================  ========  ==============================================  ==============================
-1    The kit's SRAM model ORs every write into   serious   Our own plain-write model, named as the macro's  ``test=same_word``,
-     the old word, so a count of 2 decremented             model in both sign-off configurations            ``test=bist``, gate-level runs
-     to 1 reads back 3                                                                                      of sign-off
-2    Tags compared as offsets from G leave only  serious   Leads over the input's virtual time, no wrap     ``test=wrap``
-     half the range: an uncontested VOQ runs               at all (see row 20)
-     2048 ahead after 67 slots and the compare
-     inverts
-3    A stopped tile freezes virtual time and     serious   Leads are relative to the tile's own virtual     ``test=sleep``
-     the pointer, and wakes 1500 slots behind              times, and the pointer is broadcast
-4    A synchronous reset cannot pass a closed    serious   Reset opens every tile gate, and each tile's     four-state simulation,
-     tile gate                                             reset register sits at the top on the ungated   ``test=fabric_reset``
-                                                           clock
-5    Back-to-back service loses an increment     serious   The update of slot n is formed in slot n+1      ``test=weights``
-     (shares 38, 25, 32, 4.5% for 32, 32, 32, 4)           from the visible tag, which already holds slot
-                                                           n-1's update. One pending entry per input is
-                                                           enough in this schedule
-6    An arrival reached the tile after its keys  serious   Arrivals are applied in cycle 1 and requests     every run (arrival-to-grant
-     were formed                                           start in cycle 2                                 slot compared with the model)
-7    The accept tree does not fit one cycle      serious   Source-only registering, accept over two         placed tile timing at SS
-                                                           cycles with a register halfway
-8    The reduction's first cycle carried only    serious   Pair and quad nodes in the first cycle, root     placed top timing at SS
-     wire                                                  in the second
-9    The busiest band cut holds 1,060 wires      serious   Each quad node sits with the pair node nearer    top global-route overflow
-                                                           the centre
-10   The top's own logic is larger than planned  serious   Source-only registering, counted at the first   first synthesis
-                                                           synthesis
-11   The SRAM wrapper strip lacks taps, straps   minor     Taps on every row, an M5 strap pair and room     early tap check, hold at FF
-     and hold room                                         for hold buffers in the strip
-12   The tile is about 9% larger than planned    minor     Outline from the first synthesis                 first synthesis
-13   One shared pointer lines every output up    minor     Output j starts at ``p + j``, input i at         ``test=full``
-     on one input                                          ``p + i``
-14   A class word is read before its previous    minor     Fixed access order and forwarding in the tile    ``test=same_word``
-     write lands
-15   A bus reset with a tile access outstanding  minor     The slave drains an outstanding tile request     ``test=bus_reset``
-     returns stale data                                    before it takes another
-16   BIST in mid-traffic corrupts counts         minor     BIST starts only while the scheduler is in       ``test=bist``
-                                                           reset
-17   An increment or quantum of zero starves     minor     ERROR response                                   ``test=config``
-     or wastes grants
-18   A fabric reset silently restores default    minor     ``STATUS.defaults``                             ``test=fabric_reset``
-     weights
-===  ==========================================  ========  ==============================================  ==============================
+.. list-table::
+   :header-rows: 1
+   :widths: 4 30 8 34 24
+
+   * - #
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - 1
+     - The kit's SRAM model ORs every write into the old word, so a count of 2 decremented to 1 reads back 3
+     - serious
+     - Our own plain-write model, named as the macro's model in both sign-off configurations
+     - ``test=same_word``, ``test=bist``, gate-level runs of sign-off
+   * - 2
+     - Tags compared as offsets from G leave only half the range: an uncontested VOQ runs 2048 ahead after 67 slots and the compare 2048 ahead after 67 slots and the compare inverts
+     - serious
+     - Each VOQ holds its lead over G, saturating at 0 and ``2^W - 1``, so nothing wraps (rows 20 and 25)
+     - ``test=wrap``
+   * - 3
+     - A stopped tile freezes virtual time and the pointer, and wakes 1500 slots behind
+     - serious
+     - The tile stops only once its leads are 0, and the pointer and the step of G are broadcast
+     - ``test=sleep``
+   * - 4
+     - A synchronous reset cannot pass a closed tile gate
+     - serious
+     - Reset opens every tile gate, and each tile's reset register sits at the top on the ungated clock
+     - four-state simulation, ``test=fabric_reset``
+   * - 5
+     - Back-to-back service loses an increment (shares 38, 25, 32, 4.5% for 32, 32, 32, 4)
+     - serious
+     - The update of slot n is formed in slot n+1 from the visible tag, which already holds slot n-1's update. One pending entry per input is enough in this schedule
+     - ``test=weights``
+   * - 6
+     - An arrival reached the tile after its keys were formed
+     - serious
+     - Arrivals are applied in cycle 1 and requests start in cycle 2
+     - every run (arrival-to-grant slot compared with the model)
+   * - 7
+     - The accept tree does not fit one cycle
+     - serious
+     - Source-only registering, accept over two cycles with a register halfway
+     - placed tile timing at SS
+   * - 8
+     - The reduction's first cycle carried only wire
+     - serious
+     - Pair and quad nodes in the first cycle, root in the second
+     - placed top timing at SS
+   * - 9
+     - The busiest band cut holds 1,060 wires
+     - serious
+     - Each quad node sits with the pair node nearer the centre
+     - top global-route overflow
+   * - 10
+     - The top's own logic is larger than planned
+     - serious
+     - Source-only registering, counted at the first synthesis
+     - first synthesis
+   * - 11
+     - The SRAM wrapper strip lacks taps, straps and hold room
+     - minor
+     - Taps on every row, an M5 strap pair and room for hold buffers in the strip
+     - early tap check, hold at FF
+   * - 12
+     - The tile is about 9% larger than planned
+     - minor
+     - Outline from the first synthesis
+     - first synthesis
+   * - 13
+     - One shared pointer lines every output up on one input
+     - minor
+     - Output j starts at ``p + j``, input i at ``p + i``
+     - ``test=full``
+   * - 14
+     - A class word is read before its previous write lands
+     - minor
+     - Fixed access order and forwarding in the tile
+     - ``test=same_word``
+   * - 15
+     - A bus reset with a tile access outstanding returns stale data
+     - minor
+     - The slave drains an outstanding tile request before it takes another
+     - ``test=bus_reset``
+   * - 16
+     - BIST in mid-traffic corrupts counts
+     - minor
+     - BIST starts only while the scheduler is in reset
+     - ``test=bist``
+   * - 17
+     - An increment or quantum of zero starves or wastes grants
+     - minor
+     - ERROR response
+     - ``test=config``
+   * - 18
+     - A fabric reset silently restores default weights
+     - minor
+     - ``STATUS.defaults``
+     - ``test=fabric_reset``
+
 
 Second review of the plan
 -------------------------
 
-===  ==========================================  ========  ==============================================  ==============================
-#    Failing case                                Severity  Fix                                             Covered by
-===  ==========================================  ========  ==============================================  ==============================
-19   A VOQ idle for more than half the tag       serious   Leads saturate at 0 every slot, so a VOQ that    ``test=sleep``, ``test=wrap``
-     range reads as far ahead and starves                  waited starts at its input's virtual time
-20   Saturating new tags at ``V + 2^(W-2)``      serious   No upper saturation. Virtual time steps to the   ``test=weights`` (2:1 for
-     turns 2:1 weights into 1:1 for an input               served tag, so a served lead ends within one     increments 32 and 64 against
-     alone                                                 increment. Increments below ``2^(W-1)`` keep     the model's unbounded tags)
-                                                           every lead below ``2^W``
-21   The tile clock stops with a cell still      serious   ``tile_busy`` from the tile keeps its gate       ``test=sleep`` (two cells of
-     queued after its last arrival                         open while anything is queued, pending or        tile 0 to output 5)
-                                                           non-zero
-22   An asynchronously asserted reset reaches    serious   Both edges of both resets pass a two-flop        ``test=bus_reset`` at several
-     some flops of the configuration bus one               synchronizer, so reset is a timed signal         phases, func-mode timing
-     cycle before others and writes a wrong
-     weight
-23   The backlog count had no stated limit, so   minor     ``25 - W`` bits, saturating, sticky              ``test=same_word``
-     cells could be forgotten                              ``STATUS.overflow``, limit stated to ingress
-24   The sweep could run while BIST still drove  minor     The scheduler reset is held until BIST is       ``test=bist``
-     the SRAMs, and scan could leave the slave             idle. Leaving ``test_mode`` needs both resets
-     or the engine running
-===  ==========================================  ========  ==============================================  ==============================
+.. list-table::
+   :header-rows: 1
+   :widths: 4 30 8 34 24
+
+   * - #
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - 19
+     - A VOQ idle for more than half the tag range reads as far ahead and starves
+     - serious
+     - Leads saturate at 0 every slot, so a VOQ that waited starts at its input's virtual time
+     - ``test=sleep``, ``test=wrap``
+   * - 20
+     - Saturating new tags at ``V + 2^(W-2)`` turns 2:1 weights into 1:1 for an input alone
+     - serious
+     - G steps to the smallest waiting tag, so an input alone keeps its leads within twice its largest increment (see row 32 for the rest)
+     - ``test=weights`` (2:1 for increments 32 and 64 against the model's unbounded tags)
+   * - 21
+     - The tile clock stops with a cell still queued after its last arrival
+     - serious
+     - ``tile_busy`` from the tile keeps its gate open while anything is queued, pending or non-zero
+     - ``test=sleep`` (two cells of tile 0 to output 5)
+   * - 22
+     - An asynchronously asserted reset reaches some flops of the configuration bus one cycle before others and writes a wrong weight
+     - serious
+     - Both edges of both resets pass a two-flop synchronizer, so reset is a timed signal
+     - ``test=bus_reset`` at several phases, func-mode timing
+   * - 23
+     - The backlog count had no stated limit, so cells could be forgotten
+     - minor
+     - ``25 - W`` bits, saturating, sticky ``STATUS.overflow``, limit stated to ingress
+     - ``test=same_word``
+   * - 24
+     - The sweep could run while BIST still drove the SRAMs, and scan could leave the slave or the engine running
+     - minor
+     - The scheduler reset is held until BIST is idle. Leaving ``test_mode`` needs both resets
+     - ``test=bist``
+
+
+Review of the changed specification
+-----------------------------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 30 8 34 24
+
+   * - #
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - 25
+     - Leads over per-input virtual times are not comparable at an output: inputs with increments 32 and 64 at one output got 49:1
+     - serious
+     - One virtual time G for all inputs, stepped by ``max(1, m)`` with m the smallest waiting key
+     - ``test=weights`` (two inputs with increments 32 and 64 at one output)
+   * - 26
+     - A rotating tie break hands a tie between neighbours to the same input 31 times in 32, so four inputs with increment 1 got 2900:100:100:100
+     - serious
+     - Rank by ``i xor ((p + j) mod 32)`` at outputs and ``j xor ((p + i) mod 32)`` at inputs
+     - ``test=weights`` (four inputs with increment 1 at one output)
+   * - 27
+     - An arrival or a configuration request wakes a stopped tile for one edge only, and the cell or the request is then stuck
+     - serious
+     - ``tile_busy`` is loaded with the state that its edge creates, so a request taken keeps the gate open
+     - ``test=sleep``, ``test=config`` with tiles stopped
+   * - 28
+     - A tile whose ``tile_busy`` resets to 0 stops before it sees its reset released
+     - serious
+     - ``tile_busy`` resets to 1
+     - every run (``STATUS.ready``), four-state simulation
+   * - 29
+     - Reset latency was stated one cycle short
+     - minor
+     - Three to four cycles at the top, one more in the tiles
+     - ``test=fabric_reset``
+   * - 30
+     - The wait for a configuration slot was stated too short
+     - minor
+     - About 22 wait states, or 70 for an increment
+     - ``test=config``
+   * - 31
+     - Leaving test mode gave the resets no lead time over ``test_mode``
+     - minor
+     - Both resets from 4 cycles before ``test_mode`` falls to 4 cycles after
+     - scan shift simulation
+   * - 32
+     - A VOQ served more often than its increment allows while another VOQ holds G to a step of 1 reaches the lead limit, and queues at the limit share equally
+     - minor
+     - None. A finite tag needs a limit. The specification states when leads reach it, and an input or output alone never does
+     - ``test=wrap`` shows the limit against the model
+

@@ -3,7 +3,7 @@ Desna-SCH interface
 
 This document gives what is seen at the ports and registers of ``desna_sch`` and of
 its tile ``sch_tile``, complete enough to verify from. The behaviour behind it is in
-:doc:`spec`. W is the tag width (12).
+*Desna-SCH specification*. W is the tag width (12).
 
 Top ports
 ---------
@@ -129,8 +129,9 @@ queue-window access while the scheduler is in reset or sweeping        ERROR
 
 ERROR is the usual two-cycle response. A refused write changes nothing. A
 queue-window access waits until its tile's configuration slot comes round, which
-takes up to 17 cycles for a quantum and up to 65 for an increment, and longer if the
-slave is still draining a request from before a bus reset.
+takes up to about 22 wait states for a quantum or a read and about 70 for an
+increment, and longer if the slave is still draining a request from before a bus
+reset.
 
 Where requests meet
 -------------------
@@ -159,7 +160,8 @@ Resets
 ------
 
 Both resets are synchronized on both edges by two flip-flops, so their effect starts
-two or three cycles after the pin changes. :doc:`spec` gives what each reset does. A
+three to four cycles after the pin changes, and one cycle later in the tiles, whose
+reset passes one more register. *Desna-SCH specification* gives what each reset does. A
 transfer in the first cycle after ``hresetn``'s synchronized release is taken
 normally. After ``rst_n`` is released, ``STATUS.ready`` rises after the sweep (about
 260 cycles), and the first ``slot_sync`` follows within 16 cycles.
@@ -171,42 +173,43 @@ Each tile connects only to the top. Every output comes from a flip-flop. Bit gro
 of a per-output bus belongs to output j, and k to the tile's input k (global input
 ``4 x tile_id + k``).
 
-==============  =====  ======  ===========================================================
-Port            Dir    Bits    Function
-==============  =====  ======  ===========================================================
-clk             in     1       gated clock from the top
-rst_n           in     1       scheduler reset, synchronous, active low
-tile_id         in     3       tile number, tied at the top
-slot_phase      in     4       phase of the current cycle
-slot_pointer    in     5       tie-break pointer of the slot in its iterations
-arr_valid       in     4       arrivals, valid in phase 1
-arr_output      in     20
-arr_class       in     8
-req_valid       out    32      request to output j, valid in phases 3, 8, 13
-req_key         out    32 W    its key
-req_rank        out    160     its rank at output j
-win_valid       in     32      output j granted, valid in phases 5, 10, 15
-win_input       in     160     the input it granted
-acc_valid       out    32      output j accepted by one of this tile's inputs, valid in
-                               phases 7, 12, 1
-gnt_valid       out    4       grant of input k, valid in phase 2
-gnt_output      out    20
-gnt_class       out    8
-mem0_*          out/in         SRAM of inputs 0 and 1: ce, we, addr[7:0], wdata[31:0],
-                               rdata[31:0]
-mem1_*          out/in         SRAM of inputs 2 and 3
-cfg_valid       in     1       configuration request, one cycle
-cfg_write       in     1
-cfg_addr        in     14      ``{input[4:0], output[4:0], class[1:0], field[1:0]}``
-cfg_wdata       in     16
-cfg_done        out    1       the addressed tile has completed the request, one cycle
-cfg_rdata       out    16      read data with ``cfg_done``, else 0
-cfg_busy        out    1       a request is in progress in this tile
-tile_busy       out    1       the tile needs its clock (see spec)
-tile_ready      out    1       the sweep has finished
-tile_overflow   out    1       one cycle when an arrival found its count full
-test_mode       in     1
-scan_en         in     1
-scan_in         in     2       chains 2t and 2t+1
-scan_out        out    2
-==============  =====  ======  ===========================================================
+==============  ======  ======  ===========================================================
+Port            Dir     Bits    Function
+==============  ======  ======  ===========================================================
+clk             in      1       gated clock from the top
+rst_n           in      1       scheduler reset, synchronous, active low
+tile_id         in      3       tile number, tied at the top
+slot_phase      in      4       phase of the current cycle
+slot_pointer    in      5       tie-break pointer of the slot in its iterations
+slot_step       in      W       step of the virtual time, valid in phase 1
+arr_valid       in      4       arrivals, valid in phase 1
+arr_output      in      20
+arr_class       in      8
+req_valid       out     32      request to output j, valid in phases 3, 8, 13
+req_key         out     32 x W  its key
+req_rank        out     160     its rank at output j
+win_valid       in      32      output j granted, valid in phases 5, 10, 15
+win_input       in      160     the input it granted
+acc_valid       out     32      output j accepted by one of this tile's inputs, valid in
+                                phases 7, 12, 1
+gnt_valid       out     4       grant of input k, valid in phase 2
+gnt_output      out     20
+gnt_class       out     8
+mem0_*          both    74      SRAM of inputs 0 and 1: ce, we, addr[7:0], wdata[31:0] out,
+                                rdata[31:0] in
+mem1_*          both    74      SRAM of inputs 2 and 3
+cfg_valid       in      1       configuration request, one cycle
+cfg_write       in      1
+cfg_addr        in      14      ``{input[4:0], output[4:0], class[1:0], field[1:0]}``
+cfg_wdata       in      16
+cfg_done        out     1       the addressed tile has completed the request, one cycle
+cfg_rdata       out     16      read data with ``cfg_done``, else 0
+cfg_busy        out     1       a request is in progress in this tile
+tile_busy       out     1       the tile needs its clock (see spec)
+tile_ready      out     1       the sweep has finished
+tile_overflow   out     1       one cycle when an arrival found its count full
+test_mode       in      1
+scan_en         in      1
+scan_in         in      2       chains 2t and 2t+1
+scan_out        out     2
+==============  ======  ======  ===========================================================

@@ -18,8 +18,8 @@ Crossbar Fabric and MM-LQF Scheduling Scheme* (section 2.5, theorem 1).
 
 The design has two levels. The tile ``sch_tile`` serves four inputs and is placed
 eight times. The top ``desna_sch`` holds the tiles, their 16 SRAMs and the logic
-that joins them. :doc:`interface` gives every port and register, and
-:doc:`physical` the floorplan, budgets and power grid.
+that joins them. *Desna-SCH interface* gives every port and register, and
+*Physical design* the floorplan, budgets and power grid.
 
 Clocks and modes
 ----------------
@@ -56,6 +56,7 @@ Cycle          Where  Step
 2, 7, 12       tile   request and local minimum per output over four inputs (R)
 3, 8, 13       top    pair and quad nodes of the reduction, registered (T1)
 4, 9, 14       top    root, matched-output mask, winner registered (T2)
+5              top    smallest key of the first iteration, step of G registered
 5, 10, 15      tile   winner broadcast, grant match, first half of the accept tree (A1)
 6, 11, 16      tile   second half of the accept tree, accept registered (A2)
 7, 12, 17      top    accepted outputs gathered into the matched-output mask (M)
@@ -76,7 +77,7 @@ both figures (``grant_latency_cycles`` and ``match_interval_cycles``).
 An iteration takes five cycles: one in the tile for the request trees, two in the top
 for the reduction over eight tiles, and two in the tile for the accept. Every
 partition output comes straight from a flip-flop, and the receiving side may put
-logic behind the port within its budget (:doc:`physical`). A third cycle in any of
+logic behind the port within its budget (*Physical design*). A third cycle in any of
 these stages would not fit three iterations into a slot without a second matching in
 flight.
 
@@ -94,73 +95,88 @@ The key of VOQ (i, j) is its tag lead ``K[i][j]`` (see below), which is constant
 the whole slot. Ties are broken by rotating priority. With the pointer
 ``p = n mod 32`` of slot n:
 
-* output j ranks input i at ``(i - p - j) mod 32``,
-* input i ranks output j at ``(j - p - i) mod 32``,
+* output j ranks input i at ``i xor ((p + j) mod 32)``,
+* input i ranks output j at ``j xor ((p + i) mod 32)``,
 
-and the lower rank wins between equal keys. Output j therefore starts its order at
-input ``p + j`` and input i at output ``p + i``, so equal keys after reset do not
-line every output up on one input. Slot 0 is the first slot after the
+and the lower rank wins between equal keys. Output j therefore puts input ``p + j``
+first and input i puts output ``p + i`` first, so equal keys after reset do not line
+every output up on one input, and a full set of equal keys is matched completely in
+the first iteration. The exclusive-or, rather than a plain rotation, lets any two tied
+requesters win equally often over 32 slots. With a rotation, the lower of two
+neighbours would win 31 times out of 32. Slot 0 is the first slot after the
 initialization sweep, which is the slot whose ``slot_sync`` is the first one after
 reset.
 
 A request is the pair (key, rank), compared as one number with the key in the upper
 bits. That is ``W + 5`` bits (17 at W = 12). The root of each output's reduction
-turns the winning rank back into the input number, ``i = (rank + p + j) mod 32``, and
-broadcasts it with a valid bit.
+turns the winning rank back into the input number, ``i = rank xor ((p + j) mod 32)``,
+and broadcasts it with a valid bit.
 
 Tags and virtual time
 ---------------------
 
-Each input i has a virtual time ``V[i]`` and each VOQ a finish tag ``T[i][j]``.
-Slot n sees the values ``V[i](n)`` and ``T[i][j](n)``, which are constant for the
-whole slot. Written with unbounded numbers, the rules are:
+Each VOQ has a finish tag ``T[i][j]``, and the inputs share one virtual time ``G``:
+every input's virtual time is G. Slot n sees the values ``G(n)`` and
+``T[i][j](n)``, which are constant for the whole slot. Written with unbounded
+numbers, the rules are:
 
-* The key of VOQ (i, j) in slot n is ``max(T[i][j](n) - V[i](n), 0)``.
-* After slot n, ``V[i](n+1) = V[i](n) + max(1, k)`` where k is the key of the VOQ
-  that input i was granted in slot n, or ``V[i](n+1) = V[i](n) + 1`` if input i was
-  not matched. The virtual time therefore advances every slot, and jumps to the
-  finish tag that was served, as in self-clocked fair queueing.
+* The key of VOQ (i, j) in slot n is ``min(max(T[i][j](n) - G(n), 0), 2^W - 1)``.
+* After slot n, ``G(n+1) = G(n) + max(1, m)``, where m is the smallest key of any
+  backlogged VOQ in slot n (m = 0 if none is backlogged). The virtual time thus
+  advances every slot, and jumps to the smallest finish tag that is waiting, as
+  equation 1 of the LHFS paper (section 2.2.1) does with the smallest start tag.
 * A grant of slot n to VOQ (i, j) is turned into a new tag in slot n+1:
-  ``max(T[i][j](n+1), V[i](n+1)) + increment[i][j]``. It becomes visible as
+  ``max(T[i][j](n+1), G(n+1)) + increment[i][j]``. It becomes visible as
   ``T[i][j](n+2)``. Tags seen by slot n+2 thus reflect the grants of slot n.
-* Both values start at 0 after a fabric reset.
+* When a tag becomes visible, a tag more than ``2^W - 1`` ahead of G is lowered to
+  ``G + 2^W - 1``.
+* G and every tag start at 0 after a fabric reset.
+
+The smallest key of slot n is the smallest result of the 32 reductions in the first
+iteration, because every backlogged VOQ requests in it. The top takes it from there
+in cycle 5 and broadcasts the step ``max(1, m)`` to the tiles for the next commit.
 
 A VOQ that was served in slot n can win again in slot n+1 on its old tag. Its update
 for slot n+1 then starts from the tag that slot n's grant produced, which by then is
 visible, so back-to-back services each add their increment.
 
-The hardware never holds V or T. It holds the lead ``K[i][j] = max(T[i][j] - V[i], 0)``
-of every VOQ, which is the key itself. At the tag commit in cycle 1 every lead of
-input i drops by the input's step ``s = max(1, k)`` (or 1), saturating at 0, and the
-lead of a VOQ with a pending update is replaced by that update less the step:
+The hardware never holds G or T. It holds the lead ``K[i][j]`` of every VOQ over
+G, which is the key itself. At the tag commit in cycle 1 every lead drops by the
+step s, saturating at 0, and the lead of a VOQ with a pending update is replaced by
+that update less the step:
 
 ====================================  ============================================
 Case                                  New lead
 ====================================  ============================================
-pending update P for this VOQ         ``max(P - s, 0)``
+pending update P for this VOQ         ``min(max(P - s, 0), 2^W - 1)``
 otherwise                             ``max(K - s, 0)``
 ====================================  ============================================
 
 The pending update of a grant of slot n is formed in cycles 4 and 5 of slot n+1, when
 the SRAM has returned the increment, as ``P = K + increment`` from that slot's lead.
-Because ``max(T, V)`` only ever meets a V that has grown, saturating the lead at 0
-loses nothing, and a VOQ that waited empty starts from its input's virtual time, as
-equation 2 of the LHFS paper (section 2.2.1) has it for a queue that was empty.
+Because ``max(T, G)`` only ever meets a G that has grown, saturating the lead at 0
+loses nothing, and a VOQ that waited empty starts from the virtual time, as equation
+2 of the LHFS paper (section 2.2.1) has it for a queue that was empty.
 
-Bounds. Increments lie between 1 and ``2^(W-1) - 1``. A served VOQ ends at most one
-increment ahead of the virtual time that its own service set, and a VOQ served twice
-in a row ends at most ``2 x increment - 1`` ahead, so every lead stays below ``2^W``
-and the lead is W bits wide. Pending updates are W + 1 bits. There is no wrap, no
-saturation at an upper limit and no global virtual time, and a tile whose clock is
-stopped keeps consistent leads, because every value it holds is relative to its own
-inputs' virtual times (see `Clock gating`_).
+Bounds. Increments lie between 1 and ``2^(W-1) - 1``, so P is at most W + 1 bits and
+the lead W bits. While some backlogged VOQ has a lead near 0, G steps by 1, and a
+VOQ that is served more often than its increment allows against that pace gains up to
+``increment - 1`` per service. It reaches the limit ``2^W - 1`` after about
+``2^W / increment`` such services, and from then on it competes on the limit, and
+queues at the limit share by the tie break rather than by weight. This is the cost of
+a finite tag. When the traffic of one output or one input is alone in the switch, G
+follows its own served tags and no lead exceeds twice the largest increment.
+
+A tile whose clock is stopped must not hold a non-zero lead, because G keeps moving
+(see `Clock gating`_). Leads of zero stay right however long the tile sleeps.
 
 Example, W = 12. Input 0 alone has two VOQs backlogged to outputs 1 and 2, with
-increments 32 and 64 and both leads at 0. Slots 0 and 1 both grant output 1 on rank,
-because the first update is visible only in slot 2, where VOQ 1 leads by 31. Slots 2
-and 3 then grant output 2 in the same way. From slot 8 on the pattern repeats every
-six slots with four grants to VOQ 1 and two to VOQ 2, the 2:1 share of the
-increments, and no lead exceeds 66.
+increments 32 and 64 and both leads at 0. Slot 0 grants output 1 and slot 1 grants
+it again, because the first update is visible only in slot 2, where VOQ 1 leads by
+31. Slots 2 and 3 then grant output 2 in the same way. From then on the input serves
+VOQ 1 twice for every service of VOQ 2, the 2:1 share of the increments, with no
+lead above 2 x 64. The same holds for two inputs that compete for one output with
+increments 32 and 64.
 
 The tag width W sets the weight resolution, not the throughput. It is planned at
 12 and may be 10 to 14. The first synthesis sets it (see `Sizes`_).
@@ -263,7 +279,7 @@ those slots uses the increment that its own class word holds at that moment.
 Reads of count and credit return the value after the slot's service and arrival
 operations. The slave holds ``hreadyout`` low until ``cfg_done``. Zero and
 out-of-range values are refused by the slave with an ERROR response and never reach
-a tile. :doc:`interface` has the register map.
+a tile. *Desna-SCH interface* has the register map.
 
 Initialization sweep
 --------------------
@@ -296,7 +312,11 @@ wrapper and opened by ``test_mode``:
 
 ``tile_busy`` is high while any class queue of the tile is backlogged, any lead is
 non-zero, any pending update, SRAM operation or configuration request is
-outstanding, the sweep runs, or any request, accept or grant output is valid. A
+outstanding, the sweep runs, or any request, accept or grant output is valid. The
+register takes the state that its edge creates, so an arrival or a configuration
+request that the tile takes in a cycle keeps the gate open from the next cycle on,
+after the top's one-cycle terms have gone. Its reset value is 1, because the sweep
+is pending after reset and the tile must see its reset released. A
 tile with no backlog thus keeps running until its leads have decayed to 0, at most
 ``2^W`` slots, and then stops. While stopped its outputs are all invalid and nothing
 it holds needs to change, which is why the leads must have reached 0 first: the
@@ -317,8 +337,8 @@ top on the ungated clock, and the scheduler reset opens every tile gate.
 ========================  ==============================================================
 Event                     Effect
 ========================  ==============================================================
-``rst_n`` low             ``slot_sync``, grants and crossbar settings are low within
-                          three cycles. Arrivals are ignored. Queue-window accesses get ERROR.
+``rst_n`` low             ``slot_sync``, grants and crossbar settings are low three to
+                          four cycles later. Arrivals are ignored. Queue-window accesses get ERROR.
                           A configuration request in a tile is dropped, and the slave
                           answers it with ERROR. SRAM contents are kept.
 ``rst_n`` released        The sweep starts once BIST is idle, then slot 0 follows.
@@ -334,7 +354,8 @@ BIST starts only while ``rst_n`` holds the scheduler in reset. It leaves the SRA
 an unknown state, and because the scheduler reset is extended until the BIST engine
 is idle, the sweep that follows cannot run while BIST still drives the SRAMs. Scan
 leaves every register unknown, so leaving ``test_mode`` requires both ``rst_n`` and
-``hresetn`` to be asserted before ``test_mode`` falls and held for 4 cycles after.
+``hresetn`` to be asserted at least 4 cycles before ``test_mode`` falls and held for
+at least 4 cycles after.
 
 Memory BIST
 -----------
@@ -368,4 +389,4 @@ A slot-accurate reference model in SystemVerilog follows this document. It holds
 unbounded tags and virtual times, not leads, so it checks the lead arithmetic rather
 than repeating it. The self-checking testbench drives the top's ports, compares every
 grant, crossbar setting, status and register read with the model, and runs the
-workloads of :doc:`verification`.
+workloads of *Verification plan*.
