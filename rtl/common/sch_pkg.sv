@@ -13,6 +13,17 @@ package sch_pkg;
   localparam int QUANTUM_WIDTH = 4;
   localparam int CREDIT_WIDTH = 4;
   localparam int COUNT_WIDTH = 32 - INCREMENT_WIDTH - QUANTUM_WIDTH - CREDIT_WIDTH;
+  localparam int QUANTUM_LSB = INCREMENT_WIDTH;
+  localparam int CREDIT_LSB = QUANTUM_LSB + QUANTUM_WIDTH;
+  localparam int COUNT_LSB = CREDIT_LSB + CREDIT_WIDTH;
+
+  // backlog state of a class queue
+  localparam logic [1:0] BACKLOG_EMPTY = 2'd0;
+  localparam logic [1:0] BACKLOG_ONE = 2'd1;
+  localparam logic [1:0] BACKLOG_MANY = 2'd2;
+
+  // register groups of an input row
+  localparam int GROUP_VOQS = 8;
 
   // tie-break rank and request key
   localparam int RANK_WIDTH = 5;

@@ -9,6 +9,7 @@ module sch_tile
   // slot timing from the top
   input  logic [3:0]                          slot_phase,
   input  logic [4:0]                          slot_pointer,
+  input  logic [TAG_WIDTH-1:0]                slot_step,
 
   // arrivals of this tile's four inputs
   input  logic [TILE_INPUTS-1:0]              arr_valid,
@@ -66,5 +67,257 @@ module sch_tile
   input  logic [1:0]                          scan_in,
   output logic [1:0]                          scan_out
 );
+
+  logic [SLOT_CYCLES-1:0]                              phase;
+  logic                                                commit;
+  logic                                                request_phase;
+  logic                                                accept_phase;
+  logic [4:0]                                          pointer;
+  logic [8:0]                                          sweep_address;
+  logic                                                sweep_valid;
+  logic [TILE_INPUTS-1:0][PORTS-1:0][TAG_WIDTH-1:0]    leads;
+  logic [TILE_INPUTS-1:0][PORTS-1:0]                   backlogged;
+  logic [TILE_INPUTS-1:0]                              matched;
+  logic [TILE_INPUTS-1:0]                              accept_valid;
+  logic [TILE_INPUTS-1:0][4:0]                         accept_output;
+  logic [TILE_INPUTS-1:0][TAG_WIDTH-1:0]               accept_key;
+  logic [PORTS-1:0]                                    accepted_outputs;
+  logic [TILE_INPUTS-1:0][1:0]                         choice_class;
+  logic [TILE_INPUTS-1:0]                              service_valid;
+  logic [TILE_INPUTS-1:0]                              service_fresh;
+  logic [TILE_INPUTS-1:0]                              result_valid;
+  logic [1:0][1:0]                                     result_state;
+  logic [1:0]                                          result_advance;
+  logic [1:0][INCREMENT_WIDTH-1:0]                     result_increment;
+  logic [TILE_INPUTS-1:0]                              row_busy;
+  logic [1:0]                                          port_busy;
+  logic [1:0]                                          overflow;
+  logic                                                cfg_take;
+  logic [1:0]                                          config_read;
+  logic [1:0]                                          config_active;
+  logic                                                config_write;
+  logic [1:0]                                          config_field;
+  logic [7:0]                                          config_address;
+  logic [CFG_DATA_WIDTH-1:0]                           config_data;
+  logic [1:0][CFG_DATA_WIDTH-1:0]                      config_value;
+  logic [1:0]                                          memory_ce;
+  logic [1:0]                                          memory_we;
+  logic [1:0][7:0]                                     memory_addr;
+  logic [1:0][31:0]                                    memory_wdata;
+  logic [1:0][31:0]                                    memory_rdata;
+  logic                                                busy_next;
+
+  // Phases count only once the sweep is over, because the top's slot counter may not
+  // run before every tile is ready.
+  always_comb begin
+    phase = tile_ready ? SLOT_CYCLES'(1) << slot_phase : '0;
+    commit = phase[1];
+    request_phase = phase[2] || phase[7] || phase[12];
+    accept_phase = phase[6] || phase[11] || phase[0];
+  end
+
+  // The pointer of slot n holds from phase 1 to phase 0 of slot n+1, and every request
+  // falls between phase 2 and phase 12, so a copy one cycle late serves the trees.
+  always_ff @(posedge clk) begin
+    pointer <= slot_pointer;
+  end
+
+  // initialization sweep
+  // The address runs one step past the last word, so that tile_ready rises only once
+  // the last write is done.
+  always_comb begin
+    sweep_valid = !tile_ready && !sweep_address[8];
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      tile_ready <= 1'b0;
+      sweep_address <= '0;
+    end else if (!tile_ready) begin
+      sweep_address <= sweep_address + 9'd1;
+      tile_ready <= sweep_address[8];
+    end
+  end
+
+  // inputs
+  for (genvar k = 0; k < TILE_INPUTS; k++) begin : g_input
+    sch_input_row u_row (
+      .clk              (clk),
+      .rst_n            (rst_n),
+      .test_mode        (test_mode),
+      .commit           (commit),
+      .step             (slot_step),
+      .arrival_valid    (commit && arr_valid[k]),
+      .arrival_output   (arr_output[5*k +: 5]),
+      .arrival_class    (arr_class[2*k +: 2]),
+      .accept_valid     (accept_valid[k]),
+      .accept_output    (accept_output[k]),
+      .accept_key       (accept_key[k]),
+      .result_valid     (result_valid[k]),
+      .result_state     (result_state[k/2]),
+      .result_advance   (result_advance[k/2]),
+      .result_increment (result_increment[k/2]),
+      .leads            (leads[k]),
+      .backlogged       (backlogged[k]),
+      .matched          (matched[k]),
+      .gnt_valid        (gnt_valid[k]),
+      .gnt_output       (gnt_output[5*k +: 5]),
+      .gnt_class        (gnt_class[2*k +: 2]),
+      .choice_class     (choice_class[k]),
+      .service_valid    (service_valid[k]),
+      .service_fresh    (service_fresh[k]),
+      .row_busy         (row_busy[k])
+    );
+
+    sch_accept u_accept (
+      .clk           (clk),
+      .rst_n         (rst_n),
+      .tile_id       (tile_id),
+      .input_index   (2'(k)),
+      .slot_pointer  (slot_pointer),
+      .win_valid     (win_valid),
+      .win_input     (win_input),
+      .leads         (leads[k]),
+      .accept_phase  (accept_phase),
+      .matched       (matched[k]),
+      .accept_valid  (accept_valid[k]),
+      .accept_output (accept_output[k]),
+      .accept_key    (accept_key[k])
+    );
+  end
+
+  // requests
+  sch_request u_request (
+    .clk           (clk),
+    .rst_n         (rst_n),
+    .tile_id       (tile_id),
+    .pointer       (pointer),
+    .request_phase (request_phase),
+    .leads         (leads),
+    .backlogged    (backlogged),
+    .matched       (matched),
+    .req_valid     (req_valid),
+    .req_key       (req_key),
+    .req_rank      (req_rank)
+  );
+
+  // accepts
+  always_comb begin
+    accepted_outputs = '0;
+    for (int k = 0; k < TILE_INPUTS; k++) begin
+      if (accept_valid[k]) begin
+        accepted_outputs[accept_output[k]] = 1'b1;
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      acc_valid <= '0;
+    end else begin
+      acc_valid <= accepted_outputs;
+    end
+  end
+
+  // SRAM ports, inputs 0 and 1 on the first, 2 and 3 on the second
+  for (genvar m = 0; m < 2; m++) begin : g_port
+    sch_memory_port u_port (
+      .clk                (clk),
+      .rst_n              (rst_n),
+      .phase              (phase),
+      .sweep_valid        (sweep_valid),
+      .sweep_address      (sweep_address[7:0]),
+      .first_matched      (matched[2*m]),
+      .first_choice_class (choice_class[2*m]),
+      .service_valid      (service_valid[2*m +: 2]),
+      .service_output     (gnt_output[10*m +: 10]),
+      .service_class      (gnt_class[4*m +: 4]),
+      .service_fresh      (service_fresh[2*m +: 2]),
+      .arrival_valid      (arr_valid[2*m +: 2]),
+      .arrival_output     (arr_output[10*m +: 10]),
+      .arrival_class      (arr_class[4*m +: 4]),
+      .config_read        (config_read[m]),
+      .config_active      (config_active[m]),
+      .config_write       (config_write),
+      .config_field       (config_field),
+      .config_address     (config_address),
+      .config_data        (config_data),
+      .config_value       (config_value[m]),
+      .result_valid       (result_valid[2*m +: 2]),
+      .result_state       (result_state[m]),
+      .result_advance     (result_advance[m]),
+      .result_increment   (result_increment[m]),
+      .overflow           (overflow[m]),
+      .port_busy          (port_busy[m]),
+      .mem_ce             (memory_ce[m]),
+      .mem_we             (memory_we[m]),
+      .mem_addr           (memory_addr[m]),
+      .mem_wdata          (memory_wdata[m]),
+      .mem_rdata          (memory_rdata[m])
+    );
+  end
+
+  always_comb begin
+    mem0_ce = memory_ce[0];
+    mem0_we = memory_we[0];
+    mem0_addr = memory_addr[0];
+    mem0_wdata = memory_wdata[0];
+    mem1_ce = memory_ce[1];
+    mem1_we = memory_we[1];
+    mem1_addr = memory_addr[1];
+    mem1_wdata = memory_wdata[1];
+    memory_rdata[0] = mem0_rdata;
+    memory_rdata[1] = mem1_rdata;
+  end
+
+  // configuration
+  sch_config u_config (
+    .clk            (clk),
+    .rst_n          (rst_n),
+    .tile_id        (tile_id),
+    .tile_ready     (tile_ready),
+    .issue_phase    (phase[8]),
+    .finish_phase   (phase[11]),
+    .cfg_valid      (cfg_valid),
+    .cfg_write      (cfg_write),
+    .cfg_addr       (cfg_addr),
+    .cfg_wdata      (cfg_wdata),
+    .cfg_done       (cfg_done),
+    .cfg_rdata      (cfg_rdata),
+    .cfg_busy       (cfg_busy),
+    .cfg_take       (cfg_take),
+    .config_read    (config_read),
+    .config_active  (config_active),
+    .config_write   (config_write),
+    .config_field   (config_field),
+    .config_address (config_address),
+    .config_data    (config_data),
+    .config_value   (config_value)
+  );
+
+  // status
+  // The top stops the clock while tile_busy is low, so it also covers every output
+  // that must still fall and every event taken in this cycle.
+  always_comb begin
+    busy_next = !tile_ready || |row_busy || |port_busy || cfg_busy || cfg_take || cfg_done
+             || |req_valid || |acc_valid || tile_overflow || commit && |arr_valid;
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      tile_busy <= 1'b1;
+      tile_overflow <= 1'b0;
+    end else begin
+      tile_busy <= busy_next;
+      tile_overflow <= |overflow;
+    end
+  end
+
+  // scan chains are stitched after placement
+  assign scan_out = '0;
+
+  // invariants
+  step_nonzero : assert property (@(posedge clk) disable iff (!rst_n)
+    commit |-> slot_step != '0);
 
 endmodule

@@ -1,0 +1,139 @@
+// Accept tree of one input over the 32 outputs.
+// In A1 the tile matches every output's winner against this input and reduces the
+// grants in eight groups of four, which are registered. In A2 the eight group minima
+// give the accepted output and its key. The input ranks output j at j xor offset, with
+// offset = (p + i) mod 32, and the two sides of a node at level L differ first in rank
+// bit L - 1, so each node compares the lead with offset bit L - 1 below it.
+module sch_accept
+  import sch_pkg::*;
+(
+  input  logic                                clk,
+  input  logic                                rst_n,
+  input  logic [2:0]                          tile_id,
+  input  logic [1:0]                          input_index,
+  input  logic [4:0]                          slot_pointer,
+  input  logic [PORTS-1:0]                    win_valid,
+  input  logic [PORTS*5-1:0]                  win_input,
+  input  logic [PORTS-1:0][TAG_WIDTH-1:0]     leads,
+  input  logic                                accept_phase,
+  input  logic                                matched,
+  output logic                                accept_valid,
+  output logic [4:0]                          accept_output,
+  output logic [TAG_WIDTH-1:0]                accept_key
+);
+
+  localparam int GROUPS = 8;
+
+  // The rank bit is compared apart from the lead, so that it can arrive last.
+  function automatic logic right_wins(
+    input logic                 left_valid,
+    input logic [TAG_WIDTH-1:0] left_key,
+    input logic                 right_valid,
+    input logic [TAG_WIDTH-1:0] right_key,
+    input logic                 right_first
+  );
+    logic right_less;
+    right_less = right_key < left_key || right_key == left_key && right_first;
+    return right_valid && (!left_valid || right_less);
+  endfunction
+
+  logic [4:0]                          global_input;
+  logic [4:0]                          offset;
+  logic [PORTS-1:0]                    grant;
+  logic [15:0]                         level1_valid;
+  logic [15:0][TAG_WIDTH-1:0]          level1_key;
+  logic [15:0]                         level1_index;
+  logic [GROUPS-1:0]                   level2_valid;
+  logic [GROUPS-1:0][TAG_WIDTH-1:0]    level2_key;
+  logic [GROUPS-1:0][1:0]              level2_index;
+  logic [GROUPS-1:0]                   group_valid;
+  logic [GROUPS-1:0][TAG_WIDTH-1:0]    group_key;
+  logic [GROUPS-1:0][1:0]              group_index;
+  logic [3:0]                          level3_valid;
+  logic [3:0][TAG_WIDTH-1:0]           level3_key;
+  logic [3:0][2:0]                     level3_index;
+  logic [1:0]                          level4_valid;
+  logic [1:0][TAG_WIDTH-1:0]           level4_key;
+  logic [1:0][3:0]                     level4_index;
+  logic                                level5_valid;
+  logic [TAG_WIDTH-1:0]                level5_key;
+  logic [4:0]                          level5_index;
+
+  always_comb begin
+    global_input = {tile_id, input_index};
+  end
+
+  // The offset is registered one cycle ahead from the pointer, which holds still from
+  // phase 1 to phase 0 of the next slot, so that the rank bits are ready before the
+  // winners arrive.
+  always_ff @(posedge clk) begin
+    offset <= slot_pointer + global_input;
+  end
+
+  // grants (A1)
+  always_comb begin
+    for (int j = 0; j < PORTS; j++) begin
+      grant[j] = win_valid[j] && win_input[5*j +: 5] == global_input;
+    end
+  end
+
+  // first two levels (A1)
+  always_comb begin
+    logic right;
+    for (int n = 0; n < 16; n++) begin
+      right = right_wins(grant[2*n], leads[2*n], grant[2*n+1], leads[2*n+1], offset[0]);
+      level1_valid[n] = grant[2*n] || grant[2*n+1];
+      level1_key[n] = right ? leads[2*n+1] : leads[2*n];
+      level1_index[n] = right;
+    end
+    for (int n = 0; n < GROUPS; n++) begin
+      right = right_wins(level1_valid[2*n], level1_key[2*n], level1_valid[2*n+1], level1_key[2*n+1], offset[1]);
+      level2_valid[n] = level1_valid[2*n] || level1_valid[2*n+1];
+      level2_key[n] = right ? level1_key[2*n+1] : level1_key[2*n];
+      level2_index[n] = {right, right ? level1_index[2*n+1] : level1_index[2*n]};
+    end
+  end
+
+  // The group registers load in every cycle and are read only in A2, which always
+  // follows A1.
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      group_valid <= '0;
+    end else begin
+      group_valid <= level2_valid;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    group_key <= level2_key;
+    group_index <= level2_index;
+  end
+
+  // last three levels (A2)
+  always_comb begin
+    logic right;
+    for (int n = 0; n < 4; n++) begin
+      right = right_wins(group_valid[2*n], group_key[2*n], group_valid[2*n+1], group_key[2*n+1], offset[2]);
+      level3_valid[n] = group_valid[2*n] || group_valid[2*n+1];
+      level3_key[n] = right ? group_key[2*n+1] : group_key[2*n];
+      level3_index[n] = {right, right ? group_index[2*n+1] : group_index[2*n]};
+    end
+    for (int n = 0; n < 2; n++) begin
+      right = right_wins(level3_valid[2*n], level3_key[2*n], level3_valid[2*n+1], level3_key[2*n+1], offset[3]);
+      level4_valid[n] = level3_valid[2*n] || level3_valid[2*n+1];
+      level4_key[n] = right ? level3_key[2*n+1] : level3_key[2*n];
+      level4_index[n] = {right, right ? level3_index[2*n+1] : level3_index[2*n]};
+    end
+    right = right_wins(level4_valid[0], level4_key[0], level4_valid[1], level4_key[1], offset[4]);
+    level5_valid = level4_valid[0] || level4_valid[1];
+    level5_key = right ? level4_key[1] : level4_key[0];
+    level5_index = {right, right ? level4_index[1] : level4_index[0]};
+  end
+
+  always_comb begin
+    accept_valid = accept_phase && level5_valid && !matched;
+    accept_output = level5_index;
+    accept_key = level5_key;
+  end
+
+endmodule

@@ -1,0 +1,117 @@
+// Configuration engine: holds one request for this tile's inputs until it is done.
+// The request is carried out in the configuration slot of its input's SRAM, read in
+// phase 9 and written in phase 12. An increment write takes four slots, one for each
+// class word of the VOQ, starting with class 0.
+module sch_config
+  import sch_pkg::*;
+(
+  input  logic                                clk,
+  input  logic                                rst_n,
+  input  logic [2:0]                          tile_id,
+  input  logic                                tile_ready,
+  input  logic                                issue_phase,
+  input  logic                                finish_phase,
+
+  // configuration bus
+  input  logic                                cfg_valid,
+  input  logic                                cfg_write,
+  input  logic [CFG_ADDR_WIDTH-1:0]           cfg_addr,
+  input  logic [CFG_DATA_WIDTH-1:0]           cfg_wdata,
+  output logic                                cfg_done,
+  output logic [CFG_DATA_WIDTH-1:0]           cfg_rdata,
+  output logic                                cfg_busy,
+  output logic                                cfg_take,
+
+  // to the SRAM ports
+  output logic [1:0]                          config_read,
+  output logic [1:0]                          config_active,
+  output logic                                config_write,
+  output logic [1:0]                          config_field,
+  output logic [7:0]                          config_address,
+  output logic [CFG_DATA_WIDTH-1:0]           config_data,
+  input  logic [1:0][CFG_DATA_WIDTH-1:0]      config_value
+);
+
+  localparam logic [1:0] INCREMENT_FIELD = 2'd1;
+
+  logic [1:0]                          local_input;
+  logic [4:0]                          voq_output;
+  logic [1:0]                          voq_class;
+  logic [1:0]                          class_step;
+  logic                                issued;
+  logic                                finish;
+
+  // request
+  always_comb begin
+    cfg_take = cfg_valid && tile_ready && !cfg_busy && cfg_addr[13:11] == tile_id;
+  end
+
+  always_ff @(posedge clk) begin
+    if (cfg_take) begin
+      config_write <= cfg_write;
+      local_input <= cfg_addr[10:9];
+      voq_output <= cfg_addr[8:4];
+      voq_class <= cfg_addr[3:2];
+      config_field <= cfg_addr[1:0];
+      config_data <= cfg_wdata;
+    end
+  end
+
+  // slot of the access
+  always_comb begin
+    finish = finish_phase && issued && (!config_write || config_field != INCREMENT_FIELD || class_step == 2'd3);
+    for (int m = 0; m < 2; m++) begin
+      config_read[m] = issue_phase && cfg_busy && local_input[1] == 1'(m);
+      config_active[m] = issued && local_input[1] == 1'(m);
+    end
+    if (config_field == INCREMENT_FIELD) begin
+      config_address = {local_input[0], voq_output, class_step};
+    end else begin
+      config_address = {local_input[0], voq_output, voq_class};
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      cfg_busy <= 1'b0;
+      issued <= 1'b0;
+      class_step <= '0;
+    end else begin
+      if (cfg_take) begin
+        cfg_busy <= 1'b1;
+      end else if (finish) begin
+        cfg_busy <= 1'b0;
+      end
+      if (issue_phase) begin
+        issued <= cfg_busy;
+      end else if (finish_phase) begin
+        issued <= 1'b0;
+      end
+      if (finish) begin
+        class_step <= '0;
+      end else if (finish_phase && issued) begin
+        class_step <= class_step + 2'd1;
+      end
+    end
+  end
+
+  // answer
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      cfg_done <= 1'b0;
+      cfg_rdata <= '0;
+    end else begin
+      cfg_done <= finish;
+      if (finish && !config_write) begin
+        cfg_rdata <= config_value[local_input[1]];
+      end else begin
+        cfg_rdata <= '0;
+      end
+    end
+  end
+
+  // invariants
+  single_request : assert property (@(posedge clk) disable iff (!rst_n)
+    cfg_valid && cfg_addr[13:11] == tile_id |-> tile_ready && !cfg_busy);
+
+endmodule

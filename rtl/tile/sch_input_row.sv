@@ -1,0 +1,222 @@
+// One input of the tile: its 32 VOQs in four gated groups, its match and its grant.
+// The row keeps the accept of the current slot and, in phase 1 of the next, turns it
+// into the class choice and the grant to the top. A service's SRAM result leaves a
+// pending update, which the next commit folds into the lead of the served VOQ.
+module sch_input_row
+  import sch_pkg::*;
+(
+  input  logic                                clk,
+  input  logic                                rst_n,
+  input  logic                                test_mode,
+  input  logic                                commit,
+  input  logic [TAG_WIDTH-1:0]                step,
+
+  // arrival of this slot, valid in phase 1
+  input  logic                                arrival_valid,
+  input  logic [4:0]                          arrival_output,
+  input  logic [1:0]                          arrival_class,
+
+  // accept from the accept tree
+  input  logic                                accept_valid,
+  input  logic [4:0]                          accept_output,
+  input  logic [TAG_WIDTH-1:0]                accept_key,
+
+  // service result from the SRAM
+  input  logic                                result_valid,
+  input  logic [1:0]                          result_state,
+  input  logic                                result_advance,
+  input  logic [INCREMENT_WIDTH-1:0]          result_increment,
+
+  output logic [PORTS-1:0][TAG_WIDTH-1:0]     leads,
+  output logic [PORTS-1:0]                    backlogged,
+  output logic                                matched,
+
+  // grant and the service it starts
+  output logic                                gnt_valid,
+  output logic [4:0]                          gnt_output,
+  output logic [1:0]                          gnt_class,
+  output logic [1:0]                          choice_class,
+  output logic                                service_valid,
+  output logic                                service_fresh,
+
+  output logic                                row_busy
+);
+
+  localparam int GROUPS = PORTS / GROUP_VOQS;
+
+  logic                                row_clk;
+  logic [TAG_WIDTH-1:0]                accepted_key;
+  logic [TAG_WIDTH:0]                  accepted_difference;
+  logic                                pending_valid;
+  logic [4:0]                          pending_output;
+  logic [TAG_WIDTH:0]                  pending_value;
+  logic [TAG_WIDTH+1:0]                pending_difference;
+  logic [TAG_WIDTH-1:0]                pending_lead;
+  logic                                served_pending;
+  logic [TAG_WIDTH-1:0]                served_lead;
+  logic [PORTS-1:0][CLASSES-1:0][1:0]  backlog_state;
+  logic [PORTS-1:0][1:0]               class_pointer;
+  logic [PORTS-1:0]                    fresh;
+  logic [CLASSES-1:0][1:0]             chosen_states;
+  logic [1:0]                          chosen_pointer;
+  logic [1:0]                          candidate;
+  logic                                choice_found;
+  logic                                choice_fresh;
+  logic [GROUPS-1:0]                   lead_active;
+  logic [GROUPS-1:0]                   group_write;
+
+  // accept of the current slot
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      matched <= 1'b0;
+      gnt_output <= '0;
+    end else if (accept_valid) begin
+      matched <= 1'b1;
+      gnt_output <= accept_output;
+    end else if (commit) begin
+      matched <= 1'b0;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (accept_valid) begin
+      accepted_key <= accept_key;
+    end
+  end
+
+  // pending update less the step, saturated at both ends
+  always_comb begin
+    pending_difference = {1'b0, pending_value} - {2'b0, step};
+    if (pending_difference[TAG_WIDTH+1]) begin
+      pending_lead = '0;
+    end else if (pending_difference[TAG_WIDTH]) begin
+      pending_lead = '1;
+    end else begin
+      pending_lead = pending_difference[TAG_WIDTH-1:0];
+    end
+  end
+
+  // class choice for the grant
+  always_comb begin
+    chosen_states = backlog_state[gnt_output];
+    chosen_pointer = class_pointer[gnt_output];
+    choice_class = chosen_pointer;
+    choice_found = 1'b0;
+    for (int offset = 0; offset < CLASSES; offset++) begin
+      candidate = chosen_pointer + 2'(offset);
+      if (!choice_found && chosen_states[candidate] != BACKLOG_EMPTY) begin
+        choice_class = candidate;
+        choice_found = 1'b1;
+      end
+    end
+    choice_fresh = fresh[gnt_output] || choice_class != chosen_pointer;
+  end
+
+  // grant and service
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      gnt_valid <= 1'b0;
+      gnt_class <= '0;
+      service_valid <= 1'b0;
+      service_fresh <= 1'b0;
+    end else if (commit) begin
+      gnt_valid <= matched;
+      gnt_class <= choice_class;
+      service_valid <= matched;
+      service_fresh <= choice_fresh;
+    end else begin
+      gnt_valid <= 1'b0;
+      if (result_valid) begin
+        service_valid <= 1'b0;
+      end
+    end
+  end
+
+  // pending update from the service result
+  // The served VOQ's lead after the commit is formed here from its accepted key, which
+  // is its lead before the commit, so the row needs no read port on its 32 leads.
+  always_comb begin
+    served_pending = pending_valid && pending_output == gnt_output;
+    accepted_difference = {1'b0, accepted_key} - {1'b0, step};
+  end
+
+  always_ff @(posedge clk) begin
+    if (commit) begin
+      if (served_pending) begin
+        served_lead <= pending_lead;
+      end else if (accepted_difference[TAG_WIDTH]) begin
+        served_lead <= '0;
+      end else begin
+        served_lead <= accepted_difference[TAG_WIDTH-1:0];
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      pending_valid <= 1'b0;
+    end else if (result_valid) begin
+      pending_valid <= 1'b1;
+    end else if (commit) begin
+      pending_valid <= 1'b0;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (result_valid) begin
+      pending_output <= gnt_output;
+      pending_value <= {1'b0, served_lead} + {2'b0, result_increment};
+    end
+  end
+
+  // VOQ groups
+  sch_clock_gate u_row_gate (
+    .clk         (clk),
+    .enable      (!rst_n || |group_write),
+    .test_enable (test_mode),
+    .gated_clk   (row_clk)
+  );
+
+  for (genvar m = 0; m < GROUPS; m++) begin : g_group
+    sch_voq_group u_group (
+      .clk            (row_clk),
+      .rst_n          (rst_n),
+      .test_mode      (test_mode),
+      .group_index    (2'(m)),
+      .commit         (commit),
+      .step           (step),
+      .pending_valid  (pending_valid),
+      .pending_output (pending_output),
+      .pending_lead   (pending_lead),
+      .served         (commit && matched),
+      .service_output (gnt_output),
+      .service_class  (choice_class),
+      .arrival_valid  (arrival_valid),
+      .arrival_output (arrival_output),
+      .arrival_class  (arrival_class),
+      .result_valid   (result_valid),
+      .result_class   (gnt_class),
+      .result_state   (result_state),
+      .result_advance (result_advance),
+      .leads          (leads[GROUP_VOQS*m +: GROUP_VOQS]),
+      .backlog_state  (backlog_state[GROUP_VOQS*m +: GROUP_VOQS]),
+      .class_pointer  (class_pointer[GROUP_VOQS*m +: GROUP_VOQS]),
+      .fresh          (fresh[GROUP_VOQS*m +: GROUP_VOQS]),
+      .backlogged     (backlogged[GROUP_VOQS*m +: GROUP_VOQS]),
+      .lead_active    (lead_active[m]),
+      .group_write    (group_write[m])
+    );
+  end
+
+  always_comb begin
+    row_busy = |lead_active || |backlogged || pending_valid || matched || service_valid || gnt_valid;
+  end
+
+  // invariants
+  served_queue_backlogged : assert property (@(posedge clk) disable iff (!rst_n)
+    commit && matched |-> choice_found);
+
+  served_lead_matches : assert property (@(posedge clk) disable iff (!rst_n)
+    result_valid |-> served_lead == leads[gnt_output]);
+
+endmodule

@@ -1,0 +1,91 @@
+// Request trees: for every output, the smallest request {key, rank} of the tile's four
+// inputs. An input requests an output when it is unmatched and its VOQ is backlogged.
+// Output j ranks input i at i xor offset, with offset = (p + j) mod 32. The four local
+// inputs share the upper three rank bits, and at each node of the tree the two sides'
+// ranks first differ in the one bit that the node splits on, so each node compares the
+// lead with that rank bit below it. The winning input xor offset is the request's rank.
+module sch_request
+  import sch_pkg::*;
+(
+  input  logic                                           clk,
+  input  logic                                           rst_n,
+  input  logic [2:0]                                     tile_id,
+  input  logic [4:0]                                     pointer,
+  input  logic                                           request_phase,
+  input  logic [TILE_INPUTS-1:0][PORTS-1:0][TAG_WIDTH-1:0] leads,
+  input  logic [TILE_INPUTS-1:0][PORTS-1:0]              backlogged,
+  input  logic [TILE_INPUTS-1:0]                         matched,
+  output logic [PORTS-1:0]                               req_valid,
+  output logic [PORTS*TAG_WIDTH-1:0]                     req_key,
+  output logic [PORTS*RANK_WIDTH-1:0]                    req_rank
+);
+
+  // The rank bit is compared apart from the lead, so that it can arrive last.
+  function automatic logic right_wins(
+    input logic                 left_valid,
+    input logic [TAG_WIDTH-1:0] left_key,
+    input logic                 right_valid,
+    input logic [TAG_WIDTH-1:0] right_key,
+    input logic                 right_first
+  );
+    logic right_less;
+    right_less = right_key < left_key || right_key == left_key && right_first;
+    return right_valid && (!left_valid || right_less);
+  endfunction
+
+  logic [PORTS-1:0][RANK_WIDTH-1:0]                    offset;
+  logic [PORTS-1:0][TILE_INPUTS-1:0]                   candidate;
+  logic [PORTS-1:0][1:0]                               pair_valid;
+  logic [PORTS-1:0][1:0][TAG_WIDTH-1:0]                pair_key;
+  logic [PORTS-1:0][1:0]                               pair_index;
+  logic [PORTS-1:0]                                    best_valid;
+  logic [PORTS-1:0][TAG_WIDTH-1:0]                     best_key;
+  logic [PORTS-1:0][1:0]                               best_index;
+
+  // candidates
+  always_comb begin
+    for (int j = 0; j < PORTS; j++) begin
+      offset[j] = pointer + 5'(j);
+      for (int k = 0; k < TILE_INPUTS; k++) begin
+        candidate[j][k] = backlogged[k][j] && !matched[k];
+      end
+    end
+  end
+
+  // two levels per output
+  // Input 2n + 1 ranks below input 2n where offset bit 0 is set, and the pair of
+  // inputs 2 and 3 below that of 0 and 1 where offset bit 1 is set.
+  always_comb begin
+    for (int j = 0; j < PORTS; j++) begin
+      logic right;
+      for (int n = 0; n < 2; n++) begin
+        right = right_wins(candidate[j][2*n], leads[2*n][j], candidate[j][2*n+1], leads[2*n+1][j], offset[j][0]);
+        pair_valid[j][n] = candidate[j][2*n] || candidate[j][2*n+1];
+        pair_key[j][n] = right ? leads[2*n+1][j] : leads[2*n][j];
+        pair_index[j][n] = right;
+      end
+      right = right_wins(pair_valid[j][0], pair_key[j][0], pair_valid[j][1], pair_key[j][1], offset[j][1]);
+      best_valid[j] = pair_valid[j][0] || pair_valid[j][1];
+      best_key[j] = right ? pair_key[j][1] : pair_key[j][0];
+      best_index[j] = {right, right ? pair_index[j][1] : pair_index[j][0]};
+    end
+  end
+
+  // requests to the top
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      req_valid <= '0;
+    end else begin
+      req_valid <= request_phase ? best_valid : '0;
+    end
+  end
+
+  // Key and rank load in every cycle and are read only with req_valid.
+  always_ff @(posedge clk) begin
+    for (int j = 0; j < PORTS; j++) begin
+      req_key[TAG_WIDTH*j +: TAG_WIDTH] <= best_key[j];
+      req_rank[RANK_WIDTH*j +: RANK_WIDTH] <= {tile_id, best_index[j]} ^ offset[j];
+    end
+  end
+
+endmodule

@@ -1,0 +1,156 @@
+// Eight VOQs of one input, with their tag leads, class backlog states, class pointers
+// and fresh bits. The leads drop by the slot's step at the tag commit in phase 1, and
+// the backlog states take the previous slot's grant and this slot's arrival in the same
+// cycle. The SRAM result of a service later sets the served class, pointer and fresh bit.
+module sch_voq_group
+  import sch_pkg::*;
+(
+  input  logic                                clk,
+  input  logic                                rst_n,
+  input  logic                                test_mode,
+  input  logic [1:0]                          group_index,
+
+  // tag commit
+  input  logic                                commit,
+  input  logic [TAG_WIDTH-1:0]                step,
+  input  logic                                pending_valid,
+  input  logic [4:0]                          pending_output,
+  input  logic [TAG_WIDTH-1:0]                pending_lead,
+
+  // grant of the previous slot and arrival of this slot, both in phase 1
+  input  logic                                served,
+  input  logic [4:0]                          service_output,
+  input  logic [1:0]                          service_class,
+  input  logic                                arrival_valid,
+  input  logic [4:0]                          arrival_output,
+  input  logic [1:0]                          arrival_class,
+
+  // service result from the SRAM, for the VOQ at service_output
+  input  logic                                result_valid,
+  input  logic [1:0]                          result_class,
+  input  logic [1:0]                          result_state,
+  input  logic                                result_advance,
+
+  output logic [GROUP_VOQS-1:0][TAG_WIDTH-1:0]    leads,
+  output logic [GROUP_VOQS-1:0][CLASSES-1:0][1:0] backlog_state,
+  output logic [GROUP_VOQS-1:0][1:0]              class_pointer,
+  output logic [GROUP_VOQS-1:0]                   fresh,
+  output logic [GROUP_VOQS-1:0]                   backlogged,
+  output logic                                    lead_active,
+  output logic                                    group_write
+);
+
+  logic                                         lead_clk;
+  logic                                         state_clk;
+  logic                                         lead_enable;
+  logic                                         state_enable;
+  logic [GROUP_VOQS-1:0][4:0]                   voq_output;
+  logic [GROUP_VOQS-1:0]                        lead_nonzero;
+  logic [GROUP_VOQS-1:0]                        pending_hit;
+  logic [GROUP_VOQS-1:0][TAG_WIDTH:0]           lead_difference;
+  logic [GROUP_VOQS-1:0][TAG_WIDTH-1:0]         lead_next;
+  logic [GROUP_VOQS-1:0]                        service_hit;
+  logic [GROUP_VOQS-1:0]                        arrival_hit;
+  logic [GROUP_VOQS-1:0]                        result_hit;
+  logic [GROUP_VOQS-1:0][CLASSES-1:0][1:0]      after_service;
+  logic [GROUP_VOQS-1:0][CLASSES-1:0][1:0]      state_next;
+  logic [1:0]                                   pointer_next;
+
+  // lead commit
+  always_comb begin
+    for (int v = 0; v < GROUP_VOQS; v++) begin
+      voq_output[v] = {group_index, 3'(v)};
+      lead_nonzero[v] = |leads[v];
+      pending_hit[v] = pending_valid && pending_output == voq_output[v];
+      lead_difference[v] = {1'b0, leads[v]} - {1'b0, step};
+      if (pending_hit[v]) begin
+        lead_next[v] = pending_lead;
+      end else if (lead_difference[v][TAG_WIDTH]) begin
+        lead_next[v] = '0;
+      end else begin
+        lead_next[v] = lead_difference[v][TAG_WIDTH-1:0];
+      end
+    end
+  end
+
+  // backlog states
+  always_comb begin
+    for (int v = 0; v < GROUP_VOQS; v++) begin
+      service_hit[v] = served && service_output == voq_output[v];
+      arrival_hit[v] = arrival_valid && arrival_output == voq_output[v];
+      result_hit[v] = result_valid && service_output == voq_output[v];
+      backlogged[v] = |backlog_state[v];
+      for (int c = 0; c < CLASSES; c++) begin
+        after_service[v][c] = backlog_state[v][c];
+        if (service_hit[v] && service_class == 2'(c) && backlog_state[v][c] == BACKLOG_ONE) begin
+          after_service[v][c] = BACKLOG_EMPTY;
+        end
+        state_next[v][c] = after_service[v][c];
+        if (arrival_hit[v] && arrival_class == 2'(c)) begin
+          state_next[v][c] = (after_service[v][c] == BACKLOG_EMPTY) ? BACKLOG_ONE : BACKLOG_MANY;
+        end
+        if (result_hit[v] && result_class == 2'(c)) begin
+          state_next[v][c] = result_state;
+        end
+      end
+    end
+  end
+
+  always_comb begin
+    pointer_next = result_advance ? result_class + 2'd1 : result_class;
+  end
+
+  // group gates
+  // Leads and states have separate gates and no hold path. The lead gate opens only at
+  // the commit, where a zero lead without a pending update reloads as zero, and the
+  // state of a VOQ that no event addresses reloads as it was.
+  always_comb begin
+    lead_active = |lead_nonzero;
+    lead_enable = commit && (lead_active || |pending_hit);
+    state_enable = |service_hit || |arrival_hit || |result_hit;
+    group_write = lead_enable || state_enable;
+  end
+
+  sch_clock_gate u_lead_gate (
+    .clk         (clk),
+    .enable      (!rst_n || lead_enable),
+    .test_enable (test_mode),
+    .gated_clk   (lead_clk)
+  );
+
+  sch_clock_gate u_state_gate (
+    .clk         (clk),
+    .enable      (!rst_n || state_enable),
+    .test_enable (test_mode),
+    .gated_clk   (state_clk)
+  );
+
+  // leads
+  always_ff @(posedge lead_clk) begin
+    if (!rst_n) begin
+      leads <= '0;
+    end else begin
+      leads <= lead_next;
+    end
+  end
+
+  // states, pointers and fresh bits
+  // Fresh starts set, because the sweep leaves every credit at 0 and the first service
+  // of a class must load its quantum.
+  always_ff @(posedge state_clk) begin
+    if (!rst_n) begin
+      backlog_state <= {(GROUP_VOQS * CLASSES){BACKLOG_EMPTY}};
+      class_pointer <= '0;
+      fresh <= '1;
+    end else begin
+      backlog_state <= state_next;
+      for (int v = 0; v < GROUP_VOQS; v++) begin
+        if (result_hit[v]) begin
+          class_pointer[v] <= pointer_next;
+          fresh[v] <= result_advance;
+        end
+      end
+    end
+  end
+
+endmodule
