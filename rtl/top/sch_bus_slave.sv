@@ -1,0 +1,237 @@
+// AHB-Lite slave with ID, STATUS and the queue window on the configuration bus
+//
+// ID and STATUS answer without wait states. A queue-window access is checked, waits until
+// no tile is still busy with an earlier request (one from before a bus reset), then goes
+// out as a single cfg_valid pulse and holds hreadyout low until the addressed tile answers.
+// Every response output is a register, so a write's value can only be checked in its data
+// phase, and a refused queue write answers ERROR after one OKAY wait state. The cfg_*
+// fields change only when a request is issued and have no reset, because a request from
+// before a bus reset may still be running in its tile.
+module sch_bus_slave
+  import sch_pkg::*;
+(
+  input  logic                                clk,
+  input  logic                                reset_n,
+
+  // AHB-Lite
+  input  logic                                hsel,
+  input  logic [31:0]                         haddr,
+  input  logic [1:0]                          htrans,
+  input  logic                                hwrite,
+  input  logic [2:0]                          hsize,
+  input  logic                                hready,
+  input  logic [31:0]                         hwdata,
+  output logic                                hreadyout,
+  output logic                                hresp,
+  output logic [31:0]                         hrdata,
+
+  // scheduler status
+  input  logic                                ready,
+  input  logic                                ready_rise,
+  input  logic                                bist_done,
+  input  logic                                bist_fail,
+  input  logic [TILES-1:0]                    tile_overflow,
+
+  // configuration bus
+  output logic                                cfg_valid,
+  output logic                                cfg_write,
+  output logic [CFG_ADDR_WIDTH-1:0]           cfg_addr,
+  output logic [CFG_DATA_WIDTH-1:0]           cfg_wdata,
+  input  logic [TILES-1:0]                    cfg_done,
+  input  logic [TILES-1:0][CFG_DATA_WIDTH-1:0] cfg_rdata,
+  input  logic [TILES-1:0]                    cfg_busy
+);
+
+  localparam logic [31:0] ID = {16'h4453, 8'h01, 8'(TAG_WIDTH)};
+  localparam logic [1:0] FIELD_QUANTUM = 2'd0;
+
+  typedef enum logic [2:0] {
+    IDLE,
+    DATA_CHECK,
+    REQUEST,
+    RESPONSE,
+    ERROR
+  } state_t;
+
+  state_t                    state;
+  logic                      request_write;
+  logic [CFG_ADDR_WIDTH-1:0] request_addr;
+  logic [CFG_DATA_WIDTH-1:0] request_data;
+  logic                      status_write;
+  logic                      defaults;
+  logic [TILES-1:0]          overflow;
+
+  logic                      take;
+  logic                      queue;
+  logic                      id;
+  logic                      status;
+  logic                      refused;
+  logic                      value_ok;
+  logic                      issue;
+  logic                      done;
+  logic [CFG_DATA_WIDTH-1:0] response_data;
+  logic                      defaults_next;
+  logic [TILES-1:0]          overflow_next;
+  logic [31:0]               status_word;
+
+  // SEQ and NONSEQ differ only in bit 0, which the slave has no use for.
+  logic                      unused_htrans;
+
+  assign unused_htrans = htrans[0];
+
+  // address phase decode
+  assign take = hsel && hready && htrans[1];
+  assign queue = haddr[16];
+  assign id = !queue && haddr[15:2] == 14'd0;
+  assign status = !queue && haddr[15:2] == 14'd1;
+
+  // Fields 2 and 3 of the window (count and credit) are read-only.
+  always_comb begin
+    refused = 1'b0;
+    if (haddr[31:17] != 15'd0 || haddr[1:0] != 2'd0 || hsize != 3'd2) begin
+      refused = 1'b1;
+    end
+    if (!queue && !id && !status) begin
+      refused = 1'b1;
+    end
+    if (hwrite && (id || (queue && haddr[3]))) begin
+      refused = 1'b1;
+    end
+    if (queue && !ready) begin
+      refused = 1'b1;
+    end
+  end
+
+  // write values in the data phase
+  always_comb begin
+    if (request_addr[1:0] == FIELD_QUANTUM) begin
+      value_ok = hwdata[31:QUANTUM_WIDTH] == '0 && hwdata[QUANTUM_WIDTH-1:0] != '0;
+    end else begin
+      value_ok = hwdata[31:INCREMENT_WIDTH] == '0 && hwdata[INCREMENT_WIDTH-1:0] != '0;
+    end
+  end
+
+  // issue and answer
+  assign issue = state == REQUEST && ready && !(|cfg_busy);
+  assign done = cfg_done[cfg_addr[CFG_ADDR_WIDTH-1 -: 3]];
+
+  always_comb begin
+    response_data = '0;
+    for (int t = 0; t < TILES; t++) begin
+      response_data = response_data | cfg_rdata[t];
+    end
+  end
+
+  // transfer state
+  always_ff @(posedge clk) begin
+    if (!reset_n) begin
+      state <= IDLE;
+      hreadyout <= 1'b1;
+      hresp <= 1'b0;
+      cfg_valid <= 1'b0;
+      status_write <= 1'b0;
+    end else begin
+      cfg_valid <= 1'b0;
+      status_write <= 1'b0;
+      case (state)
+        IDLE: begin
+          hreadyout <= 1'b1;
+          hresp <= 1'b0;
+          if (take && refused) begin
+            state <= ERROR;
+            hreadyout <= 1'b0;
+            hresp <= 1'b1;
+          end else if (take && queue) begin
+            state <= hwrite ? DATA_CHECK : REQUEST;
+            hreadyout <= 1'b0;
+          end else if (take && hwrite) begin
+            status_write <= 1'b1;
+          end
+        end
+        DATA_CHECK: begin
+          if (value_ok) begin
+            state <= REQUEST;
+          end else begin
+            state <= ERROR;
+            hresp <= 1'b1;
+          end
+        end
+        REQUEST: begin
+          if (!ready) begin
+            state <= ERROR;
+            hresp <= 1'b1;
+          end else if (issue) begin
+            state <= RESPONSE;
+            cfg_valid <= 1'b1;
+          end
+        end
+        RESPONSE: begin
+          if (done) begin
+            state <= IDLE;
+            hreadyout <= 1'b1;
+          end else if (!ready) begin
+            state <= ERROR;
+            hresp <= 1'b1;
+          end
+        end
+        // first ERROR cycle, and the unused codes
+        default: begin
+          state <= IDLE;
+          hreadyout <= 1'b1;
+        end
+      endcase
+    end
+  end
+
+  // A refused access never reaches REQUEST, so the request fields load without the
+  // decode in their enables.
+  always_ff @(posedge clk) begin
+    if (state == IDLE && take) begin
+      request_write <= hwrite;
+      request_addr <= haddr[CFG_ADDR_WIDTH+1:2];
+    end
+    if (state == DATA_CHECK) begin
+      request_data <= hwdata[CFG_DATA_WIDTH-1:0];
+    end
+  end
+
+  // request fields, held for the tiles
+  always_ff @(posedge clk) begin
+    if (issue) begin
+      cfg_write <= request_write;
+      cfg_addr <= request_addr;
+      cfg_wdata <= request_data;
+    end
+  end
+
+  // STATUS, with the clear of a write in the same cycle already applied
+  assign defaults_next = ready_rise || (defaults && !(status_write && hwdata[1]));
+  assign overflow_next = tile_overflow | (overflow & ~({TILES{status_write}} & hwdata[8 +: TILES]));
+  assign status_word = {16'd0, overflow_next, 4'd0, bist_fail, bist_done, defaults_next, ready};
+
+  always_ff @(posedge clk) begin
+    if (!reset_n) begin
+      defaults <= 1'b0;
+      overflow <= '0;
+    end else begin
+      defaults <= defaults_next;
+      overflow <= overflow_next;
+    end
+  end
+
+  // read data
+  always_ff @(posedge clk) begin
+    if (!reset_n) begin
+      hrdata <= '0;
+    end else if (state == IDLE && take && !queue && !hwrite) begin
+      hrdata <= id ? ID : status_word;
+    end else if (state == RESPONSE && done) begin
+      hrdata <= {{(32-CFG_DATA_WIDTH){1'b0}}, response_data};
+    end
+  end
+
+  // protocol checks
+  assert property (@(posedge clk) disable iff (!reset_n) cfg_valid |=> !cfg_valid);
+  assert property (@(posedge clk) disable iff (!reset_n) hresp && !hreadyout |=> hresp && hreadyout);
+
+endmodule

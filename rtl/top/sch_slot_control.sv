@@ -1,0 +1,84 @@
+// Tile resets, readiness and the slot counters
+//
+// The tiles are held in reset by a register of their own while the scheduler is in
+// reset or BIST owns the SRAMs. Once every tile has finished its sweep we set ready and
+// start the phase counter in phase 15, so the first slot_sync comes right before slot 0.
+// The decoded phase flags are registered here, one cycle ahead, for the rest of the top.
+module sch_slot_control
+  import sch_pkg::*;
+(
+  input  logic                 clk,
+  input  logic                 reset_n,
+  input  logic                 bist_running,
+  input  logic [TILES-1:0]     tile_ready,
+
+  // tile resets, one register per tile on the free-running clock
+  output logic [TILES-1:0]     tile_reset_n,
+
+  output logic                 ready,
+  output logic                 ready_rise,
+
+  // broadcast to the tiles
+  output logic [3:0]           slot_phase,
+  output logic [4:0]           slot_pointer,
+  output logic                 slot_sync,
+
+  // phase flags for the top
+  output logic                 arrival_phase,
+  output logic                 root_phase,
+  output logic                 accept_phase,
+  output logic                 result_phase,
+  output logic                 step_phase
+);
+
+  logic       ready_next;
+  logic [3:0] phase_next;
+  logic       matching;
+
+  // tile resets
+  always_ff @(posedge clk) begin
+    tile_reset_n <= {TILES{reset_n && !bist_running}};
+  end
+
+  // A tile that still shows ready from before a short reset must not count, so ready
+  // waits until the tile resets have been released as well.
+  assign ready_next = reset_n && (&tile_reset_n) && (&tile_ready);
+  assign ready_rise = ready_next && !ready;
+
+  always_ff @(posedge clk) begin
+    ready <= ready_next;
+  end
+
+  // phase and pointer
+  assign phase_next = ready ? slot_phase + 4'd1 : 4'd15;
+
+  always_ff @(posedge clk) begin
+    slot_phase <= phase_next;
+    slot_sync <= ready_next && phase_next == 4'd15;
+  end
+
+  always_ff @(posedge clk) begin
+    if (!ready) begin
+      slot_pointer <= 5'd31;
+    end else if (slot_phase == 4'd0) begin
+      slot_pointer <= slot_pointer + 5'd1;
+    end
+  end
+
+  // Slot 0 has no earlier matching to finish, so accepts and results wait for the
+  // first root cycle.
+  always_ff @(posedge clk) begin
+    matching <= ready_next && (matching || root_phase);
+  end
+
+  // phase flags
+  always_ff @(posedge clk) begin
+    arrival_phase <= ready_next && phase_next == 4'd0;
+    root_phase <= ready_next && (phase_next == 4'd4 || phase_next == 4'd9 || phase_next == 4'd14);
+    accept_phase <= ready_next && matching
+                    && (phase_next == 4'd7 || phase_next == 4'd12 || phase_next == 4'd1);
+    result_phase <= ready_next && matching && phase_next == 4'd2;
+    step_phase <= ready_next && phase_next == 4'd5;
+  end
+
+endmodule
