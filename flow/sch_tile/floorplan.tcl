@@ -1,0 +1,43 @@
+# Tile outline from the netlist's cell area
+
+source [file join [file dirname [info script]] .. common scan.tcl]
+
+# The floorplan step repairs timing too, and sets no dont-use list of its own.
+set_dont_use $::env(DONT_USE_CELLS)
+
+set block [ord::get_db_block]
+set db [ord::get_db]
+set dbu [$block getDefUnits]
+
+set cell_area 0.0
+set scan_area 0.0
+foreach inst [$block getInsts] {
+  set master [$inst getMaster]
+  set area [expr { double([$master getWidth]) * [$master getHeight] / $dbu / $dbu }]
+  set cell_area [expr { $cell_area + $area }]
+  set twin [scan_twin_name [$master getName]]
+  if { $twin ne "" } {
+    set twin_master [$db findMaster $twin]
+    set twin_area [expr { double([$twin_master getWidth]) * [$twin_master getHeight] / $dbu / $dbu }]
+    set scan_area [expr { $scan_area + $twin_area - $area }]
+  }
+}
+
+# Repair adds about a tenth to the scan netlist, and the tile starts at 58% with that.
+set repair_share 0.10
+set utilization 0.58
+set aspect 1.3
+set core_area [expr { ($cell_area + $scan_area) * (1.0 + $repair_share) / $utilization }]
+
+# Width on the site grid, height on whole rail pairs, margin on both.
+set site_width 0.054
+set rail_pair 0.54
+set margin 1.08
+set width [expr { ceil(sqrt($core_area / $aspect) / $site_width) * $site_width }]
+set height [expr { ceil($width * $aspect / $rail_pair) * $rail_pair }]
+
+set ::env(CORE_AREA) [format "%.3f %.3f %.3f %.3f" $margin $margin [expr { $margin + $width }] [expr { $margin + $height }]]
+set ::env(DIE_AREA) [format "%.3f %.3f %.3f %.3f" 0 0 [expr { 2 * $margin + $width }] [expr { 2 * $margin + $height }]]
+
+utl::info FLW 9110 [format "outline: cells %.1f um2, scan %.1f um2, core %.2f x %.2f um, die %s" \
+  $cell_area $scan_area $width $height $::env(DIE_AREA)]
