@@ -201,6 +201,9 @@ chooses the class in cycle 1 of slot n+1:
    ``c + 1 mod 4`` and the fresh bit is set. Otherwise the pointer stays on c and the
    fresh bit is cleared.
 
+After reset every class pointer is 0 and every fresh bit is set, because the sweep
+leaves every credit at 0.
+
 Steps 3 and 4 happen in the service's SRAM operation. The grant to ingress carries
 the class c.
 
@@ -305,14 +308,16 @@ wrapper and opened by ``test_mode``:
   applies it in cycle 1 runs), and a configuration request addressed to the tile.
 * Input row. Every input's tag leads, backlog states and class pointers sit behind a
   gate that is open only in cycles in which one of them can change: the tag commit
-  (phase 1) when the row has a non-zero lead, a backlog or a pending update, and the
-  phases in which an arrival, a service or its SRAM result reaches the row.
-* Register group. Each row is split into four groups of eight VOQs with their own
-  gates, opened by the same events for the group's VOQs.
+  (phase 1) when the row has a non-zero lead or a pending update, and the phases in
+  which an arrival, a service or its SRAM result reaches the row.
+* Register group. Each row is split into four groups of eight VOQs. Each group has
+  one gate for its leads, opened at the commit, and one for its backlog states,
+  class pointers and fresh bits, opened by the events that reach the group's VOQs.
 
 ``tile_busy`` is high while any class queue of the tile is backlogged, any lead is
 non-zero, any pending update, SRAM operation or configuration request is
-outstanding, the sweep runs, or any request, accept or grant output is valid. The
+outstanding, the sweep runs, or any of its one-cycle outputs (request, accept,
+grant, ``cfg_done``, ``tile_overflow``) is about to be valid. The
 register takes the state that its edge creates, so an arrival or a configuration
 request that the tile takes in a cycle keeps the gate open from the next cycle on,
 after the top's one-cycle terms have gone. Its reset value is 1, because the sweep
