@@ -43,13 +43,24 @@
     "data": [],
     "seconds": 40,
     "plusargs": [
-      "+test=full"
+      "+test=full",
+      "+test=load30",
+      "+test=idle",
+      "+test=weights",
+      "+test=wrap",
+      "+test=fabric_reset",
+      "+test=bus_reset",
+      "+test=bist",
+      "+test=config",
+      "+test=same_word",
+      "+test=random +seed=1"
     ]
   },
   "spec": "doc/spec.rst",
   "model": "model/sch_model_pkg.sv",
   "macros": [
-    "fakeram7_256x32"
+    "fakeram7_256x32",
+    "sch_tile"
   ],
   "platform": "asap7",
   "flow": {

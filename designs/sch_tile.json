@@ -44,7 +44,17 @@
     "seconds": 40,
     "instance": "dut.u_tile_0",
     "plusargs": [
-      "+test=full"
+      "+test=full",
+      "+test=load30",
+      "+test=idle",
+      "+test=weights",
+      "+test=wrap",
+      "+test=fabric_reset",
+      "+test=bus_reset",
+      "+test=bist",
+      "+test=config",
+      "+test=same_word",
+      "+test=random +seed=1"
     ]
   },
   "spec": "doc/spec.rst",

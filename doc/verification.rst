@@ -1,0 +1,202 @@
+Desna-SCH verification
+======================
+
+The scheduler is verified at the top level, through the ports of ``desna_sch`` only,
+against a slot-accurate reference model written from *Desna-SCH specification* and
+*Desna-SCH interface*. The testbench drives arrivals, resets, BIST and the AHB-Lite
+port, and compares every grant, crossbar setting, ``slot_sync``, STATUS and register
+read with the model, slot by slot. It stops at the first mismatch with a message that
+names the slot, the port and both values, followed by ``BENCH FAIL``. A run that
+completes prints ``BENCH PASS`` as its last line.
+
+Reference model
+---------------
+
+The model is the class ``sch_model`` in the package ``sch_model_pkg``. It keeps what
+the specification defines, not what the hardware stores:
+
+* a 64-bit finish tag per VOQ and the shared 64-bit virtual time G, following the
+  rules of the section *Tags and virtual time*. The key of a VOQ is computed as
+  ``min(max(T - G, 0), 2^W - 1)`` in every slot, G steps by ``max(1, m)`` with m the
+  smallest backlogged key, and a tag is lowered to ``G + 2^W - 1`` when it becomes
+  visible, so the bench checks the lead arithmetic of the hardware instead of
+  repeating it,
+* the exact count, credit, quantum and increment of every class queue, which are the
+  SRAM word fields that register reads return,
+* the class pointer and fresh bit of every VOQ, and the weighted round robin of the
+  section *Class queues and weighted round robin*,
+* the three request-grant-accept iterations with the rotating tie break of the
+  section *Matching*.
+
+One call evaluates one slot in the order the hardware does it: the services of the
+previous slot's grants, then the slot's arrivals, then the pointer updates, the
+matching, the virtual-time step, the tag updates and the class choice for the slot's
+grants. Configuration accesses are applied between slots, after the services and
+arrivals of the slot in which the tile carried them out.
+
+The model also checks that every pending update stays below ``2^(W+1)`` and that a
+service never finds its class queue empty. A violation fails the run.
+
+Testbench
+---------
+
+The bench samples every pin at the rising edge of ``clk``, so it sees exactly what
+the scheduler captures. Arrivals change just after that edge, and every other input
+at the falling edge, so that the arrival stimulus never races with the test sequence
+and every simulator sees the same values. The clock period is
+taken from ``+period_ns``. Both resets are asserted and released at a random point of
+the clock cycle, never on an edge, and the scan inputs, ``test_mode`` and ``scan_en``
+are held at 0.
+
+Slots are framed from the pins. The first ``slot_sync`` after a fabric reset marks
+slot 0, and from then on the bench expects ``slot_sync`` in phase 15 of every slot.
+Arrivals are driven in cycle 0 only. In the ``load30``, ``fabric_reset`` and
+``random`` runs the other cycles, and the cycles of the sweep, carry random arrival
+values that the scheduler must ignore.
+
+Each ``xbar_load`` is paired with the oldest slot still waiting for its grants. It
+must come exactly 19 cycles after that slot's cycle 0, and ``gnt_valid`` and
+``xbar_valid`` must be low in every other cycle. The grants and crossbar settings of
+the slot are then compared with the model, lane by lane, ignoring the data of
+invalid lanes.
+
+Register accesses
+~~~~~~~~~~~~~~~~~
+
+The bench has one AHB-Lite master, which makes one transfer at a time. ID and STATUS
+accesses must complete without wait states. A queue-window access must complete
+within 24 wait states, or 72 for an increment write, except for the first access
+after a bus reset. The interface gives about 22 and about 70, so the bench allows
+two cycles more. An ERROR must be the two-cycle response.
+
+The slot in which a tile carried out a queue-window access is not visible at the
+pins, so the bench derives it from the cycle in which the access completed. The
+configuration read of a slot is in phase 9, so a completion in phases 10 to 15
+belongs to the same slot and a completion in phases 0 to 9 to the slot before. An
+increment write covers that slot and the three before it, one class word each,
+starting with class 0. While an access is still waiting, the model does not run past
+the slot in which the access started, so the expected grants of later slots are
+computed once the access has been placed.
+
+STATUS accesses start in phase 0 of a slot while slots run. The overflow bits must
+then show every drop of the slots before, and none of the current slot.
+
+Resets and BIST
+~~~~~~~~~~~~~~~
+
+Nothing is judged until both resets have been seen asserted, because a gate-level
+run starts from a random state. From the fourth cycle after ``rst_n`` falls, and until
+the next slot 0, ``slot_sync``, ``xbar_load``, ``gnt_valid`` and ``xbar_valid`` must
+be low. Slot 0 must start no earlier than 256 cycles after ``rst_n`` rises, or after
+the SRAMs were freed by BIST if a BIST run was active at the release, and no later
+than 64 cycles after the sweep. From the fourth cycle of a bus reset ``hreadyout``
+must be high. The first transfer after a bus reset is driven in the fourth cycle
+after the pin rises.
+
+A ``bist_start`` edge starts a run only while the scheduler is in reset and no run is
+active. ``bist_done`` must rise at least 2,560 cycles and at most 2,624 cycles after
+the start, with ``bist_fail`` low, and stay high until the next run or a bus reset.
+Before any run, and after a bus reset, both must be low.
+
+Runs
+----
+
+There are eleven runs, each selected by ``+test=NAME``. The sleeping tile is tested
+inside ``same_word``, because filling a class queue to 8,191 cells takes more than
+8,191 slots in which only tile 1 is busy. ``+seed=N`` changes the random traffic of any
+run, and the bench uses its own random number generator so that every simulator sees
+the same stimulus.
+
+===============  ========================================================  ====================================================
+Run              Stimulus                                                  Checked besides the slot-by-slot comparison
+===============  ========================================================  ====================================================
+full             every input sends one cell per slot, first to a window    ``match_interval_cycles`` and
+                 of 8 outputs that moves every 4 slots (64 slots, to       ``grant_latency_cycles``, printed as figures
+                 build backlog to many outputs), then to any output and
+                 class for 192 slots
+load30           30% Bernoulli arrivals per input, uniform outputs and     arrivals outside cycle 0 are ignored
+                 classes, random values on the arrival pins in other
+                 cycles, 200 slots
+idle             no arrivals for 120 slots after reset                     ID, STATUS, no grants
+weights          the specification's worked example on the model alone;    the example's pattern (1, 1, 2, 2, then 2:1, leads
+                 input 0 with VOQs at increments 32 and 64, backlogged     up to 128); 124 to                                  
+                 behind four competitors and then alone for 192 slots;     132 of 192 grants at increment 32 with both VOQs
+                 inputs 8, 13, 18 and 27 at increments 4, 4, 4 and 32      backlogged throughout; shares within 0.02 of
+                 on output 7 for 256 slots                                 0.32, 0.32, 0.32 and 0.04
+wrap             32 VOQs at increments 1 and 2,047 with 80% load, an       leads at the limit ``2^W - 1`` against the model,
+                 uncontested VOQ at 2,047 for 60 slots and then a          no pending update reaches ``2^(W+1)``
+                 contender at 1 for 400 slots                            
+fabric_reset     ``rst_n`` in mid-traffic, while a queue write waits, and  outputs quiet, ERROR during reset and sweep then
+                 as a one-cycle pulse in phase 2; arrivals in slot 0       OKAY, STATUS.ready and STATUS.defaults, quanta and
+                                                                           increments back to defaults
+bus_reset        ``hresetn`` 3 cycles into a quantum write, 20 cycles      the first read after release returns the written
+                 into an increment write, and 0, 1, 2, 5, 9 and 14         value; writes reset 2 or more cycles in must land;
+                 cycles into quantum writes; a transfer offered during     the increment is used by all four classes; the
+                 the reset                                                 offered transfer is not taken; other queues unchanged
+bist             BIST with ``rst_n`` low, a second start during the run,   ``bist_done`` timing, ``bist_fail`` low, STATUS bits;
+                 a start while slots run, a run released early, a run      the sweep waits for BIST; defaults after every sweep
+                 stopped by ``hresetn``
+config           ID and STATUS accesses, W1C, unmapped addresses, address  ERROR and OKAY as the register map gives; read-back
+                 bits 31:17, ``hsize`` 0, 1 and 3, out-of-range values,    of quanta and increments; the increment read returns
+                 writes to ID, count and credit, IDLE, BUSY, SEQ and       class 0's word; weighted round robin on a
+                 unselected transfers; quanta 3, 1, 2, 15 on a backlogged  backlogged VOQ; count and credit reads mid-traffic
+                 VOQ with reads and writes mid-traffic
+same_word        two single cells of tile 0 to output 5; one class queue   both single cells granted; count and credit of a
+                 with an arrival in every slot and served in every slot,   queue served and fed in the same slot;
+                 with reads and quantum and increment writes; tile 2       STATUS.overflow of tile 1 set, the count stays at
+                 builds large leads and goes idle; the queue at increment  8,191, W1C clears the bit; tile 2 was idle for
+                 2,047 behind a contender at 1 until its count reaches     more than ``2^W`` slots and input 6 is backlogged
+                 8,191 and one more arrival is dropped; then a 20-slot     when the burst starts
+                 burst from tile 2 against input 6
+random           random loads, output sets and classes per epoch, quantum  as the model predicts
+                 and increment writes, reads, STATUS and refused writes
+                 mid-traffic, random arrival values outside cycle 0
+===============  ========================================================  ====================================================
+
+Figures
+-------
+
+The ``full`` run measures both figures at the pins. ``grant_latency_cycles`` is the
+largest distance from a slot's cycle 0 to its ``xbar_load``, and
+``match_interval_cycles`` is the largest distance between two ``xbar_load`` cycles
+whose slots gave at least one grant. The specification's limits are 26 and 16.
+
+Readings of the specification
+-----------------------------
+
+Where the specification leaves room, the model takes these readings:
+
+* After a sweep every class pointer is 0 and every fresh bit is set, so the first
+  service of a class starts a new turn.
+* In step 4 of the weighted round robin, "the class queue is now empty" counts the
+  arrival of the same slot to that class queue, as the backlog state does.
+* The class choice for the grants of slot n sees the backlog of slot n (the grants
+  of slot n-1 and the arrivals of slot n), not the arrivals of slot n+1.
+* ID reads ``0x4453_010C`` at W = 12: WW is the tag width as a hexadecimal byte.
+* Tags are lowered to ``G + 2^W - 1`` after G has stepped for the slot in which they
+  become visible.
+* The increment write takes four consecutive configuration slots, and a read
+  returns the state after the services and arrivals of its own slot.
+* A queue-window write whose data phase has seen 2 or more cycles before
+  ``hresetn`` falls has reached its tile and must land. With ``hresetn`` falling in
+  the address phase or the first data cycle, either outcome is accepted and the
+  model follows the value read back.
+* A value is checked for range on the whole of ``hwdata``. The bench writes no value
+  with bits set above the field.
+
+Not covered
+-----------
+
+* Scan shift and capture, and leaving ``test_mode`` (the bench holds the test inputs
+  at 0).
+* A BIST run that finds a fault: no faulty SRAM model exists, so ``bist_fail`` is
+  only seen low.
+* Clock gating is checked only through its effect on the results. The bench cannot
+  see whether a tile has stopped.
+* Reset effects on ``STATUS.overflow`` and ``STATUS.defaults``, which the
+  specification does not give. The bench clears ``STATUS.defaults`` before the bus
+  resets, and sets an overflow bit only in ``same_word``, where it is cleared again.
+* Pipelined AHB-Lite transfers (an address phase during a data phase), ``hprot``,
+  ``hburst`` and ``hmastlock`` values other than one setting, and unaligned
+  addresses.
+* Metastability at the reset synchronizers, and timing, which the sign-off covers.

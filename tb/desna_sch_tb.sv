@@ -1,0 +1,1612 @@
+// Self-checking testbench of desna_sch against the reference model
+module desna_sch_tb;
+
+  timeunit 1ns;
+  timeprecision 1ps;
+
+  import sch_pkg::*;
+  import sch_model_pkg::*;
+
+  localparam int SWEEP_CYCLES = 256;
+  localparam int BIST_CYCLES = 2560;
+  localparam int GRANT_CYCLE = 19;
+  localparam logic [31:0] ID_VALUE = 32'h4453_0100 | TAG_WIDTH;
+  localparam logic [31:0] STATUS_ADDRESS = 32'h4;
+  localparam logic [1:0] IDLE = 2'd0, BUSY = 2'd1, NONSEQ = 2'd2, SEQ = 2'd3;
+  localparam int QUANTUM = 0, INCREMENT = 1, COUNT = 2, CREDIT = 3;
+  localparam int NO_LIMIT = 32'h7fff_ffff;
+
+  // pins
+  logic              clk = 1'b0;
+  logic              rst_n;
+  logic              hresetn;
+  logic [31:0]       arr_valid;
+  logic [159:0]      arr_output;
+  logic [63:0]       arr_class;
+  logic              slot_sync;
+  logic [31:0]       gnt_valid;
+  logic [159:0]      gnt_output;
+  logic [63:0]       gnt_class;
+  logic [31:0]       xbar_valid;
+  logic [159:0]      xbar_input;
+  logic              xbar_load;
+  logic              hsel;
+  logic [31:0]       haddr;
+  logic [1:0]        htrans;
+  logic              hwrite;
+  logic [2:0]        hsize;
+  logic [2:0]        hburst;
+  logic [3:0]        hprot;
+  logic              hmastlock;
+  logic              hready;
+  logic [31:0]       hwdata;
+  logic              hreadyout;
+  logic              hresp;
+  logic [31:0]       hrdata;
+  logic              test_mode;
+  logic              scan_en;
+  logic [17:0]       scan_in;
+  logic [17:0]       scan_out;
+  logic              bist_start;
+  logic              bist_done;
+  logic              bist_fail;
+
+  desna_sch dut (
+    .clk        (clk),
+    .rst_n      (rst_n),
+    .hresetn    (hresetn),
+    .arr_valid  (arr_valid),
+    .arr_output (arr_output),
+    .arr_class  (arr_class),
+    .slot_sync  (slot_sync),
+    .gnt_valid  (gnt_valid),
+    .gnt_output (gnt_output),
+    .gnt_class  (gnt_class),
+    .xbar_valid (xbar_valid),
+    .xbar_input (xbar_input),
+    .xbar_load  (xbar_load),
+    .hsel       (hsel),
+    .haddr      (haddr),
+    .htrans     (htrans),
+    .hwrite     (hwrite),
+    .hsize      (hsize),
+    .hburst     (hburst),
+    .hprot      (hprot),
+    .hmastlock  (hmastlock),
+    .hready     (hready),
+    .hwdata     (hwdata),
+    .hreadyout  (hreadyout),
+    .hresp      (hresp),
+    .hrdata     (hrdata),
+    .test_mode  (test_mode),
+    .scan_en    (scan_en),
+    .scan_in    (scan_in),
+    .scan_out   (scan_out),
+    .bist_start (bist_start),
+    .bist_done  (bist_done),
+    .bist_fail  (bist_fail)
+  );
+
+  // single slave, so the bus ready is the slave's own
+  assign hready = hreadyout;
+
+  // clock
+  real period_ns = 1.111;
+
+  initial begin
+    real high_ns;
+    void'($value$plusargs("period_ns=%f", period_ns));
+    high_ns = $floor(period_ns * 500.0) / 1000.0;
+    forever begin
+      #(high_ns) clk = 1'b1;
+      #(period_ns - high_ns) clk = 1'b0;
+    end
+  end
+
+  // run selection
+  string  test_name = "full";
+  int     seed = 1;
+  bit     verbose = 0;
+  longint watchdog_cycles = 400000;
+
+  // Random numbers, the same in every simulator. The arrival driver has a stream of
+  // its own, because it runs at the same edge as the test sequence.
+  longint unsigned random_state = 64'h9e37_79b9_7f4a_7c15;
+  longint unsigned traffic_state = 64'h2545_f491_4f6c_dd1d;
+
+  function automatic int unsigned next_random(inout longint unsigned state);
+    state ^= state << 13;
+    state ^= state >> 7;
+    state ^= state << 17;
+    return state[47:16];
+  endfunction
+
+  function automatic int unsigned random32();
+    return next_random(random_state);
+  endfunction
+
+  function automatic int random_below(int limit);
+    return int'(random32() % limit);
+  endfunction
+
+  function automatic bit random_chance(real probability);
+    return (real'(random32()) / 4294967296.0) < probability;
+  endfunction
+
+  function automatic int unsigned traffic32();
+    return next_random(traffic_state);
+  endfunction
+
+  function automatic int pick_bit(logic [31:0] mask);
+    int chosen = -1;
+    int seen = 0;
+    for (int k = 0; k < 32; k++)
+      if (mask[k]) begin
+        seen++;
+        if (traffic32() % seen == 0) chosen = k;
+      end
+    return chosen;
+  endfunction
+
+  function automatic longint floor_div(longint value, longint divisor);
+    longint quotient = value / divisor;
+    if (value % divisor != 0 && value < 0) quotient--;
+    return quotient;
+  endfunction
+
+  // ------------------------------------------------------------------------
+  // Cycle state, updated by the monitor at every rising edge
+
+  longint cycle = 0;
+  bit     fabric_in_reset = 0;
+  bit     fabric_reset_seen = 0;
+  longint fabric_low_cycle = 0;
+  longint fabric_high_cycle = 0;
+  bit     bus_in_reset = 0;
+  bit     bus_reset_seen = 0;
+  longint bus_low_cycle = 0;
+  longint bus_high_cycle = 0;
+
+  bit     running = 0;
+  longint slot0_cycle = 0;
+  int     now_slot = -1;
+  int     now_phase = -1;
+
+  // what the pins held in the cycle that just ended
+  longint      seen_cycle;
+  logic        seen_rst_n, seen_hresetn, seen_slot_sync, seen_xbar_load;
+  logic [31:0] seen_gnt_valid, seen_xbar_valid;
+  logic [159:0] seen_gnt_output, seen_xbar_input;
+  logic [63:0] seen_gnt_class;
+  logic [31:0] seen_arr_valid;
+  logic [159:0] seen_arr_output;
+  logic [63:0] seen_arr_class;
+  logic        seen_hreadyout, seen_hresp;
+  logic [31:0] seen_hrdata;
+  logic        seen_bist_start, seen_bist_done, seen_bist_fail;
+  logic        last_bist_start = 1'b0;
+
+  // failure: only the first is reported, and the run then ends with no pass line
+  bit failed = 0;
+
+  function automatic void fail(string message);
+    if (failed) return;
+    failed = 1;
+    $display("[%0t] cycle %0d: %s", $time, cycle, message);
+    $display("BENCH FAIL");
+    $finish;
+  endfunction
+
+  // ------------------------------------------------------------------------
+  // Model and its comparisons
+
+  sch_model model;
+
+  typedef struct packed {
+    logic [PORTS-1:0]   valid;
+    logic [PORTS*5-1:0] destination;
+    logic [PORTS*2-1:0] traffic_class;
+  } arrival_pins_t;
+
+  arrival_pins_t arrivals_by_slot[int];
+  int            last_arrival_slot = -1;
+  slot_pins_t    expected_pins[int];
+  slot_pins_t    observed_pins[int];
+  longint        compared_slots = 0;
+  longint        compared_grants = 0;
+
+  // configuration operations seen at the bus, placed into slots by their completion
+  typedef enum int {OP_QUANTUM, OP_INCREMENT, OP_READ} op_kind_t;
+
+  typedef struct {
+    op_kind_t kind;
+    int       index;
+    int       value;
+    longint   done_cycle;
+    int       fixed_slot;
+    int       pieces;
+  } config_op_t;
+
+  config_op_t config_ops[$];
+
+  // the bus access in flight and one abandoned by a bus reset hold the model back
+  bit bus_busy = 0;
+  int bus_issue_slot = 0;
+  bit abandoned_busy = 0;
+  int abandoned_slot = 0;
+
+  // the first queue access after a bus reset may wait for an older request
+  bit bus_drain = 0;
+
+  // STATUS checks that need the model to have reached a slot
+  typedef struct {
+    int          slot;
+    logic [7:0]  overflow;
+    int          clear_slot [TILES];
+  } status_check_t;
+
+  status_check_t status_checks[$];
+  int            overflow_events[TILES][$];
+  int            overflow_clear_slot[TILES] = '{default: 0};
+  bit            status_defaults = 0;
+
+  // grant counts over a window of slots, and VOQs that must stay backlogged in it
+  int grant_tally[PORTS][PORTS];
+  int tally_first = NO_LIMIT;
+  int tally_last = -1;
+  int watch_input[$];
+  int watch_output[$];
+  bit watch_failed = 0;
+  string watch_message;
+
+  // figures
+  longint cycle0_queue[$];
+  longint last_match_cycle = -1;
+  longint max_match_interval = 0;
+  longint max_grant_latency = 0;
+
+  function automatic int config_op_slot(config_op_t op);
+    longint relative;
+    longint slot;
+    longint phase;
+    if (op.fixed_slot != NO_LIMIT) return op.fixed_slot;
+    relative = op.done_cycle - slot0_cycle;
+    slot = floor_div(relative, SLOT_CYCLES);
+    phase = relative - slot * SLOT_CYCLES;
+    // The configuration read is in phase 9, so a completion in phases 10 to 15
+    // belongs to its own slot and one in phases 0 to 9 to the slot before.
+    return int'(phase >= 10 ? slot : slot - 1);
+  endfunction
+
+  function automatic void apply_config_ops(int last_slot);
+    while (config_ops.size() > 0) begin
+      config_op_t op = config_ops[0];
+      int slot = config_op_slot(op);
+      queue_address_t address = decode_address(op.index);
+      if (op.kind == OP_INCREMENT) begin
+        while (op.pieces < CLASSES && slot - 3 + op.pieces <= last_slot) begin
+          model.write_increment_word(address.input_port, address.output_port, op.pieces, op.value);
+          op.pieces++;
+        end
+        config_ops[0] = op;
+        if (op.pieces < CLASSES) break;
+      end else begin
+        if (slot > last_slot) break;
+        if (op.kind == OP_QUANTUM) begin
+          model.write_quantum(address.input_port, address.output_port, address.traffic_class, op.value);
+        end else begin
+          int expected = model.read_field(op.index);
+          if (op.value != expected)
+            fail($sformatf("register read in slot %0d of queue (%0d, %0d, %0d) field %0d: expected %0d, read %0d",
+                           slot, address.input_port, address.output_port, address.traffic_class,
+                           address.field, expected, op.value));
+        end
+      end
+      void'(config_ops.pop_front());
+    end
+  endfunction
+
+  function automatic string describe_difference(int slot, slot_pins_t expected, slot_pins_t observed);
+    string text = $sformatf("slot %0d:", slot);
+    for (int i = 0; i < PORTS; i++) begin
+      if (expected.gnt_valid[i] != observed.gnt_valid[i] ||
+          expected.gnt_output[5*i +: 5] != observed.gnt_output[5*i +: 5] ||
+          expected.gnt_class[2*i +: 2] != observed.gnt_class[2*i +: 2])
+        text = {text, $sformatf(" grant of input %0d expected %s, seen %s;", i,
+                expected.gnt_valid[i] ? $sformatf("output %0d class %0d", expected.gnt_output[5*i +: 5], expected.gnt_class[2*i +: 2]) : "none",
+                observed.gnt_valid[i] ? $sformatf("output %0d class %0d", observed.gnt_output[5*i +: 5], observed.gnt_class[2*i +: 2]) : "none")};
+      if (expected.xbar_valid[i] != observed.xbar_valid[i] ||
+          expected.xbar_input[5*i +: 5] != observed.xbar_input[5*i +: 5])
+        text = {text, $sformatf(" crossbar of output %0d expected %s, seen %s;", i,
+                expected.xbar_valid[i] ? $sformatf("input %0d", expected.xbar_input[5*i +: 5]) : "none",
+                observed.xbar_valid[i] ? $sformatf("input %0d", observed.xbar_input[5*i +: 5]) : "none")};
+    end
+    return text;
+  endfunction
+
+  function automatic void compare_slot(int slot);
+    slot_pins_t expected = expected_pins[slot];
+    slot_pins_t observed = observed_pins[slot];
+    if (observed !== expected) fail(describe_difference(slot, expected, observed));
+    compared_slots++;
+    for (int i = 0; i < PORTS; i++)
+      if (observed.gnt_valid[i]) begin
+        compared_grants++;
+        if (slot >= tally_first && slot <= tally_last) grant_tally[i][observed.gnt_output[5*i +: 5]]++;
+      end
+    expected_pins.delete(slot);
+    observed_pins.delete(slot);
+  endfunction
+
+  function automatic void check_status_overflow();
+    while (status_checks.size() > 0 && status_checks[0].slot <= model.slot) begin
+      status_check_t check = status_checks.pop_front();
+      for (int t = 0; t < TILES; t++) begin
+        bit expected = 0;
+        for (int k = 0; k < overflow_events[t].size(); k++)
+          if (overflow_events[t][k] >= check.clear_slot[t] && overflow_events[t][k] < check.slot) expected = 1;
+        if (check.overflow[t] !== expected)
+          fail($sformatf("STATUS read in slot %0d: overflow bit of tile %0d is %b, expected %b", check.slot, t, check.overflow[t], expected));
+      end
+    end
+  endfunction
+
+  // Runs the model over every slot whose arrivals are known and whose earlier
+  // configuration accesses have all been placed.
+  function automatic void evaluate_model();
+    int limit = NO_LIMIT;
+    if (!running) return;
+    if (bus_busy && bus_issue_slot < limit) limit = bus_issue_slot;
+    if (abandoned_busy && abandoned_slot < limit) limit = abandoned_slot;
+    while (model.slot <= last_arrival_slot && model.slot <= limit) begin
+      int slot = model.slot;
+      arrival_t lanes[PORTS];
+      arrival_pins_t pins = arrivals_by_slot[slot];
+      slot_pins_t expected;
+      bit [TILES-1:0] dropped;
+      apply_config_ops(slot - 1);
+      for (int i = 0; i < PORTS; i++) begin
+        lanes[i].valid = pins.valid[i];
+        lanes[i].destination = pins.destination[5*i +: 5];
+        lanes[i].traffic_class = pins.traffic_class[2*i +: 2];
+      end
+      dropped = model.run_slot(lanes, expected);
+      if (model.errors.size() > 0) fail(model.errors[0]);
+      for (int t = 0; t < TILES; t++)
+        if (dropped[t]) overflow_events[t].push_back(slot);
+      if (slot >= tally_first && slot <= tally_last)
+        foreach (watch_input[k])
+          if (!model.backlogged(watch_input[k], watch_output[k]) && !watch_failed) begin
+            watch_failed = 1;
+            watch_message = $sformatf("VOQ (%0d, %0d) ran empty in slot %0d", watch_input[k], watch_output[k], slot);
+          end
+      arrivals_by_slot.delete(slot);
+      expected_pins[slot] = expected;
+      if (observed_pins.exists(slot)) compare_slot(slot);
+    end
+    check_status_overflow();
+  endfunction
+
+  function automatic void restart_comparisons();
+    arrivals_by_slot.delete();
+    expected_pins.delete();
+    observed_pins.delete();
+    config_ops.delete();
+    status_checks.delete();
+    cycle0_queue.delete();
+    last_arrival_slot = -1;
+    last_match_cycle = -1;
+    for (int t = 0; t < TILES; t++) begin
+      overflow_events[t].delete();
+      overflow_clear_slot[t] = 0;
+    end
+  endfunction
+
+  // ------------------------------------------------------------------------
+  // BIST expectations
+
+  typedef enum int {BIST_UNKNOWN, BIST_CLEARED, BIST_RUNNING, BIST_FINISHED} bist_state_t;
+
+  bist_state_t bist_state = BIST_UNKNOWN;
+  longint      bist_start_cycle = 0;
+  longint      bist_done_cycle = 0;
+  longint      sram_free_cycle = -1;
+  bit          bist_blocking = 0;
+  int          bist_runs = 0;
+
+  function automatic void check_bist(longint ended);
+    if (seen_bist_start === 1'b1 && last_bist_start === 1'b0) begin
+      bit fabric_settled = fabric_in_reset ? (ended >= fabric_low_cycle + 4) : (ended >= fabric_high_cycle + 4);
+      bit bus_settled = !bus_in_reset && ended >= bus_high_cycle + 4;
+      if (!fabric_settled || !bus_settled)
+        fail("bench drove bist_start too close to a reset edge");
+      if (fabric_in_reset && bist_state != BIST_RUNNING) begin
+        bist_state = BIST_RUNNING;
+        bist_start_cycle = ended;
+        bist_runs++;
+      end
+    end
+    last_bist_start = seen_bist_start;
+
+    if (bus_in_reset) begin
+      if (ended >= bus_low_cycle + 4) begin
+        if (bist_state == BIST_RUNNING) sram_free_cycle = ended;
+        bist_state = BIST_CLEARED;
+      end
+      else if (bist_state != BIST_RUNNING) bist_state = BIST_UNKNOWN;
+    end
+
+    case (bist_state)
+      BIST_CLEARED:
+        if (seen_bist_done !== 1'b0 || seen_bist_fail !== 1'b0)
+          fail($sformatf("bist_done %b bist_fail %b with no BIST run since the bus reset", seen_bist_done, seen_bist_fail));
+      BIST_RUNNING:
+        if (ended > bist_start_cycle + 4) begin
+          if (seen_bist_done === 1'b1) begin
+            if (ended < bist_start_cycle + BIST_CYCLES)
+              fail($sformatf("bist_done after %0d cycles, a March C- run takes %0d", ended - bist_start_cycle, BIST_CYCLES));
+            if (seen_bist_fail !== 1'b0) fail("bist_fail with the plain-write SRAM model");
+            bist_state = BIST_FINISHED;
+            bist_done_cycle = ended;
+            sram_free_cycle = ended;
+            $display("[%0t] BIST run %0d done after %0d cycles", $time, bist_runs, ended - bist_start_cycle);
+          end else if (seen_bist_done !== 1'b0 || seen_bist_fail !== 1'b0) begin
+            fail("bist_done or bist_fail not low during a BIST run");
+          end else if (ended > bist_start_cycle + BIST_CYCLES + 64) begin
+            fail("BIST run did not finish");
+          end
+        end
+      BIST_FINISHED:
+        if (seen_bist_done !== 1'b1 || seen_bist_fail !== 1'b0)
+          fail($sformatf("bist_done %b bist_fail %b after a passing run", seen_bist_done, seen_bist_fail));
+      default: ;
+    endcase
+  endfunction
+
+  // ------------------------------------------------------------------------
+  // Monitor
+
+  function automatic void start_slots(longint ended);
+    longint free_cycle = fabric_high_cycle;
+    if (bist_blocking) begin
+      if (bist_state == BIST_RUNNING) fail("slot_sync while BIST still drives the SRAMs");
+      if (sram_free_cycle > free_cycle) free_cycle = sram_free_cycle;
+    end
+    if (ended + 1 < free_cycle + SWEEP_CYCLES)
+      fail($sformatf("slot 0 starts %0d cycles after the SRAMs were free, the sweep takes %0d", ended + 1 - free_cycle, SWEEP_CYCLES));
+    running = 1;
+    slot0_cycle = ended + 1;
+    model.reset();
+    status_defaults = 1;
+    $display("[%0t] slot 0 starts %0d cycles after the fabric reset release", $time, slot0_cycle - fabric_high_cycle);
+  endfunction
+
+  function automatic void check_quiet(string when);
+    if (seen_slot_sync !== 1'b0 || seen_xbar_load !== 1'b0 || seen_gnt_valid !== '0 || seen_xbar_valid !== '0)
+      fail($sformatf("outputs not quiet %s: slot_sync %b xbar_load %b gnt_valid %h xbar_valid %h",
+                     when, seen_slot_sync, seen_xbar_load, seen_gnt_valid, seen_xbar_valid));
+  endfunction
+
+  function automatic void observe_load(longint ended);
+    slot_pins_t observed = '0;
+    int slot;
+    longint latency;
+    if (cycle0_queue.size() == 0) fail("xbar_load with no slot waiting for its grants");
+    latency = ended - cycle0_queue.pop_front();
+    slot = int'(floor_div(ended - GRANT_CYCLE - slot0_cycle, SLOT_CYCLES));
+    if (latency != GRANT_CYCLE)
+      fail($sformatf("xbar_load %0d cycles after a slot's cycle 0, expected %0d", latency, GRANT_CYCLE));
+    if (latency > max_grant_latency) max_grant_latency = latency;
+    if ($isunknown(seen_gnt_valid) || $isunknown(seen_xbar_valid)) fail("unknown grant or crossbar valid bits");
+    observed.gnt_valid = seen_gnt_valid;
+    observed.xbar_valid = seen_xbar_valid;
+    for (int i = 0; i < PORTS; i++) begin
+      if (seen_gnt_valid[i]) begin
+        observed.gnt_output[5*i +: 5] = seen_gnt_output[5*i +: 5];
+        observed.gnt_class[2*i +: 2] = seen_gnt_class[2*i +: 2];
+      end
+      if (seen_xbar_valid[i]) observed.xbar_input[5*i +: 5] = seen_xbar_input[5*i +: 5];
+    end
+    if (seen_gnt_valid != '0) begin
+      if (last_match_cycle >= 0 && ended - last_match_cycle > max_match_interval)
+        max_match_interval = ended - last_match_cycle;
+      last_match_cycle = ended;
+    end
+    if (verbose)
+      for (int i = 0; i < PORTS; i++)
+        if (observed.gnt_valid[i])
+          $display("slot %0d: grant input %0d output %0d class %0d", slot, i, observed.gnt_output[5*i +: 5], observed.gnt_class[2*i +: 2]);
+    observed_pins[slot] = observed;
+    if (expected_pins.exists(slot)) compare_slot(slot);
+  endfunction
+
+  function automatic void check_cycle(longint ended);
+    // fabric reset: quiet from the fourth cycle after the pin falls
+    if (fabric_in_reset || (!running && ended < fabric_low_cycle + 4)) begin
+      if (ended >= fabric_low_cycle + 4) check_quiet("during the fabric reset");
+    end else if (!running) begin
+      if (seen_slot_sync === 1'b1) begin
+        if (seen_xbar_load !== 1'b0 || seen_gnt_valid !== '0 || seen_xbar_valid !== '0)
+          check_quiet("before slot 0");
+        start_slots(ended);
+      end else begin
+        longint free_cycle = fabric_high_cycle;
+        if (bist_blocking && bist_state == BIST_RUNNING) free_cycle = ended;
+        else if (bist_blocking && sram_free_cycle > free_cycle) free_cycle = sram_free_cycle;
+        check_quiet("before slot 0");
+        if (ended > free_cycle + SWEEP_CYCLES + 64) fail("no slot_sync after the sweep");
+      end
+    end else if (running) begin
+      longint relative = ended - slot0_cycle;
+      int slot = int'(relative / SLOT_CYCLES);
+      int phase = int'(relative % SLOT_CYCLES);
+      if (seen_slot_sync !== (phase == SLOT_CYCLES - 1))
+        fail($sformatf("slot_sync %b in phase %0d of slot %0d", seen_slot_sync, phase, slot));
+      if (phase == 0) begin
+        arrival_pins_t pins;
+        pins.valid = seen_arr_valid;
+        pins.destination = seen_arr_output;
+        pins.traffic_class = seen_arr_class;
+        arrivals_by_slot[slot] = pins;
+        if (verbose)
+          for (int i = 0; i < PORTS; i++)
+            if (pins.valid[i])
+              $display("slot %0d: arrival input %0d output %0d class %0d", slot, i, pins.destination[5*i +: 5], pins.traffic_class[2*i +: 2]);
+        last_arrival_slot = slot;
+        cycle0_queue.push_back(ended);
+      end
+      if (seen_xbar_load === 1'b1) observe_load(ended);
+      else if (seen_xbar_load !== 1'b0) fail("xbar_load unknown");
+      else if (phase == GRANT_CYCLE - SLOT_CYCLES && slot >= 1) fail($sformatf("no xbar_load for slot %0d", slot - 1));
+      else if (seen_gnt_valid !== '0 || seen_xbar_valid !== '0)
+        fail($sformatf("grants or crossbar settings valid without xbar_load: %h %h", seen_gnt_valid, seen_xbar_valid));
+    end
+
+    // bus reset: hreadyout high from the fourth cycle
+    if (bus_in_reset && ended >= bus_low_cycle + 4 && seen_hreadyout !== 1'b1)
+      fail("hreadyout not high during the bus reset");
+
+    check_bist(ended);
+  endfunction
+
+  always @(posedge clk) begin
+    longint ended;
+    ended = cycle;
+
+    seen_cycle      = ended;
+    seen_rst_n      = rst_n;
+    seen_hresetn    = hresetn;
+    seen_slot_sync  = slot_sync;
+    seen_xbar_load  = xbar_load;
+    seen_gnt_valid  = gnt_valid;
+    seen_gnt_output = gnt_output;
+    seen_gnt_class  = gnt_class;
+    seen_xbar_valid = xbar_valid;
+    seen_xbar_input = xbar_input;
+    seen_arr_valid  = arr_valid;
+    seen_arr_output = arr_output;
+    seen_arr_class  = arr_class;
+    seen_hreadyout  = hreadyout;
+    seen_hresp      = hresp;
+    seen_hrdata     = hrdata;
+    seen_bist_start = bist_start;
+    seen_bist_done  = bist_done;
+    seen_bist_fail  = bist_fail;
+
+    // resets as sampled
+    if (seen_rst_n !== 1'b1) begin
+      if (!fabric_in_reset) begin
+        fabric_in_reset = 1;
+        fabric_reset_seen = 1;
+        fabric_low_cycle = ended;
+        running = 0;
+        restart_comparisons();
+      end
+    end else if (fabric_in_reset) begin
+      fabric_in_reset = 0;
+      fabric_high_cycle = ended;
+      bist_blocking = (bist_state == BIST_RUNNING);
+    end
+    if (seen_hresetn !== 1'b1) begin
+      if (!bus_in_reset) begin
+        bus_in_reset = 1;
+        bus_reset_seen = 1;
+        bus_low_cycle = ended;
+      end
+    end else if (bus_in_reset) begin
+      bus_in_reset = 0;
+      bus_high_cycle = ended;
+      bus_drain = 1;
+    end
+
+    if (fabric_reset_seen && bus_reset_seen) check_cycle(ended);
+
+    cycle = ended + 1;
+    if (running) begin
+      now_slot = int'((cycle - slot0_cycle) / SLOT_CYCLES);
+      now_phase = int'((cycle - slot0_cycle) % SLOT_CYCLES);
+    end else begin
+      now_slot = -1;
+      now_phase = -1;
+    end
+    evaluate_model();
+    drive_arrivals();
+
+    if (cycle > watchdog_cycles) fail("watchdog: the run took too long");
+  end
+
+  // ------------------------------------------------------------------------
+  // Arrivals
+
+  real         arrival_rate [PORTS];
+  logic [31:0] destination_mask [PORTS];
+  logic [3:0]  class_mask [PORTS];
+  bit          rotate_hotspot = 0;
+  bit          junk_arrivals = 0;
+  arrival_pins_t scheduled[int];
+
+  function automatic void set_traffic(int first, int last, real rate, logic [31:0] destinations, logic [3:0] classes = 4'hf);
+    for (int i = first; i <= last; i++) begin
+      arrival_rate[i] = rate;
+      destination_mask[i] = destinations;
+      class_mask[i] = classes;
+    end
+  endfunction
+
+  function automatic void schedule_arrival(int slot, int i, int destination, int traffic_class);
+    arrival_pins_t pins = scheduled.exists(slot) ? scheduled[slot] : '0;
+    pins.valid[i] = 1;
+    pins.destination[5*i +: 5] = destination[4:0];
+    pins.traffic_class[2*i +: 2] = traffic_class[1:0];
+    scheduled[slot] = pins;
+  endfunction
+
+  function automatic arrival_pins_t plan_arrivals(int slot);
+    arrival_pins_t pins = '0;
+    for (int i = 0; i < PORTS; i++) begin
+      logic [31:0] destinations = destination_mask[i];
+      if (rotate_hotspot) destinations = 32'hff << (8 * ((slot / 4) % 4));
+      if (destinations != '0 && class_mask[i] != '0 && (real'(traffic32()) / 4294967296.0) < arrival_rate[i]) begin
+        int destination = pick_bit(destinations);
+        int traffic_class = pick_bit({28'b0, class_mask[i]});
+        pins.valid[i] = 1;
+        pins.destination[5*i +: 5] = destination[4:0];
+        pins.traffic_class[2*i +: 2] = traffic_class[1:0];
+      end
+    end
+    if (scheduled.exists(slot)) begin
+      arrival_pins_t forced = scheduled[slot];
+      for (int i = 0; i < PORTS; i++)
+        if (forced.valid[i]) begin
+          pins.valid[i] = 1;
+          pins.destination[5*i +: 5] = forced.destination[5*i +: 5];
+          pins.traffic_class[2*i +: 2] = forced.traffic_class[2*i +: 2];
+        end
+      scheduled.delete(slot);
+    end
+    return pins;
+  endfunction
+
+  // Arrivals go out in cycle 0 only. Other cycles carry random values when asked,
+  // which the scheduler must ignore. They change on the rising edge, after the
+  // scheduler has sampled them, so that the test sequence at the falling edge never
+  // races with them.
+  function automatic void drive_arrivals();
+    if (running && now_phase == 0) begin
+      arrival_pins_t pins;
+      pins = plan_arrivals(now_slot);
+      arr_valid  <= pins.valid;
+      arr_output <= pins.destination;
+      arr_class  <= pins.traffic_class;
+    end else if (junk_arrivals) begin
+      arr_valid  <= {traffic32()};
+      arr_output <= {traffic32(), traffic32(), traffic32(), traffic32(), traffic32()};
+      arr_class  <= {traffic32(), traffic32()};
+    end else begin
+      arr_valid  <= '0;
+      arr_output <= '0;
+      arr_class  <= '0;
+    end
+  endfunction
+
+  // ------------------------------------------------------------------------
+  // Waiting
+
+  task automatic wait_cycles(int count);
+    repeat (count) @(negedge clk);
+  endtask
+
+  task automatic wait_running();
+    while (!running) @(negedge clk);
+  endtask
+
+  task automatic wait_slots(int count);
+    int target;
+    wait_running();
+    target = now_slot + count;
+    while (!(running && now_slot >= target)) @(negedge clk);
+  endtask
+
+  // returns at the falling edge inside a cycle of the given phase
+  task automatic wait_phase(int phase);
+    do @(negedge clk); while (!(running && now_phase == phase));
+  endtask
+
+  // ------------------------------------------------------------------------
+  // Resets, asserted and released at a random point of the cycle
+
+  task automatic reset_edge_delay();
+    @(posedge clk);
+    #(period_ns * (0.07 + 0.86 * (real'(random_below(1000)) / 1000.0)));
+  endtask
+
+  task automatic assert_fabric_reset();
+    reset_edge_delay();
+    rst_n = 1'b0;
+  endtask
+
+  task automatic release_fabric_reset();
+    reset_edge_delay();
+    rst_n = 1'b1;
+  endtask
+
+  task automatic assert_bus_reset();
+    reset_edge_delay();
+    hresetn = 1'b0;
+  endtask
+
+  // returns so that the next transfer starts in the first cycle after the synchronized release
+  task automatic release_bus_reset();
+    reset_edge_delay();
+    hresetn = 1'b1;
+    repeat (3) @(posedge clk);
+  endtask
+
+  task automatic start_up();
+    wait_cycles(6);
+    release_bus_reset();
+    wait_cycles(3);
+    release_fabric_reset();
+    wait_running();
+  endtask
+
+  task automatic pulse_bist_start();
+    @(negedge clk);
+    bist_start = 1'b1;
+    wait_cycles(3);
+    bist_start = 1'b0;
+  endtask
+
+  // ------------------------------------------------------------------------
+  // AHB-Lite master
+
+  typedef struct {
+    bit          error;
+    logic [31:0] data;
+    longint      address_cycle;
+    longint      done_cycle;
+    int          wait_states;
+  } bus_result_t;
+
+  task automatic bus_address(input logic [31:0] address, input bit write, input logic [2:0] size, input logic [1:0] trans);
+    @(negedge clk);
+    hsel   = 1'b1;
+    haddr  = address;
+    hwrite = write;
+    hsize  = size;
+    htrans = trans;
+    if (!bus_busy) begin
+      bus_busy = 1;
+      bus_issue_slot = running ? now_slot : -1;
+    end
+  endtask
+
+  task automatic bus_transfer(input logic [31:0] address, input bit write, input logic [31:0] data,
+                              output bus_result_t result,
+                              input logic [2:0] size = 3'd2, input logic [1:0] trans = NONSEQ);
+    bit first_error = 0;
+    bus_address(address, write, size, trans);
+    result.address_cycle = cycle;
+
+    // address phase ends on the edge where hready is high
+    do @(negedge clk); while (seen_hreadyout !== 1'b1);
+    hsel   = 1'b0;
+    htrans = IDLE;
+    haddr  = '0;
+    hwrite = 1'b0;
+    hsize  = 3'd2;
+    hwdata = data;
+
+    // data phase
+    result.wait_states = 0;
+    forever begin
+      @(negedge clk);
+      if ($isunknown({seen_hreadyout, seen_hresp})) fail("hreadyout or hresp unknown in a data phase");
+      if (seen_hreadyout) break;
+      if (seen_hresp) begin
+        if (first_error) fail("ERROR response longer than two cycles");
+        first_error = 1;
+      end else if (first_error) begin
+        fail("ERROR response withdrawn");
+      end
+      result.wait_states++;
+      if (result.wait_states > 200) fail($sformatf("bus access to %h never completed", address));
+    end
+    result.error = seen_hresp;
+    result.data = seen_hrdata;
+    result.done_cycle = seen_cycle;
+    if (result.error && !first_error) fail($sformatf("one-cycle ERROR response to %h", address));
+    if (!result.error && first_error) fail($sformatf("ERROR response to %h ended as OKAY", address));
+    bus_busy = 0;
+  endtask
+
+  function automatic logic [31:0] queue_address(int i, int j, int c, int field);
+    return 32'h1_0000 + ((((i << 9) | (j << 4) | (c << 2) | field)) << 2);
+  endfunction
+
+  function automatic int queue_index(int i, int j, int c, int field);
+    return (i << 9) | (j << 4) | (c << 2) | field;
+  endfunction
+
+  function automatic void record_op(op_kind_t kind, int index, int value, longint done_cycle, int fixed_slot = NO_LIMIT);
+    config_op_t op;
+    op.kind = kind;
+    op.index = index;
+    op.value = value;
+    op.done_cycle = done_cycle;
+    op.fixed_slot = fixed_slot;
+    op.pieces = 0;
+    config_ops.push_back(op);
+  endfunction
+
+  // One queue-window access. Refusals are checked for, and every accepted access is
+  // handed to the model at the slot it took place in.
+  task automatic queue_access(input int i, input int j, input int c, input int field, input bit write,
+                              input int value, input bit expect_error, output bus_result_t result,
+                              input bit record = 1);
+    int index = queue_index(i, j, c, field);
+    bus_transfer(queue_address(i, j, c, field), write, value, result);
+    if (result.error !== expect_error)
+      fail($sformatf("queue %s of (%0d, %0d, %0d) field %0d value %0d: %s, expected %s",
+                     write ? "write" : "read", i, j, c, field, value,
+                     result.error ? "ERROR" : "OKAY", expect_error ? "ERROR" : "OKAY"));
+    if (result.error) return;
+    if (!bus_drain && result.wait_states > (write && field == INCREMENT ? 72 : 24))
+      fail($sformatf("queue access took %0d wait states", result.wait_states));
+    bus_drain = 0;
+    if (!write && result.data[31:16] !== 16'h0) fail($sformatf("queue read data %h has upper bits set", result.data));
+    if (!record) return;
+    if (write) record_op(field == QUANTUM ? OP_QUANTUM : OP_INCREMENT, index, value, result.done_cycle);
+    else       record_op(OP_READ, index, int'(result.data[15:0]), result.done_cycle);
+  endtask
+
+  task automatic queue_write(int i, int j, int c, int field, int value, bit expect_error = 0);
+    bus_result_t result;
+    queue_access(i, j, c, field, 1, value, expect_error, result);
+  endtask
+
+  task automatic queue_read(int i, int j, int c, int field, bit expect_error = 0);
+    bus_result_t result;
+    queue_access(i, j, c, field, 0, 0, expect_error, result);
+  endtask
+
+  task automatic write_increment(int i, int j, int value);
+    queue_write(i, j, 0, INCREMENT, value);
+  endtask
+
+  task automatic expect_register(logic [31:0] address, bit write, logic [31:0] data, bit expect_error,
+                                 logic [2:0] size = 3'd2, output bus_result_t result);
+    bus_transfer(address, write, data, result, size);
+    if (result.error !== expect_error)
+      fail($sformatf("%s of %h size %0d: %s, expected %s", write ? "write" : "read", address, size,
+                     result.error ? "ERROR" : "OKAY", expect_error ? "ERROR" : "OKAY"));
+  endtask
+
+  task automatic read_id();
+    bus_result_t result;
+    expect_register(32'h0, 0, 0, 0, 3'd2, result);
+    if (result.data !== ID_VALUE) fail($sformatf("ID reads %h, expected %h", result.data, ID_VALUE));
+    if (result.wait_states != 0) fail("ID read with wait states");
+  endtask
+
+  // expected ready bit: 0, 1, or 2 where the sweep may just have ended
+  function automatic int expected_ready();
+    longint free_cycle = fabric_high_cycle;
+    if (running) return 1;
+    if (fabric_in_reset) return cycle >= fabric_low_cycle + 5 ? 0 : 2;
+    if (bist_blocking && bist_state == BIST_RUNNING) return 0;
+    if (bist_blocking && sram_free_cycle > free_cycle) free_cycle = sram_free_cycle;
+    return cycle < free_cycle + SWEEP_CYCLES ? 0 : 2;
+  endfunction
+
+  // STATUS accesses start in phase 0 while slots run, so that an overflow of the
+  // previous slot is already recorded and one of this slot is not yet.
+  task automatic status_access(bit write, logic [31:0] data, output logic [31:0] value);
+    bus_result_t result;
+    int ready;
+    logic address_bist_done;
+    status_check_t check;
+    if (running) wait_phase(SLOT_CYCLES - 1);
+    ready = expected_ready();
+    address_bist_done = bist_done;
+    bus_transfer(STATUS_ADDRESS, write, data, result);
+    if (result.error) fail("STATUS access answered ERROR");
+    if (result.wait_states != 0) fail("STATUS access with wait states");
+    value = result.data;
+    if (write) begin
+      if (data[1]) status_defaults = 0;
+      for (int t = 0; t < TILES; t++)
+        if (data[8 + t] && running) overflow_clear_slot[t] = int'(floor_div(result.address_cycle - slot0_cycle, SLOT_CYCLES));
+      return;
+    end
+    if (value[31:16] !== 16'h0) fail($sformatf("STATUS upper bits %h", value));
+    if (ready != 2 && value[0] !== ready[0]) fail($sformatf("STATUS.ready %b, expected %0d", value[0], ready));
+    if (running && value[1] !== status_defaults) fail($sformatf("STATUS.defaults %b, expected %b", value[1], status_defaults));
+    if (value[2] !== seen_bist_done && value[2] !== address_bist_done) fail("STATUS.bist_done differs from the pin");
+    if (value[3] !== seen_bist_fail) fail("STATUS.bist_fail differs from the pin");
+    if (running) begin
+      check.slot = int'(floor_div(result.address_cycle - slot0_cycle, SLOT_CYCLES));
+      check.overflow = value[15:8];
+      check.clear_slot = overflow_clear_slot;
+      status_checks.push_back(check);
+    end else if (value[15:8] !== 8'h0) begin
+      fail($sformatf("STATUS.overflow %h with no overflow", value[15:8]));
+    end
+  endtask
+
+  task automatic read_status(output logic [31:0] value);
+    status_access(0, 0, value);
+  endtask
+
+  task automatic clear_status(logic [31:0] bits);
+    logic [31:0] value;
+    status_access(1, bits, value);
+  endtask
+
+  // ------------------------------------------------------------------------
+  // Runs
+
+  task automatic run_full();
+    start_up();
+    set_traffic(0, PORTS - 1, 1.0, '1);
+    rotate_hotspot = 1;
+    wait_slots(64);
+    rotate_hotspot = 0;
+    wait_slots(192);
+    $display("FIGURE match_interval_cycles %0d", max_match_interval);
+    $display("FIGURE grant_latency_cycles %0d", max_grant_latency);
+  endtask
+
+  task automatic run_load30();
+    junk_arrivals = 1;
+    start_up();
+    set_traffic(0, PORTS - 1, 0.3, '1);
+    wait_slots(200);
+  endtask
+
+  task automatic run_idle();
+    logic [31:0] status;
+    start_up();
+    read_id();
+    read_status(status);
+    wait_slots(120);
+    read_status(status);
+  endtask
+
+  // The worked example of the specification, on a model of its own: input 0 alone
+  // with VOQs to outputs 1 and 2 at increments 32 and 64.
+  task automatic check_model_example();
+    sch_model example = new();
+    arrival_t lanes[PORTS];
+    slot_pins_t pins;
+    int pattern[$];
+    for (int i = 0; i < PORTS; i++) lanes[i].valid = 0;
+    example.count[0][1][0] = 100;
+    example.count[0][2][0] = 100;
+    for (int c = 0; c < CLASSES; c++) example.increment[0][2][c] = 64;
+    for (int slot = 0; slot < 44; slot++) begin
+      void'(example.run_slot(lanes, pins));
+      if (!pins.gnt_valid[0]) fail("model example: input 0 not granted");
+      pattern.push_back(pins.gnt_output[4:0]);
+    end
+    if (pattern[0] != 1 || pattern[1] != 1 || pattern[2] != 2 || pattern[3] != 2)
+      fail($sformatf("model example: slots 0 to 3 grant %0d %0d %0d %0d", pattern[0], pattern[1], pattern[2], pattern[3]));
+    begin
+      int first = 0;
+      for (int slot = 8; slot < 44; slot++)
+        if (pattern[slot] == 1) first++;
+      if (first < 23 || first > 25) fail($sformatf("model example: %0d of 36 grants to VOQ 1, expected 2:1", first));
+    end
+    if (example.max_lead > 128) fail($sformatf("model example: lead %0d", example.max_lead));
+    $display("model example: slots 0 to 3 grant 1 1 2 2, then 2:1, largest lead %0d", example.max_lead);
+  endtask
+
+  function automatic void start_tally(int first, int last);
+    for (int i = 0; i < PORTS; i++)
+      for (int j = 0; j < PORTS; j++) grant_tally[i][j] = 0;
+    tally_first = first;
+    tally_last = last;
+    watch_failed = 0;
+  endfunction
+
+  task automatic run_weights();
+    int inputs[4] = '{8, 13, 18, 27};
+    int increments[4] = '{4, 4, 4, 32};
+    real expected_share[4] = '{0.32, 0.32, 0.32, 0.04};
+    int start;
+    int total;
+
+    check_model_example();
+    start_up();
+
+    // two VOQs of input 0 at 32 and 64, backlogged behind four competitors first
+    write_increment(0, 2, 64);
+    set_traffic(0, 4, 1.0, 32'h6);
+    wait_slots(40);
+    set_traffic(0, 4, 0.0, 32'h6);
+    start = now_slot + 2;
+    for (int k = 0; k < 320; k++) schedule_arrival(start + k, 0, (k % 3 == 2) ? 2 : 1, k % 4);
+    wait_slots(100);
+    start = now_slot + 2;
+    watch_input = '{0, 0};
+    watch_output = '{1, 2};
+    start_tally(start, start + 191);
+    wait_slots(198);
+    if (watch_failed) fail({"2:1 share: ", watch_message});
+    $display("increments 32 and 64: %0d and %0d grants in 192 slots", grant_tally[0][1], grant_tally[0][2]);
+    if (grant_tally[0][1] + grant_tally[0][2] != 192) fail("input 0 missed grants while alone");
+    if (grant_tally[0][1] < 124 || grant_tally[0][1] > 132) fail("increments 32 and 64 do not share 2:1");
+    watch_input.delete();
+    watch_output.delete();
+
+    // four inputs on output 7
+    for (int k = 0; k < 4; k++) write_increment(inputs[k], 7, increments[k]);
+    for (int k = 0; k < 4; k++) set_traffic(inputs[k], inputs[k], 1.0, 32'h80);
+    wait_slots(32);
+    start = now_slot + 2;
+    start_tally(start, start + 255);
+    wait_slots(262);
+    total = 0;
+    for (int k = 0; k < 4; k++) total += grant_tally[inputs[k]][7];
+    if (total != 256) fail($sformatf("output 7 granted %0d times in 256 slots", total));
+    for (int k = 0; k < 4; k++) begin
+      real share = real'(grant_tally[inputs[k]][7]) / real'(total);
+      $display("input %0d at increment %0d: %0d grants, share %0.3f, expected %0.2f",
+               inputs[k], increments[k], grant_tally[inputs[k]][7], share, expected_share[k]);
+      if (share < expected_share[k] - 0.02 || share > expected_share[k] + 0.02)
+        fail($sformatf("share of input %0d outside %0.2f +- 0.02", inputs[k], expected_share[k]));
+    end
+  endtask
+
+  task automatic run_wrap();
+    start_up();
+    for (int i = 0; i < 8; i++)
+      for (int j = 0; j < 4; j++)
+        write_increment(i, j, ((i + j) % 2) ? MAX_INCREMENT : 1);
+    write_increment(16, 20, MAX_INCREMENT);
+    write_increment(17, 20, 1);
+
+    // uncontested VOQ at the largest increment, mixed traffic alongside
+    set_traffic(0, 7, 0.8, 32'hf);
+    set_traffic(16, 16, 1.0, 32'h1 << 20);
+    wait_slots(60);
+
+    // then a contender at the smallest
+    set_traffic(17, 17, 1.0, 32'h1 << 20);
+    wait_slots(400);
+    $display("largest lead seen by the model: %0d of %0d", model.max_lead, LEAD_LIMIT - 1);
+  endtask
+
+  task automatic poll_queue_until_ready();
+    bus_result_t result;
+    int errors = 0;
+    bit okay = 0;
+    while (!okay) begin
+      bus_transfer(queue_address(3, 4, 1, QUANTUM), 0, 0, result);
+      if (result.error) begin
+        errors++;
+        if (running) fail("queue access refused after slot 0 started");
+      end else begin
+        okay = 1;
+        if (result.done_cycle < fabric_high_cycle + SWEEP_CYCLES) fail("queue access accepted during the sweep");
+        if (result.data[31:16] !== 16'h0) fail("queue read data has upper bits set");
+        record_op(OP_READ, queue_index(3, 4, 1, QUANTUM), int'(result.data[15:0]), result.done_cycle);
+      end
+    end
+    $display("[%0t] %0d queue accesses refused after the release, then OKAY", $time, errors);
+  endtask
+
+  task automatic run_fabric_reset();
+    logic [31:0] status;
+    bus_result_t result;
+    junk_arrivals = 1;
+    start_up();
+    set_traffic(0, PORTS - 1, 0.6, '1);
+    wait_slots(30);
+    clear_status(32'h2);
+    read_status(status);
+    queue_write(3, 4, 1, QUANTUM, 5);
+    write_increment(3, 4, 100);
+    queue_read(3, 4, 1, QUANTUM);
+    queue_read(3, 4, 0, INCREMENT);
+    wait_slots(20);
+
+    // reset in mid-traffic
+    assert_fabric_reset();
+    wait_cycles(5);
+    queue_read(3, 4, 1, QUANTUM, 1);
+    read_status(status);
+    read_id();
+    set_traffic(0, PORTS - 1, 1.0, '1);
+    release_fabric_reset();
+    poll_queue_until_ready();
+    wait_running();
+    read_status(status);
+    set_traffic(0, PORTS - 1, 0.6, '1);
+    queue_read(3, 4, 1, QUANTUM);
+    queue_read(3, 4, 0, INCREMENT);
+    queue_read(3, 4, 1, COUNT);
+    wait_slots(30);
+
+    // reset while a queue write waits for its slot
+    wait_phase(10);
+    fork
+      queue_access(3, 4, 2, QUANTUM, 1, 7, 1, result);
+      begin
+        wait_cycles(2);
+        assert_fabric_reset();
+      end
+    join
+    wait_cycles(6);
+    release_fabric_reset();
+    wait_running();
+    queue_read(3, 4, 2, QUANTUM);
+    wait_slots(20);
+
+    // short pulse just before the grants of a slot come out
+    wait_phase(1);
+    assert_fabric_reset();
+    release_fabric_reset();
+    wait_running();
+    read_status(status);
+    wait_slots(30);
+  endtask
+
+  // Starts a queue access and asserts the bus reset once it has waited the given
+  // number of cycles. The access then has no response.
+  task automatic interrupted_access(int i, int j, int c, int field, bit write, int value, int waits, output int issue_slot);
+    bus_address(queue_address(i, j, c, field), write, 3'd2, NONSEQ);
+    issue_slot = bus_issue_slot;
+    abandoned_busy = 1;
+    abandoned_slot = issue_slot;
+    @(negedge clk);
+    hsel = 1'b0;
+    htrans = IDLE;
+    haddr = '0;
+    hwrite = 1'b0;
+    hwdata = value;
+    if (waits > 0) wait_cycles(waits - 1);
+    assert_bus_reset();
+    bus_busy = 0;
+  endtask
+
+  task automatic run_bus_reset();
+    int issue_slot;
+    bus_result_t result;
+    logic [31:0] status;
+    start_up();
+    set_traffic(16, PORTS - 1, 0.5, '1);
+    clear_status(32'h2);
+    wait_slots(4);
+
+    // quantum write outstanding
+    interrupted_access(2, 3, 1, QUANTUM, 1, 9, 3, issue_slot);
+    record_op(OP_QUANTUM, queue_index(2, 3, 1, QUANTUM), 9, 0, issue_slot);
+    abandoned_busy = 0;
+    wait_cycles(6);
+    release_bus_reset();
+    queue_access(2, 3, 1, QUANTUM, 0, 0, 0, result);
+    if (result.data[15:0] != 9) fail($sformatf("quantum read after the bus reset returns %0d, expected 9", result.data[15:0]));
+    wait_slots(3);
+
+    // increment write outstanding, then served on all four classes against a contender
+    interrupted_access(2, 6, 0, INCREMENT, 1, 300, 20, issue_slot);
+    record_op(OP_INCREMENT, queue_index(2, 6, 0, INCREMENT), 300, 0, issue_slot + 3);
+    abandoned_busy = 0;
+    wait_cycles(4);
+    release_bus_reset();
+    queue_access(2, 6, 3, INCREMENT, 0, 0, 0, result);
+    if (result.data[15:0] != 300) fail($sformatf("increment read after the bus reset returns %0d, expected 300", result.data[15:0]));
+    set_traffic(2, 3, 1.0, 32'h40);
+    wait_slots(60);
+    set_traffic(2, 3, 0.0, '0);
+
+    // the bus reset at several points of a quantum write
+    for (int k = 0; k < 6; k++) begin
+      int waits_list[6] = '{0, 1, 2, 5, 9, 14};
+      int waits = waits_list[k];
+      int value = k + 2;
+      wait_phase(random_below(SLOT_CYCLES));
+      if (waits == 0) begin
+        // reset in the address phase itself: the write may or may not reach a tile
+        bus_address(queue_address(2, 10 + k, 0, QUANTUM), 1, 3'd2, NONSEQ);
+        issue_slot = bus_issue_slot;
+        abandoned_busy = 1;
+        abandoned_slot = issue_slot;
+        hresetn = 1'b0;
+        @(negedge clk);
+        hsel = 1'b0;
+        htrans = IDLE;
+        hwdata = value;
+        bus_busy = 0;
+      end else begin
+        interrupted_access(2, 10 + k, 0, QUANTUM, 1, value, waits, issue_slot);
+      end
+      wait_cycles(5);
+      release_bus_reset();
+      queue_access(2, 10 + k, 0, QUANTUM, 0, 0, 0, result, 0);
+      if (result.data[15:0] == value) begin
+        record_op(OP_QUANTUM, queue_index(2, 10 + k, 0, QUANTUM), value, 0, issue_slot);
+      end else if (waits >= 2 || result.data[15:0] != DEFAULT_QUANTUM) begin
+        fail($sformatf("quantum after a bus reset %0d cycles into its write reads %0d", waits, result.data[15:0]));
+      end
+      abandoned_busy = 0;
+      record_op(OP_READ, queue_index(2, 10 + k, 0, QUANTUM), int'(result.data[15:0]), result.done_cycle);
+      $display("bus reset %0d cycles into a quantum write: the write %s", waits, result.data[15:0] == value ? "landed" : "was not taken");
+    end
+
+    // a transfer offered during the bus reset is not taken
+    assert_bus_reset();
+    wait_cycles(4);
+    bus_transfer(queue_address(2, 20, 0, QUANTUM), 1, 11, result);
+    if (result.error) fail("ERROR during the bus reset");
+    release_bus_reset();
+    queue_read(2, 20, 0, QUANTUM);
+
+    // read outstanding
+    queue_write(2, 21, 0, QUANTUM, 12);
+    interrupted_access(2, 21, 0, QUANTUM, 0, 0, 4, issue_slot);
+    abandoned_busy = 0;
+    wait_cycles(3);
+    release_bus_reset();
+    queue_read(2, 21, 0, QUANTUM);
+
+    // other queues untouched
+    for (int i = 0; i < 4; i++) begin
+      queue_read(i, 3, 1, QUANTUM);
+      queue_read(i, 6, 0, INCREMENT);
+      queue_read(i, 20 + i, 2, QUANTUM);
+    end
+    read_status(status);
+    read_id();
+    wait_slots(4);
+  endtask
+
+  task automatic run_bist();
+    logic [31:0] status;
+    wait_cycles(6);
+    release_bus_reset();
+    wait_cycles(4);
+    read_status(status);
+    queue_read(0, 0, 0, QUANTUM, 1);
+
+    // March C- while the scheduler is in reset, with a second start that is ignored
+    pulse_bist_start();
+    wait_cycles(1000);
+    pulse_bist_start();
+    while (bist_state != BIST_FINISHED) @(negedge clk);
+    read_status(status);
+    if (status[3:2] != 2'b01) fail($sformatf("STATUS after BIST reads %h", status));
+    if (bist_runs != 1) fail("second bist_start started a run");
+
+    // release, sweep, traffic; bist_start while slots run does nothing
+    release_fabric_reset();
+    wait_running();
+    for (int i = 0; i < PORTS; i += 9) begin
+      queue_read(i, 31 - i, i % 4, QUANTUM);
+      queue_read(i, 31 - i, 0, INCREMENT);
+      queue_read(i, 31 - i, i % 4, COUNT);
+    end
+    set_traffic(0, PORTS - 1, 0.5, '1);
+    wait_slots(20);
+    pulse_bist_start();
+    wait_slots(40);
+    if (bist_runs != 1) fail("bist_start started a run while slots ran");
+
+    // release before the run ends: the sweep waits for it
+    assert_fabric_reset();
+    wait_cycles(8);
+    pulse_bist_start();
+    wait_cycles(300);
+    release_fabric_reset();
+    wait_running();
+    if (bist_runs != 2 || slot0_cycle < bist_done_cycle + SWEEP_CYCLES) fail("sweep did not wait for BIST");
+    for (int i = 1; i < PORTS; i += 10) begin
+      queue_read(i, i, 1, QUANTUM);
+      queue_read(i, i, 0, INCREMENT);
+      queue_read(i, i, 1, COUNT);
+      queue_read(i, i, 1, CREDIT);
+    end
+    wait_slots(20);
+
+    // a bus reset stops a run and frees the SRAMs for the sweep
+    assert_fabric_reset();
+    wait_cycles(8);
+    pulse_bist_start();
+    wait_cycles(600);
+    release_fabric_reset();
+    wait_cycles(200);
+    assert_bus_reset();
+    wait_cycles(6);
+    release_bus_reset();
+    wait_running();
+    if (bist_runs != 3) fail("third BIST run not started");
+    queue_read(5, 6, 3, QUANTUM);
+    queue_read(5, 6, 0, INCREMENT);
+    read_status(status);
+    wait_slots(20);
+  endtask
+
+  task automatic run_config();
+    logic [31:0] status;
+    bus_result_t result;
+    start_up();
+    read_id();
+
+    // ID and STATUS
+    expect_register(32'h0, 1, 32'h1234, 1, 3'd2, result);
+    read_id();
+    read_status(status);
+    clear_status(32'h1);
+    read_status(status);
+    clear_status(32'h2);
+    read_status(status);
+
+    // unmapped addresses and sizes
+    expect_register(32'h8, 0, 0, 1, 3'd2, result);
+    expect_register(32'h8, 1, 5, 1, 3'd2, result);
+    expect_register(32'hfffc, 0, 0, 1, 3'd2, result);
+    expect_register(32'h2_0000, 0, 0, 1, 3'd2, result);
+    expect_register(32'h8001_0000, 1, 3, 1, 3'd2, result);
+    expect_register(32'h4_0000 | queue_address(1, 1, 0, QUANTUM), 1, 3, 1, 3'd2, result);
+    expect_register(queue_address(1, 1, 0, QUANTUM), 1, 3, 1, 3'd0, result);
+    expect_register(queue_address(1, 1, 0, QUANTUM), 1, 3, 1, 3'd1, result);
+    expect_register(queue_address(1, 1, 0, QUANTUM), 0, 0, 1, 3'd3, result);
+    expect_register(32'h0, 0, 0, 1, 3'd0, result);
+    queue_read(1, 1, 0, QUANTUM);
+
+    // value ranges
+    queue_write(4, 9, 0, QUANTUM, 0, 1);
+    queue_write(4, 9, 0, QUANTUM, 16, 1);
+    queue_write(4, 9, 0, QUANTUM, 16'hffff, 1);
+    queue_write(4, 9, 0, INCREMENT, 0, 1);
+    queue_write(4, 9, 0, INCREMENT, MAX_INCREMENT + 1, 1);
+    queue_write(4, 9, 0, INCREMENT, 16'hffff, 1);
+    queue_write(4, 9, 0, COUNT, 1, 1);
+    queue_write(4, 9, 0, CREDIT, 1, 1);
+    queue_read(4, 9, 0, QUANTUM);
+    queue_read(4, 9, 0, INCREMENT);
+
+    // quanta and increments; the increment is written through another class address
+    queue_write(4, 9, 0, QUANTUM, 3);
+    queue_write(4, 9, 1, QUANTUM, 1);
+    queue_write(4, 9, 2, QUANTUM, 2);
+    queue_write(4, 9, 3, QUANTUM, 15);
+    queue_write(4, 9, 2, INCREMENT, 100);
+    queue_write(5, 10, 0, INCREMENT, MAX_INCREMENT);
+    queue_read(5, 10, 3, INCREMENT);
+    queue_write(6, 9, 0, INCREMENT, 1);
+    for (int c = 0; c < CLASSES; c++) begin
+      queue_read(4, 9, c, QUANTUM);
+      queue_read(4, 9, c, INCREMENT);
+    end
+
+    // idle, busy and unselected transfers change nothing
+    bus_transfer(queue_address(4, 9, 1, QUANTUM), 1, 9, result, 3'd2, IDLE);
+    if (result.error || result.wait_states != 0) fail("IDLE transfer not answered OKAY at once");
+    bus_transfer(queue_address(4, 9, 1, QUANTUM), 1, 9, result, 3'd2, BUSY);
+    if (result.error || result.wait_states != 0) fail("BUSY transfer not answered OKAY at once");
+    @(negedge clk);
+    hsel = 1'b0;
+    htrans = NONSEQ;
+    haddr = queue_address(4, 9, 1, QUANTUM);
+    hwrite = 1'b1;
+    @(negedge clk);
+    htrans = IDLE;
+    hwdata = 9;
+    wait_cycles(40);
+    queue_read(4, 9, 1, QUANTUM);
+
+    // SEQ beats are taken like NONSEQ
+    bus_transfer(queue_address(4, 9, 2, COUNT), 0, 0, result, 3'd2, SEQ);
+    if (result.error) fail("SEQ read refused");
+    record_op(OP_READ, queue_index(4, 9, 2, COUNT), int'(result.data[15:0]), result.done_cycle);
+
+    // weighted round robin with uneven quanta on a backlogged VOQ
+    set_traffic(4, 5, 1.0, 32'h200);
+    for (int k = 0; k < 40; k++) begin
+      wait_slots(2);
+      queue_read(4, 9, k % 4, k % 2 ? COUNT : CREDIT);
+      if (k == 20) queue_write(4, 9, 1, QUANTUM, 4);
+      if (k == 30) queue_write(4, 9, 0, INCREMENT, 7);
+    end
+    set_traffic(6, 6, 1.0, 32'h200);
+    wait_slots(40);
+    set_traffic(4, 6, 0.0, '0);
+    wait_slots(60);
+    for (int c = 0; c < CLASSES; c++) begin
+      queue_read(4, 9, c, COUNT);
+      queue_read(4, 9, c, CREDIT);
+    end
+  endtask
+
+  // One class queue served and fed in the same slots, then filled to its limit.
+  // The fill also keeps tile 2 idle for more than 2^W slots before its burst.
+  task automatic run_same_word();
+    logic [31:0] status;
+    int start;
+    int fill_start;
+    start_up();
+
+    // two cells in tile 0 and nothing else: both must be served
+    start = now_slot + 2;
+    schedule_arrival(start, 2, 5, 1);
+    schedule_arrival(start, 3, 5, 3);
+    start_tally(start, start + 7);
+    wait_slots(12);
+    if (grant_tally[2][5] != 1 || grant_tally[3][5] != 1)
+      fail($sformatf("two single cells of tile 0: %0d and %0d grants", grant_tally[2][5], grant_tally[3][5]));
+
+    // one class queue served in consecutive slots, with an arrival to it in each
+    start = now_slot + 2;
+    for (int k = 0; k < 120; k++) schedule_arrival(start + k, 6, 11, 2);
+    wait_slots(4);
+    for (int k = 0; k < 24; k++) begin
+      queue_read(6, 11, 2, k % 2 ? COUNT : CREDIT);
+      if (k == 6) queue_write(6, 11, 2, QUANTUM, 3);
+      if (k == 12) write_increment(6, 11, 200);
+      if (k == 18) queue_write(6, 11, 2, QUANTUM, 1);
+    end
+    wait_slots(4);
+    queue_read(6, 11, 2, COUNT);
+
+    // tile 2 builds large leads and then goes idle
+    for (int i = 8; i < 12; i++) write_increment(i, i + 4, MAX_INCREMENT);
+    set_traffic(8, 11, 1.0, 32'hf000);
+    wait_slots(6);
+    set_traffic(8, 11, 0.0, '0);
+
+    // fill the queue to the top behind a contender at increment 1
+    write_increment(6, 11, MAX_INCREMENT);
+    write_increment(7, 11, 1);
+    set_traffic(7, 7, 1.0, 32'h800, 4'h1);
+    set_traffic(6, 6, 1.0, 32'h800, 4'h4);
+    fill_start = now_slot;
+    while (!model.overflow_seen[1]) wait_slots(1);
+    set_traffic(6, 6, 0.0, '0);
+    wait_slots(2);
+    queue_read(6, 11, 2, COUNT);
+    read_status(status);
+    if (status[9] !== 1'b1) fail("STATUS.overflow of tile 1 not set");
+    clear_status(32'h200);
+    read_status(status);
+    if (status[15:8] !== 8'h0) fail("STATUS.overflow not cleared");
+
+    // burst from the idle tile against backlogged input 6
+    if (now_slot - fill_start <= (1 << TAG_WIDTH)) fail("tile 2 idle for too few slots");
+    if (!model.backlogged(6, 11)) fail("input 6 not backlogged before the burst");
+    set_traffic(8, 11, 1.0, 32'h800);
+    wait_slots(20);
+    set_traffic(8, 11, 0.0, '0);
+    set_traffic(7, 7, 0.0, '0);
+    wait_slots(20);
+    queue_read(6, 11, 2, COUNT);
+  endtask
+
+  task automatic run_random();
+    logic [31:0] status;
+    bus_result_t result;
+    junk_arrivals = 1;
+    start_up();
+    for (int epoch = 0; epoch < 40; epoch++) begin
+      int first;
+      int last;
+      logic [31:0] mask;
+      real rate;
+      logic [3:0] classes;
+      first = random_below(PORTS);
+      last = first + random_below(PORTS - first);
+      if (random_chance(0.3)) begin
+        mask = 32'h1 << random_below(PORTS);
+        mask |= 32'h1 << random_below(PORTS);
+      end else begin
+        mask = random32();
+      end
+      rate = 0.1 + 0.9 * (real'(random_below(100)) / 100.0);
+      classes = 4'(random32() | 1);
+      set_traffic(first, last, rate, mask, classes);
+      for (int access = 0; access < 3; access++) begin
+        int i = random_below(PORTS);
+        int j = random_below(PORTS);
+        int c = random_below(CLASSES);
+        case (random_below(8))
+          0, 1: queue_write(i, j, c, QUANTUM, 1 + random_below(15));
+          2: write_increment(i, j, random_chance(0.5) ? 1 + random_below(64) : 1 + random_below(MAX_INCREMENT));
+          3: queue_read(i, j, c, random_below(4));
+          4: queue_read(i, j, c, COUNT);
+          5: read_status(status);
+          6: queue_write(i, j, c, random_below(2) ? COUNT : CREDIT, 1, 1);
+          default: queue_write(i, j, c, QUANTUM, 16 + random_below(100), 1);
+        endcase
+      end
+      wait_slots(1 + random_below(12));
+    end
+    wait_slots(20);
+  endtask
+
+  // ------------------------------------------------------------------------
+  // Top
+
+  task automatic finish_run();
+    set_traffic(0, PORTS - 1, 0.0, '0);
+    junk_arrivals = 0;
+    if (running) wait_slots(4);
+    if (config_ops.size() != 0) fail($sformatf("%0d register accesses never placed in a slot", config_ops.size()));
+    if (status_checks.size() != 0) fail("STATUS checks left over");
+    foreach (expected_pins[slot])
+      if (slot < now_slot - 2) fail($sformatf("no grants seen for slot %0d", slot));
+    foreach (observed_pins[slot]) fail($sformatf("grants of slot %0d never predicted", slot));
+    if (failed) return;
+    $display("%0d slots compared, %0d grants, largest lead %0d", compared_slots, compared_grants, model.max_lead);
+    $display("BENCH PASS");
+    $finish;
+  endtask
+
+  initial begin
+    rst_n      = 1'b0;
+    hresetn    = 1'b0;
+    arr_valid  = '0;
+    arr_output = '0;
+    arr_class  = '0;
+    hsel       = 1'b0;
+    haddr      = '0;
+    htrans     = IDLE;
+    hwrite     = 1'b0;
+    hsize      = 3'd2;
+    hburst     = '0;
+    hprot      = 4'b0011;
+    hmastlock  = 1'b0;
+    hwdata     = '0;
+    test_mode  = 1'b0;
+    scan_en    = 1'b0;
+    scan_in    = '0;
+    bist_start = 1'b0;
+    for (int i = 0; i < PORTS; i++) set_traffic(i, i, 0.0, '0);
+
+    $timeformat(-9, 3, " ns", 12);
+    void'($value$plusargs("test=%s", test_name));
+    void'($value$plusargs("seed=%d", seed));
+    verbose = $test$plusargs("verbose");
+    random_state ^= 64'(seed) * 64'h2545_f491_4f6c_dd1d;
+    traffic_state ^= 64'(seed) * 64'h9e37_79b9_7f4a_7c15;
+    model = new();
+    $display("run %s, seed %0d, period %0.3f ns, W = %0d", test_name, seed, period_ns, TAG_WIDTH);
+
+    case (test_name)
+      "full":         begin watchdog_cycles = 20000;  run_full(); end
+      "load30":       begin watchdog_cycles = 20000;  run_load30(); end
+      "idle":         begin watchdog_cycles = 20000;  run_idle(); end
+      "weights":      begin watchdog_cycles = 40000;  run_weights(); end
+      "wrap":         begin watchdog_cycles = 60000;  run_wrap(); end
+      "fabric_reset": begin watchdog_cycles = 20000;  run_fabric_reset(); end
+      "bus_reset":    begin watchdog_cycles = 20000;  run_bus_reset(); end
+      "bist":         begin watchdog_cycles = 30000;  run_bist(); end
+      "config":       begin watchdog_cycles = 30000;  run_config(); end
+      "same_word":    begin watchdog_cycles = 160000; run_same_word(); end
+      "random":       begin watchdog_cycles = 30000;  run_random(); end
+      default: fail({"unknown run ", test_name});
+    endcase
+    finish_run();
+  end
+
+endmodule
