@@ -3,7 +3,7 @@ Desna-SCH interface
 
 This document gives what is seen at the ports and registers of ``desna_sch`` and of
 its tile ``sch_tile``, complete enough to verify from. The behaviour behind it is in
-*Desna-SCH specification*. W is the tag width (12).
+*Desna-SCH specification*. W is the tag width (10).
 
 Top ports
 ---------
@@ -64,9 +64,8 @@ setting, and ``gnt_valid[i]`` with ``gnt_output[i] = j`` is given exactly when
 ``xbar_valid[j]`` with ``xbar_input[j] = i``. A grant is only ever given to a class
 queue that holds a cell.
 
-Ingress must not report an arrival to a class queue that already holds
-``2^(25-W) - 1`` cells (8,191). Such an arrival is dropped and sets
-``STATUS.overflow`` for the tile.
+Ingress must not report an arrival to a class queue that already holds 1,023
+cells. Such an arrival is dropped and sets ``STATUS.overflow`` for the tile.
 
 Registers
 ---------
@@ -129,8 +128,8 @@ queue-window access while the scheduler is in reset or sweeping        ERROR
 
 ERROR is the usual two-cycle response. A refused write changes nothing. A
 queue-window access waits until its tile's configuration slot comes round, which
-takes up to about 22 wait states for a quantum or a read and about 70 for an
-increment, and longer if the slave is still draining a request from before a bus
+takes at most 24 wait states for a quantum write or any read and at most 72 for
+an increment write, and longer if the slave is still draining a request from before a bus
 reset.
 
 Where requests meet

@@ -108,7 +108,7 @@ initialization sweep, which is the slot whose ``slot_sync`` is the first one aft
 reset.
 
 A request is the pair (key, rank), compared as one number with the key in the upper
-bits. That is ``W + 5`` bits (17 at W = 12). The root of each output's reduction
+bits. That is ``W + 5`` bits (15 at W = 10). The root of each output's reduction
 turns the winning rank back into the input number, ``i = rank xor ((p + j) mod 32)``,
 and broadcasts it with a valid bit.
 
@@ -170,7 +170,7 @@ follows its own served tags and no lead exceeds twice the largest increment.
 A tile whose clock is stopped must not hold a non-zero lead, because G keeps moving
 (see `Clock gating`_). Leads of zero stay right however long the tile sleeps.
 
-Example, W = 12. Input 0 alone has two VOQs backlogged to outputs 1 and 2, with
+Example. Input 0 alone has two VOQs backlogged to outputs 1 and 2, with
 increments 32 and 64 and both leads at 0. Slot 0 grants output 1 and slot 1 grants
 it again, because the first update is visible only in slot 2, where VOQ 1 leads by
 31. Slots 2 and 3 then grant output 2 in the same way. From then on the input serves
@@ -178,8 +178,9 @@ VOQ 1 twice for every service of VOQ 2, the 2:1 share of the increments, with no
 lead above 2 x 64. The same holds for two inputs that compete for one output with
 increments 32 and 64.
 
-The tag width W sets the weight resolution, not the throughput. It is planned at
-12 and may be 10 to 14. The first synthesis sets it (see `Sizes`_).
+The tag width W sets the weight resolution, not the throughput. It was planned at
+12 and may be 10 to 14. The first synthesis set it to 10 (see `Sizes`_), so
+increments run from 1 to 511 and leads stop at 1,023.
 
 Class queues and weighted round robin
 -------------------------------------
@@ -226,22 +227,24 @@ Class-queue memory
 
 Each tile has two SRAMs (``fakeram7_256x32``), one for its inputs 0 and 1 and one for
 inputs 2 and 3. Word ``{input[0], output[4:0], class[1:0]}`` of an SRAM belongs to
-class queue (input, output, class). The word layout at W = 12 is:
+class queue (input, output, class). The word layout at W = 10 is:
 
 =============  ==============================  =======================================
-Bits (W = 12)  Field                           Meaning
+Bits (W = 10)  Field                           Meaning
 =============  ==============================  =======================================
-31:19          count (``25 - W`` bits)         cells waiting, saturates when full
-18:15          credit (4 bits)                 grants left in the current turn
-14:11          quantum (4 bits)                grants per turn, 1 to 15
-10:0           increment (``W - 1`` bits)      tag increment, 1 to ``2^(W-1) - 1``
+31:27          reserved                        written 0
+26:17          count (10 bits)                 cells waiting, saturates when full
+16:13          credit (4 bits)                 grants left in the current turn
+12:9           quantum (4 bits)                grants per turn, 1 to 15
+8:0            increment (``W - 1`` bits)      tag increment, 1 to ``2^(W-1) - 1``
 =============  ==============================  =======================================
 
 Field positions follow W: increment in the low W - 1 bits, then quantum, credit and
 count upwards. All four class words of a VOQ hold the same increment. The count
-limits each class queue to ``2^(25-W) - 1`` cells (8,191 at W = 12), which ingress
-must respect. An arrival to a full count leaves it full and sets the tile's sticky
-overflow bit in ``STATUS``, because the cell would otherwise be lost without trace.
+limits each class queue to 1,023 cells, which is the ingress buffer's limit per class
+queue and must be respected by ingress. An arrival to a full count leaves it full and
+sets the tile's sticky overflow bit in ``STATUS``, because the cell would otherwise be
+lost without trace.
 
 Each SRAM has one port and does at most one access per cycle. Every access has its
 fixed place in the slot, and an operation is a read, then a write three cycles later:
@@ -381,11 +384,24 @@ Sizes
 The requirements estimate about 27,000 cells per tile and 18,000 in the top's own
 logic, 234,000 placed cells in all. A tile holds ``128 x W`` lead flip-flops,
 ``512 x 2`` backlog-state flip-flops, ``128 x 3`` for class pointers and fresh bits,
-about 550 for the requests, and the accept and SRAM-operation registers. Its logic is
-dominated by the 32 request trees (three comparators each), the four accept trees
-(31 comparators each) and the 128 lead updates. W is chosen once from the first
-synthesis so that ``8 x tile + top`` comes nearest 234,000 placed cells, and the
-run record of that synthesis gives both counts and the choice.
+about ``32 x (W + 6)`` for the requests, and the accept and SRAM-operation registers.
+Its logic is dominated by the 32 request trees (three comparators each), the four
+accept trees (31 comparators each) and the 128 lead updates.
+
+The first synthesis of both levels gave these counts (cells of the synthesized
+netlists, before scan, placement and repair):
+
+======  ============  ==============  ==================
+W       tile          top's own       8 tiles and top
+======  ============  ==============  ==================
+12      32,662        21,062          282,358
+10      29,477        19,621          255,437
+======  ============  ==============  ==================
+
+W = 10 is the width nearest the planned 234,000 cells, so W is 10. The tile is about
+9% above its estimate even so. About 4,000 of its cells are the inverters that the
+kit's flip-flops need, because they only have an inverted output, and the lead
+commit and the accept trees take more than planned.
 
 Verification
 ------------

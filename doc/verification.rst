@@ -66,8 +66,7 @@ Register accesses
 The bench has one AHB-Lite master, which makes one transfer at a time. ID and STATUS
 accesses must complete without wait states. A queue-window access must complete
 within 24 wait states, or 72 for an increment write, except for the first access
-after a bus reset. The interface gives about 22 and about 70, so the bench allows
-two cycles more. An ERROR must be the two-cycle response.
+after a bus reset, as the interface states. An ERROR must be the two-cycle response.
 
 The slot in which a tile carried out a queue-window access is not visible at the
 pins, so the bench derives it from the cycle in which the access completed. The
@@ -102,8 +101,8 @@ Runs
 ----
 
 There are eleven runs, each selected by ``+test=NAME``. The sleeping tile is tested
-inside ``same_word``, because filling a class queue to 8,191 cells takes more than
-8,191 slots in which only tile 1 is busy. ``+seed=N`` changes the random traffic of any
+inside ``same_word``, because filling a class queue to its limit of 1,023 cells takes
+more than ``2^W`` slots in which only tile 1 is busy. ``+seed=N`` changes the random traffic of any
 run, and the bench uses its own random number generator so that every simulator sees
 the same stimulus.
 
@@ -144,9 +143,9 @@ config           ID and STATUS accesses, W1C, unmapped addresses, address  ERROR
 same_word        two single cells of tile 0 to output 5; one class queue   both single cells granted; count and credit of a
                  with an arrival in every slot and served in every slot,   queue served and fed in the same slot;
                  with reads and quantum and increment writes; tile 2       STATUS.overflow of tile 1 set, the count stays at
-                 builds large leads and goes idle; the queue at increment  8,191, W1C clears the bit; tile 2 was idle for
-                 2,047 behind a contender at 1 until its count reaches     more than ``2^W`` slots and input 6 is backlogged
-                 8,191 and one more arrival is dropped; then a 20-slot     when the burst starts
+                 builds large leads and goes idle; the queue at increment  1,023, W1C clears the bit; tile 2 was idle for
+                 511 behind a contender at 1 until its count reaches       more than ``2^W`` slots and input 6 is backlogged
+                 1,023 and one more arrival is dropped; then a 20-slot     when the burst starts
                  burst from tile 2 against input 6
 random           random loads, output sets and classes per epoch, quantum  as the model predicts
                  and increment writes, reads, STATUS and refused writes
@@ -172,7 +171,7 @@ Where the specification leaves room, the model takes these readings:
   arrival of the same slot to that class queue, as the backlog state does.
 * The class choice for the grants of slot n sees the backlog of slot n (the grants
   of slot n-1 and the arrivals of slot n), not the arrivals of slot n+1.
-* ID reads ``0x4453_010C`` at W = 12: WW is the tag width as a hexadecimal byte.
+* ID reads ``0x4453_010A`` at W = 10: WW is the tag width as a hexadecimal byte.
 * Tags are lowered to ``G + 2^W - 1`` after G has stepped for the slot in which they
   become visible.
 * The increment write takes four consecutive configuration slots, and a read

@@ -8,11 +8,11 @@ package sch_pkg;
   localparam int SLOT_CYCLES = 16;
 
   // tag and word layout
-  localparam int TAG_WIDTH = 12;
+  localparam int TAG_WIDTH = 10;
   localparam int INCREMENT_WIDTH = TAG_WIDTH - 1;
   localparam int QUANTUM_WIDTH = 4;
   localparam int CREDIT_WIDTH = 4;
-  localparam int COUNT_WIDTH = 32 - INCREMENT_WIDTH - QUANTUM_WIDTH - CREDIT_WIDTH;
+  localparam int COUNT_WIDTH = 10;
   localparam int QUANTUM_LSB = INCREMENT_WIDTH;
   localparam int CREDIT_LSB = QUANTUM_LSB + QUANTUM_WIDTH;
   localparam int COUNT_LSB = CREDIT_LSB + CREDIT_WIDTH;
