@@ -39,6 +39,7 @@ corner_libs = $(foreach vt,$(VT_LIST),\
   $(LIB_DIR)/asap7sc7p5t_SEQ_$(vt)_$(1)_nldm_220123.lib)
 SLOW_LIBS = $(call corner_libs,SS) $(SLOW_MACRO_LIBS)
 FAST_LIBS = $(call corner_libs,FF) $(FAST_MACRO_LIBS)
+TYPICAL_LIBS = $(call corner_libs,TT) $(TYPICAL_MACRO_LIBS)
 TECH_LEF = $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef
 SC_LEFS = $(foreach vt,$(VT_LIST),$(PLATFORM_DIR)/lef/asap7sc7p5t_28_$(call vt_tag,$(vt))_1x_220121a.lef) $(MACRO_LEFS)
 
@@ -55,8 +56,28 @@ ORFS = cd $(PROJECT_ROOT) && $(PIN) $(MAKE) --no-print-directory -f $(FLOW_HOME)
   -o $(ORFS_RESULTS)/1_2_yosys.v -o $(ORFS_RESULTS)/1_2_yosys.sdc
 
 # Hooks, shared scripts and constraints: a change to any of them lays the design out again.
-FLOW_FILES = $(wildcard $(PROJECT_ROOT)/flow/$(DESIGN)/*.tcl $(PROJECT_ROOT)/flow/$(DESIGN)/config.mk \
-  $(PROJECT_ROOT)/flow/common/*.tcl $(PROJECT_ROOT)/constraints/$(DESIGN).*)
+FLOW_FILES = $(filter-out %/targets.tcl,$(wildcard $(PROJECT_ROOT)/flow/$(DESIGN)/*.tcl $(PROJECT_ROOT)/flow/$(DESIGN)/config.mk \
+  $(PROJECT_ROOT)/flow/common/*.tcl $(PROJECT_ROOT)/constraints/$(DESIGN).*))
+
+# Stages follow the content of their inputs, not their dates: each stamp is rewritten
+# only when the checksums of what it covers change.
+define content_stamp
+	mkdir -p $(dir $@)
+	sha1sum $(1) > $@.new
+	if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+endef
+
+.PHONY: FORCE
+FORCE:
+
+$(BUILD_DIR)/synth_inputs.sha1: FORCE
+	$(call content_stamp,$(RTL_FILES) $(PROJECT_ROOT)/$(SYNTH_SDC) $(PROJECT_ROOT)/tools/synth.tcl)
+
+$(BUILD_DIR)/flow_inputs.sha1: FORCE
+	$(call content_stamp,$(FLOW_FILES) $(MACRO_LEFS) $(SLOW_MACRO_LIBS))
+
+$(BUILD_DIR)/netlist.sha1: $(NETLIST) FORCE
+	$(call content_stamp,$(NETLIST))
 
 LAYOUT_ENV = DESIGN=$(DESIGN) TECH_LEF=$(TECH_LEF) SC_LEFS="$(SC_LEFS)" \
   SET_RC_TCL=$(PLATFORM_DIR)/setRC.tcl
@@ -67,7 +88,7 @@ RUN_LAYPNR = $(LAYOUT_ENV) $(PIN) $(LAYPNR) -threads $(THREADS) -exit
 # synthesis
 $(LEVEL)-synth: $(NETLIST)
 
-$(NETLIST): $(RTL_FILES) $(PROJECT_ROOT)/$(SYNTH_SDC) $(PROJECT_ROOT)/tools/synth.tcl
+$(NETLIST): $(BUILD_DIR)/synth_inputs.sha1
 	mkdir -p $(BUILD_DIR) $(REPORTS) $(ORFS_RESULTS)
 	sha1sum $(RTL_FILES) > $(BUILD_DIR)/rtl.sha1
 	cd $(PROJECT_ROOT) && DESIGN=$(DESIGN) SYNTH_NETLIST=$@.new SYNTH_REPORTS=$(REPORTS) \
@@ -85,7 +106,7 @@ $(NETLIST): $(RTL_FILES) $(PROJECT_ROOT)/$(SYNTH_SDC) $(PROJECT_ROOT)/tools/synt
 # floorplan: outline, pins, scan flops, taps and grid
 $(LEVEL)-floorplan: $(BUILD_DIR)/floorplan.def
 
-$(BUILD_DIR)/floorplan.def: $(NETLIST) $(FLOW_FILES)
+$(BUILD_DIR)/floorplan.def: $(BUILD_DIR)/netlist.sha1 $(BUILD_DIR)/flow_inputs.sha1
 	$(ORFS) clean_floorplan clean_place
 	$(ORFS) floorplan
 	cp $(ORFS_RESULTS)/2_floorplan.odb $(BUILD_DIR)/floorplan.odb
@@ -94,7 +115,7 @@ $(BUILD_DIR)/floorplan.def: $(NETLIST) $(FLOW_FILES)
 # placement, scan stitching, repair, then reports and views at the slow corner
 $(LEVEL)-place: $(BUILD_DIR)/place.def $(LEVEL)-views
 
-$(BUILD_DIR)/place.def: $(BUILD_DIR)/floorplan.def $(FLOW_FILES)
+$(BUILD_DIR)/place.def: $(BUILD_DIR)/floorplan.def $(BUILD_DIR)/flow_inputs.sha1
 	$(ORFS) clean_place
 	$(ORFS) place place_repair_timing
 	cp $(ORFS_RESULTS)/3_6_place_repair_timing.odb $(BUILD_DIR)/place.odb
@@ -105,13 +126,18 @@ $(BUILD_DIR)/place.def: $(BUILD_DIR)/floorplan.def $(FLOW_FILES)
 	grep -A12 '^summary' $(REPORTS)/place_ss.txt
 
 # Each corner's view is written in a session of its own, from constraints without driving cells.
-$(LEVEL)-views: $(BUILD_DIR)/place.def
+$(LEVEL)-views: $(VIEWS)/views.done
+
+$(VIEWS)/views.done: $(BUILD_DIR)/place.def
 	mkdir -p $(VIEWS)
 	cd $(PROJECT_ROOT) && LIBS="$(SLOW_LIBS)" SDC=$(VIEW_SDC) ODB=$(BUILD_DIR)/place.odb CORNER_NAME=SS VIEWS=$(VIEWS) \
 	  $(RUN_LAYPNR) flow/common/views.tcl > $(VIEWS)/views_ss.log 2>&1
 	cd $(PROJECT_ROOT) && LIBS="$(FAST_LIBS)" SDC=$(VIEW_SDC) ODB=$(BUILD_DIR)/place.odb CORNER_NAME=FF VIEWS=$(VIEWS) \
 	  $(RUN_LAYPNR) flow/common/views.tcl > $(VIEWS)/views_ff.log 2>&1
+	cd $(PROJECT_ROOT) && LIBS="$(TYPICAL_LIBS)" SDC=$(VIEW_SDC) ODB=$(BUILD_DIR)/place.odb CORNER_NAME=TT VIEWS=$(VIEWS) \
+	  $(RUN_LAYPNR) flow/common/views.tcl > $(VIEWS)/views_tt.log 2>&1
 	ls -l $(VIEWS)
+	touch $@
 
 $(LEVEL)-clean:
 	rm -rf $(ORFS_WORK) $(REPORTS) $(VIEWS) $(BUILD_DIR)/*.def $(BUILD_DIR)/*.odb $(NETLIST)
