@@ -2,10 +2,39 @@
 include = "signoff/desna_sch.limits.toml"
 design = "designs/desna_sch.json"
 
+[files]
+synth = "build/desna_sch/synth.v"
+def = "build/desna_sch/place.def"
+
+[[mode]]
+name = "func"
+sdc = ["constraints/desna_sch.func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/desna_sch.shift.sdc"]
+
+[[mode]]
+name = "bist"
+sdc = ["constraints/desna_sch.bist.sdc"]
+
+# Scan flops and chains go in after synthesis
+[[inserted]]
+hold = { scan_en = 0, test_mode = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan flops are swapped in after the floorplan and stitched after placement"
+
 # SRAM macro, simulated with the project's plain-write model
 [[macro]]
 name = "fakeram7_256x32"
 model = ["model/fakeram7_256x32.sv"]
+
+# The hardened tile, by its abstract and its timing views
+[[macro]]
+name = "sch_tile"
+lef = "build/sch_tile/views/sch_tile.lef"
+lib = { slow = "build/sch_tile/views/sch_tile_SS.lib", typical = "build/sch_tile/views/sch_tile_TT.lib", fast = "build/sch_tile/views/sch_tile_FF.lib" }
 
 [[crossing]]
 scheme = "synchroniser"

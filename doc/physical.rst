@@ -1,0 +1,381 @@
+Desna-SCH physical design
+=========================
+
+Desna-SCH is built in ASAP7 at 900 MHz (1.111 ns). The scheduling tile ``sch_tile`` is
+hardened once and placed eight times in the top ``desna_sch``, which also holds the
+SRAMs and the reductions over the eight tiles.
+
+Scheduling tile
+---------------
+
+Outline
+~~~~~~~
+
+The outline follows from the tile's synthesis (run tile-02). The netlist has 32,662
+cells and 4,511 flip-flops in 4,098 um2 of cells. Each flop becomes a scan flop after the
+floorplan, and ``SDFHx1`` is 0.073 um2 larger than ``DFFHQNx1``, which adds 329 um2.
+Timing repair and the scan enable tree add about a tenth more, and the tile starts at 58%
+utilization with that, at a height of 1.3 times the width:
+
+::
+
+   core area = (4098 + 329) um2 x 1.10 / 0.58 = 8396 um2
+
+This gives a core of 80.41 um by 104.76 um. The width is rounded up to the 0.054 um site
+and the height to 0.54 um, two rows, so that the rails end in pairs. A margin of 1.08 um
+on every side brings the die to 82.566 um by 106.920 um. The floorplan hook computes the
+outline from the netlist in the same way at every run, so the outline follows the RTL.
+
+The tile is larger than the 69 um by 90 um of the plan, which assumed 27,000 cells. At
+the same mean cell size those would have taken 3,400 um2 in place of 4,098 um2. At the
+top, eight tiles now take 7.1 x 10^4 um2 in place of 5.0 x 10^4 um2.
+
+Pins
+~~~~
+
+Every pin sits on a routing track, on M5 on the north and south edges and on M4 on the
+east edge. No pin comes within 1.5 um of a corner.
+
+=====  ================================================================================
+Edge   Pins, in order from west to east or from north to south
+=====  ================================================================================
+north  outputs 0 to 7, then ``rst_n``, ``arr_*``, ``gnt_*``, ``slot_*``, ``clk`` at the
+       centre, ``cfg_*``, ``tile_*``, ``test_mode``, ``scan_en``, ``scan_in``,
+       ``scan_out``, then outputs 8 to 15
+south  outputs 16 to 31
+east   ``mem0_*`` in the upper half, ``mem1_*`` in the lower half
+=====  ================================================================================
+
+The pins of one output stay together: ``req_valid[o]``, the key bits ``req_key[12o+11:12o]``,
+``req_rank[5o+4:5o]``, ``win_valid[o]``, ``win_input[5o+4:5o]`` and ``acc_valid[o]``.
+With 549 pins, the north edge takes one pin every two M5 tracks (0.096 um). A bus that
+joins one of the control groups by its prefix (``slot_*``, ``cfg_*``, ``tile_*``) takes its
+place in that group. The key width is read from the ports, so a change of W moves the pins
+along.
+
+Power grid
+~~~~~~~~~~
+
+The rails stay on M1, so that M2 is left to signals. Straps run on M5 (0.12 um wide,
+2.7 um pitch) and M6 (0.288 um wide, 5.4 um pitch), and the tile's supply pins are its M6
+straps. The M5 pitch is half that of the platform's grid, because the M1 rails carry the
+current to the next strap alone. The top adds M7 straps across the tile's M6 pins.
+
+Scan
+~~~~
+
+Every flop is replaced by its scan twin after the floorplan (``DFFHQNxN`` by ``SDFHxN``
+of the same threshold), under its old name. Synthesis is barred from the flops that have
+no twin. After a first placement, the flops are split by x into two chains of equal
+length (2,255 and 2,256 flops in run tile-02). Each chain snakes through an even number
+of columns about 6 um wide, so that it begins and ends near the north edge. ``scan_en``
+reaches the 4,511 enables through a buffer tree that the placement's repair builds. ``scan_out`` is tied low
+in the RTL, and that tie is removed when the chain's last flop takes the port.
+
+The tile has no asynchronous reset and no synchronizer, so no chain ends on a
+synchronizer's first stage.
+
+Port budgets
+~~~~~~~~~~~~
+
+Each port's delay counts from the mean clock arrival at the registers, at the slow corner.
+The tile's side of a port is the period less the delay outside and the 35 ps of setup
+uncertainty. Every tile output comes straight from a flip-flop through the port buffer,
+which takes 109 ps at the slow corner in run tile-01 (clock to output 63 ps, the
+inverter of the flop's output 15 ps and the buffer 30 ps).
+
+The iteration of the specification (section "The slot") sets most budgets. Requests are
+registered in the tile (R) and go into the top's pair and quad nodes in the next cycle
+(T1), with no register at the tile's edge. The top needs that cycle for up to 330 um of
+wire and two levels of comparison, so the top takes 950 ps and the tile keeps 161 ps,
+or 126 ps after the uncertainty. Accepts are registered in the tile (A2) and gathered
+into the matched-output mask in the same way (M). The winner comes from the top's register at the centre of the strip (T2) over up to
+330 um of wire, which takes 450 ps with repeaters at the slow corner, and leaves the tile
+626 ps for the broadcast, the grant match and the first half of the accept tree (A1).
+
+Grants, the configuration bus, status and scan outputs go to registers of the top. The
+top keeps 800 ps for wire across the die. Inputs from top registers arrive 300 ps after
+the clock (clock to output, about 100 um of wire and two buffers).
+
+The SRAM sits outside the tile, and its Liberty gives 218 ps from clock to read data and
+50 ps of setup and hold at every corner. The top derates the SRAM's cells by 10%, since the
+SRAM has a typical view only, so read data leaves the SRAM after 240 ps. With 40 ps of
+wire from the SRAM's pins to the tile's east edge, ``mem*_rdata`` arrives after 280 ps. The
+SRAM's inputs need 50 ps of setup, and the top's wrapper mux and its wires take 150 ps,
+so the tile's SRAM outputs have a budget of 200 ps. For hold, the mux takes at least 20 ps
+at the fast corner, so the SRAM's 50 ps of hold leave -30 ps at the tile's pins.
+
+The least delays are those of the fastest source at the fast corner: 20 ps for a top
+register next to the tile, 190 ps for SRAM read data (218 ps less the 10% early derate),
+and 0 ps for outputs into top registers and logic.
+
+============================================================================  =====  ========  ========  ==========
+Ports                                                                         Kind   Max (ns)  Min (ns)  Tile (ps)
+============================================================================  =====  ========  ========  ==========
+``req_*``, ``acc_*``                                                          out    0.95      0.00      126
+``gnt_*``, ``cfg_*`` outputs, ``tile_*`` outputs, ``scan_out``                out    0.80      0.00      276
+``mem*_ce``, ``mem*_we``, ``mem*_addr``, ``mem*_wdata``                       out    0.20      -0.03     876
+``win_*``                                                                     in     0.45      0.02      626
+``mem*_rdata``                                                                in     0.28      0.19      796
+``rst_n``, ``tile_id``, ``slot_*``, ``arr_*``, ``cfg_*`` inputs, ``scan_in``  in     0.30      0.02      776
+============================================================================  =====  ========  ========  ==========
+
+The last column is the tile's side of the port.
+
+Every input is driven by ``BUFx2_ASAP7_75t_L``, ``clk`` too, and every output carries
+5 fF (about 25 um of wire and one gate of the top). Outputs are held to a transition of
+150 ps, so that the top receives clean edges. Both sign-off modes use the same budgets.
+In shift mode ``scan_en`` and ``test_mode`` are held at 1 and in functional mode at 0, so
+they need no budget. The flow's own constraints leave both free, with 0.3 ns.
+
+Top level
+---------
+
+The top ``desna_sch`` is a strip between ingress to the north and the crossbar datapath
+to the south. The eight tiles sit in one row, tile 0 (inputs 0 to 3) at the west end,
+each with its two SRAMs in the channel to its east. The reductions of outputs 0 to 15 run
+in a band north of the row and those of outputs 16 to 31 in a band south of it. The
+AHB-Lite pins, the resets and the test controls enter at the west end. The figures below
+are for the tile of run tile-02 (82.566 um by 106.92 um) and come from run top-14, unless
+another run is named.
+
+Floorplan
+~~~~~~~~~
+
+Everything follows from the tile's LEF, so the outline moves with the tile. The flow
+reads the tile's size at every run (``flow/desna_sch/plan.tcl``) and derives the rest:
+
+* Tiles and SRAM columns lie on a grid of 0.432 um across, the least common multiple of
+  the 0.054 um site and the 0.048 um M5 pitch, and 2.16 um up, that of the 0.27 um row and
+  the 0.048 um M4 pitch. Their pins then fall on the top's tracks.
+* The tile pitch is the widest multiple of 0.432 um that keeps the channel between tiles
+  within the specification's 12 um: 94.176 um, which leaves a channel of 11.61 um.
+* The channel holds, from west to east, the wrapper strip (2.592 um, 48 sites), the SRAM
+  column (8.36 um) and a gap of 0.66 um to the next tile. The SRAMs are unrotated, so
+  their pins on the west edge face the strip and the tile, with SRAM 0 north of SRAM 1.
+  The column is centred on the tile, with 0.96 um between the two SRAMs.
+* The west end is 12.96 um wide. It takes the west-edge pins, their port buffers and
+  the AHB-Lite slave.
+* Rows run right up to the macros, so that the wrapper strip keeps all its 48 sites, and
+  the gap east of each SRAM column keeps no rows. The rails along the tiles' north and
+  south edges therefore touch the tiles' M1 obstruction, which covers the whole tile.
+* Both bands are 25.92 um high (see `Bands`_), and the tile's 106.92 um round up to
+  108.0 um on the 2.16 um grid. A margin of 2.16 um surrounds the core.
+
+=======================  ==========================================  ===========
+Size                     Sum                                         um
+=======================  ==========================================  ===========
+die width                2.16 + 12.96 + 8 x 94.176 + 2.16            770.688
+die height               2.16 + 25.92 + 108.00 + 25.92 + 2.16        164.16
+tile row (lower left)    x = 15.12 + 94.176 t, y = 28.08
+SRAMs of tile 0          x = 100.278, y = 39.024 (SRAM 1), 81.984
+=======================  ==========================================  ===========
+
+The die is 0.127 mm2, of which the tiles take 70,623 um2 and the SRAMs 5,618 um2. The
+top's own cells take a tenth of the rows that remain (10.6% in run top-14), because the
+bands are sized by their wires, not by their cells.
+
+Bands
+~~~~~
+
+A band's height follows from the wires that run along it. The densest cut across the
+north band lies over a tile next to a pair node, where one tile's requests (16 outputs x
+18 bits = 288 wires) run to the pair, the pair's result (288) runs on to the quad, and the
+winners (16 x 6 = 96), the accepts (up to 64) and the configuration bus (about 80) pass
+by: about 800 wires. The horizontal layers M2, M4 and M6 offer 28, 21 and 16 tracks per um,
+less the M6 straps, about 60 per um. With the global route's adjustment of 25% and
+another third kept free for the pins, the vias and the cells' own wiring, the cut needs
+about 800 / 30 = 27 um, and the bands got 25.92 um (12 steps of 2.16 um). The global route
+of run top-14 fills 50 to 60% of the raw horizontal tracks over most of each band (61% at
+the peak). It exceeds the adjusted capacity by 170 tracks on 152 gcell edges, each of
+which still has free tracks, most of them in the north band above the root window.
+
+Inside a band the logic keeps to regions, placed at a density of 0.52:
+
+* A strip along the tile row (3.78 um high) holds the pair and quad nodes of the
+  band's 16 outputs. The cells of a node are found by tracing the requests forward from
+  the tiles' pins: a cell fed by the two tiles of one pair belongs to that pair, a cell
+  fed by more to the quad. The placer picks their x. Since a request pin of output j lies
+  at the same place in every tile, each pair node ends up halfway between the pins of its
+  two tiles and each quad between its pairs, so no wire of the first cycle (T1) crosses
+  more than one tile and the nodes of the 16 outputs spread evenly along the band.
+* A window over the channel between tiles 3 and 4, the full height of the band, holds
+  the root, the matched-output mask and the winner and setting
+  registers of the band's outputs, which are traced forward from the quad registers and
+  from the tiles' accept pins. It is 32.4 um wide in the north band and 33.7 um in the
+  south.
+* The west end holds the AHB-Lite slave: the cells that the bus inputs reach before a
+  register, and those registers (224 cells). Its inputs arrive 610 ps into the cycle, so
+  its first stage must sit next to its pins.
+* Each wrapper strip holds the multiplexers in front of its two SRAMs (84 cells), found as
+  the drivers of the SRAMs' input pins. Every one of its rows ends in taps on both sides.
+
+The band regions are sized for their cells with room for as much again, which repair
+took in runs top-03 to top-05. The first windows over the channels, with each quad
+beside the pair nearer the centre, failed T1 by 330 ps, and quads midway between their
+pairs met timing but overflowed the global route over the tiles they crossed (runs top-01
+to top-05). Rows kept free along the tile edges, to let the pins' wires out, made both
+slack and overflow worse (run top-07), and a root window in the inner half of the band,
+twice as wide, pushed the central quads aside (run top-13).
+
+Pins
+~~~~
+
+Pins lie on M5 along the north and south edges and on M4 along the west edge, spread
+evenly in port order over the stretch given.
+
+=====  ====================================================================================
+Edge   Pins
+=====  ====================================================================================
+north  above tile t: ports 4t to 4t+3 (``arr_valid``, ``arr_output``, ``arr_class``,
+       ``gnt_valid``, ``gnt_output``, ``gnt_class`` of each port in turn), after
+       ``scan_in`` and ``scan_out`` of chains 2t and 2t+1; at the centre of the channel
+       between tiles 3 and 4: ``slot_sync``, ``clk``, ``scan_out[16]``, ``scan_in[17]``; at
+       the east end: ``scan_out[17]``
+south  below tile t: ``xbar_valid`` and ``xbar_input`` of outputs 4t to 4t+3; at the centre:
+       ``xbar_load``
+west   from north to south: ``rst_n``, ``hresetn``, the AHB-Lite ports, ``test_mode``,
+       ``scan_en``, ``scan_in[16]``, ``bist_start``, ``bist_done``, ``bist_fail``
+=====  ====================================================================================
+
+The scan ports of the tiles' chains sit above their tiles rather than on the west edge.
+The functional constraints time them at the fabric clock with 500 ps outside, like every
+port, and the tile's views time its scan pins, so from the west edge tile 7's chains
+missed by 480 ps (run top-01). The top's own chains, 16 and 17, will split its flops at
+the centre, so their ports sit at the ends of the halves.
+
+Power grid and bumps
+~~~~~~~~~~~~~~~~~~~~
+
+Supplies come from bumps above the block through an M8/M9 mesh. M7 straps run across the
+whole die and meet the tiles' M6 straps, and M5 and M6 straps serve the bands, the
+channels and the SRAMs.
+
+=====  =========================================  =========  ========  ==================
+Layer  Use                                        Width um   Pitch um  Joined to
+=====  =========================================  =========  ========  ==================
+M1     rails along the rows                       0.018      0.54      M2
+M2     rails along the rows                       0.018      0.54      M5
+M5     straps in the bands and channels, and      0.12       2.16      M6, SRAM pins (M4)
+       over the SRAMs
+M6     straps in the bands and channels           0.288      8.64      M7
+M7     straps over the whole die                  0.544      10.8      M8, tile pins (M6)
+M8     mesh                                       1.6        8.0       M9
+M9     mesh, fed at the bumps                     1.6        8.0       bumps
+=====  =========================================  =========  ========  ==================
+
+The M5 pitch of 2.16 um puts a full VDD and VSS pair into every wrapper strip (2.59 um
+wide), whose rows have no other strap. Vias between M6 and M7 are spread to a cut pitch
+of 0.078 um and those between M8 and M9 to 0.114 um, because the kit's rule deck wants
+wider cut spacing than the LEF. The tiles' M6 straps are their supply pins, and the top
+drops vias onto them from every M7 strap that crosses them.
+
+Each supply has its bumps on a 50 um grid, and the VSS grid sits 25 um east of the VDD
+grid, so bumps alternate along each row. Pads are 16 um across, and the arrays are centred
+on the die: 48 VDD and 45 VSS bumps in three rows for this die. A bump feeds
+every M9 strap of its net under its pad at four points, 4 um apart. The flow writes these
+points as ``[power]`` sources, each ``[layer, x, y]``, to
+``build/desna_sch/reports/power_sources.toml`` after the floorplan, ready for the sign-off
+configuration. The IR drop has not been analysed yet.
+
+Top-level budgets
+~~~~~~~~~~~~~~~~~
+
+The specification's limits give the port budgets, counted from the mean clock arrival at
+the registers:
+
+=================================================  =======  ===========  =======
+Ports                                              Kind     Max (ns)     Load fF
+=================================================  =======  ===========  =======
+``arr_*``                                          in       0.50         
+``gnt_*``, ``slot_sync``                           out      0.50         5
+``xbar_*``                                         out      0.555        5
+AHB-Lite inputs, ``hresetn``                       in       0.61         
+``hreadyout``, ``hresp``, ``hrdata``               out      0.61         10
+test and BIST ports, ``rst_n``                     in/out   0.50         5
+every port, shift mode                             in/out   5.0          10
+=================================================  =======  ===========  =======
+
+Minimum delays are 0, every input is driven by ``BUFx2_ASAP7_75t_L``, and the resets are
+bounded by one period from the pin to the first synchronizer stage (10 ns in shift mode),
+with no hold check there.
+
+Inside the top, the tile's budgets (see `Port budgets`_) leave these cycles:
+
+==========================  =================================================  =========
+Cycle                       Path                                               Top's time
+==========================  =================================================  =========
+T1 (pair and quad)          request pin, two compares, up to 150 um of wire,   950 ps
+                            quad register
+T2 (root)                   quad register, root compare, winner add, winner    1076 ps
+                            register, group compare of the slot step
+winner broadcast            winner register to every tile, up to 400 um        450 ps
+accept gather (M)           accept pins of eight tiles, mask and settings      950 ps
+configuration bus           slave register to every tile, up to 750 um         300 ps
+SRAM port                   tile pin, wrapper mux, SRAM pin                    200 ps
+==========================  =================================================  =========
+
+The configuration bus cannot meet its 300 ps from one slave: from the west end, tile 7
+lies 750 um away, and on the wires of the global route of run top-14 the bus misses the
+tiles' pins by up to 210 ps. That budget must grow, or the top must register the bus near
+each tile. A repeated wire at the slow corner covers about 100 um in 110 to 125 ps, so
+every path that crosses the die in one cycle is short on the global route's wires (see
+*Top runs 06 to 09*, section "Placed against routed", and *Top runs 10 to 14*).
+
+CI checks
+---------
+
+CI lays the tile out through placement at every landing and holds the placed tile to
+the floorplan above. The figures that the checks compare against stand in a small table
+for each level (``flow/sch_tile/targets.tcl`` and ``flow/desna_sch/targets.tcl``), and a
+change to the floorplan must change that table too. The top is checked in the same way
+wherever a top placement exists, which is not the case in CI.
+
+``make check-floorplan`` prints one line for each check, with the figure it found:
+
+=====================  ====================================  ==================  ===================
+Check                  What is held                          Tile                Top
+=====================  ====================================  ==================  ===================
+``outline``            core margin on every side             1.08 um             2.16 um
+``utilization``        cells and taps over the rows          52 to 64%           5 to 52%
+``routing_layers``     layers of the flow's settings         M2 to M6            M2 to M7
+``supply_layer``       top layer of the grid, supply pins    M6                  M9
+``macros``             count and orientation                 none                8 tiles, 16 SRAMs,
+                                                                                 all R0
+``macro_grid``         tile origins                                              0.432 by 2.16 um
+``macro_pins``         macro pins on the top's tracks                            every pin
+``macro_halos``        cells and rows next to macros                             none, and none in
+                                                                                 the 0.66 um gap east
+                                                                                 of each SRAM
+``channels``           gap between neighbouring tiles                            at most 12 um
+``macro_facing``       SRAM pins on the west edge, towards                       every SRAM
+                       the tile of the same index
+``pin_*``              edge, layer, order of the groups,     as under Pins       as under Pins
+                       stretches, corners and tracks
+``scan_*``             chains traced from ``scan_in[k]`` to  2 chains, lengths   16 and 17, once
+                       ``scan_out[k]``, every flop a scan    within 1            stitched
+                       flop on a chain, enables from
+                       ``scan_en``
+=====================  ====================================  ==================  ===================
+
+The bands of utilization run from the outline's own aim less its allowance for repair
+(58% / 1.1, for the tile) or half the figure of run top-14 (for the top) up to the
+placement density of the flow's settings. A chain is followed through the buffers and
+inverters that repair puts in, and an enable through its buffer tree, so a chain that
+breaks, forks or skips a flop fails even where the stitching step reported success.
+
+``make check-placed`` runs the legality check of the placement, checks that every macro
+is fixed inside the core and apart from the others, that every supply pin of every
+instance is on its supply net and that each supply's shapes are joined. For every mode
+(func and shift, and bist at the top, besides the flow's own constraints) it reads the
+constraints into the placed design and fails on any warning while they are read, on
+any unconstrained endpoint and on any register clock pin without a clock. It then reads
+the logs of synthesis and of the layout steps for constraints that matched nothing.
+
+A third target of the same group proves the placed tile, with its chains stitched, equal
+to the RTL. ``scan_en`` is held at 0, and the scan outputs, which the RTL ties low, are
+left out on both sides. Five bits of the configuration data register are unread and
+removed by synthesis, so registers are matched by behaviour rather than one to one.
+
+Each of these checks was seen to fail on a bad input made from the tile's placement by
+the scripts in ``tests/cases`` (``make check-cases``, kept out of CI; run ci-01).

@@ -1,0 +1,4 @@
+# The stock floorplan and post-placement repair steps load the design without the
+# dont-use list, and their repairs then take the platform's barred cells (the xp
+# sizes and the HB delay cells). The list is set again before them.
+set_dont_use $::env(DONT_USE_CELLS)
