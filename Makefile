@@ -1,0 +1,62 @@
+# Desna-SCH build and checks, run from the project's root
+
+SHELL := /bin/bash
+.SHELLFLAGS := -eo pipefail -c
+
+SIGNOFF ?= signoff
+BUILD := build
+
+TILE_MAKE = $(MAKE) --no-print-directory -f tools/tools.mk
+TOP_MAKE = $(MAKE) --no-print-directory -f flow/desna_sch/top.mk
+FLAT_MAKE = $(MAKE) --no-print-directory -f tools/flat.mk
+CHECKS_MAKE = $(MAKE) --no-print-directory -f tools/checks.mk
+
+.PHONY: test ci lock bench mutants early flat-timing pictures
+.PHONY: tile-synth tile-floorplan tile-place tile-views top-synth top-floorplan top-place
+.PHONY: check-floorplan check-placed equivalence-tile check-cases
+
+# the checks of every landing
+test: ci
+
+ci: lock bench mutants early check-floorplan check-placed equivalence-tile
+
+lock:
+	$(SIGNOFF) lock
+
+# testbench on the RTL, the tile in place
+bench:
+	$(SIGNOFF) run signoff/desna_sch.toml --only lock,design,bench --out $(BUILD)/ci/desna_sch-bench
+	$(SIGNOFF) run signoff/sch_tile.toml --only lock,design,bench --out $(BUILD)/ci/sch_tile-bench
+
+mutants: bench
+	$(SIGNOFF) run signoff/desna_sch.toml --only mutants --out $(BUILD)/ci/desna_sch-mutants
+
+# layout of each level
+tile-synth tile-floorplan tile-place tile-views:
+	$(TILE_MAKE) $@
+
+top-synth top-floorplan top-place: tile-views
+	$(TOP_MAKE) $@
+
+# constraints and taps before routing
+early: tile-views top-synth
+	$(SIGNOFF) run signoff/sch_tile.toml --early $(BUILD)/sch_tile/place.def --out $(BUILD)/ci/sch_tile-early
+	$(SIGNOFF) run signoff/desna_sch.toml --early $(BUILD)/desna_sch/synth.v --out $(BUILD)/ci/desna_sch-early
+
+# floorplan and scan targets, legal placement, supplies and constraints of every mode,
+# and equivalence of the placed tile with its RTL
+check-floorplan check-placed equivalence-tile check-cases: tile-place
+	$(CHECKS_MAKE) $@
+
+# timing of the top with every tile flat
+flat-timing: top-place
+	$(FLAT_MAKE) $@
+
+# layout pictures
+pictures: $(BUILD)/sch_tile/reports/place.png
+
+$(BUILD)/sch_tile/reports/place.png: $(BUILD)/sch_tile/place.def flow/common/picture.tcl
+	PLATFORM=$$FLOW_HOME/platforms/asap7/lef; \
+	QT_QPA_PLATFORM=offscreen TECH_LEF=$$PLATFORM/asap7_tech_1x_201209.lef \
+	  SC_LEFS="$$PLATFORM/asap7sc7p5t_28_L_1x_220121a.lef $$PLATFORM/asap7sc7p5t_28_R_1x_220121a.lef" \
+	  DEF=$< PICTURE=$@ openroad -exit flow/common/picture.tcl > $@.log 2>&1
