@@ -11,7 +11,7 @@ TOP_MAKE = $(MAKE) --no-print-directory -f flow/desna_sch/top.mk
 FLAT_MAKE = $(MAKE) --no-print-directory -f tools/flat.mk
 CHECKS_MAKE = $(MAKE) --no-print-directory -f tools/checks.mk
 
-.PHONY: test ci lock bench mutants early flat-timing pictures
+.PHONY: test ci lock bench mutants early flat-timing pictures doc-images
 .PHONY: tile-synth tile-floorplan tile-place tile-views top-synth top-floorplan top-place
 .PHONY: check-floorplan check-placed equivalence-tile check-cases
 
@@ -52,8 +52,12 @@ check-floorplan check-placed equivalence-tile check-cases: tile-place
 flat-timing: top-place
 	$(FLAT_MAKE) $@
 
-# layout pictures
+# layout pictures, and the reduced copies kept in doc/images
 pictures: $(BUILD)/sch_tile/reports/place.png
+
+doc-images: pictures
+	convert $(BUILD)/desna_sch/reports/place.png -resize 1200x doc/images/desna_sch_place.png
+	convert $(BUILD)/sch_tile/reports/place.png -resize 400x doc/images/sch_tile_place.png
 
 $(BUILD)/sch_tile/reports/place.png: $(BUILD)/sch_tile/place.def flow/common/picture.tcl
 	PLATFORM=$$FLOW_HOME/platforms/asap7/lef; \

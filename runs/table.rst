@@ -1,0 +1,32 @@
+Runs
+====
+
+Each row is one layout run at the slow corner (5% OCV, 35 ps setup uncertainty, ideal
+clocks). Hold, routing and DRC were not run in any of them, so those columns are
+empty. Area is the die. Slack is in ps, placed and then on the global route's wires
+where that was run. Each run has its record in this folder.
+
+==========  ===========  =========  ===========  =====  ========  =====  =============  ========================================
+Run         Stage        WNS        TNS          Hold   Overflow  DRC    Area (um)      Record and change
+==========  ===========  =========  ===========  =====  ========  =====  =============  ========================================
+tile-01     placement    +17.0      0                                    84.4 x 110.2   tile-01: first placement, W = 12
+tile-02     placement    +2.7       0                                    82.6 x 106.9   tile-02: barred cells out of repair
+tile-03     placement    -2.5       -2.5                                 78.0 x 101.0   w10-03: W = 10
+top-01      global rt.   -480.3     -48,730             515              (tile-01)      top-01: first placement
+top-02      global rt.   -329.8     -54,338             448                             top-01
+top-03      global rt.   -35.2      -1,586              34,075                          top-03: quads between pairs
+top-04      global rt.   -52.0      -6,832              61                              top-03
+top-05      global rt.   -11.4      -139                20                              top-03: node strip along the row
+top-06      global rt.   -32.0 /    -638                38               770.7 x 164.2  top-06: tile of tile-02
+                         -256.5
+top-07      global rt.   -121.1 /   -64,714             137                             top-06: free rows at tile edges
+                         -380.1
+top-08      global rt.   -22.8 /    -592                23                              top-06: bus slave region at the west
+                         -311.9
+top-12      global rt.   -35.6 /    -1,144              170                             top-10: slot step in the RTL
+                         -329.5
+top-15      global rt.   -39.8 /    -270                181              736.1 x 157.7  w10-03: W = 10
+                         -289.0
+flat-01     placement    -49.1      -4,826                                              w10-03: tiles of tile-02, top-14
+flat-02     placement    -46.7      -6,496                                              w10-03: tiles of tile-03, top-15
+==========  ===========  =========  ===========  =====  ========  =====  =============  ========================================
