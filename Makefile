@@ -13,12 +13,12 @@ CHECKS_MAKE = $(MAKE) --no-print-directory -f tools/checks.mk
 
 .PHONY: test ci lock bench mutants early flat-timing pictures doc-images
 .PHONY: tile-synth tile-floorplan tile-place tile-views top-synth top-floorplan top-place
-.PHONY: check-floorplan check-placed equivalence-tile check-cases
+.PHONY: check-floorplan check-placed equivalence-tile check-cases reset-check reset-check-bad
 
 # the checks of every landing
 test: ci
 
-ci: lock bench mutants early check-floorplan check-placed equivalence-tile
+ci: lock bench mutants reset-check early check-floorplan check-placed equivalence-tile
 
 lock:
 	$(SIGNOFF) lock
@@ -47,6 +47,10 @@ early: tile-views top-synth
 # and equivalence of the placed tile with its RTL
 check-floorplan check-placed equivalence-tile check-cases: tile-place
 	$(CHECKS_MAKE) $@
+
+# no control output of the top unknown once reset has acted, in four-state simulation
+reset-check reset-check-bad:
+	$(MAKE) --no-print-directory -f tools/reset.mk $@
 
 # timing of the top with every tile flat
 flat-timing: top-place
