@@ -28,7 +28,7 @@ proc scan_swap_flops { } {
   set left {}
   foreach inst [$block getInsts] {
     set master [$inst getMaster]
-    if { ![$master isSequential] } {
+    if { ![$master isSequential] || [$master isBlock] } {
       continue
     }
     set name [$inst getName]
@@ -176,9 +176,39 @@ proc scan_output_net { block inst } {
   return $net
 }
 
+# A chain must not end on a flop that matches one of the patterns, such as a synchronizer's
+# first stage, whose output would then reach a scan output as well. The last flop that
+# matches none is moved to the end.
+proc scan_keep_off_end { flops patterns } {
+  set last [expr { [llength $flops] - 1 }]
+  for { set index $last } { $index >= 0 } { incr index -1 } {
+    set name [[lindex $flops $index] getName]
+    set matched 0
+    foreach pattern $patterns {
+      if { [string match $pattern $name] } {
+        set matched 1
+        break
+      }
+    }
+    if { !$matched } {
+      break
+    }
+  }
+  if { $index < 0 } {
+    error "scan: every flop of a chain matches $patterns"
+  }
+  if { $index == $last } {
+    return $flops
+  }
+  set moved [lindex $flops $index]
+  utl::info FLW 9104 "scan: [$moved getName] moved to the end of its chain, ahead of [[lindex $flops $last] getName]"
+  return [concat [lreplace $flops $index $index] [list $moved]]
+}
+
 # Chains of equal length, split by x and snaked by location. Falling-edge flops go last in a
-# chain, since a rising-edge flop behind one would need a lockup latch.
-proc scan_stitch_chains { chain_count enable_port in_pattern out_pattern {column_um 6.0} } {
+# chain, since a rising-edge flop behind one would need a lockup latch. Chains are numbered
+# from first_chain in the port names.
+proc scan_stitch_chains { chain_count enable_port in_pattern out_pattern {column_um 6.0} {first_chain 0} {not_last {}} } {
   set block [ord::get_db_block]
   set flops [scan_flops $block]
   set count [llength $flops]
@@ -190,6 +220,7 @@ proc scan_stitch_chains { chain_count enable_port in_pattern out_pattern {column
   set enable_net [scan_port_net $block $enable_port]
 
   set lengths {}
+  set wire 0
   for { set chain 0 } { $chain < $chain_count } { incr chain } {
     set first [expr { $chain * $count / $chain_count }]
     set last [expr { ($chain + 1) * $count / $chain_count - 1 }]
@@ -206,24 +237,141 @@ proc scan_stitch_chains { chain_count enable_port in_pattern out_pattern {column
       }
     }
 
-    set previous [scan_port_net $block [format $in_pattern $chain]]
+    if { [llength $falling] > 0 } {
+      set falling [scan_keep_off_end $falling $not_last]
+    } else {
+      set rising [scan_keep_off_end $rising $not_last]
+    }
+
+    set port_index [expr { $first_chain + $chain }]
+    set previous [scan_port_net $block [format $in_pattern $port_index]]
+    set last_location {}
     foreach inst [concat $rising $falling] {
       [$inst findITerm SI] connect $previous
       [$inst findITerm SE] connect $enable_net
       set previous [scan_output_net $block $inst]
+      set location [scan_location $inst]
+      if { [llength $last_location] } {
+        set wire [expr { $wire + abs([lindex $location 0] - [lindex $last_location 0])
+                         + abs([lindex $location 1] - [lindex $last_location 1]) }]
+      }
+      set last_location $location
     }
-    scan_drive_output $block [format $out_pattern $chain] $previous
+    scan_drive_output $block [format $out_pattern $port_index] $previous
     lappend lengths [llength $ordered]
   }
 
-  utl::info FLW 9103 "scan: $count flops in $chain_count chains of $lengths"
+  utl::info FLW 9103 [format "scan: %d flops in %d chains of %s, %.0f um from flop to flop" \
+    $count $chain_count $lengths [ord::dbu_to_microns $wire]]
 }
 
-# What a net reaches through buffers and inverters: scan inputs of flops, and ports.
-proc scan_reach { net depth } {
+# The scan output of a block that matches its scan input pin, by the chain patterns, or
+# nothing where the pin is not a scan input.
+proc scan_block_output { iterm in_pattern out_pattern } {
+  set pin [[$iterm getMTerm] getName]
+  if { [scan $pin $in_pattern index] != 1 || [format $in_pattern $index] ne $pin } {
+    return ""
+  }
+  set output [[$iterm getInst] findITerm [format $out_pattern $index]]
+  if { $output eq "NULL" } {
+    return ""
+  }
+  return $output
+}
+
+# Splits located items {x y item} at the median of the longer side of their box.
+proc scan_bisect { items } {
+  set xs [lmap item $items { lindex $item 0 }]
+  set ys [lmap item $items { lindex $item 1 }]
+  set axis [expr { [tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]
+                   >= [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys] ? 0 : 1 }]
+  set sorted [lsort -integer -index $axis $items]
+  set half [expr { [llength $sorted] / 2 }]
+  return [list [lrange $sorted 0 [expr { $half - 1 }]] [lrange $sorted $half end]]
+}
+
+# One buffer of the enable tree over located input pins, or over the buffers below it.
+# Returns the new buffer's input pin, located at the buffer, and the buffers made.
+proc scan_enable_node { block leaf_master branch_master items leaf_fanout name } {
+  set count 1
+  set master $leaf_master
+  if { [llength $items] > $leaf_fanout } {
+    set master $branch_master
+    set parts {}
+    foreach half [scan_bisect $items] {
+      lappend parts {*}[expr { [llength $half] > $leaf_fanout ? [scan_bisect $half] : [list $half] }]
+    }
+    set children {}
+    set index 0
+    foreach part $parts {
+      set child [scan_enable_node $block $leaf_master $branch_master $part $leaf_fanout "${name}_$index"]
+      lappend children [lrange $child 0 2]
+      incr count [lindex $child 3]
+      incr index
+    }
+    set items $children
+  }
+
+  set inst [odb::dbInst_create $block $master $name]
+  set net [odb::dbNet_create $block "${name}_out"]
+  [$inst findITerm Y] connect $net
+  set x 0
+  set y 0
+  foreach item $items {
+    lassign $item item_x item_y iterm
+    $iterm disconnect
+    $iterm connect $net
+    set x [expr { $x + $item_x }]
+    set y [expr { $y + $item_y }]
+  }
+  set x [expr { $x / [llength $items] }]
+  set y [expr { $y / [llength $items] }]
+  $inst setLocation [expr { $x - [$master getWidth] / 2 }] [expr { $y - [$master getHeight] / 2 }]
+  $inst setPlacementStatus PLACED
+  return [list $x $y [$inst findITerm A] $count]
+}
+
+# Buffer tree from the enable port to every load of its net: leaves of at most
+# leaf_fanout pins, and four branches a buffer above them, split by location.
+proc scan_buffer_enable { enable_port leaf_name branch_name {leaf_fanout 12} } {
+  set block [ord::get_db_block]
+  foreach name [list $leaf_name $branch_name] {
+    if { [[ord::get_db] findMaster $name] eq "NULL" } {
+      error "scan: no master $name"
+    }
+  }
+  set leaf_master [[ord::get_db] findMaster $leaf_name]
+  set branch_master [[ord::get_db] findMaster $branch_name]
+  set net [scan_port_net $block $enable_port]
+  set items {}
+  foreach iterm [$net getITerms] {
+    if { [$iterm isInputSignal] } {
+      set box [$iterm getBBox]
+      lappend items [list [expr { ([$box xMin] + [$box xMax]) / 2 }] [expr { ([$box yMin] + [$box yMax]) / 2 }] $iterm]
+    }
+  }
+  lassign [scan_enable_node $block $leaf_master $branch_master $items $leaf_fanout scan_enable] x y root count
+  $root connect $net
+
+  # The enable has time to spare, and repair spends it on area: it turned the tree into
+  # strings of 40 small buffers. The tree is therefore kept as built, and only the wire
+  # from the port to its root is left to repair.
+  foreach inst [$block getInsts] {
+    if { [string match scan_enable* [$inst getName]] && [[$inst getMaster] getName] in [list $leaf_name $branch_name] } {
+      $inst setDoNotTouch 1
+      [[$inst findITerm Y] getNet] setDoNotTouch 1
+    }
+  }
+  utl::info FLW 9105 "scan: $enable_port reaches [llength $items] pins through $count buffers"
+}
+
+# What a net reaches through buffers and inverters: scan inputs of flops, and ports. A block,
+# such as a hardened tile with chains of its own, is crossed from its scan input to the
+# scan output of the same index.
+proc scan_reach { net depth {in_pattern ""} {out_pattern ""} } {
   set flops {}
   set ports [$net getBTerms]
-  if { $depth > 8 } {
+  if { $depth > 32 } {
     return [list $flops $ports]
   }
   foreach iterm [$net getITerms] {
@@ -232,15 +380,23 @@ proc scan_reach { net depth } {
     }
     set inst [$iterm getInst]
     set master [[$inst getMaster] getName]
+    set next {}
     if { [string match {SDF*} $master] && [[$iterm getMTerm] getName] eq "SI" } {
       lappend flops $inst
     } elseif { [string match {BUF*} $master] || [string match {INV*} $master] || [string match {HB*} $master] } {
       foreach output [$inst getITerms] {
-        if { [$output isOutputSignal] && [$output getNet] ne "NULL" } {
-          lassign [scan_reach [$output getNet] [expr { $depth + 1 }]] more_flops more_ports
-          lappend flops {*}$more_flops
-          lappend ports {*}$more_ports
+        if { [$output isOutputSignal] } {
+          lappend next $output
         }
+      }
+    } elseif { [[$inst getMaster] isBlock] && $in_pattern ne "" } {
+      set next [scan_block_output $iterm $in_pattern $out_pattern]
+    }
+    foreach output $next {
+      if { [$output getNet] ne "NULL" } {
+        lassign [scan_reach [$output getNet] [expr { $depth + 1 }] $in_pattern $out_pattern] more_flops more_ports
+        lappend flops {*}$more_flops
+        lappend ports {*}$more_ports
       }
     }
   }
@@ -249,7 +405,8 @@ proc scan_reach { net depth } {
 
 # Follows each chain from its input port through SI and QN, and through the buffers and
 # inverters that repair put in between, to its output port. Returns the chain lengths, and
-# fails where a chain breaks, forks or leaves a scan flop out.
+# fails where a chain breaks, forks or leaves a scan flop out. A chain that runs through a
+# block counts only the flops outside it.
 proc scan_trace_chains { in_pattern out_pattern } {
   set block [ord::get_db_block]
   set lengths {}
@@ -262,7 +419,7 @@ proc scan_trace_chains { in_pattern out_pattern } {
       if { $net eq "NULL" } {
         error "scan: chain $chain breaks after $length flops"
       }
-      lassign [scan_reach $net 0] flops ports
+      lassign [scan_reach $net 0 $in_pattern $out_pattern] flops ports
       if { [lsearch -exact $ports $end] >= 0 && [llength $flops] == 0 } {
         break
       }

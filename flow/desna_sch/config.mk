@@ -27,12 +27,14 @@ export FOOTPRINT_TCL = $(TOP_FLOW)/pins.tcl
 export MACRO_PLACEMENT_TCL = $(TOP_FLOW)/macros.tcl
 export MACRO_PLACE_HALO = 0 0
 export TAPCELL_TCL = $(TOP_FLOW)/tapcell.tcl
+export POST_FLOORPLAN_TCL = $(TOP_FLOW)/scan_swap.tcl
 export PDN_TCL = $(TOP_FLOW)/pdn.tcl
 export MIN_ROUTING_LAYER = M2
 export MAX_ROUTING_LAYER = M7
 
 # Placement
 export PRE_GLOBAL_PLACE_SKIP_IO_TCL = $(TOP_FLOW)/bands.tcl
+export POST_GLOBAL_PLACE_SKIP_IO_TCL = $(TOP_FLOW)/scan_stitch.tcl
 export PLACE_DENSITY = 0.52
 export GPL_TIMING_DRIVEN = 1
 export GPL_ROUTABILITY_DRIVEN = 1

@@ -59,9 +59,9 @@ set target(pin_spans) {
 }
 set target(pin_corner_um) 1.5
 
-# Scan. The top's own chains 16 and 17 are not stitched by the flow yet, so the check
-# only confirms that nothing reaches their scan inputs.
-set target(scan_stitched) 0
+# Scan. The tiles' chains 0 to 15 run through the tiles, so only the top's own chains
+# 16 and 17 are traced here.
+set target(scan_stitched) 1
 set target(scan_chains) {16 17}
 set target(scan_in) {scan_in[%d]}
 set target(scan_out) {scan_out[%d]}

@@ -40,14 +40,10 @@ $(REPORTS)/power_sources.toml: $(BUILD_DIR)/floorplan.def $(TOP_HOME)/bumps.tcl
 	grep '^bumps:' $(REPORTS)/bumps.log
 
 # Placement, then one global route for its overflow and a picture of the placement.
-# The shared placement rule ends in a report that traces every scan chain, which the
-# top cannot pass while its own chains are unstitched and the trace stops at the
-# tiles. That report's failure is let through only if this call wrote a new DEF.
+# The shared placement rule ends in a report that traces every scan chain, those of the
+# tiles through the tiles.
 top-place: top-floorplan
-	mkdir -p $(REPORTS)
-	touch $(REPORTS)/.place_start
-	$(MAKE) -f $(TOP_HOME)/top.mk $(BUILD_DIR)/place.def \
-	  || test $(BUILD_DIR)/place.def -nt $(REPORTS)/.place_start
+	$(MAKE) -f $(TOP_HOME)/top.mk $(BUILD_DIR)/place.def
 	$(MAKE) -f $(TOP_HOME)/top.mk $(REPORTS)/route.txt $(REPORTS)/place.png
 
 # Both read the placed database that the shared rule writes ahead of its report.
