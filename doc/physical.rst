@@ -241,8 +241,12 @@ west   from north to south: ``rst_n``, ``hresetn``, the AHB-Lite ports, ``test_m
 The scan ports of the tiles' chains sit above their tiles rather than on the west edge.
 The functional constraints time them at the fabric clock with 500 ps outside, like every
 port, and the tile's views time its scan pins, so from the west edge tile 7's chains
-missed by 480 ps (run top-01). The top's own chains, 16 and 17, will split its flops at
-the centre, so their ports sit at the ends of the halves.
+missed by 480 ps (run top-01). The top's own chains, 16 and 17, split its flops at the
+centre, so their ports sit at the ends of the halves. They are swapped after the
+floorplan and stitched after a first placement (run top-16g: 1,190 and 1,191 flops),
+and ``scan_en`` reaches them through a buffer tree that the flow builds and then holds,
+because timing repair otherwise turns the enable into strings of 30 to 40 buffers. That
+tree still breaks the slew limit at 125 pins and needs repeaters on its long branches.
 
 Power grid and bumps
 ~~~~~~~~~~~~~~~~~~~~
@@ -352,8 +356,8 @@ Check                  What is held                          Tile               
                        the tile of the same index
 ``pin_*``              edge, layer, order of the groups,     as under Pins       as under Pins
                        stretches, corners and tracks
-``scan_*``             chains traced from ``scan_in[k]`` to  2 chains, lengths   16 and 17, once
-                       ``scan_out[k]``, every flop a scan    within 1            stitched
+``scan_*``             chains traced from ``scan_in[k]`` to  2 chains, lengths   16 and 17, lengths
+                       ``scan_out[k]``, every flop a scan    within 1            within 1
                        flop on a chain, enables from
                        ``scan_en``
 =====================  ====================================  ==================  ===================

@@ -27,6 +27,10 @@ top-12      global rt.   -35.6 /    -1,144              170                     
                          -329.5
 top-15      global rt.   -39.8 /    -270                181              736.1 x 157.7  w10-03: W = 10
                          -289.0
+top-16c     global rt.   -54.4 /    -2,132              119                             top-16: scan, repair builds scan_en tree
+                         -315.3
+top-16g     global rt.   -47.3 /    -1,278              218              736.1 x 157.7  top-16: chains 16 and 17, held scan_en
+                         -324.0                                                         tree, supply pins on M9 only
 flat-01     placement    -49.1      -4,826                                              w10-03: tiles of tile-02, top-14
 flat-02     placement    -46.7      -6,496                                              w10-03: tiles of tile-03, top-15
 ==========  ===========  =========  ===========  =====  ========  =====  =============  ========================================
