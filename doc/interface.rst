@@ -128,7 +128,7 @@ queue-window access while the scheduler is in reset or sweeping        ERROR
 
 ERROR is the usual two-cycle response. A refused write changes nothing. A
 queue-window access waits until its tile's configuration slot comes round, which
-takes at most 24 wait states for a quantum write or any read and at most 72 for
+takes at most 26 wait states for a quantum write or any read and at most 74 for
 an increment write, and longer if the slave is still draining a request from before a bus
 reset.
 

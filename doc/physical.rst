@@ -315,16 +315,22 @@ T2 (root)                   quad register, root compare, winner add, winner    1
                             register, group compare of the slot step
 winner broadcast            winner register to every tile, up to 400 um        450 ps
 accept gather (M)           accept pins of eight tiles, mask and settings      950 ps
-configuration bus           slave register to every tile, up to 750 um         300 ps
+configuration bus           tile's own stage register to the tile              300 ps
+slot broadcast              tile's own copy of phase, pointer and step         300 ps
 SRAM port                   tile pin, wrapper mux, SRAM pin                    200 ps
 ==========================  =================================================  =========
 
-The configuration bus cannot meet its 300 ps from one slave: from the west end, tile 7
-lies 750 um away, and on the wires of the global route of run top-14 the bus misses the
-tiles' pins by up to 210 ps. That budget must grow, or the top must register the bus near
-each tile. A repeated wire at the slow corner covers about 100 um in 110 to 125 ps, so
-every path that crosses the die in one cycle is short on the global route's wires (see
-*Top runs 06 to 09*, section "Placed against routed", and *Top runs 10 to 14*).
+A repeated wire at the slow corner covers about 100 um in 110 to 125 ps, so every path
+that crossed the die in one cycle was short on the global route's wires (see *Top runs
+06 to 09*, section "Placed against routed", and *Top runs 10 to 14*). The configuration
+bus from the slave at the west end, its read data, the BIST port and the slot broadcast
+now pass register stages on the way: each tile has its own copy of the slot registers
+and its own configuration stage, tiles 4 to 7 take the bus through one more stage at the
+centre, each tile's read data comes back through a register of its own, and each SRAM
+pair has a BIST stage and compares its own read data. No such cycle needs more than
+about 350 um of wire. The winner broadcast and the gathering of ``tile_ready``,
+``tile_overflow`` and the per-tile resets still cross half the strip or more in one
+cycle.
 
 CI checks
 ---------

@@ -65,7 +65,7 @@ Register accesses
 
 The bench has one AHB-Lite master, which makes one transfer at a time. ID and STATUS
 accesses must complete without wait states. A queue-window access must complete
-within 24 wait states, or 72 for an increment write, except for the first access
+within 26 wait states, or 74 for an increment write, except for the first access
 after a bus reset, as the interface states. An ERROR must be the two-cycle response.
 
 The slot in which a tile carried out a queue-window access is not visible at the
@@ -79,6 +79,34 @@ computed once the access has been placed.
 
 STATUS accesses start in phase 0 of a slot while slots run. The overflow bits must
 then show every drop of the slots before, and none of the current slot.
+
+Class rounds
+~~~~~~~~~~~~
+
+Under uniform traffic a VOQ seldom holds cells of several classes at once, so the
+weighted round robin and the backlog states of many VOQs would rarely see a second
+class or a turn of several grants. The first part of ``full`` therefore runs class
+rounds. For 32 slots every input sends one cell per slot to the eight outputs of one
+register group, four inputs to each output, and the group then moves on to the next
+eight outputs. In each round of 128 slots every VOQ gets
+four cells, one every eighth slot of its group's turn, and about four services, at
+the pace of its output. The classes of the four cells follow a pattern that changes
+with the VOQ and the round, counted from a base class b that also changes:
+
+=======  ==========================  ==============================================
+Pattern  Classes of the four cells   What the VOQ then goes through
+=======  ==========================  ==============================================
+0        b, b+1, b+2, b+3            single cells, each class emptied by its service
+1        b, b, b+1, b+1              classes of two cells
+2        b, b, b, b+2                a class of three and a class the pointer skips
+3        b+1 four times              one class alone, turns that end on credit
+=======  ==========================  ==============================================
+
+During the rounds, quanta of 2 to 4 are written to one class of two VOQs in every
+register group, 256 writes in all, so that turns of several grants, credits carried
+between services and fresh turns happen in every group. Credits and counts are then
+read at random until the rounds end. Every slot is compared with the model as in the
+other runs.
 
 Resets and BIST
 ~~~~~~~~~~~~~~~
@@ -109,10 +137,9 @@ the same stimulus.
 ===============  ========================================================  ====================================================
 Run              Stimulus                                                  Checked besides the slot-by-slot comparison
 ===============  ========================================================  ====================================================
-full             every input sends one cell per slot, first to a window    ``match_interval_cycles`` and
-                 of 8 outputs that moves every 4 slots (64 slots, to       ``grant_latency_cycles``, printed as figures
-                 build backlog to many outputs), then to any output and
-                 class for 192 slots
+full             every input sends one cell per slot, first in four class  ``match_interval_cycles`` and
+                 rounds (512 slots) with quantum writes and credit and     ``grant_latency_cycles``, printed as figures;
+                 count reads, then to any output and class for 192 slots   register reads against the model
 load30           30% Bernoulli arrivals per input, uniform outputs and     arrivals outside cycle 0 are ignored
                  classes, random values on the arrival pins in other
                  cycles, 200 slots
@@ -191,7 +218,7 @@ Not covered
 * A BIST run that finds a fault: no faulty SRAM model exists, so ``bist_fail`` is
   only seen low.
 * Clock gating is checked only through its effect on the results. The bench cannot
-  see whether a tile has stopped.
+  see whether a tile has stopped (see `Known survivors`_).
 * Reset effects on ``STATUS.overflow`` and ``STATUS.defaults``, which the
   specification does not give. The bench clears ``STATUS.defaults`` before the bus
   resets, and sets an overflow bit only in ``same_word``, where it is cleared again.
@@ -199,3 +226,24 @@ Not covered
   ``hburst`` and ``hmastlock`` values other than one setting, and unaligned
   addresses.
 * Metastability at the reset synchronizers, and timing, which the sign-off covers.
+
+Known survivors
+---------------
+
+Two mutants of the sign-off's mutant check survive every run, and we know of no test
+at the ports that could catch them while the bench keeps to its rules. The bench never
+reaches inside ``dut``, and the SRAMs are simulated with the project's own fault-free
+model.
+
+* The tile clock-gate enable for configuration requests, opened for a request to any
+  tile instead of only the addressed one. A tile acts only on requests addressed to
+  it, and a tile whose gate had closed holds nothing that can change: its leads are 0,
+  its class queues empty and nothing is pending. The extra edges therefore leave every
+  register as it was, and the ports show the same values in every cycle. The cost is
+  power only.
+* The BIST data register never updated during a run. The engine then writes and
+  expects the same word in every element, and a fault-free SRAM returns
+  exactly what was written, so ``bist_fail`` stays low and ``bist_done`` rises on
+  time. What the run leaves in the SRAMs is never seen, because the sweep rewrites
+  every word before slot 0. Only an SRAM model with a bit stuck at the value the
+  engine no longer writes would show it, and no such model exists (see `Not covered`_).

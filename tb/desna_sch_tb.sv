@@ -641,9 +641,35 @@ module desna_sch_tb;
   real         arrival_rate [PORTS];
   logic [31:0] destination_mask [PORTS];
   logic [3:0]  class_mask [PORTS];
-  bit          rotate_hotspot = 0;
   bit          junk_arrivals = 0;
   arrival_pins_t scheduled[int];
+
+  // Class rounds. Every input sends to the eight outputs of one register group for 32
+  // slots, so each VOQ gets four cells per round of 128 slots, in classes that follow
+  // a pattern chosen by the VOQ and the round.
+  localparam int DWELL_SLOTS = 32;
+  localparam int ROUND_SLOTS = 4 * DWELL_SLOTS;
+  localparam int CLASS_PATTERNS [4][4] = '{'{0, 1, 2, 3}, '{0, 0, 1, 1}, '{0, 0, 0, 2}, '{1, 1, 1, 1}};
+
+  int class_rounds_first = 0;
+  int class_rounds_last = -1;
+
+  function automatic arrival_pins_t plan_class_rounds(int slot);
+    arrival_pins_t pins = '0;
+    int k = slot - class_rounds_first;
+    int round = k / ROUND_SLOTS;
+    int group = (k / DWELL_SLOTS) % 4;
+    int visit = (k % DWELL_SLOTS) / GROUP_VOQS;
+    for (int i = 0; i < PORTS; i++) begin
+      int j = GROUP_VOQS * group + (k + i) % GROUP_VOQS;
+      int pattern = (i + j + round) % 4;
+      int traffic_class = (CLASS_PATTERNS[pattern][visit] + i / 4 + j / 2 + round) % CLASSES;
+      pins.valid[i] = 1;
+      pins.destination[5*i +: 5] = j[4:0];
+      pins.traffic_class[2*i +: 2] = traffic_class[1:0];
+    end
+    return pins;
+  endfunction
 
   function automatic void set_traffic(int first, int last, real rate, logic [31:0] destinations, logic [3:0] classes = 4'hf);
     for (int i = first; i <= last; i++) begin
@@ -665,7 +691,6 @@ module desna_sch_tb;
     arrival_pins_t pins = '0;
     for (int i = 0; i < PORTS; i++) begin
       logic [31:0] destinations = destination_mask[i];
-      if (rotate_hotspot) destinations = 32'hff << (8 * ((slot / 4) % 4));
       if (destinations != '0 && class_mask[i] != '0 && (real'(traffic32()) / 4294967296.0) < arrival_rate[i]) begin
         int destination = pick_bit(destinations);
         int traffic_class = pick_bit({28'b0, class_mask[i]});
@@ -674,6 +699,7 @@ module desna_sch_tb;
         pins.traffic_class[2*i +: 2] = traffic_class[1:0];
       end
     end
+    if (slot >= class_rounds_first && slot <= class_rounds_last) pins = plan_class_rounds(slot);
     if (scheduled.exists(slot)) begin
       arrival_pins_t forced = scheduled[slot];
       for (int i = 0; i < PORTS; i++)
@@ -871,7 +897,7 @@ module desna_sch_tb;
                      write ? "write" : "read", i, j, c, field, value,
                      result.error ? "ERROR" : "OKAY", expect_error ? "ERROR" : "OKAY"));
     if (result.error) return;
-    if (!bus_drain && result.wait_states > (write && field == INCREMENT ? 72 : 24))
+    if (!bus_drain && result.wait_states > (write && field == INCREMENT ? 74 : 26))
       fail($sformatf("queue access took %0d wait states", result.wait_states));
     bus_drain = 0;
     if (!write && result.data[31:16] !== 16'h0) fail($sformatf("queue read data %h has upper bits set", result.data));
@@ -966,12 +992,32 @@ module desna_sch_tb;
   // ------------------------------------------------------------------------
   // Runs
 
+  // Quanta of 2 to 4 on two VOQs of every register group, one class each
+  task automatic write_round_quanta();
+    for (int step = 0; step < PORTS / 4; step++)
+      for (int i = 0; i < PORTS; i++) begin
+        int j = 4 * step + i % 4;
+        queue_write(i, j, (i + step) % CLASSES, QUANTUM, 2 + (i + j) % 3);
+      end
+  endtask
+
   task automatic run_full();
+    int rounds = 4;
     start_up();
+
+    // class rounds, with quantum writes and then credit and count reads
+    class_rounds_first = now_slot + 1;
+    class_rounds_last = class_rounds_first + rounds * ROUND_SLOTS - 1;
+    write_round_quanta();
+    while (now_slot < class_rounds_last - 4) begin
+      int i = random_below(PORTS);
+      int j = random_chance(0.5) ? 4 * random_below(PORTS / 4) + i % 4 : random_below(PORTS);
+      queue_read(i, j, random_below(CLASSES), random_chance(0.75) ? CREDIT : COUNT);
+    end
+    wait_slots(4);
+
+    // then any output and class
     set_traffic(0, PORTS - 1, 1.0, '1);
-    rotate_hotspot = 1;
-    wait_slots(64);
-    rotate_hotspot = 0;
     wait_slots(192);
     $display("FIGURE match_interval_cycles %0d", max_match_interval);
     $display("FIGURE grant_latency_cycles %0d", max_grant_latency);

@@ -55,14 +55,15 @@ module desna_sch
   logic [TILES-1:0]                       tile_reset_n;
   logic                                   ready;
   logic                                   ready_rise;
-  logic [3:0]                             slot_phase;
   logic [4:0]                             slot_pointer;
+  logic [TILES-1:0][3:0]                  tile_slot_phase;
+  logic [TILES-1:0][4:0]                  tile_slot_pointer;
   logic                                   arrival_phase;
   logic                                   root_phase;
   logic                                   accept_phase;
   logic                                   result_phase;
   logic                                   step_phase;
-  logic [TAG_WIDTH-1:0]                   slot_step;
+  logic [TILES-1:0][TAG_WIDTH-1:0]        tile_slot_step;
 
   // arrivals to the tiles
   logic [TILES-1:0][TILE_INPUTS-1:0]      tile_arr_valid;
@@ -93,10 +94,10 @@ module desna_sch
   logic [TILES-1:0][1:0][31:0]            mem_rdata;
 
   // configuration bus
-  logic                                   cfg_valid;
-  logic                                   cfg_write;
-  logic [CFG_ADDR_WIDTH-1:0]              cfg_addr;
-  logic [CFG_DATA_WIDTH-1:0]              cfg_wdata;
+  logic [TILES-1:0]                       tile_cfg_valid;
+  logic [TILES-1:0]                       tile_cfg_write;
+  logic [TILES-1:0][CFG_ADDR_WIDTH-4:0]   tile_cfg_addr;
+  logic [TILES-1:0][CFG_DATA_WIDTH-1:0]   tile_cfg_wdata;
   logic [TILES-1:0]                       tile_cfg_done;
   logic [TILES-1:0][CFG_DATA_WIDTH-1:0]   tile_cfg_rdata;
   logic [TILES-1:0]                       tile_cfg_busy;
@@ -105,16 +106,15 @@ module desna_sch
   logic [TILES-1:0]                       tile_busy;
   logic [TILES-1:0]                       tile_ready;
   logic [TILES-1:0]                       tile_overflow;
-  logic [TILES-1:0]                       tile_config;
   logic [TILES-1:0]                       tile_clock_enable;
   logic [TILES-1:0]                       tile_clk;
 
-  // BIST port
+  // BIST port, one stage a tile
   logic                                   bist_running;
-  logic                                   bist_ce;
-  logic                                   bist_we;
-  logic [7:0]                             bist_addr;
-  logic                                   bist_data;
+  logic [TILES-1:0]                       bist_select;
+  logic [TILES-1:0]                       bist_we;
+  logic [TILES-1:0][7:0]                  bist_addr;
+  logic [TILES-1:0]                       bist_data;
 
   // The slave ignores these bus attributes, and the top's own scan chains are stitched
   // into scan_in[17:16] and scan_out[17:16] after placement.
@@ -138,21 +138,22 @@ module desna_sch
 
   // slot timing
   sch_slot_control u_slot_control (
-    .clk             (clk),
-    .reset_n         (fabric_reset_n),
-    .bist_running    (bist_running),
-    .tile_ready      (tile_ready),
-    .tile_reset_n    (tile_reset_n),
-    .ready           (ready),
-    .ready_rise      (ready_rise),
-    .slot_phase      (slot_phase),
-    .slot_pointer    (slot_pointer),
-    .slot_sync       (slot_sync),
-    .arrival_phase   (arrival_phase),
-    .root_phase      (root_phase),
-    .accept_phase    (accept_phase),
-    .result_phase    (result_phase),
-    .step_phase      (step_phase)
+    .clk               (clk),
+    .reset_n           (fabric_reset_n),
+    .bist_running      (bist_running),
+    .tile_ready        (tile_ready),
+    .tile_reset_n      (tile_reset_n),
+    .ready             (ready),
+    .ready_rise        (ready_rise),
+    .slot_pointer      (slot_pointer),
+    .slot_sync         (slot_sync),
+    .tile_slot_phase   (tile_slot_phase),
+    .tile_slot_pointer (tile_slot_pointer),
+    .arrival_phase     (arrival_phase),
+    .root_phase        (root_phase),
+    .accept_phase      (accept_phase),
+    .result_phase      (result_phase),
+    .step_phase        (step_phase)
   );
 
   // arrivals
@@ -170,22 +171,22 @@ module desna_sch
 
   // reductions, mask and settings
   sch_match u_match (
-    .clk          (clk),
-    .ready        (ready),
-    .slot_pointer (slot_pointer),
-    .root_phase   (root_phase),
-    .accept_phase (accept_phase),
-    .result_phase (result_phase),
-    .step_phase   (step_phase),
-    .req_valid    (tile_req_valid),
-    .req_key      (tile_req_key),
-    .req_rank     (tile_req_rank),
-    .win_valid    (win_valid),
-    .win_input    (win_input),
-    .acc_valid    (tile_acc_valid),
-    .matched      (matched),
-    .setting      (setting),
-    .slot_step    (slot_step)
+    .clk            (clk),
+    .ready          (ready),
+    .slot_pointer   (slot_pointer),
+    .root_phase     (root_phase),
+    .accept_phase   (accept_phase),
+    .result_phase   (result_phase),
+    .step_phase     (step_phase),
+    .req_valid      (tile_req_valid),
+    .req_key        (tile_req_key),
+    .req_rank       (tile_req_rank),
+    .win_valid      (win_valid),
+    .win_input      (win_input),
+    .acc_valid      (tile_acc_valid),
+    .matched        (matched),
+    .setting        (setting),
+    .tile_slot_step (tile_slot_step)
   );
 
   // grants and crossbar settings
@@ -208,30 +209,30 @@ module desna_sch
 
   // AHB-Lite
   sch_bus_slave u_bus_slave (
-    .clk           (clk),
-    .reset_n       (bus_reset_n),
-    .hsel          (hsel),
-    .haddr         (haddr),
-    .htrans        (htrans),
-    .hwrite        (hwrite),
-    .hsize         (hsize),
-    .hready        (hready),
-    .hwdata        (hwdata),
-    .hreadyout     (hreadyout),
-    .hresp         (hresp),
-    .hrdata        (hrdata),
-    .ready         (ready),
-    .ready_rise    (ready_rise),
-    .bist_done     (bist_done),
-    .bist_fail     (bist_fail),
-    .tile_overflow (tile_overflow),
-    .cfg_valid     (cfg_valid),
-    .cfg_write     (cfg_write),
-    .cfg_addr      (cfg_addr),
-    .cfg_wdata     (cfg_wdata),
-    .cfg_done      (tile_cfg_done),
-    .cfg_rdata     (tile_cfg_rdata),
-    .cfg_busy      (tile_cfg_busy)
+    .clk            (clk),
+    .reset_n        (bus_reset_n),
+    .hsel           (hsel),
+    .haddr          (haddr),
+    .htrans         (htrans),
+    .hwrite         (hwrite),
+    .hsize          (hsize),
+    .hready         (hready),
+    .hwdata         (hwdata),
+    .hreadyout      (hreadyout),
+    .hresp          (hresp),
+    .hrdata         (hrdata),
+    .ready          (ready),
+    .ready_rise     (ready_rise),
+    .bist_done      (bist_done),
+    .bist_fail      (bist_fail),
+    .tile_overflow  (tile_overflow),
+    .tile_cfg_valid (tile_cfg_valid),
+    .tile_cfg_write (tile_cfg_write),
+    .tile_cfg_addr  (tile_cfg_addr),
+    .tile_cfg_wdata (tile_cfg_wdata),
+    .cfg_done       (tile_cfg_done),
+    .cfg_rdata      (tile_cfg_rdata),
+    .cfg_busy       (tile_cfg_busy)
   );
 
   // memory BIST
@@ -241,21 +242,22 @@ module desna_sch
     .scheduler_reset_n (fabric_reset_n),
     .bist_start        (bist_start),
     .running           (bist_running),
-    .ram_ce            (bist_ce),
-    .ram_we            (bist_we),
-    .ram_addr          (bist_addr),
-    .ram_data          (bist_data),
+    .pair_select       (bist_select),
+    .pair_we           (bist_we),
+    .pair_addr         (bist_addr),
+    .pair_data         (bist_data),
     .ram_rdata         (mem_rdata),
     .bist_done         (bist_done),
     .bist_fail         (bist_fail)
   );
 
-  // Tile clock gates. The tile reset term also keeps the SRAM clocks running for BIST.
+  // Tile clock gates. The tile reset term also keeps the SRAM clocks running for BIST, and
+  // the configuration term is the request in the tile's own stage, which only holds
+  // requests for that tile.
   always_comb begin
     for (int t = 0; t < TILES; t++) begin
-      tile_config[t] = cfg_valid && cfg_addr[CFG_ADDR_WIDTH-1 -: 3] == 3'(t);
       tile_clock_enable[t] = !tile_reset_n[t] || test_mode || tile_busy[t]
-                             || tile_arrival[t] || tile_config[t];
+                             || tile_arrival[t] || tile_cfg_valid[t];
     end
   end
 
@@ -271,9 +273,9 @@ module desna_sch
     .clk           (tile_clk[0]),
     .rst_n         (tile_reset_n[0]),
     .tile_id       (3'd0),
-    .slot_phase    (slot_phase),
-    .slot_pointer  (slot_pointer),
-    .slot_step     (slot_step),
+    .slot_phase    (tile_slot_phase[0]),
+    .slot_pointer  (tile_slot_pointer[0]),
+    .slot_step     (tile_slot_step[0]),
     .arr_valid     (tile_arr_valid[0]),
     .arr_output    (tile_arr_output[0]),
     .arr_class     (tile_arr_class[0]),
@@ -296,10 +298,10 @@ module desna_sch
     .mem1_addr     (mem_addr[0][1]),
     .mem1_wdata    (mem_wdata[0][1]),
     .mem1_rdata    (mem_rdata[0][1]),
-    .cfg_valid     (cfg_valid),
-    .cfg_write     (cfg_write),
-    .cfg_addr      (cfg_addr),
-    .cfg_wdata     (cfg_wdata),
+    .cfg_valid     (tile_cfg_valid[0]),
+    .cfg_write     (tile_cfg_write[0]),
+    .cfg_addr      ({3'd0, tile_cfg_addr[0]}),
+    .cfg_wdata     (tile_cfg_wdata[0]),
     .cfg_done      (tile_cfg_done[0]),
     .cfg_rdata     (tile_cfg_rdata[0]),
     .cfg_busy      (tile_cfg_busy[0]),
@@ -314,29 +316,29 @@ module desna_sch
 
   sch_sram u_sram_0_0 (
     .clk         (tile_clk[0]),
-    .bist_select (bist_running),
+    .bist_select (bist_select[0]),
     .func_ce     (mem_ce[0][0]),
     .func_we     (mem_we[0][0]),
     .func_addr   (mem_addr[0][0]),
     .func_wdata  (mem_wdata[0][0]),
-    .bist_ce     (bist_ce),
-    .bist_we     (bist_we),
-    .bist_addr   (bist_addr),
-    .bist_data   (bist_data),
+    .bist_ce     (bist_select[0]),
+    .bist_we     (bist_we[0]),
+    .bist_addr   (bist_addr[0]),
+    .bist_data   (bist_data[0]),
     .rdata       (mem_rdata[0][0])
   );
 
   sch_sram u_sram_0_1 (
     .clk         (tile_clk[0]),
-    .bist_select (bist_running),
+    .bist_select (bist_select[0]),
     .func_ce     (mem_ce[0][1]),
     .func_we     (mem_we[0][1]),
     .func_addr   (mem_addr[0][1]),
     .func_wdata  (mem_wdata[0][1]),
-    .bist_ce     (bist_ce),
-    .bist_we     (bist_we),
-    .bist_addr   (bist_addr),
-    .bist_data   (bist_data),
+    .bist_ce     (bist_select[0]),
+    .bist_we     (bist_we[0]),
+    .bist_addr   (bist_addr[0]),
+    .bist_data   (bist_data[0]),
     .rdata       (mem_rdata[0][1])
   );
 
@@ -352,9 +354,9 @@ module desna_sch
     .clk           (tile_clk[1]),
     .rst_n         (tile_reset_n[1]),
     .tile_id       (3'd1),
-    .slot_phase    (slot_phase),
-    .slot_pointer  (slot_pointer),
-    .slot_step     (slot_step),
+    .slot_phase    (tile_slot_phase[1]),
+    .slot_pointer  (tile_slot_pointer[1]),
+    .slot_step     (tile_slot_step[1]),
     .arr_valid     (tile_arr_valid[1]),
     .arr_output    (tile_arr_output[1]),
     .arr_class     (tile_arr_class[1]),
@@ -377,10 +379,10 @@ module desna_sch
     .mem1_addr     (mem_addr[1][1]),
     .mem1_wdata    (mem_wdata[1][1]),
     .mem1_rdata    (mem_rdata[1][1]),
-    .cfg_valid     (cfg_valid),
-    .cfg_write     (cfg_write),
-    .cfg_addr      (cfg_addr),
-    .cfg_wdata     (cfg_wdata),
+    .cfg_valid     (tile_cfg_valid[1]),
+    .cfg_write     (tile_cfg_write[1]),
+    .cfg_addr      ({3'd1, tile_cfg_addr[1]}),
+    .cfg_wdata     (tile_cfg_wdata[1]),
     .cfg_done      (tile_cfg_done[1]),
     .cfg_rdata     (tile_cfg_rdata[1]),
     .cfg_busy      (tile_cfg_busy[1]),
@@ -395,29 +397,29 @@ module desna_sch
 
   sch_sram u_sram_1_0 (
     .clk         (tile_clk[1]),
-    .bist_select (bist_running),
+    .bist_select (bist_select[1]),
     .func_ce     (mem_ce[1][0]),
     .func_we     (mem_we[1][0]),
     .func_addr   (mem_addr[1][0]),
     .func_wdata  (mem_wdata[1][0]),
-    .bist_ce     (bist_ce),
-    .bist_we     (bist_we),
-    .bist_addr   (bist_addr),
-    .bist_data   (bist_data),
+    .bist_ce     (bist_select[1]),
+    .bist_we     (bist_we[1]),
+    .bist_addr   (bist_addr[1]),
+    .bist_data   (bist_data[1]),
     .rdata       (mem_rdata[1][0])
   );
 
   sch_sram u_sram_1_1 (
     .clk         (tile_clk[1]),
-    .bist_select (bist_running),
+    .bist_select (bist_select[1]),
     .func_ce     (mem_ce[1][1]),
     .func_we     (mem_we[1][1]),
     .func_addr   (mem_addr[1][1]),
     .func_wdata  (mem_wdata[1][1]),
-    .bist_ce     (bist_ce),
-    .bist_we     (bist_we),
-    .bist_addr   (bist_addr),
-    .bist_data   (bist_data),
+    .bist_ce     (bist_select[1]),
+    .bist_we     (bist_we[1]),
+    .bist_addr   (bist_addr[1]),
+    .bist_data   (bist_data[1]),
     .rdata       (mem_rdata[1][1])
   );
 
@@ -433,9 +435,9 @@ module desna_sch
     .clk           (tile_clk[2]),
     .rst_n         (tile_reset_n[2]),
     .tile_id       (3'd2),
-    .slot_phase    (slot_phase),
-    .slot_pointer  (slot_pointer),
-    .slot_step     (slot_step),
+    .slot_phase    (tile_slot_phase[2]),
+    .slot_pointer  (tile_slot_pointer[2]),
+    .slot_step     (tile_slot_step[2]),
     .arr_valid     (tile_arr_valid[2]),
     .arr_output    (tile_arr_output[2]),
     .arr_class     (tile_arr_class[2]),
@@ -458,10 +460,10 @@ module desna_sch
     .mem1_addr     (mem_addr[2][1]),
     .mem1_wdata    (mem_wdata[2][1]),
     .mem1_rdata    (mem_rdata[2][1]),
-    .cfg_valid     (cfg_valid),
-    .cfg_write     (cfg_write),
-    .cfg_addr      (cfg_addr),
-    .cfg_wdata     (cfg_wdata),
+    .cfg_valid     (tile_cfg_valid[2]),
+    .cfg_write     (tile_cfg_write[2]),
+    .cfg_addr      ({3'd2, tile_cfg_addr[2]}),
+    .cfg_wdata     (tile_cfg_wdata[2]),
     .cfg_done      (tile_cfg_done[2]),
     .cfg_rdata     (tile_cfg_rdata[2]),
     .cfg_busy      (tile_cfg_busy[2]),
@@ -476,29 +478,29 @@ module desna_sch
 
   sch_sram u_sram_2_0 (
     .clk         (tile_clk[2]),
-    .bist_select (bist_running),
+    .bist_select (bist_select[2]),
     .func_ce     (mem_ce[2][0]),
     .func_we     (mem_we[2][0]),
     .func_addr   (mem_addr[2][0]),
     .func_wdata  (mem_wdata[2][0]),
-    .bist_ce     (bist_ce),
-    .bist_we     (bist_we),
-    .bist_addr   (bist_addr),
-    .bist_data   (bist_data),
+    .bist_ce     (bist_select[2]),
+    .bist_we     (bist_we[2]),
+    .bist_addr   (bist_addr[2]),
+    .bist_data   (bist_data[2]),
     .rdata       (mem_rdata[2][0])
   );
 
   sch_sram u_sram_2_1 (
     .clk         (tile_clk[2]),
-    .bist_select (bist_running),
+    .bist_select (bist_select[2]),
     .func_ce     (mem_ce[2][1]),
     .func_we     (mem_we[2][1]),
     .func_addr   (mem_addr[2][1]),
     .func_wdata  (mem_wdata[2][1]),
-    .bist_ce     (bist_ce),
-    .bist_we     (bist_we),
-    .bist_addr   (bist_addr),
-    .bist_data   (bist_data),
+    .bist_ce     (bist_select[2]),
+    .bist_we     (bist_we[2]),
+    .bist_addr   (bist_addr[2]),
+    .bist_data   (bist_data[2]),
     .rdata       (mem_rdata[2][1])
   );
 
@@ -514,9 +516,9 @@ module desna_sch
     .clk           (tile_clk[3]),
     .rst_n         (tile_reset_n[3]),
     .tile_id       (3'd3),
-    .slot_phase    (slot_phase),
-    .slot_pointer  (slot_pointer),
-    .slot_step     (slot_step),
+    .slot_phase    (tile_slot_phase[3]),
+    .slot_pointer  (tile_slot_pointer[3]),
+    .slot_step     (tile_slot_step[3]),
     .arr_valid     (tile_arr_valid[3]),
     .arr_output    (tile_arr_output[3]),
     .arr_class     (tile_arr_class[3]),
@@ -539,10 +541,10 @@ module desna_sch
     .mem1_addr     (mem_addr[3][1]),
     .mem1_wdata    (mem_wdata[3][1]),
     .mem1_rdata    (mem_rdata[3][1]),
-    .cfg_valid     (cfg_valid),
-    .cfg_write     (cfg_write),
-    .cfg_addr      (cfg_addr),
-    .cfg_wdata     (cfg_wdata),
+    .cfg_valid     (tile_cfg_valid[3]),
+    .cfg_write     (tile_cfg_write[3]),
+    .cfg_addr      ({3'd3, tile_cfg_addr[3]}),
+    .cfg_wdata     (tile_cfg_wdata[3]),
     .cfg_done      (tile_cfg_done[3]),
     .cfg_rdata     (tile_cfg_rdata[3]),
     .cfg_busy      (tile_cfg_busy[3]),
@@ -557,29 +559,29 @@ module desna_sch
 
   sch_sram u_sram_3_0 (
     .clk         (tile_clk[3]),
-    .bist_select (bist_running),
+    .bist_select (bist_select[3]),
     .func_ce     (mem_ce[3][0]),
     .func_we     (mem_we[3][0]),
     .func_addr   (mem_addr[3][0]),
     .func_wdata  (mem_wdata[3][0]),
-    .bist_ce     (bist_ce),
-    .bist_we     (bist_we),
-    .bist_addr   (bist_addr),
-    .bist_data   (bist_data),
+    .bist_ce     (bist_select[3]),
+    .bist_we     (bist_we[3]),
+    .bist_addr   (bist_addr[3]),
+    .bist_data   (bist_data[3]),
     .rdata       (mem_rdata[3][0])
   );
 
   sch_sram u_sram_3_1 (
     .clk         (tile_clk[3]),
-    .bist_select (bist_running),
+    .bist_select (bist_select[3]),
     .func_ce     (mem_ce[3][1]),
     .func_we     (mem_we[3][1]),
     .func_addr   (mem_addr[3][1]),
     .func_wdata  (mem_wdata[3][1]),
-    .bist_ce     (bist_ce),
-    .bist_we     (bist_we),
-    .bist_addr   (bist_addr),
-    .bist_data   (bist_data),
+    .bist_ce     (bist_select[3]),
+    .bist_we     (bist_we[3]),
+    .bist_addr   (bist_addr[3]),
+    .bist_data   (bist_data[3]),
     .rdata       (mem_rdata[3][1])
   );
 
@@ -595,9 +597,9 @@ module desna_sch
     .clk           (tile_clk[4]),
     .rst_n         (tile_reset_n[4]),
     .tile_id       (3'd4),
-    .slot_phase    (slot_phase),
-    .slot_pointer  (slot_pointer),
-    .slot_step     (slot_step),
+    .slot_phase    (tile_slot_phase[4]),
+    .slot_pointer  (tile_slot_pointer[4]),
+    .slot_step     (tile_slot_step[4]),
     .arr_valid     (tile_arr_valid[4]),
     .arr_output    (tile_arr_output[4]),
     .arr_class     (tile_arr_class[4]),
@@ -620,10 +622,10 @@ module desna_sch
     .mem1_addr     (mem_addr[4][1]),
     .mem1_wdata    (mem_wdata[4][1]),
     .mem1_rdata    (mem_rdata[4][1]),
-    .cfg_valid     (cfg_valid),
-    .cfg_write     (cfg_write),
-    .cfg_addr      (cfg_addr),
-    .cfg_wdata     (cfg_wdata),
+    .cfg_valid     (tile_cfg_valid[4]),
+    .cfg_write     (tile_cfg_write[4]),
+    .cfg_addr      ({3'd4, tile_cfg_addr[4]}),
+    .cfg_wdata     (tile_cfg_wdata[4]),
     .cfg_done      (tile_cfg_done[4]),
     .cfg_rdata     (tile_cfg_rdata[4]),
     .cfg_busy      (tile_cfg_busy[4]),
@@ -638,29 +640,29 @@ module desna_sch
 
   sch_sram u_sram_4_0 (
     .clk         (tile_clk[4]),
-    .bist_select (bist_running),
+    .bist_select (bist_select[4]),
     .func_ce     (mem_ce[4][0]),
     .func_we     (mem_we[4][0]),
     .func_addr   (mem_addr[4][0]),
     .func_wdata  (mem_wdata[4][0]),
-    .bist_ce     (bist_ce),
-    .bist_we     (bist_we),
-    .bist_addr   (bist_addr),
-    .bist_data   (bist_data),
+    .bist_ce     (bist_select[4]),
+    .bist_we     (bist_we[4]),
+    .bist_addr   (bist_addr[4]),
+    .bist_data   (bist_data[4]),
     .rdata       (mem_rdata[4][0])
   );
 
   sch_sram u_sram_4_1 (
     .clk         (tile_clk[4]),
-    .bist_select (bist_running),
+    .bist_select (bist_select[4]),
     .func_ce     (mem_ce[4][1]),
     .func_we     (mem_we[4][1]),
     .func_addr   (mem_addr[4][1]),
     .func_wdata  (mem_wdata[4][1]),
-    .bist_ce     (bist_ce),
-    .bist_we     (bist_we),
-    .bist_addr   (bist_addr),
-    .bist_data   (bist_data),
+    .bist_ce     (bist_select[4]),
+    .bist_we     (bist_we[4]),
+    .bist_addr   (bist_addr[4]),
+    .bist_data   (bist_data[4]),
     .rdata       (mem_rdata[4][1])
   );
 
@@ -676,9 +678,9 @@ module desna_sch
     .clk           (tile_clk[5]),
     .rst_n         (tile_reset_n[5]),
     .tile_id       (3'd5),
-    .slot_phase    (slot_phase),
-    .slot_pointer  (slot_pointer),
-    .slot_step     (slot_step),
+    .slot_phase    (tile_slot_phase[5]),
+    .slot_pointer  (tile_slot_pointer[5]),
+    .slot_step     (tile_slot_step[5]),
     .arr_valid     (tile_arr_valid[5]),
     .arr_output    (tile_arr_output[5]),
     .arr_class     (tile_arr_class[5]),
@@ -701,10 +703,10 @@ module desna_sch
     .mem1_addr     (mem_addr[5][1]),
     .mem1_wdata    (mem_wdata[5][1]),
     .mem1_rdata    (mem_rdata[5][1]),
-    .cfg_valid     (cfg_valid),
-    .cfg_write     (cfg_write),
-    .cfg_addr      (cfg_addr),
-    .cfg_wdata     (cfg_wdata),
+    .cfg_valid     (tile_cfg_valid[5]),
+    .cfg_write     (tile_cfg_write[5]),
+    .cfg_addr      ({3'd5, tile_cfg_addr[5]}),
+    .cfg_wdata     (tile_cfg_wdata[5]),
     .cfg_done      (tile_cfg_done[5]),
     .cfg_rdata     (tile_cfg_rdata[5]),
     .cfg_busy      (tile_cfg_busy[5]),
@@ -719,29 +721,29 @@ module desna_sch
 
   sch_sram u_sram_5_0 (
     .clk         (tile_clk[5]),
-    .bist_select (bist_running),
+    .bist_select (bist_select[5]),
     .func_ce     (mem_ce[5][0]),
     .func_we     (mem_we[5][0]),
     .func_addr   (mem_addr[5][0]),
     .func_wdata  (mem_wdata[5][0]),
-    .bist_ce     (bist_ce),
-    .bist_we     (bist_we),
-    .bist_addr   (bist_addr),
-    .bist_data   (bist_data),
+    .bist_ce     (bist_select[5]),
+    .bist_we     (bist_we[5]),
+    .bist_addr   (bist_addr[5]),
+    .bist_data   (bist_data[5]),
     .rdata       (mem_rdata[5][0])
   );
 
   sch_sram u_sram_5_1 (
     .clk         (tile_clk[5]),
-    .bist_select (bist_running),
+    .bist_select (bist_select[5]),
     .func_ce     (mem_ce[5][1]),
     .func_we     (mem_we[5][1]),
     .func_addr   (mem_addr[5][1]),
     .func_wdata  (mem_wdata[5][1]),
-    .bist_ce     (bist_ce),
-    .bist_we     (bist_we),
-    .bist_addr   (bist_addr),
-    .bist_data   (bist_data),
+    .bist_ce     (bist_select[5]),
+    .bist_we     (bist_we[5]),
+    .bist_addr   (bist_addr[5]),
+    .bist_data   (bist_data[5]),
     .rdata       (mem_rdata[5][1])
   );
 
@@ -757,9 +759,9 @@ module desna_sch
     .clk           (tile_clk[6]),
     .rst_n         (tile_reset_n[6]),
     .tile_id       (3'd6),
-    .slot_phase    (slot_phase),
-    .slot_pointer  (slot_pointer),
-    .slot_step     (slot_step),
+    .slot_phase    (tile_slot_phase[6]),
+    .slot_pointer  (tile_slot_pointer[6]),
+    .slot_step     (tile_slot_step[6]),
     .arr_valid     (tile_arr_valid[6]),
     .arr_output    (tile_arr_output[6]),
     .arr_class     (tile_arr_class[6]),
@@ -782,10 +784,10 @@ module desna_sch
     .mem1_addr     (mem_addr[6][1]),
     .mem1_wdata    (mem_wdata[6][1]),
     .mem1_rdata    (mem_rdata[6][1]),
-    .cfg_valid     (cfg_valid),
-    .cfg_write     (cfg_write),
-    .cfg_addr      (cfg_addr),
-    .cfg_wdata     (cfg_wdata),
+    .cfg_valid     (tile_cfg_valid[6]),
+    .cfg_write     (tile_cfg_write[6]),
+    .cfg_addr      ({3'd6, tile_cfg_addr[6]}),
+    .cfg_wdata     (tile_cfg_wdata[6]),
     .cfg_done      (tile_cfg_done[6]),
     .cfg_rdata     (tile_cfg_rdata[6]),
     .cfg_busy      (tile_cfg_busy[6]),
@@ -800,29 +802,29 @@ module desna_sch
 
   sch_sram u_sram_6_0 (
     .clk         (tile_clk[6]),
-    .bist_select (bist_running),
+    .bist_select (bist_select[6]),
     .func_ce     (mem_ce[6][0]),
     .func_we     (mem_we[6][0]),
     .func_addr   (mem_addr[6][0]),
     .func_wdata  (mem_wdata[6][0]),
-    .bist_ce     (bist_ce),
-    .bist_we     (bist_we),
-    .bist_addr   (bist_addr),
-    .bist_data   (bist_data),
+    .bist_ce     (bist_select[6]),
+    .bist_we     (bist_we[6]),
+    .bist_addr   (bist_addr[6]),
+    .bist_data   (bist_data[6]),
     .rdata       (mem_rdata[6][0])
   );
 
   sch_sram u_sram_6_1 (
     .clk         (tile_clk[6]),
-    .bist_select (bist_running),
+    .bist_select (bist_select[6]),
     .func_ce     (mem_ce[6][1]),
     .func_we     (mem_we[6][1]),
     .func_addr   (mem_addr[6][1]),
     .func_wdata  (mem_wdata[6][1]),
-    .bist_ce     (bist_ce),
-    .bist_we     (bist_we),
-    .bist_addr   (bist_addr),
-    .bist_data   (bist_data),
+    .bist_ce     (bist_select[6]),
+    .bist_we     (bist_we[6]),
+    .bist_addr   (bist_addr[6]),
+    .bist_data   (bist_data[6]),
     .rdata       (mem_rdata[6][1])
   );
 
@@ -838,9 +840,9 @@ module desna_sch
     .clk           (tile_clk[7]),
     .rst_n         (tile_reset_n[7]),
     .tile_id       (3'd7),
-    .slot_phase    (slot_phase),
-    .slot_pointer  (slot_pointer),
-    .slot_step     (slot_step),
+    .slot_phase    (tile_slot_phase[7]),
+    .slot_pointer  (tile_slot_pointer[7]),
+    .slot_step     (tile_slot_step[7]),
     .arr_valid     (tile_arr_valid[7]),
     .arr_output    (tile_arr_output[7]),
     .arr_class     (tile_arr_class[7]),
@@ -863,10 +865,10 @@ module desna_sch
     .mem1_addr     (mem_addr[7][1]),
     .mem1_wdata    (mem_wdata[7][1]),
     .mem1_rdata    (mem_rdata[7][1]),
-    .cfg_valid     (cfg_valid),
-    .cfg_write     (cfg_write),
-    .cfg_addr      (cfg_addr),
-    .cfg_wdata     (cfg_wdata),
+    .cfg_valid     (tile_cfg_valid[7]),
+    .cfg_write     (tile_cfg_write[7]),
+    .cfg_addr      ({3'd7, tile_cfg_addr[7]}),
+    .cfg_wdata     (tile_cfg_wdata[7]),
     .cfg_done      (tile_cfg_done[7]),
     .cfg_rdata     (tile_cfg_rdata[7]),
     .cfg_busy      (tile_cfg_busy[7]),
@@ -881,29 +883,29 @@ module desna_sch
 
   sch_sram u_sram_7_0 (
     .clk         (tile_clk[7]),
-    .bist_select (bist_running),
+    .bist_select (bist_select[7]),
     .func_ce     (mem_ce[7][0]),
     .func_we     (mem_we[7][0]),
     .func_addr   (mem_addr[7][0]),
     .func_wdata  (mem_wdata[7][0]),
-    .bist_ce     (bist_ce),
-    .bist_we     (bist_we),
-    .bist_addr   (bist_addr),
-    .bist_data   (bist_data),
+    .bist_ce     (bist_select[7]),
+    .bist_we     (bist_we[7]),
+    .bist_addr   (bist_addr[7]),
+    .bist_data   (bist_data[7]),
     .rdata       (mem_rdata[7][0])
   );
 
   sch_sram u_sram_7_1 (
     .clk         (tile_clk[7]),
-    .bist_select (bist_running),
+    .bist_select (bist_select[7]),
     .func_ce     (mem_ce[7][1]),
     .func_we     (mem_we[7][1]),
     .func_addr   (mem_addr[7][1]),
     .func_wdata  (mem_wdata[7][1]),
-    .bist_ce     (bist_ce),
-    .bist_we     (bist_we),
-    .bist_addr   (bist_addr),
-    .bist_data   (bist_data),
+    .bist_ce     (bist_select[7]),
+    .bist_we     (bist_we[7]),
+    .bist_addr   (bist_addr[7]),
+    .bist_data   (bist_data[7]),
     .rdata       (mem_rdata[7][1])
   );
 

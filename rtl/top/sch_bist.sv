@@ -2,10 +2,11 @@
 //
 // The elements are up(w0), up(r0, w1), up(r1, w0), down(r0, w1), down(r1, w0) and up(r0)
 // with all-zeros and all-ones words, one access per cycle, the same access to every SRAM.
-// Each read is checked against its expected word in the next cycle and any mismatch is
-// kept per SRAM. A run starts on a rising edge of bist_start while the scheduler is in
-// reset and the engine is idle, and bist_done and bist_fail come one cycle after the last
-// read.
+// The engine sits at the west end, and each tile's SRAM pair takes the access from a
+// register stage of its own, checks its reads next to the SRAMs in the following cycle and
+// keeps a sticky fail bit. A run starts on a rising edge of bist_start while the scheduler
+// is in reset and the engine is idle. bist_done and bist_fail come four cycles after the
+// last read, once every pair's fail bit has passed its gather register.
 module sch_bist
   import sch_pkg::*;
 (
@@ -14,12 +15,13 @@ module sch_bist
   input  logic                          scheduler_reset_n,
   input  logic                          bist_start,
 
-  // to every SRAM wrapper
   output logic                          running,
-  output logic                          ram_ce,
-  output logic                          ram_we,
-  output logic [7:0]                    ram_addr,
-  output logic                          ram_data,
+
+  // to the SRAM wrappers, one stage a tile, select and chip enable in one bit
+  output logic [TILES-1:0]              pair_select,
+  output logic [TILES-1:0]              pair_we,
+  output logic [TILES-1:0][7:0]         pair_addr,
+  output logic [TILES-1:0]              pair_data,
   input  logic [2*TILES-1:0][31:0]      ram_rdata,
 
   output logic                          bist_done,
@@ -28,10 +30,15 @@ module sch_bist
 
   localparam int ELEMENTS = 6;
 
-  logic                 start_sample;
-  logic                 start_last;
-  logic                 start;
-  logic                 finishing;
+  // cycles from the last access to the gathered fail bits: the pair stage, the check and
+  // the sticky bit
+  localparam int RETURN_CYCLES = 3;
+
+  logic                     start_sample;
+  logic                     start_last;
+  logic                     start;
+  logic [RETURN_CYCLES:0]   finishing;
+  logic                     clear;
 
   // current access
   logic [2:0]           element;
@@ -42,12 +49,17 @@ module sch_bist
   logic                 last;
   logic                 next_we;
   logic                 next_data;
+  logic                 ram_we;
+  logic [7:0]           ram_addr;
+  logic                 ram_data;
 
-  // read checks
-  logic                 check;
-  logic                 expected;
-  logic [2*TILES-1:0]   mismatch;
-  logic [2*TILES-1:0]   sram_error;
+  // pair stages and checks
+  logic [TILES-1:0]     pair_clear;
+  logic [TILES-1:0]     check;
+  logic [TILES-1:0]     expected;
+  logic [TILES-1:0]     mismatch;
+  logic [TILES-1:0]     pair_fail;
+  logic [TILES-1:0]     gathered;
 
   // Elements 1 to 4 read, then write, at each address. Elements 3 and 4 count down.
   function automatic logic paired(input logic [2:0] index);
@@ -80,7 +92,7 @@ module sch_bist
     start_last <= start_sample;
   end
 
-  assign start = start_sample && !start_last && !scheduler_reset_n && !running && !finishing;
+  assign start = start_sample && !start_last && !scheduler_reset_n && !running && finishing == '0;
 
   // sequence
   always_comb begin
@@ -106,12 +118,12 @@ module sch_bist
   always_ff @(posedge clk) begin
     if (!reset_n) begin
       running <= 1'b0;
-      finishing <= 1'b0;
-      check <= 1'b0;
+      finishing <= '0;
+      clear <= 1'b0;
     end else begin
       running <= start || (running && !last);
-      finishing <= running && last;
-      check <= running && !ram_we;
+      finishing <= {finishing[RETURN_CYCLES-1:0], running && last};
+      clear <= start;
     end
   end
 
@@ -131,25 +143,45 @@ module sch_bist
     end
   end
 
-  assign ram_ce = running;
-
-  // read checks
+  // Pair stages. These registers have no reset: they follow the engine's, and the fail bits
+  // are cleared by the first access of each run.
   always_ff @(posedge clk) begin
-    expected <= ram_data;
+    for (int p = 0; p < TILES; p++) begin
+      pair_select[p] <= running;
+      pair_clear[p] <= clear;
+      pair_we[p] <= ram_we;
+      pair_addr[p] <= ram_addr;
+      pair_data[p] <= ram_data;
+    end
+  end
+
+  // read checks next to the SRAMs
+  always_ff @(posedge clk) begin
+    for (int p = 0; p < TILES; p++) begin
+      check[p] <= pair_select[p] && !pair_we[p];
+      expected[p] <= pair_data[p];
+    end
   end
 
   always_comb begin
-    for (int s = 0; s < 2*TILES; s++) begin
-      mismatch[s] = check && ram_rdata[s] != {32{expected}};
+    for (int p = 0; p < TILES; p++) begin
+      mismatch[p] = check[p] && (ram_rdata[2*p] != {32{expected[p]}} || ram_rdata[2*p+1] != {32{expected[p]}});
     end
   end
 
   always_ff @(posedge clk) begin
-    if (!reset_n || start) begin
-      sram_error <= '0;
-    end else begin
-      sram_error <= sram_error | mismatch;
+    for (int p = 0; p < TILES; p++) begin
+      if (pair_clear[p]) begin
+        pair_fail[p] <= 1'b0;
+      end else if (mismatch[p]) begin
+        pair_fail[p] <= 1'b1;
+      end
     end
+  end
+
+  // gather stage
+  always_ff @(posedge clk) begin
+    gathered <= pair_fail;
   end
 
   // results
@@ -157,9 +189,9 @@ module sch_bist
     if (!reset_n || start) begin
       bist_done <= 1'b0;
       bist_fail <= 1'b0;
-    end else if (finishing) begin
+    end else if (finishing[RETURN_CYCLES]) begin
       bist_done <= 1'b1;
-      bist_fail <= |(sram_error | mismatch);
+      bist_fail <= |gathered;
     end
   end
 

@@ -7,6 +7,10 @@
 // phase, and a refused queue write answers ERROR after one OKAY wait state. The cfg_*
 // fields change only when a request is issued and have no reset, because a request from
 // before a bus reset may still be running in its tile.
+// The bus reaches each tile through a register of its own near the tile, and tiles 4 to 7
+// through a shared stage at the centre of the strip before that. The answers come back
+// through one register per tile. No stage has a reset, so a request that has left the
+// slave always reaches its tile.
 module sch_bus_slave
   import sch_pkg::*;
 (
@@ -32,11 +36,11 @@ module sch_bus_slave
   input  logic                                bist_fail,
   input  logic [TILES-1:0]                    tile_overflow,
 
-  // configuration bus
-  output logic                                cfg_valid,
-  output logic                                cfg_write,
-  output logic [CFG_ADDR_WIDTH-1:0]           cfg_addr,
-  output logic [CFG_DATA_WIDTH-1:0]           cfg_wdata,
+  // configuration bus, one copy a tile, with the address below the tile number
+  output logic [TILES-1:0]                    tile_cfg_valid,
+  output logic [TILES-1:0]                    tile_cfg_write,
+  output logic [TILES-1:0][CFG_ADDR_WIDTH-4:0] tile_cfg_addr,
+  output logic [TILES-1:0][CFG_DATA_WIDTH-1:0] tile_cfg_wdata,
   input  logic [TILES-1:0]                    cfg_done,
   input  logic [TILES-1:0][CFG_DATA_WIDTH-1:0] cfg_rdata,
   input  logic [TILES-1:0]                    cfg_busy
@@ -44,6 +48,7 @@ module sch_bus_slave
 
   localparam logic [31:0] ID = {16'h4453, 8'h01, 8'(TAG_WIDTH)};
   localparam logic [1:0] FIELD_QUANTUM = 2'd0;
+  localparam logic [1:0] DRAIN_CYCLES = 2'd3;
 
   typedef enum logic [2:0] {
     IDLE,
@@ -60,6 +65,23 @@ module sch_bus_slave
   logic                      status_write;
   logic                      defaults;
   logic [TILES-1:0]          overflow;
+
+  // request registers and the centre stage
+  logic                      cfg_valid;
+  logic                      cfg_write;
+  logic [CFG_ADDR_WIDTH-1:0] cfg_addr;
+  logic [CFG_DATA_WIDTH-1:0] cfg_wdata;
+  logic                      east_valid;
+  logic                      east_write;
+  logic [CFG_ADDR_WIDTH-2:0] east_addr;
+  logic [CFG_DATA_WIDTH-1:0] east_wdata;
+
+  // return stage
+  logic [TILES-1:0]                     done_returned;
+  logic [TILES-1:0][CFG_DATA_WIDTH-1:0] rdata_returned;
+  logic [TILES-1:0]                     busy_returned;
+  logic                                 ready_returned;
+  logic [1:0]                           drain_count;
 
   logic                      take;
   logic                      queue;
@@ -111,14 +133,33 @@ module sch_bus_slave
     end
   end
 
+  // return stage
+  always_ff @(posedge clk) begin
+    done_returned <= cfg_done;
+    rdata_returned <= cfg_rdata;
+    busy_returned <= cfg_busy;
+    ready_returned <= ready;
+  end
+
+  // A request that left in the first cycle of a bus reset reaches tiles 4 to 7 two cycles
+  // later, and their cfg_busy gets back here two cycles after that. The busy bits can be
+  // stale until then, so the first issue after a bus reset waits three cycles.
+  always_ff @(posedge clk) begin
+    if (!reset_n) begin
+      drain_count <= DRAIN_CYCLES;
+    end else if (drain_count != 2'd0) begin
+      drain_count <= drain_count - 2'd1;
+    end
+  end
+
   // issue and answer
-  assign issue = state == REQUEST && ready && !(|cfg_busy);
-  assign done = cfg_done[cfg_addr[CFG_ADDR_WIDTH-1 -: 3]];
+  assign issue = state == REQUEST && ready && !(|busy_returned) && drain_count == 2'd0;
+  assign done = done_returned[cfg_addr[CFG_ADDR_WIDTH-1 -: 3]];
 
   always_comb begin
     response_data = '0;
     for (int t = 0; t < TILES; t++) begin
-      response_data = response_data | cfg_rdata[t];
+      response_data = response_data | rdata_returned[t];
     end
   end
 
@@ -165,11 +206,13 @@ module sch_bus_slave
             cfg_valid <= 1'b1;
           end
         end
+        // The tile's answer is a cycle late here, so the fabric reset is compared at the
+        // same delay, and a request that the tile finished just before it still ends OKAY.
         RESPONSE: begin
           if (done) begin
             state <= IDLE;
             hreadyout <= 1'b1;
-          end else if (!ready) begin
+          end else if (!ready_returned) begin
             state <= ERROR;
             hresp <= 1'b1;
           end
@@ -201,6 +244,31 @@ module sch_bus_slave
       cfg_write <= request_write;
       cfg_addr <= request_addr;
       cfg_wdata <= request_data;
+    end
+  end
+
+  // centre stage for tiles 4 to 7
+  always_ff @(posedge clk) begin
+    east_valid <= cfg_valid && cfg_addr[CFG_ADDR_WIDTH-1];
+    east_write <= cfg_write;
+    east_addr <= cfg_addr[CFG_ADDR_WIDTH-2:0];
+    east_wdata <= cfg_wdata;
+  end
+
+  // Tile stages. The valid bit is decoded for its tile here, so that the tile sees only
+  // its own requests and the clock gate can use the bit as it stands.
+  always_ff @(posedge clk) begin
+    for (int t = 0; t < TILES/2; t++) begin
+      tile_cfg_valid[t] <= cfg_valid && cfg_addr[CFG_ADDR_WIDTH-1 -: 3] == 3'(t);
+      tile_cfg_write[t] <= cfg_write;
+      tile_cfg_addr[t] <= cfg_addr[CFG_ADDR_WIDTH-4:0];
+      tile_cfg_wdata[t] <= cfg_wdata;
+    end
+    for (int t = TILES/2; t < TILES; t++) begin
+      tile_cfg_valid[t] <= east_valid && east_addr[CFG_ADDR_WIDTH-2 -: 2] == 2'(t);
+      tile_cfg_write[t] <= east_write;
+      tile_cfg_addr[t] <= east_addr[CFG_ADDR_WIDTH-4:0];
+      tile_cfg_wdata[t] <= east_wdata;
     end
   end
 

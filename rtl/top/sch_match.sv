@@ -8,7 +8,8 @@
 // crossbar setting, and the mask clears with the result load in phase 2. The smallest
 // root key of the first iteration, which every backlogged VOQ joins, gives the step of
 // the virtual time. We find it over groups of four outputs in the root cycle and over
-// the eight groups in the next, to keep each cycle to a few compares.
+// the eight groups in the next, to keep each cycle to a few compares. Every tile reads
+// the step from a copy of its own, loaded from the same next value as ours.
 module sch_match
   import sch_pkg::*;
 (
@@ -36,8 +37,8 @@ module sch_match
   output logic [PORTS-1:0]                      matched,
   output logic [PORTS*5-1:0]                    setting,
 
-  // step of the virtual time to the tiles
-  output logic [TAG_WIDTH-1:0]                  slot_step
+  // step of the virtual time, one copy a tile
+  output logic [TILES-1:0][TAG_WIDTH-1:0]       tile_slot_step
 );
 
   localparam int GROUPS = PORTS / 4;
@@ -67,6 +68,8 @@ module sch_match
   logic [GROUPS-1:0][TAG_WIDTH-1:0] group_key;
   logic                             requested;
   logic [TAG_WIDTH-1:0]             smallest;
+  logic [TAG_WIDTH-1:0]             step_next;
+  logic [TAG_WIDTH-1:0]             slot_step;
 
   for (genvar j = 0; j < PORTS; j++) begin : g_output
     request_t         leaf [TILES];
@@ -167,11 +170,24 @@ module sch_match
   end
 
   // Step max(1, m), with m taken as 0 when nothing was requested.
-  always_ff @(posedge clk) begin
+  always_comb begin
     if (!ready) begin
-      slot_step <= TAG_WIDTH'(1);
+      step_next = TAG_WIDTH'(1);
     end else if (step_phase) begin
-      slot_step <= (requested && smallest != '0) ? smallest : TAG_WIDTH'(1);
+      step_next = (requested && smallest != '0) ? smallest : TAG_WIDTH'(1);
+    end else begin
+      step_next = slot_step;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    slot_step <= step_next;
+  end
+
+  // tile copies
+  always_ff @(posedge clk) begin
+    for (int t = 0; t < TILES; t++) begin
+      tile_slot_step[t] <= step_next;
     end
   end
 

@@ -4,35 +4,42 @@
 // reset or BIST owns the SRAMs. Once every tile has finished its sweep we set ready and
 // start the phase counter in phase 15, so the first slot_sync comes right before slot 0.
 // The decoded phase flags are registered here, one cycle ahead, for the rest of the top.
+// Each tile gets its own copy of the phase and pointer registers, loaded from the same
+// next values, so that the copy can sit next to the tile's pins.
 module sch_slot_control
   import sch_pkg::*;
 (
-  input  logic                 clk,
-  input  logic                 reset_n,
-  input  logic                 bist_running,
-  input  logic [TILES-1:0]     tile_ready,
+  input  logic                       clk,
+  input  logic                       reset_n,
+  input  logic                       bist_running,
+  input  logic [TILES-1:0]           tile_ready,
 
   // tile resets, one register per tile on the free-running clock
-  output logic [TILES-1:0]     tile_reset_n,
+  output logic [TILES-1:0]           tile_reset_n,
 
-  output logic                 ready,
-  output logic                 ready_rise,
+  output logic                       ready,
+  output logic                       ready_rise,
 
-  // broadcast to the tiles
-  output logic [3:0]           slot_phase,
-  output logic [4:0]           slot_pointer,
-  output logic                 slot_sync,
+  // pointer for the reductions, and the pin
+  output logic [4:0]                 slot_pointer,
+  output logic                       slot_sync,
+
+  // copies for the tiles
+  output logic [TILES-1:0][3:0]      tile_slot_phase,
+  output logic [TILES-1:0][4:0]      tile_slot_pointer,
 
   // phase flags for the top
-  output logic                 arrival_phase,
-  output logic                 root_phase,
-  output logic                 accept_phase,
-  output logic                 result_phase,
-  output logic                 step_phase
+  output logic                       arrival_phase,
+  output logic                       root_phase,
+  output logic                       accept_phase,
+  output logic                       result_phase,
+  output logic                       step_phase
 );
 
   logic       ready_next;
+  logic [3:0] slot_phase;
   logic [3:0] phase_next;
+  logic [4:0] pointer_next;
   logic       matching;
 
   // tile resets
@@ -57,11 +64,25 @@ module sch_slot_control
     slot_sync <= ready_next && phase_next == 4'd15;
   end
 
-  always_ff @(posedge clk) begin
+  always_comb begin
     if (!ready) begin
-      slot_pointer <= 5'd31;
+      pointer_next = 5'd31;
     end else if (slot_phase == 4'd0) begin
-      slot_pointer <= slot_pointer + 5'd1;
+      pointer_next = slot_pointer + 5'd1;
+    end else begin
+      pointer_next = slot_pointer;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    slot_pointer <= pointer_next;
+  end
+
+  // tile copies
+  always_ff @(posedge clk) begin
+    for (int t = 0; t < TILES; t++) begin
+      tile_slot_phase[t] <= phase_next;
+      tile_slot_pointer[t] <= pointer_next;
     end
   end
 
