@@ -28,6 +28,16 @@ LAYPNR ?= $(shell command -v laypnr)
 
 flat-timing: $(FLAT_DIR)/flat_ss.txt
 
+# The routed tile brings its own netlist and extracted parasitics; a placed one is
+# exported with parasitics estimated from its placement.
+TILE_ROUTED = $(wildcard $(PROJECT_ROOT)/build/sch_tile/final.v)
+
+ifneq ($(TILE_ROUTED),)
+$(FLAT_DIR)/sch_tile.v: $(PROJECT_ROOT)/build/sch_tile/final.v $(PROJECT_ROOT)/build/sch_tile/final.spef
+	mkdir -p $(FLAT_DIR)
+	cp $(PROJECT_ROOT)/build/sch_tile/final.spef $(FLAT_DIR)/sch_tile.spef
+	cp $< $@
+else
 $(FLAT_DIR)/sch_tile.v: $(PROJECT_ROOT)/build/sch_tile/place.odb $(PROJECT_ROOT)/flow/common/export_placed.tcl
 	mkdir -p $(FLAT_DIR)
 	cd $(PROJECT_ROOT) && TECH_LEF=$(TECH_LEF) SC_LEFS="$(CELL_LEFS)" LIBS="$(CELL_LIBS_SS)" \
@@ -35,6 +45,7 @@ $(FLAT_DIR)/sch_tile.v: $(PROJECT_ROOT)/build/sch_tile/place.odb $(PROJECT_ROOT)
 	  NETLIST_OUT=$@ SPEF_OUT=$(FLAT_DIR)/sch_tile.spef \
 	  taskset -c $(CPUS) $(LAYPNR) -threads $(THREADS) -exit flow/common/export_placed.tcl \
 	  > $(FLAT_DIR)/export_tile.log 2>&1 || { tail $(FLAT_DIR)/export_tile.log; exit 1; }
+endif
 
 $(FLAT_DIR)/desna_sch.v: $(PROJECT_ROOT)/build/desna_sch/place.odb $(PROJECT_ROOT)/flow/common/export_placed.tcl
 	mkdir -p $(FLAT_DIR)

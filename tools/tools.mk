@@ -55,9 +55,15 @@ ORFS = cd $(PROJECT_ROOT) && $(PIN) $(MAKE) --no-print-directory -f $(FLOW_HOME)
   DONT_USE_CELLS="$(DONT_USE)" \
   -o $(ORFS_RESULTS)/1_2_yosys.v -o $(ORFS_RESULTS)/1_2_yosys.sdc
 
+# laypnr's own options and hooks for a design's clock tree and routing, where it has them
+BACKEND_VARS =
+-include $(PROJECT_ROOT)/tools/$(DESIGN).mk
+
 # Hooks, shared scripts and constraints: a change to any of them lays the design out again.
-FLOW_FILES = $(filter-out %/targets.tcl,$(wildcard $(PROJECT_ROOT)/flow/$(DESIGN)/*.tcl $(PROJECT_ROOT)/flow/$(DESIGN)/config.mk \
-  $(PROJECT_ROOT)/flow/common/*.tcl $(PROJECT_ROOT)/constraints/$(DESIGN).*))
+# The views behind the clock tree are redone on their own.
+FLOW_FILES = $(filter-out %/targets.tcl %/views_routed.tcl,$(wildcard $(PROJECT_ROOT)/flow/$(DESIGN)/*.tcl $(PROJECT_ROOT)/flow/$(DESIGN)/config.mk \
+  $(PROJECT_ROOT)/flow/common/*.tcl $(PROJECT_ROOT)/constraints/$(DESIGN).* \
+  $(PROJECT_ROOT)/tools/$(DESIGN).mk $(PROJECT_ROOT)/tools/$(DESIGN)_*.tcl))
 
 # Stages follow the content of their inputs, not their dates: each stamp is rewritten
 # only when the checksums of what it covers change.
@@ -84,6 +90,7 @@ LAYOUT_ENV = DESIGN=$(DESIGN) TECH_LEF=$(TECH_LEF) SC_LEFS="$(SC_LEFS)" \
 RUN_LAYPNR = $(LAYOUT_ENV) $(PIN) $(LAYPNR) -threads $(THREADS) -exit
 
 .PHONY: $(LEVEL)-synth $(LEVEL)-floorplan $(LEVEL)-place $(LEVEL)-views $(LEVEL)-clean
+.PHONY: $(LEVEL)-cts $(LEVEL)-route $(LEVEL)-final
 
 # synthesis
 $(LEVEL)-synth: $(NETLIST)
@@ -126,18 +133,91 @@ $(BUILD_DIR)/place.def: $(BUILD_DIR)/floorplan.def $(BUILD_DIR)/flow_inputs.sha1
 	grep -A12 '^summary' $(REPORTS)/place_ss.txt
 
 # Each corner's view is written in a session of its own, from constraints without driving cells.
+# Once the routed layout exists the views come from it, with its extracted wires.
+VIEW_STAGE = $(if $(wildcard $(BUILD_DIR)/final.def),final,place)
+VIEW_ENV = $(if $(filter final,$(VIEW_STAGE)),SPEF=$(BUILD_DIR)/final.spef)
+VIEW_SCRIPT = $(if $(filter final,$(VIEW_STAGE)),flow/$(DESIGN)/views_routed.tcl,flow/common/views.tcl)
+
 $(LEVEL)-views: $(VIEWS)/views.done
 
-$(VIEWS)/views.done: $(BUILD_DIR)/place.def
+$(VIEWS)/views.done: $(BUILD_DIR)/$(VIEW_STAGE).def $(PROJECT_ROOT)/$(VIEW_SCRIPT)
 	mkdir -p $(VIEWS)
-	cd $(PROJECT_ROOT) && LIBS="$(SLOW_LIBS)" SDC=$(VIEW_SDC) ODB=$(BUILD_DIR)/place.odb CORNER_NAME=SS VIEWS=$(VIEWS) \
-	  $(RUN_LAYPNR) flow/common/views.tcl > $(VIEWS)/views_ss.log 2>&1
-	cd $(PROJECT_ROOT) && LIBS="$(FAST_LIBS)" SDC=$(VIEW_SDC) ODB=$(BUILD_DIR)/place.odb CORNER_NAME=FF VIEWS=$(VIEWS) \
-	  $(RUN_LAYPNR) flow/common/views.tcl > $(VIEWS)/views_ff.log 2>&1
-	cd $(PROJECT_ROOT) && LIBS="$(TYPICAL_LIBS)" SDC=$(VIEW_SDC) ODB=$(BUILD_DIR)/place.odb CORNER_NAME=TT VIEWS=$(VIEWS) \
-	  $(RUN_LAYPNR) flow/common/views.tcl > $(VIEWS)/views_tt.log 2>&1
+	cd $(PROJECT_ROOT) && LIBS="$(SLOW_LIBS)" SDC=$(VIEW_SDC) ODB=$(BUILD_DIR)/$(VIEW_STAGE).odb $(VIEW_ENV) CORNER_NAME=SS VIEWS=$(VIEWS) \
+	  $(RUN_LAYPNR) $(VIEW_SCRIPT) > $(VIEWS)/views_ss.log 2>&1
+	cd $(PROJECT_ROOT) && LIBS="$(FAST_LIBS)" SDC=$(VIEW_SDC) ODB=$(BUILD_DIR)/$(VIEW_STAGE).odb $(VIEW_ENV) CORNER_NAME=FF VIEWS=$(VIEWS) \
+	  $(RUN_LAYPNR) $(VIEW_SCRIPT) > $(VIEWS)/views_ff.log 2>&1
+	cd $(PROJECT_ROOT) && LIBS="$(TYPICAL_LIBS)" SDC=$(VIEW_SDC) ODB=$(BUILD_DIR)/$(VIEW_STAGE).odb $(VIEW_ENV) CORNER_NAME=TT VIEWS=$(VIEWS) \
+	  $(RUN_LAYPNR) $(VIEW_SCRIPT) > $(VIEWS)/views_tt.log 2>&1
+	echo $(VIEW_STAGE) > $(VIEWS)/stage.txt
 	ls -l $(VIEWS)
 	touch $@
 
+# Timing behind the tree, one session for each corner and mode: setup at the slow corner,
+# hold at the fast one, both printed by each.
+REPORT_MODES ?= func shift
+
+define clocked_reports
+	mkdir -p $(REPORTS)
+	$(foreach mode,$(3),cd $(PROJECT_ROOT) && LIBS="$(SLOW_LIBS)" SDC=constraints/$(DESIGN).$(mode).sdc DONT_USE="$(DONT_USE)" $(2) \
+	  $(RUN_LAYPNR) tools/report_clocked.tcl > $(REPORTS)/$(1)_ss_$(mode).txt 2>&1
+	cd $(PROJECT_ROOT) && LIBS="$(FAST_LIBS)" SDC=constraints/$(DESIGN).$(mode).sdc DONT_USE="$(DONT_USE)" $(2) \
+	  $(RUN_LAYPNR) tools/report_clocked.tcl > $(REPORTS)/$(1)_ff_$(mode).txt 2>&1
+	)
+	grep -H -A20 '^summary' $(REPORTS)/$(1)_*.txt
+endef
+
+# Clock tree through the clock gates, then setup and hold repair behind it. The stock tree
+# step reads 3_place.odb, which this flow leaves ahead of the post-placement repair, so the
+# repaired placement takes its place.
+$(LEVEL)-cts: $(BUILD_DIR)/cts.def $(REPORTS)/cts.done
+
+$(BUILD_DIR)/cts.def: $(BUILD_DIR)/place.def $(BUILD_DIR)/flow_inputs.sha1
+	$(ORFS) clean_cts clean_route clean_finish
+	cp $(ORFS_RESULTS)/3_6_place_repair_timing.odb $(ORFS_RESULTS)/3_place.odb
+	$(ORFS) $(BACKEND_VARS) cts
+	cp $(ORFS_RESULTS)/4_cts.odb $(BUILD_DIR)/cts.odb
+	cd $(PROJECT_ROOT) && ODB=$(BUILD_DIR)/cts.odb DEF=$@ $(RUN_LAYPNR) flow/common/write_def.tcl > $(BUILD_DIR)/write_def.log 2>&1
+
+$(REPORTS)/cts.done: $(BUILD_DIR)/cts.def $(PROJECT_ROOT)/tools/report_clocked.tcl
+	$(call clocked_reports,cts,ODB=$(BUILD_DIR)/cts.odb,$(REPORT_MODES))
+	touch $@
+
+# Global route with repair and antenna repair, detailed route, then fillers. Each stage
+# leaves its database and DEF.
+$(LEVEL)-route: $(BUILD_DIR)/fill.def
+
+$(BUILD_DIR)/fill.def: $(BUILD_DIR)/cts.def
+	$(ORFS) clean_route clean_finish
+	$(ORFS) $(BACKEND_VARS) grt
+	cp $(ORFS_RESULTS)/5_1_grt.odb $(BUILD_DIR)/grt.odb
+	cd $(PROJECT_ROOT) && ODB=$(BUILD_DIR)/grt.odb DEF=$(BUILD_DIR)/grt.def $(RUN_LAYPNR) flow/common/write_def.tcl > $(BUILD_DIR)/write_def.log 2>&1
+	$(ORFS) $(BACKEND_VARS) 5_2_route
+	cp $(ORFS_RESULTS)/5_2_route.odb $(BUILD_DIR)/route.odb
+	cd $(PROJECT_ROOT) && ODB=$(BUILD_DIR)/route.odb DEF=$(BUILD_DIR)/route.def $(RUN_LAYPNR) flow/common/write_def.tcl > $(BUILD_DIR)/write_def.log 2>&1
+	$(ORFS) $(BACKEND_VARS) route
+	cp $(ORFS_RESULTS)/5_route.odb $(BUILD_DIR)/fill.odb
+	cd $(PROJECT_ROOT) && ODB=$(BUILD_DIR)/fill.odb DEF=$@ $(RUN_LAYPNR) flow/common/write_def.tcl > $(BUILD_DIR)/write_def.log 2>&1
+	grep -h 'overflow\|violation' $(ORFS_WORK)/logs/asap7/$(DESIGN)/base/5_1_grt.log | tail -4
+
+# Final database with extracted wires, the merged GDS, reports and the routed views
+ORFS_REPORTS = $(ORFS_WORK)/reports/asap7/$(DESIGN)/base
+
+$(LEVEL)-final: $(BUILD_DIR)/final.def $(REPORTS)/final.done
+	$(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) $(LEVEL)-views
+
+$(BUILD_DIR)/final.def: $(BUILD_DIR)/fill.def
+	$(ORFS) clean_finish
+	$(ORFS) $(BACKEND_VARS) finish
+	cp $(ORFS_RESULTS)/6_final.odb $(BUILD_DIR)/final.odb
+	cp $(ORFS_RESULTS)/6_final.spef $(BUILD_DIR)/final.spef
+	cp $(ORFS_RESULTS)/6_final.v $(BUILD_DIR)/final.v
+	cp $(ORFS_RESULTS)/6_final.gds $(BUILD_DIR)/final.gds
+	cp $(ORFS_RESULTS)/6_final.def $@
+
+$(REPORTS)/final.done: $(BUILD_DIR)/final.def $(PROJECT_ROOT)/tools/report_clocked.tcl
+	$(call clocked_reports,final,ODB=$(BUILD_DIR)/final.odb SPEF=$(BUILD_DIR)/final.spef DRC_REPORT=$(ORFS_REPORTS)/5_route_drc.rpt,$(REPORT_MODES))
+	touch $@
+
 $(LEVEL)-clean:
-	rm -rf $(ORFS_WORK) $(REPORTS) $(VIEWS) $(BUILD_DIR)/*.def $(BUILD_DIR)/*.odb $(NETLIST)
+	rm -rf $(ORFS_WORK) $(REPORTS) $(VIEWS) $(BUILD_DIR)/*.def $(BUILD_DIR)/*.odb $(NETLIST) \
+	  $(BUILD_DIR)/final.*

@@ -1,0 +1,13 @@
+# Clock tree setup of the tile, ahead of the stock tree step
+
+# The platform's clock wire value (51 ohm/um) is that of a thin layer. The tree is routed
+# on M4 to M6, so its estimates take M5's values (19 ohm/um).
+set_wire_rc -clock -layer M5
+
+# Useful skew for the request and accept outputs. Their budget counts from the mean
+# register arrival, and the derates and skew of the tree cost those paths about 25 ps, so
+# the registers that launch them are clocked 15 ps ahead of the rest. Their own inputs had
+# 26 ps of setup slack to give. The tree builds the latency as skew (-latency_as_skew).
+set launch [get_fanin -to [get_ports {req_* acc_*}] -startpoints_only]
+set_clock_latency -15 $launch
+utl::info FLW 9130 "cts: [llength $launch] registers of the request and accept outputs clocked 15 ps early"
