@@ -128,6 +128,66 @@ Every input is driven by ``BUFx2_ASAP7_75t_L``, ``clk`` too, and every output ca
 In shift mode ``scan_en`` and ``test_mode`` are held at 1 and in functional mode at 0, so
 they need no budget. The flow's own constraints leave both free, with 0.3 ns.
 
+Clock tree
+~~~~~~~~~~
+
+The clock enters at ``clk`` in the middle of the north edge and reaches the 4,101 flops
+directly or through the 36 clock gates. Each of the four inputs has a row gate, and each
+row gate feeds the state gate and the lead gate of its four groups, so a gated flop sits
+behind two gates in series. The tree is built from LVT buffers (``BUFx4``, ``BUFx8``,
+``BUFx12f``) with a skew bound of 30 ps and a slew aim of 50 ps at the registers. It is
+routed on M4 to M6, so its wires are estimated with M5's values.
+
+The gated branches set the insertion delay, since each gate needs buffers behind it to
+drive its flops, and the free branches are padded to match. In run tile-04 the flops see
+the clock 274 to 300 ps after the pin at SS and 159 to 170 ps at FF (without derates),
+and the tree has 462 buffers. The tile's views carry this delay to the top.
+
+An output's budget counts from the mean register arrival (see `Port budgets`_). Behind
+the tree the launching flop's clock is taken late and the reference register's early,
+and below the common root of the tree that costs the request and accept outputs about
+25 ps. Their 126 ps must hold the flop, the inverter behind the kit's inverting flop and
+the port buffer, 105 to 110 ps at SS, so two measures are taken:
+
+* Repair behind the tree, on the global route and on the extracted wires may size the
+  scan flops and change their threshold, although synthesis is barred from them.
+  Synthesis mapped 3,591 of the flops to RVT, whose ``SDFHx1`` takes 94 ps from clock to
+  output at SS, against 58 to 62 ps for the LVT ``SDFHx4`` that repair puts on these paths.
+* The 544 registers that launch ``req_*`` and ``acc_*`` are clocked 15 ps ahead of the
+  rest. Their own inputs had 26 ps of setup slack, and the outputs keep over 20 ps of hold
+  at FF. They stay well within the 5% of the period (55.6 ps) that sign-off allows a
+  register on a port path from the mean arrival.
+
+The early registers cost about 50 ps of insertion delay and 190 tree buffers, because the
+tree builder pads the other branches to keep its skew bound. Hold is repaired at FF to a
+margin of 10 ps, which leaves room for the 4 to 6 ps that flat timing at the top costs.
+
+In run tile-04 three request outputs remain just short at SS in the tile's own report
+(see `Routing`_), and sign-off passes them with 35 ps of setup slack. Its worst setup path
+is an input from ``win_*`` at 32.9 ps, and its worst hold 11.2 ps at FF.
+
+Routing
+~~~~~~~
+
+The tile is routed on M2 to M6. After the detailed route, timing is repaired once more on
+the extracted wires, with the same dont-use list as the steps before, and only then are
+the fillers placed, since repair needs free sites. The router runs a second time behind
+the fillers, whose decap cells carry M1 shapes.
+
+=====================================  ===========================================
+Figure, run tile-04                    Value
+=====================================  ===========================================
+setup WNS at SS, func and shift        -1.0 ps (three outputs), +8,888.0 ps
+hold WNS at FF, func and shift         +11.4 ps, +11.4 ps
+cells, utilization                     33,218, 59.0% (31,385 and 55.5% placed)
+hold buffers                           1,045
+global route                           32% of the adjusted tracks, one gcell edge
+                                       one track over
+detailed route                         181,076 um, 0 violations
+=====================================  ===========================================
+
+The kit's technology LEF has no antenna rules, so antenna repair finds nothing there.
+
 Top level
 ---------
 

@@ -1,9 +1,9 @@
 Runs
 ====
 
-Each row is one layout run at the slow corner (5% OCV, 35 ps setup uncertainty, ideal
-clocks). Hold, routing and DRC were not run in any of them, so those columns are
-empty. Area is the die. Slack is in ps, placed and then on the global route's wires
+Each row is one layout run at the slow corner (5% OCV, 35 ps setup uncertainty), with
+ideal clocks up to placement and the clock tree from the tile's routed runs on. Hold is
+at the fast corner and was only run on the routed tile. DRC is the router's count. Area is the die. Slack is in ps, placed and then on the global route's wires
 where that was run. Each run has its record in this folder.
 
 ==========  ===========  =========  ===========  =====  ========  =====  =============  ========================================
@@ -12,6 +12,10 @@ Run         Stage        WNS        TNS          Hold   Overflow  DRC    Area (u
 tile-01     placement    +17.0      0                                    84.4 x 110.2   tile-01: first placement, W = 12
 tile-02     placement    +2.7       0                                    82.6 x 106.9   tile-02: barred cells out of repair
 tile-03     placement    -2.5       -2.5                                 78.0 x 101.0   w10-03: W = 10
+tile-04a    routed       -10.3      -2,696.5     +9.1   1         0                     tile-04: tree and routing
+tile-04b    routed       -2.2       -5.7         +9.1   1         0                     tile-04: output registers 15 ps early
+tile-04c    routed       +3.6       0            +12.8  1         0                     tile-04: repair on extracted wires
+tile-04     routed       -1.0       -1.7         +11.4  1         0      78.0 x 101.0   tile-04: dont-use list in that repair
 top-01      global rt.   -480.3     -48,730             515              (tile-01)      top-01: first placement
 top-02      global rt.   -329.8     -54,338             448                             top-01
 top-03      global rt.   -35.2      -1,586              34,075                          top-03: quads between pairs
@@ -31,6 +35,9 @@ top-16c     global rt.   -54.4 /    -2,132              119                     
                          -315.3
 top-16g     global rt.   -47.3 /    -1,278              218              736.1 x 157.7  top-16: chains 16 and 17, held scan_en
                          -324.0                                                         tree, supply pins on M9 only
+top-17      global rt.   +5.1 /     0                   511              736.1 x 157.7  top-17: register stages across the strip
+                         -289.0
 flat-01     placement    -49.1      -4,826                                              w10-03: tiles of tile-02, top-14
 flat-02     placement    -46.7      -6,496                                              w10-03: tiles of tile-03, top-15
+flat-03     placement    -23.0      -2,299                                              top-17: routed tile of tile-04, top-17
 ==========  ===========  =========  ===========  =====  ========  =====  =============  ========================================

@@ -4,7 +4,8 @@ design = "designs/sch_tile.json"
 
 [files]
 synth = "build/sch_tile/synth.v"
-def = "build/sch_tile/place.def"
+def = "build/sch_tile/final.def"
+gds = "build/sch_tile/final.gds"
 
 [[mode]]
 name = "func"

@@ -11,6 +11,11 @@ export SDC_FILE = $(abspath $(dir $(DESIGN_CONFIG))../../constraints/sch_tile.fl
 export ASAP7_USE_VT = LVT RVT
 export CORNER = WC
 
+# Setup is repaired at the slow corner and hold at the fast one.
+export CORNERS = slow fast
+export SLOW_LIB_FILES = $(WC_NLDM_LIB_FILES)
+export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES)
+
 # floorplan
 export PRE_FLOORPLAN_TCL = $(dir $(DESIGN_CONFIG))floorplan.tcl
 export FOOTPRINT_TCL = $(dir $(DESIGN_CONFIG))pins.tcl
@@ -29,3 +34,20 @@ export GPL_ROUTABILITY_DRIVEN = 1
 export PRE_REPAIR_TIMING_POST_PLACE_TCL = $(dir $(DESIGN_CONFIG))repair.tcl
 export TNS_END_PERCENT = 100
 export SETUP_SLACK_MARGIN = 10
+
+# clock tree
+# The repair behind the tree reads the SDC again by a name of its own, because the stock
+# step has dropped SDC_FILE by then.
+export TILE_SDC = $(abspath $(dir $(DESIGN_CONFIG))../../constraints/sch_tile.flow.sdc)
+export POST_CTS_TCL = $(dir $(DESIGN_CONFIG))cts_repair.tcl
+export SKIP_CTS_REPAIR_TIMING = 1
+
+# Flat timing at the top costs hold 4 to 6 ps inside the tile, so hold is repaired to 10 ps.
+export HOLD_SLACK_MARGIN = 10
+
+# The stock metric reports are left out. Their paths from test_mode, which gates the clock
+# ahead of the ports' reference pin, never end, and the tile's own reports stand in.
+export SKIP_REPORT_METRICS = 1
+
+# routing
+export PRE_GLOBAL_ROUTE_TCL = $(dir $(DESIGN_CONFIG))global_route.tcl
