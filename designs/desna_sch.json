@@ -46,6 +46,7 @@
       "+test=full",
       "+test=load30",
       "+test=idle",
+      "+test=single",
       "+test=weights",
       "+test=wrap",
       "+test=fabric_reset",

@@ -47,6 +47,7 @@
       "+test=full",
       "+test=load30",
       "+test=idle",
+      "+test=single",
       "+test=weights",
       "+test=wrap",
       "+test=fabric_reset",

@@ -128,7 +128,7 @@ Before any run, and after a bus reset, both must be low.
 Runs
 ----
 
-There are eleven runs, each selected by ``+test=NAME``. The sleeping tile is tested
+There are twelve runs, each selected by ``+test=NAME``. The sleeping tile is tested
 inside ``same_word``, because filling a class queue to its limit of 1,023 cells takes
 more than ``2^W`` slots in which only tile 1 is busy. ``+seed=N`` changes the random traffic of any
 run, and the bench uses its own random number generator so that every simulator sees
@@ -144,6 +144,9 @@ load30           30% Bernoulli arrivals per input, uniform outputs and     arriv
                  classes, random values on the arrival pins in other
                  cycles, 200 slots
 idle             no arrivals for 120 slots after reset                     ID, STATUS, no grants
+single           in 128 rounds, every input sends one cell to a            no grant to a class queue that the previous
+                 different output, so every class queue of every VOQ       slot emptied
+                 holds one cell, is served and empties
 weights          the specification's worked example on the model alone;    the example's pattern (1, 1, 2, 2, then 2:1, leads
                  input 0 with VOQs at increments 32 and 64, backlogged     up to 128); 124 to                                  
                  behind four competitors and then alone for 192 slots;     132 of 192 grants at increment 32 with both VOQs
@@ -229,6 +232,13 @@ Not covered
 
 Known survivors
 ---------------
+
+The single-cell run was added for a mutant that survived every other run: the
+condition that empties a class state of "one" on a service, inverted in one register
+group. The SRAM result of the service sets the state right three cycles later, so
+only the first iteration of the next slot sees the wrong state, and only a VOQ whose
+last cell had just been served shows it. The run now fails on that mutant (slot 315,
+a grant of input 12 to output 20 where the model has none).
 
 Two mutants of the sign-off's mutant check survive every run, and we know of no test
 at the ports that could catch them while the bench keeps to its rules. The bench never

@@ -1039,6 +1039,25 @@ module desna_sch_tb;
     read_status(status);
   endtask
 
+  // Single cells. In each round every input sends one cell to a different output, so
+  // over 128 rounds every class queue of every VOQ holds exactly one cell, is served
+  // and must not request again in the next slot.
+  task automatic run_single();
+    logic [31:0] status;
+    start_up();
+    set_traffic(0, PORTS - 1, 0.0, '0);
+    for (int c = 0; c < CLASSES; c++) begin
+      for (int shift = 0; shift < PORTS; shift++) begin
+        int arrival_slot = now_slot + 2;
+        for (int i = 0; i < PORTS; i++)
+          schedule_arrival(arrival_slot, i, (i + shift) % PORTS, c);
+        wait_slots(3);
+      end
+    end
+    wait_slots(8);
+    read_status(status);
+  endtask
+
   // The worked example of the specification, on a model of its own: input 0 alone
   // with VOQs to outputs 1 and 2 at increments 32 and 64.
   task automatic check_model_example();
@@ -1642,6 +1661,7 @@ module desna_sch_tb;
       "full":         begin watchdog_cycles = 20000;  run_full(); end
       "load30":       begin watchdog_cycles = 20000;  run_load30(); end
       "idle":         begin watchdog_cycles = 20000;  run_idle(); end
+      "single":       begin watchdog_cycles = 20000;  run_single(); end
       "weights":      begin watchdog_cycles = 40000;  run_weights(); end
       "wrap":         begin watchdog_cycles = 60000;  run_wrap(); end
       "fabric_reset": begin watchdog_cycles = 20000;  run_fabric_reset(); end
