@@ -56,6 +56,13 @@ read_sdc -read_dir /opt/signoff [setting SYNTH_SDC]
 # synthesis counts them from the clock port and moves inputs earlier by its tree estimate.
 set_clock_latency 0 [all_clocks]
 
+# A level whose paths cross long wires reserves their delay, which synthesis can't see,
+# as extra setup uncertainty, so that the logic between them is mapped for speed.
+if { [setting SYNTH_WIRE_RESERVE_PS 0] > 0 } {
+  set_clock_uncertainty -setup [expr {35 + [setting SYNTH_WIRE_RESERVE_PS]}] [all_clocks]
+  puts "synth.tcl: [setting SYNTH_WIRE_RESERVE_PS] ps reserved for wires"
+}
+
 synthesize -effort [setting SYNTH_EFFORT high]
 
 # results

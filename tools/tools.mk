@@ -9,6 +9,8 @@ RTL_FILES ?= $(PROJECT_ROOT)/rtl/common/sch_pkg.sv \
   $(sort $(wildcard $(PROJECT_ROOT)/rtl/tile/*.sv))
 RTL_INCLUDE ?= $(PROJECT_ROOT)/rtl/common
 SYNTH_SDC ?= constraints/$(DESIGN).flow.sdc
+SYNTH_WIRE_RESERVE_PS ?= 0
+SYNTH_SETTINGS ?=
 FUNC_SDC ?= constraints/$(DESIGN).func.sdc
 VIEW_SDC ?= constraints/$(DESIGN).view.sdc
 DESIGN_CONFIG ?= $(PROJECT_ROOT)/flow/$(DESIGN)/config.mk
@@ -60,8 +62,11 @@ BACKEND_VARS =
 -include $(PROJECT_ROOT)/tools/$(DESIGN).mk
 
 # Hooks, shared scripts and constraints: a change to any of them lays the design out again.
-# The views behind the clock tree are redone on their own.
-FLOW_FILES = $(filter-out %/targets.tcl %/views_routed.tcl,$(wildcard $(PROJECT_ROOT)/flow/$(DESIGN)/*.tcl $(PROJECT_ROOT)/flow/$(DESIGN)/config.mk \
+# The views behind the clock tree are redone on their own, and the shared scripts that
+# only report or export take no part in the layout.
+NOT_FLOW = %/targets.tcl %/views_routed.tcl %/views.tcl %/export_placed.tcl %/flat_timing.tcl \
+  %/level_report.tcl %/picture.tcl %/report_placed.tcl %/write_def.tcl
+FLOW_FILES = $(filter-out $(NOT_FLOW),$(wildcard $(PROJECT_ROOT)/flow/$(DESIGN)/*.tcl $(PROJECT_ROOT)/flow/$(DESIGN)/config.mk \
   $(PROJECT_ROOT)/flow/common/*.tcl $(PROJECT_ROOT)/constraints/$(DESIGN).* \
   $(PROJECT_ROOT)/tools/$(DESIGN).mk $(PROJECT_ROOT)/tools/$(DESIGN)_*.tcl))
 
@@ -77,7 +82,7 @@ endef
 FORCE:
 
 $(BUILD_DIR)/synth_inputs.sha1: FORCE
-	$(call content_stamp,$(RTL_FILES) $(PROJECT_ROOT)/$(SYNTH_SDC) $(PROJECT_ROOT)/tools/synth.tcl)
+	$(call content_stamp,$(RTL_FILES) $(PROJECT_ROOT)/$(SYNTH_SDC) $(PROJECT_ROOT)/tools/synth.tcl $(SYNTH_SETTINGS))
 
 $(BUILD_DIR)/flow_inputs.sha1: FORCE
 	$(call content_stamp,$(FLOW_FILES) $(MACRO_LEFS) $(SLOW_MACRO_LIBS))
@@ -100,6 +105,7 @@ $(NETLIST): $(BUILD_DIR)/synth_inputs.sha1
 	sha1sum $(RTL_FILES) > $(BUILD_DIR)/rtl.sha1
 	cd $(PROJECT_ROOT) && DESIGN=$(DESIGN) SYNTH_NETLIST=$@.new SYNTH_REPORTS=$(REPORTS) \
 	  SYNTH_THREADS=$(THREADS) SYNTH_LIBS="$(SLOW_LIBS)" SYNTH_DONT_USE="$(DONT_USE)" \
+	  SYNTH_WIRE_RESERVE_PS=$(SYNTH_WIRE_RESERVE_PS) \
 	  SYNTH_BLACKBOXES="$(SYNTH_BLACKBOXES)" RTL_FILES="$(RTL_FILES)" RTL_INCLUDE=$(RTL_INCLUDE) \
 	  SYNTH_SDC=$(SYNTH_SDC) TECH_LEF=$(TECH_LEF) SC_LEFS="$(SC_LEFS)" SET_RC_TCL=$(PLATFORM_DIR)/setRC.tcl \
 	  $(PIN) $(GATESYN) tools/synth.tcl > $(BUILD_DIR)/synth.log 2>&1 \
