@@ -15,21 +15,8 @@ CHECKS_MAKE = $(MAKE) --no-print-directory -f tools/checks.mk
 .PHONY: tile-synth tile-floorplan tile-place tile-views top-synth top-floorplan top-place
 .PHONY: check-floorplan check-placed equivalence-tile check-cases reset-check reset-check-bad
 
-# the checks of every landing
-test: ci
-
-ci: lock bench mutants reset-check early check-floorplan check-placed equivalence-tile
-
-lock:
-	$(SIGNOFF) lock
-
-# testbench on the RTL, the tile in place
-bench:
-	$(SIGNOFF) run signoff/desna_sch.toml --only lock,design,bench --out $(BUILD)/ci/desna_sch-bench
-	$(SIGNOFF) run signoff/sch_tile.toml --only lock,design,bench --out $(BUILD)/ci/sch_tile-bench
-
-mutants: bench
-	$(SIGNOFF) run signoff/desna_sch.toml --only mutants --out $(BUILD)/ci/desna_sch-mutants
+# checks of every landing: test, ci, lock, bench, mutants
+include mk/ci.mk
 
 # layout of each level
 tile-synth tile-floorplan tile-place tile-views:

@@ -65,8 +65,12 @@ set_input_delay {*}$outside -max 610 [get_ports hresetn]
 set_input_delay {*}$outside -min 0 [get_ports hresetn]
 
 # Both resets are asynchronous to clk and enter two-flop synchronizers, which
-# absorb any arrival time. One period bounds the wire to the first stage.
-set_max_delay 1111 -ignore_clock_latency -from [get_ports {rst_n hresetn}]
+# absorb any arrival time. One period bounds the wire to the first stage. The
+# bound counts from the port's arrival, which after the tree includes the mean
+# clock arrival, so that is added to the input budget and the period.
+set reset_bound [expr {[mean_clock_arrival clk] + 1111}]
+set_max_delay [expr {$reset_bound + 500}] -ignore_clock_latency -from [get_ports rst_n]
+set_max_delay [expr {$reset_bound + 610}] -ignore_clock_latency -from [get_ports hresetn]
 # A reset edge can land anywhere in the cycle, so hold into the first stage
 # carries no meaning.
 set_false_path -hold -from [get_ports {rst_n hresetn}]

@@ -56,7 +56,8 @@ Cycle          Where  Step
 2, 7, 12       tile   request and local minimum per output over four inputs (R)
 3, 8, 13       top    pair and quad nodes of the reduction, registered (T1)
 4, 9, 14       top    root, matched-output mask, winner registered (T2)
-5              top    smallest key of the first iteration, step of G registered
+5              top    root keys of the first iteration, smallest of each group of four
+6              top    smallest key of the first iteration, step of G registered
 5, 10, 15      tile   winner broadcast, grant match, first half of the accept tree (A1)
 6, 11, 16      tile   second half of the accept tree, accept registered (A2)
 7, 12, 17      top    accepted outputs gathered into the matched-output mask (M)
@@ -133,8 +134,9 @@ numbers, the rules are:
 * G and every tag start at 0 after a fabric reset.
 
 The smallest key of slot n is the smallest result of the 32 reductions in the first
-iteration, because every backlogged VOQ requests in it. The top takes it from there
-in cycle 5 and broadcasts the step ``max(1, m)`` to the tiles for the next commit.
+iteration, because every backlogged VOQ requests in it. The top registers the root keys in
+cycle 4, reduces them in cycles 5 and 6, and broadcasts the step ``max(1, m)`` to the
+tiles for the next commit.
 
 A VOQ that was served in slot n can win again in slot n+1 on its old tag. Its update
 for slot n+1 then starts from the tag that slot n's grant produced, which by then is

@@ -1,10 +1,11 @@
 # Desna-SCH top level
-include = "signoff/desna_sch.limits.toml"
+include = ["signoff/desna_sch.limits.toml", "signoff/desna_sch.bumps.toml"]
 design = "designs/desna_sch.json"
 
 [files]
 synth = "build/desna_sch/synth.v"
-def = "build/desna_sch/place.def"
+def = "build/desna_sch/final.def"
+gds = "build/desna_sch/final.gds"
 
 [[mode]]
 name = "func"
@@ -25,6 +26,10 @@ ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops are swapped in after the floorplan and stitched after placement"
 
+# Each SRAM counts at 1.0 mW, since its view carries no power.
+[power]
+macro_mw.fakeram7_256x32 = 1.0
+
 # SRAM macro, simulated with the project's plain-write model
 [[macro]]
 name = "fakeram7_256x32"
@@ -34,6 +39,7 @@ model = ["model/fakeram7_256x32.sv"]
 [[macro]]
 name = "sch_tile"
 lef = "build/sch_tile/views/sch_tile.lef"
+gds = "build/sch_tile/final.gds"
 lib = { slow = "build/sch_tile/views/sch_tile_SS.lib", typical = "build/sch_tile/views/sch_tile_TT.lib", fast = "build/sch_tile/views/sch_tile_FF.lib" }
 
 [[crossing]]

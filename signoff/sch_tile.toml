@@ -22,6 +22,13 @@ ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops are swapped in after the floorplan and stitched after placement"
 
+# The widest field that a configuration write sets is the 9-bit increment. The bus slave
+# refuses a write with a value beyond its field, so bits 15:9 only ever carry zeros.
+[[allow]]
+what = "unread_input"
+names = ["cfg_wdata[9]", "cfg_wdata[10]", "cfg_wdata[11]", "cfg_wdata[12]", "cfg_wdata[13]", "cfg_wdata[14]", "cfg_wdata[15]"]
+reason = "bits of the configuration write data above the 9-bit increment, always zero"
+
 [[macro]]
 name = "fakeram7_256x32"
 model = ["model/fakeram7_256x32.sv"]

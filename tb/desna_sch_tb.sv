@@ -1170,7 +1170,10 @@ module desna_sch_tb;
       bus_transfer(queue_address(3, 4, 1, QUANTUM), 0, 0, result);
       if (result.error) begin
         errors++;
-        if (running) fail("queue access refused after slot 0 started");
+        // An access taken in the cycle before slot 0 is still refused, and its
+        // ERROR response ends after the slots have started.
+        if (running && result.address_cycle >= slot0_cycle)
+          fail("queue access refused after slot 0 started");
       end else begin
         okay = 1;
         if (result.done_cycle < fabric_high_cycle + SWEEP_CYCLES) fail("queue access accepted during the sweep");

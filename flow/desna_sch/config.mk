@@ -39,3 +39,33 @@ export PLACE_DENSITY = 0.52
 export GPL_TIMING_DRIVEN = 1
 export GPL_ROUTABILITY_DRIVEN = 1
 export PRE_REPAIR_TIMING_POST_PLACE_TCL = $(TOP_FLOW)/dont_use.tcl
+
+# Corners. Setup is repaired at the slow corner and hold at the fast one, with the
+# tiles' and the SRAMs' views in both.
+TILE_LIB_FAST ?= $(TILE_VIEWS)/sch_tile_FF.lib
+export CORNERS = slow fast
+export SLOW_LIB_FILES = $(WC_NLDM_LIB_FILES) $(TILE_LIB_SLOW) $(SRAM_LIB)
+export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES) $(TILE_LIB_FAST) $(SRAM_LIB)
+export SETUP_SLACK_MARGIN = 10
+export TNS_END_PERCENT = 100
+
+# Clock tree. The repair behind it reads the constraints again by a name of its own,
+# because the stock step has dropped SDC_FILE by then.
+export TOP_SDC = $(PROJECT_ROOT)/constraints/desna_sch.flow.sdc
+export POST_CTS_TCL = $(TOP_FLOW)/cts_repair.tcl
+export SKIP_CTS_REPAIR_TIMING = 1
+
+# Flat timing costs hold a few ps inside the tiles, and the top's hold paths into
+# them are timed against their views alone, so the top keeps the same 10 ps.
+export HOLD_SLACK_MARGIN = 10
+
+# The stock metric reports trace test_mode through the tile gates without end.
+export SKIP_REPORT_METRICS = 1
+
+# Routing
+export PRE_GLOBAL_ROUTE_TCL = $(TOP_FLOW)/global_route.tcl
+
+# GDS: the tiles' own layout. The SRAM model has a view for layout only, so its cell
+# stays empty in the merged GDS.
+export ADDITIONAL_GDS = $(PROJECT_ROOT)/build/sch_tile/final.gds
+export GDS_ALLOW_EMPTY = fakeram7_256x32

@@ -24,9 +24,12 @@ MACRO_LEFS = $(TILE_LEF) $(SRAM_LEF)
 SLOW_MACRO_LIBS = $(TILE_LIB_SLOW) $(SRAM_LIB)
 FAST_MACRO_LIBS = $(TILE_LIB_FAST) $(SRAM_LIB)
 
+SYNTH_SETTINGS = $(TOP_HOME)/synth.mk
+include $(SYNTH_SETTINGS)
+
 include $(PROJECT_ROOT)/tools/tools.mk
 
-.PHONY: top-synth top-floorplan top-place
+.PHONY: top-synth top-floorplan top-place top-cts top-route top-final
 
 top-synth: $(NETLIST)
 
@@ -38,6 +41,8 @@ $(REPORTS)/power_sources.toml: $(BUILD_DIR)/floorplan.def $(TOP_HOME)/bumps.tcl
 	cd $(PROJECT_ROOT) && ODB=$(BUILD_DIR)/floorplan.odb SOURCES=$@ $(RUN_LAYPNR) $(TOP_HOME)/bumps.tcl \
 	  > $(REPORTS)/bumps.log 2>&1 || { tail -20 $(REPORTS)/bumps.log; exit 1; }
 	grep '^bumps:' $(REPORTS)/bumps.log
+	grep -v '^# Generated\|^# build/' $(PROJECT_ROOT)/signoff/desna_sch.bumps.toml | cmp -s - $@ \
+	  || { echo "bumps moved: copy $@ to signoff/desna_sch.bumps.toml"; exit 1; }
 
 # Placement, then one global route for its overflow and a picture of the placement.
 # The shared placement rule ends in a report that traces every scan chain, those of the
@@ -61,3 +66,16 @@ $(REPORTS)/place.png: $(BUILD_DIR)/place.odb $(PROJECT_ROOT)/flow/common/picture
 	cd $(PROJECT_ROOT) && QT_QPA_PLATFORM=offscreen TECH_LEF=$(TECH_LEF) SC_LEFS="$(SC_LEFS)" \
 	  DEF=$(BUILD_DIR)/place.def PICTURE=$@ $(PIN) openroad -exit $(PROJECT_ROOT)/flow/common/picture.tcl \
 	  > $(REPORTS)/picture.log 2>&1 || { tail -20 $(REPORTS)/picture.log; exit 1; }
+
+# Clock tree, routing and the final database with its GDS. The top writes no views, so
+# the final stage ends with its reports in every mode.
+REPORT_MODES = func shift bist
+
+top-cts: top-place
+	$(MAKE) -f $(TOP_HOME)/top.mk $(LEVEL)-cts
+
+top-route: top-cts
+	$(MAKE) -f $(TOP_HOME)/top.mk $(LEVEL)-route
+
+top-final: top-route
+	$(MAKE) -f $(TOP_HOME)/top.mk $(BUILD_DIR)/final.def $(REPORTS)/final.done

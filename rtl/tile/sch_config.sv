@@ -110,8 +110,16 @@ module sch_config
     end
   end
 
+  // The checks start once a reset has been seen, since the state is arbitrary until
+  // then.
+  logic checks_armed = 1'b0;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) checks_armed <= 1'b1;
+  end
+
   // invariants
-  single_request : assert property (@(posedge clk) disable iff (!rst_n)
+  single_request : assert property (@(posedge clk) disable iff (!rst_n || !checks_armed)
     cfg_valid && cfg_addr[13:11] == tile_id |-> tile_ready && !cfg_busy);
 
 endmodule

@@ -212,11 +212,19 @@ module sch_input_row
     row_busy = |lead_active || |backlogged || pending_valid || matched || service_valid || gnt_valid;
   end
 
+  // The checks start once a reset has been seen, since the state is arbitrary until
+  // then.
+  logic checks_armed = 1'b0;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) checks_armed <= 1'b1;
+  end
+
   // invariants
-  served_queue_backlogged : assert property (@(posedge clk) disable iff (!rst_n)
+  served_queue_backlogged : assert property (@(posedge clk) disable iff (!rst_n || !checks_armed)
     commit && matched |-> choice_found);
 
-  served_lead_matches : assert property (@(posedge clk) disable iff (!rst_n)
+  served_lead_matches : assert property (@(posedge clk) disable iff (!rst_n || !checks_armed)
     result_valid |-> served_lead == leads[gnt_output]);
 
 endmodule

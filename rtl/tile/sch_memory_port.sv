@@ -278,8 +278,16 @@ module sch_memory_port
     port_busy = |arrival_pending || mem_ce || read_pending;
   end
 
+  // The checks start once a reset has been seen, since the state is arbitrary until
+  // then.
+  logic checks_armed = 1'b0;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) checks_armed <= 1'b1;
+  end
+
   // invariants
-  served_word_counted : assert property (@(posedge clk) disable iff (!rst_n)
+  served_word_counted : assert property (@(posedge clk) disable iff (!rst_n || !checks_armed)
     |result_valid |-> count != '0);
 
 endmodule

@@ -316,8 +316,16 @@ module sch_tile
   // scan chains are stitched after placement
   assign scan_out = '0;
 
+  // The checks start once a reset has been seen, since the state is arbitrary until
+  // then.
+  logic checks_armed = 1'b0;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) checks_armed <= 1'b1;
+  end
+
   // invariants
-  step_nonzero : assert property (@(posedge clk) disable iff (!rst_n)
+  step_nonzero : assert property (@(posedge clk) disable iff (!rst_n || !checks_armed)
     commit |-> slot_step != '0);
 
 endmodule

@@ -65,6 +65,7 @@ module sch_bus_slave
   logic                      status_write;
   logic                      defaults;
   logic [TILES-1:0]          overflow;
+  logic [TILES-1:0]          overflow_seen;
 
   // request registers and the centre stage
   logic                      cfg_valid;
@@ -272,9 +273,15 @@ module sch_bus_slave
     end
   end
 
+  // The overflow bits come from across the strip, so they are registered before they
+  // join the sticky bits and the read data.
+  always_ff @(posedge clk) begin
+    overflow_seen <= tile_overflow;
+  end
+
   // STATUS, with the clear of a write in the same cycle already applied
   assign defaults_next = ready_rise || (defaults && !(status_write && hwdata[1]));
-  assign overflow_next = tile_overflow | (overflow & ~({TILES{status_write}} & hwdata[8 +: TILES]));
+  assign overflow_next = overflow_seen | (overflow & ~({TILES{status_write}} & hwdata[8 +: TILES]));
   assign status_word = {16'd0, overflow_next, 4'd0, bist_fail, bist_done, defaults_next, ready};
 
   always_ff @(posedge clk) begin
@@ -298,8 +305,16 @@ module sch_bus_slave
     end
   end
 
+  // The checks start once a reset has been seen, since the state is arbitrary until
+  // then.
+  logic checks_armed = 1'b0;
+
+  always_ff @(posedge clk) begin
+    if (!reset_n) checks_armed <= 1'b1;
+  end
+
   // protocol checks
-  assert property (@(posedge clk) disable iff (!reset_n) cfg_valid |=> !cfg_valid);
-  assert property (@(posedge clk) disable iff (!reset_n) hresp && !hreadyout |=> hresp && hreadyout);
+  assert property (@(posedge clk) disable iff (!reset_n || !checks_armed) cfg_valid |=> !cfg_valid);
+  assert property (@(posedge clk) disable iff (!reset_n || !checks_armed) hresp && !hreadyout |=> hresp && hreadyout);
 
 endmodule

@@ -1,15 +1,17 @@
 // Per-output reductions over the eight tiles, the matched-output mask and the settings
 //
-// Each output takes the smallest {key, rank} among the tiles' requests. Pair and quad
-// nodes run in the cycle after the tiles' request registers and are registered at the
-// quads. The root compares the two quads in the next cycle, drops the output if an earlier
+// Each output takes the smallest {key, rank} among the tiles' requests. The quad nodes
+// over tiles 0 to 3 and 4 to 7 run in the cycle after the tiles' request registers, each
+// in one level of compares, and are registered. The root compares the two quads in the
+// next cycle, drops the output if an earlier
 // iteration matched it, and turns the rank back into an input number for the winner
 // registers. Accepts from the tiles set the mask and record the winner as the output's
 // crossbar setting, and the mask clears with the result load in phase 2. The smallest
 // root key of the first iteration, which every backlogged VOQ joins, gives the step of
-// the virtual time. We find it over groups of four outputs in the root cycle and over
-// the eight groups in the next, to keep each cycle to a few compares. Every tile reads
-// the step from a copy of its own, loaded from the same next value as ours.
+// the virtual time. We register the root keys, find the smallest over groups of four
+// outputs in the next cycle and over the eight groups in the one after, so that the root
+// cycle holds only the root's own compare. Every tile reads the step from a copy of its
+// own, loaded from the same next value as ours.
 module sch_match
   import sch_pkg::*;
 (
@@ -57,6 +59,10 @@ module sch_match
     return a;
   endfunction
 
+  function automatic logic beats(request_t a, request_t b);
+    return a.valid && (!b.valid || a.value < b.value);
+  endfunction
+
   function automatic logic [TAG_WIDTH-1:0] lower(logic [TAG_WIDTH-1:0] a, logic [TAG_WIDTH-1:0] b);
     return b < a ? b : a;
   endfunction
@@ -64,6 +70,8 @@ module sch_match
   // An output without requests enters the key minimum as all ones.
   logic [PORTS-1:0][TAG_WIDTH-1:0]  root_key;
   logic [PORTS-1:0]                 root_valid;
+  logic [PORTS-1:0][TAG_WIDTH-1:0]  root_key_q;
+  logic                             root_requested;
   logic [GROUPS-1:0][TAG_WIDTH-1:0] group_key_next;
   logic [GROUPS-1:0][TAG_WIDTH-1:0] group_key;
   logic                             requested;
@@ -71,9 +79,17 @@ module sch_match
   logic [TAG_WIDTH-1:0]             step_next;
   logic [TAG_WIDTH-1:0]             slot_step;
 
+  // The checks start once the scheduler has been out of ready, since the state is
+  // arbitrary until a reset has acted.
+  logic checks_armed = 1'b0;
+
+  always_ff @(posedge clk) begin
+    if (!ready) checks_armed <= 1'b1;
+  end
+
   for (genvar j = 0; j < PORTS; j++) begin : g_output
     request_t         leaf [TILES];
-    request_t         pair [TILES/2];
+    logic [3:0]       first [2];
     request_t         quad_next [2];
     request_t         quad [2];
     request_t         root;
@@ -86,17 +102,28 @@ module sch_match
     logic             matched_q;
     logic [4:0]       setting_q;
 
-    // pair and quad nodes
+    // Quad nodes. The tiles of a quad lie up to half the strip apart, so a tree of two
+    // compare levels with the wires between them missed the cycle. Every leaf is compared
+    // with the other three at once instead, and the first leaf that no other beats is
+    // taken, which is the leaf that the tree of smaller() would give.
     always_comb begin
       for (int t = 0; t < TILES; t++) begin
         leaf[t].valid = req_valid[t][j];
         leaf[t].value = {req_key[t][j*TAG_WIDTH +: TAG_WIDTH], req_rank[t][j*RANK_WIDTH +: RANK_WIDTH]};
       end
-      for (int p = 0; p < TILES/2; p++) begin
-        pair[p] = smaller(leaf[2*p], leaf[2*p+1]);
+      for (int q = 0; q < 2; q++) begin
+        for (int a = 0; a < 4; a++) begin
+          first[q][a] = 1'b1;
+          for (int b = 0; b < 4; b++) begin
+            if (b < a) first[q][a] &= beats(leaf[4*q+a], leaf[4*q+b]);
+            if (b > a) first[q][a] &= !beats(leaf[4*q+b], leaf[4*q+a]);
+          end
+        end
+        quad_next[q] = '0;
+        for (int a = 0; a < 4; a++) begin
+          if (first[q][a]) quad_next[q] |= leaf[4*q+a];
+        end
       end
-      quad_next[0] = smaller(pair[0], pair[1]);
-      quad_next[1] = smaller(pair[2], pair[3]);
     end
 
     always_ff @(posedge clk) begin
@@ -145,22 +172,32 @@ module sch_match
     assign matched[j] = matched_q;
     assign setting[j*5 +: 5] = setting_q;
 
+    // one leaf of each quad is taken
+    assert property (@(posedge clk) disable iff (!ready || !checks_armed)
+      $onehot(first[0]) && $onehot(first[1]));
+
     // Only the winner's input can accept, and only an output that is still open.
-    assert property (@(posedge clk) disable iff (!ready) accept_phase |-> $onehot0(accepted_by));
-    assert property (@(posedge clk) disable iff (!ready) accepted |-> !matched_q && $past(win_valid[j], 2));
+    assert property (@(posedge clk) disable iff (!ready || !checks_armed) accept_phase |-> $onehot0(accepted_by));
+    assert property (@(posedge clk) disable iff (!ready || !checks_armed) accepted |-> !matched_q && $past(win_valid[j], 2));
   end
 
-  // smallest key, groups of four outputs in the root cycle
+  // root keys, registered
+  always_ff @(posedge clk) begin
+    root_key_q <= root_key;
+    root_requested <= |root_valid;
+  end
+
+  // smallest key, groups of four outputs in the cycle after the root
   always_comb begin
     for (int g = 0; g < GROUPS; g++) begin
-      group_key_next[g] = lower(lower(root_key[4*g], root_key[4*g+1]),
-                                lower(root_key[4*g+2], root_key[4*g+3]));
+      group_key_next[g] = lower(lower(root_key_q[4*g], root_key_q[4*g+1]),
+                                lower(root_key_q[4*g+2], root_key_q[4*g+3]));
     end
   end
 
   always_ff @(posedge clk) begin
     group_key <= group_key_next;
-    requested <= |root_valid;
+    requested <= root_requested;
   end
 
   // the eight groups in the next cycle, as a tree of three levels

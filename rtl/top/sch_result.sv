@@ -50,11 +50,19 @@ module sch_result
     end
   end
 
+  // The checks start once a reset has been seen, since the state is arbitrary until
+  // then.
+  logic checks_armed = 1'b0;
+
+  always_ff @(posedge clk) begin
+    if (!reset_n) checks_armed <= 1'b1;
+  end
+
   // grants and settings agree at the pins
   for (genvar i = 0; i < PORTS; i++) begin : g_check
-    assert property (@(posedge clk) disable iff (!reset_n)
+    assert property (@(posedge clk) disable iff (!reset_n || !checks_armed)
       gnt_valid[i] |-> xbar_valid[gnt_output[i*5 +: 5]] && xbar_input[gnt_output[i*5 +: 5]*5 +: 5] == 5'(i));
-    assert property (@(posedge clk) disable iff (!reset_n)
+    assert property (@(posedge clk) disable iff (!reset_n || !checks_armed)
       xbar_valid[i] |-> gnt_valid[xbar_input[i*5 +: 5]] && gnt_output[xbar_input[i*5 +: 5]*5 +: 5] == 5'(i));
   end
 

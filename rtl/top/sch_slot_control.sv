@@ -37,19 +37,29 @@ module sch_slot_control
 );
 
   logic       ready_next;
+  logic       released;
+  logic       released_last;
+  logic       tiles_ready;
   logic [3:0] slot_phase;
   logic [3:0] phase_next;
   logic [4:0] pointer_next;
   logic       matching;
 
-  // tile resets
+  // tile resets, and a local copy of their state
   always_ff @(posedge clk) begin
     tile_reset_n <= {TILES{reset_n && !bist_running}};
+    released <= reset_n && !bist_running;
+    released_last <= released;
   end
 
-  // A tile that still shows ready from before a short reset must not count, so ready
-  // waits until the tile resets have been released as well.
-  assign ready_next = reset_n && (&tile_reset_n) && (&tile_ready);
+  // The ready bits come from both ends of the strip, so they pass a register of ours
+  // first. A tile that still shows ready from before a short reset must not count, so the
+  // registered bits count only if the tile resets were released when they were taken.
+  always_ff @(posedge clk) begin
+    tiles_ready <= &tile_ready;
+  end
+
+  assign ready_next = reset_n && released && released_last && tiles_ready;
   assign ready_rise = ready_next && !ready;
 
   always_ff @(posedge clk) begin
@@ -99,7 +109,7 @@ module sch_slot_control
     accept_phase <= ready_next && matching
                     && (phase_next == 4'd7 || phase_next == 4'd12 || phase_next == 4'd1);
     result_phase <= ready_next && matching && phase_next == 4'd2;
-    step_phase <= ready_next && phase_next == 4'd5;
+    step_phase <= ready_next && phase_next == 4'd6;
   end
 
 endmodule
