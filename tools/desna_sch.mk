@@ -1,11 +1,10 @@
 # laypnr's own options and hooks for the top's clock tree and routing
 
 # Tree from LVT buffers. The builder balances the top's registers and SRAMs against the
-# insertion delay in the tiles' views (max_clock_tree_path), with skew bounded at 40 ps,
-# and the quad registers' late latency of desna_sch_cts.tcl built as skew.
+# insertion delay in the tiles' views (max_clock_tree_path), with skew bounded at 40 ps.
 BACKEND_VARS = \
   CTS_ARGS="-repair_clock_nets \
     -buf_list {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L} \
-    -max_skew 40 -max_slew 50 -latency_as_skew" \
+    -max_skew 40 -max_slew 50" \
   PRE_CTS_TCL=$(PROJECT_ROOT)/tools/desna_sch_cts.tcl \
   POST_DETAIL_ROUTE_TCL=$(PROJECT_ROOT)/tools/desna_sch_route.tcl

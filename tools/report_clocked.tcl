@@ -131,6 +131,10 @@ foreach pin [get_pins -quiet -of_objects $port_cells] {
     dict set offsets $name [expr { [dict get $arrivals $name] - $flop_mean }]
   }
 }
+puts "\nport registers furthest from the mean clock arrival"
+foreach {name offset} [lrange [lsort -stride 2 -index 1 -real $offsets] 0 9] {
+  puts [format "%8.1f  %s" $offset $name]
+}
 set offsets [dict values $offsets]
 
 puts "\nsummary"
