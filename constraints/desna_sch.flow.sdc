@@ -67,7 +67,11 @@ set_input_delay {*}$outside -min 0 [get_ports hresetn]
 # absorb any arrival time. One period bounds the wire to the first stage. The
 # bound counts from the port's arrival, which after the tree includes the mean
 # clock arrival, so that is added to the input budget and the period.
-set reset_bound [expr {[mean_clock_arrival clk] + 1111}]
+# With both corners loaded, the slow corner's arrival serves.
+if { [catch { mean_clock_arrival clk } mean_arrival] } {
+  set mean_arrival [mean_clock_arrival clk slow]
+}
+set reset_bound [expr {$mean_arrival + 1111}]
 set_max_delay [expr {$reset_bound + 500}] -ignore_clock_latency -from [get_ports rst_n]
 set_max_delay [expr {$reset_bound + 610}] -ignore_clock_latency -from [get_ports hresetn]
 # A reset edge can land anywhere in the cycle, so hold into the first stage

@@ -56,10 +56,16 @@ along.
 Power grid
 ~~~~~~~~~~
 
-The rails stay on M1, so that M2 is left to signals. Straps run on M5 (0.12 um wide,
-2.7 um pitch) and M6 (0.288 um wide, 5.4 um pitch), and the tile's supply pins are its M6
-straps. The M5 pitch is half that of the platform's grid, because the M1 rails carry the
-current to the next strap alone. The top adds M7 straps across the tile's M6 pins.
+The rails run on M1 and M2, joined along their length, as in the platform's grid.
+Straps run on M5 (0.12 um wide, 2.7 um pitch) and M6 (0.288 um wide, 5.4 um pitch), and
+the tile's supply pins are its M6 straps. The M5 pitch is half that of the platform's
+grid, to keep the current's run along the thin rails short. The top adds M7 straps
+across the tile's M6 pins.
+
+Rails on M1 alone, joined to M5 by via stacks, left M2 free for signals, but the stacks'
+V1 cuts stood closer than 30 nm corner to corner to the routed V1 cuts of nearby cell
+pins, which the rule deck forbids (V1.S.3, 73 markers in the first routed tile, run
+tile-04). The M2 rails keep the routed vias away from the stacks (run tile-05).
 
 Scan
 ~~~~

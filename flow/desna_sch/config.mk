@@ -62,8 +62,12 @@ export HOLD_SLACK_MARGIN = 10
 # The stock metric reports trace test_mode through the tile gates without end.
 export SKIP_REPORT_METRICS = 1
 
-# Routing
+# Routing. On the global route's wires, the stock design repair buffers every net that
+# crosses or enters a tile and every long one (72,085 buffers on 59,418 nets in run
+# top-21), so it is left out. Timing is repaired on the extracted wires after the
+# detailed route instead.
 export PRE_GLOBAL_ROUTE_TCL = $(TOP_FLOW)/global_route.tcl
+export SKIP_INCREMENTAL_REPAIR = 1
 
 # GDS: the tiles' own layout. The SRAM model has a view for layout only, so its cell
 # stays empty in the merged GDS.

@@ -18,4 +18,7 @@ read_spef $::env(SPEF)
 set design $::env(DESIGN)
 set corner $::env(CORNER_NAME)
 write_timing_model -library_name ${design}_${corner} -cell_name $design $::env(VIEWS)/${design}_${corner}.lib
-write_abstract_lef -bloat_occupied_layers $::env(VIEWS)/${design}.lef
+# The top's rails run up to the tile's edges. A blockage over the whole tile would touch
+# their ends, so the 2.16 um along the edges keep their own shapes, where the tile has
+# only its core margin and its pins.
+write_abstract_lef -edge_detail 2.16 $::env(VIEWS)/${design}.lef
