@@ -11,8 +11,9 @@ TOP_MAKE = $(MAKE) --no-print-directory -f flow/desna_sch/top.mk
 FLAT_MAKE = $(MAKE) --no-print-directory -f tools/flat.mk
 CHECKS_MAKE = $(MAKE) --no-print-directory -f tools/checks.mk
 
-.PHONY: test ci lock bench mutants early flat-timing pictures doc-images
+.PHONY: early pictures doc-images
 .PHONY: tile-synth tile-floorplan tile-place tile-views top-synth top-floorplan top-place
+.PHONY: flat-timing slvt-share level-report flat-timing-bad slvt-share-bad level-report-bad
 .PHONY: check-floorplan check-placed equivalence-tile check-cases reset-check reset-check-bad
 
 # checks of every landing: test, ci, lock, bench, mutants
@@ -39,9 +40,12 @@ check-floorplan check-placed equivalence-tile check-cases: tile-place
 reset-check reset-check-bad:
 	$(MAKE) --no-print-directory -f tools/reset.mk $@
 
-# timing of the top with every tile flat
-flat-timing: top-place
+# timing of the top with every tile flat, the SLVT share and each level's figures
+flat-timing slvt-share level-report flat-timing-bad slvt-share-bad level-report-bad:
 	$(FLAT_MAKE) $@
+
+# scan shift through every chain of the routed tile and of the top
+include tests/scan/scan.mk
 
 # layout pictures, and the reduced copies kept in doc/images
 pictures: $(BUILD)/sch_tile/reports/place.png

@@ -1,7 +1,19 @@
 # Netlist and estimated parasitics of a placed level, for flat timing
 
-source [file join [file dirname [info script]] load.tcl]
+read_lef $::env(TECH_LEF)
+foreach lef $::env(SC_LEFS) {
+  read_lef $lef
+}
+foreach lib $::env(LIBS) {
+  read_liberty $lib
+}
+read_db $::env(ODB)
+source $::env(SET_RC_TCL)
 
-write_verilog $::env(NETLIST_OUT)
+# No constraints are read here. The estimate leaves out ideal clock nets and nets that case
+# analysis holds constant, and every mode holds scan_en and test_mode, so with the modes'
+# constraints the clock, the scan enable tree and the test mode nets reached flat timing
+# without parasitics.
 estimate_parasitics -placement -spef_file $::env(SPEF_OUT)
+write_verilog $::env(NETLIST_OUT)
 puts "exported [file tail $::env(NETLIST_OUT)] and [file tail $::env(SPEF_OUT)]"
