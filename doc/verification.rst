@@ -155,9 +155,10 @@ weights          the specification's worked example on the model alone;    the e
 wrap             32 VOQs at increments 1 and 2,047 with 80% load, an       leads at the limit ``2^W - 1`` against the model,
                  uncontested VOQ at 2,047 for 60 slots and then a          no pending update reaches ``2^(W+1)``
                  contender at 1 for 400 slots                            
-fabric_reset     ``rst_n`` in mid-traffic, while a queue write waits, and  outputs quiet, ERROR during reset and sweep then
-                 as a one-cycle pulse in phase 2; arrivals in slot 0       OKAY, STATUS.ready and STATUS.defaults, quanta and
-                                                                           increments back to defaults
+fabric_reset     ``rst_n`` in mid-traffic, while a queue write waits for   outputs quiet, ERROR during reset and sweep then
+                 its slot, while one waits behind an increment write cut   OKAY, ERROR for both waiting writes,
+                 off by a bus reset, and as a one-cycle pulse in phase 2;  STATUS.ready and STATUS.defaults, quanta and
+                 arrivals in slot 0                                        increments back to defaults
 bus_reset        ``hresetn`` 3 cycles into a quantum write, 20 cycles      the first read after release returns the written
                  into an increment write, and 0, 1, 2, 5, 9 and 14         value; writes reset 2 or more cycles in must land;
                  cycles into quantum writes; a transfer offered during     the increment is used by all four classes; the
@@ -190,6 +191,154 @@ largest distance from a slot's cycle 0 to its ``xbar_load``, and
 ``match_interval_cycles`` is the largest distance between two ``xbar_load`` cycles
 whose slots gave at least one grant. The specification's limits are 26 and 16.
 
+Scan shift simulation
+---------------------
+
+The scan chains are checked on the netlists that leave the layout, not on the RTL,
+since they only exist after the flops have been swapped and stitched. A script traces
+every chain through the netlist, and a testbench then shifts patterns through all of
+them at once in Verilator, with the kit's cell models. Both levels are covered. The
+tile runs on its routed netlist, and the top runs on its own netlist with the eight
+tiles' routed netlist and the SRAM model.
+
+Tracing
+~~~~~~~
+
+The expected lengths come from the netlist itself rather than from the stitching
+scripts. The tracer starts at ``scan_in[k]``, finds the ``SI`` pin that the net reaches
+through buffers and inverters, moves on from that flop's ``QN`` and stops at
+``scan_out[k]``. At the top a chain that reaches a tile's ``scan_in[j]`` goes on along
+the tile's own chain j and comes back out at the tile's ``scan_out[j]``. Every flop
+inverts, and so does every inverter between two flops, so each chain has a parity
+that the testbench allows for.
+
+A level fails the trace if any of these holds:
+
+* a chain forks, breaks, ends at the wrong output or meets a flop twice,
+* a scan flop or a tile's chain is on no chain, or a flop is not a scan flop,
+* a flop's ``SE`` does not come from ``scan_en``, or its clock from ``clk``, through
+  buffers and clock gates,
+* a clock gate's test enable or a tile's ``test_mode`` pin does not come from
+  ``test_mode``,
+* a chain ends on a reset synchronizer's first stage (``u_*reset_sync*first_stage*``).
+
+Shift and capture
+~~~~~~~~~~~~~~~~~
+
+The testbench holds ``test_mode`` at 1 and runs the clock at the shift period of
+10 ns. Reset inputs are held inactive and every other input at 0. Each run has three
+phases:
+
+#. Load. With ``scan_en`` at 1, every chain takes its own pseudo-random stream for
+   the longest chain's length plus 64 cycles. Each output must then repeat its input,
+   inverted where the parity is odd, exactly the chain's length later. A chain one
+   flop too long or too short fails in about half of the 64 or more compared bits.
+#. Capture. One clock with ``scan_en`` at 0.
+#. Unload. A second stream is shifted in the same way and checked like the first.
+   The bits that come out ahead of it are the captured ones.
+
+Verilator has only two states. To catch what a four-state simulator would see as
+unknown, every run is made twice, from two random start states
+(``+verilator+rand+reset+2``, seeds 1 and 2), and the captured bits of both runs must
+be equal. A captured bit that follows the start state would be unknown. The script
+also checks that the start states really differed, or the comparison would prove
+nothing. At the top the SRAMs hold random words and their model drives unknown read
+data after a write or an idle cycle, so their read data does reach captured bits. Two
+more runs therefore hold every SRAM output at 0, and only these must give equal
+captured bits.
+
+Running it
+~~~~~~~~~~
+
+``tests/scan/scan.mk`` holds the targets, which write to ``build/scan/``. The
+simulation is pinned to cores 8 and 9.
+
+=====================  ==============================================================
+Target                 What it runs
+=====================  ==============================================================
+``scan-shift-tile``    trace and shift of ``build/sch_tile/final.v``
+``scan-shift-top``     the same for the top, on ``build/desna_sch/final.v`` once the
+                       top is routed, and on a netlist written from
+                       ``build/desna_sch/place.odb`` before that
+``scan-shift-bad``     two broken copies of the tile, which must fail
+=====================  ==============================================================
+
+Each run leaves ``report.txt`` with one row per chain (length, parity, load and unload
+results, the bits changed by the capture, the captured bits that follow the start
+state, first and last flop), ``chains.txt`` with every flop in shift order, and the
+simulator's logs.
+
+Results
+~~~~~~~
+
+Run scan-01 is the tile's routed netlist of run tile-05 (sha256 ca83b96b43a5). Its
+4,101 scan flops are all on the two chains, and so are the flops behind its 36 clock
+gates, whose test enables come from ``test_mode``. Both chains pass load and unload,
+the capture changed 288 and 314 bits, and no captured bit depends on the start state.
+The build took 156 s and each run under a second.
+
+=====  =====  ======  ================================================  =================================================
+Chain  Flops  Parity  First flop                                        Last flop
+=====  =====  ======  ================================================  =================================================
+0      2,050  even    ``g_input[2].u_row.g_group[0].u_group.leads[6]``  ``u_request.req_rank[37]``
+1      2,051  odd     ``u_config.cfg_rdata[11]``                        ``g_input[3].u_row.g_group[1].u_group.leads[64]``
+=====  =====  ======  ================================================  =================================================
+
+Run scan-02 is the top as placed from the RTL of commit 2cc1189 (netlist written from
+``place.odb``, sha256 15ebf8423adf), with the tiles of run scan-01. All 18 chains
+trace and pass, 36,197 scan flops in all. Chains 0 to 15 hold exactly the flops of
+their tile's chain and no top flop, so their lengths alternate between 2,050 and
+2,051, and the longest chain sets the shift at 2,051 cycles. The top's own 3,389 flops
+form chains 16 (1,694 flops, from ``u_bus_slave.hrdata[16]``) and 17 (1,695 flops,
+from ``u_match.g_output[7].win_input_q[0]``), and neither ends on a reset
+synchronizer. With the SRAMs free, 125 captured bits followed the start state, all of
+them in the memory ports' read data registers (``g_port[].u_port.captured``) of six
+tiles' odd chains. With the SRAM outputs held, none did. The build took 2,838 s on a
+loaded machine, and each run 30 to 35 s.
+
+Run scan-03 is the check on bad input. A copy of the tile with one flop dropped from
+chain 0 (the flop behind it takes its scan input) fails the trace with the flop on no
+chain, and chain 0 fails load and unload against the lengths of the real tile. A copy
+with one clock gate's test enable tied low fails the enable check, and chain 0, which
+holds the flops behind that gate, fails load and unload.
+
+Not covered
+~~~~~~~~~~~
+
+* Timing. The simulation has no delays, so shift hold and setup are left to the
+  sign-off's shift mode.
+* Fault coverage. The capture cycle only shows that the chains survive a capture and
+  that no unknown reaches them. No patterns are generated and no fault is graded.
+* The SRAMs, which are outside the chains. Their read data is unknown in capture and
+  must be masked by the pattern generator.
+* Leaving ``test_mode`` and the reset sequence that the specification requires for it.
+
+Coverage
+--------
+
+The sign-off's coverage check runs all twelve runs with line and branch coverage and
+counts what they reach together. It does so at both levels, the top with every module
+and the tile as ``dut.u_tile_0`` inside the same bench, and each level must reach 90% of
+its lines and of its branches. The clean-clone run of `Continuous integration`_ gave:
+
+=========  ======================  ======================
+Level      Lines                   Branches
+=========  ======================  ======================
+desna_sch  99.7% (772 of 774)      99.6% (266 of 267)
+sch_tile   100% (441 of 441)       100% (150 of 150)
+=========  ======================  ======================
+
+The one branch that no run reaches is the BIST engine setting a pair's fail bit on a
+wrong word, because our SRAM model never returns one (see `Not covered`_). It has no
+exclusion. A faulty SRAM reaches it in silicon, so we leave it in the list of what the
+runs missed.
+
+The bus slave turns a queue access into ERROR when the fabric reset comes while the
+request is still waiting to be issued. Elsewhere a request is issued within a few
+cycles, so the resets of ``fabric_reset`` find it already with its tile. The run's
+last waiting write therefore queues behind an increment write that a bus reset has cut
+off, which keeps its tile busy for up to four slots.
+
 Readings of the specification
 -----------------------------
 
@@ -216,8 +365,9 @@ Where the specification leaves room, the model takes these readings:
 Not covered
 -----------
 
-* Scan shift and capture, and leaving ``test_mode`` (the bench holds the test inputs
-  at 0).
+* Scan shift and capture in the bench, which holds the test inputs at 0. The chains
+  are shifted on the netlists instead (see `Scan shift simulation`_). Leaving
+  ``test_mode`` is simulated nowhere.
 * A BIST run that finds a fault: no faulty SRAM model exists, so ``bist_fail`` is
   only seen low.
 * Clock gating is checked only through its effect on the results. The bench cannot
@@ -240,8 +390,10 @@ only the first iteration of the next slot sees the wrong state, and only a VOQ w
 last cell had just been served shows it. The run now fails on that mutant (slot 315,
 a grant of input 12 to output 20 where the model has none).
 
-Two mutants of the sign-off's mutant check survive every run, and we know of no test
-at the ports that could catch them while the bench keeps to its rules. The bench never
+Two mutants have survived every run in earlier draws of the sign-off's mutant check,
+and we know of no test at the ports that could catch them while the bench keeps to its
+rules. In the draw of the clean-clone CI run of commit 2cc1189 only the second one
+came up and survived (30 of 30 and 19 of 20 caught). The bench never
 reaches inside ``dut``, and the SRAMs are simulated with the project's own fault-free
 model.
 
@@ -257,3 +409,34 @@ model.
   time. What the run leaves in the SRAMs is never seen, because the sweep rewrites
   every word before slot 0. Only an SRAM model with a bit stuck at the value the
   engine no longer writes would show it, and no such model exists (see `Not covered`_).
+
+Continuous integration
+----------------------
+
+CI runs ``make test`` in a clean clone. The checks run in four lanes side by side, each
+pinned to its own cores of the 15-core machine, and each lane runs its parts in turn.
+The times are those of the clean-clone run described below.
+
+=======  =====  ==============================================================  ==========
+Lane     Cores  Parts, in order                                                 Ends after
+=======  =====  ==============================================================  ==========
+layout   0-3    tile synthesis and placement, ``check-floorplan``,              17.5 min
+                ``check-placed``, ``equivalence-tile``, ``early`` (with the
+                top's synthesis), coverage of the tile
+top      4-6    bench of the top, coverage of the top                           14.2 min
+tile     7-8    ``lock``, ``reset-check``, bench of the tile                    12.0 min
+mutants  9-14   mutant check                                                    24.1 min
+=======  =====  ==============================================================  ==========
+
+The mutant check runs the whole bench without a mutant and fails if a run fails, so it
+starts at once instead of after the bench. It is the longest part, and it spreads its
+mutants and their proofs over every core it has, which is why it gets the most. The
+layout checks share the tile's build, so they stay in one lane. A lane goes on past a
+failed part and make reports every failure at the end. The core sets are the variables
+``LAYOUT_CPUS``, ``TOP_CPUS``, ``TILE_CPUS`` and ``MUTANT_CPUS`` of the CI rules.
+
+The whole of ``make test`` took 24.2 minutes in a clean clone of commit 2cc1189 with the
+bench and CI rules described here, and every check passed. Other layout runs were using
+cores 0 to 11 at the time (load average 15 to 21), so the parts on those cores ran
+slower than they would on an idle machine. The two ``early`` runs alone took 2.8 minutes
+each. CI's aim of 20 minutes was not reached in this measurement.

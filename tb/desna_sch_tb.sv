@@ -1187,6 +1187,7 @@ module desna_sch_tb;
   task automatic run_fabric_reset();
     logic [31:0] status;
     bus_result_t result;
+    int issue_slot;
     junk_arrivals = 1;
     start_up();
     set_traffic(0, PORTS - 1, 0.6, '1);
@@ -1229,6 +1230,27 @@ module desna_sch_tb;
     release_fabric_reset();
     wait_running();
     queue_read(3, 4, 2, QUANTUM);
+    wait_slots(20);
+
+    // Reset while a queue write waits behind an increment write from before a bus reset.
+    // The increment write lands in its tile at a slot the bench cannot see, so the model
+    // stays at its issue slot until the fabric reset restarts the comparisons.
+    interrupted_access(3, 9, 0, INCREMENT, 1, 50, 3, issue_slot);
+    wait_cycles(5);
+    release_bus_reset();
+    fork
+      queue_access(3, 9, 1, QUANTUM, 1, 6, 1, result);
+      begin
+        wait_cycles(8);
+        assert_fabric_reset();
+      end
+    join
+    abandoned_busy = 0;
+    wait_cycles(6);
+    release_fabric_reset();
+    wait_running();
+    queue_read(3, 9, 1, QUANTUM);
+    queue_read(3, 9, 0, INCREMENT);
     wait_slots(20);
 
     // short pulse just before the grants of a slot come out
