@@ -679,8 +679,13 @@ module desna_sch_tb;
     end
   endfunction
 
+  // An associative array is read only behind exists(). Read inside a conditional
+  // expression, the simulator creates the entry first, with the random value of a
+  // gate-level start, and then finds it.
   function automatic void schedule_arrival(int slot, int i, int destination, int traffic_class);
-    arrival_pins_t pins = scheduled.exists(slot) ? scheduled[slot] : '0;
+    arrival_pins_t pins;
+    pins = '0;
+    if (scheduled.exists(slot)) pins = scheduled[slot];
     pins.valid[i] = 1;
     pins.destination[5*i +: 5] = destination[4:0];
     pins.traffic_class[2*i +: 2] = traffic_class[1:0];
@@ -701,7 +706,8 @@ module desna_sch_tb;
     end
     if (slot >= class_rounds_first && slot <= class_rounds_last) pins = plan_class_rounds(slot);
     if (scheduled.exists(slot)) begin
-      arrival_pins_t forced = scheduled[slot];
+      arrival_pins_t forced;
+      forced = scheduled[slot];
       for (int i = 0; i < PORTS; i++)
         if (forced.valid[i]) begin
           pins.valid[i] = 1;
