@@ -65,7 +65,7 @@ BACKEND_VARS =
 # The views behind the clock tree are redone on their own, and the shared scripts that
 # only report or export take no part in the layout.
 NOT_FLOW = %/targets.tcl %/views_routed.tcl %/views.tcl %/export_placed.tcl %/flat_timing.tcl \
-  %/level_report.tcl %/picture.tcl %/report_placed.tcl %/write_def.tcl
+  %/level_report.tcl %/picture.tcl %/report_placed.tcl %/write_def.tcl %/final_report.tcl
 FLOW_FILES = $(filter-out $(NOT_FLOW),$(wildcard $(PROJECT_ROOT)/flow/$(DESIGN)/*.tcl $(PROJECT_ROOT)/flow/$(DESIGN)/config.mk \
   $(PROJECT_ROOT)/flow/common/*.tcl $(PROJECT_ROOT)/constraints/$(DESIGN).* \
   $(PROJECT_ROOT)/tools/$(DESIGN).mk $(PROJECT_ROOT)/tools/$(DESIGN)_*.tcl))
@@ -211,9 +211,13 @@ ORFS_REPORTS = $(ORFS_WORK)/reports/asap7/$(DESIGN)/base
 $(LEVEL)-final: $(BUILD_DIR)/final.def $(REPORTS)/final.done
 	$(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) $(LEVEL)-views
 
-$(BUILD_DIR)/final.def: $(BUILD_DIR)/fill.def
+# Settings of the final stage alone, which change no layout
+FINAL_VARS ?=
+FINAL_FILES ?=
+
+$(BUILD_DIR)/final.def: $(BUILD_DIR)/fill.def $(FINAL_FILES)
 	$(ORFS) clean_finish
-	$(ORFS) $(BACKEND_VARS) finish
+	$(ORFS) $(BACKEND_VARS) $(FINAL_VARS) finish
 	cp $(ORFS_RESULTS)/6_final.odb $(BUILD_DIR)/final.odb
 	cp $(ORFS_RESULTS)/6_final.spef $(BUILD_DIR)/final.spef
 	cp $(ORFS_RESULTS)/6_final.v $(BUILD_DIR)/final.v
