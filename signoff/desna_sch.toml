@@ -2,6 +2,10 @@
 include = ["signoff/desna_sch.limits.toml", "signoff/desna_sch.bumps.toml"]
 design = "designs/desna_sch.json"
 
+# The top reads eight tiles, 16 SRAMs and 36,000 cells of its own, so its tools get
+# four times the usual time.
+patience = 4
+
 [files]
 synth = "build/desna_sch/synth.v"
 def = "build/desna_sch/final.def"

@@ -12,4 +12,7 @@ global_placement -skip_io -density [place_density_with_lb_addon]
 scan_stitch_chains 2 scan_en {scan_in[%d]} {scan_out[%d]} 6.0 16 {u_*_reset_sync.first_stage*}
 
 # Left to repair, the enable became a string of 33 buffers, so it gets a tree of its own.
-scan_buffer_enable scan_en BUFx4f_ASAP7_75t_R BUFx12f_ASAP7_75t_R
+# The top's flops lie far apart along the bands, and leaves of BUFx4f driving 12 of them
+# broke the slew limit at 72 pins on the routed top of run top-27, so the leaves are
+# BUFx12f driving 8.
+scan_buffer_enable scan_en BUFx12f_ASAP7_75t_R BUFx12f_ASAP7_75t_R 8

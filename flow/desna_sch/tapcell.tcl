@@ -1,11 +1,11 @@
 # Rows and taps
 
-# Rows run right up to the macros, because the wrapper strip between a tile and its
-# SRAMs is only 48 sites wide. The rails along a tile's north and south edges then
-# touch its M1 obstruction (PDN-0252). Leaving that row out cost 120 ps of slack in
-# run top-10, so the rows stay until the tile's abstract keeps its M1 obstruction
-# off the edge.
-cut_rows -halo_width_x 0 -halo_width_y 0
+# Rows run up to one site from the macros. The tile's abstract blocks M1 and M2 over the
+# whole tile, and the rails of rows that ended at its east and west edges touched that
+# blockage (12,595 shorts in the router's check of run top-24). A row along a tile's
+# north or south edge stays, since leaving it out cost 120 ps of slack in run top-10,
+# and pdngen keeps its rail off the tile.
+cut_rows -halo_width_x 0.054 -halo_width_y 0
 
 # The gap between an SRAM column and the next tile keeps no rows, which
 # would only hold taps.

@@ -27,6 +27,9 @@ FAST_MACRO_LIBS = $(TILE_LIB_FAST) $(SRAM_LIB)
 SYNTH_SETTINGS = $(TOP_HOME)/synth.mk
 include $(SYNTH_SETTINGS)
 
+FINAL_FILES = $(TOP_HOME)/final_report.tcl
+FINAL_VARS = PRE_FINAL_REPORT_TCL=$(FINAL_FILES)
+
 include $(PROJECT_ROOT)/tools/tools.mk
 
 .PHONY: top-synth top-floorplan top-place top-cts top-route top-final
