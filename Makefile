@@ -59,3 +59,21 @@ $(BUILD)/sch_tile/reports/place.png: $(BUILD)/sch_tile/place.def flow/common/pic
 	QT_QPA_PLATFORM=offscreen TECH_LEF=$$PLATFORM/asap7_tech_1x_201209.lef \
 	  SC_LEFS="$$PLATFORM/asap7sc7p5t_28_L_1x_220121a.lef $$PLATFORM/asap7sc7p5t_28_R_1x_220121a.lef" \
 	  DEF=$< PICTURE=$@ openroad -exit flow/common/picture.tcl > $@.log 2>&1
+
+# Every level from a clean checkout to GDS, then the sign-off command on both levels and
+# the project's own checks on the final netlists. It runs outside CI, for hours.
+.PHONY: signoff own-checks
+signoff:
+	$(TILE_MAKE) tile-final
+	$(TOP_MAKE) top-final
+	$(SIGNOFF) run signoff/sch_tile.toml --record
+	$(SIGNOFF) run signoff/desna_sch.toml --record
+	$(MAKE) --no-print-directory own-checks
+
+own-checks:
+	$(MAKE) --no-print-directory reset-check reset-check-bad
+	$(MAKE) --no-print-directory scan-shift-tile scan-shift-top scan-shift-bad
+	$(MAKE) --no-print-directory flat-timing flat-timing-bad slvt-share slvt-share-bad
+	$(MAKE) --no-print-directory level-report level-report-bad
+	$(MAKE) --no-print-directory -f tools/power.mk ir-tile ir-top power-check-bad
+
