@@ -73,7 +73,7 @@ Scan
 Every flop is replaced by its scan twin after the floorplan (``DFFHQNxN`` by ``SDFHxN``
 of the same threshold), under its old name. Synthesis is barred from the flops that have
 no twin. After a first placement, the flops are split by x into two chains of equal
-length (2,255 and 2,256 flops in run tile-02). Each chain snakes through an even number
+length (2,050 and 2,051 flops in run tile-05). Each chain snakes through an even number
 of columns about 6 um wide, so that it begins and ends near the north edge. ``scan_en``
 reaches the 4,511 enables through a buffer tree that the placement's repair builds. ``scan_out`` is tied low
 in the RTL, and that tie is removed when the chain's last flop takes the port.
@@ -222,9 +222,10 @@ reads the tile's size at every run (``flow/desna_sch/plan.tcl``) and derives the
   The column is centred on the tile, with 0.96 um between the two SRAMs.
 * The west end is 12.96 um wide. It takes the west-edge pins, their port buffers and
   the AHB-Lite slave.
-* Rows run right up to the macros, so that the wrapper strip keeps all its 48 sites, and
-  the gap east of each SRAM column keeps no rows. The rails along the tiles' north and
-  south edges therefore touch the tiles' M1 obstruction, which covers the whole tile.
+* Rows end one site short of the macros, so that the wrapper strip keeps 46 of its 48
+  sites and the rails of those rows stay clear of the tiles' blockages. The gap east of
+  each SRAM column keeps no rows. The rails along the tiles' north and south edges stay,
+  and the tile's abstract pulls its M1 and M2 blockages in by 36 nm there.
 * Both bands are 25.92 um high (see `Bands`_), and the tile's 106.92 um round up to
   108.0 um on the 2.16 um grid. A margin of 2.16 um surrounds the core.
 
@@ -309,10 +310,13 @@ The functional constraints time them at the fabric clock with 500 ps outside, li
 port, and the tile's views time its scan pins, so from the west edge tile 7's chains
 missed by 480 ps (run top-01). The top's own chains, 16 and 17, split its flops at the
 centre, so their ports sit at the ends of the halves. They are swapped after the
-floorplan and stitched after a first placement (run top-16g: 1,190 and 1,191 flops),
+floorplan and stitched after a first placement (run top-28: 1,694 and 1,695 flops),
 and ``scan_en`` reaches them through a buffer tree that the flow builds and then holds,
-because timing repair otherwise turns the enable into strings of 30 to 40 buffers. That
-tree still breaks the slew limit at 125 pins and needs repeaters on its long branches.
+because timing repair otherwise turns the enable into strings of 30 to 40 buffers. Its
+leaves are BUFx12f cells driving 8 flops each. In run top-28 the tree still broke the
+slew limit at 23 pins, the worst at the input of its root buffer (284%), since the wire
+from the port to the root is long and left to repair, which the route stage no longer
+runs (see `Clock tree and routing`_).
 
 Power grid and bumps
 ~~~~~~~~~~~~~~~~~~~~
@@ -397,6 +401,68 @@ pair has a BIST stage and compares its own read data. No such cycle needs more t
 about 350 um of wire. The winner broadcast and the gathering of ``tile_ready``,
 ``tile_overflow`` and the per-tile resets still cross half the strip or more in one
 cycle.
+
+Clock tree and routing
+~~~~~~~~~~~~~~~~~~~~~~
+
+The top's tree is built by the flow's tree builder from LVT buffers, with a skew bound
+of 40 ps and wires estimated at M5's values. The builder balances the top's flops and
+the 16 SRAMs against the insertion delay that the tiles' views state (266 to 294 ps at
+SS), through the tile gates. The trunk therefore runs along the north band, and the
+tile clock pins see the clock at 275 to 300 ps, the top's flops at 546 to 612 ps (run
+top-28, SS, no derates). The SRAMs sit on the same tree as the flops. Setup and hold
+are repaired behind the tree with the constraints read again, at both corners.
+
+The global route runs without the flow's design repair, and timing is repaired once on
+the extracted wires after the detailed route, without its design part (see the record
+of runs top-18 to top-28 for why). Fillers go in after that repair, and the router runs
+again over them. Run top-28 routed with no router violation, 42,502 cells of which
+19,179 buffers, at 65.8% of the core with the macros.
+
+Its slack at SS is -132.0 ps, 1,850 endpoints and -87.9 ns in all (flat run flat-07),
+on three kinds of path: the configuration read data gathered from the far tiles into
+``hrdata``, the quad nodes, and the winner registers. Two causes share the blame. At
+580 ps of insertion, the 5% derates alone put about 58 ps between a launch and a
+capture clock that stand apart along the strip, and the top's flops spread over 65 ps.
+And the long wires carry the BUFx2 repeaters that repair gave them for slew at
+placement. A shallower tree (the tiles' own insertion sets its depth) and repeaters
+sized for delay are the next steps.
+
+Timing across the hierarchy
+~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+``make flat-timing`` times the top's routed netlist with all eight tiles' routed
+netlists, each with its extracted SPEF (``read_spef -path u_tile_t``), in one session
+for each corner and mode, with propagated clocks. A net without parasitics fails the
+run, and so does a tile SPEF without its port nets (``make flat-timing-bad``). Run
+flat-07 (top ``f6028f9eec0e``, tile ``c68f9f3df730``) gave, in ps:
+
+======  =====  ==========  =========  ========  =========  ========
+Corner  Mode   Setup WNS   Setup TNS  Failing   Hold WNS   Failing
+======  =====  ==========  =========  ========  =========  ========
+SS      func   -132.0      -87,904    1,850     +20.4      0
+SS      shift  +4,100.3    0          0         +20.4      0
+SS      bist   -132.0      -87,904    1,850     +20.4      0
+FF      func   +184.4      0          0         -15.3      153
+FF      shift  +4,501.2    0          0         -15.3      153
+FF      bist   +184.4      0          0         -15.3      153
+======  =====  ==========  =========  ========  =========  ========
+
+The hold misses at FF are the arrival inputs into their capture registers
+(``arr_class[35]`` to ``u_arrival_capture.arrival_class[35]``), whose input budget has
+no minimum delay, and which the top's own report of its final database, with the
+tiles' views, saw at +3.9 ps.
+
+The SLVT share is 0% by count and by area at both levels and over the whole design
+(``make slvt-share``, limit 25%). ``make level-report`` gives each level's utilization
+and clock latency from its final database:
+
+=========  =============  ==================  ==========  ==================  =========
+Level      Utilization    Flop clock, SS      Skew, SS    Flop clock, FF      Skew, FF
+=========  =============  ==================  ==========  ==================  =========
+sch_tile   59.1%          268 to 307 ps       39.2 ps     153 to 174 ps       20.5 ps
+desna_sch  12.4% of rows  546 to 612 ps       65.5 ps     331 to 390 ps       59.3 ps
+=========  =============  ==================  ==========  ==================  =========
 
 CI checks
 ---------

@@ -16,6 +16,7 @@ tile-04a    routed       -10.3      -2,696.5     +9.1   1         0             
 tile-04b    routed       -2.2       -5.7         +9.1   1         0                     tile-04: output registers 15 ps early
 tile-04c    routed       +3.6       0            +12.8  1         0                     tile-04: repair on extracted wires
 tile-04     routed       -1.0       -1.7         +11.4  1         0      78.0 x 101.0   tile-04: dont-use list in that repair
+tile-05     routed       -4.1       -148.0       +4.6   1         0      78.0 x 101.0   tile-05: rails on M1 and M2
 top-01      global rt.   -480.3     -48,730             515              (tile-01)      top-01: first placement
 top-02      global rt.   -329.8     -54,338             448                             top-01
 top-03      global rt.   -35.2      -1,586              34,075                          top-03: quads between pairs
@@ -37,6 +38,15 @@ top-16g     global rt.   -47.3 /    -1,278              218              736.1 x
                          -324.0                                                         tree, supply pins on M9 only
 top-17      global rt.   +5.1 /     0                   511              736.1 x 157.7  top-17: register stages across the strip
                          -289.0
+top-18      global rt.   +11.0 /    0                   119              736.1 x 157.7  top-18: ready and overflow registered
+                         -241.9
+top-19      global rt.   -7.6 /     -44                 131                             top-18: quads in one compare level
+                         -196.4
+top-20      global rt.   +70.8 /    0                   532                             top-18: 300 ps wire reserve in synthesis
+                         -258.9
+top-23      routed       -90.7      -12,251      -8.6   111       (stop)                top-18: no useful skew, no design repair
+top-27      routed       -104.9     -14,482      +3.0   101       33                    top-18: rows one site off the tiles
+top-28      routed       -132.0     -30,952      +3.9   106       0      736.1 x 157.7  top-18: tile blockage off the N/S rails
 flat-01     placement    -49.1      -4,826                                              w10-03: tiles of tile-02, top-14
 flat-02     placement    -46.7      -6,496                                              w10-03: tiles of tile-03, top-15
 flat-03     placement    -23.0      -2,299                                              top-17: routed tile of tile-04, top-17

@@ -30,6 +30,14 @@ ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops are swapped in after the floorplan and stitched after placement"
 
+# The slave takes bursts beat by beat and ignores protection and locking, and it tells
+# NONSEQ and SEQ from IDLE and BUSY by htrans[1] alone, as the interface document
+# states (Registers).
+[[allow]]
+what = "unread_input"
+names = ["hburst", "hprot", "hmastlock", "htrans[0]"]
+reason = "AHB-Lite attributes that the slave ignores by its interface"
+
 # Each SRAM counts at 1.0 mW, since its view carries no power.
 [power]
 macro_mw.fakeram7_256x32 = 1.0
