@@ -50,9 +50,20 @@ include tests/scan/scan.mk
 # layout pictures, and the reduced copies kept in doc/images
 pictures: $(BUILD)/sch_tile/reports/place.png
 
-doc-images: pictures
+doc-images: pictures $(BUILD)/pictures/desna_sch_final.png $(BUILD)/pictures/sch_tile_final.png
 	convert $(BUILD)/desna_sch/reports/place.png -resize 1200x doc/images/desna_sch_place.png
 	convert $(BUILD)/sch_tile/reports/place.png -resize 400x doc/images/sch_tile_place.png
+	convert $(BUILD)/pictures/desna_sch_final.png -resize 1200x doc/images/desna_sch_final.png
+	convert $(BUILD)/pictures/sch_tile_final.png -resize 400x doc/images/sch_tile_final.png
+
+# pictures of the final databases, cells and macros without metal
+PICTURE_LEFS = $$FLOW_HOME/platforms/asap7/lef
+$(BUILD)/pictures/%_final.png: $(BUILD)/%/final.def flow/common/picture.tcl
+	mkdir -p $(dir $@)
+	QT_QPA_PLATFORM=offscreen TECH_LEF=$(PICTURE_LEFS)/asap7_tech_1x_201209.lef \
+	  SC_LEFS="$(PICTURE_LEFS)/asap7sc7p5t_28_L_1x_220121a.lef $(PICTURE_LEFS)/asap7sc7p5t_28_R_1x_220121a.lef \
+	  $(BUILD)/sch_tile/views/sch_tile.lef $(PICTURE_LEFS)/fakeram7_256x32.lef" \
+	  DEF=$< PICTURE=$@ openroad -exit flow/common/picture.tcl > $@.log 2>&1
 
 $(BUILD)/sch_tile/reports/place.png: $(BUILD)/sch_tile/place.def flow/common/picture.tcl
 	PLATFORM=$$FLOW_HOME/platforms/asap7/lef; \
