@@ -464,6 +464,105 @@ sch_tile   59.1%          268 to 307 ps       39.2 ps     153 to 174 ps       20
 desna_sch  12.4% of rows  546 to 612 ps       65.5 ps     331 to 390 ps       59.3 ps
 =========  =============  ==================  ==========  ==================  =========
 
+Power and IR drop
+-----------------
+
+Most of the scheduler's power goes into its registers and the clock that reaches them.
+A tile holds about 4,100 flip-flops, and the clock gates of the specification (section
+"Clock gating") stop a sleeping tile altogether and, in a busy tile, the row and group
+registers in the phases that cannot change them. The rest of each tile, about 1,400
+flip-flops per tile in the runs below, is clocked in every cycle while the tile is
+awake. This section gives the standard-cell power of three testbench runs, taken from
+gate-level activity, and the static IR drop of both supply grids.
+
+Method
+~~~~~~
+
+Each run of the testbench (*Desna-SCH verification*, section "Runs") is simulated in
+Verilator on the layout netlists: the tile's routed netlist in all eight places and the
+top's own netlist around them. The standard cells are modelled from the functions in
+their Liberty files, without delays, and the SRAMs by the project's own model. The
+simulation dumps every net of both netlists over a window of steady operation, and
+each cell pin then gets the toggle count and the high time of its net, written as
+SAIF. A run that fails its own checks gives no activity.
+
+=========  ===============================================  ==========  =====  ======
+Run        Traffic in the window                            First slot  Slots  Cycles
+=========  ===============================================  ==========  =====  ======
+full       one cell per input and slot, any output and      592         96     1,536
+           class (after the four class rounds)
+load30     30% Bernoulli arrivals per input                 64          96     1,536
+idle       no arrivals                                      16          96     1,536
+=========  ===============================================  ==========  =====  ======
+
+Power is computed by OpenSTA at the typical corner (TT, 0.7 V, 25 C) with the
+extracted parasitics of each level and its functional constraints. Each copy of the
+tile gets its own activity at the top. The clock is made virtual, with its period
+kept, once the constraints are read. The power analysis would otherwise give every pin
+of the clock network the full clock rate and ignore the dump there, so a stopped tile
+would still show its whole clock tree.
+
+The IR drop comes from OpenROAD's grid analysis of VDD and VSS with the cell powers of
+each run. M8 and M9 have no resistance in the platform, so they get 8.4 and
+8.9 x 10^-3 per micron, in the units of the platform's other layers, from the kit's
+extraction rules before the analysis.
+
+* The tile is fed where the top's M7 straps cross its M6 supply pins, modelled as one
+  source every 10.8 um (the M7 pitch) along each pin. Each run uses the activity of its
+  busiest tile.
+* The top is fed at the bumps' M9 feed points that the floorplan writes (see
+  `Power grid and bumps`_). Each tile draws the power of its own
+  cells, as the flat power run found it, at its M6 pins, and each SRAM draws its own
+  power or 1.0 mW, whichever is more.
+
+The limits are the specification's: at 30% load at most 45% and when idle at most 15%
+of the full-load power, and a static IR drop of at most 0.8% of the supply in the tile
+and 1.6% at the top, at full load. The other two runs' IR drops are reported only.
+
+Results
+~~~~~~~
+
+All figures come from run power-02: the routed tile of run tile-05 in all eight places
+and the routed top of run top-28, with their extracted parasitics, in mW.
+
+=========  =============  ===========  ==========  ===============
+Run        Eight tiles    Top's own    All cells   SRAMs (apart)
+=========  =============  ===========  ==========  ===============
+full       34.08          12.74        46.82       40.93
+load30     29.36          8.25         37.60       40.88
+idle       0.67           6.42         7.09        2.06
+=========  =============  ===========  ==========  ===============
+
+=============  ========  ==============  =====  ======
+Ratio          Tiles     Whole design    Limit  Result
+=============  ========  ==============  =====  ======
+idle/full      1.97%     15.14%          15%    fail
+load30/full    86.87%    80.32%          45%    fail
+=============  ========  ==============  =====  ======
+
+The 30% load ratio misses in the tiles. At 30% load every tile has an arrival or a
+request nearly every slot, so its gate stays open, and a busy tile clocks about 1,400
+flops in every cycle whatever the traffic. Meeting 45% needs the rows' and groups'
+gates to close in the slots that leave them untouched. The idle ratio misses by a
+tenth of a point in the top, whose 3,389 flops run on the free clock and take half
+their full-load power when nothing arrives.
+
+=========  =================  ==============  ===============  =====  ======
+Level      full (judged)      load30          idle             Limit  Result
+=========  =================  ==============  ===============  =====  ======
+sch_tile   0.223%             0.221%          0.023%           0.8%   pass
+desna_sch  0.912%             0.900%          0.510%           1.6%   pass
+=========  =================  ==============  ===============  =====  ======
+
+The drop is the worse of the VDD drop and the VSS rise over every cell's supply pins,
+at 0.7 V. The sign-off's own power and IR checks, which run the full-load workload,
+pass at both levels (runs of commit a3ed5a6).
+
+``make -f tools/power.mk ir-tile ir-top`` runs it all, about 45 minutes, most of it
+the simulator's build. ``make -f tools/power.mk power-check-bad`` must see the check
+fail on a result without the idle run and on an idle run with twenty times its
+activity.
+
 CI checks
 ---------
 

@@ -296,6 +296,12 @@ them in the memory ports' read data registers (``g_port[].u_port.captured``) of 
 tiles' odd chains. With the SRAM outputs held, none did. The build took 2,838 s on a
 loaded machine, and each run 30 to 35 s.
 
+Run scan-04 is the routed top of run top-28 (``build/desna_sch/final.v``, sha256
+a390f3739df4) with the routed tiles of scan-01. All 18 chains trace and pass load and
+unload from both start states, with the same lengths as in scan-02, and 121 captured
+bits follow the start state with the SRAMs free and none with them held. The build
+took 1,480 s and the whole run 1,653 s.
+
 Run scan-03 is the check on bad input. A copy of the tile with one flop dropped from
 chain 0 (the flop behind it takes its scan input) fails the trace with the flop on no
 chain, and chain 0 fails load and unload against the lengths of the real tile. A copy

@@ -1,0 +1,15 @@
+name,figure,value
+sch_tile,bench_grant_latency_cycles,19
+sch_tile,bench_match_interval_cycles,16
+sch_tile,cell_area_um2,4389.5
+sch_tile,core_area_um2,7492.14
+sch_tile,die_area_um2,7874.02
+sch_tile,excepted_endpoints,0
+sch_tile,exceptions,4
+sch_tile,hold_slack_ns,0.004344
+sch_tile,period_ns,1.111
+sch_tile,power_mw,4.09856
+sch_tile,setup_slack_ns,0.027405
+sch_tile,synth_cells,29287
+sch_tile,timed_endpoints,17830
+sch_tile,wire_length_um,181732
