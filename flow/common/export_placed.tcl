@@ -1,13 +1,6 @@
 # Netlist and estimated parasitics of a placed level, for flat timing
 
-read_lef $::env(TECH_LEF)
-foreach lef $::env(SC_LEFS) {
-  read_lef $lef
-}
-foreach lib $::env(LIBS) {
-  read_liberty $lib
-}
-read_db $::env(ODB)
+source [file join [file dirname [info script]] read_layout.tcl]
 source $::env(SET_RC_TCL)
 
 # No constraints are read here. The estimate leaves out ideal clock nets and nets that case

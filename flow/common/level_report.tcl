@@ -1,13 +1,6 @@
 # Utilization, clock latency and skew of one level at one corner
 
-read_lef $::env(TECH_LEF)
-foreach lef $::env(SC_LEFS) {
-  read_lef $lef
-}
-foreach lib $::env(LIBS) {
-  read_liberty $lib
-}
-read_db $::env(ODB)
+source [file join [file dirname [info script]] read_layout.tcl]
 source $::env(SET_RC_TCL)
 
 proc fail { message } {
