@@ -308,8 +308,8 @@ chain, and chain 0 fails load and unload against the lengths of the real tile. A
 with one clock gate's test enable tied low fails the enable check, and chain 0, which
 holds the flops behind that gate, fails load and unload.
 
-Not covered
-~~~~~~~~~~~
+Not covered by the scan simulation
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
 * Timing. The simulation has no delays, so shift hold and setup are left to the
   sign-off's shift mode.

@@ -44,7 +44,7 @@ top-19      global rt.   -7.6 /     -44                 131                     
                          -196.4
 top-20      global rt.   +70.8 /    0                   532                             top-18: 300 ps wire reserve in synthesis
                          -258.9
-top-23      routed       -90.7      -12,251      -8.6   111       (stop)                top-18: no useful skew, no design repair
+top-23      routed       -90.7      -12,251      -8.6   111       stop                  top-18: no useful skew, no design repair
 top-27      routed       -104.9     -14,482      +3.0   101       33                    top-18: rows one site off the tiles
 top-28      routed       -132.0     -30,952      +3.9   106       0      736.1 x 157.7  top-18: tile blockage off the N/S rails
 flat-01     placement    -49.1      -4,826                                              w10-03: tiles of tile-02, top-14
