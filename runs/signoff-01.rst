@@ -64,6 +64,27 @@ Top, first run (configuration of commit a3ed5a6)::
    FAIL  gatesim      0 of 24 items passed
            fail synth/test=full: fails from seed3: Assertion failed in
            desna_sch_tb.dut.u_u_tile_5.u_config.single_request (at 3 ns)
+   PASS  mutants      2 of 2 items passed
+   PASS  drc          3 of 3 items passed
+   FAIL  levels       0 of 1 items passed
+           fail sch_tile: no run of its own has judged this GDS
+   PASS  goals        2 of 2 items passed
+   SIGNOFF FAIL desna_sch (not signed off): 24 passed; failed: gatesim, structure,
+   slack, electrical, levels
+
+=====================================  ===================
+Figure (top, sign-off)                 Value
+=====================================  ===================
+setup slack, func and bist, SS/TT/FF   -109.1 / +150.6 / +237.7 ps
+setup slack, shift, SS                 +4.10 ns
+hold slack, every mode, SS/TT/FF       +24.4 / +11.8 / -1.6 ps
+clock skew / latency                   53.5 ps / 578.5 ps
+power, full-load workload              69.0 mW, of which 57.1 mW in macros
+static IR drop                         1.20%
+DRC markers judged / router            0 / 0
+mutants caught, all / control          100% / 95%
+coverage, lines / branches             99.7% / 99.6%
+=====================================  ===================
 
 The structure check passes since commit bba4716, which lists the bus attributes that the
 slave ignores (``--only structure``). Every gate-level run passed from seeds 1 and 2 and
@@ -71,5 +92,6 @@ from all ones, BIST included, and failed from seed 3 at 3 ns: the top's register
 drives a tile's reset starts low by chance for one cycle, which arms the tile's
 assertions, and the next cycle a random configuration request reaches a tile that is
 still sweeping. The assertions' guard needs a reset held for several cycles, which is an
-RTL change after the freeze and was not made in this pass. The remaining items of the
-top's run (DRC, mutants, levels) are given in the README where they finished.
+RTL change after the freeze and was not made in this pass. The levels check failed because the tile's third run had emptied its folder
+when the top's run began, both running side by side; run alone once the tile's run had
+finished (``--only levels``), it passes.
