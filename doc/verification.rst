@@ -445,4 +445,7 @@ The whole of ``make test`` took 24.2 minutes in a clean clone of commit 2cc1189 
 bench and CI rules described here, and every check passed. Other layout runs were using
 cores 0 to 11 at the time (load average 15 to 21), so the parts on those cores ran
 slower than they would on an idle machine. The two ``early`` runs alone took 2.8 minutes
-each. CI's aim of 20 minutes was not reached in this measurement.
+each. Through ``.ci/run`` with an empty ``HOME``, clean clones took 27.2 minutes at
+commit a3ed5a6 and 26.8 minutes at commit acb891a, both passing, while both levels'
+sign-off runs shared the machine (load average 21 to 27). CI's aim of 20 minutes was
+not reached in any of these measurements, and none was made on an idle machine.
