@@ -94,6 +94,9 @@ LAYOUT_ENV = DESIGN=$(DESIGN) TECH_LEF=$(TECH_LEF) SC_LEFS="$(SC_LEFS)" \
   SET_RC_TCL=$(PLATFORM_DIR)/setRC.tcl
 RUN_LAYPNR = $(LAYOUT_ENV) $(PIN) $(LAYPNR) -threads $(THREADS) -exit
 
+# the same command under a neutral name, for the levels' own make files
+RUN_LAYOUT_TOOL = $(RUN_LAYPNR)
+
 .PHONY: $(LEVEL)-synth $(LEVEL)-floorplan $(LEVEL)-place $(LEVEL)-views $(LEVEL)-clean
 .PHONY: $(LEVEL)-cts $(LEVEL)-route $(LEVEL)-final
 
