@@ -41,7 +41,7 @@ top-floorplan: $(REPORTS)/power_sources.toml
 
 $(REPORTS)/power_sources.toml: $(BUILD_DIR)/floorplan.def $(TOP_HOME)/bumps.tcl
 	mkdir -p $(REPORTS)
-	cd $(PROJECT_ROOT) && ODB=$(BUILD_DIR)/floorplan.odb SOURCES=$@ $(RUN_LAYPNR) $(TOP_HOME)/bumps.tcl \
+	cd $(PROJECT_ROOT) && ODB=$(BUILD_DIR)/floorplan.odb SOURCES=$@ $(RUN_LAYOUT_TOOL) $(TOP_HOME)/bumps.tcl \
 	  > $(REPORTS)/bumps.log 2>&1 || { tail -20 $(REPORTS)/bumps.log; exit 1; }
 	grep '^bumps:' $(REPORTS)/bumps.log
 	grep -v '^# Generated\|^# build/' $(PROJECT_ROOT)/signoff/desna_sch.bumps.toml | cmp -s - $@ \
@@ -57,7 +57,7 @@ top-place: top-floorplan
 # Both read the placed database that the shared rule writes ahead of its report.
 $(REPORTS)/route.txt: $(BUILD_DIR)/place.odb $(TOP_HOME)/report_route.tcl
 	cd $(PROJECT_ROOT) && LIBS="$(SLOW_LIBS)" SDC=$(FUNC_SDC) ODB=$(BUILD_DIR)/place.odb \
-	  REPORTS=$(REPORTS) $(RUN_LAYPNR) $(TOP_HOME)/report_route.tcl > $@.log 2>&1 \
+	  REPORTS=$(REPORTS) $(RUN_LAYOUT_TOOL) $(TOP_HOME)/report_route.tcl > $@.log 2>&1 \
 	  || { tail -20 $@.log; exit 1; }
 	mv $@.log $@
 	python3 $(TOP_HOME)/congestion_map.py $(REPORTS)/route_segments.txt $(BUILD_DIR)/place.def \
