@@ -447,5 +447,6 @@ cores 0 to 11 at the time (load average 15 to 21), so the parts on those cores r
 slower than they would on an idle machine. The two ``early`` runs alone took 2.8 minutes
 each. Through ``.ci/run`` with an empty ``HOME``, clean clones took 27.2 minutes at
 commit a3ed5a6 and 26.8 minutes at commit acb891a, both passing, while both levels'
-sign-off runs shared the machine (load average 21 to 27). CI's aim of 20 minutes was
-not reached in any of these measurements, and none was made on an idle machine.
+sign-off runs shared the machine (load average 21 to 27). On an otherwise idle machine
+a clean clone of commit d5182ab took 16.2 minutes and passed, inside CI's aim of 20
+minutes.
