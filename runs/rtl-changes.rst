@@ -24,5 +24,15 @@ finding or failing test that asks for it, and the runs that check it.
 =========================================  =====================================  ==========
 Change                                     Reason                                 Run
 =========================================  =====================================  ==========
-(none)
+design assertions wait until their reset   top's gate-level runs from seed 3      gatesim-02
+(or the matcher's ready) has been low for  failed at 3 ns (sign-off of top-28):
+four cycles in a row                       a tile's reset register started low
+                                           for one cycle, which armed the tile's
+                                           assertions before a reset had acted
 =========================================  =====================================  ==========
+
+Run gatesim-02 (``signoff run signoff/desna_sch.toml --only gatesim``, layout top-28 with
+the changed RTL): 24 of 24 gate-level items pass, seed 3 included. The change touches
+only simulation state that no output reads: synthesis of both levels from the changed
+RTL gave netlists byte-identical to those of the freeze (compared with ``cmp``), so no
+layout changed.

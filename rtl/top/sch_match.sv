@@ -79,12 +79,16 @@ module sch_match
   logic [TAG_WIDTH-1:0]             step_next;
   logic [TAG_WIDTH-1:0]             slot_step;
 
-  // The checks start once the scheduler has been out of ready, since the state is
-  // arbitrary until a reset has acted.
+  // The checks start once ready has been low for four cycles in a row: the state is
+  // arbitrary until a reset has acted, and a register that drives the reset
+  // may start low by chance for a cycle or two.
+  logic [1:0] armed_count = 2'd0;
   logic checks_armed = 1'b0;
 
   always_ff @(posedge clk) begin
-    if (!ready) checks_armed <= 1'b1;
+    if (ready) armed_count <= 2'd0;
+    else if (armed_count != 2'd3) armed_count <= armed_count + 2'd1;
+    if (!ready && armed_count == 2'd3) checks_armed <= 1'b1;
   end
 
   for (genvar j = 0; j < PORTS; j++) begin : g_output

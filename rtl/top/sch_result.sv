@@ -50,12 +50,16 @@ module sch_result
     end
   end
 
-  // The checks start once a reset has been seen, since the state is arbitrary until
-  // then.
+  // The checks start once the reset has been held for four cycles in a row: the state is
+  // arbitrary until a reset has acted, and a register that drives the reset
+  // may start low by chance for a cycle or two.
+  logic [1:0] armed_count = 2'd0;
   logic checks_armed = 1'b0;
 
   always_ff @(posedge clk) begin
-    if (!reset_n) checks_armed <= 1'b1;
+    if (reset_n) armed_count <= 2'd0;
+    else if (armed_count != 2'd3) armed_count <= armed_count + 2'd1;
+    if (!reset_n && armed_count == 2'd3) checks_armed <= 1'b1;
   end
 
   // grants and settings agree at the pins
