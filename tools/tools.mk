@@ -65,7 +65,8 @@ BACKEND_VARS =
 # The views behind the clock tree are redone on their own, and the shared scripts that
 # only report or export take no part in the layout.
 NOT_FLOW = %/targets.tcl %/views_routed.tcl %/views.tcl %/export_placed.tcl %/flat_timing.tcl \
-  %/level_report.tcl %/picture.tcl %/report_placed.tcl %/write_def.tcl %/final_report.tcl
+  %/level_report.tcl %/picture.tcl %/report_placed.tcl %/write_def.tcl %/final_report.tcl \
+  %/eco.tcl %/eco.mk
 FLOW_FILES = $(filter-out $(NOT_FLOW),$(wildcard $(PROJECT_ROOT)/flow/$(DESIGN)/*.tcl $(PROJECT_ROOT)/flow/$(DESIGN)/config.mk \
   $(PROJECT_ROOT)/flow/common/*.tcl $(PROJECT_ROOT)/constraints/$(DESIGN).* \
   $(PROJECT_ROOT)/tools/$(DESIGN).mk $(PROJECT_ROOT)/tools/$(DESIGN)_*.tcl))
@@ -208,8 +209,37 @@ $(BUILD_DIR)/fill.def: $(BUILD_DIR)/cts.def
 	cd $(PROJECT_ROOT) && ODB=$(BUILD_DIR)/fill.odb DEF=$@ $(RUN_LAYPNR) flow/common/write_def.tcl > $(BUILD_DIR)/write_def.log 2>&1
 	grep -h 'overflow\|violation' $(ORFS_WORK)/logs/asap7/$(DESIGN)/base/5_1_grt.log | tail -4
 
-# Final database with extracted wires, the merged GDS, reports and the routed views
+# ECO on the routed database, where a design has a script for it: laypnr runs the script
+# on the routed database with its fillers, with both corners' libraries, and the final
+# stage starts from its result. It redoes when the routed database or the content of
+# its script and settings change.
+ECO_SCRIPT ?=
+ECO_SETTINGS ?=
+ECO_VARS ?=
+ECO_DIR = $(BUILD_DIR)/eco
+FILL_CELLS = $(foreach vt,$(VT_LIST),$(foreach cell,FILLERxp5 FILLER DECAPx1 DECAPx2 DECAPx4 DECAPx6 DECAPx10,\
+  $(cell)_ASAP7_75t_$(call vt_tag,$(vt))))
 ORFS_REPORTS = $(ORFS_WORK)/reports/asap7/$(DESIGN)/base
+ROUTED = $(if $(ECO_SCRIPT),eco,fill)
+ROUTED_DRC = $(if $(ECO_SCRIPT),$(ECO_DIR)/eco_drc.rpt,$(ORFS_REPORTS)/5_route_drc.rpt)
+
+$(BUILD_DIR)/eco_inputs.sha1: FORCE
+	$(call content_stamp,$(ECO_SCRIPT) $(ECO_SETTINGS))
+
+$(BUILD_DIR)/eco.def: $(BUILD_DIR)/fill.def $(BUILD_DIR)/eco_inputs.sha1
+	rm -rf $(ECO_DIR)
+	mkdir -p $(ECO_DIR)
+	cd $(PROJECT_ROOT) && SLOW_LIBS="$(SLOW_LIBS)" FAST_LIBS="$(FAST_LIBS)" SDC=$(SYNTH_SDC) \
+	  ODB_IN=$(BUILD_DIR)/fill.odb ODB_OUT=$(BUILD_DIR)/eco.odb REPORT=$(ECO_DIR)/eco.rpt \
+	  RCX_RULES=$(PLATFORM_DIR)/rcx_patterns.rules ROUTE_LAYERS_TCL=$(PLATFORM_DIR)/fastroute.tcl \
+	  MIN_ROUTING_LAYER=M2 MAX_ROUTING_LAYER=M7 MIN_CLK_ROUTING_LAYER=M4 \
+	  DONT_USE_CELLS="$(DONT_USE)" FILL_CELLS="$(FILL_CELLS)" \
+	  DETAILED_ROUTE_ARGS="-droute_end_iter 64 -verbose 1" $(ECO_VARS) \
+	  $(RUN_LAYPNR) $(ECO_SCRIPT) > $(ECO_DIR)/eco.log 2>&1 || { tail -20 $(ECO_DIR)/eco.log; exit 1; }
+	cd $(PROJECT_ROOT) && ODB=$(BUILD_DIR)/eco.odb DEF=$@ $(RUN_LAYPNR) flow/common/write_def.tcl > $(BUILD_DIR)/write_def.log 2>&1
+	cat $(ECO_DIR)/eco.rpt
+
+# Final database with extracted wires, the merged GDS, reports and the routed views
 
 $(LEVEL)-final: $(BUILD_DIR)/final.def $(REPORTS)/final.done
 	$(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) $(LEVEL)-views
@@ -218,8 +248,9 @@ $(LEVEL)-final: $(BUILD_DIR)/final.def $(REPORTS)/final.done
 FINAL_VARS ?=
 FINAL_FILES ?=
 
-$(BUILD_DIR)/final.def: $(BUILD_DIR)/fill.def $(FINAL_FILES)
+$(BUILD_DIR)/final.def: $(BUILD_DIR)/$(ROUTED).def $(FINAL_FILES)
 	$(ORFS) clean_finish
+	$(if $(ECO_SCRIPT),cp $(BUILD_DIR)/eco.odb $(ORFS_RESULTS)/5_route.odb)
 	$(ORFS) $(BACKEND_VARS) $(FINAL_VARS) finish
 	cp $(ORFS_RESULTS)/6_final.odb $(BUILD_DIR)/final.odb
 	cp $(ORFS_RESULTS)/6_final.spef $(BUILD_DIR)/final.spef
@@ -228,7 +259,7 @@ $(BUILD_DIR)/final.def: $(BUILD_DIR)/fill.def $(FINAL_FILES)
 	cp $(ORFS_RESULTS)/6_final.def $@
 
 $(REPORTS)/final.done: $(BUILD_DIR)/final.def $(PROJECT_ROOT)/tools/report_clocked.tcl
-	$(call clocked_reports,final,ODB=$(BUILD_DIR)/final.odb SPEF=$(BUILD_DIR)/final.spef DRC_REPORT=$(ORFS_REPORTS)/5_route_drc.rpt,$(REPORT_MODES))
+	$(call clocked_reports,final,ODB=$(BUILD_DIR)/final.odb SPEF=$(BUILD_DIR)/final.spef DRC_REPORT=$(ROUTED_DRC),$(REPORT_MODES))
 	touch $@
 
 $(LEVEL)-clean:
