@@ -27,6 +27,11 @@ FAST_MACRO_LIBS = $(TILE_LIB_FAST) $(SRAM_LIB)
 SYNTH_SETTINGS = $(TOP_HOME)/synth.mk
 include $(SYNTH_SETTINGS)
 
+# ECO on the routed database, ahead of the final stage
+ECO_SCRIPT = $(TOP_HOME)/eco.tcl
+ECO_SETTINGS = $(TOP_HOME)/eco.mk
+include $(ECO_SETTINGS)
+
 FINAL_FILES = $(TOP_HOME)/final_report.tcl
 FINAL_VARS = PRE_FINAL_REPORT_TCL=$(FINAL_FILES)
 

@@ -1,0 +1,8 @@
+# Settings of the top's ECO on the routed database (eco.tcl), stamped with its script
+
+# Setup slack that the sizing aims for, on the flow's extraction, which read setup about
+# 20 ps worse and hold about 6 ps better than sign-off on the layout of run top-28.
+# Hold buffers aim for 8 ps at the fast corner. Two passes of sizing and routing: the
+# first pass lost 39 ps between sizing on the old wires and its new route (experiment
+# of this ECO on top-28).
+ECO_VARS = ECO_SETUP_MARGIN=15 ECO_HOLD_MARGIN=8 ECO_SIZING_PASSES=2

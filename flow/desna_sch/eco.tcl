@@ -1,0 +1,318 @@
+# ECO of the routed top: the last misses mended on extracted wires, then routed again
+#
+# Reads the routed database with its fillers (ODB_IN) and writes the mended one
+# (ODB_OUT). Both corners are loaded, each with its own copy of the extracted wires, so
+# that setup counts at the slow corner and hold at the fast one. Two rounds, each closed
+# by legal placement, new wires for every net whose pins changed or moved, a detailed
+# route and a new extraction:
+#   1. structure: a buffer at each data input that meets logic without one, and
+#      repeaters on the nets over the slew limit, which design repair buffers with
+#      every other net held as it is;
+#   2. sizing: cells resized for setup (no new buffers, no logic rebuilt), then hold
+#      buffers at the fast corner where an end misses the hold margin, and repeaters
+#      again where a pin is over the slew limit.
+# Fillers come out first and go back in at the end. The figures of each step go to
+# REPORT.
+
+define_corners slow fast
+read_lef $::env(TECH_LEF)
+foreach lef $::env(SC_LEFS) {
+  read_lef $lef
+}
+foreach lib $::env(SLOW_LIBS) {
+  read_liberty -corner slow $lib
+}
+foreach lib $::env(FAST_LIBS) {
+  read_liberty -corner fast $lib
+}
+read_db $::env(ODB_IN)
+source $::env(SET_RC_TCL)
+source $::env(ROUTE_LAYERS_TCL)
+set_dont_use $::env(DONT_USE_CELLS)
+unset_dont_use [get_lib_cells */SDF*]
+
+set block [ord::get_db_block]
+set dbu [$block getDefUnits]
+set report [open $::env(REPORT) w]
+set spef [file join [file dirname $::env(REPORT)] eco.spef]
+
+proc note { text } {
+  puts $::report $text
+  flush $::report
+  puts "ECO: $text"
+}
+
+proc extract { } {
+  extract_parasitics -ext_model_file $::env(RCX_RULES)
+  write_spef $::spef
+  read_spef -corner slow $::spef
+  read_spef -corner fast $::spef
+}
+
+proc ps { seconds } {
+  return [sta::time_sta_ui $seconds]
+}
+
+# pins over the slew limit at the slow corner, from the report's table
+proc slew_violators { } {
+  set file [file join [file dirname $::env(REPORT)] eco_slew.rpt]
+  report_check_types -max_slew -violators -corner slow > $file
+  set pins [list]
+  set in [open $file]
+  while { [gets $in line] >= 0 } {
+    if { [regexp {^(\S+)\s+\S+\s+\S+\s+\S+\s+\(VIOLATED\)} $line -> pin] } {
+      if { $pin ni $pins } {
+        lappend pins $pin
+      }
+    }
+  }
+  close $in
+  return $pins
+}
+
+proc figures { stage } {
+  set setup [ps [sta::worst_slack_cmd max]]
+  set setup_tns [ps [sta::total_negative_slack_cmd max]]
+  set hold [ps [sta::worst_slack_cmd min]]
+  set hold_tns [ps [sta::total_negative_slack_cmd min]]
+  set cells 0
+  foreach inst [$::block getInsts] {
+    if { ![string match {FILLER*} [[$inst getMaster] getName]] } {
+      incr cells
+    }
+  }
+  note [format "%-14s setup %8.1f ps (tns %10.1f)  hold %7.1f ps (tns %8.1f)  slew pins %3d  cells %d" \
+    $stage $setup $setup_tns $hold $hold_tns [llength [slew_violators]] $cells]
+}
+
+proc is_buffer { inst } {
+  return [string match {BUF*} [[$inst getMaster] getName]]
+}
+
+# place, cell and orientation of every instance, to find what an edit changed
+proc snapshot { } {
+  set places [dict create]
+  foreach inst [$::block getInsts] {
+    dict set places [$inst getName] [list [$inst getLocation] [[$inst getMaster] getName] [$inst getOrient]]
+  }
+  return $places
+}
+
+# Signal nets of the instances that are new, moved or resized since the snapshot lose
+# their wires, and the router lays them again.
+proc reroute { places stage } {
+  set nets [dict create]
+  set changed 0
+  foreach inst [$::block getInsts] {
+    set name [$inst getName]
+    set now [list [$inst getLocation] [[$inst getMaster] getName] [$inst getOrient]]
+    if { [dict exists $places $name] && [dict get $places $name] eq $now } {
+      continue
+    }
+    incr changed
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      if { $net ne "NULL" && [$net getSigType] in {SIGNAL CLOCK RESET SCAN} } {
+        dict set nets [$net getName] $net
+      }
+    }
+  }
+  set wired 0
+  dict for {name net} $nets {
+    set wire [$net getWire]
+    if { $wire ne "NULL" } {
+      odb::dbWire_destroy $wire
+      incr wired
+    }
+  }
+  note "$stage: $changed cells new, moved or resized; wires of $wired of [dict size $nets] nets laid again"
+  global_route -end_incremental
+  route_clean $stage
+  extract
+}
+
+# Detailed route; its markers are counted from its report, and antenna violations are
+# checked. The kit has no diode cell, so a violation ends the stage.
+proc route_clean { stage } {
+  set drc [file join [file dirname $::env(REPORT)] eco_drc.rpt]
+  detailed_route -output_drc $drc {*}$::env(DETAILED_ROUTE_ARGS)
+  set markers 0
+  if { [file exists $drc] } {
+    set in [open $drc]
+    while { [gets $in line] >= 0 } {
+      if { [string match {violation type:*} $line] } {
+        incr markers
+      }
+    }
+    close $in
+  }
+  set antennas [check_antennas]
+  note "$stage: router markers $markers, antenna violations $antennas"
+  if { $antennas > 0 } {
+    error "ECO: $antennas antenna violations after the $stage route"
+  }
+}
+
+# Legal placement that moves only the new and resized cells and those that must give way
+proc legalize { } {
+  detailed_placement
+  check_placement
+}
+
+# Repeaters for slew. Design repair sees only the nets with a pin over the limit and the
+# cells on them; all other nets and cells are held, since on this die it would otherwise
+# buffer every long net and every net over a tile, within their limits or not. It runs
+# on estimated wires; the round's route and extraction follow.
+proc repair_slew { stage } {
+  set slew_nets [dict create]
+  set slew_cells [dict create]
+  foreach name [slew_violators] {
+    set pin [get_pins -quiet $name]
+    if { $pin eq "" } {
+      continue
+    }
+    set net [get_nets -quiet -of_objects $pin]
+    if { $net eq "" } {
+      continue
+    }
+    dict set slew_nets [get_full_name $net] 1
+    foreach net_pin [get_pins -quiet -of_objects $net] {
+      dict set slew_cells [get_full_name [get_cells -of_objects $net_pin]] 1
+    }
+  }
+  note "$stage: nets over the slew limit: [dict size $slew_nets] ([join [lsort [dict keys $slew_nets]] {, }])"
+  if { [dict size $slew_nets] > 0 } {
+    set held_nets [list]
+    foreach net [get_nets *] {
+      if { ![dict exists $slew_nets [get_full_name $net]] } {
+        lappend held_nets $net
+      }
+    }
+    set held_cells [list]
+    foreach cell [get_cells *] {
+      if { ![dict exists $slew_cells [get_full_name $cell]] } {
+        lappend held_cells $cell
+      }
+    }
+    # The scan-enable tree is kept as built by the flow; on the nets over the limit that
+    # mark is lifted for this repair and set again after it.
+    set kept [list]
+    foreach name [dict keys $slew_nets] {
+      set net [$::block findNet $name]
+      if { [$net isDoNotTouch] } {
+        $net setDoNotTouch 0
+        lappend kept $net
+      }
+    }
+    foreach name [dict keys $slew_cells] {
+      set inst [$::block findInst $name]
+      if { $inst ne "NULL" && [$inst isDoNotTouch] } {
+        $inst setDoNotTouch 0
+        lappend kept $inst
+      }
+    }
+    set_dont_touch $held_nets
+    set_dont_touch $held_cells
+    estimate_parasitics -placement
+    set before [llength [$::block getInsts]]
+    repair_design -slew_margin 20
+    unset_dont_touch $held_nets
+    unset_dont_touch $held_cells
+    foreach object $kept {
+      $object setDoNotTouch 1
+    }
+    note "$stage: slew repair: [expr { [llength [$::block getInsts]] - $before }] cells added, [llength $kept] marks of the kept tree lifted and set again"
+  }
+}
+
+# The port budgets of the constraints follow the mean clock arrival, so the wires come
+# first.
+remove_fillers
+extract
+set ::clock_tree_built 1
+read_sdc $::env(SDC)
+set_propagated_clock [all_clocks]
+figures before
+
+# Round 1: structure
+global_route -start_incremental
+set places [snapshot]
+
+# Port buffers. Each data input that meets logic gets a buffer at its pin; an output that
+# a cell other than a buffer drives is counted, and fails the stage.
+set port_cell BUFx4_ASAP7_75t_R
+set core [$block getCoreArea]
+set added 0
+set unbuffered_outputs 0
+foreach bterm [$block getBTerms] {
+  set net [$bterm getNet]
+  if { $net eq "NULL" || [$net getSigType] ne "SIGNAL" } {
+    continue
+  }
+  set name [$bterm getName]
+  set iterms [$net getITerms]
+  if { $name eq "clk" || [llength $iterms] == 0 } {
+    continue
+  }
+  if { [llength $iterms] == 1 && [is_buffer [[lindex $iterms 0] getInst]] } {
+    continue
+  }
+  if { [$bterm getIoType] ne "INPUT" } {
+    incr unbuffered_outputs
+    note "output $name has no buffer of its own"
+    continue
+  }
+  # the new cell stands inside the core, next to the pin
+  set box [$bterm getBBox]
+  set x [expr { ([$box xMin] + [$box xMax]) / 2.0 / $dbu }]
+  set y [expr { ([$box yMin] + [$box yMax]) / 2.0 / $dbu }]
+  set x [expr { min(max($x, [$core xMin] / double($dbu) + 1.0), [$core xMax] / double($dbu) - 1.0) }]
+  set y [expr { min(max($y, [$core yMin] / double($dbu) + 1.0), [$core yMax] / double($dbu) - 1.0) }]
+  insert_buffer -net [get_nets [$net getName]] -buffer_cell $port_cell -location [list $x $y] \
+    -buffer_name eco_port -net_name eco_port
+  incr added
+  note "port buffer on $name ([llength $iterms] loads)"
+}
+note "port buffers added: $added"
+if { $unbuffered_outputs > 0 } {
+  error "ECO: $unbuffered_outputs outputs without a buffer of their own"
+}
+
+repair_slew structure
+legalize
+reroute $places structure
+figures structure
+
+# Round 2: sizing for setup at the slow corner, then hold buffers at the fast one, each
+# pass routed and extracted before the next; the second pass sizes against the wires of
+# the first.
+for {set pass 1} {$pass <= $::env(ECO_SIZING_PASSES)} {incr pass} {
+  global_route -start_incremental
+  set places [snapshot]
+  repair_timing -setup -setup_margin $::env(ECO_SETUP_MARGIN) -skip_pin_swap -skip_gate_cloning \
+    -skip_buffering -skip_buffer_removal
+  figures "sizing $pass"
+  # Hold repair adds buffers up to its cap even where every end meets the margin, so
+  # it runs only where one does not.
+  if { [ps [sta::worst_slack_cmd min]] < $::env(ECO_HOLD_MARGIN) } {
+    repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN) -max_buffer_percent 2
+    figures "hold $pass"
+  }
+  repair_slew "sizing $pass"
+  legalize
+  reroute $places "sizing $pass"
+  figures "routed $pass"
+  report_checks -path_delay max -group_path_count 3 -format full_clock_expanded \
+    -fields {slew cap fanout} -digits 1 -corner slow > [file join [file dirname $::env(REPORT)] eco_setup_$pass.rpt]
+}
+
+# Fillers back, and a last route for the spacing that they break
+filler_placement $::env(FILL_CELLS)
+check_placement
+route_clean fillers
+global_connect
+extract
+figures final
+report_check_types -max_slew -max_capacitance -violators -corner slow
+write_db $::env(ODB_OUT)
+close $report
