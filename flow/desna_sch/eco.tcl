@@ -9,8 +9,9 @@
 #      repeaters on the nets over the slew limit, which design repair buffers with
 #      every other net held as it is;
 #   2. sizing: cells resized for setup (no new buffers, no logic rebuilt), then hold
-#      buffers at the fast corner where an end misses the hold margin, and repeaters
-#      again where a pin is over the slew limit.
+#      buffers at the fast corner where an end misses the hold margin, more of them
+#      at ends that data inputs reach, and repeaters again where a pin is over the
+#      slew limit.
 # Fillers come out first and go back in at the end. The figures of each step go to
 # REPORT.
 
@@ -225,6 +226,73 @@ proc repair_slew { stage } {
   }
 }
 
+# Hold of the paths from data inputs. Their input delay counts from a register's clock
+# pin, which shares no clock path with the capturing register, and sign-off read them
+# 7 ps worse than the flow did (hwdata[2] to the slave's request data after the first
+# ECO of run top-29). Each end that data inputs reach and that has less hold slack than
+# ECO_PORT_HOLD_MARGIN gets a buffer ahead of it for each 10 ps that it lacks, where it
+# has setup slack to give.
+proc input_ends { nets } {
+  set ends [dict create]
+  for {set depth 0} {$depth < 12 && [llength $nets] > 0} {incr depth} {
+    set next [list]
+    foreach net $nets {
+      foreach iterm [$net getITerms] {
+        if { ![$iterm isInputSignal] } {
+          continue
+        }
+        set master [[$iterm getInst] getMaster]
+        if { [$master isBlock] || [$master isSequential] } {
+          dict set ends [$iterm getName] 1
+          continue
+        }
+        foreach output [[$iterm getInst] getITerms] {
+          if { [$output isOutputSignal] && [$output getNet] ne "NULL" } {
+            lappend next [$output getNet]
+          }
+        }
+      }
+    }
+    set nets $next
+  }
+  set pins [list]
+  foreach name [dict keys $ends] {
+    lappend pins {*}[get_pins -quiet $name]
+  }
+  return $pins
+}
+
+proc port_hold { stage } {
+  set margin $::env(ECO_PORT_HOLD_MARGIN)
+  set inputs [list]
+  foreach port [all_inputs -no_clocks] {
+    set net [$::block findNet [get_full_name $port]]
+    if { $net ne "NULL" && ![$net isDoNotTouch] } {
+      lappend inputs $net
+    }
+  }
+  set added 0
+  set ends 0
+  foreach pin [input_ends $inputs] {
+    # pin properties are in the time unit of the libraries (ps)
+    set hold [get_property $pin slack_min]
+    set setup [get_property $pin slack_max]
+    if { ![string is double -strict $hold] || ![string is double -strict $setup]
+         || $hold >= $margin || $setup < $::env(ECO_SETUP_MARGIN) + 50 } {
+      continue
+    }
+    incr ends
+    set count [expr { int(ceil(($margin - $hold) / 10.0)) }]
+    for {set i 0} {$i < $count} {incr i} {
+      insert_buffer -load_pins [list $pin] -buffer_cell $::env(ECO_HOLD_CELL) \
+        -buffer_name eco_hold -net_name eco_hold
+      incr added
+    }
+    note [format "%s: %s hold %.1f ps, setup %.1f ps: %d buffers" $stage [get_full_name $pin] $hold $setup $count]
+  }
+  note "$stage: $added hold buffers at $ends ends that data inputs reach"
+}
+
 # The port budgets of the constraints follow the mean clock arrival, so the wires come
 # first.
 remove_fillers
@@ -298,6 +366,7 @@ for {set pass 1} {$pass <= $::env(ECO_SIZING_PASSES)} {incr pass} {
     repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN) -max_buffer_percent 2
     figures "hold $pass"
   }
+  port_hold "sizing $pass"
   repair_slew "sizing $pass"
   legalize
   reroute $places "sizing $pass"
