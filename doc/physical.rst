@@ -315,8 +315,9 @@ and ``scan_en`` reaches them through a buffer tree that the flow builds and then
 because timing repair otherwise turns the enable into strings of 30 to 40 buffers. Its
 leaves are BUFx12f cells driving 8 flops each. In run top-28 the tree still broke the
 slew limit at 23 pins, the worst at the input of its root buffer (284%), since the wire
-from the port to the root is long and left to repair, which the route stage no longer
-runs (see `Clock tree and routing`_).
+from its root to the four branches crosses half the strip. The ECO on the routed
+database puts repeaters on the six nets over the limit (19 buffers in run top-29, see
+`ECO on the routed database`_).
 
 Power grid and bumps
 ~~~~~~~~~~~~~~~~~~~~
@@ -419,14 +420,42 @@ of runs top-18 to top-28 for why). Fillers go in after that repair, and the rout
 again over them. Run top-28 routed with no router violation, 42,502 cells of which
 19,179 buffers, at 65.8% of the core with the macros.
 
-Its slack at SS is -132.0 ps, 1,850 endpoints and -87.9 ns in all (flat run flat-07),
-on three kinds of path: the configuration read data gathered from the far tiles into
-``hrdata``, the quad nodes, and the winner registers. Two causes share the blame. At
-580 ps of insertion, the 5% derates alone put about 58 ps between a launch and a
-capture clock that stand apart along the strip, and the top's flops spread over 65 ps.
-And the long wires carry the BUFx2 repeaters that repair gave them for slew at
-placement. A shallower tree (the tiles' own insertion sets its depth) and repeaters
-sized for delay are the next steps.
+That database's slack at SS was -132.0 ps, 1,850 endpoints and -87.9 ns in all (flat
+run flat-07), on three kinds of path: the configuration read data gathered from the far
+tiles into ``hrdata``, the quad nodes, and the winner registers. Two causes share the
+blame. At 580 ps of insertion, the 5% derates alone put about 58 ps between a launch and
+a capture clock that stand apart along the strip, and the top's flops spread over 65 ps.
+And the long wires carried the BUFx2 repeaters that repair gave them for slew at
+placement.
+
+ECO on the routed database
+~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+An ECO stage (``flow/desna_sch/eco.tcl``, settings in ``flow/desna_sch/eco.mk``) runs
+between the filled database and the final stage. It loads both corners, each with its
+own copy of the extracted wires, and works in rounds, each ended by legal placement, new
+wires for every net whose cells are new, moved or resized, a detailed route, a check of
+the router's markers and the antenna rules, and a new extraction:
+
+- a buffer at each data input that meets logic without one, and design repair on the
+  nets with a pin over the slew limit alone (the scan-enable tree's long wires), with
+  every other net and cell held, since on this die design repair would otherwise buffer
+  every long net and every net over a tile;
+- two passes of sizing for setup at SS, with no buffers added or removed and no logic
+  rebuilt, so that the strip's repeaters grow to the size their wires need; hold
+  buffers at FF where an end has under 8 ps; and 15 ps of hold at ends that data inputs
+  reach, whose input delay counts from a register that shares no clock path with the
+  capturing one, and which sign-off read 7 ps worse than the flow;
+- fillers back, a last route and extraction.
+
+On run top-29 (the database of top-28, rebuilt) it took setup at SS from -131.5 to
+-4.3 ps on the flow's extraction, and sign-off's slack and electrical checks to +9.6 ps
+setup at SS and +3.4 ps hold at FF, with no pin over the slew limit and every data port
+buffered (record of run top-29). It resized 1,681 cells over its steps and added 1,114
+buffers (1,047 of them in hold repair), and the router reported no violation after any
+round. The tree stays 580 ps deep, so
+the derates still cost about 58 ps between far-apart flops; a shallower tree needs a
+shallower tile.
 
 Timing across the hierarchy
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -435,23 +464,30 @@ Timing across the hierarchy
 netlists, each with its extracted SPEF (``read_spef -path u_tile_t``), in one session
 for each corner and mode, with propagated clocks. A net without parasitics fails the
 run, and so does a tile SPEF without its port nets (``make flat-timing-bad``). Run
-flat-07 (top ``f6028f9eec0e``, tile ``c68f9f3df730``) gave, in ps:
+flat-08 (top of run top-29 ``411cc7c2b22b``, tile ``c68f9f3df730``) gave, in ps:
 
 ======  =====  ==========  =========  ========  =========  ========
 Corner  Mode   Setup WNS   Setup TNS  Failing   Hold WNS   Failing
 ======  =====  ==========  =========  ========  =========  ========
-SS      func   -132.0      -87,904    1,850     +20.4      0
-SS      shift  +4,100.3    0          0         +20.4      0
-SS      bist   -132.0      -87,904    1,850     +20.4      0
-FF      func   +184.4      0          0         -15.3      153
-FF      shift  +4,501.2    0          0         -15.3      153
-FF      bist   +184.4      0          0         -15.3      153
+SS      func   -41.4       -9,475     680       +20.4      0
+SS      shift  +4,109.6    0          0         +20.4      0
+SS      bist   -41.4       -9,475     680       +20.4      0
+FF      func   +211.0      0          0         -5.3       60
+FF      shift  +4,504.4    0          0         -5.3       60
+FF      bist   +211.0      0          0         -5.3       60
 ======  =====  ==========  =========  ========  =========  ========
 
-The hold misses at FF are the arrival inputs into their capture registers
-(``arr_class[35]`` to ``u_arrival_capture.arrival_class[35]``), whose input budget has
-no minimum delay, and which the top's own report of its final database, with the
-tiles' views, saw at +3.9 ps.
+Before the ECO (run flat-07, top-28) setup was -132.0 ps at 1,850 endpoints and hold
+-15.3 ps at 153. The setup misses left are the winner broadcast from the top's
+``win_input_q`` registers into the accept logic of tile 7, at the far east end, which the
+top's sign-off, timed against the tile's view, passes with +9.6 ps. The view is written
+without derates, and the top's derates change its delay arcs but not its setup and
+hold arcs, so the 5% on the tile's own clock and data paths behind a pin never reaches
+the top. With about 290 ps of clock inside the tile that alone is some 30 ps; it has not
+been measured apart. Views written with the derates would let the top's flow and its
+ECO see these paths. The hold misses at FF are arrival inputs into their capture
+registers (``arr_output[54]`` to ``u_arrival_capture.arrival_output[54]``), whose input
+budget has no minimum delay.
 
 The SLVT share is 0% by count and by area at both levels and over the whole design
 (``make slvt-share``, limit 25%). ``make level-report`` gives each level's utilization
@@ -461,7 +497,7 @@ and clock latency from its final database:
 Level      Utilization    Flop clock, SS      Skew, SS    Flop clock, FF      Skew, FF
 =========  =============  ==================  ==========  ==================  =========
 sch_tile   59.1%          268 to 307 ps       39.2 ps     153 to 174 ps       20.5 ps
-desna_sch  12.4% of rows  546 to 612 ps       65.5 ps     331 to 390 ps       59.3 ps
+desna_sch  13.0% of rows  548 to 614 ps       66.2 ps     332 to 392 ps       60.4 ps
 =========  =============  ==================  ==========  ==================  =========
 
 Power and IR drop
@@ -522,22 +558,23 @@ and 1.6% at the top, at full load. The other two runs' IR drops are reported onl
 Results
 ~~~~~~~
 
-All figures come from run power-02: the routed tile of run tile-05 in all eight places
-and the routed top of run top-28, with their extracted parasitics, in mW.
+All figures come from run power-03: the routed tile of run tile-05 in all eight places
+and the routed top of run top-29 (after its ECO), with their extracted parasitics, in
+mW. Run power-02 on top-28 gave 46.82, 37.60 and 7.09 mW for all cells.
 
 =========  =============  ===========  ==========  ===============
 Run        Eight tiles    Top's own    All cells   SRAMs (apart)
 =========  =============  ===========  ==========  ===============
-full       34.08          12.74        46.82       40.93
-load30     29.36          8.25         37.60       40.88
-idle       0.67           6.42         7.09        2.06
+full       34.09          13.00        47.09       40.93
+load30     29.36          8.34         37.70       40.88
+idle       0.67           6.46         7.12        2.06
 =========  =============  ===========  ==========  ===============
 
 =============  ========  ==============  =====  ======
 Ratio          Tiles     Whole design    Limit  Result
 =============  ========  ==============  =====  ======
-idle/full      1.97%     15.14%          15%    fail
-load30/full    86.87%    80.32%          45%    fail
+idle/full      1.97%     15.13%          15%    fail
+load30/full    86.87%    80.06%          45%    fail
 =============  ========  ==============  =====  ======
 
 The 30% load ratio misses in the tiles. At 30% load every tile has an arrival or a
@@ -545,18 +582,19 @@ request nearly every slot, so its gate stays open, and a busy tile clocks about 
 flops in every cycle whatever the traffic. Meeting 45% needs the rows' and groups'
 gates to close in the slots that leave them untouched. The idle ratio misses by a
 tenth of a point in the top, whose 3,389 flops run on the free clock and take half
-their full-load power when nothing arrives.
+their full-load power when nothing arrives. The ECO's larger repeaters and hold buffers
+added 0.26 mW at full load and 0.04 mW idle.
 
 =========  =================  ==============  ===============  =====  ======
 Level      full (judged)      load30          idle             Limit  Result
 =========  =================  ==============  ===============  =====  ======
 sch_tile   0.223%             0.221%          0.023%           0.8%   pass
-desna_sch  0.912%             0.900%          0.510%           1.6%   pass
+desna_sch  0.912%             0.900%          0.509%           1.6%   pass
 =========  =================  ==============  ===============  =====  ======
 
 The drop is the worse of the VDD drop and the VSS rise over every cell's supply pins,
 at 0.7 V. The sign-off's own power and IR checks, which run the full-load workload,
-pass at both levels (runs of commit a3ed5a6).
+pass at both levels (``runs/signoff-02.rst``).
 
 ``make -f tools/power.mk ir-tile ir-top`` runs it all, about 45 minutes, most of it
 the simulator's build. ``make -f tools/power.mk power-check-bad`` must see the check

@@ -302,6 +302,12 @@ unload from both start states, with the same lengths as in scan-02, and 121 capt
 bits follow the start state with the SRAMs free and none with them held. The build
 took 1,480 s and the whole run 1,653 s.
 
+Run scan-05 is the same on the routed top of run top-29, after its ECO
+(``build/desna_sch/final.v``, sha256 e9df92ed7c97): all 18 chains pass with the same
+lengths, and again 121 captured bits follow the start state with the SRAMs free and
+none with them held. The build took 1,165 s and the whole run 1,259 s, beside a
+sign-off run.
+
 Run scan-03 is the check on bad input. A copy of the tile with one flop dropped from
 chain 0 (the flop behind it takes its scan input) fails the trace with the flop on no
 chain, and chain 0 fails load and unload against the lengths of the real tile. A copy

@@ -1,19 +1,19 @@
 name,figure,value
 desna_sch,bench_grant_latency_cycles,19
 desna_sch,bench_match_interval_cycles,16
-desna_sch,cell_area_um2,4997.06
+desna_sch,cell_area_um2,5254.03
 desna_sch,core_area_um2,112230
 desna_sch,die_area_um2,116073
 desna_sch,excepted_endpoints,12
 desna_sch,exceptions,14
-desna_sch,hold_slack_ns,-0.001555
-desna_sch,max_delays_ns,14.489
+desna_sch,hold_slack_ns,0.003403
+desna_sch,max_delays_ns,14.493
 desna_sch,period_ns,1.111
-desna_sch,power_mw,68.9835
-desna_sch,setup_slack_ns,-0.109098
+desna_sch,power_mw,102.007
+desna_sch,setup_slack_ns,0.009632
 desna_sch,synth_cells,23259
 desna_sch,timed_endpoints,31846
-desna_sch,wire_length_um,1.56824e+06
+desna_sch,wire_length_um,1.544e+06
 sch_tile,bench_grant_latency_cycles,19
 sch_tile,bench_match_interval_cycles,16
 sch_tile,cell_area_um2,4389.5

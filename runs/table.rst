@@ -47,6 +47,7 @@ top-20      global rt.   +70.8 /    0                   532                     
 top-23      routed       -90.7      -12,251      -8.6   111       stop                  top-18: no useful skew, no design repair
 top-27      routed       -104.9     -14,482      +3.0   101       33                    top-18: rows one site off the tiles
 top-28      routed       -132.0     -30,952      +3.9   106       0      736.1 x 157.7  top-18: tile blockage off the N/S rails
+top-29      ECO          -4.3       -7.6         +8.6   106       0      736.1 x 157.7  top-29: ECO on the routed database
 flat-01     placement    -49.1      -4,826                                              w10-03: tiles of tile-02, top-14
 flat-02     placement    -46.7      -6,496                                              w10-03: tiles of tile-03, top-15
 flat-03     placement    -23.0      -2,299                                              top-17: routed tile of tile-04, top-17
