@@ -201,7 +201,7 @@ Review of the changed specification
      - Leaving test mode gave the resets no lead time over ``test_mode``
      - minor
      - Both resets from 4 cycles before ``test_mode`` falls to 4 cycles after
-     - not covered: the scan shift simulation holds ``test_mode`` at 1 throughout
+     - ``test=fabric_reset``, which leaves test mode after a 2,200-cycle shift, also on the routed netlists in run tm-01
    * - 32
      - A VOQ served more often than its increment allows while another VOQ holds G to a step of 1 reaches the lead limit, and queues at the limit share equally
      - minor

@@ -45,8 +45,9 @@ the scheduler captures. Arrivals change just after that edge, and every other in
 at the falling edge, so that the arrival stimulus never races with the test sequence
 and every simulator sees the same values. The clock period is
 taken from ``+period_ns``. Both resets are asserted and released at a random point of
-the clock cycle, never on an edge, and the scan inputs, ``test_mode`` and ``scan_en``
-are held at 0.
+the clock cycle, never on an edge. The scan inputs, ``test_mode`` and ``scan_en`` are
+held at 0, except in the test-mode sequence of ``fabric_reset`` (see `Leaving test
+mode`_).
 
 Slots are framed from the pins. The first ``slot_sync`` after a fabric reset marks
 slot 0, and from then on the bench expects ``slot_sync`` in phase 15 of every slot.
@@ -125,6 +126,49 @@ active. ``bist_done`` must rise at least 2,560 cycles and at most 2,624 cycles a
 the start, with ``bist_fail`` low, and stay high until the next run or a bus reset.
 Before any run, and after a bus reset, both must be low.
 
+Leaving test mode
+~~~~~~~~~~~~~~~~~
+
+The ``fabric_reset`` run ends with test mode as a tester uses it. With traffic running,
+both resets are asserted and ``test_mode`` rises six cycles later. ``scan_en`` then
+goes high for 2,200 cycles while every ``scan_in`` takes random bits, which is enough to
+load every flop of the routed netlist, since the longest chain holds 2,051 flops (see
+`Scan shift simulation`_). One capture cycle follows with ``scan_en`` low and
+``test_mode`` still high, and then ``test_mode`` falls. The resets are released at
+least 4 cycles later, the bus reset first, in the same way as after power-up. The run
+then does everything that follows a power-up: queue accesses refused until the sweep
+ends, slot 0 on time, traffic compared slot by slot, STATUS and ID reads, and reads
+and writes of quanta, increments, counts and credits in all eight tiles.
+
+The shift runs at the bench's clock period rather than at the shift mode's 10 ns,
+which makes no difference to a simulation without delays. In the RTL the chains do not
+exist, so the sequence mainly tests that ``test_mode`` and the resets hand over
+cleanly. It matters on the routed netlist, where the shift leaves every register with
+a random value.
+
+Scan leaves every output unknown, so the bench judges nothing while ``test_mode`` is
+high, and starts again from the fourth cycle after it falls, as it does after ``rst_n``
+falls. The bench also checks its own side of the rule. It fails if ``test_mode`` rises
+outside both resets, if it falls less than 4 cycles after either reset was asserted,
+or if either reset is released less than 4 cycles after it falls. The three checks
+were each seen to fail on a copy of the bench that broke them.
+
+``STATUS.overflow`` has no reset value in the specification, so its bits are cleared
+with a W1C write before the first STATUS read after test mode. A bit that cannot be
+cleared still fails that read.
+
+Run tm-01 made ``fabric_reset`` on the routed top (sha256 e9df92ed7c97) with the
+routed tiles of scan-01, the SRAM model and the cell models of the scan simulation, in
+a four-state simulation without delays that starts from unknown values. It passed with
+seeds 1 to 4, and ``scan_out`` changed in 2,198 of the 2,200 shift cycles, so the
+shift did reach the chains. A copy of the bench that released both resets while the
+chains were still shifting, with its own checks off, passed with seeds 1, 2, 4, 5 and
+6 and failed with seed 3 (``bist_done 1 bist_fail 1 with no BIST run since the bus
+reset``), so the BIST engine kept what the shift had loaded. Why the other seeds pass
+was not looked into. Run tm-01 was a one-off from scripts that are not part of the
+repository; the sign-off's gate-level check, which runs this bench on the synthesized
+and routed netlists, had not yet run with the new sequence.
+
 Runs
 ----
 
@@ -158,7 +202,9 @@ wrap             32 VOQs at increments 1 and 2,047 with 80% load, an       leads
 fabric_reset     ``rst_n`` in mid-traffic, while a queue write waits for   outputs quiet, ERROR during reset and sweep then
                  its slot, while one waits behind an increment write cut   OKAY, ERROR for both waiting writes,
                  off by a bus reset, and as a one-cycle pulse in phase 2;  STATUS.ready and STATUS.defaults, quanta and
-                 arrivals in slot 0                                        increments back to defaults
+                 arrivals in slot 0; then test mode with a 2,200-cycle     increments back to defaults; after test mode the
+                 shift and one capture, left with both resets held, and    same, with register reads and writes in every
+                 traffic, STATUS and register accesses after it            tile and the bench's own test-mode rule
 bus_reset        ``hresetn`` 3 cycles into a quantum write, 20 cycles      the first read after release returns the written
                  into an increment write, and 0, 1, 2, 5, 9 and 14         value; writes reset 2 or more cycles in must land;
                  cycles into quantum writes; a transfer offered during     the increment is used by all four classes; the
@@ -317,7 +363,8 @@ Not covered by the scan simulation
   that no unknown reaches them. No patterns are generated and no fault is graded.
 * The SRAMs, which are outside the chains. Their read data is unknown in capture and
   must be masked by the pattern generator.
-* Leaving ``test_mode`` and the reset sequence that the specification requires for it.
+* Leaving ``test_mode``, which the bench's ``fabric_reset`` run covers (see `Leaving
+  test mode`_).
 
 Coverage
 --------
@@ -371,9 +418,11 @@ Where the specification leaves room, the model takes these readings:
 Not covered
 -----------
 
-* Scan shift and capture in the bench, which holds the test inputs at 0. The chains
-  are shifted on the netlists instead (see `Scan shift simulation`_). Leaving
-  ``test_mode`` is simulated nowhere.
+* Scan shift and capture as a test, in the bench. Its one shift only loads random
+  bits before leaving test mode, and nothing is judged until the resets have acted.
+  The chains are checked on the netlists instead (see `Scan shift simulation`_).
+* Leaving test mode with the resets asserted only 4 cycles before ``test_mode`` falls.
+  The bench asserts them before the shift, so the rule's lead is always met by far.
 * A BIST run that finds a fault: no faulty SRAM model exists, so ``bist_fail`` is
   only seen low.
 * Clock gating is checked only through its effect on the results. The bench cannot

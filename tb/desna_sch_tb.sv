@@ -166,6 +166,8 @@ module desna_sch_tb;
   bit     bus_reset_seen = 0;
   longint bus_low_cycle = 0;
   longint bus_high_cycle = 0;
+  bit     in_test_mode = 0;
+  longint test_low_cycle = -1000;
 
   bit     running = 0;
   longint slot0_cycle = 0;
@@ -174,7 +176,7 @@ module desna_sch_tb;
 
   // what the pins held in the cycle that just ended
   longint      seen_cycle;
-  logic        seen_rst_n, seen_hresetn, seen_slot_sync, seen_xbar_load;
+  logic        seen_rst_n, seen_hresetn, seen_test_mode, seen_slot_sync, seen_xbar_load;
   logic [31:0] seen_gnt_valid, seen_xbar_valid;
   logic [159:0] seen_gnt_output, seen_xbar_input;
   logic [63:0] seen_gnt_class;
@@ -576,6 +578,7 @@ module desna_sch_tb;
     seen_cycle      = ended;
     seen_rst_n      = rst_n;
     seen_hresetn    = hresetn;
+    seen_test_mode  = test_mode;
     seen_slot_sync  = slot_sync;
     seen_xbar_load  = xbar_load;
     seen_gnt_valid  = gnt_valid;
@@ -592,6 +595,22 @@ module desna_sch_tb;
     seen_bist_start = bist_start;
     seen_bist_done  = bist_done;
     seen_bist_fail  = bist_fail;
+
+    // The bench checks its own side of the rule for leaving test mode, which wants
+    // both resets from 4 cycles before test_mode falls to 4 cycles after.
+    if (seen_test_mode !== 1'b0) begin
+      if (!in_test_mode) begin
+        in_test_mode = 1;
+        if (seen_rst_n !== 1'b0 || seen_hresetn !== 1'b0) fail("bench raised test_mode outside the resets");
+      end
+    end else if (in_test_mode) begin
+      in_test_mode = 0;
+      test_low_cycle = ended;
+      if (seen_rst_n !== 1'b0 || seen_hresetn !== 1'b0 || ended < fabric_low_cycle + 5 || ended < bus_low_cycle + 5)
+        fail("bench lowered test_mode less than 4 cycles into the resets");
+    end
+    if ((seen_rst_n === 1'b1 && fabric_in_reset) || (seen_hresetn === 1'b1 && bus_in_reset))
+      if (in_test_mode || ended < test_low_cycle + 5) fail("bench released a reset less than 4 cycles after test_mode fell");
 
     // resets as sampled
     if (seen_rst_n !== 1'b1) begin
@@ -619,7 +638,9 @@ module desna_sch_tb;
       bus_drain = 1;
     end
 
-    if (fabric_reset_seen && bus_reset_seen) check_cycle(ended);
+    // Scan leaves every output unknown, so judging resumes only once the held resets
+    // have acted again, which takes as long as after the fall of rst_n.
+    if (fabric_reset_seen && bus_reset_seen && !in_test_mode && ended >= test_low_cycle + 4) check_cycle(ended);
 
     cycle = ended + 1;
     if (running) begin
@@ -800,6 +821,37 @@ module desna_sch_tb;
     wait_cycles(3);
     release_fabric_reset();
     wait_running();
+  endtask
+
+  // Test mode as a tester enters and leaves it. The longest chain holds 2,051 flops,
+  // so 2,200 shift cycles load every flop of the routed netlist with random bits and
+  // leave room for a chain that grows in a later layout.
+  localparam int SHIFT_CYCLES = 2200;
+
+  task automatic scan_test();
+    assert_bus_reset();
+    assert_fabric_reset();
+    wait_cycles(6);
+    test_mode = 1'b1;
+
+    // shift
+    repeat (SHIFT_CYCLES) begin
+      @(negedge clk);
+      scan_en = 1'b1;
+      scan_in = 18'(random32());
+    end
+
+    // one capture
+    @(negedge clk);
+    scan_en = 1'b0;
+    scan_in = '0;
+
+    // leave, with both resets held 4 cycles past the fall
+    @(negedge clk);
+    test_mode = 1'b0;
+    wait_cycles(4);
+    release_bus_reset();
+    release_fabric_reset();
   endtask
 
   task automatic pulse_bist_start();
@@ -1266,6 +1318,40 @@ module desna_sch_tb;
     wait_running();
     read_status(status);
     wait_slots(30);
+
+    // test mode in mid-traffic with one capture cycle, then everything again
+    scan_test();
+    poll_queue_until_ready();
+    wait_running();
+    set_traffic(0, PORTS - 1, 0.6, '1);
+
+    // STATUS.overflow has no reset value, so it is cleared before it is judged
+    clear_status(32'hff00);
+    read_status(status);
+    read_id();
+
+    // register reads and writes in every tile
+    for (int t = 0; t < TILES; t++) begin
+      int i = 4 * t + t % 4;
+      int j = (5 * t + 3) % PORTS;
+      queue_read(i, j, t % CLASSES, QUANTUM);
+      queue_read(i, j, 0, INCREMENT);
+      queue_read(i, j, t % CLASSES, COUNT);
+      queue_read(i, j, t % CLASSES, CREDIT);
+      queue_write(i, j, t % CLASSES, QUANTUM, 2 + t);
+      write_increment(i, j, 20 + 40 * t);
+    end
+    wait_slots(20);
+    for (int t = 0; t < TILES; t++) begin
+      int i = 4 * t + t % 4;
+      int j = (5 * t + 3) % PORTS;
+      queue_read(i, j, t % CLASSES, QUANTUM);
+      queue_read(i, j, 3, INCREMENT);
+      queue_read(i, j, t % CLASSES, CREDIT);
+    end
+    clear_status(32'h2);
+    read_status(status);
+    wait_slots(30);
   endtask
 
   // Starts a queue access and asserts the bus reset once it has waited the given
@@ -1695,7 +1781,7 @@ module desna_sch_tb;
       "single":       begin watchdog_cycles = 20000;  run_single(); end
       "weights":      begin watchdog_cycles = 40000;  run_weights(); end
       "wrap":         begin watchdog_cycles = 60000;  run_wrap(); end
-      "fabric_reset": begin watchdog_cycles = 20000;  run_fabric_reset(); end
+      "fabric_reset": begin watchdog_cycles = 30000;  run_fabric_reset(); end
       "bus_reset":    begin watchdog_cycles = 20000;  run_bus_reset(); end
       "bist":         begin watchdog_cycles = 30000;  run_bist(); end
       "config":       begin watchdog_cycles = 30000;  run_config(); end
