@@ -832,6 +832,11 @@ module desna_sch_tb;
     assert_bus_reset();
     assert_fabric_reset();
     wait_cycles(6);
+
+    // The design's assertions describe functional operation, and the shift loads its
+    // reset registers with random bits too, so they are off until the resets have been
+    // released again.
+    $assertoff;
     test_mode = 1'b1;
 
     // shift
@@ -852,6 +857,7 @@ module desna_sch_tb;
     wait_cycles(4);
     release_bus_reset();
     release_fabric_reset();
+    $asserton;
   endtask
 
   task automatic pulse_bist_start();
