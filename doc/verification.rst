@@ -509,4 +509,6 @@ each. Through ``.ci/run`` with an empty ``HOME``, clean clones took 27.2 minutes
 commit a3ed5a6 and 26.8 minutes at commit acb891a, both passing, while both levels'
 sign-off runs shared the machine (load average 21 to 27). On an otherwise idle machine
 a clean clone of commit d5182ab took 16.2 minutes and passed, inside CI's aim of 20
-minutes.
+minutes. With the test-mode exit in the bench, a clean clone of commit 1b6f4c8 passed in
+18.3 minutes beside the tile's gate-level sign-off check, and one of 066879e in 17.4
+minutes beside the top's.

@@ -99,3 +99,22 @@ IR drop, full load       tile 0.223%, top 0.912%                      power-03
 Each ran with ``make own-checks`` (``make -k -f tools/power.mk ir-top
 power-check-bad`` for the top's power once the tile's ratio had stopped the first), and
 each bad-input target failed as it must. ``doc/physical.rst`` gives the tables.
+
+The bench after these runs
+--------------------------
+
+The ``fabric_reset`` run now also leaves test mode (commit 1b6f4c8). Its first version
+failed the top's gate-level check from every start (run gatesim-03: tile 3's
+``single_request`` assertion during the shift, which loads the registers that drive the
+tiles' resets); with the design's assertions off from test mode until the resets are
+released, these passed, each with ``--only``:
+
+=========================================  ================================  ==========
+Check                                      Result                            Run
+=========================================  ================================  ==========
+top, gate-level (synthesized and final)    24 of 24 items                    gatesim-04
+tile, gate-level                           24 of 24 items                    gatesim-04
+top, design and bench                      14 of 14, 15 of 15 items          bench-04
+=========================================  ================================  ==========
+
+Coverage and mutants of the new bench ran in CI (clean clone of 1b6f4c8, passed).
