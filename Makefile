@@ -83,13 +83,23 @@ signoff:
 	$(TOP_MAKE) top-final
 	$(SIGNOFF) run signoff/sch_tile.toml --record
 	$(SIGNOFF) run signoff/desna_sch.toml --record
-	$(MAKE) --no-print-directory own-checks
+	$(MAKE) --no-print-directory -k own-checks
 
-own-checks:
+# Each group of own checks is a target of its own, so that with -k a failing group does
+# not keep the others from running; make still ends with an error if any failed.
+OWN_CHECKS = own-reset own-scan own-flat own-levels own-power own-pins
+.PHONY: $(OWN_CHECKS)
+own-checks: $(OWN_CHECKS)
+
+own-reset:
 	$(MAKE) --no-print-directory reset-check reset-check-bad
+own-scan:
 	$(MAKE) --no-print-directory scan-shift-tile scan-shift-top scan-shift-bad
+own-flat:
 	$(MAKE) --no-print-directory flat-timing flat-timing-bad slvt-share slvt-share-bad
+own-levels:
 	$(MAKE) --no-print-directory level-report level-report-bad
+own-power:
 	$(MAKE) --no-print-directory -f tools/power.mk ir-tile ir-top power-check-bad breakdown
+own-pins:
 	$(MAKE) --no-print-directory pin-order-check pin-order-check-bad
-
