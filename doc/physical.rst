@@ -574,8 +574,9 @@ Results
 ~~~~~~~
 
 All figures come from run power-04: the routed tile of run tile-07 in all eight places
-and the routed top of run top-39, with their extracted parasitics, in mW. Run power-03
-gave the figures before clock gating (tile-05 and top-29).
+and the routed top of run top-39, with their extracted parasitics, in mW. The own checks
+of run release-1.0 measured the same layouts again and gave the same figures. Run
+power-03 gave the figures before clock gating (tile-05 and top-29).
 
 =========  =============  ===========  ==========  ===============  ==============
 Run        Eight tiles    Top's own    All cells   SRAMs (apart)    All cells,
@@ -613,7 +614,7 @@ The top's drop is fed from the 50 um bump array (21 VDD and 21 VSS bumps). With 
 bumps of run power-03 it rose from 0.912% to 0.967% at full load, while the power fell.
 The drop is the worse of the VDD drop and the VSS rise over every cell's supply pins, at
 0.7 V. The sign-off's own power and IR checks, which run the full-load workload, pass at
-both levels (``runs/signoff-03.rst``).
+both levels (``runs/release-1.0.rst``).
 
 ``make -f tools/power.mk ir-tile ir-top`` runs it all, about 45 minutes, most of it
 the simulator's build. ``make -f tools/power.mk power-check-bad`` must see the check

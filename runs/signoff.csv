@@ -9,7 +9,7 @@ desna_sch,exceptions,14
 desna_sch,hold_slack_ns,0.007362
 desna_sch,max_delays_ns,14.4374
 desna_sch,period_ns,1.111
-desna_sch,power_mw,47.7905
+desna_sch,power_mw,47.4119
 desna_sch,setup_slack_ns,0.013628
 desna_sch,synth_cells,23361
 desna_sch,timed_endpoints,32022
@@ -23,7 +23,7 @@ sch_tile,excepted_endpoints,0
 sch_tile,exceptions,4
 sch_tile,hold_slack_ns,0.009044
 sch_tile,period_ns,1.111
-sch_tile,power_mw,2.2488
+sch_tile,power_mw,2.22396
 sch_tile,setup_slack_ns,0.032244
 sch_tile,synth_cells,29586
 sch_tile,timed_endpoints,17986

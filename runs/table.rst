@@ -59,6 +59,10 @@ top-36      ECO          -12.8      -21.1        +8.6             0             
 top-37      ECO          -8.4       -11.4        +8.4             0                     top-34: three sizing passes
 top-38      ECO          +19.0      0            +10.0            0                     top-34: request fields while idle
 top-39      ECO          +14.0      0            +16.1            0      709.8 x 153.4  top-34: ECO hold margin 18 ps
+rel-tile    routed       +0.3       0            +4.8             0      74.8 x 96.7    release-1.0: clean clone of a10486e, the
+                                                                                        DEF of tile-07 byte for byte
+rel-top     ECO          +14.0      0            +16.1            0      709.8 x 153.4  release-1.0: the DEF of top-39 byte for
+                                                                                        byte; both levels SIGNOFF PASS
 flat-01     placement    -49.1      -4,826                                              w10-03: tiles of tile-02, top-14
 flat-02     placement    -46.7      -6,496                                              w10-03: tiles of tile-03, top-15
 flat-03     placement    -23.0      -2,299                                              top-17: routed tile of tile-04, top-17
