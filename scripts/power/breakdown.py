@@ -30,6 +30,11 @@ BUFFERS = (
     ("hold", "hold buffers"),
     ("port", "port buffers"),
 )
+TREE_PARTS = (
+    ("free", "ahead of every gate (free clock)"),
+    ("trunk", "behind a tile gate, ahead of group gates"),
+    ("gated", "behind a register-group or SRAM gate"),
+)
 GATE_KINDS = (
     ("tile", "tile gates (top)"),
     ("row", "input-row gates"),
@@ -50,7 +55,7 @@ class Missing(Exception):
 
 def read_results(path):
     data = {"cells": {}, "design": {}, "clock": {}, "power": {}, "clockpin": {}, "sram": {},
-            "gate": {}, "running": {}, "annotation": {}}
+            "gate": {}, "running": {}, "annotation": {}, "treepart": {}}
     with open(path) as handle:
         for line in handle:
             words = line.split()
@@ -69,6 +74,9 @@ def read_results(path):
                 data["design"][words[1]] = [float(value) for value in words[2:6]]
             elif kind == "power":
                 data["power"].setdefault(words[1], {})[(words[2], words[3])] = \
+                    [float(value) for value in words[4:8]]
+            elif kind == "treepart":
+                data["treepart"].setdefault(words[1], {})[(words[2], words[3])] = \
                     [float(value) for value in words[4:8]]
             elif kind == "clockpin":
                 data["clockpin"].setdefault(words[1], {})[(words[2], words[3])] = float(words[4])
@@ -98,7 +106,8 @@ def read_power_run(path):
 
 def check(data, power_run):
     for workload in WORKLOADS:
-        for part in ("design", "clock", "power", "clockpin", "sram", "gate", "running", "annotation"):
+        for part in ("design", "clock", "power", "clockpin", "sram", "gate", "running", "annotation",
+                     "treepart"):
             if workload not in data[part]:
                 raise Missing(f"no {part} lines for workload {workload}")
         power = data["power"][workload]
@@ -114,6 +123,13 @@ def check(data, power_run):
             if abs(summed - design) > 1e-4 * abs(design) + 1e-12:
                 raise Missing(f"{workload}: categories sum to {summed:.6e} W of {part}, "
                               f"the design has {design:.6e} W")
+        for level in ("tiles", "top"):
+            parts = sum(values[3] for (part_level, _), values in data["treepart"][workload].items()
+                        if part_level == level)
+            tree = power[(level, "clock_tree")][3]
+            if abs(parts - tree) > 1e-4 * abs(tree) + 1e-12:
+                raise Missing(f"{workload}: {level} clock-tree parts sum to {parts:.6e} W, "
+                              f"the category has {tree:.6e} W")
         for level, groups in (("tiles", TILE_GROUPS), ("top", TOP_GROUPS)):
             for key, _ in groups:
                 if (level, key) not in data["clockpin"][workload]:
@@ -156,6 +172,13 @@ def breakdown_table(data, workload):
 
     heading("Clock network")
     row("  clock-tree buffers and inverters", *both("clock_tree"))
+    parts = data["treepart"][workload]
+
+    def part(level, key):
+        return parts.get((level, key), [0.0] * 4)[3] * 1e3
+
+    for key, label in TREE_PARTS:
+        row("    " + label, part("top", key) + part("tiles", key), part("tiles", key))
     row("  clock gates (ICG)", *both("clock_gate"))
     tile_pins = sum(pin("tiles", key) for key, _ in TILE_GROUPS)
     top_pins = sum(pin("top", key) for key, _ in TOP_GROUPS)

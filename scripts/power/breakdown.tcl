@@ -25,6 +25,7 @@ set out [open $::env(RESULTS) w]
 # Clock network, traced from the clock port through buffers, inverters and clock gates
 # into the tiles. Every sink on it keeps the nearest gate above it.
 set clock_cells [dict create]
+set tree_gate [dict create]
 set sink_gate [dict create]
 set gate_outputs [dict create]
 set queue [list [list [get_nets clk] free]]
@@ -49,6 +50,7 @@ while {[llength $queue] > 0} {
       lappend queue [list [get_nets -of_objects $gclk] $cell_name]
     } elseif {[get_property $cell is_buffer] || [get_property $cell is_inverter]} {
       dict set clock_cells $cell_name tree
+      dict set tree_gate $cell_name $gate
       foreach output [get_pins -of_objects $cell -filter "direction == output"] {
         lappend queue [list [get_nets -of_objects $output] $gate]
       }
@@ -196,6 +198,30 @@ foreach {workload saif} $::env(ACTIVITY) {
   }
   dict for {entry values} $sums {
     write_values $out "power $workload [join $entry { }]" $values
+  }
+
+  # Clock-tree buffers by the nearest gate above them: none (the free clock), a tile gate
+  # at the top (the part of a tile's tree that runs in every cycle of an awake tile), or a
+  # register-group gate.
+  set parts [dict create]
+  dict for {cell_name gate} $tree_gate {
+    set level [expr { [regexp {^u_tile_\d+/} $cell_name] ? "tiles" : "top" }]
+    if {$gate eq "free"} {
+      set part free
+    } elseif {[gate_kind $gate] eq "tile"} {
+      set part trunk
+    } else {
+      set part gated
+    }
+    set values [sta::instance_power [get_cells $cell_name] $corner]
+    set key [list $level $part]
+    if {[dict exists $parts $key]} {
+      set values [lmap sum [dict get $parts $key] value $values { expr { $sum + $value } }]
+    }
+    dict set parts $key $values
+  }
+  dict for {key values} $parts {
+    write_values $out "treepart $workload [join $key { }]" $values
   }
 
   foreach sram $srams {
