@@ -5,7 +5,7 @@
 BACKEND_VARS = \
   CTS_ARGS="-repair_clock_nets \
     -buf_list {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L} \
-    -max_skew 40 -max_slew 50" \
+    -max_skew 40 -max_slew 50 $(if $(TILE_CLOCK_LATENCY_PS),-latency_as_skew)" \
   PRE_CTS_TCL=$(PROJECT_ROOT)/tools/desna_sch_cts.tcl \
   POST_DETAIL_ROUTE_TCL=$(PROJECT_ROOT)/tools/desna_sch_route.tcl
 
