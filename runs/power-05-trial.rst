@@ -91,8 +91,12 @@ the top's own (tile pins at 238 ps, tile insertion 255 ps, top registers at a me
 519 ps, all at SS, within the builder's 40 ps bound), and the tile's pins ask for 40 to
 58 ps more setup than in tile-07's views, since its clock is that much shorter. After
 the ECO two ends missed at SS: the slot step from ``u_match`` into tile 0 by 9.5 ps and
-one quad register by 3.8 ps (top-40c). Flat timing and sign-off were not run on the
-trial. Release 1.0 was already running from a clean clone of the earlier commit, so
+one quad register by 3.8 ps (top-40c). A second top run asked the builder for 25 ps more
+latency at the eight tile clock pins, built as skew (``TILE_CLOCK_LATENCY_PS=25``, run
+top-41c, 8 threads). With a latency set on pins the builder plans no skew of its own;
+the tree's latency at the registers went from 256 to 539 ps (top-40c) to 370 to 611 ps,
+and after routing setup missed by 160.6 ps with 265 tracks of global-route overflow
+left, so the run was stopped there. Flat timing and sign-off were not run on the trial. Release 1.0 was already running from a clean clone of the earlier commit, so
 the trial stays outside it.
 
 What still limits the ratio
