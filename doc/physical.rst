@@ -599,6 +599,12 @@ At 30% load every tile has an arrival or a backlog in nearly every slot, so its 
 open, and a tile that requests runs its clock tree down to the request and accept
 stages in every iteration, whatever the number of cells. The clock network, which no
 longer reaches idle registers, is still the largest part (see ``runs/power-04.rst``).
+A second attempt, after release 1.0, gathered the tile's 114 clock gates at the core's
+centre before the tree is built (``flow/sch_tile/gate_cluster.tcl``, only with
+``TILE_GATE_CLUSTER=1``). The part of the tile's tree that runs in every cycle of an
+awake tile fell from 87 to 28 buffers and from 4.90 to 2.30 mW over the eight tiles, and
+the ratio from 56.6% to 52.0% (run power-05). The top laid out on that tile missed
+setup at SS by 9.5 ps, so the trial is not in the release (``runs/power-05-trial.rst``).
 The SRAMs are given apart, as the specification's ratios count standard cells. Each is
 clocked only on an access now, and draws 1.3 mW at full load (48% of cycles) and
 0.13 mW idle, where it drew 2.56 mW at every load before.

@@ -63,6 +63,11 @@ rel-tile    routed       +0.3       0            +4.8             0      74.8 x 
                                                                                         DEF of tile-07 byte for byte
 rel-top     ECO          +14.0      0            +16.1            0      709.8 x 153.4  release-1.0: the DEF of top-39 byte for
                                                                                         byte; both levels SIGNOFF PASS
+tile-08c    routed       +3.2       0            +8.5             0      74.8 x 96.7    power-05-trial: clock gates at the core's
+                                                                                        centre (trial, not released)
+top-40c     ECO          -9.5       -13.3        +18.0            0      709.8 x 153.4  power-05-trial: top on the views of tile-08c
+top-41c     route        -160.6     -47,499                265                          power-05-trial: 25 ps at the tile clock pins
+                                                                                        as skew (stopped)
 flat-01     placement    -49.1      -4,826                                              w10-03: tiles of tile-02, top-14
 flat-02     placement    -46.7      -6,496                                              w10-03: tiles of tile-03, top-15
 flat-03     placement    -23.0      -2,299                                              top-17: routed tile of tile-04, top-17
