@@ -113,6 +113,14 @@ in the bench (its ``STATUS.awake`` and review checks) and in assertions, with wh
 synthesis gives the same netlist. The
 bench note of the top's run says its runs took 63 s in all, over the 40 s guidance.
 
+The top's ``gatesim`` check ran the bench's twelve runs on the top's synthesized and
+final netlists, each from four start states, and all 24 passed. Among them is the
+``bist`` run, which plants a fault in one SRAM model for each of eight BIST runs and
+checks that ``bist_fail`` rises with ``bist_done`` for each, and stays low in a last run
+on the good array (*Desna-SCH verification*, section "Planted SRAM faults"). This is the
+gate-level BIST run of record on the final netlist of the top; the tile's own sign-off
+run has the same twelve runs, ``bist`` among them, on its netlists (24 of 24).
+
 Surviving mutants, as the two runs list them:
 
 * Tile, draw of all: the test enable of one key gate inverted (a scan-mode pin), and a
