@@ -278,3 +278,27 @@ breakdown: $(BREAKDOWN_DIR)/breakdown.txt $(TOP_OUT)/power.txt
 	python3 $(SCRIPTS)/breakdown.py --results $< --power $(TOP_OUT)/power.txt \
 	  $(call source_lines,$(TOP_IN)/desna_sch.v,$(TOP_IN)/desna_sch.spef) \
 	  --out $(BREAKDOWN_DIR)/summary.txt
+
+# ---------------------------------------------------------------------------------
+# Clock-gate duty on the RTL bench, in the power runs' windows (a measurement, no limit):
+# for each kind of gate the share of cycles with its enable high, and for each tile the
+# share in which its gate at the top is open and in which any gate below it asks for an
+# edge. The simulator runs the bench with the probe bound in.
+
+DUTY_DIR = $(POWER_DIR)/duty
+DUTY_FILES = $(shell python3 -c 'import json; d = json.load(open("$(PROJECT_ROOT)/designs/desna_sch.json")); print(" ".join(d["files"] + d["bench"]["files"]))') \
+  model/fakeram7_256x32.sv tests/power/icg_model.sv tests/power/gate_duty.sv
+WINDOW_SLOTS = $(word 1,$(WINDOW_$(1))) $(shell echo $$(( $(word 1,$(WINDOW_$(1))) + $(word 2,$(WINDOW_$(1))) - 1 )))
+
+.PHONY: gate-duty
+
+$(DUTY_DIR)/%.log: $(addprefix $(PROJECT_ROOT)/,$(DUTY_FILES))
+	mkdir -p $(DUTY_DIR)
+	cd $(PROJECT_ROOT) && printf '%s\n' $(DUTY_FILES) > $(DUTY_DIR)/$*.f
+	cd $(PROJECT_ROOT) && $(PIN) poppy sim -f $(DUTY_DIR)/$*.f --top desna_sch_tb --seed 1 +test=$* \
+	  +first_slot=$(word 1,$(call WINDOW_SLOTS,$*)) +last_slot=$(word 2,$(call WINDOW_SLOTS,$*)) > $@.tmp 2>&1 \
+	  || { tail -20 $@.tmp; exit 1; }
+	mv $@.tmp $@
+
+gate-duty: $(foreach w,$(WORKLOADS),$(DUTY_DIR)/$(w).log)
+	python3 $(SCRIPTS)/gate_duty.py $^ $(DUTY_DIR)/summary.txt
