@@ -7,6 +7,15 @@ source $::env(TILE_SDC)
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 
+# Latency held at a target by buffers at the tree's root, only with TILE_CLOCK_ROOT_PS
+# given on make's command line; the budgets are then read again from the new mean.
+if { [info exists ::env(TILE_CLOCK_ROOT_PS)] && $::env(TILE_CLOCK_ROOT_PS) ne "" } {
+  source [file join [file dirname [file normalize [info script]]] root_delay.tcl]
+  source $::env(TILE_SDC)
+  set_propagated_clock [all_clocks]
+  estimate_parasitics -placement
+}
+
 # Every request and accept output starts at a scan flop, and most flops came out of
 # synthesis in RVT. The flops are barred to keep synthesis from mapping to them, but
 # repair must be free to size them and swap their threshold.
