@@ -64,6 +64,18 @@ module sch_accept
   logic [GROUPS-1:0]                   key_clk;
   logic [GROUPS-1:0]                   key_enable;
 
+  // The checks start once the reset has been held for four cycles in a row: the state is
+  // arbitrary until a reset has acted, and a register that drives the reset
+  // may start low by chance for a cycle or two.
+  logic [1:0] armed_count = 2'd0;
+  logic checks_armed = 1'b0;
+
+  always_ff @(posedge clk) begin
+    if (rst_n) armed_count <= 2'd0;
+    else if (armed_count != 2'd3) armed_count <= armed_count + 2'd1;
+    if (!rst_n && armed_count == 2'd3) checks_armed <= 1'b1;
+  end
+
   always_comb begin
     global_input = {tile_id, input_index};
   end
@@ -117,7 +129,9 @@ module sch_accept
   // group keys and indices
   // A group loads only for a winner that names this input while it is unmatched, because
   // A2 reads a group only with its valid bit and a matched input accepts nothing. The
-  // closed gate holds the pair, so no hold logic stands in front of it.
+  // closed gate holds the pair, so no hold logic stands in front of it. The key gates sit
+  // behind the valid gate, whose enable holds every cycle in which one of them can open,
+  // so the tile's always-running tree reaches one gate here instead of nine.
   always_comb begin
     for (int n = 0; n < GROUPS; n++) begin
       key_enable[n] = !rst_n || grant_phase && !matched && level2_valid[n];
@@ -129,7 +143,7 @@ module sch_accept
     logic [1:0]           index;
 
     sch_clock_gate u_key_gate (
-      .clk         (clk),
+      .clk         (valid_clk),
       .enable      (key_enable[n]),
       .test_enable (test_mode),
       .gated_clk   (key_clk[n])
@@ -139,6 +153,10 @@ module sch_accept
       key <= level2_key[n];
       index <= level2_index[n];
     end
+
+    // loads whenever its own enable asks, reset included
+    key_loads : assert property (@(posedge clk) disable iff (checks_armed !== 1'b1)
+      key_enable[n] === 1'b1 |=> {key, index} === $past({level2_key[n], level2_index[n]}));
 
     assign group_key[n] = key;
     assign group_index[n] = index;
