@@ -46,8 +46,6 @@ module sch_request
   logic                                                valid_clk;
   logic                                                valid_enable;
   logic [PORTS-1:0]                                    valid_next;
-  logic                                                phase_clk;
-  logic                                                phase_enable;
   logic [PORTS-1:0]                                    key_clk;
   logic [PORTS-1:0]                                    key_enable;
   logic [PORTS-1:0][RANK_WIDTH-1:0]                    rank_next;
@@ -131,20 +129,7 @@ module sch_request
   // key and rank
   // An output without a request keeps its last pair, which the top reads only with
   // req_valid, so its reduction tree sees no toggles. The closed gate holds the pair, so
-  // no hold logic stands in front of it. The 32 key gates sit behind a gate that opens
-  // only in the request phases and in reset, the only cycles in which one of them can
-  // open, so the tile's always-running tree reaches two gates here instead of 33.
-  always_comb begin
-    phase_enable = !rst_n || request_phase;
-  end
-
-  sch_clock_gate u_phase_gate (
-    .clk         (clk),
-    .enable      (phase_enable),
-    .test_enable (test_mode),
-    .gated_clk   (phase_clk)
-  );
-
+  // no hold logic stands in front of it.
   always_comb begin
     for (int j = 0; j < PORTS; j++) begin
       key_enable[j] = !rst_n || request_phase && best_valid[j];
@@ -157,7 +142,7 @@ module sch_request
     logic [RANK_WIDTH-1:0] rank;
 
     sch_clock_gate u_key_gate (
-      .clk         (phase_clk),
+      .clk         (clk),
       .enable      (key_enable[j]),
       .test_enable (test_mode),
       .gated_clk   (key_clk[j])
