@@ -129,9 +129,7 @@ module sch_accept
   // group keys and indices
   // A group loads only for a winner that names this input while it is unmatched, because
   // A2 reads a group only with its valid bit and a matched input accepts nothing. The
-  // closed gate holds the pair, so no hold logic stands in front of it. The key gates sit
-  // behind the valid gate, whose enable holds every cycle in which one of them can open,
-  // so the tile's always-running tree reaches one gate here instead of nine.
+  // closed gate holds the pair, so no hold logic stands in front of it.
   always_comb begin
     for (int n = 0; n < GROUPS; n++) begin
       key_enable[n] = !rst_n || grant_phase && !matched && level2_valid[n];
@@ -143,7 +141,7 @@ module sch_accept
     logic [1:0]           index;
 
     sch_clock_gate u_key_gate (
-      .clk         (valid_clk),
+      .clk         (clk),
       .enable      (key_enable[n]),
       .test_enable (test_mode),
       .gated_clk   (key_clk[n])
