@@ -3,7 +3,8 @@ Design review
 
 The plan was reviewed before any design work by readers who had only the
 requirements and the plan, again once the tag arithmetic, the resets and the
-tile clock gate had changed, and once more when clock gating moved to register groups. Each row is a fault that a worked case showed, with the
+tile clock gate had changed, once more when clock gating moved to register groups, and
+once more when the tile's key gates were to move behind a second gate. Each row is a fault that a worked case showed, with the
 fix that the specification now carries and the run that covers it. Runs named
 ``test=...`` are runs of the top-level testbench (*Verification plan*).
 
@@ -259,3 +260,36 @@ chip enable, was reviewed against the requirements before the RTL changed.
      - The bus slave runs on the free clock (with the pins in its gate's enable the layout missed the gate's setup by 110.9 ps in run top-34, and with the stages' returned bits by 78.4 ps in run top-35)
      - ``test=bus_reset`` (ID and STATUS read in the first cycle after a release), ``test=idle`` (first transfers after 80 quiet slots), sign-off slack
 
+Review of the second gate ahead of the key gates
+------------------------------------------------
+
+The plan put the tile's 32 request key gates behind a request-phase gate and each accept
+stage's eight key gates behind its valid gate, to take 63 gate pins off the tree that
+runs in every cycle of an awake tile. It was reviewed against the requirements and the
+RTL before layout. The layouts then showed finding 40, and the change was withdrawn
+(``runs/power-06-trial.rst``).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 30 8 34 24
+
+   * - #
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - 40
+     - A second gate in series delays the key registers' clock by a gate and a buffer, and the request keys launch ``req_*``, whose budget already needed them 15 ps early, so the tree either pads every other branch or the outputs miss setup
+     - moderate
+     - Lay the tile out before the change lands. It did both: 796 tree buffers against 264, mean insertion 342 ps against 314, and setup at SS on ``req_*`` missed by 8.3 ps (run tile-10), and 8.7 ps with the accept half alone (tile-11). The change was withdrawn
+     - runs tile-10 and tile-11 (tile's final report at SS and FF)
+   * - 41
+     - The closure assertions added with the change compared two enables, so a gate in front that missed the reset term (the key registers load in reset) passed every check while the keys failed to load
+     - minor
+     - Each key register is checked end to end (``key_loads``): in the cycle after its enable is high it holds what it was given, reset included, armed only by ``checks_armed``
+     - ``key_loads`` in ``sch_request`` and ``sch_accept``, seen failing in ``test=fabric_reset`` and ``test=bist`` with the accept valid gate's reset term removed
+   * - 42
+     - The specification, the stage table and the physical design document would no longer match the RTL, and the physical design document already gave 36 tile gates where there are 114
+     - minor
+     - With the change withdrawn only the count is corrected
+     - none (document)

@@ -147,7 +147,7 @@ Clock tree
 ~~~~~~~~~~
 
 The clock enters at ``clk`` in the middle of the north edge and reaches the 4,101 flops
-directly or through the 36 clock gates. Each of the four inputs has a row gate, and each
+directly or through its 114 clock gates. Each of the four inputs has a row gate, and each
 row gate feeds the state gate and the lead gate of its four groups, so a gated flop sits
 behind two gates in series. The tree is built from LVT buffers (``BUFx4``, ``BUFx8``,
 ``BUFx12f``) with a skew bound of 30 ps and a slew aim of 50 ps at the registers. It is

@@ -39,6 +39,12 @@ export SETUP_SLACK_MARGIN = 10
 # The repair behind the tree reads the SDC again by a name of its own, because the stock
 # step has dropped SDC_FILE by then.
 export TILE_SDC = $(abspath $(dir $(DESIGN_CONFIG))../../constraints/sch_tile.flow.sdc)
+# The clock gates are gathered at the core's centre before the tree is built, so the part
+# of the tree that runs in every cycle of an awake tile is short, and buffers at the root
+# then hold the mean insertion at 311 ps (SS, no derates), the latency that the top's tree
+# is balanced for (runs power-05 and top-42).
+export TILE_GATE_CLUSTER ?= 1
+export TILE_CLOCK_ROOT_PS ?= 311
 export POST_CTS_TCL = $(dir $(DESIGN_CONFIG))cts_repair.tcl
 export SKIP_CTS_REPAIR_TIMING = 1
 

@@ -7,8 +7,8 @@ source $::env(TILE_SDC)
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 
-# Latency held at a target by buffers at the tree's root, only with TILE_CLOCK_ROOT_PS
-# given on make's command line; the budgets are then read again from the new mean.
+# Latency held at a target by buffers at the tree's root (TILE_CLOCK_ROOT_PS, from the
+# design's config); the budgets are then read again from the new mean.
 if { [info exists ::env(TILE_CLOCK_ROOT_PS)] && $::env(TILE_CLOCK_ROOT_PS) ne "" } {
   source [file join [file dirname [file normalize [info script]]] root_delay.tcl]
   source $::env(TILE_SDC)
