@@ -13,8 +13,8 @@ set_clock_latency -15 $launch
 utl::info FLW 9130 "cts: [llength $launch] registers of the request and accept outputs clocked 15 ps early"
 
 # Clock gates gathered at the core's centre (flow/sch_tile/gate_cluster.tcl), so that the
-# tree that runs in every cycle of an awake tile is short. Only with TILE_GATE_CLUSTER=1
-# on make's command line: the trial of run power-05, not the signed-off layouts.
+# tree that runs in every cycle of an awake tile is short. TILE_GATE_CLUSTER=1 comes from
+# the design's config.
 if { [info exists ::env(TILE_GATE_CLUSTER)] && $::env(TILE_GATE_CLUSTER) eq "1" } {
   source [file join [file dirname [file normalize [info script]]] .. flow sch_tile gate_cluster.tcl]
 }
