@@ -44,6 +44,19 @@ closure assertions of the tile, row,       the power-only mutant of the tile    
 group, request and tile gates, guarded     gate enable, and the four-state reset  reset check
 for four-state simulation (assertions      check that failed on their first form
 only)
+request key gates behind a request-phase   run power-05: the part of the 30%      tile-10,
+gate and accept key gates behind the       load that runs in every cycle is the   tile-11
+accept valid gate (commits a916609 and     tiles' trunks to their 114 gates, 64
+46126d7); withdrawn in ced3137             of which open in under 0.5% of the
+                                           cycles at 30% load (run duty-01);
+                                           withdrawn because the tree tripled
+                                           its buffers and missed setup (review
+                                           finding 40)
+end-to-end load check of every request     review finding 41: the first form's    bench (a
+and accept key register (``key_loads``,    enable comparisons missed a gate in    mutant of
+assertions only)                           front without its reset term           the valid
+                                                                                  gate fails
+                                                                                  it)
 =========================================  =====================================  ==========
 
 Synthesis of both levels from the RTL with the closure assertions in their final form
@@ -56,3 +69,9 @@ the changed RTL): 24 of 24 gate-level items pass, seed 3 included. The change to
 only simulation state that no output reads: synthesis of both levels from the changed
 RTL gave netlists byte-identical to those of the freeze (compared with ``cmp``), so no
 layout changed.
+
+The gating change of commits a916609 and 46126d7 was laid out (runs tile-10 and tile-11,
+``runs/power-07-trial.rst``) and withdrawn. At commit ced3137 the tile's RTL differs from
+the release's only by the ``key_loads`` assertions, and synthesis of it gave the netlist
+of the release RTL byte for byte (compared with ``cmp`` against a synthesis of commit
+680dfc9 at the same thread count).
