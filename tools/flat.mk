@@ -122,7 +122,14 @@ $(FLAT_DIR)/summary.txt: $(FLAT_RUNS)
 	mv $@.new $@
 	cat $@
 
+# Every run must meet setup and hold with every timed net annotated; six runs are read.
 flat-timing: $(FLAT_DIR)/summary.txt
+	awk 'table && NF == 10 { rows++; if ($$3 < 0 || $$6 < 0 || $$9 != 0) { \
+	    print "flat timing: " $$1 " " $$2 " misses: setup " $$3 ", hold " $$6 ", timed nets without parasitics " $$9; bad++ } } \
+	  /^corner mode/ { table = 1 } \
+	  /^worst paths/ { table = 0 } \
+	  END { if (rows != 6) { print "flat timing: " rows + 0 " of 6 runs read"; exit 1 } \
+	    if (bad) exit 1; print "flat timing: every run meets setup and hold" }' $<
 
 # The tile's parasitics without its port nets must leave timed nets bare.
 $(FLAT_DIR)/bad/sch_tile.spef: $(TILE_SPEF)
