@@ -153,6 +153,18 @@ behind two gates in series. The tree is built from LVT buffers (``BUFx4``, ``BUF
 ``BUFx12f``) with a skew bound of 30 ps and a slew aim of 50 ps at the registers. It is
 routed on M4 to M6, so its wires are estimated with M5's values.
 
+Before the tree is built the 114 gates are gathered in a block of 6 x 19 at the core's
+centre (``flow/sch_tile/gate_cluster.tcl``), so that the part of the tree that runs in
+every cycle of an awake tile is a short trunk and the wires out to the registers lie
+behind the gates. That tree is about 55 ps shorter than one with each gate beside its
+registers, and the top's tree is balanced against the tile's insertion delay, so after
+the tree is built a short chain of ``BUFx2`` cells beside its first buffer brings the
+mean arrival at the flops back to 311 ps at SS (``flow/sch_tile/root_delay.tcl``, three
+cells in run tile-12b). In tile-12b the flops see the clock 254 to 334 ps after the pin
+at SS, mean 314 ps, and the tree has 264 buffers (721 in tile-07, before the gates were
+gathered). A second gate in series in front of the low-duty key gates was tried and
+withdrawn: the builder padded every other branch to match it (``runs/power-07-trial.rst``).
+
 The gated branches set the insertion delay, since each gate needs buffers behind it to
 drive its flops, and the free branches are padded to match. In run tile-04 the flops see
 the clock 274 to 300 ps after the pin at SS and 159 to 170 ps at FF (without derates),
@@ -489,6 +501,15 @@ FF      shift  +4,508.9    0          0         +3.4       0
 FF      bist   +220.2      0          0         +3.4       0
 ======  =====  ==========  =========  ========  =========  ========
 
+Release 1.1 (run flat-12, tile-12b and top-42) meets setup at SS with +6.2 ps in func
+and bist, every net annotated, but misses hold at FF by 3.0 ps on five ends from ``hsel``
+and ``haddr[16]`` into the bus slave's read data register, in every mode. The tile's new
+tree moved the whole design's mean arrival, and the top's ECO, which reads these ends
+against the top's own mean, sees them above its 35 ps margin. A margin of 50 ps left them
+unchanged and cost ``hrdata[11]`` its setup (run flat-13 on top-43), because that
+register's data input also takes the returned read data. The item is open in
+``signoff/pending``.
+
 Every net has its parasitics. Run flat-08, on the layouts before, missed by -41.4 ps at
 SS (the winner broadcast into tile 7) and -5.3 ps at FF (arrival inputs into their
 capture registers). Two changes closed them. The tile's views now carry the tile's own
@@ -573,38 +594,42 @@ and 1.6% at the top, at full load. The other two runs' IR drops are reported onl
 Results
 ~~~~~~~
 
-All figures come from run power-04: the routed tile of run tile-07 in all eight places
-and the routed top of run top-39, with their extracted parasitics, in mW. The own checks
-of run release-1.0 measured the same layouts again and gave the same figures. Run
-power-03 gave the figures before clock gating (tile-05 and top-29).
+All figures come from the own checks of run release-1.1: the routed tile of run tile-12b
+in all eight places and the routed top of run top-42, with their extracted parasitics,
+in mW (run power-06 gave the same figures on the same layouts). Run power-03 gave the
+figures before clock gating (tile-05 and top-29), and power-04 those of release 1.0
+(tile-07 and top-39).
 
 =========  =============  ===========  ==========  ===============  ==============
 Run        Eight tiles    Top's own    All cells   SRAMs (apart)    All cells,
                                                                     power-03
 =========  =============  ===========  ==========  ===============  ==============
-full       19.33          9.49         28.83       21.12            47.09
-load30     11.40          4.92         16.32       8.05             37.70
-idle       0.76           2.09         2.84        2.06             7.12
+full       15.28          9.37         24.65       21.13            47.09
+load30     8.00           4.80         12.81       8.05             37.70
+idle       0.72           2.03         2.75        2.06             7.12
 =========  =============  ===========  ==========  ===============  ==============
 
 =============  ========  ==============  ==========  =====  ======
 Ratio          Tiles     Whole design    power-03    Limit  Result
 =============  ========  ==============  ==========  =====  ======
-idle/full      3.96%     9.85%           15.13%      15%    pass
-load30/full    58.97%    56.60%          80.06%      45%    fail
+idle/full      4.78%     11.14%          15.13%      15%    pass
+load30/full    53.35%    51.97%          80.06%      45%    fail
 =============  ========  ==============  ==========  =====  ======
 
-The gates took 40% off the full load and 57% off the 30% load. The 30% load still misses.
+Against power-03 the gates took 48% off the full load and 66% off the 30% load. The 30%
+load still misses.
 At 30% load every tile has an arrival or a backlog in nearly every slot, so its gate stays
 open, and a tile that requests runs its clock tree down to the request and accept
 stages in every iteration, whatever the number of cells. The clock network, which no
 longer reaches idle registers, is still the largest part (see ``runs/power-04.rst``).
-A second attempt, after release 1.0, gathered the tile's 114 clock gates at the core's
-centre before the tree is built (``flow/sch_tile/gate_cluster.tcl``, only with
-``TILE_GATE_CLUSTER=1``). The part of the tile's tree that runs in every cycle of an
-awake tile fell from 87 to 28 buffers and from 4.90 to 2.30 mW over the eight tiles, and
-the ratio from 56.6% to 52.0% (run power-05). The top laid out on that tile missed
-setup at SS by 9.5 ps, so the trial is not in the release (``runs/power-05-trial.rst``).
+Release 1.1 gathers the tile's 114 clock gates at the core's centre and holds the
+tile's latency with buffers at its clock root (see `Clock tree`_). The part of the tree
+behind the tile gates and ahead of the group gates fell from 5.28 to 2.66 mW over the
+whole design, and the ratio from 56.6% to 52.0% (``runs/power-06.rst``). A third
+attempt, a second gate in front of the tile's key gates, raised the 30% load instead
+(``runs/power-07-trial.rst``). What runs in every cycle at every load is now the top's
+free clock (1.0 mW), the tiles' trunks (2.7 mW), and the registers clocked by slot
+phase.
 The SRAMs are given apart, as the specification's ratios count standard cells. Each is
 clocked only on an access now, and draws 1.3 mW at full load (48% of cycles) and
 0.13 mW idle, where it drew 2.56 mW at every load before.
@@ -612,15 +637,16 @@ clocked only on an access now, and draws 1.3 mW at full load (48% of cycles) and
 =========  =================  ==============  ===============  =====  ======
 Level      full (judged)      load30          idle             Limit  Result
 =========  =================  ==============  ===============  =====  ======
-sch_tile   0.146%             0.144%          0.043%           0.8%   pass
-desna_sch  0.967%             0.579%          0.539%           1.6%   pass
+sch_tile   0.169%             0.157%          0.030%           0.8%   pass
+desna_sch  0.777%             0.567%          0.539%           1.6%   pass
 =========  =================  ==============  ===============  =====  ======
 
 The top's drop is fed from the 50 um bump array (21 VDD and 21 VSS bumps). With half the
-bumps of run power-03 it rose from 0.912% to 0.967% at full load, while the power fell.
+bumps of run power-03 it rose from 0.912% to 0.967% at full load in release 1.0, and fell
+to 0.777% with the lower power of release 1.1.
 The drop is the worse of the VDD drop and the VSS rise over every cell's supply pins, at
 0.7 V. The sign-off's own power and IR checks, which run the full-load workload, pass at
-both levels (``runs/release-1.0.rst``).
+both levels (``runs/release-1.1.rst``).
 
 ``make -f tools/power.mk ir-tile ir-top`` runs it all, about 45 minutes, most of it
 the simulator's build. ``make -f tools/power.mk power-check-bad`` must see the check

@@ -68,10 +68,28 @@ tile-08c    routed       +3.2       0            +8.5             0      74.8 x 
 top-40c     ECO          -9.5       -13.3        +18.0            0      709.8 x 153.4  power-05-trial: top on the views of tile-08c
 top-41c     route        -160.6     -47,499                265                          power-05-trial: 25 ps at the tile clock pins
                                                                                         as skew (stopped)
+tile-09     routed       +3.2       0            +8.5             0      74.8 x 96.7    power-06: settings of tile-08c again
+tile-10     routed       -8.3       -468.4       +0.7             0      74.8 x 96.7    power-07-trial: key gates behind a second
+                                                                                        gate (withdrawn)
+tile-11     routed       -8.7       -240.3       +3.4             0      74.8 x 96.7    power-07-trial: accept half alone
+                                                                                        (withdrawn)
+tile-12     final        stop                                                           power-06: root chain side by side, two
+                                                                                        extraction faults
+tile-12b    routed       +2.6       0            +4.6             0      74.8 x 96.7    power-06: gathered gates, root chain to
+                                                                                        311 ps
+top-42      ECO          +5.0       0            +18.0            0      709.8 x 153.4  power-06: top on the views of tile-12b
+top-43      ECO          -9.4       -9.4         +18.0            0      709.8 x 153.4  release-1.1: ECO input hold margin 50 ps
+                                                                                        (not released)
+rel11-tile  routed       +2.6       0            +4.6             0      74.8 x 96.7    release-1.1: clean clone of 53f3f73, the
+                                                                                        DEF of tile-12b byte for byte
+rel11-top   ECO          +5.0       0            +18.0            0      709.8 x 153.4  release-1.1: the DEF of top-42 byte for
+                                                                                        byte; both levels SIGNOFF PASS
 flat-01     placement    -49.1      -4,826                                              w10-03: tiles of tile-02, top-14
 flat-02     placement    -46.7      -6,496                                              w10-03: tiles of tile-03, top-15
 flat-03     placement    -23.0      -2,299                                              top-17: routed tile of tile-04, top-17
 flat-09     routed       +2.2       0            +7.0                                   top-30: tile-06 and top-32, flat
 flat-10     routed       -44.1      -832.3       +3.2                                   top-30: tile-06 and top-33, flat
 flat-11     routed       +8.4       0            +3.4                                   top-34: tile-07 and top-39, flat
+flat-12     routed       +6.2       0            -3.0                                   release-1.1: tile-12b and top-42, flat
+flat-13     routed       -9.4       -9.4         -2.8                                   release-1.1: tile-12b and top-43, flat
 ==========  ===========  =========  ===========  =====  ========  =====  =============  ========================================
