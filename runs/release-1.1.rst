@@ -8,6 +8,9 @@ tile's clock gates are gathered at its core's centre and its mean insertion dela
 held at 311 ps by buffers at its clock root (``runs/power-06.rst``), and the tile's RTL
 carries the ``key_loads`` assertions, with which synthesis gives the release 1.0 netlist
 byte for byte. The clone had no copy of the specification's locked limits beside it.
+The commit tagged ``v1.1`` adds to it only records, documents, the README, the figures
+that the run recorded (``runs/signoff.csv``) and the flat timing target's verdict
+(commit 2c5d2cf); no RTL, constraint or flow script changed.
 
 Layouts
 -------
