@@ -123,6 +123,18 @@ setup (-9.4 ps at SS). The fix needs the ECO to read hold on these ends against 
 whole design's mean, and its hold delay placed on the bus inputs' branch ahead of the
 read data multiplexer. That was not done in this run.
 
+Hand-off
+--------
+
+``make handoff`` in the same clone after the run (30 seconds, exit status 0) wrote 20
+files, 451 MB, into ``build/handoff`` with ``MANIFEST.txt``: the top's GDS with the tile
+merged in its eight places (top cell ``desna_sch``, 709.776 x 153.360 um, ``sch_tile``
+in 8 places with 339,635 shapes of its own, the 16 SRAM cells empty), the LEF, Liberty,
+netlists and SPEF of both levels and the SDC of every mode. The manifest names commit
+53f3f73 "with uncommitted changes", because ``--record`` and ``make doc-images`` had
+rewritten ``runs/signoff.csv`` and the pictures in the clone; the tagged commit carries
+both.
+
 What failed or went unchecked
 -----------------------------
 
@@ -134,4 +146,3 @@ What failed or went unchecked
 * The DRC runs judged 36 of the tile's 80 windows and 228 of the top's 1,136 windows, and
   the 21,621 and 255,125 markers in rules that stock blocks also break are not judged.
 * The SRAM views are typical only, so every SRAM path and the SRAM power are estimates.
-* ``make handoff`` was not run for this release.
