@@ -19,5 +19,13 @@
 #
 # Hold buffers aim for 18 ps at FF: on run top-38 the flow read +10.0 ps where sign-off
 # read -1.5 ps (tile request outputs into the quad registers), 11.5 ps apart.
+#
+# On the layouts of release 1.1 the top's registers arrive at 342.7 ps on the mean at FF
+# (midway between early and late), the whole design's at 323.0 ps, so flat timing reads
+# input paths about 20 ps worse than the top alone (hsel and haddr[16] into the bus
+# slave's read data: +18.1 ps alone, -3.0 ps flat). The 35 ps margin leaves about 15 ps
+# of it in the whole design, once every end under the margin gets its buffers (eco.tcl,
+# delay_pin). With the buffers on the bus inputs' branches (run top-45), flat timing's
+# worst hold at FF lies inside the tiles again (+4.6 ps, run flat-15).
 ECO_VARS = ECO_SETUP_MARGIN=25 ECO_HOLD_MARGIN=18 ECO_SIZING_PASSES=3 \
   ECO_PORT_HOLD_MARGIN=35 ECO_HOLD_CELL=BUFx2_ASAP7_75t_R

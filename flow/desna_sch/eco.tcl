@@ -230,8 +230,12 @@ proc repair_slew { stage } {
 # pin, which shares no clock path with the capturing register, and sign-off read them
 # 7 ps worse than the flow did (hwdata[2] to the slave's request data after the first
 # ECO of run top-29). Each end that data inputs reach and that has less hold slack than
-# ECO_PORT_HOLD_MARGIN gets a buffer ahead of it for each 10 ps that it lacks, where it
-# has setup slack to give.
+# ECO_PORT_HOLD_MARGIN gets a buffer for each 10 ps that it lacks, on the end's worst
+# hold path at the input pin nearest the end that has setup slack to give (delay_pin). At a register
+# whose data input also takes a late path (the bus slave's read data, which takes the
+# returned read data too), that pin lies on the bus inputs' branch ahead of the
+# multiplexer; the register's own input had 41 ps of setup slack on run release-1.1, so
+# the end was left out and flat timing missed hold there by 3.0 ps.
 proc input_ends { nets } {
   set ends [dict create]
   for {set depth 0} {$depth < 12 && [llength $nets] > 0} {incr depth} {
@@ -273,24 +277,69 @@ proc port_hold { stage } {
   }
   set added 0
   set ends 0
+  set skipped 0
   foreach pin [input_ends $inputs] {
     # pin properties are in the time unit of the libraries (ps)
     set hold [get_property $pin slack_min]
-    set setup [get_property $pin slack_max]
-    if { ![string is double -strict $hold] || ![string is double -strict $setup]
-         || $hold >= $margin || $setup < $::env(ECO_SETUP_MARGIN) + 50 } {
+    if { ![string is double -strict $hold] || $hold >= $margin } {
       continue
     }
     incr ends
-    set count [expr { int(ceil(($margin - $hold) / 10.0)) }]
-    for {set i 0} {$i < $count} {incr i} {
-      insert_buffer -load_pins [list $pin] -buffer_cell $::env(ECO_HOLD_CELL) \
-        -buffer_name eco_hold -net_name eco_hold
-      incr added
+    # An end that several branches reach (a multiplexer's inputs) takes buffers on one
+    # branch after another, its hold read again after each, up to six branches a pass.
+    for {set branch 0} {$branch < 6 && $hold < $margin} {incr branch} {
+      set count [expr { int(ceil(($margin - $hold) / 10.0)) }]
+      set at [delay_pin $pin]
+      if { $at eq "" } {
+        incr skipped
+        note [format "%s: %s hold %.1f ps: no pin on its path with setup slack to give" $stage \
+          [get_full_name $pin] $hold]
+        break
+      }
+      set at_name [get_full_name $at]
+      set setup [get_property $at slack_max]
+      for {set i 0} {$i < $count} {incr i} {
+        insert_buffer -load_pins [list $at] -buffer_cell $::env(ECO_HOLD_CELL) \
+          -buffer_name eco_hold -net_name eco_hold
+        incr added
+      }
+      note [format "%s: %s hold %.1f ps: %d buffers at %s (setup %.1f ps)" $stage [get_full_name $pin] \
+        $hold $count $at_name $setup]
+      set hold [get_property $pin slack_min]
     }
-    note [format "%s: %s hold %.1f ps, setup %.1f ps: %d buffers" $stage [get_full_name $pin] $hold $setup $count]
   }
-  note "$stage: $added hold buffers at $ends ends that data inputs reach"
+  note "$stage: $added hold buffers at $ends ends that data inputs reach; $skipped ends without a pin to take them"
+}
+
+# The input pin nearest the end, on the end's worst hold path, whose setup slack leaves
+# room for the buffers: the end itself where it has the slack, else a pin further back
+# towards the input. The path's start (the port) and cells held as built are passed over.
+proc delay_pin { end } {
+  set room [expr { $::env(ECO_SETUP_MARGIN) + 50 }]
+  set path_ends [find_timing_paths -path_delay min -to $end -group_path_count 1 -endpoint_path_count 1]
+  if { [llength $path_ends] == 0 } {
+    return ""
+  }
+  set points [get_property [lindex $path_ends 0] points]
+  set pins [list]
+  foreach point [lrange $points 1 end] {
+    lappend pins [get_property $point pin]
+  }
+  foreach pin [lreverse $pins] {
+    if { [get_property $pin direction] ne "input" } {
+      continue
+    }
+    set iterm [sta::sta_to_db_pin $pin]
+    if { $iterm eq "NULL" || [[$iterm getInst] isDoNotTouch]
+         || ([$iterm getNet] ne "NULL" && [[$iterm getNet] isDoNotTouch]) } {
+      continue
+    }
+    set setup [get_property $pin slack_max]
+    if { [string is double -strict $setup] && $setup >= $room } {
+      return $pin
+    }
+  }
+  return ""
 }
 
 # The port budgets of the constraints follow the mean clock arrival, so the wires come
