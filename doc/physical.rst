@@ -464,11 +464,17 @@ the router's markers and the antenna rules, and a new extraction:
   nets with a pin over the slew limit alone (the scan-enable tree's long wires), with
   every other net and cell held, since on this die design repair would otherwise buffer
   every long net and every net over a tile;
-- two passes of sizing for setup at SS, with no buffers added or removed and no logic
-  rebuilt, so that the strip's repeaters grow to the size their wires need; hold
-  buffers at FF where an end has under 8 ps; and 15 ps of hold at ends that data inputs
-  reach, whose input delay counts from a register that shares no clock path with the
-  capturing one, and which sign-off read 7 ps worse than the flow;
+- passes of sizing for setup at SS (three, aiming for 25 ps), with no buffers added or
+  removed and no logic rebuilt, so that the strip's repeaters grow to the size their
+  wires need; hold buffers at FF where an end has under 18 ps; and 35 ps of hold at ends
+  that data inputs reach, whose input delay counts from a register that shares no clock
+  path with the capturing one, and which sign-off read 7 ps worse than the flow. Those
+  buffers go on the end's worst hold path, at the input pin nearest the end that has
+  75 ps of setup slack: the end itself where it can, else a pin further back on the
+  input's branch. An end that several branches reach, such as a read data register
+  behind its multiplexer, takes them branch after branch, its hold read again after
+  each (up to six a pass). The settings, with the runs that set them, are in
+  ``eco.mk``;
 - fillers back, a last route and extraction.
 
 On run top-29 (the database of top-28, rebuilt) it took setup at SS from -131.5 to

@@ -84,6 +84,10 @@ rel11-tile  routed       +2.6       0            +4.6             0      74.8 x 
                                                                                         DEF of tile-12b byte for byte
 rel11-top   ECO          +5.0       0            +18.0            0      709.8 x 153.4  release-1.1: the DEF of top-42 byte for
                                                                                         byte; both levels SIGNOFF PASS
+top-44      ECO          +0.1       0            +18.0            0      709.8 x 153.4  top-45-input-hold: input hold buffers on
+                                                                                        the worst branch, one a pass
+top-45      ECO          +17.5      0            +18.0            0      709.8 x 153.4  top-45-input-hold: branch after branch,
+                                                                                        up to six an end in a pass
 flat-01     placement    -49.1      -4,826                                              w10-03: tiles of tile-02, top-14
 flat-02     placement    -46.7      -6,496                                              w10-03: tiles of tile-03, top-15
 flat-03     placement    -23.0      -2,299                                              top-17: routed tile of tile-04, top-17
@@ -92,4 +96,8 @@ flat-10     routed       -44.1      -832.3       +3.2                           
 flat-11     routed       +8.4       0            +3.4                                   top-34: tile-07 and top-39, flat
 flat-12     routed       +6.2       0            -3.0                                   release-1.1: tile-12b and top-42, flat
 flat-13     routed       -9.4       -9.4         -2.8                                   release-1.1: tile-12b and top-43, flat
+flat-14     routed       +1.4       0            +4.6                                   top-45-input-hold: tile-12b and top-44,
+                                                                                        flat
+flat-15     routed       +18.8      0            +4.6                                   top-45-input-hold: tile-12b and top-45,
+                                                                                        flat
 ==========  ===========  =========  ===========  =====  ========  =====  =============  ========================================
