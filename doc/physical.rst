@@ -507,14 +507,29 @@ FF      shift  +4,508.9    0          0         +3.4       0
 FF      bist   +220.2      0          0         +3.4       0
 ======  =====  ==========  =========  ========  =========  ========
 
-Release 1.1 (run flat-12, tile-12b and top-42) meets setup at SS with +6.2 ps in func
-and bist, every net annotated, but misses hold at FF by 3.0 ps on five ends from ``hsel``
-and ``haddr[16]`` into the bus slave's read data register, in every mode. The tile's new
-tree moved the whole design's mean arrival, and the top's ECO, which reads these ends
-against the top's own mean, sees them above its 35 ps margin. A margin of 50 ps left them
-unchanged and cost ``hrdata[11]`` its setup (run flat-13 on top-43), because that
-register's data input also takes the returned read data. The item is open in
-``signoff/pending``.
+Release 1.1 (run flat-12, tile-12b and top-42) met setup at SS with +6.2 ps but missed
+hold at FF by 3.0 ps on five ends from ``hsel`` and ``haddr[16]`` into the bus slave's
+read data register, in every mode. In the top alone those ends had +18 ps, under the
+ECO's 35 ps margin, but the ECO buffered an end only at its own data input and only with
+75 ps of setup slack there, and these registers' data inputs also take the returned read
+data (41 ps). The ECO now puts the buffers on the input's branch ahead of the read data
+multiplexer, branch after branch (``runs/top-45-input-hold.rst``). Release 1.2 (run
+flat-16, tile-12b and top-45) meets flat timing in every mode:
+
+======  =====  ==========  =========  =========  ========
+Corner  Mode   Setup WNS   Setup TNS  Hold WNS   Hold TNS
+======  =====  ==========  =========  =========  ========
+SS      func   +18.8       0          +18.4      0
+SS      shift  +4,341.6    0          +18.4      0
+SS      bist   +18.8       0          +18.4      0
+FF      func   +203.7      0          +4.6       0
+FF      shift  +4,620.7    0          +4.6       0
+FF      bist   +203.7      0          +4.6       0
+======  =====  ==========  =========  =========  ========
+
+Its worst ends lie inside the tiles: for setup each tile's ``acc_valid[25]`` (+18.8 ps,
+where the tile's own sign-off run reads +35.6 ps on its worst path; the 18.8 ps path was
+also second in release 1.1), for hold scan inputs (+4.6 ps, the tile's own figure).
 
 Every net has its parasitics. Run flat-08, on the layouts before, missed by -41.4 ps at
 SS (the winner broadcast into tile 7) and -5.3 ps at FF (arrival inputs into their
@@ -600,9 +615,10 @@ and 1.6% at the top, at full load. The other two runs' IR drops are reported onl
 Results
 ~~~~~~~
 
-All figures come from the own checks of run release-1.1: the routed tile of run tile-12b
-in all eight places and the routed top of run top-42, with their extracted parasitics,
-in mW (run power-06 gave the same figures on the same layouts). Run power-03 gave the
+All figures come from the own checks of run release-1.2: the routed tile of run tile-12b
+in all eight places and the routed top of run top-45, with their extracted parasitics,
+in mW. Release 1.1 (top-42, the top before the ECO change of run top-45) and run power-06
+gave the same figures within 0.01 mW, and 51.97% at 30% load. Run power-03 gave the
 figures before clock gating (tile-05 and top-29), and power-04 those of release 1.0
 (tile-07 and top-39).
 
@@ -610,8 +626,8 @@ figures before clock gating (tile-05 and top-29), and power-04 those of release 
 Run        Eight tiles    Top's own    All cells   SRAMs (apart)    All cells,
                                                                     power-03
 =========  =============  ===========  ==========  ===============  ==============
-full       15.28          9.37         24.65       21.13            47.09
-load30     8.00           4.80         12.81       8.05             37.70
+full       15.28          9.36         24.64       21.13            47.09
+load30     8.00           4.81         12.81       8.05             37.70
 idle       0.72           2.03         2.75        2.06             7.12
 =========  =============  ===========  ==========  ===============  ==============
 
@@ -619,7 +635,7 @@ idle       0.72           2.03         2.75        2.06             7.12
 Ratio          Tiles     Whole design    power-03    Limit  Result
 =============  ========  ==============  ==========  =====  ======
 idle/full      4.78%     11.14%          15.13%      15%    pass
-load30/full    53.35%    51.97%          80.06%      45%    fail
+load30/full    53.35%    51.99%          80.06%      45%    fail
 =============  ========  ==============  ==========  =====  ======
 
 Against power-03 the gates took 48% off the full load and 66% off the 30% load. The 30%
@@ -652,7 +668,7 @@ bumps of run power-03 it rose from 0.912% to 0.967% at full load in release 1.0,
 to 0.777% with the lower power of release 1.1.
 The drop is the worse of the VDD drop and the VSS rise over every cell's supply pins, at
 0.7 V. The sign-off's own power and IR checks, which run the full-load workload, pass at
-both levels (``runs/release-1.1.rst``).
+both levels (``runs/release-1.2.rst``).
 
 ``make -f tools/power.mk ir-tile ir-top`` runs it all, about 45 minutes, most of it
 the simulator's build. ``make -f tools/power.mk power-check-bad`` must see the check

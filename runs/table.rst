@@ -88,6 +88,10 @@ top-44      ECO          +0.1       0            +18.0            0      709.8 x
                                                                                         the worst branch, one a pass
 top-45      ECO          +17.5      0            +18.0            0      709.8 x 153.4  top-45-input-hold: branch after branch,
                                                                                         up to six an end in a pass
+rel12-tile  routed       +2.6       0            +4.6             0      74.8 x 96.7    release-1.2: clean clone of b84f2c4, the
+                                                                                        DEF of tile-12b byte for byte
+rel12-top   ECO          +17.5      0            +18.0            0      709.8 x 153.4  release-1.2: the DEF of top-45 byte for
+                                                                                        byte; both levels SIGNOFF PASS
 flat-01     placement    -49.1      -4,826                                              w10-03: tiles of tile-02, top-14
 flat-02     placement    -46.7      -6,496                                              w10-03: tiles of tile-03, top-15
 flat-03     placement    -23.0      -2,299                                              top-17: routed tile of tile-04, top-17
@@ -100,4 +104,5 @@ flat-14     routed       +1.4       0            +4.6                           
                                                                                         flat
 flat-15     routed       +18.8      0            +4.6                                   top-45-input-hold: tile-12b and top-45,
                                                                                         flat
+flat-16     routed       +18.8      0            +4.6                                   release-1.2: tile-12b and top-45, flat
 ==========  ===========  =========  ===========  =====  ========  =====  =============  ========================================
