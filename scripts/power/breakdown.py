@@ -30,17 +30,77 @@ BUFFERS = (
     ("hold", "hold buffers"),
     ("port", "port buffers"),
 )
+# Clock-tree buffers by the gates above them; the top's free tree by segment
 TREE_PARTS = (
-    ("free", "ahead of every gate (free clock)"),
-    ("trunk", "behind a tile gate, ahead of group gates"),
-    ("gated", "behind a register-group or SRAM gate"),
+    ("free_root", "free clock: root, port to strip trunk"),
+    ("free_trunk", "free clock: strip trunk"),
+    ("free_tilegates", "free clock: branches to tile gates"),
+    ("free_own", "free clock: branches to top gates, flops"),
+    ("trunk_top", "tile trunk: in the top, to tile pin, SRAM gates"),
+    ("trunk_root", "tile trunk: root delay chain"),
+    ("trunk_tile", "tile trunk: rest, ahead of tile gates"),
+    ("gated1", "behind a tile gate and one more gate"),
+    ("gated2", "behind a tile gate and two more gates"),
+    ("topgated1", "behind a top gate on the free clock"),
 )
+FREE_PARTS = tuple(key for key, _ in TREE_PARTS if key.startswith("free_"))
+TRUNK_PARTS = ("trunk_top", "trunk_root", "trunk_tile")
 GATE_KINDS = (
     ("tile", "tile gates (top)"),
     ("row", "input-row gates"),
     ("lead", "lead gates"),
     ("state", "state gates"),
+    ("match", "match gates"),
+    ("req_valid", "request valid gates"),
+    ("req_key", "request key gates"),
+    ("acc_valid", "accept valid gates"),
+    ("acc_key", "accept key gates"),
+    ("pointer", "pointer gates"),
+    ("acc_result", "accept-result gates"),
+    ("config", "configuration gates"),
+    ("port", "SRAM port gates (tile)"),
+    ("sram", "SRAM clock gates (top)"),
+    ("top_match", "top's match gates"),
+    ("other", "other: arrival capture, result, BIST"),
 )
+# Leakage by cell kind, from the categories; and by threshold voltage
+LEAK_KINDS = (
+    ("flop", "flops"),
+    ("clock_gate", "clock gates"),
+    ("clock_tree", "clock-tree buffers"),
+    ("buffer", "other buffers"),
+    ("logic", "combinational"),
+    ("other", "other (tie cells)"),
+)
+VTS = (("L", "LVT"), ("R", "RVT"), ("SL", "SLVT"))
+SHORT = {
+    "flop_backlog": "backlog, pointers, fresh",
+    "flop_stages": "request, accept stages",
+    "flop_memory": "SRAM interface",
+    "flop_row": "row grants, pending",
+    "flop_match": "match (u_match)",
+    "flop_result": "results (u_result)",
+    "flop_control": "control",
+}
+# Share of full load that the load30 run carries, for the scaled-load column
+LOAD_SHARE = 0.30
+
+
+def leak_kind(key):
+    if key.startswith("flop_"):
+        return "flop"
+    if key in ("clock_gate", "clock_tree", "logic"):
+        return key
+    if key in ("repeater", "hold", "port", "scan_enable"):
+        return "buffer"
+    if key == "sram":
+        return "sram"
+    return "other"
+
+
+def dyn(values):
+    """Internal plus switching power of a power line."""
+    return values[0] + values[1]
 REQUIRED = {
     "top": {"clock_tree", "clock_gate", "logic", "repeater", "scan_enable", "hold", "port", "sram"}
     | {key for key, _ in TOP_GROUPS},
@@ -49,13 +109,30 @@ REQUIRED = {
 }
 
 
+NOTES = [
+    "The tag lead registers load at every slot's commit while any lead in their group is",
+    "above zero, so their clock runs in one cycle of each slot at load30 as at full load.",
+    "A flop's clock-pin power is the fall in its internal power when its clock pin alone",
+    "is set to no transitions. Buffers with the synthesis' own names count as combinational",
+    "logic. Dynamic rows hold internal and switching power; leakage is its own section.",
+    "The top's free tree is cut by what lies below each buffer: the root reaches every tile",
+    "gate and every top gate and flop on the free clock, the strip trunk below it reaches",
+    "tile gates and top cells both, a branch only one of the two. A tile's trunk is every",
+    "buffer behind its tile gate and ahead of its own gates: in the top between the gate and",
+    "the tile's clock pin, the root delay chain (clk_root_delay*), and the rest.",
+    "A gate's shut-cycle power is its internal power with enable and output held low (its",
+    "clock pin's energy in a closed cycle over every input clock cycle), times the share of",
+    "the input clock's cycles in which its output stays still.",
+]
+
+
 class Missing(Exception):
     pass
 
 
 def read_results(path):
     data = {"cells": {}, "design": {}, "clock": {}, "power": {}, "clockpin": {}, "sram": {},
-            "gate": {}, "running": {}, "annotation": {}, "treepart": {}}
+            "gate": {}, "running": {}, "annotation": {}, "treepart": {}, "leak": {}, "icg": {}}
     with open(path) as handle:
         for line in handle:
             words = line.split()
@@ -78,6 +155,11 @@ def read_results(path):
             elif kind == "treepart":
                 data["treepart"].setdefault(words[1], {})[(words[2], words[3])] = \
                     [float(value) for value in words[4:8]]
+            elif kind == "leak":
+                data["leak"].setdefault(words[1], {})[(words[2], words[3], words[4])] = float(words[5])
+            elif kind == "icg":
+                data["icg"].setdefault(words[1], []).append(
+                    (words[2], words[3], *[float(value) for value in words[4:11]]))
             elif kind == "clockpin":
                 data["clockpin"].setdefault(words[1], {})[(words[2], words[3])] = float(words[4])
             elif kind == "sram":
@@ -107,7 +189,7 @@ def read_power_run(path):
 def check(data, power_run):
     for workload in WORKLOADS:
         for part in ("design", "clock", "power", "clockpin", "sram", "gate", "running", "annotation",
-                     "treepart"):
+                     "treepart", "leak", "icg"):
             if workload not in data[part]:
                 raise Missing(f"no {part} lines for workload {workload}")
         power = data["power"][workload]
@@ -123,6 +205,36 @@ def check(data, power_run):
             if abs(summed - design) > 1e-4 * abs(design) + 1e-12:
                 raise Missing(f"{workload}: categories sum to {summed:.6e} W of {part}, "
                               f"the design has {design:.6e} W")
+        # Leakage by threshold voltage adds up to each category's leakage, and leakage and
+        # dynamic power together to the design's total.
+        leak = data["leak"][workload]
+        for (level, key), values in power.items():
+            summed = sum(value for (leak_level, leak_key, _), value in leak.items()
+                         if (leak_level, leak_key) == (level, key))
+            if abs(summed - values[2]) > 1e-4 * abs(values[2]) + 1e-12:
+                raise Missing(f"{workload}: leakage of {level} {key} by threshold voltage sums to "
+                              f"{summed:.6e} W, the category has {values[2]:.6e} W")
+        unknown = [entry for entry in leak if entry[2] not in {vt for vt, _ in VTS}
+                   and leak_kind(entry[1]) != "sram" and leak[entry] > 0]
+        if unknown:
+            raise Missing(f"{workload}: cells with no threshold voltage in their name: {unknown}")
+        summed = sum(leak.values()) + sum(dyn(values) for values in power.values())
+        design = data["design"][workload][3]
+        if abs(summed - design) > 1e-4 * abs(design) + 1e-12:
+            raise Missing(f"{workload}: leakage and dynamic power sum to {summed:.6e} W, "
+                          f"the design has {design:.6e} W")
+        kinds = {entry[0] for entry in data["icg"][workload]}
+        for kind, _ in GATE_KINDS:
+            if kind not in kinds:
+                raise Missing(f"{workload}: no clock gates of kind {kind}")
+        icg_sum = sum(entry[2] + entry[3] + entry[4] for entry in data["icg"][workload])
+        gates = power[("tiles", "clock_gate")][3] + power[("top", "clock_gate")][3]
+        if abs(icg_sum - gates) > 1e-4 * gates:
+            raise Missing(f"{workload}: the clock gates sum to {icg_sum:.6e} W, "
+                          f"the category has {gates:.6e} W")
+        for part in FREE_PARTS:
+            if ("top", part) not in data["treepart"][workload]:
+                raise Missing(f"{workload}: no buffers in the free tree's segment {part}")
         for level in ("tiles", "top"):
             parts = sum(values[3] for (part_level, _), values in data["treepart"][workload].items()
                         if part_level == level)
@@ -144,78 +256,200 @@ def check(data, power_run):
                           f"{power_run[workload] * 1e3:.3f} mW")
 
 
-def breakdown_table(data, workload):
+def parts_of(data, workload):
+    """Every row of the table: key, label, and power in mW of the tiles and of the top.
+    Dynamic rows hold internal and switching power, and leakage has rows of its own, so
+    that the rows add up to the standard cells."""
     power = data["power"][workload]
     clockpin = data["clockpin"][workload]
+    treepart = data["treepart"][workload]
+    leak = data["leak"][workload]
 
-    def total(level, key):
-        return power.get((level, key), [0.0] * 4)[3] * 1e3
+    def value(level, key):
+        return dyn(power.get((level, key), [0.0] * 4)) * 1e3
 
     def pin(level, key):
         return clockpin.get((level, key), 0.0) * 1e3
 
-    sram = total("top", "sram")
-    cells_all = data["design"][workload][3] * 1e3 - sram
-    tiles_all = sum(values[3] for (level, _), values in power.items() if level == "tiles") * 1e3
-    every = cells_all + sram
-
-    rows = []
-
-    def row(label, whole, tiles=None):
-        rows.append((label, whole, tiles))
-
-    def heading(label):
-        rows.append((label, None, None))
-
-    def both(key):
-        return total("top", key) + total("tiles", key), total("tiles", key)
-
-    heading("Clock network")
-    row("  clock-tree buffers and inverters", *both("clock_tree"))
-    parts = data["treepart"][workload]
-
     def part(level, key):
-        return parts.get((level, key), [0.0] * 4)[3] * 1e3
+        return dyn(treepart.get((level, key), [0.0] * 4)) * 1e3
 
+    rows = [("heading", "Dynamic power (internal and switching)", None, None),
+            ("heading", "  Clock network", None, None),
+            ("heading", "    clock-tree buffers and inverters", None, None)]
     for key, label in TREE_PARTS:
-        row("    " + label, part("top", key) + part("tiles", key), part("tiles", key))
-    row("  clock gates (ICG)", *both("clock_gate"))
-    tile_pins = sum(pin("tiles", key) for key, _ in TILE_GROUPS)
-    top_pins = sum(pin("top", key) for key, _ in TOP_GROUPS)
-    row("  flop clock pins", tile_pins + top_pins, tile_pins)
-    heading("Tile flops, apart from their clock pins")
+        rows.append((f"tree_{key}", "      " + label, part("tiles", key), part("top", key)))
+    rows.append(("clock_gate", "    clock gates (ICG)", value("tiles", "clock_gate"),
+                 value("top", "clock_gate")))
+    rows.append(("heading", "    flop clock pins", None, None))
     for key, label in TILE_GROUPS:
-        value = total("tiles", key) - pin("tiles", key)
-        row("  " + label, value, value)
-    heading("Top flops, apart from their clock pins")
+        rows.append((f"pin_tiles_{key}", "      tile: " + label, pin("tiles", key), 0.0))
     for key, label in TOP_GROUPS:
-        row("  " + label, total("top", key) - pin("top", key))
-    heading("Combinational logic")
-    row("  in the tiles", total("tiles", "logic"), total("tiles", "logic"))
-    row("  in the top", total("top", "logic"))
-    heading("Buffers off the clock")
+        rows.append((f"pin_top_{key}", "      top: " + label, 0.0, pin("top", key)))
+    rows.append(("heading", "  Tile flops, apart from their clock pins", None, None))
+    for key, label in TILE_GROUPS:
+        rows.append((f"data_tiles_{key}", "    " + label, value("tiles", key) - pin("tiles", key), 0.0))
+    rows.append(("heading", "  Top flops, apart from their clock pins", None, None))
+    for key, label in TOP_GROUPS:
+        rows.append((f"data_top_{key}", "    " + label, 0.0, value("top", key) - pin("top", key)))
+    rows.append(("heading", "  Combinational logic", None, None))
+    rows.append(("logic_tiles", "    in the tiles", value("tiles", "logic"), 0.0))
+    rows.append(("logic_top", "    in the top", 0.0, value("top", "logic")))
+    rows.append(("heading", "  Buffers off the clock", None, None))
     for key, label in BUFFERS:
         if key != "scan_enable":
-            row(f"  {label}, tiles", total("tiles", key), total("tiles", key))
-        row(f"  {label}, top", total("top", key))
-    row("Tie cells", *both("tie"))
-    row("Standard cells", cells_all, tiles_all)
-    row("SRAMs (16)", sram)
-    row("All", every)
+            rows.append((f"{key}_tiles", f"    {label}, tiles", value("tiles", key), 0.0))
+        rows.append((f"{key}_top", f"    {label}, top", 0.0, value("top", key)))
+    rows.append(("tie", "  Tie cells", value("tiles", "tie"), value("top", "tie")))
+    rows.append(("heading", "Leakage, by cell kind", None, None))
 
-    lines = [f"Workload {workload}: standard cells {cells_all:.2f} mW, tiles {tiles_all:.2f} mW, "
-             f"SRAMs {sram:.2f} mW",
-             f"  {'category':46s} {'mW':>8s} {'% cells':>8s} {'% all':>7s} "
-             f"{'tiles mW':>9s} {'% tiles':>8s}"]
-    for label, whole, tiles in rows:
-        if whole is None:
+    def leaked(level, kind):
+        return sum(v for (lv, key, _), v in leak.items() if lv == level and leak_kind(key) == kind) * 1e3
+
+    for kind, label in LEAK_KINDS:
+        rows.append((f"leak_{kind}", "  " + label, leaked("tiles", kind), leaked("top", kind)))
+    return rows
+
+
+def breakdown_table(data, workload):
+    power = data["power"][workload]
+    sram_values = power[("top", "sram")]
+    sram = sram_values[3] * 1e3
+    cells_all = data["design"][workload][3] * 1e3 - sram
+    tiles_all = sum(values[3] for (level, _), values in power.items() if level == "tiles") * 1e3
+    top_all = cells_all - tiles_all
+    every = cells_all + sram
+    rows = parts_of(data, workload)
+
+    # The rows must add up to the standard cells, at each level.
+    for index, level_total, level in ((2, tiles_all, "tiles"), (3, top_all, "top")):
+        summed = sum(row[index] for row in rows if row[0] != "heading")
+        if abs(summed - level_total) > 1e-4 * abs(level_total) + 1e-9:
+            raise Missing(f"{workload}: the table's rows of the {level} sum to {summed:.6f} mW, "
+                          f"the level has {level_total:.6f} mW")
+    leak_tiles = sum(row[2] for row in rows if row[0].startswith("leak_"))
+    leak_top = sum(row[3] for row in rows if row[0].startswith("leak_"))
+    rows.append(("total", "Standard cells", tiles_all, top_all))
+    rows.append(("total", "  of which dynamic", tiles_all - leak_tiles, top_all - leak_top))
+    rows.append(("total", "  of which leakage", leak_tiles, leak_top))
+    leak_cells = leak_tiles + leak_top
+    lines = [f"Workload {workload}: standard cells {cells_all:.2f} mW (dynamic {cells_all - leak_cells:.2f}, "
+             f"leakage {leak_cells:.3f}), tiles {tiles_all:.2f} mW, top {top_all:.2f} mW, "
+             f"SRAMs {sram:.2f} mW (leakage {sram_values[2] * 1e3:.3f})",
+             f"  {'category':54s} {'mW':>8s} {'% cells':>8s} {'% all':>7s} "
+             f"{'tiles mW':>9s} {'% tiles':>8s} {'top mW':>8s} {'% top':>7s}"]
+    for key, label, tiles, top in rows:
+        if key == "heading":
             lines.append("  " + label)
             continue
-        share_cells = "" if label.startswith(("SRAM", "All")) else f"{whole / cells_all * 100:8.2f}"
-        text = f"  {label:46s} {whole:8.3f} {share_cells:>8s} {whole / every * 100:7.2f}"
-        if tiles is not None:
-            text += f" {tiles:9.3f} {tiles / tiles_all * 100:8.2f}"
-        lines.append(text)
+        whole = tiles + top
+        lines.append(f"  {label:54s} {whole:8.3f} {whole / cells_all * 100:8.2f} {whole / every * 100:7.2f}"
+                     f" {tiles:9.3f} {tiles / tiles_all * 100:8.2f} {top:8.3f} {top / top_all * 100:7.2f}")
+    lines.append(f"  {'SRAMs (16)':54s} {sram:8.3f} {'':8s} {sram / every * 100:7.2f}")
+    lines.append(f"  {'All':54s} {every:8.3f} {'':8s} {100.0:7.2f}")
+    return lines
+
+
+def leakage_table(data):
+    lines = ["Leakage at TT by threshold voltage (uW), from the cell name's suffix _L, _R, _SL;",
+             "SRAMs apart",
+             f"  {'workload':9s}{'level':8s}" + "".join(f" {label:>9s}" for _, label in VTS)
+             + f" {'cells':>9s} {'SRAMs':>9s}"]
+    for workload in WORKLOADS:
+        leak = data["leak"][workload]
+        for level in ("whole", "tiles", "top"):
+            values = [sum(v for (lv, _, cell_vt), v in leak.items()
+                          if cell_vt == vt and level in ("whole", lv)) * 1e6 for vt, _ in VTS]
+            sram = sum(v for (lv, key, _), v in leak.items() if key == "sram" and level in ("whole", lv)) * 1e6
+            lines.append(f"  {workload:9s}{level:8s}" + "".join(f" {v:9.1f}" for v in values)
+                         + f" {sum(values):9.1f} {sram:9.1f}")
+    return lines
+
+
+def icg_table(data):
+    lines = ["Clock gates' own internal power by kind (uW), and the part of it in cycles when the",
+             "gate stays shut (its internal power with enable and output held low, times the share",
+             "of its input clock's cycles with no output edge)",
+             f"  {'gates':38s} {'count':>5s}" + "".join(
+                 f" {w + ' int':>11s} {'shut':>7s}" for w in WORKLOADS)]
+    totals = {workload: [0.0, 0.0] for workload in WORKLOADS}
+    for kind, label in GATE_KINDS:
+        text = ""
+        count = 0
+        for workload in WORKLOADS:
+            entries = [entry for entry in data["icg"][workload] if entry[0] == kind]
+            count = len(entries)
+            internal = sum(entry[2] for entry in entries) * 1e6
+            shut = sum(entry[8] for entry in entries) * 1e6
+            totals[workload][0] += internal
+            totals[workload][1] += shut
+            text += f" {internal:11.2f} {shut:7.2f}"
+        lines.append(f"    {label:36s} {count:5d}{text}")
+    lines.append(f"    {'all':36s} {len(data['icg']['full']):5d}" + "".join(
+        f" {totals[w][0]:11.2f} {totals[w][1]:7.2f}" for w in WORKLOADS))
+    return lines
+
+
+def load_table(data):
+    """Each part at load30 and at full load, the share of it that stays at 30% load, and the
+    design's load30/full if that part alone fell with the load."""
+    tables = {w: {row[0]: row[2] + row[3] for row in parts_of(data, w) if row[0] != "heading"}
+              for w in WORKLOADS}
+    keys = list(tables["full"])
+    cells = {w: (data["design"][w][3] - data["power"][w][("top", "sram")][3]) * 1e3 for w in WORKLOADS}
+    groups = [
+        ("top's free clock tree, all segments", [f"tree_{k}" for k in FREE_PARTS]),
+        ("tile trunks, incl. root chain and top part", [f"tree_{k}" for k in TRUNK_PARTS]),
+        ("clock tree behind a tile gate and one gate", ["tree_gated1"]),
+        ("clock tree behind a tile gate and two gates", ["tree_gated2"]),
+        ("clock tree behind a top gate on the free clock", ["tree_topgated1"]),
+        ("clock gates (ICG), all", ["clock_gate"]),
+    ]
+    groups += [(f"clock pins, tile {SHORT.get(key, label)}", [f"pin_tiles_{key}"])
+               for key, label in TILE_GROUPS if key != "flop_config"]
+    groups += [(f"clock pins, top {SHORT.get(key, label)}", [f"pin_top_{key}"]) for key, label in TOP_GROUPS]
+    groups += [
+        ("flop data, tile tag leads", ["data_tiles_flop_leads"]),
+        ("flop data, top slot control", ["data_top_flop_slot"]),
+        ("flop data, all other flops", [k for k in keys if k.startswith("data_")
+                                        and k not in ("data_tiles_flop_leads", "data_top_flop_slot")]),
+        ("combinational, tiles", ["logic_tiles"]),
+        ("combinational, top", ["logic_top"]),
+        ("repeaters, hold, port and scan buffers", [k for k in keys if k.split("_")[0] in
+                                                    ("repeater", "hold", "port", "scan")]),
+        ("leakage", [k for k in keys if k.startswith("leak_")]),
+    ]
+    shut = {w: sum(entry[8] for entry in data["icg"][w]) * 1e3 for w in WORKLOADS}
+    marked = {"every": [0.0, 0.0, 0.0], "awake": [0.0, 0.0, 0.0]}
+    lines = ["Power that does not fall with load (mW, standard cells): each part at load30 and",
+             "full, its load30/full and idle/full, and the design's load30/full if that part alone",
+             f"fell to {LOAD_SHARE:.0%} of its full-load power at load30 (measured: "
+             f"{cells['load30'] / cells['full'] * 100:.2f}%). 'every' marks parts that run in",
+             "every cycle at every load (idle at least 80% of full), 'awake' parts that do not",
+             "fall from full to load30 (at least 95%) but stop when idle.",
+             f"  {'part':46s} {'load30':>7s} {'full':>7s} {'l30/full':>8s} {'idle/full':>9s} {'design':>7s}"]
+
+    def line(label, l30, full, idle):
+        scaled = (cells["load30"] - l30 + LOAD_SHARE * full) / cells["full"] * 100
+        ratio = l30 / full * 100 if full else 0.0
+        idle_ratio = idle / full * 100 if full else 0.0
+        mark = " every" if full and idle_ratio >= 80 else " awake" if full and ratio >= 95 else ""
+        if mark.strip() and not label.startswith(" "):
+            marked[mark.strip()] = [a + b for a, b in zip(marked[mark.strip()], (l30, full, idle))]
+        lines.append(f"  {label:46s} {l30:7.3f} {full:7.3f} {ratio:7.1f}% {idle_ratio:8.1f}% "
+                     f"{scaled:6.2f}%{mark}")
+
+    for label, group in groups:
+        line(label, *[sum(tables[w].get(k, 0.0) for k in group) for w in ("load30", "full", "idle")])
+        if label.startswith("top's free clock"):
+            for key in FREE_PARTS:
+                text = dict(TREE_PARTS)[key].replace("free clock: ", "  ")
+                line(text, *[tables[w][f"tree_{key}"] for w in ("load30", "full", "idle")])
+        if label.startswith("clock gates"):
+            line("  of which internal in shut cycles", shut["load30"], shut["full"], shut["idle"])
+    line("parts marked 'every', together", *marked["every"])
+    line("parts marked 'awake', together", *marked["awake"])
+    line("Standard cells", cells["load30"], cells["full"], cells["idle"])
     return lines
 
 
@@ -291,7 +525,7 @@ def main():
     try:
         data = read_results(args.results)
         check(data, read_power_run(args.power))
-        lines = ["Desna-SCH power by category, whole design and tiles alone", *args.source,
+        lines = ["Desna-SCH power by category, whole design, tiles and top, dynamic and leakage apart", *args.source,
                  f"clock {data.get('network', 'not traced')}", ""]
         for workload in WORKLOADS:
             lines.append(f"activity {workload}: {data['annotation'][workload]}")
@@ -299,14 +533,19 @@ def main():
         for workload in WORKLOADS:
             lines += breakdown_table(data, workload)
             lines.append("")
+        lines += leakage_table(data)
+        lines.append("")
+        lines += icg_table(data)
+        lines.append("")
         lines += register_table(data)
         lines.append("")
         lines += sram_table(data)
         lines.append("")
-        lines.append("A flop's clock-pin power is the fall in its internal power when its clock pin")
-        lines.append("alone is set to no transitions. Buffers with the synthesis' own names count as")
-        lines.append("combinational logic.")
-        lines.append("result PASS: every workload and category present, categories sum to the total")
+        lines += load_table(data)
+        lines.append("")
+        lines += NOTES
+        lines.append("result PASS: every workload and category present, categories sum to the total,"
+                     " leakage and dynamic power sum to the total")
     except (Missing, OSError, ValueError, IndexError) as error:
         with open(args.out, "w") as handle:
             handle.write(f"result FAIL: {error}\n")

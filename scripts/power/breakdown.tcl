@@ -23,16 +23,21 @@ set corner [sta::cmd_corner]
 set out [open $::env(RESULTS) w]
 
 # Clock network, traced from the clock port through buffers, inverters and clock gates
-# into the tiles. Every sink on it keeps the nearest gate above it.
+# into the tiles. Every sink on it keeps the nearest gate above it, every buffer and gate
+# the chain of gates above it (outermost first), and every cell on the free clock the
+# buffer that drives it, so that the top's free tree can be cut into segments.
 set clock_cells [dict create]
-set tree_gate [dict create]
+set tree_chain [dict create]
+set gate_chain [dict create]
 set sink_gate [dict create]
 set gate_outputs [dict create]
-set queue [list [list [get_nets clk] free]]
+set free_parent [dict create]
+set free_order [list]
+set queue [list [list [get_nets clk] free {} port]]
 set seen [dict create]
 while {[llength $queue] > 0} {
   set queue [lassign $queue item]
-  lassign $item net gate
+  lassign $item net gate chain driver
   set net_name [get_full_name $net]
   if {[dict exists $seen $net_name]} continue
   dict set seen $net_name 1
@@ -41,26 +46,83 @@ while {[llength $queue] > 0} {
     set cell [get_cells -of_objects $pin]
     set cell_name [get_full_name $cell]
     if {[get_property $cell is_hierarchical]} {
-      lappend queue [list [get_nets [get_full_name $pin]] $gate]
+      lappend queue [list [get_nets [get_full_name $pin]] $gate $chain $driver]
     } elseif {[get_property $cell is_clock_gate]} {
       if {![get_property $pin is_clock]} continue
       dict set clock_cells $cell_name gate
+      dict set gate_chain $cell_name $chain
+      if {$gate eq "free"} {
+        dict set free_parent $cell_name [list $driver gate]
+      }
       set gclk [get_pins -of_objects $cell -filter "direction == output"]
       dict set gate_outputs $cell_name $gclk
-      lappend queue [list [get_nets -of_objects $gclk] $cell_name]
+      lappend queue [list [get_nets -of_objects $gclk] $cell_name [concat $chain [list $cell_name]] {}]
     } elseif {[get_property $cell is_buffer] || [get_property $cell is_inverter]} {
       dict set clock_cells $cell_name tree
-      dict set tree_gate $cell_name $gate
+      dict set tree_chain $cell_name $chain
+      if {$gate eq "free"} {
+        dict set free_parent $cell_name [list $driver buffer]
+        lappend free_order $cell_name
+      }
       foreach output [get_pins -of_objects $cell -filter "direction == output"] {
-        lappend queue [list [get_nets -of_objects $output] $gate]
+        lappend queue [list [get_nets -of_objects $output] $gate $chain $cell_name]
       }
     } else {
       dict set sink_gate $cell_name $gate
+      if {$gate eq "free"} {
+        dict set free_parent $cell_name [list $driver sink]
+      }
     }
   }
 }
 puts "clock network: [dict size $seen] nets, [dict size $clock_cells] buffers and gates,\
   [dict size $sink_gate] sinks"
+
+# Segments of the top's free tree, by what lies below each buffer: the root reaches
+# every tile gate and every one of the top's own gates and flops, the strip trunk below
+# it reaches tile gates and top cells both, and the branches reach only tile gates or
+# only the top's own gates and flops.
+set below [dict create]
+foreach cell_name [dict keys $free_parent] {
+  dict set below $cell_name {}
+}
+dict for {cell_name entry} $free_parent {
+  lassign $entry driver type
+  if {$type eq "buffer"} continue
+  set mark [expr { [regexp {^u_tile_gate_\d+\.} $cell_name] ? "tile" : "own" }]
+  while {$driver ne "port"} {
+    dict set below $driver [lsort -unique [concat [dict get $below $driver] $mark]]
+    set driver [lindex [dict get $free_parent $driver] 0]
+  }
+}
+set tile_gate_count [llength [lsearch -all -regexp [dict keys $free_parent] {^u_tile_gate_\d+\.}]]
+set own_count [expr { [dict size $free_parent] - [llength $free_order] - $tile_gate_count }]
+# number of free-clock leaves below each buffer, to find the root
+set leaves [dict create]
+dict for {cell_name entry} $free_parent {
+  lassign $entry driver type
+  if {$type eq "buffer"} continue
+  while {$driver ne "port"} {
+    dict incr leaves $driver
+    set driver [lindex [dict get $free_parent $driver] 0]
+  }
+}
+set free_segment [dict create]
+foreach cell_name $free_order {
+  set count [expr { [dict exists $leaves $cell_name] ? [dict get $leaves $cell_name] : 0 }]
+  set marks [dict get $below $cell_name]
+  if {$count == $tile_gate_count + $own_count} {
+    set segment root
+  } elseif {[llength $marks] == 2} {
+    set segment trunk
+  } elseif {$marks eq "tile"} {
+    set segment tilegates
+  } else {
+    set segment own
+  }
+  dict set free_segment $cell_name $segment
+}
+puts "free tree: [llength $free_order] buffers, $tile_gate_count tile gates, $own_count own gates and flops"
 
 # Register groups of the tile and of the top, by instance name
 set tile_groups {
@@ -134,7 +196,11 @@ foreach cell $cells {
   } else {
     set kind logic
   }
-  lappend members [list $cell [list $level $kind]]
+  # threshold voltage from the cell name's suffix
+  if {![regexp {_(SL|L|R)$} [get_property $cell ref_name] -> vt]} {
+    set vt none
+  }
+  lappend members [list $cell [list $level $kind] $vt]
 }
 
 set counts [dict create]
@@ -162,10 +228,21 @@ proc pin_activity { pin } {
 # Gate kinds, from the clock-gate wrappers' names
 proc gate_kind { name } {
   foreach {kind pattern} {
-    tile  {^u_tile_gate_\d+\.}
-    row   {\.u_row_gate\.}
-    lead  {\.u_lead_gate\.}
-    state {\.u_state_gate\.}
+    tile       {^u_tile_gate_\d+\.}
+    row        {\.u_row_gate\.}
+    lead       {\.u_lead_gate\.}
+    state      {\.u_state_gate\.}
+    match      {^u_tile_\d+/.*\.u_row\.u_match_gate\.}
+    req_valid  {^u_tile_\d+/u_request\.u_valid_gate\.}
+    req_key    {^u_tile_\d+/u_request\.g_output\[\d+\]\.u_key_gate\.}
+    acc_valid  {^u_tile_\d+/.*\.u_accept\.u_valid_gate\.}
+    acc_key    {^u_tile_\d+/.*\.u_accept\.g_group\[\d+\]\.u_key_gate\.}
+    pointer    {^u_tile_\d+/u_pointer_gate\.}
+    acc_result {^u_tile_\d+/u_acc_gate\.}
+    config     {^u_tile_\d+/u_config\.u_config_gate\.}
+    port       {^u_tile_\d+/g_port\[\d+\]\.u_port\.u_port_gate\.}
+    sram       {^u_sram_\d+_\d+\.u_ram_gate\.}
+    top_match  {^u_match\.}
   } {
     if {[regexp $pattern $name]} {
       return $kind
@@ -188,9 +265,12 @@ foreach {workload saif} $::env(ACTIVITY) {
   puts $out "clock $workload [format %.6e $full_rate]"
 
   set sums [dict create]
+  set leaks [dict create]
   foreach member $members {
-    lassign $member cell entry
+    lassign $member cell entry vt
     set values [sta::instance_power $cell $corner]
+    dict set leaks [concat $entry $vt] [expr { [lindex $values 2] + \
+      ([dict exists $leaks [concat $entry $vt]] ? [dict get $leaks [concat $entry $vt]] : 0.0) }]
     if {[dict exists $sums $entry]} {
       set values [lmap sum [dict get $sums $entry] value $values { expr { $sum + $value } }]
     }
@@ -199,19 +279,34 @@ foreach {workload saif} $::env(ACTIVITY) {
   dict for {entry values} $sums {
     write_values $out "power $workload [join $entry { }]" $values
   }
+  dict for {entry value} $leaks {
+    write_values $out "leak $workload [join $entry { }]" [list $value]
+  }
 
-  # Clock-tree buffers by the nearest gate above them: none (the free clock), a tile gate
-  # at the top (the part of a tile's tree that runs in every cycle of an awake tile), or a
-  # register-group gate.
+  # Clock-tree buffers by the gates above them: none (the free clock, cut into segments
+  # below), a tile gate alone (the tile's trunk: in the top from the gate to the tile's
+  # clock pin, in the tile its root delay chain and the rest up to the tile's own gates),
+  # and one or two gates below a tile gate or a top gate.
   set parts [dict create]
-  dict for {cell_name gate} $tree_gate {
-    set level [expr { [regexp {^u_tile_\d+/} $cell_name] ? "tiles" : "top" }]
-    if {$gate eq "free"} {
-      set part free
-    } elseif {[gate_kind $gate] eq "tile"} {
-      set part trunk
+  dict for {cell_name chain} $tree_chain {
+    set level [expr { [regexp {^u_tile_\d+/(.*)$} $cell_name -> local] ? "tiles" : "top" }]
+    set depth [llength $chain]
+    if {$depth == 0} {
+      set part free_[dict get $free_segment $cell_name]
+    } elseif {[gate_kind [lindex $chain 0]] eq "tile"} {
+      if {$depth == 1} {
+        if {$level eq "top"} {
+          set part trunk_top
+        } elseif {[regexp {^clk_root_delay\d+$} $local]} {
+          set part trunk_root
+        } else {
+          set part trunk_tile
+        }
+      } else {
+        set part gated[expr { $depth - 1 }]
+      }
     } else {
-      set part gated
+      set part topgated$depth
     }
     set values [sta::instance_power [get_cells $cell_name] $corner]
     set key [list $level $part]
@@ -281,6 +376,39 @@ foreach {workload saif} $::env(ACTIVITY) {
   }
   dict for {entry drop} $clock_power {
     puts $out [format "clockpin %s %s %.6e" $workload [join $entry { }] $drop]
+  }
+
+  # Clock gates' own power, and the part of it spent in cycles when the gate stays shut:
+  # with its enable and its output held low the gate's internal power is that of its
+  # clock pin in a closed cycle, over every cycle in which its input clock runs. Times the
+  # share of those cycles in which the output stays still, it is the closed-cycle power.
+  set gate_values [dict create]
+  dict for {gate gclk} $gate_outputs {
+    set cell [get_cells $gate]
+    set clock_pin [get_pins -of_objects $cell -filter "is_clock == 1"]
+    if {[llength $clock_pin] != 1} {
+      error "$gate: [llength $clock_pin] clock pins"
+    }
+    set rate_in [expr { [lindex [pin_activity $clock_pin] 0] / $full_rate }]
+    set rate_out [expr { [lindex [pin_activity $gclk] 0] / $full_rate }]
+    dict set gate_values $gate [list [sta::instance_power $cell $corner] $rate_in $rate_out]
+  }
+  set held [list]
+  dict for {gate gclk} $gate_outputs {
+    lappend held $gclk
+    foreach pin [get_pins -of_objects [get_cells $gate] -filter "direction == input"] {
+      if {![get_property $pin is_clock]} {
+        lappend held $pin
+      }
+    }
+  }
+  set_power_activity -pins $held -activity 0 -duty 0
+  dict for {gate entry} $gate_values {
+    lassign $entry values rate_in rate_out
+    set shut [lindex [sta::instance_power [get_cells $gate] $corner] 0]
+    set closed [expr { $rate_in > 0 ? $shut * max(0.0, 1.0 - $rate_out / $rate_in) : 0.0 }]
+    puts $out [format "icg %s %s %s %.6e %.6e %.6e %.6f %.6f %.6e %.6e" $workload \
+      [gate_kind $gate] $gate {*}[lrange $values 0 2] $rate_in $rate_out $shut $closed]
   }
 }
 close $out
