@@ -2,6 +2,7 @@
 #
 #   make -f tools/power.mk power-tile ir-tile power-top ir-top
 #   make -f tools/power.mk power-check-bad
+#   make -f tools/power.mk breakdown breakdown-check-bad
 #
 # Activity comes from gate-level simulation in Verilator of the testbench's runs on the
 # tile's routed netlist and the top's netlist (routed once build/desna_sch/final.v
@@ -278,6 +279,25 @@ breakdown: $(BREAKDOWN_DIR)/breakdown.txt $(TOP_OUT)/power.txt
 	python3 $(SCRIPTS)/breakdown.py --results $< --power $(TOP_OUT)/power.txt \
 	  $(call source_lines,$(TOP_IN)/desna_sch.v,$(TOP_IN)/desna_sch.spef) \
 	  --out $(BREAKDOWN_DIR)/summary.txt
+
+# The breakdown must fail on a result without the idle run and on one that lost a single
+# leakage line (the leakage no longer adds up), each for its own reason.
+.PHONY: breakdown-check-bad
+
+breakdown-check-bad: $(BREAKDOWN_DIR)/breakdown.txt $(TOP_OUT)/power.txt
+	mkdir -p $(BAD_DIR)
+	grep -v '^[a-z]* idle ' $< > $(BAD_DIR)/breakdown_no_idle.txt
+	if python3 $(SCRIPTS)/breakdown.py --results $(BAD_DIR)/breakdown_no_idle.txt \
+	    --power $(TOP_OUT)/power.txt --out $(BAD_DIR)/breakdown_no_idle_summary.txt > /dev/null 2>&1; then \
+	  echo "breakdown-check-bad: the check passed a result without the idle run"; exit 1; fi
+	grep '^result FAIL: no .* lines for workload idle' $(BAD_DIR)/breakdown_no_idle_summary.txt
+	awk '/^leak full top logic L / && !done { done = 1; next } { print }' $< > $(BAD_DIR)/breakdown_one_leak.txt
+	test $$(( $$(wc -l < $<) - $$(wc -l < $(BAD_DIR)/breakdown_one_leak.txt) )) -eq 1
+	if python3 $(SCRIPTS)/breakdown.py --results $(BAD_DIR)/breakdown_one_leak.txt \
+	    --power $(TOP_OUT)/power.txt --out $(BAD_DIR)/breakdown_one_leak_summary.txt > /dev/null 2>&1; then \
+	  echo "breakdown-check-bad: the check passed a result with a leakage line removed"; exit 1; fi
+	grep '^result FAIL: full: leakage of top logic by threshold voltage' $(BAD_DIR)/breakdown_one_leak_summary.txt
+	echo "breakdown-check-bad: the check failed on both bad inputs, as it must"
 
 # ---------------------------------------------------------------------------------
 # Clock-gate duty on the RTL bench, in the power runs' windows (a measurement, no limit):
