@@ -100,6 +100,6 @@ own-flat:
 own-levels:
 	$(MAKE) --no-print-directory level-report level-report-bad
 own-power:
-	$(MAKE) --no-print-directory -f tools/power.mk ir-tile ir-top power-check-bad breakdown
+	$(MAKE) --no-print-directory -f tools/power.mk ir-tile ir-top power-check-bad breakdown breakdown-check-bad
 own-pins:
 	$(MAKE) --no-print-directory pin-order-check pin-order-check-bad

@@ -51,6 +51,9 @@ GATE_KINDS = (
     ("lead", "lead gates"),
     ("state", "state gates"),
     ("match", "match gates"),
+    ("stage", "request and accept stage gates"),
+    ("front", "front gates of the tile's own gates"),
+    ("status", "status gates"),
     ("req_valid", "request valid gates"),
     ("req_key", "request key gates"),
     ("acc_valid", "accept valid gates"),
@@ -61,6 +64,7 @@ GATE_KINDS = (
     ("port", "SRAM port gates (tile)"),
     ("sram", "SRAM clock gates (top)"),
     ("top_match", "top's match gates"),
+    ("bus", "bus slave gates"),
     ("other", "other: arrival capture, result, BIST"),
 )
 # Leakage by cell kind, from the categories; and by threshold voltage
@@ -232,9 +236,10 @@ def check(data, power_run):
         if abs(icg_sum - gates) > 1e-4 * gates:
             raise Missing(f"{workload}: the clock gates sum to {icg_sum:.6e} W, "
                           f"the category has {gates:.6e} W")
-        for part in FREE_PARTS:
-            if ("top", part) not in data["treepart"][workload]:
-                raise Missing(f"{workload}: no buffers in the free tree's segment {part}")
+        # A segment can be empty (a tree whose root buffer reaches every gate has no
+        # trunk), but the root is always there.
+        if ("top", "free_root") not in data["treepart"][workload]:
+            raise Missing(f"{workload}: no root buffer in the free tree")
         for level in ("tiles", "top"):
             parts = sum(values[3] for (part_level, _), values in data["treepart"][workload].items()
                         if part_level == level)

@@ -233,6 +233,9 @@ proc gate_kind { name } {
     lead       {\.u_lead_gate\.}
     state      {\.u_state_gate\.}
     match      {^u_tile_\d+/.*\.u_row\.u_match_gate\.}
+    stage      {^u_tile_\d+/.*u_(request|accept)\.u_stage_gate\.}
+    front      {^u_tile_\d+/.*u_\w+_front_gate\.}
+    status     {^u_tile_\d+/u_status_gate\.}
     req_valid  {^u_tile_\d+/u_request\.u_valid_gate\.}
     req_key    {^u_tile_\d+/u_request\.g_output\[\d+\]\.u_key_gate\.}
     acc_valid  {^u_tile_\d+/.*\.u_accept\.u_valid_gate\.}
@@ -243,6 +246,7 @@ proc gate_kind { name } {
     port       {^u_tile_\d+/g_port\[\d+\]\.u_port\.u_port_gate\.}
     sram       {^u_sram_\d+_\d+\.u_ram_gate\.}
     top_match  {^u_match\.}
+    bus        {^u_bus_slave\.}
   } {
     if {[regexp $pattern $name]} {
       return $kind
