@@ -4,7 +4,11 @@ Design review
 The plan was reviewed before any design work by readers who had only the
 requirements and the plan, again once the tag arithmetic, the resets and the
 tile clock gate had changed, once more when clock gating moved to register groups, and
-once more when the tile's key gates were to move behind a second gate. Each row is a fault that a worked case showed, with the
+once more when the tile's key gates were to move behind a second gate, and three times
+when every register of the tile was to sit two gates deep: first with the bus slave's
+gates, then with finer lead gates and node gates per output, then with reduction stages
+that load once a window. Each row is a fault that a
+worked case showed, with the
 fix that the specification now carries and the run that covers it. Runs named
 ``test=...`` are runs of the top-level testbench (*Verification plan*).
 
@@ -293,3 +297,138 @@ RTL before layout. The layouts then showed finding 40, and the change was withdr
      - minor
      - With the change withdrawn only the count is corrected
      - none (document)
+
+Review of the two-level tile gating and the gated bus slave
+-----------------------------------------------------------
+
+The plan put every register of the tile exactly two gates below the tile's clock pin
+(row, stage and front gates on the tile's clock, the existing gates behind them), and
+gave the bus slave's register groups gates of their own, to take the power that runs in
+every cycle at every load off the 30% load. It was reviewed against the requirements,
+the specification and the RTL before the RTL changed.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 30 8 34 24
+
+   * - #
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - 43
+     - The planned control gate in front of the pointer, accept-result and status gates had the OR of their enables, which is ``tile_busy || !tile_busy``, so it could never close and only added a gate
+     - moderate
+     - No common gate. The pointer, accept-result and status gates each have a front gate with their own enable, like the SRAM port and configuration gates
+     - ``status_gate_holds`` and ``status_gate_closed``, every bench run
+   * - 44
+     - The plan's estimate of the saving (about 3.1 mW) gives 45.08% at best, and counted by gate pins the tile saves about 1.6 mW of its 2.66 mW trunk, so the limit could still be missed
+     - serious
+     - Lay the tile and the top out and measure the breakdown before the release. The figures are in the run record of power-08
+     - run power-08
+   * - 45
+     - The root delay chain can only add delay, so a deeper tree that comes out later than 311 ps leaves the top's tree, balanced against 311 ps, clocking the tiles late
+     - serious
+     - The tile flow now stops when the mean arrival after the chain is more than 10 ps past the target. The new tree came out at 266 ps and the chain took it to 304 ps (run tile-19)
+     - every tile layout (``root_delay``), flat timing
+   * - 46
+     - Equal depth does not give equal branch delay: the stage gates drive 9 to 33 gates, and the tree builder pads the other branches within its 30 ps skew bound
+     - moderate
+     - Seen at once: 755 tree buffers in the first layout (run tile-13). The builder held back 50 ps of its bound for routing, more than the bound, and padded every leaf. With a bound of 60 ps it built 277 buffers with a skew of 29.7 ps, and the registers of the request and accept outputs are asked 20 ps early instead of 15 (run tile-19)
+     - runs tile-13 to tile-19
+   * - 47
+     - Two bus slave gates took their enables from AHB pins (request address, read data), against the specification's rule that only ``arr_valid`` comes from pins, on paths that already missed setup as data (runs top-36, top-37), for about 0.05 mW
+     - moderate
+     - The request fields and ``hrdata`` stay on the free clock
+     - the specification's gating rules, the top's sign-off timing
+   * - 48
+     - The plan took ``test_mode`` as high in BIST, where the mode table holds it low
+     - minor
+     - None needed: BIST holds the tiles in reset, which opens every tile gate, and the bus slave's gates that a BIST run needs open on their own events. The specification now says so
+     - ``test=bist``, the sign-off's BIST run on the final netlist
+   * - 49
+     - With a bus reset of one or two cycles, the stages' valid bits came out of reset unknown in four-state simulation, since their gates took the same bits as enables
+     - minor
+     - The valid bits stay on the free clock, and only the fields of the stages are gated
+     - the four-state reset check, ``test=bus_reset``
+
+Review of the finer lead gates and the node gates per output
+------------------------------------------------------------
+
+The first layout of the two-level gating drew 47.60% at 30% load (run power-08). The
+addendum gave each VOQ's lead a gate of its own, since at 30% load only 29.3% of the
+VOQs have a non-zero lead or a pending update at a commit while 94.6% of the group lead
+gates opened, and gave each output's two quad nodes a gate of their own, since only 7.5%
+of the node cycles at 30% load had a valid leaf or a valid node. It was reviewed against
+the requirements and the RTL before the RTL was committed, and then laid out. Neither
+change is in the design: the findings below and the runs of ``runs/power-09.rst``
+withdrew both.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 30 8 34 24
+
+   * - #
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - 50
+     - The planned hold check of a VOQ's lead compared the next value with the lead in every cycle with the gate shut, but outside the commit the next value is the lead less the step, so the check fired in nearly every cycle
+     - moderate
+     - The check held only at a commit with the gate shut (seen failing on a mutant without the pending term)
+     - withdrawn with the change
+   * - 51
+     - A closure check of a quad gate armed only by ``checks_armed`` fires at a scheduler reset in mid-traffic, where the reset window opens every gate
+     - moderate
+     - The check was disabled while the reset window is open
+     - withdrawn with the change
+   * - 52
+     - With 64 quad gates beside the quad registers in place of the one node gate, the tree in front of them runs in every cycle, about 0.7 mW at every load
+     - moderate
+     - The node gate stayed, and the quad gates hung behind it
+     - withdrawn with the change
+   * - 53
+     - A quad gate's enable takes ``req_valid`` from the far tiles, the reduction's critical inputs, and a gate's enable setup is longer and its clock earlier than a register's
+     - moderate
+     - Not reached: the tops with quad gates did not route (finding 58)
+     - runs top-48 to top-50
+   * - 54
+     - The lead gates behind the row gate take a clock edge in every accept, result and grant cycle of the row, where they can never open
+     - minor
+     - A commit gate per row as their parent
+     - withdrawn with the change
+   * - 55
+     - Closure checks that restate their own gate's enable cannot fail on a gate that is shut when it must open
+     - minor
+     - None beyond the hold checks and the bench's comparison with the model; the closure checks answer mutants that open a gate too often
+     - mutants
+   * - 56
+     - 112 more gates a tile grew its synthesized cells from 3,684 to 3,735 um2, and at the specification's 58% starting utilization the die from 7,234 to 7,363 um2, past its 7,300 um2 limit (run tile-21)
+     - serious
+     - A lead gate for each half group of four VOQs (32 a tile) kept the die at 7,280 um2 (run tile-22), but the tile's tree grew from 277 to 436 buffers, and at 30% load the tiles drew 0.94 mW more than in run power-08 for 0.13 mW less in their lead registers' clock pins (run power-09). Withdrawn
+     - runs tile-22, power-09
+   * - 57
+     - One more site of tile width (74.898 against 74.844 um) moved the top's SRAM columns against the M4 tracks, and the router left 154 end-of-line markers at two tiles' SRAM pins (run top-51), as a taller tile had at runs top-48 to top-50
+     - serious
+     - The tile keeps the outline of run tile-19. Removing gates did not bring it back: synthesis of a tile with five front gates fewer came out 4 um2 larger (run tile-24)
+     - the top's route check, sign-off DRC
+   * - 58
+     - The 64 quad gates and their trees in the reduction strips overflowed global routing on 2,877 gcell edges (649 short of tracks) against 341 (6) without them, and detailed routing ended with shorts (run top-50)
+     - serious
+     - Withdrawn
+     - run top-50
+
+Review of reduction stages that load once a window
+--------------------------------------------------
+
+With the quad gates withdrawn, the plan dropped the clearing loads of the top's
+reduction stages (nodes in phases 3, 8 and 13 only, winners in 4, 9 and 14, and the
+root keys, group keys and step each in its own phase), since every reader of a stage is
+qualified by the phase after its load. It was reviewed against the RTL before it was
+committed and found sound but for two minor points (comments that still described the
+clears, and an idle cost of about 0.50 mW against the 0.45 mW planned). Laid out, it
+took 0.71 mW off the top at 30% load but 2.13 mW at full load, because the clears were
+also the reduction's data toggles at full load. With the tiles of run power-08, the sum
+of the two runs' parts gives about 49% against 47.60% (runs top-51 and power-09, an
+estimate, not a run). It was withdrawn.

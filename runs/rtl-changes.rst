@@ -57,7 +57,24 @@ and accept key register (``key_loads``,    enable comparisons missed a gate in  
 assertions only)                           front without its reset term           the valid
                                                                                   gate fails
                                                                                   it)
+every tile register two gates below the    pending row ``power_load30_ratio``     tile-19,
+tile's clock pin: row gate in front of     (51.99% at 30% load, release-1.2):     power-08,
+the match and group gates, stage gates     the tile trunks to 82 gates ran in     tile-25
+in front of the request and accept         every cycle of an awake tile (2.66 mW
+gates, a front gate with the same enable   at 30% load, breakdown of
+for every other gate, the sweep counter    release-1.2); review findings 43 to
+and status bits behind a status gate       46
+bus slave: write data, held request        same pending row: the slave's 536      top-47,
+fields, stage fields and returned read     flops ran in every cycle (0.59 mW of   power-08,
+data behind gates of their own; valid      clock pins, no data power, breakdown   top-52
+bits, address fields and ``hrdata`` stay   of release-1.2); review findings 47
+on the free clock                          and 49
 =========================================  =====================================  ==========
+
+Lead gates per VOQ or per half group, node gates per output and quad, and reduction
+stages that load once a window were reviewed and laid out (runs tile-20 to tile-24,
+top-48 to top-51, power-09) and withdrawn (*Design review*, findings 50 to 58 and the
+last review), so they are not in the RTL.
 
 Synthesis of both levels from the RTL with the closure assertions in their final form
 (commit caa190a) gave netlists byte-identical to those of runs tile-07 and top-39
