@@ -67,6 +67,8 @@ GATE_KINDS = (
     ("bus", "bus slave gates"),
     ("other", "other: arrival capture, result, BIST"),
 )
+# Kinds that only a design with two gate levels in the tile and a gated bus slave has
+OPTIONAL_GATE_KINDS = ("stage", "front", "status", "bus")
 # Leakage by cell kind, from the categories; and by threshold voltage
 LEAK_KINDS = (
     ("flop", "flops"),
@@ -229,7 +231,7 @@ def check(data, power_run):
                           f"the design has {design:.6e} W")
         kinds = {entry[0] for entry in data["icg"][workload]}
         for kind, _ in GATE_KINDS:
-            if kind not in kinds:
+            if kind not in kinds and kind not in OPTIONAL_GATE_KINDS:
                 raise Missing(f"{workload}: no clock gates of kind {kind}")
         icg_sum = sum(entry[2] + entry[3] + entry[4] for entry in data["icg"][workload])
         gates = power[("tiles", "clock_gate")][3] + power[("top", "clock_gate")][3]
@@ -485,6 +487,9 @@ def register_table(data):
     lines.append("Clock gate outputs, share of cycles in which the gated clock runs")
     lines.append(f"  {'gates':46s} {'count':>6s}" + "".join(f" {w:>21s}" for w in WORKLOADS))
     for kind, label in GATE_KINDS:
+        if kind in OPTIONAL_GATE_KINDS and not any(
+                gate_kind == kind for gate_kind, _, _ in data["gate"]["full"]):
+            continue
         text = ""
         count = 0
         for workload in WORKLOADS:
