@@ -74,7 +74,12 @@ on the free clock                          and 49
 Lead gates per VOQ or per half group, node gates per output and quad, and reduction
 stages that load once a window were reviewed and laid out (runs tile-20 to tile-24,
 top-48 to top-51, power-09) and withdrawn (*Design review*, findings 50 to 58 and the
-last review), so they are not in the RTL.
+last review), so they never entered the RTL.
+
+The two rows above were withdrawn as well, because no top on them closed setup (runs
+top-47, top-52 and top-53, ``runs/power-08.rst``). They stand in the history at commits
+7628fa7 and 2043a48, and the RTL is again that of release 1.2: synthesis of it must give
+the release's netlists, which the next layout run checks.
 
 Synthesis of both levels from the RTL with the closure assertions in their final form
 (commit caa190a) gave netlists byte-identical to those of runs tile-07 and top-39
