@@ -78,8 +78,8 @@ last review), so they never entered the RTL.
 
 The two rows above were withdrawn as well, because no top on them closed setup (runs
 top-47, top-52 and top-53, ``runs/power-08.rst``). They stand in the history at commits
-7628fa7 and 2043a48, and the RTL is again that of release 1.2: synthesis of it must give
-the release's netlists, which the next layout run checks.
+7628fa7 and 2043a48, and the RTL files are again those of release 1.2 byte for byte
+(``git diff 1898083 -- rtl`` is empty).
 
 Synthesis of both levels from the RTL with the closure assertions in their final form
 (commit caa190a) gave netlists byte-identical to those of runs tile-07 and top-39
