@@ -92,6 +92,33 @@ rel12-tile  routed       +2.6       0            +4.6             0      74.8 x 
                                                                                         DEF of tile-12b byte for byte
 rel12-top   ECO          +17.5      0            +18.0            0      709.8 x 153.4  release-1.2: the DEF of top-45 byte for
                                                                                         byte; both levels SIGNOFF PASS
+tile-13     tree         -9.4                                                           power-08: two gates deep, skew bound 30,
+                                                                                        755 tree buffers; stopped in routing
+tile-14     tree         -16.0                                                          power-08: no early outputs, 451 buffers
+tile-15     tree         -7.8       -930.6       +1.4                                   power-08: bound 60, outputs 15 ps early,
+                                                                                        282 buffers
+tile-16     tree         +1.7       0            -0.0                                   power-08: outputs 25 ps early
+tile-17     tree         -4.1       -296.7       +2.2                                   power-08: eight buffer sizes
+tile-18     routed       +2.4       0            -0.8             0      74.8 x 96.7    power-08: 25 ps early, hold on req_valid
+tile-19     routed       +1.6       0            +2.6             0      74.8 x 96.7    power-08: 20 ps early, 277 tree buffers
+top-47      ECO          -12.5      -35.0        +18.2  341       0      712.8 x 153.4  power-08: top on tile-19, gated bus
+                                                                                        slave; power-08 47.60%
+tile-20     routed       -0.2       -0.2         +0.8             0      75.4 x 97.7    power-09: a lead gate per VOQ, die past
+                                                                                        7,300 um2
+tile-21     routed       -8.6       -152.3       +2.8             0      75.3 x 97.7    power-09: behind a commit gate
+top-48      ECO          stop                                            715.8 x 155.5  power-09: quad gates on the free clock,
+                                                                                        -207.9 before the ECO
+tile-22     routed       -4.5       -220.9       +3.2             0      74.9 x 97.2    power-09: a lead gate per half group
+top-49      route        stop                           2,636            712.8 x 153.4  power-09: quad gates behind the node
+top-50      route        stop                           2,877     152    712.8 x 153.4  power-09: quad enables kept in the strip
+top-51      ECO          -12.1      -12.1        +16.3  193       154    712.8 x 153.4  power-09: once-a-window stages; power-09
+                                                                                        50.17%
+tile-24     synthesis    stop                                            74.9 x 97.2    power-09: five front gates fewer
+tile-25     routed       +1.6       0            +2.6             0      74.8 x 96.7    power-08: tile-19 again, same DEF
+top-52      ECO          -81.7      -208.9       +16.9  341       0      712.8 x 153.4  power-08: ECO aiming for 40 ps
+tile-26     routed       -0.0       0            +3.4             0      74.8 x 96.7    power-08: winners repaired at 490 ps
+top-53      ECO          -17.8      -2,287.4     +11.7  300       0      712.8 x 153.4  power-08: top on tile-26; power-10
+                                                                                        47.53%
 flat-01     placement    -49.1      -4,826                                              w10-03: tiles of tile-02, top-14
 flat-02     placement    -46.7      -6,496                                              w10-03: tiles of tile-03, top-15
 flat-03     placement    -23.0      -2,299                                              top-17: routed tile of tile-04, top-17
