@@ -6,11 +6,12 @@ set_wire_rc -clock -layer M5
 
 # Useful skew for the request and accept outputs. Their budget counts from the mean
 # register arrival, and the derates and skew of the tree cost those paths about 25 ps, so
-# the registers that launch them are clocked 15 ps ahead of the rest. Their own inputs had
-# 26 ps of setup slack to give. The tree builds the latency as skew (-latency_as_skew).
+# the registers that launch them are clocked 20 ps ahead of the rest. With every register
+# two gates deep, 15 ps left the outputs 7.8 ps short at the tree stage (run tile-15). The
+# tree builds the latency as skew (-latency_as_skew).
 set launch [get_fanin -to [get_ports {req_* acc_*}] -startpoints_only]
-set_clock_latency -15 $launch
-utl::info FLW 9130 "cts: [llength $launch] registers of the request and accept outputs clocked 15 ps early"
+set_clock_latency -20 $launch
+utl::info FLW 9130 "cts: [llength $launch] registers of the request and accept outputs clocked 20 ps early"
 
 # Clock gates gathered at the core's centre (flow/sch_tile/gate_cluster.tcl), so that the
 # tree that runs in every cycle of an awake tile is short. TILE_GATE_CLUSTER=1 comes from
