@@ -301,10 +301,6 @@ RTL before layout. The layouts then showed finding 40, and the change was withdr
 Review of the two-level tile gating and the gated bus slave
 -----------------------------------------------------------
 
-The change was laid out and measured (47.60% at 30% load, run power-08) and then
-withdrawn, because no top on it closed setup (``runs/power-08.rst``). The fixes in the
-table went with it.
-
 The plan put every register of the tile exactly two gates below the tile's clock pin
 (row, stage and front gates on the tile's clock, the existing gates behind them), and
 gave the bus slave's register groups gates of their own, to take the power that runs in

@@ -305,14 +305,18 @@ Clock gating
 ------------
 
 A register is clocked only in the cycles in which it can change. Clock gating has
-three levels, the tile, the input row and the register group, and every gate is an ICG
-cell behind the ``sch_clock_gate`` wrapper. Three rules hold for every gate:
+three levels, the tile, the input row or stage, and the register group, and every gate
+is an ICG cell behind the ``sch_clock_gate`` wrapper. Inside a tile every register sits
+exactly two gates below the tile's clock pin, so that the clock tree reaches every
+register through the same number of gates and needs no padding on the shallower
+branches. Three rules hold for every gate:
 
 * The reset of the gate's domain opens it, so that synchronous resets act. The
   scheduler's gates take the synchronized ``rst_n``, the bus slave's and the BIST
   engine's the synchronized ``hresetn``.
 * ``test_mode`` is its test enable, so every flip-flop is clocked in scan shift and
-  capture.
+  capture. ``test_mode`` is low in BIST, where the tiles are held in reset and every
+  gate is open through its reset term.
 * Its enable is formed from registers and from the slot phase, never from a value that
   its own registers hold only after the edge that it gates, and it reaches the ICG
   without a register in between. One enable also takes input pins, the arrival
@@ -354,23 +358,33 @@ virtual time of an idle input keeps advancing.
 Input rows and VOQ groups
 ~~~~~~~~~~~~~~~~~~~~~~~~~
 
-Each input row has its own gate for its match, grant, service and pending-update
-registers. It opens in a cycle with an accept for the row, at the tag commit (phase 1)
+Each input row has a row gate on the tile's clock, and nine gates behind it. The row
+gate opens at the tag commit (phase 1), in a cycle with an accept or a service result
+for the row, and in the cycle after a grant, which covers every cycle in which a gate
+behind it opens.
+
+The match gate, behind the row gate, clocks the row's match, grant, service and
+pending-update registers. It opens in a cycle with an accept for the row, at the commit
 while the row is matched, holds a pending update or has an arrival, in a cycle with
 a service result for the row, and in the cycle after a grant, which clears it. A row
 without an arrival, a match, a service or an update is therefore not clocked.
 
-The row's 32 VOQs sit in four groups of eight. Each group keeps two gates: one for its
-leads, opened at the commit when the group has a non-zero lead or a pending update,
-and one for its backlog states, class pointers and fresh bits, opened by an arrival,
-a service or a service result that reaches one of the group's VOQs. The row gate in
-front of the groups opens when either gate of any group opens.
+The row's 32 VOQs sit in four groups of eight. Each group keeps two gates behind the
+row gate: one for its leads, opened at the commit when the group has a non-zero lead
+or a pending update, and one for its backlog states, class pointers and fresh bits,
+opened by an arrival, a service or a service result that reaches one of the group's
+VOQs.
 
 Stage registers
 ~~~~~~~~~~~~~~~
 
 The registers of the request, accept and memory stages load only in their phases, and
-hold their value in every other cycle, so the trees behind them see constant data:
+hold their value in every other cycle, so the trees behind them see constant data.
+The request stage and each input's accept stage have a stage gate on the tile's clock,
+open in the stage's valid-bit phases, with the valid gate and the key gates behind it.
+Every other gate in the table, and the status gate of the sweep counter,
+``tile_ready``, ``tile_busy`` and ``tile_overflow``, has a front gate on the tile's
+clock with the same enable, which keeps its registers two gates deep:
 
 =========================  ==============  ===============================================
 Register group             Gate            Open in
@@ -392,20 +406,30 @@ SRAM port registers        one a port      a cycle in which the chip enable is h
                                            cycle after the sweep's last write
 configuration registers    one a tile      while ``cfg_valid`` is high, a request is
                                            held, or ``cfg_done`` is high
+sweep counter,             one a tile      while the tile is not ready, while
+``tile_ready``,                            ``tile_busy`` is high, and in a cycle that
+``tile_busy``,                             sets it
+``tile_overflow``
 =========================  ==============  ===============================================
 
 Key and rank of an output without a request keep their old value. The top reads them
-only with the valid bit, as before. The sweep counter, ``tile_ready``, ``tile_busy``
-and ``tile_overflow`` stay on the tile's clock.
+only with the valid bit, as before. ``tile_overflow`` needs no term of its own in the
+status gate, because an overflow comes from a port with an arrival pending, which
+keeps ``busy_next`` high.
 
 Top
 ~~~
 
 The top's registers on the free clock are the slot counter with ``slot_sync`` and the
 tiles' copies of phase, pointer and step, both reset synchronizers, the per-tile reset
-registers, the bus slave with ``STATUS``, ``xbar_load`` and the two flops that sample
-``bist_start``. The bus slave's stages span the strip, and no enable gathered from them
-reaches a gate near the root of the tree in time. All other top registers sit
+registers, the bus slave's state, address-phase fields, read data, valid bits,
+returned status bits and ``STATUS``, ``xbar_load`` and the two flops that sample
+``bist_start``. The bus slave's other registers have gates of their own beside them,
+with enables from the slave's registers only (no AHB pin): the write data (open in the
+data phase), the fields held for the tiles (open at an issue), the centre stage's and
+each tile stage's fields (open with a request for them), and the returned read data
+(open in ``RESPONSE``). Each also opens during the bus reset, so the stages load in
+every reset cycle as before. All other top registers sit
 behind gates that open only in their load phases. The gates of the reduction, winner,
 mask, root-key and result groups also close altogether while no tile was busy in the
 cycle before (the OR of the tiles' busy bits is registered at the top), and open

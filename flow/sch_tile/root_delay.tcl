@@ -85,5 +85,12 @@ if { $mean < $root_target - $step / 2.0 } {
   error [format "root_delay: mean clock arrival %.1f after %d buffers, target %.1f" \
     $mean $added $root_target]
 }
+
+# The chain can only add delay. A tree that comes out later than the target leaves the
+# top's tree, which is balanced against the target, clocking the tiles late.
+if { $mean > $root_target + 10.0 } {
+  error [format "root_delay: mean clock arrival %.1f is more than 10 ps past the target %.1f" \
+    $mean $root_target]
+}
 utl::info FLW 9170 [format "root_delay: %d buffers at the clock pin, mean arrival %.1f -> %.1f, target %.1f" \
   $added $before $mean $root_target]

@@ -59,6 +59,7 @@ module sch_accept
   logic                                level5_valid;
   logic [TAG_WIDTH-1:0]                level5_key;
   logic [4:0]                          level5_index;
+  logic                                stage_clk;
   logic                                valid_clk;
   logic                                valid_enable;
   logic [GROUPS-1:0]                   key_clk;
@@ -111,8 +112,17 @@ module sch_accept
     valid_enable = !rst_n || grant_phase;
   end
 
-  sch_clock_gate u_valid_gate (
+  // Stage gate in front of the valid and key gates, with the valid gate's enable, so that
+  // the valid bits sit two gates deep like every other register of the tile.
+  sch_clock_gate u_stage_gate (
     .clk         (clk),
+    .enable      (valid_enable),
+    .test_enable (test_mode),
+    .gated_clk   (stage_clk)
+  );
+
+  sch_clock_gate u_valid_gate (
+    .clk         (stage_clk),
     .enable      (valid_enable),
     .test_enable (test_mode),
     .gated_clk   (valid_clk)
@@ -141,7 +151,7 @@ module sch_accept
     logic [1:0]           index;
 
     sch_clock_gate u_key_gate (
-      .clk         (clk),
+      .clk         (stage_clk),
       .enable      (key_enable[n]),
       .test_enable (test_mode),
       .gated_clk   (key_clk[n])
@@ -151,6 +161,9 @@ module sch_accept
       key <= level2_key[n];
       index <= level2_index[n];
     end
+
+    key_gate_covered : assert property (@(posedge clk) disable iff (checks_armed !== 1'b1)
+      key_enable[n] === 1'b1 |-> valid_enable === 1'b1);
 
     // loads whenever its own enable asks, reset included
     key_loads : assert property (@(posedge clk) disable iff (checks_armed !== 1'b1)

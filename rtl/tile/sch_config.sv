@@ -41,6 +41,7 @@ module sch_config
   logic [1:0]                          class_step;
   logic                                issued;
   logic                                finish;
+  logic                                config_front_clk;
   logic                                config_clk;
   logic                                config_enable;
   logic                                write_next;
@@ -74,8 +75,17 @@ module sch_config
     config_enable = !rst_n || cfg_valid || cfg_busy || cfg_done;
   end
 
-  sch_clock_gate u_config_gate (
+  // A front gate with the same enable keeps the engine registers two gates deep, as every
+  // register of the tile is, so that the tree needs no padding.
+  sch_clock_gate u_config_front_gate (
     .clk         (clk),
+    .enable      (config_enable),
+    .test_enable (test_mode),
+    .gated_clk   (config_front_clk)
+  );
+
+  sch_clock_gate u_config_gate (
+    .clk         (config_front_clk),
     .enable      (config_enable),
     .test_enable (test_mode),
     .gated_clk   (config_clk)

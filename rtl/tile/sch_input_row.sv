@@ -66,6 +66,7 @@ module sch_input_row
   logic [GROUPS-1:0]                   group_write;
   logic                                match_clk;
   logic                                match_enable;
+  logic                                row_enable;
   logic                                matched_next;
   logic [4:0]                          output_next;
   logic [TAG_WIDTH-1:0]                key_next;
@@ -91,13 +92,27 @@ module sch_input_row
   end
 
   // row gate
+  // It opens for every event that can open a gate behind it, the match gate and the eight
+  // group gates, so that every register of the row sits two gates deep.
+  always_comb begin
+    row_enable = !rst_n || commit || accept_valid || result_valid || gnt_valid;
+  end
+
+  sch_clock_gate u_row_gate (
+    .clk         (clk),
+    .enable      (row_enable),
+    .test_enable (test_mode),
+    .gated_clk   (row_clk)
+  );
+
+  // match gate
   // The commit opens it for an arrival too, although no register below takes one.
   always_comb begin
     match_enable = !rst_n || accept_valid || commit && (matched || pending_valid || arrival_valid) || result_valid || gnt_valid;
   end
 
   sch_clock_gate u_match_gate (
-    .clk         (clk),
+    .clk         (row_clk),
     .enable      (match_enable),
     .test_enable (test_mode),
     .gated_clk   (match_clk)
@@ -107,9 +122,15 @@ module sch_input_row
     !match_enable |-> {matched_next, output_next, key_next, grant_next, class_next, service_next, fresh_next, lead_next, pending_next, pending_output_next, pending_value_next}
                       === {matched, gnt_output, accepted_key, gnt_valid, gnt_class, service_valid, service_fresh, served_lead, pending_valid, pending_output, pending_value});
 
-  // Closure check. The row gate stays shut in a cycle with no accept for the row, no
-  // commit, no service result and no grant out at the top.
+  row_gate_covered : assert property (@(posedge clk) disable iff (checks_armed !== 1'b1)
+    (match_enable === 1'b1 || (|group_write) === 1'b1) |-> row_enable === 1'b1);
+
   row_gate_closed : assert property (@(posedge clk) disable iff (rst_n !== 1'b1 || checks_armed !== 1'b1)
+    (rst_n === 1'b1 && checks_armed === 1'b1 && (!commit && !accept_valid && !result_valid && !gnt_valid)) === 1'b1 |-> row_enable !== 1'b1);
+
+  // Closure check. The match gate stays shut in a cycle with no accept for the row, no
+  // commit, no service result and no grant out at the top.
+  match_gate_closed : assert property (@(posedge clk) disable iff (rst_n !== 1'b1 || checks_armed !== 1'b1)
     (rst_n === 1'b1 && checks_armed === 1'b1 && (!accept_valid && !commit && !result_valid && !gnt_valid)) === 1'b1 |-> match_enable !== 1'b1);
 
   // accept of the current slot
@@ -248,13 +269,6 @@ module sch_input_row
   end
 
   // VOQ groups
-  sch_clock_gate u_row_gate (
-    .clk         (clk),
-    .enable      (!rst_n || |group_write),
-    .test_enable (test_mode),
-    .gated_clk   (row_clk)
-  );
-
   for (genvar m = 0; m < GROUPS; m++) begin : g_group
     sch_voq_group u_group (
       .clk            (row_clk),

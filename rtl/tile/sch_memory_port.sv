@@ -89,6 +89,7 @@ module sch_memory_port
   logic                                next_we;
   logic [7:0]                          next_addr;
   logic [31:0]                         next_wdata;
+  logic                                port_front_clk;
   logic                                port_clk;
   logic                                port_enable;
   logic [1:0]                          pending_next;
@@ -117,8 +118,17 @@ module sch_memory_port
     port_enable = !rst_n || mem_ce || next_ce || read_pending || phase[1] && |arrival_valid;
   end
 
-  sch_clock_gate u_port_gate (
+  // A front gate with the same enable keeps the port registers two gates deep, as every
+  // register of the tile is, so that the tree needs no padding.
+  sch_clock_gate u_port_front_gate (
     .clk         (clk),
+    .enable      (port_enable),
+    .test_enable (test_mode),
+    .gated_clk   (port_front_clk)
+  );
+
+  sch_clock_gate u_port_gate (
+    .clk         (port_front_clk),
     .enable      (port_enable),
     .test_enable (test_mode),
     .gated_clk   (port_clk)

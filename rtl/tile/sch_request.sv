@@ -43,6 +43,7 @@ module sch_request
   logic [PORTS-1:0]                                    best_valid;
   logic [PORTS-1:0][TAG_WIDTH-1:0]                     best_key;
   logic [PORTS-1:0][1:0]                               best_index;
+  logic                                                stage_clk;
   logic                                                valid_clk;
   logic                                                valid_enable;
   logic [PORTS-1:0]                                    valid_next;
@@ -98,8 +99,18 @@ module sch_request
     valid_enable = !rst_n || request_phase || clear_phase;
   end
 
-  sch_clock_gate u_valid_gate (
+  // Stage gate in front of the valid and key gates. Its enable equals the valid gate's,
+  // so the valid gate only keeps the valid bits two gates deep, as every register of the
+  // tile is, and the tree needs no padding.
+  sch_clock_gate u_stage_gate (
     .clk         (clk),
+    .enable      (valid_enable),
+    .test_enable (test_mode),
+    .gated_clk   (stage_clk)
+  );
+
+  sch_clock_gate u_valid_gate (
+    .clk         (stage_clk),
     .enable      (valid_enable),
     .test_enable (test_mode),
     .gated_clk   (valid_clk)
@@ -142,7 +153,7 @@ module sch_request
     logic [RANK_WIDTH-1:0] rank;
 
     sch_clock_gate u_key_gate (
-      .clk         (clk),
+      .clk         (stage_clk),
       .enable      (key_enable[j]),
       .test_enable (test_mode),
       .gated_clk   (key_clk[j])
@@ -152,6 +163,9 @@ module sch_request
       key <= best_key[j];
       rank <= rank_next[j];
     end
+
+    key_gate_covered : assert property (@(posedge clk) disable iff (checks_armed !== 1'b1)
+      key_enable[j] === 1'b1 |-> valid_enable === 1'b1);
 
     // loads whenever its own enable asks, reset included
     key_loads : assert property (@(posedge clk) disable iff (checks_armed !== 1'b1)

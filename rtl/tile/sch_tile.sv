@@ -115,6 +115,11 @@ module sch_tile
   logic [1:0][31:0]                                    memory_wdata;
   logic [1:0][31:0]                                    memory_rdata;
   logic                                                busy_next;
+  logic                                                pointer_front_clk;
+  logic                                                acc_front_clk;
+  logic                                                status_front_clk;
+  logic                                                status_clk;
+  logic                                                status_enable;
 
   // The checks start once the reset has been held for four cycles in a row: the state is
   // arbitrary until a reset has acted, and a register that drives the reset
@@ -152,8 +157,17 @@ module sch_tile
     end
   end
 
-  sch_clock_gate u_pointer_gate (
+  // Each gate of the tile's own registers has a front gate with the same enable, so
+  // that these registers sit two gates deep like the rest and the tree needs no padding.
+  sch_clock_gate u_pointer_front_gate (
     .clk         (clk),
+    .enable      (pointer_enable),
+    .test_enable (test_mode),
+    .gated_clk   (pointer_front_clk)
+  );
+
+  sch_clock_gate u_pointer_gate (
+    .clk         (pointer_front_clk),
     .enable      (pointer_enable),
     .test_enable (test_mode),
     .gated_clk   (pointer_clk)
@@ -174,7 +188,7 @@ module sch_tile
     sweep_valid = !tile_ready && !sweep_address[8];
   end
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge status_clk) begin
     if (!rst_n) begin
       tile_ready <= 1'b0;
       sweep_address <= '0;
@@ -265,8 +279,15 @@ module sch_tile
     acc_enable = !rst_n || accept_phase || accept_clear;
   end
 
-  sch_clock_gate u_acc_gate (
+  sch_clock_gate u_acc_front_gate (
     .clk         (clk),
+    .enable      (acc_enable),
+    .test_enable (test_mode),
+    .gated_clk   (acc_front_clk)
+  );
+
+  sch_clock_gate u_acc_gate (
+    .clk         (acc_front_clk),
     .enable      (acc_enable),
     .test_enable (test_mode),
     .gated_clk   (acc_clk)
@@ -369,7 +390,37 @@ module sch_tile
              || |req_valid || |acc_valid || tile_overflow || commit && |arr_valid;
   end
 
-  always_ff @(posedge clk) begin
+  // status gate
+  // The sweep runs while tile_ready is low, and tile_busy can change only while it or
+  // busy_next is high. An overflow comes from a busy port, and tile_overflow is itself a
+  // term of busy_next, so the gate also covers tile_overflow.
+  always_comb begin
+    status_enable = !rst_n || !tile_ready || tile_busy || busy_next;
+  end
+
+  sch_clock_gate u_status_front_gate (
+    .clk         (clk),
+    .enable      (status_enable),
+    .test_enable (test_mode),
+    .gated_clk   (status_front_clk)
+  );
+
+  sch_clock_gate u_status_gate (
+    .clk         (status_front_clk),
+    .enable      (status_enable),
+    .test_enable (test_mode),
+    .gated_clk   (status_clk)
+  );
+
+  status_gate_holds : assert property (@(posedge clk) disable iff (!rst_n || !checks_armed)
+    !status_enable |-> {busy_next, |overflow, tile_ready} === {tile_busy, tile_overflow, tile_ready});
+
+  // Closure check. The status gate stays shut while the tile is ready and neither busy
+  // nor about to be.
+  status_gate_closed : assert property (@(posedge clk) disable iff (rst_n !== 1'b1 || checks_armed !== 1'b1)
+    (rst_n === 1'b1 && checks_armed === 1'b1 && tile_ready && !tile_busy && !busy_next) === 1'b1 |-> status_enable !== 1'b1);
+
+  always_ff @(posedge status_clk) begin
     if (!rst_n) begin
       tile_busy <= 1'b1;
       tile_overflow <= 1'b0;

@@ -244,6 +244,7 @@ module desna_sch
   sch_bus_slave u_bus_slave (
     .clk            (clk),
     .reset_n        (bus_reset_n),
+    .test_mode      (test_mode),
     .hsel           (hsel),
     .haddr          (haddr),
     .htrans         (htrans),

@@ -10,14 +10,16 @@
 // The bus reaches each tile through a register of its own near the tile, and tiles 4 to 7
 // through a shared stage at the centre of the strip before that. The answers come back
 // through one register per tile. No stage has a reset, so a request that has left the
-// slave always reaches its tile. The slave runs on the free clock: its stages span the
-// strip, and a gate's enable gathered from all of them reached the gate, near the root of
-// the tree, 78 ps too late at SS (run top-35).
+// slave always reaches its tile. The state machine and the returned status bits run on
+// the free clock. Each register group that only loads on an event has a gate of its own
+// beside it, since one gate for the whole slave, near the root of the tree, missed its
+// enable's setup (runs top-34 and top-35).
 module sch_bus_slave
   import sch_pkg::*;
 (
   input  logic                                clk,
   input  logic                                reset_n,
+  input  logic                                test_mode,
 
   // AHB-Lite
   input  logic                                hsel,
@@ -101,14 +103,22 @@ module sch_bus_slave
   logic [TILES-1:0]          overflow_next;
   logic [31:0]               status_word;
 
-  // next values behind the gate
+  // gates
+  logic                                 data_clk;
+  logic                                 data_enable;
+  logic                                 held_clk;
+  logic                                 held_enable;
+  logic                                 east_clk;
+  logic                                 east_enable;
+  logic [TILES-1:0]                     stage_clk;
+  logic [TILES-1:0]                     stage_enable;
+  logic                                 return_clk;
+  logic                                 return_enable;
+
+  // next values
   logic [1:0]                           drain_next;
   logic                                 request_write_next;
   logic [CFG_ADDR_WIDTH-1:0]            request_addr_next;
-  logic [CFG_DATA_WIDTH-1:0]            request_data_next;
-  logic                                 cfg_write_next;
-  logic [CFG_ADDR_WIDTH-1:0]            cfg_addr_next;
-  logic [CFG_DATA_WIDTH-1:0]            cfg_wdata_next;
   logic                                 east_valid_next;
   logic [TILES-1:0]                     stage_valid_next;
   logic [TILES-1:0]                     stage_write_next;
@@ -168,9 +178,25 @@ module sch_bus_slave
   // return stage
   always_ff @(posedge clk) begin
     done_returned <= cfg_done;
-    rdata_returned <= cfg_rdata;
     busy_returned <= cfg_busy;
     ready_returned <= ready;
+  end
+
+  // The returned read data is used only in RESPONSE, which lasts at least the round trip
+  // through the stages, so it loads only in that state and holds old answers otherwise.
+  always_comb begin
+    return_enable = !reset_n || state == RESPONSE;
+  end
+
+  sch_clock_gate u_return_gate (
+    .clk         (clk),
+    .enable      (return_enable),
+    .test_enable (test_mode),
+    .gated_clk   (return_clk)
+  );
+
+  always_ff @(posedge return_clk) begin
+    rdata_returned <= cfg_rdata;
   end
 
   // A request that left in the first cycle of a bus reset reaches tiles 4 to 7 two cycles
@@ -266,7 +292,8 @@ module sch_bus_slave
 
   // The request fields follow the address bus in every idle cycle and hold from the
   // cycle that takes a queue access. A refused access never reaches REQUEST, so they need
-  // no decode of the pins, which made the path 8.4 ps late at SS (run top-37).
+  // no decode of the pins, which made the path 8.4 ps late at SS (run top-37). They stay
+  // on the free clock, because a gate enable from the pins would be later still.
   always_comb begin
     if (state == IDLE) begin
       request_write_next = hwrite;
@@ -275,11 +302,6 @@ module sch_bus_slave
       request_write_next = request_write;
       request_addr_next = request_addr;
     end
-    if (state == DATA_CHECK) begin
-      request_data_next = hwdata[CFG_DATA_WIDTH-1:0];
-    end else begin
-      request_data_next = request_data;
-    end
   end
 
   always_ff @(posedge clk) begin
@@ -287,34 +309,61 @@ module sch_bus_slave
     request_addr <= request_addr_next;
   end
 
-  always_ff @(posedge clk) begin
-    request_data <= request_data_next;
+  // write data of the data phase
+  always_comb begin
+    data_enable = !reset_n || state == DATA_CHECK;
+  end
+
+  sch_clock_gate u_data_gate (
+    .clk         (clk),
+    .enable      (data_enable),
+    .test_enable (test_mode),
+    .gated_clk   (data_clk)
+  );
+
+  always_ff @(posedge data_clk) begin
+    request_data <= hwdata[CFG_DATA_WIDTH-1:0];
   end
 
   // request fields, held for the tiles
   always_comb begin
-    if (issue) begin
-      cfg_write_next = request_write;
-      cfg_addr_next = request_addr;
-      cfg_wdata_next = request_data;
-    end else begin
-      cfg_write_next = cfg_write;
-      cfg_addr_next = cfg_addr;
-      cfg_wdata_next = cfg_wdata;
-    end
+    held_enable = !reset_n || issue;
   end
 
-  always_ff @(posedge clk) begin
-    cfg_write <= cfg_write_next;
-    cfg_addr <= cfg_addr_next;
-    cfg_wdata <= cfg_wdata_next;
+  sch_clock_gate u_held_gate (
+    .clk         (clk),
+    .enable      (held_enable),
+    .test_enable (test_mode),
+    .gated_clk   (held_clk)
+  );
+
+  always_ff @(posedge held_clk) begin
+    cfg_write <= request_write;
+    cfg_addr <= request_addr;
+    cfg_wdata <= request_data;
   end
 
   // centre stage for tiles 4 to 7
+  // The valid bit runs on the free clock, so that it is known two cycles after any bus
+  // reset, and the fields load only with a request.
   assign east_valid_next = cfg_valid && cfg_addr[CFG_ADDR_WIDTH-1];
 
   always_ff @(posedge clk) begin
     east_valid <= east_valid_next;
+  end
+
+  always_comb begin
+    east_enable = !reset_n || cfg_valid;
+  end
+
+  sch_clock_gate u_east_gate (
+    .clk         (clk),
+    .enable      (east_enable),
+    .test_enable (test_mode),
+    .gated_clk   (east_clk)
+  );
+
+  always_ff @(posedge east_clk) begin
     east_write <= cfg_write;
     east_addr <= cfg_addr[CFG_ADDR_WIDTH-2:0];
     east_wdata <= cfg_wdata;
@@ -337,11 +386,30 @@ module sch_bus_slave
     end
   end
 
+  // The valid bits run on the free clock, like that of the centre stage. Each tile
+  // stage's fields have a gate beside them and load only for a request to that tile,
+  // since the tile reads them only with its valid bit.
   always_ff @(posedge clk) begin
     tile_cfg_valid <= stage_valid_next;
-    tile_cfg_write <= stage_write_next;
-    tile_cfg_addr <= stage_addr_next;
-    tile_cfg_wdata <= stage_wdata_next;
+  end
+
+  for (genvar t = 0; t < TILES; t++) begin : g_stage
+    always_comb begin
+      stage_enable[t] = !reset_n || stage_valid_next[t];
+    end
+
+    sch_clock_gate u_stage_gate (
+      .clk         (clk),
+      .enable      (stage_enable[t]),
+      .test_enable (test_mode),
+      .gated_clk   (stage_clk[t])
+    );
+
+    always_ff @(posedge stage_clk[t]) begin
+      tile_cfg_write[t] <= stage_write_next[t];
+      tile_cfg_addr[t] <= stage_addr_next[t];
+      tile_cfg_wdata[t] <= stage_wdata_next[t];
+    end
   end
 
   // The overflow bits come from across the strip, so they are registered before they
@@ -382,6 +450,26 @@ module sch_bus_slave
   always_ff @(posedge clk) begin
     hrdata <= hrdata_next;
   end
+
+  // gated registers
+  held_loads : assert property (@(posedge clk) disable iff (!reset_n || !checks_armed)
+    issue |=> {cfg_write, cfg_addr, cfg_wdata} === $past({request_write, request_addr, request_data}));
+
+  // Closure checks. Each gate opens only for its own event or a bus reset.
+  data_gate_closed : assert property (@(posedge clk) disable iff (reset_n !== 1'b1 || checks_armed !== 1'b1)
+    (reset_n && state != DATA_CHECK) === 1'b1 |-> data_enable !== 1'b1);
+
+  held_gate_closed : assert property (@(posedge clk) disable iff (reset_n !== 1'b1 || checks_armed !== 1'b1)
+    (reset_n && !issue) === 1'b1 |-> held_enable !== 1'b1);
+
+  east_gate_closed : assert property (@(posedge clk) disable iff (reset_n !== 1'b1 || checks_armed !== 1'b1)
+    (reset_n && !cfg_valid) === 1'b1 |-> east_enable !== 1'b1);
+
+  stage_gates_closed : assert property (@(posedge clk) disable iff (reset_n !== 1'b1 || checks_armed !== 1'b1)
+    (reset_n && !cfg_valid && !east_valid) === 1'b1 |-> (|stage_enable) !== 1'b1);
+
+  return_gate_closed : assert property (@(posedge clk) disable iff (reset_n !== 1'b1 || checks_armed !== 1'b1)
+    (reset_n && state != RESPONSE) === 1'b1 |-> return_enable !== 1'b1);
 
   // protocol checks
   assert property (@(posedge clk) disable iff (!reset_n || !checks_armed) cfg_valid |=> !cfg_valid);
