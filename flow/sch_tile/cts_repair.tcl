@@ -21,6 +21,7 @@ if { [info exists ::env(TILE_CLOCK_ROOT_PS)] && $::env(TILE_CLOCK_ROOT_PS) ne ""
 # repair must be free to size them and swap their threshold.
 unset_dont_use [get_lib_cells */SDF*]
 
+source [file join [file dirname [file normalize [info script]]] .. .. constraints sch_tile.winners.sdc]
 repair_timing_helper {*}$::env(HOLD_REPAIR_ARGS)
 
 detailed_placement
