@@ -163,7 +163,9 @@ proc legalize { } {
 # Repeaters for slew. Design repair sees only the nets with a pin over the limit and the
 # cells on them; all other nets and cells are held, since on this die it would otherwise
 # buffer every long net and every net over a tile, within their limits or not. It runs
-# on estimated wires; the round's route and extraction follow.
+# on estimated wires; the round's route and extraction follow. slew_seen counts how
+# often each net was found over the limit.
+set slew_seen [dict create]
 proc repair_slew { stage } {
   set slew_nets [dict create]
   set slew_cells [dict create]
@@ -216,13 +218,24 @@ proc repair_slew { stage } {
     set_dont_touch $held_cells
     estimate_parasitics -placement
     set before [llength [$::block getInsts]]
-    repair_design -slew_margin 20
+    # Design repair reads the nets on placement estimates, which can lie under the limit
+    # where the routed net goes round: on run top-55 one scan-enable net read 369.7 ps
+    # on its wires against 320, and repair at a margin of 20% added nothing in three
+    # passes. A net that is over the limit again gets 20 points more margin each time.
+    set margin 20
+    foreach name [dict keys $slew_nets] {
+      if { [dict exists $::slew_seen $name] } {
+        set margin [expr { max($margin, min(80, 20 + 20 * [dict get $::slew_seen $name])) }]
+      }
+      dict incr ::slew_seen $name
+    }
+    repair_design -slew_margin $margin
     unset_dont_touch $held_nets
     unset_dont_touch $held_cells
     foreach object $kept {
       $object setDoNotTouch 1
     }
-    note "$stage: slew repair: [expr { [llength [$::block getInsts]] - $before }] cells added, [llength $kept] marks of the kept tree lifted and set again"
+    note "$stage: slew repair at a margin of $margin%: [expr { [llength [$::block getInsts]] - $before }] cells added, [llength $kept] marks of the kept tree lifted and set again"
   }
 }
 
