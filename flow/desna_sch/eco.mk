@@ -27,5 +27,10 @@
 # of it in the whole design, once every end under the margin gets its buffers (eco.tcl,
 # delay_pin). With the buffers on the bus inputs' branches (run top-45), flat timing's
 # worst hold at FF lies inside the tiles again (+4.6 ps, run flat-15).
+#
+# Outputs are timed 25 ps tighter than their budgets: flat timing counts the budgets from
+# the whole design's mean clock arrival, 18.5 ps before the top's own at SS on run
+# top-56, where the top alone met the crossbar outputs by 14.2 ps and flat timing
+# missed them by 4.3 ps.
 ECO_VARS = ECO_SETUP_MARGIN=25 ECO_HOLD_MARGIN=18 ECO_SIZING_PASSES=3 \
-  ECO_PORT_HOLD_MARGIN=35 ECO_HOLD_CELL=BUFx2_ASAP7_75t_R
+  ECO_PORT_HOLD_MARGIN=35 ECO_HOLD_CELL=BUFx2_ASAP7_75t_R ECO_OUTPUT_MARGIN=25

@@ -362,6 +362,27 @@ extract
 set ::clock_tree_built 1
 read_sdc $::env(SDC)
 set_propagated_clock [all_clocks]
+
+# Output budgets. Flat timing counts them from the whole design's mean clock arrival,
+# which the tiles' registers set, and at SS that lay 18.5 ps before the top's own mean
+# (xbar_input[3]: +14.2 ps on the top alone, -4.3 ps flat, run top-56). The ECO times
+# every output's -max budget of the constraints ECO_OUTPUT_MARGIN ps tighter; sign-off and
+# the flat check keep the specification's budgets.
+set tightened 0
+set sdc_file [open $::env(SDC)]
+foreach line [split [read $sdc_file] "\n"] {
+  if { [regexp {^\s*set_output_delay \{\*\}\$outside -max ([0-9.]+) \$([A-Za-z_]+)\s*$} $line -> budget ports] } {
+    set_output_delay {*}$::outside -max [expr { $budget + $::env(ECO_OUTPUT_MARGIN) }] [set ::$ports]
+    incr tightened [llength [set ::$ports]]
+  } elseif { [regexp {set_output_delay} $line] && [regexp -- {-max} $line] } {
+    error "ECO: output budget not understood: $line"
+  }
+}
+close $sdc_file
+if { $tightened != [llength [all_outputs]] } {
+  error "ECO: $tightened of [llength [all_outputs]] outputs tightened"
+}
+note "output budgets $::env(ECO_OUTPUT_MARGIN) ps tighter on $tightened outputs"
 figures before
 
 # Round 1: structure
