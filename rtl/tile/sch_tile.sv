@@ -279,6 +279,13 @@ module sch_tile
     acc_enable = !rst_n || accept_phase || accept_clear;
   end
 
+  // The accept registers' gates open only in reset, the accept phases and the clearing
+  // cycles. An enable held high elsewhere changes only power, which no bench run sees
+  // (a survivor of the top's mutant check on the release-1.3 RTL).
+  acc_gate_closed : assert property (@(posedge clk) disable iff (rst_n !== 1'b1 || checks_armed !== 1'b1)
+    (rst_n === 1'b1 && checks_armed === 1'b1 && accept_phase !== 1'b1 && accept_clear !== 1'b1) === 1'b1
+      |-> acc_enable !== 1'b1);
+
   sch_clock_gate u_acc_front_gate (
     .clk         (clk),
     .enable      (acc_enable),
