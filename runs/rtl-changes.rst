@@ -69,6 +69,12 @@ fields, stage fields and returned read     flops ran in every cycle (0.59 mW of 
 data behind gates of their own; valid      clock pins, no data power, breakdown   top-52
 bits, address fields and ``hrdata`` stay   of release-1.2); review findings 47
 on the free clock                          and 49
+closure check of the tile's accept gates   two survivors of the mutant checks     bench (each
+(``acc_gate_closed``) and edge check of    on the two-level RTL: the accept       fails the
+each accept key gate, whose clock rises    gates' enable with its reset term      load30 run
+in functional mode only where its enable   inverted (top), and the test enable    on its
+is high (``key_holds``), assertions only   inverted at one accept key gate        mutant),
+                                           (tile); both change only power         release-1.3
 =========================================  =====================================  ==========
 
 Lead gates per VOQ or per half group, node gates per output and quad, and reduction
@@ -76,10 +82,16 @@ stages that load once a window were reviewed and laid out (runs tile-20 to tile-
 top-48 to top-51, power-09) and withdrawn (*Design review*, findings 50 to 58 and the
 last review), so they never entered the RTL.
 
-The two rows above were withdrawn as well, because no top on them closed setup (runs
-top-47, top-52 and top-53, ``runs/power-08.rst``). They stand in the history at commits
-7628fa7 and 2043a48, and the RTL files are again those of release 1.2 byte for byte
-(``git diff 1898083 -- rtl`` is empty).
+The two rows above were withdrawn at commit ea6a75d, because no top on them had closed
+setup (runs top-47, top-52 and top-53), and came back unchanged at commit a07643c once
+the cause lay in the top's repair on routed wires, not in the RTL (``runs/power-08.rst``,
+runs top-54 to top-57). The RTL files now equal those of commit 2043a48 but for the
+assertions of the last row. Synthesis of the tile with their first form (commit
+967e1a8, a first release attempt) gave the netlist of run tile-28 byte for byte
+(compared with ``cmp``). That form of ``key_holds`` compared the pair with its value a
+cycle before; it failed every bench run in the sign-off simulator, whose ``$past`` of a
+register behind a gated clock kept a stale value (the pair had not changed), and it now
+samples the enable at the key gate's own clock edge.
 
 Synthesis of both levels from the RTL with the closure assertions in their final form
 (commit caa190a) gave netlists byte-identical to those of runs tile-07 and top-39

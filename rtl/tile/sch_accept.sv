@@ -169,12 +169,13 @@ module sch_accept
     key_loads : assert property (@(posedge clk) disable iff (checks_armed !== 1'b1)
       key_enable[n] === 1'b1 |=> {key, index} === $past({level2_key[n], level2_index[n]}));
 
-    // holds while the enable is low in functional mode: a gate that passes edges anyway,
-    // through its test enable or otherwise, loads the pair early and changes only power
-    // (a survivor of the tile's mutant check on the release-1.3 RTL)
-    key_holds : assert property (@(posedge clk) disable iff (checks_armed !== 1'b1 || test_mode !== 1'b0)
-      (checks_armed === 1'b1 && test_mode === 1'b0 && key_enable[n] !== 1'b1) === 1'b1
-      |=> {key, index} === $past({key, index}));
+    // holds while the enable is low in functional mode: the key gate passes an edge only
+    // where its enable asks, so a gate that passes edges anyway, through its test enable or
+    // otherwise, loads the pair early and changes only power (a survivor of the tile's
+    // mutant check on the release-1.3 RTL). It is clocked by the gated clock itself, since
+    // in the sign-off simulator $past of a register behind a gated clock reads stale values.
+    key_holds : assert property (@(posedge key_clk[n]) disable iff (checks_armed !== 1'b1 || test_mode !== 1'b0)
+      key_enable[n] === 1'b1);
 
     assign group_key[n] = key;
     assign group_index[n] = index;
