@@ -305,7 +305,10 @@ The plan put every register of the tile exactly two gates below the tile's clock
 (row, stage and front gates on the tile's clock, the existing gates behind them), and
 gave the bus slave's register groups gates of their own, to take the power that runs in
 every cycle at every load off the 30% load. It was reviewed against the requirements,
-the specification and the RTL before the RTL changed.
+the specification and the RTL before the RTL changed. It was laid out (run power-08),
+withdrawn when no top on it closed setup, and taken back unchanged for release 1.3 once
+the cause lay in the top's repair on routed wires (``runs/power-08.rst``, runs top-54 to
+top-57).
 
 .. list-table::
    :header-rows: 1

@@ -147,23 +147,32 @@ Clock tree
 ~~~~~~~~~~
 
 The clock enters at ``clk`` in the middle of the north edge and reaches the 4,101 flops
-directly or through its 114 clock gates. Each of the four inputs has a row gate, and each
-row gate feeds the state gate and the lead gate of its four groups, so a gated flop sits
-behind two gates in series. The tree is built from LVT buffers (``BUFx4``, ``BUFx8``,
-``BUFx12f``) with a skew bound of 30 ps and a slew aim of 50 ps at the registers. It is
-routed on M4 to M6, so its wires are estimated with M5's values.
+through its 126 clock gates, every flop exactly two gates below the pin (*Specification*,
+clock gating): 15 gates on the tile's clock (a row gate for each of the four inputs, a
+stage gate for the request stage and one for each accept stage, and front gates for the
+pointer, accept-result, status, configuration and SRAM port gates), with the group, key
+and port gates behind them. The tree is built from LVT buffers (``BUFx4``, ``BUFx8``,
+``BUFx12f``) with a skew bound of 60 ps and a slew aim of 50 ps at the registers. The
+builder holds back 50 ps of its bound for routing where every branch has two gate
+levels: at 30 ps it padded every leaf (755 buffers, run tile-13), at 60 ps it builds
+about 277 with a skew near 30 ps. It is routed on M4 to M6, so its wires are estimated
+with M5's values.
 
-Before the tree is built the 114 gates are gathered in a block of 6 x 19 at the core's
+Before the tree is built the 126 gates are gathered in a block of 6 x 21 at the core's
 centre (``flow/sch_tile/gate_cluster.tcl``), so that the part of the tree that runs in
-every cycle of an awake tile is a short trunk and the wires out to the registers lie
-behind the gates. That tree is about 55 ps shorter than one with each gate beside its
-registers, and the top's tree is balanced against the tile's insertion delay, so after
-the tree is built a short chain of ``BUFx2`` cells beside its first buffer brings the
-mean arrival at the flops back to 311 ps at SS (``flow/sch_tile/root_delay.tcl``, three
-cells in run tile-12b). In tile-12b the flops see the clock 254 to 334 ps after the pin
-at SS, mean 314 ps, and the tree has 264 buffers (721 in tile-07, before the gates were
-gathered). A second gate in series in front of the low-duty key gates was tried and
-withdrawn: the builder padded every other branch to match it (``runs/power-07-trial.rst``).
+every cycle of an awake tile is a short trunk from the pin to the 15 gates on the tile's
+clock, and the wires out to the registers lie behind the gates. The top's tree is
+balanced against the tile's insertion delay, so after the tree is built a short chain of
+``BUFx2`` cells beside its first buffer brings the mean arrival at the flops towards
+311 ps at SS (``flow/sch_tile/root_delay.tcl``, which stops the flow when the mean ends
+more than 10 ps past the target). In run tile-28 (release 1.3) the chain took two cells
+and the mean from 266.3 to 304.0 ps; the flops then see the clock 277.8 to 310.9 ps after
+the pin at SS (mean 299.3 ps in the final report) and 146.2 to 171.1 ps at FF, and the
+tree has 279 buffers with the chain (264 in tile-12b of release 1.2, where 82 to 114
+gates hung directly on the trunk, and 721 in tile-07, before the gates were gathered).
+A second gate in series in front of the low-duty key gates alone was tried before and
+withdrawn: the builder padded every other branch to match it
+(``runs/power-07-trial.rst``); with every branch two gates deep nothing needs padding.
 
 The gated branches set the insertion delay, since each gate needs buffers behind it to
 drive its flops, and the free branches are padded to match. In run tile-04 the flops see
@@ -180,10 +189,16 @@ the port buffer, 105 to 110 ps at SS, so two measures are taken:
   scan flops and change their threshold, although synthesis is barred from them.
   Synthesis mapped 3,591 of the flops to RVT, whose ``SDFHx1`` takes 94 ps from clock to
   output at SS, against 58 to 62 ps for the LVT ``SDFHx4`` that repair puts on these paths.
-* The 544 registers that launch ``req_*`` and ``acc_*`` are clocked 15 ps ahead of the
-  rest. Their own inputs had 26 ps of setup slack, and the outputs keep over 20 ps of hold
-  at FF. They stay well within the 5% of the period (55.6 ps) that sign-off allows a
-  register on a port path from the mean arrival.
+* The 544 registers that launch ``req_*`` and ``acc_*`` are clocked 20 ps ahead of the
+  rest (15 ps up to release 1.2; with every register two gates deep, 15 ps left the
+  outputs 7.8 ps short at the tree stage, run tile-15, and 25 ps broke hold on
+  ``req_valid``, run tile-18). They stay well within the 5% of the period (55.6 ps) that
+  sign-off allows a register on a port path from the mean arrival.
+* Behind the tree, the repair times the winner inputs (``win_*``) against 490 ps instead
+  of their 450 ps budget (``constraints/sch_tile.winners.sdc``): flat timing reads the
+  winners later than the budget, and the top's winner wires to the far tiles came out
+  12.5 ps short on run top-47. Synthesis, sign-off and the views keep the budget. On run
+  tile-26 the view's worst ``win_*`` setup fell from 307.2 to 277.4 ps.
 
 The early registers cost about 50 ps of insertion delay and 190 tree buffers, because the
 tree builder pads the other branches to keep its skew bound. Hold is repaired at FF to a
@@ -439,7 +454,10 @@ are repaired behind the tree with the constraints read again, at both corners.
 
 The global route runs without the flow's design repair, and timing is repaired once on
 the extracted wires after the detailed route, without its design part (see the record
-of runs top-18 to top-28 for why). Fillers go in after that repair, and the router runs
+of runs top-18 to top-28 for why). That repair is told to mend setup however far the
+routed slack lies from its target: left to itself it mends hold alone where setup misses
+by over a tenth of the period, which the tops on the two-level tile did (-105.2 and
+-158.6 ps, runs top-47 and top-53, ``runs/power-08.rst``). Fillers go in after that repair, and the router runs
 again over them. Run top-28 routed with no router violation, 42,502 cells of which
 19,179 buffers, at 65.8% of the core with the macros.
 
@@ -463,7 +481,12 @@ the router's markers and the antenna rules, and a new extraction:
 - a buffer at each data input that meets logic without one, and design repair on the
   nets with a pin over the slew limit alone (the scan-enable tree's long wires), with
   every other net and cell held, since on this die design repair would otherwise buffer
-  every long net and every net over a tile;
+  every long net and every net over a tile. It reads placement estimates, so a net found
+  over the limit again gets 20 points more margin each pass (one scan-enable net read
+  344 ps against 320 at sign-off after three passes at 20%, run top-55);
+- every output timed 25 ps tighter than its budget, since flat timing counts the
+  budgets from the whole design's mean clock arrival, which at SS lay 18.5 ps before
+  the top's own (run top-56: +14.2 ps alone, -4.3 ps flat on the crossbar outputs);
 - passes of sizing for setup at SS (three, aiming for 25 ps), with no buffers added or
   removed and no logic rebuilt, so that the strip's repeaters grow to the size their
   wires need; hold buffers at FF where an end has under 18 ps; and 35 ps of hold at ends

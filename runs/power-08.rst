@@ -144,7 +144,7 @@ On all three tops the routed database came to the ECO between 105 and 159 ps sho
 ECO of release 1.2 started at +10.1 ps), and the ECO's three passes of sizing and
 routing did not recover it. In top-53 the misses spread over the quad registers, the
 winner registers and the winner pins of tiles 0 and 7. The cause was not found within
-the session, and no layout of the two-level design was signed off.
+that session, and the change was withdrawn; the next section found it.
 
 Run power-10 (tile-26 and top-53) gave full 22.98, load30 10.92 and idle 2.08 mW:
 47.53% and 9.06%, top IR drop 0.806% at full load. Its breakdown's parts that do not
@@ -172,3 +172,51 @@ the tag leads that reload at every commit 0.69), and 45% needs about 1.1 mW more
 both runs at this full load. The change is withdrawn from the design until a top on it
 closes timing, and the RTL, the tile's tree settings and the root delay check go back
 to release 1.2's; they stand in the history at commits 7628fa7, 2043a48 and 3536ea4.
+
+The cause, and the tops that closed
+-----------------------------------
+
+The repair on extracted wires behind the top's detailed route repairs setup only where
+the routed slack, less its 10 ps margin, lies within a tenth of the period (111 ps) of
+zero. The logs of the route step show it: release 1.2's top came to it at -63.3 ps and
+was repaired to +10.5 ps (1,030 cells resized), while top-47 came at -105.2 ps and
+top-53 at -158.6 ps, and on both the step made hold repair alone. The ECO then had only
+sizing to offer. The route step now asks for setup repair at any distance (in the tool
+layer's route hook). The same tiles, rebuilt byte for byte, gave:
+
+==========  ==========================================  ======================  ======================
+Run         Change                                      Top, flow final (SS     Sign-off, slack and
+                                                        setup, FF hold)         electrical only
+==========  ==========================================  ======================  ======================
+tile-27     tile-19 again (same final DEF)
+top-54      top on tile-27, repair at any distance:     -3.7 ps (TNS -11.6),    setup +0.6, hold +9.6
+            its rounds were undone (the full timing     +17.3 ps                ps; electrical pass
+            after them read -420.8 ps), ECO from
+            -105.2 ps
+tile-28     tile-26 again (same final DEF)
+top-55      top on tile-28: the route step's rounds     -0.8 ps, +18.1 ps       setup +6.3, hold +8.4
+            reached +12.6 ps (1,653 cells resized),                             ps; electrical fails:
+            ECO from +1.5 ps                                                    one scan-enable pin,
+                                                                                344 ps against 320
+top-56      top-55 with the ECO's slew repair raising   +7.4 ps, +18.1 ps (the
+            its margin on a net found over the limit    ECO's final figures)
+            again (20% then 40%: two buffers)
+top-57      top-56 with the outputs timed 25 ps         +3.6 ps, +18.1 ps       setup +6.5, hold +8.5
+            tighter in the ECO                                                  ps; electrical pass
+==========  ==========================================  ======================  ======================
+
+Flat timing of the whole design (``make -f tools/flat.mk flat-timing``) on tile-28 and
+top-56 missed setup at SS by 4.3 ps on four outputs (run flat-17: ``xbar_input[3]``,
+``[0]``, ``[28]`` and ``bist_done``), which the top alone met by 14.2 ps: the output
+budgets count from the mean clock arrival of the registers, which the tiles' registers
+set in the whole design, 18.5 ps earlier at SS than the top's own. The ECO now times
+the outputs 25 ps tighter than their budgets (sign-off and the flat check keep the
+specification's). On top-57 flat timing met every corner and mode (run flat-18: setup
++4.5 ps at SS on a tile request key into a quad register, hold +3.7 ps at FF inside the
+tiles). The tile of tile-28 read +35.2 ps setup and +3.4 ps hold in sign-off's slack
+check (tile-27: +33.2 and +2.4), both electrical checks passed.
+
+The sign-off runs above are ``signoff run ... --only slack,electrical`` on each layout's
+build folder. Tile-28 and top-57 (commit 557d51e) went to the release run; its record
+gives the whole sign-off of both levels, the power runs and every own check.
+

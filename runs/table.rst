@@ -119,6 +119,18 @@ top-52      ECO          -81.7      -208.9       +16.9  341       0      712.8 x
 tile-26     routed       -0.0       0            +3.4             0      74.8 x 96.7    power-08: winners repaired at 490 ps
 top-53      ECO          -17.8      -2,287.4     +11.7  300       0      712.8 x 153.4  power-08: top on tile-26; power-10
                                                                                         47.53%
+tile-27     routed       +1.6       0            +2.6             0      74.8 x 96.7    power-08: tile-19 again, same DEF
+top-54      ECO          -3.7       -11.6        +17.3  341       0      712.8 x 153.4  power-08: top on tile-27, route repair
+                                                                                        at any distance; sign-off slack +0.6 /
+                                                                                        +9.6
+tile-28     routed       -0.0       0            +3.4             0      74.8 x 96.7    power-08: tile-26 again, same DEF;
+                                                                                        release-1.3
+top-55      ECO          -0.8       -0.8         +18.1  300       0      712.8 x 153.4  power-08: top on tile-28; one
+                                                                                        scan-enable pin over the slew limit
+top-56      ECO          +7.4       0            +18.1  300       0      712.8 x 153.4  power-08: ECO slew margin raised per
+                                                                                        pass
+top-57      ECO          +3.6       0            +18.1  300       0      712.8 x 153.4  power-08: outputs 25 ps tighter in the
+                                                                                        ECO; release-1.3
 flat-01     placement    -49.1      -4,826                                              w10-03: tiles of tile-02, top-14
 flat-02     placement    -46.7      -6,496                                              w10-03: tiles of tile-03, top-15
 flat-03     placement    -23.0      -2,299                                              top-17: routed tile of tile-04, top-17
@@ -132,4 +144,6 @@ flat-14     routed       +1.4       0            +4.6                           
 flat-15     routed       +18.8      0            +4.6                                   top-45-input-hold: tile-12b and top-45,
                                                                                         flat
 flat-16     routed       +18.8      0            +4.6                                   release-1.2: tile-12b and top-45, flat
+flat-17     routed       -4.3       -8.3         +3.7                                   power-08: tile-28 and top-56, flat
+flat-18     routed       +4.5       0            +3.7                                   power-08: tile-28 and top-57, flat
 ==========  ===========  =========  ===========  =====  ========  =====  =============  ========================================
