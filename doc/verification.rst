@@ -552,22 +552,43 @@ only the first iteration of the next slot sees the wrong state, and only a VOQ w
 last cell had just been served shows it. The run now fails on that mutant (slot 315,
 a grant of input 12 to output 20 where the model has none).
 
-In the draw of the top's mutant check on the clock-gated RTL (run verif, commit
-f2be001) 27 of 30 and 17 of 20 mutants were caught, over the bars of 26 and 14. The
-survivors and why they survive:
+The mutant check re-emits the RTL without its assertions, so an assertion that fails on
+a mutant does not count it as caught there. The project's answer to a survivor on a gate
+enable is an assertion that fails on the mutant in the bench runs, shown on a copy of
+the RTL with the mutation made by hand.
 
-* A mutant that keeps the pointer gate or the accept-valid gate of one tile open. The
-  registers behind it take the same values, so only power changes, and no port shows
-  those gates. The tile gate itself is now seen in ``STATUS.awake``, and the bench
-  catches a tile gate that stays open (shown on a copy with the enable tied to 1).
-* A key gate held open in one tile. The key reloads on the edge at which the top samples
-  it, so no port changes. The closure assertion ``key_gate_closed`` catches it, but the
-  mutant check runs without assertions.
-* A stuck bit in the write data of one tile's SRAM port (count bit 4 of inputs 14 and
-  15). No run builds a count of 16 or more there, so a short burst with a count read
-  would catch it, which was not added.
-* ``step_phase`` stuck at 1 in the slot control, and ``commit`` stuck in the match
-  clear of one row. Both survived an earlier draw too and are not yet understood.
+In the draws of release 1.3 (run release-1.3, commit 857695b, on the two-level gating)
+the tile's check caught 28 of 30 and 20 of 20, and the top's 27 of 30 and 18 of 20, over
+the bars of 26 and 14. Ten further mutants of the tile's draw were set aside by the
+check's own rule (a RAM's idle pins, unused reads, word order or scan mode) and redrawn.
+The survivors and why they survive:
+
+* Tile, the test enable inverted at the SE pin of one accept key gate (input 2, group
+  7). In functional mode the gate then passes every edge of the stage clock, and the
+  key pair loads in cycles where its enable is low. A2 reads a group only with its valid
+  bit, which has its own gate, so no output changes and only power rises. The
+  assertion ``key_holds`` in ``sch_accept`` (the key gate's clock rises in functional
+  mode only where its enable is high) fails the ``load30`` run on this mutant, made by
+  hand on group 7 of every input, in both simulators (in Verilator at 304 ns), and the 12
+  runs pass without it.
+* Tile, bit 28 of the next write data of one SRAM port stuck at 1. No run builds a count
+  with that bit set in that port, so a longer burst with a count read would catch it,
+  which was not added.
+* Top, ``!tile_ready`` stuck at 1 in one tile's pointer enable. The pointer gate then
+  opens in the cycles before the tile's SRAM initialization ends, where the pointers
+  take the values they already hold, so only power changes (the class of the pointer
+  gate held open, seen in every earlier draw).
+* Top, the step condition of the slot control stuck at 1 (``ready_next && phase_next ==
+  4'd6``) and ``commit`` stuck in one row's match clear. Both survived earlier draws and
+  are not yet understood.
+* Top, bit 21 of the write data of one SRAM port of tile 3 stuck at 0, the write-data
+  class of the tile's survivor.
+* Top, the reset term of tile 6's accept gate enable inverted: the accept registers'
+  gates then open in every cycle after reset, and the registers take the values they
+  hold, so only power changes. The assertion ``acc_gate_closed`` in ``sch_tile`` (the
+  gates open only in reset, the accept phases and the clearing cycles) fails the
+  ``load30`` run on this mutant, made by hand in every tile, in both simulators (in
+  Verilator at 18 ns), and the 12 runs pass without it.
 
 The BIST data-register mutant, which survived earlier draws while every SRAM model was
 fault-free, is caught by the planted faults of the ``bist`` run (30 of 30 and 20 of 20
