@@ -217,6 +217,10 @@ tiles). The tile of tile-28 read +35.2 ps setup and +3.4 ps hold in sign-off's s
 check (tile-27: +33.2 and +2.4), both electrical checks passed.
 
 The sign-off runs above are ``signoff run ... --only slack,electrical`` on each layout's
-build folder. Tile-28 and top-57 (commit 557d51e) went to the release run; its record
-gives the whole sign-off of both levels, the power runs and every own check.
+build folder. Tile-28 and top-57 (commit 557d51e) went to the release run (run
+release-1.3, commit 857695b, which adds two assertions, a corrected form of one of them
+and records), whose layouts gave their final reports again. Its record
+(``runs/release-1.3.rst``) gives the whole sign-off of both levels, the power runs and
+every own check: full 23.02, load30 10.94 and idle 2.09 mW, 47.51% and 9.08%, top IR
+drop 0.804% at full load, and the parts that do not fall with load against release 1.2.
 

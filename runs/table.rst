@@ -131,6 +131,10 @@ top-56      ECO          +7.4       0            +18.1  300       0      712.8 x
                                                                                         pass
 top-57      ECO          +3.6       0            +18.1  300       0      712.8 x 153.4  power-08: outputs 25 ps tighter in the
                                                                                         ECO; release-1.3
+rel13-tile  routed       -0.0       0            +3.4             0      74.8 x 96.7    release-1.3: clean clone of 857695b, the
+                                                                                        final reports of tile-28
+rel13-top   ECO          +3.6       0            +18.1  300       0      712.8 x 153.4  release-1.3: the final reports of top-57;
+                                                                                        both levels SIGNOFF PASS
 flat-01     placement    -49.1      -4,826                                              w10-03: tiles of tile-02, top-14
 flat-02     placement    -46.7      -6,496                                              w10-03: tiles of tile-03, top-15
 flat-03     placement    -23.0      -2,299                                              top-17: routed tile of tile-04, top-17
