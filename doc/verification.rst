@@ -629,4 +629,6 @@ sign-off runs shared the machine (load average 21 to 27). On an otherwise idle m
 a clean clone of commit d5182ab took 16.2 minutes and passed, inside CI's aim of 20
 minutes. With the test-mode exit in the bench, a clean clone of commit 1b6f4c8 passed in
 18.3 minutes beside the tile's gate-level sign-off check, and one of 066879e in 17.4
-minutes beside the top's.
+minutes beside the top's. A clean clone of commit f69c3aa (release 1.3) took 13.3
+minutes through ``.ci/run`` with an empty ``HOME`` on an otherwise idle machine, and
+passed.
