@@ -197,3 +197,10 @@ What failed or went unchecked
   the 21,473 and 256,748 markers in rules that stock blocks also break are not judged.
 * The SRAM views are typical only, so every SRAM path and the SRAM power are estimates.
 * The bench's twelve runs took 43 s in the sign-off run, above its guidance of 40 s.
+* Three causes named for the load-independent power were judged and left out of this
+  release: the tile gate at the top on the union of the enables inside the tile, which
+  would stop the trunk in only 10% of the 30% load's cycles (run duty-01; about 0.1 mW
+  on this trunk of 1.03 mW, by that share, not measured); the top's free tree in fewer,
+  larger stages, which drew 1.21 mW against 1.19 mW in its trial; and cells with setup
+  slack to spare in the higher threshold voltage, 16 uW in its trial on release 1.2's
+  layouts (both in ``runs/power-08.rst``).
