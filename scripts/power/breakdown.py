@@ -2,6 +2,7 @@
 """Tables of the power breakdown that breakdown.tcl writes, per workload."""
 
 import argparse
+import re
 import sys
 
 WORKLOADS = ("full", "load30", "idle")
@@ -42,6 +43,7 @@ TREE_PARTS = (
     ("gated1", "behind a tile gate and one more gate"),
     ("gated2", "behind a tile gate and two more gates"),
     ("topgated1", "behind a top gate on the free clock"),
+    ("topgated2", "behind a top gate and one more gate"),
 )
 FREE_PARTS = tuple(key for key, _ in TREE_PARTS if key.startswith("free_"))
 TRUNK_PARTS = ("trunk_top", "trunk_root", "trunk_tile")
@@ -138,7 +140,8 @@ class Missing(Exception):
 
 def read_results(path):
     data = {"cells": {}, "design": {}, "clock": {}, "power": {}, "clockpin": {}, "sram": {},
-            "gate": {}, "running": {}, "annotation": {}, "treepart": {}, "leak": {}, "icg": {}}
+            "gate": {}, "running": {}, "annotation": {}, "treepart": {}, "leak": {}, "icg": {},
+            "behind": {}}
     with open(path) as handle:
         for line in handle:
             words = line.split()
@@ -176,6 +179,9 @@ def read_results(path):
                 workload, tile, level, group = words[1:5]
                 data["running"].setdefault(workload, {})[(tile, level, group)] = \
                     (int(words[5]), float(words[6]), float(words[7]))
+            elif kind == "behind":
+                data["behind"].setdefault(words[1], {})[words[3]] = \
+                    (words[2], *[int(value) for value in words[4:7]], *[float(value) for value in words[7:11]])
             else:
                 raise Missing(f"{path}: unparsed line: {line.strip()}")
     return data
@@ -195,7 +201,7 @@ def read_power_run(path):
 def check(data, power_run):
     for workload in WORKLOADS:
         for part in ("design", "clock", "power", "clockpin", "sram", "gate", "running", "annotation",
-                     "treepart", "leak", "icg"):
+                     "treepart", "leak", "icg", "behind"):
             if workload not in data[part]:
                 raise Missing(f"no {part} lines for workload {workload}")
         power = data["power"][workload]
@@ -397,6 +403,42 @@ def icg_table(data):
     return lines
 
 
+def behind_table(data):
+    """Clock power behind each of the top's gates, and behind each kind of tile gate summed
+    over the eight tiles: the buffers, flops and gates whose nearest gate above is that gate."""
+    lines = ["Clock power behind each gate (mW): buffers (their whole power), flop clock pins and the",
+             "gates next below (their whole power), whose nearest gate above is that gate; tile gates",
+             "by kind, summed over the eight tiles; share of cycles in which the gate's clock runs",
+             f"  {'gate':50s} {'buf':>5s} {'flops':>5s} {'gates':>5s}" + "".join(
+                 f" {w + ' tree':>11s} {'pins':>6s} {'gates':>6s} {'run':>6s}" for w in WORKLOADS)]
+    rows = {}
+    for workload in WORKLOADS:
+        for gate, entry in data["behind"][workload].items():
+            kind = entry[0]
+            if gate.startswith("u_tile_") and "/" in gate:
+                label = "tiles: " + re.sub(r"\[\d+\]", "[]", gate.split("/", 1)[1])
+            else:
+                label = gate
+            label = label.replace(".u_icg", "")
+            row = rows.setdefault(label, {"count": [0, 0, 0], "gates": set()})
+            values = row.setdefault(workload, [0.0, 0.0, 0.0, 0.0, 0])
+            for index in range(3):
+                values[index] += entry[4 + index]
+            values[3] += entry[7]
+            values[4] += 1
+            if workload == "full":
+                row["gates"].add(gate)
+                row["count"] = [count + entry[1 + index] for index, count in enumerate(row["count"])]
+    for label in sorted(rows, key=lambda name: -sum(rows[name]["load30"][:3])):
+        row = rows[label]
+        text = f"  {label[:50]:50s} {row['count'][0]:5d} {row['count'][1]:5d} {row['count'][2]:5d}"
+        for workload in WORKLOADS:
+            tree, pins, gates, share, count = row[workload]
+            text += f" {tree * 1e3:11.3f} {pins * 1e3:6.3f} {gates * 1e3:6.3f} {share / count * 100:5.1f}%"
+        lines.append(text)
+    return lines
+
+
 def load_table(data):
     """Each part at load30 and at full load, the share of it that stays at 30% load, and the
     design's load30/full if that part alone fell with the load."""
@@ -410,6 +452,7 @@ def load_table(data):
         ("clock tree behind a tile gate and one gate", ["tree_gated1"]),
         ("clock tree behind a tile gate and two gates", ["tree_gated2"]),
         ("clock tree behind a top gate on the free clock", ["tree_topgated1"]),
+        ("clock tree behind a top gate and one more gate", ["tree_topgated2"]),
         ("clock gates (ICG), all", ["clock_gate"]),
     ]
     groups += [(f"clock pins, tile {SHORT.get(key, label)}", [f"pin_tiles_{key}"])
@@ -546,6 +589,8 @@ def main():
         lines += leakage_table(data)
         lines.append("")
         lines += icg_table(data)
+        lines.append("")
+        lines += behind_table(data)
         lines.append("")
         lines += register_table(data)
         lines.append("")

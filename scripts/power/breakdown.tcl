@@ -292,6 +292,8 @@ foreach {workload saif} $::env(ACTIVITY) {
   # clock pin, in the tile its root delay chain and the rest up to the tile's own gates),
   # and one or two gates below a tile gate or a top gate.
   set parts [dict create]
+  set behind_power [dict create]
+  set behind_count [dict create]
   dict for {cell_name chain} $tree_chain {
     set level [expr { [regexp {^u_tile_\d+/(.*)$} $cell_name -> local] ? "tiles" : "top" }]
     set depth [llength $chain]
@@ -313,6 +315,10 @@ foreach {workload saif} $::env(ACTIVITY) {
       set part topgated$depth
     }
     set values [sta::instance_power [get_cells $cell_name] $corner]
+    set inner [expr { $depth == 0 ? "free" : [lindex $chain end] }]
+    dict incr behind_count [list $inner buffers]
+    dict set behind_power [list $inner tree] [expr { [lindex $values 3] + \
+      ([dict exists $behind_power [list $inner tree]] ? [dict get $behind_power [list $inner tree]] : 0.0) }]
     set key [list $level $part]
     if {[dict exists $parts $key]} {
       set values [lmap sum [dict get $parts $key] value $values { expr { $sum + $value } }]
@@ -373,6 +379,10 @@ foreach {workload saif} $::env(ACTIVITY) {
   foreach flop $flops internal $before {
     lassign $flop cell clock_pin name entry
     set drop [expr { $internal - [lindex [sta::instance_power $cell $corner] 0] }]
+    set inner [dict get $sink_gate $name]
+    dict incr behind_count [list $inner flops]
+    dict set behind_power [list $inner pins] [expr { $drop + \
+      ([dict exists $behind_power [list $inner pins]] ? [dict get $behind_power [list $inner pins]] : 0.0) }]
     if {[dict exists $clock_power $entry]} {
       set drop [expr { $drop + [dict get $clock_power $entry] }]
     }
@@ -395,7 +405,27 @@ foreach {workload saif} $::env(ACTIVITY) {
     }
     set rate_in [expr { [lindex [pin_activity $clock_pin] 0] / $full_rate }]
     set rate_out [expr { [lindex [pin_activity $gclk] 0] / $full_rate }]
-    dict set gate_values $gate [list [sta::instance_power $cell $corner] $rate_in $rate_out]
+    set values [sta::instance_power $cell $corner]
+    dict set gate_values $gate [list $values $rate_in $rate_out]
+    set chain [dict get $gate_chain $gate]
+    set inner [expr { [llength $chain] == 0 ? "free" : [lindex $chain end] }]
+    dict incr behind_count [list $inner gates]
+    dict set behind_power [list $inner gates] [expr { [lindex $values 3] + \
+      ([dict exists $behind_power [list $inner gates]] ? [dict get $behind_power [list $inner gates]] : 0.0) }]
+  }
+  # What each gate's output clock drives: the buffers, flops and gates whose nearest
+  # gate above is this one, their counts, and the power of each (buffers and gates their
+  # whole power, flops their clock pins), with the share of cycles the gate's clock runs.
+  foreach gate [concat free [dict keys $gate_outputs]] {
+    set line [list behind $workload [expr { $gate eq "free" ? "free" : [gate_kind $gate] }] $gate]
+    foreach part {buffers flops gates} {
+      lappend line [expr { [dict exists $behind_count [list $gate $part]] ? [dict get $behind_count [list $gate $part]] : 0 }]
+    }
+    foreach part {tree pins gates} {
+      lappend line [format %.6e [expr { [dict exists $behind_power [list $gate $part]] ? [dict get $behind_power [list $gate $part]] : 0.0 }]]
+    }
+    lappend line [format %.6f [dict get $gate_share $gate]]
+    puts $out [join $line { }]
   }
   set held [list]
   dict for {gate gclk} $gate_outputs {
