@@ -322,3 +322,25 @@ $(DUTY_DIR)/%.log: $(addprefix $(PROJECT_ROOT)/,$(DUTY_FILES))
 
 gate-duty: $(foreach w,$(WORKLOADS),$(DUTY_DIR)/$(w).log)
 	python3 $(SCRIPTS)/gate_duty.py $^ $(DUTY_DIR)/summary.txt
+
+# ---------------------------------------------------------------------------------
+# Clock-gate work on the RTL bench, in the power runs' windows (a measurement, no limit):
+# for each gate that could follow the traffic, the share of cycles with its enable high,
+# with work behind it and with a register behind it taking a new value.
+
+WORK_DIR = $(POWER_DIR)/work
+WORK_FILES = $(filter-out tests/power/gate_duty.sv,$(DUTY_FILES)) tests/power/gate_work.sv
+
+.PHONY: gate-work
+
+$(WORK_DIR)/%.log: $(addprefix $(PROJECT_ROOT)/,$(WORK_FILES))
+	mkdir -p $(WORK_DIR)
+	cd $(PROJECT_ROOT) && printf '%s\n' $(WORK_FILES) > $(WORK_DIR)/$*.f
+	cd $(PROJECT_ROOT) && $(PIN) poppy sim -f $(WORK_DIR)/$*.f --top desna_sch_tb --seed 1 +test=$* \
+	  +first_slot=$(word 1,$(call WINDOW_SLOTS,$*)) +last_slot=$(word 2,$(call WINDOW_SLOTS,$*)) > $@.tmp 2>&1 \
+	  || { tail -20 $@.tmp; exit 1; }
+	mv $@.tmp $@
+
+gate-work: $(WORK_DIR)/full.log $(WORK_DIR)/load30.log
+	python3 $(SCRIPTS)/gate_work.py full=$(WORK_DIR)/full.log load30=$(WORK_DIR)/load30.log \
+	  --out $(WORK_DIR)/summary.txt
