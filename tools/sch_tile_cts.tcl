@@ -6,12 +6,14 @@ set_wire_rc -clock -layer M5
 
 # Useful skew for the request and accept outputs. Their budget counts from the mean
 # register arrival, and the derates and skew of the tree cost those paths about 25 ps, so
-# the registers that launch them are clocked 20 ps ahead of the rest. With every register
+# the registers that launch them are clocked ahead of the rest, by TILE_OUTPUT_EARLY_PS
+# from the tile's config (20 ps without it). With every register
 # two gates deep, 15 ps left the outputs 7.8 ps short at the tree stage (run tile-15). The
 # tree builds the latency as skew (-latency_as_skew).
+set early [expr { [info exists ::env(TILE_OUTPUT_EARLY_PS)] ? $::env(TILE_OUTPUT_EARLY_PS) : 20 }]
 set launch [get_fanin -to [get_ports {req_* acc_*}] -startpoints_only]
-set_clock_latency -20 $launch
-utl::info FLW 9130 "cts: [llength $launch] registers of the request and accept outputs clocked 20 ps early"
+set_clock_latency -$early $launch
+utl::info FLW 9130 "cts: [llength $launch] registers of the request and accept outputs clocked $early ps early"
 
 # Clock gates gathered at the core's centre (flow/sch_tile/gate_cluster.tcl), so that the
 # tree that runs in every cycle of an awake tile is short. TILE_GATE_CLUSTER=1 comes from
