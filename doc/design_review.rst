@@ -435,3 +435,75 @@ took 0.71 mW off the top at 30% load but 2.13 mW at full load, because the clear
 also the reduction's data toggles at full load. With the tiles of run power-08, the sum
 of the two runs' parts gives about 49% against 47.60% (runs top-51 and power-09, an
 estimate, not a run). It was withdrawn.
+
+Review of the stage enables that follow the traffic
+---------------------------------------------------
+
+Four tile enables were narrowed to the cycles in which their registers have work
+(*Power run 11*): the request stage opens for a request phase with a requesting input
+or a clearing cycle with a valid bit, each accept stage for a grant phase in which its
+input is unmatched with a backlog or holds group valid bits, the accept result for an
+accept or a bit to clear, and the status registers when ``tile_busy`` or
+``tile_overflow`` changes. Behind the top's node gate, the quad registers of each group
+of four outputs got a gate of their own. Each part was reviewed by a reviewer who had
+not written it, from the requirements, the plan and the RTL, before its layout.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 30 8 34 24
+
+   * - #
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - 59
+     - Every variant of the tile enables grows the synthesized tile (by 52 to 352 cells), and the floorplan step then widens the die by at least a site and a rail pair, which moved the top's SRAM columns off the M4 tracks before (finding 57)
+     - serious
+     - The floorplan keeps the outline of release 1.3 while the cells fill at most 58.5% of it. The tile starts at 58.11% (3,692.6 um2 of cells and 299.0 of scan)
+     - the floorplan check, the top's route check, sign-off DRC
+   * - 60
+     - The closure checks of the request stage, the accept result and the status registers still described the old phase windows, and the accept stages had none, so each enable put back to its old form passed all 12 bench runs
+     - moderate
+     - ``valid_gate_closed`` (request and accept stages), ``acc_gate_closed`` and ``status_gate_closed`` state the new conditions
+     - each fails its reverted enable in every run that reaches it (load30 and full among them)
+   * - 61
+     - The accept stage's group valid bits now have a load condition of their own and no check that they hold with the gate shut. Without the group-valid term, an input accepts a stale grant after the commit clears its match, which the full-load run does not show
+     - moderate
+     - ``valid_gate_holds`` in ``sch_accept``: in a grant phase with the gate shut, the next valid bits equal the held ones
+     - every bench run
+   * - 62
+     - The accept enable rests on a rule that nothing checked: a grant reaches only an input that still requests, which holds because a service result never moves a class queue to or from empty. The plan's reason for it (match and backlog unchanged between request and grant) was wrong as stated
+     - minor
+     - ``grant_requested`` in ``sch_accept`` and ``result_keeps_backlog`` in ``sch_voq_group``
+     - every bench run
+   * - 63
+     - The tile's estimate needs 76% of its 0.99 mW to reach 45%, and a count of the clock pins alone finds about half of it
+     - moderate
+     - Measured on the layout before the release (*Power run 12*)
+     - the power runs
+   * - 64
+     - Without the status gate's own overflow term, ``tile_overflow`` is never set (the old enable took it through ``tile_busy``)
+     - moderate
+     - The enable keeps ``(|overflow) != tile_overflow``
+     - ``status_gate_holds``, ``test=same_word``
+   * - 65
+     - The placer put most group gates at the inner ends of the reduction strips, up to 340 um from their registers, and their enables met setup by only 7.2 and 9.2 ps (trial layout top-58)
+     - serious
+     - None in the RTL. The gates and their enable cells already lie in the strip of their band, and the enables are timed and repaired like every gate enable, at every stage and at sign-off. Their slack in the released layout is given in *Power run 12*
+     - the clock-gating setup checks of the flow and of sign-off
+   * - 66
+     - A group gate held open, or passing its clock through an inverted test enable, changes only power and passes every bench run and the hold check
+     - moderate
+     - ``group_gate_closed`` and ``group_clock_enabled`` in ``sch_match``
+     - every bench run; each fails its hand-made mutant at once in load30
+   * - 67
+     - With the trial top, full-load power rose by 0.255 mW (its enable logic and wires), so against release 1.3's full load the ratio would have been 45.25%
+     - moderate
+     - Both runs are given before and after, and the ratio is judged on the release's own runs (*Power run 12*)
+     - the power runs
+   * - 68
+     - Scan capture holds every gate open through ``test_mode``, so no scan test sees the 16 new enable cones, as for every other enable
+     - minor
+     - None. Listed as a test-coverage weakness in the verification plan
+     - none

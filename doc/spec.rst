@@ -381,7 +381,7 @@ Stage registers
 The registers of the request, accept and memory stages load only in their phases, and
 hold their value in every other cycle, so the trees behind them see constant data.
 The request stage and each input's accept stage have a stage gate on the tile's clock,
-open in the stage's valid-bit phases, with the valid gate and the key gates behind it.
+with the valid gate's enable, and the valid gate and the key gates behind it.
 Every other gate in the table, and the status gate of the sweep counter,
 ``tile_ready``, ``tile_busy`` and ``tile_overflow``, has a front gate on the tile's
 clock with the same enable, which keeps its registers two gates deep:
@@ -389,13 +389,18 @@ clock with the same enable, which keeps its registers two gates deep:
 =========================  ==============  ===============================================
 Register group             Gate            Open in
 =========================  ==============  ===============================================
-request valid bits         one a tile      phases 2, 7, 12, and the cycle after each
+request valid bits         one a tile      phases 2, 7, 12 when an input of the tile
+                                           requests, and the cycle after each while a
+                                           valid bit is set
 request key and rank       one an output   phases 2, 7, 12, when that output has a
                                            request from the tile
-accept group valid bits    one an input    phases 5, 10, 15
+accept group valid bits    one an input    phases 5, 10, 15 while the input is
+                                           unmatched with a backlog or holds a group
+                                           valid bit
 accept group key, index    one a group of  phases 5, 10, 15, when the input is unmatched
                            four outputs    and a winner of the group names it
-accept output valid bits   one a tile      phases 6, 11, 0, and the cycle after each
+accept output valid bits   one a tile      phases 6, 11, 0 with an accept, and the
+                                           cycle after each while a bit is set
 rank offsets, pointer      one a tile      phase 1, and while the tile is not ready or not
                                            busy, so that a tile that wakes or leaves
                                            its sweep holds the current pointer
@@ -406,16 +411,18 @@ SRAM port registers        one a port      a cycle in which the chip enable is h
                                            cycle after the sweep's last write
 configuration registers    one a tile      while ``cfg_valid`` is high, a request is
                                            held, or ``cfg_done`` is high
-sweep counter,             one a tile      while the tile is not ready, while
-``tile_ready``,                            ``tile_busy`` is high, and in a cycle that
-``tile_busy``,                             sets it
+sweep counter,             one a tile      while the tile is not ready, and in a cycle
+``tile_ready``,                            in which ``tile_busy`` or ``tile_overflow``
+``tile_busy``,                             takes a new value
 ``tile_overflow``
 =========================  ==============  ===============================================
 
 Key and rank of an output without a request keep their old value. The top reads them
-only with the valid bit, as before. ``tile_overflow`` needs no term of its own in the
-status gate, because an overflow comes from a port with an arrival pending, which
-keeps ``busy_next`` high.
+only with the valid bit, as before. An input can be granted only an output that it
+requested in the same iteration, and it requests only while it is unmatched with a
+backlogged VOQ. Neither changes between the request and the grant phase, since a match
+falls only at the commit and a service result moves a class queue only between one and
+many cells, so the accept stage's enable can test them in the grant phase.
 
 Top
 ~~~
@@ -443,7 +450,11 @@ arrival capture, one gate  phase 0 when an arrival for one of the tile's inputs 
 a tile                     pins, and phase 1 while the register holds one, to clear it.
                            Output and class load with their own valid bit.
 reduction nodes (T1)       phases 3, 8, 13, and the cycle after each, which clears the
-                           nodes once the requests have gone
+                           nodes once the requests have gone. Behind that gate, the quad
+                           registers of four outputs have a gate of their own, open
+                           when a tile of the quad requests one of the four outputs or
+                           one of their registers holds a valid node, and in the reset
+                           window
 winners (T2)               phases 4, 9, 14, and the cycle after each
 matched-output mask and    phases 7, 12, 1 (accepts), and phase 2, which clears the mask
 settings

@@ -105,8 +105,15 @@ The RTL carries its own closure checks beside the gates. Each states the cycles 
 which the specification keeps a gate shut (a tile gate while its tile is not busy and
 has no captured arrival, configuration request or reset, a row gate outside accepts,
 commits, service results and grants, the VOQ groups' gates outside the commit and the
-events that reach them, the request gates outside phases 2, 3, 7, 8, 12 and 13), and
-fails if the enable is high there.
+events that reach them, the request stage outside a request phase with a requesting
+input and a clearing cycle with a valid bit, each accept stage outside a grant phase
+of an unmatched input with a backlog or held group valid bits, the accept result
+outside an accept or a clear, the status registers while ``tile_busy`` and
+``tile_overflow`` keep their values, and each of the top's node group gates without a
+request, a held node or the reset window), and fails if the enable is high there. A
+node group gate's clock must also rise only with its own and the node gate's enable
+high in functional mode (``group_clock_enabled``), and a grant may reach only an input
+that still requests (``grant_requested``).
 
 Both kinds of check were seen to fail on a copy of the RTL with every tile gate
 enable tied high, built by hand outside the sign-off. In ``idle`` and ``load30`` the
@@ -534,6 +541,9 @@ Not covered
 * Clock gates inside a tile are checked through their effect on the results and by
   the design's closure assertions, which the mutant check leaves out. Only the tile
   gates are seen at the ports (``STATUS.awake``).
+* The enables of the clock gates in scan test. ``test_mode`` holds every gate open
+  through capture, so no scan pattern sees an enable cone, the 16 node group gates'
+  included (*Design review*, finding 68).
 * Reset effects on ``STATUS.overflow`` and ``STATUS.defaults``, which the
   specification does not give. The bench clears ``STATUS.defaults`` before the bus
   resets, and sets an overflow bit only in ``same_word``, where it is cleared again.

@@ -75,6 +75,19 @@ each accept key gate, whose clock rises    gates' enable with its reset term    
 in functional mode only where its enable   inverted (top), and the test enable    on its
 is high (``key_holds``), assertions only   inverted at one accept key gate        mutant),
                                            (tile); both change only power         release-1.3
+request stage, accept stages, accept       pending row ``power_load30_ratio``     tile-35,
+result and status registers open only      (47.51% at 30% load, release-1.3):     top-65,
+where their registers have work            these gates opened in every cycle of   power-12
+(``requesting`` from the request trees     their phases, estimated 0.99 mW at
+to each accept stage); closure and hold    30% load (*Power run 11*); review
+checks of the new enables,                 findings 59 to 64
+``grant_requested``,
+``result_keeps_backlog``
+quad registers of each group of four       same pending row: the reduction        top-58,
+outputs behind a gate of their own,        nodes' registers were clocked in       top-65,
+behind the node gate, with                 37.5% of cycles and had work in 9.4%   power-12
+``group_gate_closed`` and                  at 30% load (*Power run 11*); review
+``group_clock_enabled``                    findings 65 to 68
 =========================================  =====================================  ==========
 
 Lead gates per VOQ or per half group, node gates per output and quad, and reduction

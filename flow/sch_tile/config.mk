@@ -41,10 +41,14 @@ export SETUP_SLACK_MARGIN = 10
 export TILE_SDC = $(abspath $(dir $(DESIGN_CONFIG))../../constraints/sch_tile.flow.sdc)
 # The clock gates are gathered at the core's centre before the tree is built, so the part
 # of the tree that runs in every cycle of an awake tile is short, and buffers at the root
-# then hold the mean insertion at 311 ps (SS, no derates), the latency that the top's tree
-# is balanced for (runs power-05 and top-42).
+# then hold the mean insertion at 304 ps (SS, no derates) at the tree stage. Routing
+# brings it to about 299 ps, the arrival of release 1.3's tile that the top's tree and
+# repair are tuned to. Tiles 10 ps earlier or later than that missed the top's setup by
+# 19 to 55 ps (runs top-59 to top-62). The request and accept outputs launch 17 ps ahead
+# of the mean, which puts them where release 1.3's did (about 278 ps).
 export TILE_GATE_CLUSTER ?= 1
-export TILE_CLOCK_ROOT_PS ?= 311
+export TILE_CLOCK_ROOT_PS ?= 304
+export TILE_OUTPUT_EARLY_PS ?= 17
 export POST_CTS_TCL = $(dir $(DESIGN_CONFIG))cts_repair.tcl
 export SKIP_CTS_REPAIR_TIMING = 1
 

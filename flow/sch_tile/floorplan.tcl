@@ -36,6 +36,19 @@ set margin 1.08
 set width [expr { ceil(sqrt($core_area / $aspect) / $site_width) * $site_width }]
 set height [expr { ceil($width * $aspect / $rail_pair) * $rail_pair }]
 
+# Held outline. The top's SRAM columns sit on the M4 tracks only at this tile width and
+# height, and a tile one site wider or one rail pair taller left router markers at the
+# SRAM pins. A netlist that rounds up past it keeps it while its cells fill at most 58.5%.
+set held_width 72.684
+set held_height 94.500
+set held_utilization [expr { ($cell_area + $scan_area) / ($held_width * $held_height) }]
+if { ($width > $held_width || $height > $held_height) && $held_utilization <= 0.585 } {
+  utl::info FLW 9111 [format "outline: held at %.3f x %.3f um, starting utilization %.2f%%" \
+    $held_width $held_height [expr { 100 * $held_utilization }]]
+  set width $held_width
+  set height $held_height
+}
+
 set ::env(CORE_AREA) [format "%.3f %.3f %.3f %.3f" $margin $margin [expr { $margin + $width }] [expr { $margin + $height }]]
 set ::env(DIE_AREA) [format "%.3f %.3f %.3f %.3f" 0 0 [expr { 2 * $margin + $width }] [expr { 2 * $margin + $height }]]
 

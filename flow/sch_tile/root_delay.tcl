@@ -7,6 +7,8 @@
 # SS without derates, as the level report measures it.
 set root_target [expr { double($::env(TILE_CLOCK_ROOT_PS)) }]
 set root_cell BUFx2_ASAP7_75t_L
+set root_sizes {BUFx2_ASAP7_75t_L BUFx3_ASAP7_75t_L BUFx4_ASAP7_75t_L BUFx5_ASAP7_75t_L
+  BUFx4f_ASAP7_75t_L BUFx6f_ASAP7_75t_L}
 set root_limit 8
 
 proc root_delay_mean {} {
@@ -84,6 +86,38 @@ while { $added < $root_limit } {
 if { $mean < $root_target - $step / 2.0 } {
   error [format "root_delay: mean clock arrival %.1f after %d buffers, target %.1f" \
     $mean $added $root_target]
+}
+
+# One chain buffer is about 20 ps, so the mean lands up to 10 ps off the target, and a
+# tile 10 ps off shifts every path between the tiles and the top's registers by as much.
+# Each chain buffer then takes the size that brings the mean nearest the target.
+set chain_insts {}
+foreach inst [$block getInsts] {
+  if { [string match clk_root_delay* [$inst getName]] } {
+    lappend chain_insts $inst
+  }
+}
+foreach inst $chain_insts {
+  set best_master [$inst getMaster]
+  set best_error [expr { abs($mean - $root_target) }]
+  foreach name $root_sizes {
+    set master [[ord::get_db] findMaster $name]
+    if { $master eq "NULL" } {
+      error "root_delay: no cell $name"
+    }
+    $inst swapMaster $master
+    estimate_parasitics -placement
+    set trial [root_delay_mean]
+    if { abs($trial - $root_target) < $best_error - 0.05 } {
+      set best_master $master
+      set best_error [expr { abs($trial - $root_target) }]
+    }
+  }
+  $inst swapMaster $best_master
+  estimate_parasitics -placement
+  set mean [root_delay_mean]
+  utl::info FLW 9171 [format "root_delay: %s sized %s, mean arrival %.1f" [$inst getName] \
+    [$best_master getName] $mean]
 }
 
 # The chain can only add delay. A tree that comes out later than the target leaves the

@@ -19,6 +19,7 @@ module sch_accept
   input  logic                                grant_phase,
   input  logic                                accept_phase,
   input  logic                                matched,
+  input  logic                                requesting,
   output logic                                accept_valid,
   output logic [4:0]                          accept_output,
   output logic [TAG_WIDTH-1:0]                accept_key
@@ -107,9 +108,12 @@ module sch_accept
 
   // group valid bits
   // They load in A1 and hold until the next A1, and A2 reads them only in its own
-  // phases, which always follow A1.
+  // phases, which always follow A1. The top grants only an input that requested in the
+  // iteration, and an input requests only while unmatched with a backlog, which neither
+  // changes between the request and the grant phase. So A1 opens the gate only for such
+  // an input, or to clear valid bits left from an earlier iteration.
   always_comb begin
-    valid_enable = !rst_n || grant_phase;
+    valid_enable = !rst_n || grant_phase && (requesting || |group_valid);
   end
 
   // Stage gate in front of the valid and key gates, with the valid gate's enable, so that
@@ -135,6 +139,18 @@ module sch_accept
       group_valid <= level2_valid;
     end
   end
+
+  // A grant to an input that did not request would be lost with the gate shut.
+  valid_gate_holds : assert property (@(posedge clk) disable iff (rst_n !== 1'b1 || checks_armed !== 1'b1)
+    grant_phase && !valid_enable |-> level2_valid === group_valid);
+
+  // a grant reaches only an input that still requests
+  grant_requested : assert property (@(posedge clk) disable iff (!rst_n || !checks_armed)
+    grant_phase && !matched && |level2_valid |-> requesting);
+
+  valid_gate_closed : assert property (@(posedge clk) disable iff (rst_n !== 1'b1 || checks_armed !== 1'b1)
+    (rst_n === 1'b1 && checks_armed === 1'b1 && !(grant_phase && (requesting || |group_valid))) === 1'b1
+      |-> valid_enable !== 1'b1);
 
   // group keys and indices
   // A group loads only for a winner that names this input while it is unmatched, because

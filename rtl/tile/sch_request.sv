@@ -17,6 +17,7 @@ module sch_request
   input  logic [TILE_INPUTS-1:0][PORTS-1:0][TAG_WIDTH-1:0] leads,
   input  logic [TILE_INPUTS-1:0][PORTS-1:0]              backlogged,
   input  logic [TILE_INPUTS-1:0]                         matched,
+  output logic [TILE_INPUTS-1:0]                         requesting,
   output logic [PORTS-1:0]                               req_valid,
   output logic [PORTS*TAG_WIDTH-1:0]                     req_key,
   output logic [PORTS*RANK_WIDTH-1:0]                    req_rank
@@ -92,11 +93,22 @@ module sch_request
     end
   end
 
+  // inputs with a request this iteration
+  always_comb begin
+    for (int k = 0; k < TILE_INPUTS; k++) begin
+      requesting[k] = 1'b0;
+      for (int j = 0; j < PORTS; j++) begin
+        requesting[k] |= candidate[j][k];
+      end
+    end
+  end
+
   // request valid bits
-  // They load in the request phases and clear in the cycle after.
+  // They load in the request phases and clear in the cycle after. The gate opens for a
+  // load only when some input has a request, and for a clear only when a bit is set.
   always_comb begin
     valid_next = request_phase ? best_valid : '0;
-    valid_enable = !rst_n || request_phase || clear_phase;
+    valid_enable = !rst_n || request_phase && |requesting || clear_phase && |req_valid;
   end
 
   // Stage gate in front of the valid and key gates. Its enable equals the valid gate's,
@@ -124,10 +136,12 @@ module sch_request
     end
   end
 
-  // Closure checks. Valid bits clock only in the request phases and the cycle after, and
-  // the key and rank of an output only in a request phase with a request for it.
+  // Closure checks. Valid bits clock only in a request phase with a request and in the
+  // cycle after with a bit to clear, and the key and rank of an output only in a request
+  // phase with a request for it.
   valid_gate_closed : assert property (@(posedge clk) disable iff (rst_n !== 1'b1 || checks_armed !== 1'b1)
-    (rst_n === 1'b1 && checks_armed === 1'b1 && (!request_phase && !clear_phase)) === 1'b1 |-> valid_enable !== 1'b1);
+    (rst_n === 1'b1 && checks_armed === 1'b1 && !(request_phase && |best_valid) && !(clear_phase && |req_valid)) === 1'b1
+      |-> valid_enable !== 1'b1);
 
   for (genvar j = 0; j < PORTS; j++) begin : g_key_closure
     key_gate_closed : assert property (@(posedge clk) disable iff (rst_n !== 1'b1 || checks_armed !== 1'b1)

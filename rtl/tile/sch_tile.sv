@@ -85,6 +85,7 @@ module sch_tile
   logic [TILE_INPUTS-1:0][PORTS-1:0][TAG_WIDTH-1:0]    leads;
   logic [TILE_INPUTS-1:0][PORTS-1:0]                   backlogged;
   logic [TILE_INPUTS-1:0]                              matched;
+  logic [TILE_INPUTS-1:0]                              requesting;
   logic [TILE_INPUTS-1:0]                              accept_valid;
   logic [TILE_INPUTS-1:0][4:0]                         accept_output;
   logic [TILE_INPUTS-1:0][TAG_WIDTH-1:0]               accept_key;
@@ -241,6 +242,7 @@ module sch_tile
       .grant_phase   (grant_phase),
       .accept_phase  (accept_phase),
       .matched       (matched[k]),
+      .requesting    (requesting[k]),
       .accept_valid  (accept_valid[k]),
       .accept_output (accept_output[k]),
       .accept_key    (accept_key[k])
@@ -259,6 +261,7 @@ module sch_tile
     .leads         (leads),
     .backlogged    (backlogged),
     .matched       (matched),
+    .requesting    (requesting),
     .req_valid     (req_valid),
     .req_key       (req_key),
     .req_rank      (req_rank)
@@ -274,16 +277,17 @@ module sch_tile
     end
   end
 
-  // The accepts are registered in A2 and cleared in the cycle after.
+  // The accepts are registered in A2 and cleared in the cycle after, each only when
+  // there is one.
   always_comb begin
-    acc_enable = !rst_n || accept_phase || accept_clear;
+    acc_enable = !rst_n || accept_phase && |accept_valid || accept_clear && |acc_valid;
   end
 
-  // The accept registers' gates open only in reset, the accept phases and the clearing
-  // cycles. An enable held high elsewhere changes only power, which no bench run sees
-  // (a survivor of the top's mutant check on the release-1.3 RTL).
+  // The accept registers' gates open only in reset, an accept phase with an accept and a
+  // clearing cycle with one to clear. An enable held high elsewhere changes only power,
+  // which no bench run sees (a survivor of the top's mutant check on the release-1.3 RTL).
   acc_gate_closed : assert property (@(posedge clk) disable iff (rst_n !== 1'b1 || checks_armed !== 1'b1)
-    (rst_n === 1'b1 && checks_armed === 1'b1 && accept_phase !== 1'b1 && accept_clear !== 1'b1) === 1'b1
+    (rst_n === 1'b1 && checks_armed === 1'b1 && !(accept_phase && |accept_valid) && !(accept_clear && |acc_valid)) === 1'b1
       |-> acc_enable !== 1'b1);
 
   sch_clock_gate u_acc_front_gate (
@@ -398,11 +402,10 @@ module sch_tile
   end
 
   // status gate
-  // The sweep runs while tile_ready is low, and tile_busy can change only while it or
-  // busy_next is high. An overflow comes from a busy port, and tile_overflow is itself a
-  // term of busy_next, so the gate also covers tile_overflow.
+  // The sweep runs while tile_ready is low. After it, the gate opens only in a cycle in
+  // which tile_busy or tile_overflow takes a new value.
   always_comb begin
-    status_enable = !rst_n || !tile_ready || tile_busy || busy_next;
+    status_enable = !rst_n || !tile_ready || busy_next != tile_busy || (|overflow) != tile_overflow;
   end
 
   sch_clock_gate u_status_front_gate (
@@ -422,10 +425,11 @@ module sch_tile
   status_gate_holds : assert property (@(posedge clk) disable iff (!rst_n || !checks_armed)
     !status_enable |-> {busy_next, |overflow, tile_ready} === {tile_busy, tile_overflow, tile_ready});
 
-  // Closure check. The status gate stays shut while the tile is ready and neither busy
-  // nor about to be.
+  // Closure check. The status gate stays shut while the tile is ready and its busy and
+  // overflow flags keep their values.
   status_gate_closed : assert property (@(posedge clk) disable iff (rst_n !== 1'b1 || checks_armed !== 1'b1)
-    (rst_n === 1'b1 && checks_armed === 1'b1 && tile_ready && !tile_busy && !busy_next) === 1'b1 |-> status_enable !== 1'b1);
+    (rst_n === 1'b1 && checks_armed === 1'b1 && tile_ready && busy_next == tile_busy && (|overflow) == tile_overflow) === 1'b1
+      |-> status_enable !== 1'b1);
 
   always_ff @(posedge status_clk) begin
     if (!rst_n) begin

@@ -145,6 +145,23 @@ module sch_voq_group
     (rst_n === 1'b1 && checks_armed === 1'b1 && (!(served && service_output[4:3] == group_index) && !(arrival_valid && arrival_output[4:3] == group_index)
     && !(result_valid && service_output[4:3] == group_index))) === 1'b1 |-> state_enable !== 1'b1);
 
+  // A service result moves a class queue only between one and many, never to or from
+  // empty, so a VOQ's backlog bit holds from the request phase to the grant phase. The
+  // accept stages' gates open only for an input that still requests in the grant phase.
+  logic result_moves_backlog;
+
+  always_comb begin
+    result_moves_backlog = 1'b0;
+    for (int v = 0; v < GROUP_VOQS; v++) begin
+      if (result_hit[v] && (backlog_state[v][result_class] == BACKLOG_EMPTY) != (result_state == BACKLOG_EMPTY)) begin
+        result_moves_backlog = 1'b1;
+      end
+    end
+  end
+
+  result_keeps_backlog : assert property (@(posedge clk) disable iff (!rst_n || !checks_armed)
+    !result_moves_backlog);
+
   // leads
   always_ff @(posedge lead_clk) begin
     if (!rst_n) begin
