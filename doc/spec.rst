@@ -450,11 +450,7 @@ arrival capture, one gate  phase 0 when an arrival for one of the tile's inputs 
 a tile                     pins, and phase 1 while the register holds one, to clear it.
                            Output and class load with their own valid bit.
 reduction nodes (T1)       phases 3, 8, 13, and the cycle after each, which clears the
-                           nodes once the requests have gone. Behind that gate, the quad
-                           registers of four outputs have a gate of their own, open
-                           when a tile of the quad requests one of the four outputs or
-                           one of their registers holds a valid node, and in the reset
-                           window
+                           nodes once the requests have gone
 winners (T2)               phases 4, 9, 14, and the cycle after each
 matched-output mask and    phases 7, 12, 1 (accepts), and phase 2, which clears the mask
 settings

@@ -109,11 +109,8 @@ events that reach them, the request stage outside a request phase with a request
 input and a clearing cycle with a valid bit, each accept stage outside a grant phase
 of an unmatched input with a backlog or held group valid bits, the accept result
 outside an accept or a clear, the status registers while ``tile_busy`` and
-``tile_overflow`` keep their values, and each of the top's node group gates without a
-request, a held node or the reset window), and fails if the enable is high there. A
-node group gate's clock must also rise only with its own and the node gate's enable
-high in functional mode (``group_clock_enabled``), and a grant may reach only an input
-that still requests (``grant_requested``).
+``tile_overflow`` keep their values), and fails if the enable is high there. A grant
+may also reach only an input that still requests (``grant_requested``).
 
 Both kinds of check were seen to fail on a copy of the RTL with every tile gate
 enable tied high, built by hand outside the sign-off. In ``idle`` and ``load30`` the
@@ -542,8 +539,8 @@ Not covered
   the design's closure assertions, which the mutant check leaves out. Only the tile
   gates are seen at the ports (``STATUS.awake``).
 * The enables of the clock gates in scan test. ``test_mode`` holds every gate open
-  through capture, so no scan pattern sees an enable cone, the 16 node group gates'
-  included (*Design review*, finding 68).
+  through capture, so no scan pattern sees an enable cone (*Design review*, finding
+  68).
 * Reset effects on ``STATUS.overflow`` and ``STATUS.defaults``, which the
   specification does not give. The bench clears ``STATUS.defaults`` before the bus
   resets, and sets an overflow bit only in ``same_word``, where it is cleared again.

@@ -86,5 +86,6 @@ laid out grew the tile's tree by more than the leads saved.
 Changes taken
 -------------
 
-The four tile enables and the top's 16 node group gates. Their layout and measured
-figures are in ``runs/power-12.rst``.
+The four tile enables, and, for a trial, the top's 16 node group gates. Their layouts
+and measured figures are in ``runs/power-12.rst``. The node group gates were withdrawn
+there.

@@ -83,17 +83,15 @@ to each accept stage); closure and hold    30% load (*Power run 11*); review
 checks of the new enables,                 findings 59 to 64
 ``grant_requested``,
 ``result_keeps_backlog``
-quad registers of each group of four       same pending row: the reduction        top-58,
-outputs behind a gate of their own,        nodes' registers were clocked in       top-65,
-behind the node gate, with                 37.5% of cycles and had work in 9.4%   power-12
-``group_gate_closed`` and                  at 30% load (*Power run 11*); review
-``group_clock_enabled``                    findings 65 to 68
 =========================================  =====================================  ==========
 
 Lead gates per VOQ or per half group, node gates per output and quad, and reduction
 stages that load once a window were reviewed and laid out (runs tile-20 to tile-24,
 top-48 to top-51, power-09) and withdrawn (*Design review*, findings 50 to 58 and the
-last review), so they never entered the RTL.
+last review), so they never entered the RTL. The node gates per quad and group of four
+outputs (review findings 65 to 68) were laid out in runs top-58 and top-65 and
+withdrawn, because they raised full-load power by more than they saved at 30% load
+(*Power run 12*).
 
 The two rows above were withdrawn at commit ea6a75d, because no top on them had closed
 setup (runs top-47, top-52 and top-53), and came back unchanged at commit a07643c once

@@ -44,7 +44,7 @@ export TILE_SDC = $(abspath $(dir $(DESIGN_CONFIG))../../constraints/sch_tile.fl
 # then hold the mean insertion at 304 ps (SS, no derates) at the tree stage. Routing
 # brings it to about 299 ps, the arrival of release 1.3's tile that the top's tree and
 # repair are tuned to. Tiles 10 ps earlier or later than that missed the top's setup by
-# 19 to 55 ps (runs top-59 to top-62). The request and accept outputs launch 17 ps ahead
+# 19 to 55 ps (runs top-59 to top-63). The request and accept outputs launch 17 ps ahead
 # of the mean, which puts them where release 1.3's did (about 278 ps).
 export TILE_GATE_CLUSTER ?= 1
 export TILE_CLOCK_ROOT_PS ?= 304
