@@ -135,6 +135,27 @@ rel13-tile  routed       -0.0       0            +3.4             0      74.8 x 
                                                                                         final reports of tile-28
 rel13-top   ECO          +3.6       0            +18.1  300       0      712.8 x 153.4  release-1.3: the final reports of top-57;
                                                                                         both levels SIGNOFF PASS
+tile-29     routed       -2.5       -19.1        +2.7             0      74.8 x 96.7    power-12: tile enables, root target 311
+                                                                                        ps
+top-58      ECO          -9.5       -9.5         +6.9             0      712.8 x 153.4  power-12: node group gates on tile-28
+top-59      ECO          stop                                            712.8 x 153.4  power-12: top of release 1.3 on tile-29;
+                                                                                        hold repair out of buffers
+top-60      ECO          -10.2      -671.1       +9.6             0      712.8 x 153.4  power-12: node group gates on tile-29
+tile-30     routed       -1.0                    +2.3             0      74.8 x 96.7    power-12: root target 303 ps
+top-61      ECO          -22.2      -5,306.6     +11.7            0      712.8 x 153.4  power-12: node group gates on tile-30
+tile-31     routed       -8.9                    +3.9             0      74.8 x 96.7    power-12: outputs 14 ps early
+tile-32     routed       +0.4                    +7.9             0      74.8 x 96.7    power-12: outputs 30 ps early
+tile-33     routed       +1.7                    +3.2             0      74.8 x 96.7    power-12: outputs 26 ps early
+top-62      ECO          -49.7      -11,428.1    +7.2             0      712.8 x 153.4  power-12: node group gates on tile-33
+tile-34     routed       -8.6                    +4.0             0      74.8 x 96.7    power-12: root target 298 ps
+top-63      global rt.   stop                                            712.8 x 153.4  power-12: node group gates on tile-34,
+                                                                                        not converging
+top-64      ECO          -9.5       -9.5         +6.9             0      712.8 x 153.4  power-12: top-58 again, same figures
+tile-35     routed       -1.4                    +4.4             0      74.8 x 96.7    power-12: chain buffer sized, outputs 17
+                                                                                        ps early
+top-65      ECO          -0.0       -0.0         +14.2            0      712.8 x 153.4  power-12: node group gates on tile-35;
+                                                                                        withdrawn
+top-66      ECO          +13.8      0            +16.1            0      712.8 x 153.4  power-12: top of release 1.3 on tile-35
 flat-01     placement    -49.1      -4,826                                              w10-03: tiles of tile-02, top-14
 flat-02     placement    -46.7      -6,496                                              w10-03: tiles of tile-03, top-15
 flat-03     placement    -23.0      -2,299                                              top-17: routed tile of tile-04, top-17
