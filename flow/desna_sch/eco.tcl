@@ -166,6 +166,41 @@ proc legalize { } {
 # on estimated wires; the round's route and extraction follow. slew_seen counts how
 # often each net was found over the limit.
 set slew_seen [dict create]
+
+# The next larger cell of the same kind and threshold voltage, outside the dont-use list
+proc stronger_master { inst } {
+  set master [$inst getMaster]
+  if { [$master getType] eq "BLOCK" || [$inst isDoNotTouch] } {
+    return ""
+  }
+  if { ![regexp {^(.+?x)(p?[0-9]+(p[0-9]+)?f?)(_ASAP7_75t_[A-Z]+)$} [$master getName] -> base size fraction suffix] } {
+    return ""
+  }
+  set area [expr { double([$master getWidth]) * [$master getHeight] }]
+  set best ""
+  set best_area 0.0
+  foreach lib [[ord::get_db] getLibs] {
+    foreach candidate [$lib getMasters] {
+      set name [$candidate getName]
+      if { ![regexp "^[string map {. \\.} $base](p?\[0-9\]+(p\[0-9\]+)?f?)$suffix\$" $name] } {
+        continue
+      }
+      set skip 0
+      foreach pattern [expr { [info exists ::env(DONT_USE_CELLS)] ? $::env(DONT_USE_CELLS) : "" }] {
+        if { [string match $pattern $name] && ![string match $pattern [$master getName]] } {
+          set skip 1
+        }
+      }
+      set candidate_area [expr { double([$candidate getWidth]) * [$candidate getHeight] }]
+      if { !$skip && $candidate_area > $area * 1.2 && ($best eq "" || $candidate_area < $best_area) } {
+        set best $candidate
+        set best_area $candidate_area
+      }
+    }
+  }
+  return $best
+}
+
 proc repair_slew { stage } {
   set slew_nets [dict create]
   set slew_cells [dict create]
@@ -230,12 +265,28 @@ proc repair_slew { stage } {
       dict incr ::slew_seen $name
     }
     repair_design -slew_margin $margin
+
+    # Where design repair adds nothing, the driver of a net over the limit takes the next
+    # larger size: in release 1.4's first run 11 pins stayed over the limit after three
+    # rounds that added no cell (a flop's scan output and repeaters at 0.49 to 0.57 ns).
+    set upsized 0
+    foreach name [dict keys $slew_nets] {
+      foreach iterm [[$::block findNet $name] getITerms] {
+        if { [$iterm isOutputSignal] } {
+          set master [stronger_master [$iterm getInst]]
+          if { $master ne "" } {
+            [$iterm getInst] swapMaster $master
+            incr upsized
+          }
+        }
+      }
+    }
     unset_dont_touch $held_nets
     unset_dont_touch $held_cells
     foreach object $kept {
       $object setDoNotTouch 1
     }
-    note "$stage: slew repair at a margin of $margin%: [expr { [llength [$::block getInsts]] - $before }] cells added, [llength $kept] marks of the kept tree lifted and set again"
+    note "$stage: slew repair at a margin of $margin%: [expr { [llength [$::block getInsts]] - $before }] cells added, $upsized drivers upsized, [llength $kept] marks of the kept tree lifted and set again"
   }
 }
 
