@@ -270,7 +270,8 @@ proc repair_slew { stage } {
     # larger size: in release 1.4's first run 11 pins stayed over the limit after three
     # rounds that added no cell (a flop's scan output and repeaters at 0.49 to 0.57 ns).
     set upsized 0
-    foreach name [dict keys $slew_nets] {
+    set added [expr { [llength [$::block getInsts]] - $before }]
+    foreach name [expr { $added == 0 ? [dict keys $slew_nets] : {} }] {
       foreach iterm [[$::block findNet $name] getITerms] {
         if { [$iterm isOutputSignal] } {
           set master [stronger_master [$iterm getInst]]
@@ -286,7 +287,7 @@ proc repair_slew { stage } {
     foreach object $kept {
       $object setDoNotTouch 1
     }
-    note "$stage: slew repair at a margin of $margin%: [expr { [llength [$::block getInsts]] - $before }] cells added, $upsized drivers upsized, [llength $kept] marks of the kept tree lifted and set again"
+    note "$stage: slew repair at a margin of $margin%: $added cells added, $upsized drivers upsized, [llength $kept] marks of the kept tree lifted and set again"
   }
 }
 
