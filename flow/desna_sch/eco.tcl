@@ -435,6 +435,11 @@ if { $tightened != [llength [all_outputs]] } {
   error "ECO: $tightened of [llength [all_outputs]] outputs tightened"
 }
 note "output budgets $::env(ECO_OUTPUT_MARGIN) ps tighter on $tightened outputs"
+
+# Slew limit. Sign-off's extraction read a scan-enable net at 348 ps where the ECO's
+# read it under the 320 ps limit (run release-1.4), so the ECO holds every pin to 288.
+set_max_transition 288 [current_design]
+note "slew limit held at 288 ps"
 figures before
 
 # Round 1: structure
