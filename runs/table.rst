@@ -156,6 +156,14 @@ tile-35     routed       -1.4                    +4.4             0      74.8 x 
 top-65      ECO          -0.0       -0.0         +14.2            0      712.8 x 153.4  power-12: node group gates on tile-35;
                                                                                         withdrawn
 top-66      ECO          +13.8      0            +16.1            0      712.8 x 153.4  power-12: top of release 1.3 on tile-35
+r14a-tile   routed       -1.4                    +4.4             0      74.8 x 96.7    release-1.4-attempts: clean clone of
+                                                                                        9426ea4; tile SIGNOFF PASS
+r14a-top    ECO          +13.8      0            +18.0            0      712.8 x 153.4  release-1.4-attempts: 11 pins over the
+                                                                                        slew limit in sign-off
+r14b-tile   routed       -1.4                    +4.4             0      74.8 x 96.7    release-1.4-attempts: clean clone of
+                                                                                        89a0d99; tile SIGNOFF PASS
+r14b-top    ECO          +14.0      0            +18.0            0      712.8 x 153.4  release-1.4-attempts: 4 pins over the
+                                                                                        slew limit in sign-off
 flat-01     placement    -49.1      -4,826                                              w10-03: tiles of tile-02, top-14
 flat-02     placement    -46.7      -6,496                                              w10-03: tiles of tile-03, top-15
 flat-03     placement    -23.0      -2,299                                              top-17: routed tile of tile-04, top-17
