@@ -445,8 +445,8 @@ or a clearing cycle with a valid bit, each accept stage for a grant phase in whi
 input is unmatched with a backlog or holds group valid bits, the accept result for an
 accept or a bit to clear, and the status registers when ``tile_busy`` or
 ``tile_overflow`` changes. Behind the top's node gate, the quad registers of each group
-of four outputs got a gate of their own. Each part was reviewed by a reviewer who had
-not written it, from the requirements, the plan and the RTL, before its layout. The
+of four outputs got a gate of their own. Each part was reviewed apart from its design,
+from the requirements, the plan and the RTL, before its layout. The
 node group gates were laid out and withdrawn (*Power run 12*), so findings 65 to 68
 concern no RTL of the release.
 
