@@ -61,6 +61,18 @@ The top's sign-off run of release-1.4b::
    PASS  gatesim      24 of 24 items passed
    PASS  power        3 of 3 items passed
    PASS  ir           2 of 2 items passed
+   PASS  drc          3 of 3 items passed
+   PASS  mutants      2 of 2 items passed
+   SIGNOFF FAIL desna_sch (not signed off): 27 passed; failed: electrical; not
+   applicable: lock, frozen, antenna, rebuilt, faults, record
+
+The top's figures: setup +21.8 ps and hold +9.9 ps (worst over the corners), 23,344
+cells synthesized, power 42.05 mW in the sign-off workload, mutants 26 of 30 and 18 of
+20 (two control mutants proved equivalent). Its survivors are the pointer enable of one
+tile and the slot control's step condition, as in release 1.3, one write-data bit, and
+two mutants of the service update of a class queue in one VOQ group (the test of
+``BACKLOG_ONE`` inverted, and the service condition stuck at 0). The last two were not
+looked into in this session and are a weakness of the bench until they are.
 
 Cause and fix
 -------------
@@ -73,9 +85,10 @@ the driver of such a net the next larger cell of its kind, in a round where desi
 repair added nothing (commit 89a0d99; upsizing in every round had left the layout at
 -80.2 ps). In release-1.4b the ECO then read no pin over the limit, and sign-off still
 read four, up to 348 ps: its extraction of the scan-enable tree lies about 9% above the
-ECO's. The ECO now holds every pin to 288 ps, 90% of the limit. On the layout of top-66
-that ECO was run and is recorded in the run table (run top-67); it has had no sign-off
-run.
+ECO's. The ECO now holds every pin to 288 ps, 90% of the limit (commit 8e46749). Its
+trial on the layout of top-66 (run top-67) had come through its first two rounds at
++24.9 ps setup with 3 pins over 288 ps when this record was written, and had not ended,
+so the fix has no result yet and no sign-off run.
 
 What is open
 ------------
