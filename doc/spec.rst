@@ -116,58 +116,83 @@ and broadcasts it with a valid bit.
 Tags and virtual time
 ---------------------
 
-Each VOQ has a finish tag ``T[i][j]``, and the inputs share one virtual time ``G``:
-every input's virtual time is G. Slot n sees the values ``G(n)`` and
-``T[i][j](n)``, which are constant for the whole slot. Written with unbounded
-numbers, the rules are:
+Each VOQ has a finish tag ``T[i][j]``, and the inputs share one virtual time ``G``.
+Slot n sees the values ``G(n)`` and ``T[i][j](n)``, which are constant for the whole
+slot. The key of VOQ (i, j) in slot n is its lead over the virtual time, taken modulo
+the tag range:
 
-* The key of VOQ (i, j) in slot n is ``min(max(T[i][j](n) - G(n), 0), 2^W - 1)``.
-* After slot n, ``G(n+1) = G(n) + max(1, m)``, where m is the smallest key of any
-  backlogged VOQ in slot n (m = 0 if none is backlogged). The virtual time thus
-  advances every slot, and jumps to the smallest finish tag that is waiting, as
-  equation 1 of the LHFS paper (section 2.2.1) does with the smallest start tag.
-* A grant of slot n to VOQ (i, j) is turned into a new tag in slot n+1:
-  ``max(T[i][j](n+1), G(n+1)) + increment[i][j]``. It becomes visible as
-  ``T[i][j](n+2)``. Tags seen by slot n+2 thus reflect the grants of slot n.
-* When a tag becomes visible, a tag more than ``2^W - 1`` ahead of G is lowered to
-  ``G + 2^W - 1``.
+``K[i][j](n) = (T[i][j](n) - G(n)) mod 2^W``
+
+Keys are compared as serial numbers, so that only the difference of two tags counts.
+Key ``a`` comes before key ``b`` when ``(a - b) mod 2^W`` is ``2^(W-1)`` or more, and
+between equal keys the lower rank comes first. This order is that of the unbounded
+tags whenever the tags being compared lie less than ``2^(W-1)`` apart, whatever G is
+and however far the tags have run from it. G orders nothing among the backlogged VOQs.
+It only sets where a queue that becomes backlogged starts.
+
+Written with unbounded numbers, the rules are:
+
+* After slot n, ``G(n+1) = G(n) + s(n)`` with ``s(n) = max(1, m)``, where m is the
+  smallest root key of the first iteration of slot n, compared as a plain number (m = 0
+  if no VOQ is backlogged). The virtual time thus advances every slot.
+* A grant of slot n to VOQ (i, j) is turned into a new tag in slot n+1, as
+  ``T[i][j](n+1) + increment[i][j]``. It becomes visible as ``T[i][j](n+2)``. Tags
+  seen by slot n+2 thus reflect the grants of slot n. The tag of a VOQ that stays
+  backlogged changes only by its own increments.
+* A VOQ that was not backlogged in slot n starts slot n+1 from the virtual time,
+  unless its tag (with the update of a grant, if one commits) still lies ahead of it.
+  With ``L = (T - G(n)) mod 2^W``, the tag becomes ``G(n+1)`` when ``L`` is ``2^(W-1)`` or
+  more, or less than ``s(n)``, and stays as it is otherwise. This is equation 2 of the
+  LHFS paper (section 2.2.1) for a queue that was empty, ``max(T, V)``, judged over
+  half the tag range.
 * G and every tag start at 0 after a fabric reset.
 
-The smallest key of slot n is the smallest result of the 32 reductions in the first
-iteration, because every backlogged VOQ requests in it. The top registers the root keys in
-cycle 4, reduces them in cycles 5 and 6, and broadcasts the step ``max(1, m)`` to the
-tiles for the next commit.
+The smallest root key of slot n is taken over the results of the 32 reductions in
+the first iteration, in which every backlogged VOQ requests. The top registers the
+root keys in cycle 4, reduces them in cycles 5 and 6, and broadcasts the step ``s`` to
+the tiles for the next commit.
 
 A VOQ that was served in slot n can win again in slot n+1 on its old tag. Its update
 for slot n+1 then starts from the tag that slot n's grant produced, which by then is
 visible, so back-to-back services each add their increment.
 
-The hardware never holds G or T. It holds the lead ``K[i][j]`` of every VOQ over
-G, which is the key itself. At the tag commit in cycle 1 every lead drops by the
-step s, saturating at 0, and the lead of a VOQ with a pending update is replaced by
-that update less the step:
+The hardware never holds G or T. It holds the lead ``K[i][j]`` of every VOQ, W bits,
+which is the key itself. At the tag commit in cycle 1 every lead drops by the step s.
+A VOQ with a pending update P starts from P instead, which was formed in cycles 4 and 5
+of slot n+1, when the SRAM had returned the increment, as
+``P = (K + increment) mod 2^W`` from that slot's lead. With ``B`` the lead or P:
 
-====================================  ============================================
-Case                                  New lead
-====================================  ============================================
-pending update P for this VOQ         ``min(max(P - s, 0), 2^W - 1)``
-otherwise                             ``max(K - s, 0)``
-====================================  ============================================
+========================================================  ==========================
+Case                                                      New lead
+========================================================  ==========================
+VOQ backlogged in the slot that ends                      ``(B - s) mod 2^W``
+VOQ not backlogged, ``B < s`` or ``B >= 2^(W-1)``         0
+VOQ not backlogged, otherwise                             ``B - s``
+========================================================  ==========================
 
-The pending update of a grant of slot n is formed in cycles 4 and 5 of slot n+1, when
-the SRAM has returned the increment, as ``P = K + increment`` from that slot's lead.
-Because ``max(T, G)`` only ever meets a G that has grown, saturating the lead at 0
-loses nothing, and a VOQ that waited empty starts from the virtual time, as equation
-2 of the LHFS paper (section 2.2.1) has it for a queue that was empty.
+"Backlogged in the slot that ends" is the backlog bit before the commit's own
+arrivals and grants are applied, so a queue that an arrival refills in cycle 1 starts
+from the virtual time, and one that a grant empties keeps its tag for one more slot.
 
-Bounds. Increments lie between 1 and ``2^(W-1) - 1``, so P is at most W + 1 bits and
-the lead W bits. While some backlogged VOQ has a lead near 0, G steps by 1, and a
-VOQ that is served more often than its increment allows against that pace gains up to
-``increment - 1`` per service. It reaches the limit ``2^W - 1`` after about
-``2^W / increment`` such services, and from then on it competes on the limit, and
-queues at the limit share by the tie break rather than by weight. This is the cost of
-a finite tag. When the traffic of one output or one input is alone in the switch, G
-follows its own served tags and no lead exceeds twice the largest increment.
+Trees. Every comparison of two requests or grants is made by a node that has a left
+and a right operand, and the right one wins when it is valid and comes before the
+left one or the left one is invalid. The request of output j is reduced over the 32
+inputs as a binary tree in input order (inputs ``2n`` and ``2n + 1`` first, in the tile,
+then pairs of pairs, then the tiles as pairs, quads and the root at the top), and an
+input's grants over the 32 outputs as a binary tree in output order. While the
+compared tags lie within half the range the tree's shape does not matter. The
+reference model follows the same trees, so it agrees with the design beyond that
+as well.
+
+Bounds. Increments lie between 1 and ``2^(W-2) - 1``. Two VOQs that compete for one
+output and are level when one of them is served twice on the same tag, before its
+first update is visible, then lie at most ``2 x (2^(W-2) - 1)`` apart, which is still
+less than half the range. Tags compared at one output or one input can drift further
+apart only while a VOQ is passed over for a long time and its competitors are
+served: its input keeps accepting other outputs, or it starts from the virtual time
+far from them. Once it lies ``2^(W-1)`` or more behind, it reads as ahead of them, and
+it waits until they have moved on by up to another ``2^(W-1)``, after which it reads
+as behind them again and is served first. No VOQ is passed over for good.
 
 A tile whose clock is stopped must not hold a non-zero lead, because G keeps moving
 (see `Clock gating`_). Leads of zero stay right however long the tile sleeps.
@@ -176,13 +201,16 @@ Example. Input 0 alone has two VOQs backlogged to outputs 1 and 2, with
 increments 32 and 64 and both leads at 0. Slot 0 grants output 1 and slot 1 grants
 it again, because the first update is visible only in slot 2, where VOQ 1 leads by
 31. Slots 2 and 3 then grant output 2 in the same way. From then on the input serves
-VOQ 1 twice for every service of VOQ 2, the 2:1 share of the increments, with no
-lead above 2 x 64. The same holds for two inputs that compete for one output with
-increments 32 and 64.
+VOQ 1 twice for every service of VOQ 2, the 2:1 share of the increments, with the two
+tags never more than 2 x 64 apart. The same holds for two inputs that compete for one
+output with increments 32 and 64, whatever the other ports carry. When input 9 is
+alone on output 9 with increment 1, its lead stays near 0, G steps by 1 a slot, and
+the leads of inputs 3 and 5 at output 7 run through the whole range and wrap, but
+their difference stays below 128 and output 7 keeps the 2:1 share.
 
 The tag width W sets the weight resolution, not the throughput. It was planned at
 12 and may be 10 to 14. The first synthesis set it to 10 (see `Sizes`_), so
-increments run from 1 to 511 and leads stop at 1,023.
+increments run from 1 to 255.
 
 Class queues and weighted round robin
 -------------------------------------
