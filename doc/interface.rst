@@ -104,7 +104,7 @@ The queue window addresses one field of one class queue:
 Field  Name       Access  Contents
 =====  =========  ======  =================================================================
 0      quantum    RW      grants per turn, 1 to 15
-1      increment  RW      the VOQ's tag increment, 1 to ``2^(W-1) - 1``. The class bits are
+1      increment  RW      the VOQ's tag increment, 1 to ``2^(W-2) - 1``. The class bits are
                           ignored: a write sets all four class words, a read returns
                           class 0's.
 2      count      RO      cells waiting
@@ -122,7 +122,7 @@ read of ID or STATUS, W1C write to STATUS                              OKAY, no 
 queue-window read or write once ``STATUS.ready`` is set                OKAY after
                                                                        wait states
 write of 0 to a quantum, or of a value over 15                          ERROR
-write of 0 to an increment, or of ``2^(W-1)`` or more                  ERROR
+write of 0 to an increment, or of ``2^(W-2)`` or more                  ERROR
 write to ID, count or credit, or to an unmapped address                ERROR
 ``hsize`` other than 2, or address bits 31:17 not 0                    ERROR
 queue-window access while the scheduler is in reset or sweeping        ERROR

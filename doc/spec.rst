@@ -266,7 +266,7 @@ Bits (W = 10)  Field                           Meaning
 26:17          count (10 bits)                 cells waiting, saturates when full
 16:13          credit (4 bits)                 grants left in the current turn
 12:9           quantum (4 bits)                grants per turn, 1 to 15
-8:0            increment (``W - 1`` bits)      tag increment, 1 to ``2^(W-1) - 1``
+8:0            increment (``W - 1`` bits)      tag increment, 1 to ``2^(W-2) - 1``
 =============  ==============================  =======================================
 
 Field positions follow W: increment in the low W - 1 bits, then quantum, credit and
