@@ -92,10 +92,13 @@ Bit    Name       Access  Meaning
 1      defaults   W1C     a sweep has restored the default quanta and increments
 2      bist_done  RO      as the pin
 3      bist_fail  RO      as the pin
-15:8   overflow   W1C     tile t dropped an arrival to a full class queue (bit 8 + t)
+15:8   overflow   W1C     tile t dropped an arrival to a full class queue (bit 8 + t),
+                          cleared by ``hresetn``, kept by ``rst_n``
 23:16  awake      RO      tile t's clock gate was open in the cycle before the read's
                           address phase (bit 16 + t)
 =====  =========  ======  ===============================================================
+
+Bits 7:4 and 31:24 read 0.
 
 The queue window addresses one field of one class queue:
 ``0x10000 + {input[4:0], output[4:0], class[1:0], field[1:0]} x 4``.
@@ -137,25 +140,36 @@ reset.
 Where requests meet
 -------------------
 
-========================================================  =======================================
-Case                                                      Outcome
-========================================================  =======================================
-arrival and grant to one class queue in one slot          the grant takes the old cell, the
-                                                          count ends unchanged
-two grants to one VOQ in consecutive slots                each adds its increment (see spec)
-configuration write and a service to one word in a slot   the service uses the old value
-configuration read and a service or arrival in a slot     the read returns the value after both
-increment write while the VOQ is served                   each service uses the increment its
-                                                          own class word holds at that time
-two AHB-Lite transfers                                    in order, one tile request at a time
-``bist_start`` while the scheduler runs                   no effect
-``bist_start`` during a BIST run                          no effect
-``rst_n`` while a queue access waits                      ERROR, nothing written
-``hresetn`` while a queue access waits                    the tile completes it, no response;
-                                                          the next queue access waits for it
-arrival in a cycle other than cycle 0                     ignored
-arrival before ``STATUS.ready``                           ignored
-========================================================  =======================================
+======================================================================  =======================================
+Case                                                                    Outcome
+======================================================================  =======================================
+arrival and grant to one class queue in one slot                        the grant takes the old cell, the
+                                                                        count ends unchanged
+two grants to one VOQ in consecutive slots                              each adds its increment (see spec)
+configuration write and a service to one word in a slot                 the service uses the old value
+configuration read and a service or arrival in a slot                   the read returns the value after both
+increment write while the VOQ is served                                 each service uses the increment its
+                                                                        own class word holds at that time
+two AHB-Lite transfers                                                  in order, one tile request at a time
+``bist_start`` while the scheduler runs                                 no effect
+``bist_start`` during a BIST run                                        no effect
+``rst_n`` while a queue access waits                                    ERROR, nothing written, unless the
+                                                                        tile had finished it, in which case
+                                                                        it ends OKAY no later than the fifth
+                                                                        cycle after ``rst_n`` falls
+``hresetn`` while a queue access waits                                  an access whose data phase has begun
+                                                                        completes in its tile, with no
+                                                                        response, and the next queue access
+                                                                        waits for it. An access that the
+                                                                        slave still holds for a tile busy
+                                                                        with a request from before an
+                                                                        earlier bus reset is dropped, and
+                                                                        one still in its address phase may
+                                                                        or may not be carried out
+W1C of ``STATUS.defaults`` in the cycle before the first ``slot_sync``  the bit stays set
+arrival in a cycle other than cycle 0                                   ignored
+arrival before ``STATUS.ready``                                         ignored
+======================================================================  =======================================
 
 Resets
 ------

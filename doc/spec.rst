@@ -523,6 +523,9 @@ Event                     Effect
 ``hresetn`` low           ``hreadyout`` is high and no transfer is taken. The BIST
                           engine stops and releases the SRAMs. A tile request that was
                           outstanding completes in the tile, and its answer is dropped.
+                          A queue-window access that the slave still holds, because a
+                          tile is busy with a request from before an earlier bus reset,
+                          is dropped.
 ``hresetn`` released      The slave takes the next transfer, but holds a queue-window
                           access with ``hreadyout`` low until no tile reports
                           ``cfg_busy``, so that it never meets the old request.

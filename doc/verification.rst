@@ -245,9 +245,9 @@ shift also loads the registers that drive the tiles' resets, so a tile leaves re
 random during the shift, and its ``single_request`` assertion failed from every start in
 the sign-off's gate-level run of the first version of this sequence (run gatesim-03).
 
-``STATUS.overflow`` has no reset value in the specification, so its bits are cleared
-with a W1C write before the first STATUS read after test mode. A bit that cannot be
-cleared still fails that read.
+``STATUS.overflow`` is cleared by ``hresetn``, and scan leaves it unknown until then,
+so its bits are cleared with a W1C write before the first STATUS read after test mode.
+A bit that cannot be cleared still fails that read.
 
 Run tm-01 made ``fabric_reset`` on the routed top (sha256 e9df92ed7c97) with the
 routed tiles of scan-01, the SRAM model and the cell models of the scan simulation, in
@@ -520,10 +520,13 @@ Where the specification leaves room, the model takes these readings:
   become visible.
 * The increment write takes four consecutive configuration slots, and a read
   returns the state after the services and arrivals of its own slot.
-* A queue-window write whose data phase has seen 2 or more cycles before
-  ``hresetn`` falls has reached its tile and must land. With ``hresetn`` falling in
-  the address phase or the first data cycle, either outcome is accepted and the
-  model follows the value read back.
+* A queue-window access whose data phase has begun when ``hresetn`` falls completes in
+  its tile, unless the slave still holds it for a tile busy with a request from before
+  an earlier bus reset, in which case it is dropped. One still in its address phase
+  may or may not be carried out. The bench requires a write to land when its data phase
+  has seen 2 or more cycles before ``hresetn`` falls, and with ``hresetn`` falling in
+  the address phase or the first data cycle it accepts either outcome and the model
+  follows the value read back.
 * A value is checked for range on the whole of ``hwdata``. The bench writes no value
   with bits set above the field.
 
@@ -541,9 +544,8 @@ Not covered
 * The enables of the clock gates in scan test. ``test_mode`` holds every gate open
   through capture, so no scan pattern sees an enable cone (*Design review*, finding
   68).
-* Reset effects on ``STATUS.overflow`` and ``STATUS.defaults``, which the
-  specification does not give. The bench clears ``STATUS.defaults`` before the bus
-  resets, and sets an overflow bit only in ``same_word``, where it is cleared again.
+* The reset effects on ``STATUS.overflow``. The bench sets an overflow bit only in
+  ``same_word``, where it is cleared again.
 * Pipelined AHB-Lite transfers (an address phase during a data phase), ``hprot``,
   ``hburst`` and ``hmastlock`` values other than one setting, and unaligned
   addresses.
