@@ -7,7 +7,8 @@ tile clock gate had changed, once more when clock gating moved to register group
 once more when the tile's key gates were to move behind a second gate, and three times
 when every register of the tile was to sit two gates deep: first with the bus slave's
 gates, then with finer lead gates and node gates per output, then with reduction stages
-that load once a window. Each row is a fault that a
+that load once a window, and again when tags came to be compared as serial numbers.
+Each row is a fault that a
 worked case showed, with the
 fix that the specification now carries and the run that covers it. Runs named
 ``test=...`` are runs of the top-level testbench (*Verification plan*).
@@ -208,10 +209,10 @@ Review of the changed specification
      - Both resets from 4 cycles before ``test_mode`` falls to 4 cycles after
      - ``test=fabric_reset``, which leaves test mode after a 2,200-cycle shift, also on the routed netlists in run tm-01
    * - 32
-     - A VOQ served more often than its increment allows while another VOQ holds G to a step of 1 reaches the lead limit, and queues at the limit share equally
-     - minor
-     - None. A finite tag needs a limit. The specification states when leads reach it, and an input or output alone never does
-     - ``test=wrap`` shows the limit against the model
+     - A VOQ served more often than its increment allows while another VOQ holds G to a step of 1 reaches the lead limit, and queues at the limit share equally. With increments 32 and 64 on output 7 and input 9 alone at increment 1 on output 9, inputs 3 and 5 got 225 and 225 grants in 450 slots, not 2:1
+     - serious (first rated minor)
+     - Leads are compared as serial numbers and no longer saturate, so G orders nothing among backlogged VOQs (review of the serial-number tag arithmetic below)
+     - ``test=shares``
 
 Review of the clock-gating plan
 -------------------------------
@@ -509,3 +510,48 @@ concern no RTL of the release.
      - minor
      - None. Listed as a test-coverage weakness in the verification plan
      - none
+
+Review of the serial-number tag arithmetic
+------------------------------------------
+
+The leads now wrap modulo ``2^W`` and every tree compares them as serial numbers, G steps
+as before, and a queue that becomes backlogged starts from G unless its tag lies ahead
+within half the range (*Desna-SCH specification*, section "Tags and virtual time"). The
+plan was reviewed from the requirements and the specification alone, with a slot model
+of the W-bit rule run beside unbounded tags, before the RTL changed. In each case the named VOQs are always backlogged from a
+fabric reset, and shares are counted over 4,000 slots.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 30 8 34 24
+
+   * - #
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - 69
+     - Two keys exactly ``2^(W-1)`` apart each came first, so the right operand of a node always won. With increments 32 and VOQs (0,0), (0,1), (0,9), (3,0), (3,9) and (4,9) backlogged, (0,0), (0,9) and (3,9) got no grant after slot 320, at every W
+     - serious
+     - At a difference of 0 or exactly ``2^(W-1)`` the lower rank comes first
+     - the reference model's trees, which every bench run compares grant by grant
+   * - 70
+     - Compared tags drift apart in ordinary traffic, because a VOQ served on an output that its competitor's input declined gains its increment on the competitor, and beyond half the range the order inverts. X = (1,7) at 255, Y = (4,7) at 32 and Y' = (4,20) at 128 got 1,594, 2,406 and 1,594 grants against the increments' 800, 3,200 and 800. In 40 VOQs at random over 12 ports, shares left the weighted max-min shares by 0.03 to 0.10 of a port on average (the previous rule 0.02 to 0.11, unbounded tags 0.02 to 0.05) and a VOQ waited up to 1,626 slots (previous rule 447, unbounded tags 408)
+     - serious
+     - None that fits the tile. Bounding the spread needs each output's smallest key in the tile (about 40 wires a tile and a selection at the top) and a cap on every update, and the tile's die has 66 um2 left under its limit. The specification states the limit. The unbounded tags drift the same way, so a wider tag would only move it
+     - none in the bench beyond the comparison with the model; listed in *Verification plan*
+   * - 71
+     - A queue that becomes backlogged starts from G, which can lie anywhere among its output's tags. With inputs 0 and 1 at increments 1 and 2 on output 0, inputs 2 and 3 at 128 and 255 on output 1, and one cell of input 4 at increment 32 to output 0 every 100 slots, 12 of 100 cells waited more than 100 slots, up to 676 (unbounded tags: 3). A burst of 100 cells at increment 4 locked two VOQs at 32 out of their output for 100 slots
+     - serious
+     - None that fits the tile: starting from the output's smallest key needs that key in the tile and a third source in each of the 128 lead multiplexers (about 110 um2). The specification states the limit
+     - none in the bench beyond the comparison with the model; listed in *Verification plan*
+   * - 72
+     - A group's lead gate opened only for a non-zero lead or a pending update, but a backlogged lead of 0 changes at every commit, so after every reset the busy leads stayed 0 where the rule makes them ``2^W - s``
+     - serious
+     - The gate also opens when the group has a backlogged VOQ, and ``lead_gate_closed`` checks that condition
+     - every bench run against the model
+   * - 73
+     - In slot 1 after a reset every root key reads ``2^W - 1``, so G steps by 1,023, and an idle tag that lies ahead is still raised to G
+     - minor
+     - None. The step is defined on the W-bit keys and the model follows it. Counting keys of ``2^(W-1)`` or more as 0 moved shares further from the increments in the review model (case of finding 69: 0.44 of a port against 0.07)
+     - the comparison with the model in every bench run

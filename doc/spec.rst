@@ -124,11 +124,12 @@ the tag range:
 ``K[i][j](n) = (T[i][j](n) - G(n)) mod 2^W``
 
 Keys are compared as serial numbers, so that only the difference of two tags counts.
-Key ``a`` comes before key ``b`` when ``(a - b) mod 2^W`` is ``2^(W-1)`` or more, and
-between equal keys the lower rank comes first. This order is that of the unbounded
-tags whenever the tags being compared lie less than ``2^(W-1)`` apart, whatever G is
-and however far the tags have run from it. G orders nothing among the backlogged VOQs.
-It only sets where a queue that becomes backlogged starts.
+With ``d = (a - b) mod 2^W``, key ``a`` comes before key ``b`` when d is more than
+``2^(W-1)``, and when d is 0 or exactly ``2^(W-1)`` the lower rank comes first. This
+order is that of the unbounded tags whenever the tags being compared lie less than
+``2^(W-1)`` apart, whatever G is and however far the tags have run from it. G orders
+nothing among the backlogged VOQs. It only sets where a queue that becomes backlogged
+starts.
 
 Written with unbounded numbers, the rules are:
 
@@ -187,20 +188,24 @@ as well.
 Bounds. Increments lie between 1 and ``2^(W-2) - 1``. Two VOQs that compete for one
 output and are level when one of them is served twice on the same tag, before its
 first update is visible, then lie at most ``2 x (2^(W-2) - 1)`` apart, which is still
-less than half the range. Tags compared at one output or one input can drift further
-apart only while a VOQ is passed over for a long time and its competitors are
-served: its input keeps accepting other outputs, or it starts from the virtual time
-far from them. Once it lies ``2^(W-1)`` or more behind, it reads as ahead of them, and
-it waits until they have moved on by up to another ``2^(W-1)``, after which it reads
-as behind them again and is served first. No VOQ is passed over for good.
+less than half the range. Tags compared at one output or one input drift further
+apart in ordinary traffic, because a VOQ that is served on an output that its
+competitor's input declined gains its increment on that competitor, and a queue that
+becomes backlogged starts from G, which may lie anywhere among the tags of its
+output. Once two compared tags lie ``2^(W-1)`` or more apart, the one ahead reads as
+behind, and it keeps winning until the gap passes the whole range. Shares then move
+away from the increments' ratio, and a queue can wait for a few hundred slots. This is
+the cost of W bits a VOQ, and *Design review* gives the cases and figures. The unbounded
+tags of the rules above drift the same way, so no width makes the two agree for every
+input.
 
 A tile whose clock is stopped must not hold a non-zero lead, because G keeps moving
 (see `Clock gating`_). Leads of zero stay right however long the tile sleeps.
 
 Example. Input 0 alone has two VOQs backlogged to outputs 1 and 2, with
 increments 32 and 64 and both leads at 0. Slot 0 grants output 1 and slot 1 grants
-it again, because the first update is visible only in slot 2, where VOQ 1 leads by
-31. Slots 2 and 3 then grant output 2 in the same way. From then on the input serves
+it again, because the first update is visible only in slot 2, where VOQ 1's tag lies
+32 ahead of VOQ 2's. Slots 2 and 3 then grant output 2 in the same way. From then on the input serves
 VOQ 1 twice for every service of VOQ 2, the 2:1 share of the increments, with the two
 tags never more than 2 x 64 apart. The same holds for two inputs that compete for one
 output with increments 32 and 64, whatever the other ports carry. When input 9 is
@@ -379,7 +384,7 @@ request that the tile takes in a cycle keeps the gate open from the next cycle o
 after the top's one-cycle terms have gone. Its reset value is 1, because the sweep
 is pending after reset and the tile must see its reset released. A
 tile with no backlog thus keeps running until its leads have decayed to 0, at most
-``2^W`` slots, and then stops. While stopped its outputs are all invalid and nothing
+``2^(W-1)`` slots, and then stops. While stopped its outputs are all invalid and nothing
 it holds needs to change, which is why the leads must have reached 0 first: the
 virtual time of an idle input keeps advancing.
 
@@ -398,8 +403,8 @@ a service result for the row, and in the cycle after a grant, which clears it. A
 without an arrival, a match, a service or an update is therefore not clocked.
 
 The row's 32 VOQs sit in four groups of eight. Each group keeps two gates behind the
-row gate: one for its leads, opened at the commit when the group has a non-zero lead
-or a pending update, and one for its backlog states, class pointers and fresh bits,
+row gate: one for its leads, opened at the commit when the group has a non-zero lead,
+a backlogged VOQ or a pending update, and one for its backlog states, class pointers and fresh bits,
 opened by an arrival, a service or a service result that reaches one of the group's
 VOQs.
 
