@@ -1,4 +1,5 @@
-// Accept tree of one input over the 32 outputs.
+// Accept tree of one input over the 32 outputs, a binary tree in output order that takes
+// the first grant with keys in serial-number order.
 // In A1 the tile matches every output's winner against this input and reduces the
 // grants in eight groups of four, which are registered. In A2 the eight group minima
 // give the accepted output and its key. The input ranks output j at j xor offset, with
@@ -27,7 +28,7 @@ module sch_accept
 
   localparam int GROUPS = 8;
 
-  // The rank bit is compared apart from the lead, so that it can arrive last.
+  // The rank bit of the node is the tie of the key compare.
   function automatic logic right_wins(
     input logic                 left_valid,
     input logic [TAG_WIDTH-1:0] left_key,
@@ -35,9 +36,7 @@ module sch_accept
     input logic [TAG_WIDTH-1:0] right_key,
     input logic                 right_first
   );
-    logic right_less;
-    right_less = right_key < left_key || right_key == left_key && right_first;
-    return right_valid && (!left_valid || right_less);
+    return right_valid && (!left_valid || comes_first(right_key, left_key, right_first));
   endfunction
 
   logic [4:0]                          global_input;

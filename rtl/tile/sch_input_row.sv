@@ -1,7 +1,8 @@
 // One input of the tile: its 32 VOQs in four gated groups, its match and its grant.
 // The row keeps the accept of the current slot and, in phase 1 of the next, turns it
 // into the class choice and the grant to the top. A service's SRAM result leaves a
-// pending update, which the next commit folds into the lead of the served VOQ.
+// pending update, the served VOQ's lead plus its increment modulo 2^W, which the next
+// commit folds into that VOQ's lead.
 module sch_input_row
   import sch_pkg::*;
 (
@@ -46,12 +47,12 @@ module sch_input_row
 
   logic                                row_clk;
   logic [TAG_WIDTH-1:0]                accepted_key;
-  logic [TAG_WIDTH:0]                  accepted_difference;
   logic                                pending_valid;
   logic [4:0]                          pending_output;
-  logic [TAG_WIDTH:0]                  pending_value;
-  logic [TAG_WIDTH+1:0]                pending_difference;
+  logic [TAG_WIDTH-1:0]                pending_value;
+  logic [TAG_WIDTH:0]                  pending_difference;
   logic [TAG_WIDTH-1:0]                pending_lead;
+  logic                                pending_behind;
   logic                                served_pending;
   logic [TAG_WIDTH-1:0]                served_lead;
   logic [PORTS-1:0][CLASSES-1:0][1:0]  backlog_state;
@@ -77,7 +78,7 @@ module sch_input_row
   logic [TAG_WIDTH-1:0]                lead_next;
   logic                                pending_next;
   logic [4:0]                          pending_output_next;
-  logic [TAG_WIDTH:0]                  pending_value_next;
+  logic [TAG_WIDTH-1:0]                pending_value_next;
 
   // The checks start once the reset has been held for four cycles in a row: the state is
   // arbitrary until a reset has acted, and a register that drives the reset
@@ -160,16 +161,11 @@ module sch_input_row
     accepted_key <= key_next;
   end
 
-  // pending update less the step, saturated at both ends
+  // pending update less the step, and whether it falls behind the virtual time
   always_comb begin
-    pending_difference = {1'b0, pending_value} - {2'b0, step};
-    if (pending_difference[TAG_WIDTH+1]) begin
-      pending_lead = '0;
-    end else if (pending_difference[TAG_WIDTH]) begin
-      pending_lead = '1;
-    end else begin
-      pending_lead = pending_difference[TAG_WIDTH-1:0];
-    end
+    pending_difference = {1'b0, pending_value} - {1'b0, step};
+    pending_lead = pending_difference[TAG_WIDTH-1:0];
+    pending_behind = pending_difference[TAG_WIDTH] || pending_value[TAG_WIDTH-1];
   end
 
   // class choice for the grant
@@ -221,10 +217,11 @@ module sch_input_row
 
   // pending update from the service result
   // The served VOQ's lead after the commit is formed here from its accepted key, which
-  // is its lead before the commit, so the row needs no read port on its 32 leads.
+  // is its lead before the commit, so the row needs no read port on its 32 leads. The
+  // served VOQ requested in the ending slot, so it is backlogged at the commit
+  // (served_queue_backlogged) and its lead always wraps, never falls to 0.
   always_comb begin
     served_pending = pending_valid && pending_output == gnt_output;
-    accepted_difference = {1'b0, accepted_key} - {1'b0, step};
   end
 
   always_comb begin
@@ -232,10 +229,8 @@ module sch_input_row
       lead_next = served_lead;
     end else if (served_pending) begin
       lead_next = pending_lead;
-    end else if (accepted_difference[TAG_WIDTH]) begin
-      lead_next = '0;
     end else begin
-      lead_next = accepted_difference[TAG_WIDTH-1:0];
+      lead_next = accepted_key - step;
     end
   end
 
@@ -247,7 +242,7 @@ module sch_input_row
     if (result_valid) begin
       pending_next = 1'b1;
       pending_output_next = gnt_output;
-      pending_value_next = {1'b0, served_lead} + {2'b0, result_increment};
+      pending_value_next = served_lead + TAG_WIDTH'(result_increment);
     end else begin
       pending_next = pending_valid && !commit;
       pending_output_next = pending_output;
@@ -280,6 +275,7 @@ module sch_input_row
       .pending_valid  (pending_valid),
       .pending_output (pending_output),
       .pending_lead   (pending_lead),
+      .pending_behind (pending_behind),
       .served         (commit && matched),
       .service_output (gnt_output),
       .service_class  (choice_class),
@@ -306,7 +302,7 @@ module sch_input_row
     (rst_n === 1'b1 && checks_armed === 1'b1 && (!commit && !result_valid)) === 1'b1 |-> (|group_write) !== 1'b1);
 
   always_comb begin
-    row_busy = |lead_active || |backlogged || pending_valid || matched || service_valid || gnt_valid;
+    row_busy = |lead_active || pending_valid || matched || service_valid || gnt_valid;
   end
 
   // invariants

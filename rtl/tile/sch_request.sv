@@ -1,9 +1,11 @@
-// Request trees: for every output, the smallest request {key, rank} of the tile's four
-// inputs. An input requests an output when it is unmatched and its VOQ is backlogged.
-// Output j ranks input i at i xor offset, with offset = (p + j) mod 32. The four local
-// inputs share the upper three rank bits, and at each node of the tree the two sides'
-// ranks first differ in the one bit that the node splits on, so each node compares the
-// lead with that rank bit below it. The winning input xor offset is the request's rank.
+// Request trees: for every output, the first request {key, rank} of the tile's four
+// inputs, with keys in serial-number order and the tree fixed as inputs 0 and 1, inputs
+// 2 and 3, then the two pairs. An input requests an output when it is unmatched and its
+// VOQ is backlogged. Output j ranks input i at i xor offset, with offset = (p + j) mod 32.
+// The four local inputs share the upper three rank bits, and at each node of the tree the
+// two sides' ranks first differ in the one bit that the node splits on, so each node
+// compares the lead with that rank bit below it. The winning input xor offset is the
+// request's rank.
 module sch_request
   import sch_pkg::*;
 (
@@ -23,7 +25,7 @@ module sch_request
   output logic [PORTS*RANK_WIDTH-1:0]                    req_rank
 );
 
-  // The rank bit is compared apart from the lead, so that it can arrive last.
+  // The rank bit of the node is the tie of the key compare.
   function automatic logic right_wins(
     input logic                 left_valid,
     input logic [TAG_WIDTH-1:0] left_key,
@@ -31,9 +33,7 @@ module sch_request
     input logic [TAG_WIDTH-1:0] right_key,
     input logic                 right_first
   );
-    logic right_less;
-    right_less = right_key < left_key || right_key == left_key && right_first;
-    return right_valid && (!left_valid || right_less);
+    return right_valid && (!left_valid || comes_first(right_key, left_key, right_first));
   endfunction
 
   logic [PORTS-1:0][RANK_WIDTH-1:0]                    offset;

@@ -1,7 +1,9 @@
 // Eight VOQs of one input, with their tag leads, class backlog states, class pointers
-// and fresh bits. The leads drop by the slot's step at the tag commit in phase 1, and
-// the backlog states take the previous slot's grant and this slot's arrival in the same
-// cycle. The SRAM result of a service later sets the served class, pointer and fresh bit.
+// and fresh bits. At the tag commit in phase 1 each lead, or its pending update, drops by
+// the slot's step modulo 2^W while the VOQ is backlogged, and falls to 0 for an idle VOQ
+// that the virtual time has reached. The backlog states take the previous slot's grant
+// and this slot's arrival in the same cycle. The SRAM result of a service later sets the
+// served class, pointer and fresh bit.
 module sch_voq_group
   import sch_pkg::*;
 (
@@ -16,6 +18,7 @@ module sch_voq_group
   input  logic                                pending_valid,
   input  logic [4:0]                          pending_output,
   input  logic [TAG_WIDTH-1:0]                pending_lead,
+  input  logic                                pending_behind,
 
   // grant of the previous slot and arrival of this slot, both in phase 1
   input  logic                                served,
@@ -48,6 +51,8 @@ module sch_voq_group
   logic [GROUP_VOQS-1:0]                        lead_nonzero;
   logic [GROUP_VOQS-1:0]                        pending_hit;
   logic [GROUP_VOQS-1:0][TAG_WIDTH:0]           lead_difference;
+  logic [GROUP_VOQS-1:0][TAG_WIDTH-1:0]         base_lead;
+  logic [GROUP_VOQS-1:0]                        base_behind;
   logic [GROUP_VOQS-1:0][TAG_WIDTH-1:0]         lead_next;
   logic [GROUP_VOQS-1:0]                        service_hit;
   logic [GROUP_VOQS-1:0]                        arrival_hit;
@@ -57,6 +62,10 @@ module sch_voq_group
   logic [1:0]                                   pointer_next;
 
   // lead commit
+  // A lead below the step, or in the upper half of the range, has fallen behind the new
+  // virtual time. Only a VOQ that was idle in the ending slot restarts from 0, because
+  // a backlogged VOQ keeps its tag however far it trails. The backlog bits are read
+  // before this edge's own arrival and grant.
   always_comb begin
     for (int v = 0; v < GROUP_VOQS; v++) begin
       voq_output[v] = {group_index, 3'(v)};
@@ -64,12 +73,13 @@ module sch_voq_group
       pending_hit[v] = pending_valid && pending_output == voq_output[v];
       lead_difference[v] = {1'b0, leads[v]} - {1'b0, step};
       if (pending_hit[v]) begin
-        lead_next[v] = pending_lead;
-      end else if (lead_difference[v][TAG_WIDTH]) begin
-        lead_next[v] = '0;
+        base_lead[v] = pending_lead;
+        base_behind[v] = pending_behind;
       end else begin
-        lead_next[v] = lead_difference[v][TAG_WIDTH-1:0];
+        base_lead[v] = lead_difference[v][TAG_WIDTH-1:0];
+        base_behind[v] = lead_difference[v][TAG_WIDTH] || leads[v][TAG_WIDTH-1];
       end
+      lead_next[v] = (base_behind[v] && !backlogged[v]) ? '0 : base_lead[v];
     end
   end
 
@@ -102,10 +112,11 @@ module sch_voq_group
 
   // group gates
   // Leads and states have separate gates and no hold path. The lead gate opens only at
-  // the commit, where a zero lead without a pending update reloads as zero, and the
-  // state of a VOQ that no event addresses reloads as it was.
+  // a commit that finds a non-zero lead, a backlogged VOQ or a pending update, since an
+  // idle zero lead reloads as zero, while a backlogged one wraps below zero. The state of
+  // a VOQ that no event addresses reloads as it was.
   always_comb begin
-    lead_active = |lead_nonzero;
+    lead_active = |lead_nonzero || |backlogged;
     lead_enable = commit && (lead_active || |pending_hit);
     state_enable = |service_hit || |arrival_hit || |result_hit;
     group_write = lead_enable || state_enable;
@@ -127,8 +138,9 @@ module sch_voq_group
 
   // Closure checks. They run on the row's gated clock, which is enough, because a group
   // gate cannot pass an edge while the gate in front of it is shut. The lead gate opens
-  // only at a commit that finds a non-zero lead or a pending update in the group, and
-  // the state gate only for an arrival, service or result to one of its VOQs.
+  // only at a commit that finds a non-zero lead, a backlogged VOQ or a pending update in
+  // the group, and the state gate only for an arrival, service or result to one of its
+  // VOQs.
   logic [1:0] armed_count = 2'd0;
   logic checks_armed = 1'b0;
 
@@ -139,7 +151,12 @@ module sch_voq_group
   end
 
   lead_gate_closed : assert property (@(posedge clk) disable iff (rst_n !== 1'b1 || checks_armed !== 1'b1)
-    (rst_n === 1'b1 && checks_armed === 1'b1 && (!commit || leads == '0 && !(pending_valid && pending_output[4:3] == group_index))) === 1'b1 |-> lead_enable !== 1'b1);
+    (rst_n === 1'b1 && checks_armed === 1'b1 && (!commit || leads == '0 && backlog_state == '0 && !(pending_valid && pending_output[4:3] == group_index))) === 1'b1
+      |-> lead_enable !== 1'b1);
+
+  // a commit that leaves the gate shut changes no lead
+  lead_gate_holds : assert property (@(posedge clk) disable iff (!rst_n || !checks_armed)
+    commit && !lead_enable |-> lead_next === leads);
 
   state_gate_closed : assert property (@(posedge clk) disable iff (rst_n !== 1'b1 || checks_armed !== 1'b1)
     (rst_n === 1'b1 && checks_armed === 1'b1 && (!(served && service_output[4:3] == group_index) && !(arrival_valid && arrival_output[4:3] == group_index)
