@@ -1,19 +1,20 @@
 // Per-output reductions over the eight tiles, the matched-output mask and the settings
 //
-// Each output takes the smallest {key, rank} among the tiles' requests. The quad nodes
-// over tiles 0 to 3 and 4 to 7 run in the cycle after the tiles' request registers, each
-// in one level of compares, and are registered. The root compares the two quads in the
-// next cycle, drops the output if an earlier
-// iteration matched it, and turns the rank back into an input number for the winner
-// registers. Accepts from the tiles set the mask and record the winner as the output's
-// crossbar setting, and the mask clears with the result load in phase 2. The smallest
-// root key of the first iteration, which every backlogged VOQ joins, gives the step of
-// the virtual time. We register the root keys, find the smallest over groups of four
-// outputs in the next cycle and over the eight groups in the one after, so that the root
-// cycle holds only the root's own compare. Every tile reads the step from a copy of its
-// own, loaded from the same next value as ours. Nodes, winners, mask and root keys sit
-// behind four clock gates that open in their phases while a tile is busy, and during the
-// scheduler reset.
+// Each output takes the first {key, rank} among the tiles' requests, with keys in
+// serial-number order, over a binary tree of the tiles in order: pairs, quads and the
+// root. The quad nodes over tiles 0 to 3 and 4 to 7 run in the cycle after the tiles'
+// request registers, each in one level of compares, and are registered. The root
+// compares the two quads in the next cycle, drops the output if an earlier iteration
+// matched it, and turns the rank back into an input number for the winner registers.
+// Accepts from the tiles set the mask and record the winner as the output's crossbar
+// setting, and the mask clears with the result load in phase 2. The smallest root key
+// of the first iteration, which every backlogged VOQ joins, taken as a plain number,
+// gives the step of the virtual time. We register the root keys, find the smallest over
+// groups of four outputs in the next cycle and over the eight groups in the one after,
+// so that the root cycle holds only the root's own compare. Every tile reads the step
+// from a copy of its own, loaded from the same next value as ours. Nodes, winners, mask
+// and root keys sit behind four clock gates that open in their phases while a tile is
+// busy, and during the scheduler reset.
 module sch_match
   import sch_pkg::*;
 (
@@ -57,21 +58,18 @@ module sch_match
   localparam int GROUPS = PORTS / 4;
 
   typedef struct packed {
-    logic                     valid;
-    logic [REQUEST_WIDTH-1:0] value;
+    logic                  valid;
+    logic [TAG_WIDTH-1:0]  key;
+    logic [RANK_WIDTH-1:0] rank;
   } request_t;
 
-  // The rank makes every value of one output distinct, so the order of a tie does not
-  // arise.
-  function automatic request_t smaller(request_t a, request_t b);
-    if (b.valid && (!a.valid || b.value < a.value)) begin
-      return b;
-    end
-    return a;
+  // The rank makes every request of one output distinct, so equal keys always resolve.
+  function automatic logic right_wins(request_t left, request_t right);
+    return right.valid && (!left.valid || comes_first(right.key, left.key, right.rank < left.rank));
   endfunction
 
-  function automatic logic beats(request_t a, request_t b);
-    return a.valid && (!b.valid || a.value < b.value);
+  function automatic request_t node(request_t left, request_t right);
+    return right_wins(left, right) ? right : left;
   endfunction
 
   function automatic logic [TAG_WIDTH-1:0] lower(logic [TAG_WIDTH-1:0] a, logic [TAG_WIDTH-1:0] b);
@@ -152,7 +150,10 @@ module sch_match
 
   for (genvar j = 0; j < PORTS; j++) begin : g_output
     request_t         leaf [TILES];
-    logic [3:0]       first [2];
+    logic [1:0][1:0]  pair_right;
+    logic [1:0][3:0]  cross_right;
+    logic [1:0][3:0]  taken;
+    request_t         tree [2];
     request_t         quad_next [2];
     request_t         quad [2];
     request_t         root;
@@ -169,26 +170,35 @@ module sch_match
     logic [4:0]       setting_q;
 
     // Quad nodes. The tiles of a quad lie up to half the strip apart, so a tree of two
-    // compare levels with the wires between them missed the cycle. Every leaf is compared
-    // with the other three at once instead, and the first leaf that no other beats is
-    // taken, which is the leaf that the tree of smaller() would give. A quad without a
-    // valid leaf is all zeros, so the nodes hold between the request phases.
+    // compare levels with the wires between them missed the cycle. We compare the leaf
+    // pairs 0-1 and 2-3, and every leaf of the first pair with every leaf of the second,
+    // all at once, and take each leaf from these six results exactly as the tree's two
+    // levels would. Keys more than half the range apart can beat each other in a cycle,
+    // so the quad must follow the tree's shape rather than look for a leaf that no other
+    // beats. A quad without a valid leaf is all zeros, so the nodes hold between the
+    // request phases.
     always_comb begin
       for (int t = 0; t < TILES; t++) begin
         leaf[t].valid = req_valid[t][j];
-        leaf[t].value = {req_key[t][j*TAG_WIDTH +: TAG_WIDTH], req_rank[t][j*RANK_WIDTH +: RANK_WIDTH]};
+        leaf[t].key = req_key[t][j*TAG_WIDTH +: TAG_WIDTH];
+        leaf[t].rank = req_rank[t][j*RANK_WIDTH +: RANK_WIDTH];
       end
       for (int q = 0; q < 2; q++) begin
-        for (int a = 0; a < 4; a++) begin
-          first[q][a] = 1'b1;
-          for (int b = 0; b < 4; b++) begin
-            if (b < a) first[q][a] &= beats(leaf[4*q+a], leaf[4*q+b]);
-            if (b > a) first[q][a] &= !beats(leaf[4*q+b], leaf[4*q+a]);
+        for (int n = 0; n < 2; n++) begin
+          pair_right[q][n] = right_wins(leaf[4*q+2*n], leaf[4*q+2*n+1]);
+        end
+        for (int a = 0; a < 2; a++) begin
+          for (int b = 0; b < 2; b++) begin
+            cross_right[q][2*a+b] = right_wins(leaf[4*q+a], leaf[4*q+2+b]);
           end
         end
+        taken[q][0] = !pair_right[q][0] && (pair_right[q][1] ? !cross_right[q][1] : !cross_right[q][0]);
+        taken[q][1] = pair_right[q][0] && (pair_right[q][1] ? !cross_right[q][3] : !cross_right[q][2]);
+        taken[q][2] = !pair_right[q][1] && (pair_right[q][0] ? cross_right[q][2] : cross_right[q][0]);
+        taken[q][3] = pair_right[q][1] && (pair_right[q][0] ? cross_right[q][3] : cross_right[q][1]);
         quad_next[q] = '0;
         for (int a = 0; a < 4; a++) begin
-          if (first[q][a] && leaf[4*q+a].valid) quad_next[q] |= leaf[4*q+a];
+          if (taken[q][a] && leaf[4*q+a].valid) quad_next[q] |= leaf[4*q+a];
         end
       end
     end
@@ -199,12 +209,12 @@ module sch_match
 
     // Root and winner. Only the first iteration's root keys reach the step, so the key
     // registers see all ones in every other cycle and hold outside phases 4 to 6.
-    assign root = smaller(quad[0], quad[1]);
-    assign winner = root.value[RANK_WIDTH-1:0] ^ (slot_pointer + 5'(j));
+    assign root = node(quad[0], quad[1]);
+    assign winner = root.rank ^ (slot_pointer + 5'(j));
     assign win_next = root_phase && root.valid && !matched_q;
     assign win_input_next = win_next ? winner : win_input_q;
     assign root_valid[j] = key_phase && root.valid;
-    assign root_key[j] = root.value[REQUEST_WIDTH-1 -: TAG_WIDTH] | {TAG_WIDTH{!root_valid[j]}};
+    assign root_key[j] = root.key | {TAG_WIDTH{!root_valid[j]}};
 
     always_ff @(posedge winner_clk) begin
       win_valid_q <= win_next;
@@ -232,9 +242,16 @@ module sch_match
     assign matched[j] = matched_q;
     assign setting[j*5 +: 5] = setting_q;
 
-    // one leaf of each quad is taken
-    assert property (@(posedge clk) disable iff (!ready || !checks_armed)
-      $onehot(first[0]) && $onehot(first[1]));
+    // each quad gives the leaf of the plain tree of nodes
+    always_comb begin
+      for (int q = 0; q < 2; q++) begin
+        tree[q] = node(node(leaf[4*q], leaf[4*q+1]), node(leaf[4*q+2], leaf[4*q+3]));
+        if (!tree[q].valid) tree[q] = '0;
+      end
+    end
+
+    quad_is_tree : assert property (@(posedge clk) disable iff (!ready || !checks_armed)
+      {quad_next[0], quad_next[1]} === {tree[0], tree[1]});
 
     // Only the winner's input can accept, and only an output that is still open.
     assert property (@(posedge clk) disable iff (!ready || !checks_armed) accept_phase |-> $onehot0(accepted_by));
