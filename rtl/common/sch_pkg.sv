@@ -29,11 +29,11 @@ package sch_pkg;
   localparam int RANK_WIDTH = 5;
   localparam int REQUEST_WIDTH = TAG_WIDTH + RANK_WIDTH;
 
-  // Keys are serial numbers: a comes before b when a - b, taken modulo 2^W, has its top
-  // bit set, and equal keys go by tie. Beyond half the range this order is not
-  // transitive, so every tree applies it in a fixed shape. The tie enters as a borrow,
-  // but not where the top bits differ, since it would turn a difference of exactly
-  // 2^(W-1) around.
+  // Keys are serial numbers: a comes before b when a - b, taken modulo 2^W, is more
+  // than 2^(W-1), and at a difference of 0 or exactly 2^(W-1) by tie. Beyond half the
+  // range this order is not transitive, so every tree applies it in a fixed shape. The
+  // tie enters as a borrow where the top bits agree and as its inverse where they
+  // differ, which moves the half-range case onto the tie as well.
   function automatic logic comes_first(
     input logic [TAG_WIDTH-1:0] a,
     input logic [TAG_WIDTH-1:0] b,
@@ -41,7 +41,7 @@ package sch_pkg;
   );
     logic                 low_tie;
     logic [TAG_WIDTH-1:0] difference;
-    low_tie = tie && a[TAG_WIDTH-1] == b[TAG_WIDTH-1];
+    low_tie = tie ^ (a[TAG_WIDTH-1] != b[TAG_WIDTH-1]);
     difference = a - b - TAG_WIDTH'(low_tie);
     return difference[TAG_WIDTH-1];
   endfunction

@@ -65,14 +65,14 @@ module sch_match
 
   // The rank makes every request of one output distinct, so equal keys always resolve.
   // Keys in the same half of the range compare as plain numbers with the rank below
-  // them, and keys in different halves by their lower bits alone, turned over. This is
-  // the serial order written as one magnitude compare and a select, which builds
-  // smaller and faster in the quad's cycle than a subtraction with the rank as its
-  // borrow.
+  // them, and keys in different halves by their lower bits turned over, with the
+  // inverted rank below them for keys exactly half the range apart. This is the serial
+  // order written as one magnitude compare and a select, which builds smaller and
+  // faster in the quad's cycle than a subtraction with the rank as its borrow.
   function automatic logic right_wins(request_t left, request_t right);
     logic right_before;
     if (right.key[TAG_WIDTH-1] != left.key[TAG_WIDTH-1]) begin
-      right_before = right.key[TAG_WIDTH-2:0] >= left.key[TAG_WIDTH-2:0];
+      right_before = {right.key[TAG_WIDTH-2:0], ~right.rank} > {left.key[TAG_WIDTH-2:0], ~left.rank};
     end else begin
       right_before = {right.key[TAG_WIDTH-2:0], right.rank} < {left.key[TAG_WIDTH-2:0], left.rank};
     end
