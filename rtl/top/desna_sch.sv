@@ -315,6 +315,15 @@ module desna_sch
       (fabric_reset_n === 1'b1 && checks_armed === 1'b1 && (tile_reset_n[t] && !tile_busy[t] && !(|tile_arr_valid[t]) && !tile_cfg_valid[t])) === 1'b1 |-> tile_clock_enable[t] !== 1'b1);
   end
 
+  // Tile chains, held low outside test mode. Their wires run from the west edge to the
+  // far tiles, and held low they neither toggle nor carry a timed path in the functional
+  // and BIST modes, which hold test_mode at 0.
+  logic [2*TILES-1:0] tile_scan_in;
+  logic [2*TILES-1:0] tile_scan_out;
+
+  assign tile_scan_in = scan_in[2*TILES-1:0] & {2*TILES{test_mode}};
+  assign scan_out[2*TILES-1:0] = tile_scan_out & {2*TILES{test_mode}};
+
   // tile 0
   sch_clock_gate u_tile_gate_0 (
     .clk         (clk),
@@ -364,8 +373,8 @@ module desna_sch
     .tile_overflow (tile_overflow[0]),
     .test_mode     (test_mode),
     .scan_en       (scan_en),
-    .scan_in       (scan_in[1:0]),
-    .scan_out      (scan_out[1:0])
+    .scan_in       (tile_scan_in[1:0]),
+    .scan_out      (tile_scan_out[1:0])
   );
 
   sch_sram u_sram_0_0 (
@@ -449,8 +458,8 @@ module desna_sch
     .tile_overflow (tile_overflow[1]),
     .test_mode     (test_mode),
     .scan_en       (scan_en),
-    .scan_in       (scan_in[3:2]),
-    .scan_out      (scan_out[3:2])
+    .scan_in       (tile_scan_in[3:2]),
+    .scan_out      (tile_scan_out[3:2])
   );
 
   sch_sram u_sram_1_0 (
@@ -534,8 +543,8 @@ module desna_sch
     .tile_overflow (tile_overflow[2]),
     .test_mode     (test_mode),
     .scan_en       (scan_en),
-    .scan_in       (scan_in[5:4]),
-    .scan_out      (scan_out[5:4])
+    .scan_in       (tile_scan_in[5:4]),
+    .scan_out      (tile_scan_out[5:4])
   );
 
   sch_sram u_sram_2_0 (
@@ -619,8 +628,8 @@ module desna_sch
     .tile_overflow (tile_overflow[3]),
     .test_mode     (test_mode),
     .scan_en       (scan_en),
-    .scan_in       (scan_in[7:6]),
-    .scan_out      (scan_out[7:6])
+    .scan_in       (tile_scan_in[7:6]),
+    .scan_out      (tile_scan_out[7:6])
   );
 
   sch_sram u_sram_3_0 (
@@ -704,8 +713,8 @@ module desna_sch
     .tile_overflow (tile_overflow[4]),
     .test_mode     (test_mode),
     .scan_en       (scan_en),
-    .scan_in       (scan_in[9:8]),
-    .scan_out      (scan_out[9:8])
+    .scan_in       (tile_scan_in[9:8]),
+    .scan_out      (tile_scan_out[9:8])
   );
 
   sch_sram u_sram_4_0 (
@@ -789,8 +798,8 @@ module desna_sch
     .tile_overflow (tile_overflow[5]),
     .test_mode     (test_mode),
     .scan_en       (scan_en),
-    .scan_in       (scan_in[11:10]),
-    .scan_out      (scan_out[11:10])
+    .scan_in       (tile_scan_in[11:10]),
+    .scan_out      (tile_scan_out[11:10])
   );
 
   sch_sram u_sram_5_0 (
@@ -874,8 +883,8 @@ module desna_sch
     .tile_overflow (tile_overflow[6]),
     .test_mode     (test_mode),
     .scan_en       (scan_en),
-    .scan_in       (scan_in[13:12]),
-    .scan_out      (scan_out[13:12])
+    .scan_in       (tile_scan_in[13:12]),
+    .scan_out      (tile_scan_out[13:12])
   );
 
   sch_sram u_sram_6_0 (
@@ -959,8 +968,8 @@ module desna_sch
     .tile_overflow (tile_overflow[7]),
     .test_mode     (test_mode),
     .scan_en       (scan_en),
-    .scan_in       (scan_in[15:14]),
-    .scan_out      (scan_out[15:14])
+    .scan_in       (tile_scan_in[15:14]),
+    .scan_out      (tile_scan_out[15:14])
   );
 
   sch_sram u_sram_7_0 (
