@@ -675,6 +675,10 @@ module desna_sch_tb;
     if ((seen_rst_n === 1'b1 && fabric_in_reset) || (seen_hresetn === 1'b1 && bus_in_reset))
       if (in_test_mode || ended < test_low_cycle + 5) fail("bench released a reset less than 4 cycles after test_mode fell");
 
+    // The tiles' chains must stay low at the pins outside test mode, since the top's flow
+    // constraints time them at the shift budget alone.
+    if (seen_test_mode === 1'b0 && scan_out[15:0] !== '0) fail("a tile chain's scan_out moved outside test mode");
+
     // resets as sampled
     if (seen_rst_n !== 1'b1) begin
       if (!fabric_in_reset) begin
