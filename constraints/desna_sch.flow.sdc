@@ -83,3 +83,16 @@ set_false_path -hold -from [get_ports {rst_n hresetn}]
 # Their port paths get the shift budget here, so that repair does not chase the
 # tiles' scan enable trees at the functional period.
 set_max_delay 5000 -from [get_ports {scan_en test_mode}]
+
+# The tiles' chains 0 to 15 pass gates in the top that hold them low while test_mode is 0,
+# so sign-off's functional and BIST modes find no path through their ports. With test_mode
+# free here, those port paths get the shift budget, so that repair does not chase up to
+# 700 um of wire between the west edge and the far tiles at the functional period.
+set tile_chain_inputs {}
+set tile_chain_outputs {}
+for { set chain 0 } { $chain < 16 } { incr chain } {
+  lappend tile_chain_inputs "scan_in\[$chain\]"
+  lappend tile_chain_outputs "scan_out\[$chain\]"
+}
+set_max_delay 5000 -from [get_ports $tile_chain_inputs]
+set_max_delay 5000 -to [get_ports $tile_chain_outputs]
