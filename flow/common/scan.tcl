@@ -365,13 +365,46 @@ proc scan_buffer_enable { enable_port leaf_name branch_name {leaf_fanout 12} } {
   utl::info FLW 9105 "scan: $enable_port reaches [llength $items] pins through $count buffers"
 }
 
+# A two-input AND passes a chain in test mode when its other input comes from the test
+# mode port through buffers alone. Such a gate only holds the chain low outside test mode.
+proc scan_test_gate { inst iterm {test_port test_mode} } {
+  foreach input [$inst getITerms] {
+    if { ![$input isInputSignal] || [[$input getMTerm] getName] eq [[$iterm getMTerm] getName] } {
+      continue
+    }
+    set net [$input getNet]
+    for { set depth 0 } { $depth <= 128 && $net ne "NULL" } { incr depth } {
+      foreach bterm [$net getBTerms] {
+        if { [$bterm getName] eq $test_port } {
+          return 1
+        }
+      }
+      set driver "NULL"
+      foreach candidate [$net getITerms] {
+        if { [$candidate isOutputSignal] } {
+          set driver [$candidate getInst]
+        }
+      }
+      if { $driver eq "NULL" || ![string match {BUF*} [[$driver getMaster] getName]]
+           && ![string match {HB*} [[$driver getMaster] getName]] } {
+        return 0
+      }
+      set net [[$driver findITerm A] getNet]
+    }
+    return 0
+  }
+  return 0
+}
+
 # What a net reaches through buffers and inverters: scan inputs of flops, and ports. A block,
 # such as a hardened tile with chains of its own, is crossed from its scan input to the
-# scan output of the same index.
+# scan output of the same index, and a gate that holds a chain low outside test mode from
+# its chain input to its output. The tiles' chains cross the strip to the west edge and back,
+# with up to 50 repeaters on the way (run scan-06c), so up to 128 cells are followed.
 proc scan_reach { net depth {in_pattern ""} {out_pattern ""} } {
   set flops {}
   set ports [$net getBTerms]
-  if { $depth > 32 } {
+  if { $depth > 128 } {
     return [list $flops $ports]
   }
   foreach iterm [$net getITerms] {
@@ -391,6 +424,8 @@ proc scan_reach { net depth {in_pattern ""} {out_pattern ""} } {
       }
     } elseif { [[$inst getMaster] isBlock] && $in_pattern ne "" } {
       set next [scan_block_output $iterm $in_pattern $out_pattern]
+    } elseif { [string match {AND2x*} $master] && [scan_test_gate $inst $iterm] } {
+      set next [list [$inst findITerm Y]]
     }
     foreach output $next {
       if { [$output getNet] ne "NULL" } {

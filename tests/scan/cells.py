@@ -60,6 +60,8 @@ def kind_of(base, outputs, inputs, body):
             return "buffer"
         if function[0] == f"not ({out}, {pin});":
             return "inverter"
+    if len(outputs) == 1 and len(inputs) == 2 and function == [f"and ({outputs[0]}, {', '.join(inputs)});"]:
+        return "and"
     return "logic"
 
 

@@ -322,9 +322,18 @@ class Design:
                 return self.net_of(instance, pin)
         return None
 
+    def test_gate(self, instance, pin_bit):
+        """Whether a two-input AND passes a chain from pin_bit in test mode, which it does
+        when its other input follows test_mode."""
+        others = [pin for pin in instance.pins
+                  if pin != pin_bit and self.direction(instance, pin) == "input"]
+        return len(others) == 1 and \
+            self.source(self.net_of(instance, others[0])) == ("port", "test_mode", False)
+
     def reach(self, net, inverted=False, depth=0):
         """Scan inputs, block chain inputs and scan output ports that a net drives
-        through buffers and inverters, each with the inversion on the way."""
+        through buffers, inverters and gates that hold a chain low outside test mode,
+        each with the inversion on the way."""
         found = [("port", bit, inverted) for bit in self.port_nets.get(net, [])
                  if bit.startswith("scan_out[")]
         if depth > 64:
@@ -333,7 +342,7 @@ class Design:
             kind = self.kind(instance)
             if kind == "scan_flop" and pin_bit == "SI":
                 found.append(("flop", instance, inverted))
-            elif kind in ("buffer", "inverter"):
+            elif kind in ("buffer", "inverter") or (kind == "and" and self.test_gate(instance, pin_bit)):
                 output = self.output_net(instance)
                 if output is not None:
                     found += self.reach(output, inverted ^ (kind == "inverter"), depth + 1)
