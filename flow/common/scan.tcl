@@ -108,6 +108,16 @@ proc scan_snake_order { flops column_um } {
   return $ordered
 }
 
+# Orders flops out along the northern half of their rows and back along the southern half,
+# each half snaked in columns, so that a chain starts and ends at the west end of its flops.
+proc scan_loop_order { flops column_um } {
+  set by_y [lsort -integer -decreasing -index 0 [lmap inst $flops { list [lindex [scan_location $inst] 1] $inst }]]
+  set half [expr { [llength $by_y] / 2 }]
+  set outward [lmap pair [lrange $by_y 0 [expr { $half - 1 }]] { lindex $pair 1 }]
+  set back [lmap pair [lrange $by_y $half end] { lindex $pair 1 }]
+  return [concat [scan_snake_order $outward $column_um] [lreverse [scan_snake_order $back $column_um]]]
+}
+
 proc scan_port_net { block port_name } {
   set bterm [$block findBTerm $port_name]
   if { $bterm eq "NULL" } {
@@ -205,10 +215,12 @@ proc scan_keep_off_end { flops patterns } {
   return [concat [lreplace $flops $index $index] [list $moved]]
 }
 
-# Chains of equal length, split by x and snaked by location. Falling-edge flops go last in a
-# chain, since a rising-edge flop behind one would need a lockup latch. Chains are numbered
-# from first_chain in the port names.
-proc scan_stitch_chains { chain_count enable_port in_pattern out_pattern {column_um 6.0} {first_chain 0} {not_last {}} } {
+# Chains of equal length, snaked by location. Falling-edge flops go last in a chain, since a
+# rising-edge flop behind one would need a lockup latch. Chains are numbered from first_chain
+# in the port names. With ends north, the flops are split by x and every chain starts and
+# ends at the north edge. With ends west, they are split by y, north first, and every chain
+# loops out from the west end and back (scan_loop_order).
+proc scan_stitch_chains { chain_count enable_port in_pattern out_pattern {column_um 6.0} {first_chain 0} {not_last {}} {ends north} } {
   set block [ord::get_db_block]
   set flops [scan_flops $block]
   set count [llength $flops]
@@ -216,7 +228,11 @@ proc scan_stitch_chains { chain_count enable_port in_pattern out_pattern {column
     utl::error FLW 9102 "scan: no scan flops to stitch"
   }
 
-  set by_x [lsort -integer -index 0 [lmap inst $flops { list [lindex [scan_location $inst] 0] $inst }]]
+  switch $ends {
+    north { set by_place [lsort -integer -index 0 [lmap inst $flops { list [lindex [scan_location $inst] 0] $inst }]] }
+    west { set by_place [lsort -integer -decreasing -index 0 [lmap inst $flops { list [lindex [scan_location $inst] 1] $inst }]] }
+    default { error "scan: chains end at the north or the west, not $ends" }
+  }
   set enable_net [scan_port_net $block $enable_port]
 
   set lengths {}
@@ -224,8 +240,12 @@ proc scan_stitch_chains { chain_count enable_port in_pattern out_pattern {column
   for { set chain 0 } { $chain < $chain_count } { incr chain } {
     set first [expr { $chain * $count / $chain_count }]
     set last [expr { ($chain + 1) * $count / $chain_count - 1 }]
-    set members [lmap pair [lrange $by_x $first $last] { lindex $pair 1 }]
-    set ordered [scan_snake_order $members $column_um]
+    set members [lmap pair [lrange $by_place $first $last] { lindex $pair 1 }]
+    if { $ends eq "west" } {
+      set ordered [scan_loop_order $members $column_um]
+    } else {
+      set ordered [scan_snake_order $members $column_um]
+    }
 
     set rising {}
     set falling {}
