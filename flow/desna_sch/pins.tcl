@@ -39,14 +39,9 @@ proc place_edge { names edge layer from to } {
   }
 }
 
-# Arrivals and grants: port i above tile i/4. The scan chains of tile t (2t and
-# 2t+1) come in and go out above it as well, since the functional constraints time
-# them at the fabric clock and the west edge lies up to 800 um away.
+# Arrivals and grants: port i above tile i/4
 for { set tile 0 } { $tile < $::plan(tiles) } { incr tile } {
   set names {}
-  foreach chain [list [expr { 2 * $tile }] [expr { 2 * $tile + 1 }]] {
-    lappend names "scan_in\[$chain\]" "scan_out\[$chain\]"
-  }
   for { set port [expr { 4 * $tile }] } { $port < 4 * $tile + 4 } { incr port } {
     lappend names "arr_valid\[$port\]"
     lappend names {*}[bits arr_output [expr { 5 * $port }] 5]
@@ -76,18 +71,17 @@ set centre [expr { [plan_strip_x 3] + $::plan(strip) / 2 }]
 place_edge {slot_sync clk} north M5 [expr { $centre - 2000 }] [expr { $centre + 2000 }]
 place_edge {xbar_load} south M5 [expr { $centre - 1000 }] [expr { $centre + 1000 }]
 
-# The top's own chains split its flops at the centre: chain 16 runs from the west
-# edge to the centre, chain 17 from the centre to the east end.
-place_edge {{scan_out[16]} {scan_in[17]}} north M5 [expr { $centre + 2000 }] [expr { $centre + 6000 }]
-set east [expr { $::plan(core_urx) - 4000 }]
-place_edge {{scan_out[17]}} north M5 $east [expr { $east + 2000 }]
-
-# West edge, north to south: resets, AHB-Lite, test
+# West edge, north to south: resets, AHB-Lite, test. Every scan chain comes in and goes
+# out here, its two pins side by side.
 set names {rst_n hresetn hsel}
 lappend names {*}[bits haddr 0 32] {*}[bits htrans 0 2] hwrite {*}[bits hsize 0 3]
 lappend names {*}[bits hburst 0 3] {*}[bits hprot 0 4] hmastlock hready
 lappend names {*}[bits hwdata 0 32] hreadyout hresp {*}[bits hrdata 0 32]
-lappend names test_mode scan_en {scan_in[16]} bist_start bist_done bist_fail
+lappend names test_mode scan_en
+for { set chain 0 } { $chain < 2 * $::plan(tiles) + 2 } { incr chain } {
+  lappend names "scan_in\[$chain\]" "scan_out\[$chain\]"
+}
+lappend names bist_start bist_done bist_fail
 place_edge [lreverse $names] west M4 [expr { $::plan(core_lly) + 2000 }] [expr { $::plan(core_ury) - 2000 }]
 
 # Every port must have been placed above.

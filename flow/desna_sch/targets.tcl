@@ -42,13 +42,10 @@ set target(slices) {
   xbar  {xbar_valid xbar_input}
 }
 set target(pins) {
-  north M5 {chain:0-1 port:0-3 chain:2-3 port:4-7 chain:4-5 port:8-11 chain:6-7 port:12-15
-            slot_sync clk scan_out[16] scan_in[17]
-            chain:8-9 port:16-19 chain:10-11 port:20-23 chain:12-13 port:24-27
-            chain:14-15 port:28-31 scan_out[17]}
+  north M5 {port:0-15 slot_sync clk port:16-31}
   south M5 {xbar:0-15 xbar_load xbar:16-31}
   west  M4 {rst_n hresetn hsel haddr* htrans* hwrite hsize* hburst* hprot* hmastlock
-            hready hwdata* hreadyout hresp hrdata* test_mode scan_en scan_in[16]
+            hready hwdata* hreadyout hresp hrdata* test_mode scan_en chain:0-17
             bist_start bist_done bist_fail}
 }
 
