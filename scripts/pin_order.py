@@ -23,12 +23,11 @@ ORIENTATIONS = {
 
 INTRO = {
     "north": "The north edge faces ingress. It carries the arrivals and grants input by input, "
-             "inputs 4t to 4t+3 above tile t behind the ports of that tile's two scan chains. The "
-             "clock, the slot strobe and the ports of the top's own chains 16 and 17 sit near the "
-             "centre, and ``scan_out[17]`` near the east end.",
+             "inputs 4t to 4t+3 above tile t, and the clock and the slot strobe near the centre.",
     "south": "The south edge faces the crossbar datapath. It carries the settings, output by "
              "output, outputs 4t to 4t+3 below tile t, and the crossbar load near the centre.",
-    "west": "The west edge carries the resets, the AHB-Lite port, test and BIST.",
+    "west": "The west edge carries the resets, the AHB-Lite port, test and BIST. The ports of "
+            "all 18 scan chains follow ``scan_en``, ``scan_in[k]`` beside ``scan_out[k]``.",
     "east": "These pins sit on the east edge.",
 }
 
