@@ -36,7 +36,8 @@ test_mode          in     1     test mode: opens every clock gate
 scan_en            in     1     scan shift enable
 scan_in            in     18    scan chain inputs (chains 2t and 2t+1 in tile t, 16 and 17 in
                                 the top)
-scan_out           out    18    scan chain outputs
+scan_out           out    18    scan chain outputs, 0 for chains 0 to 15 while ``test_mode`` is
+                                low
 bist_start         in     1     starts a BIST run on a rising edge (see below)
 bist_done          out    1     the last BIST run has finished
 bist_fail          out    1     the last BIST run found an error

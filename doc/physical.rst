@@ -331,25 +331,41 @@ evenly in port order over the stretch given.
 Edge   Pins
 =====  ====================================================================================
 north  above tile t: ports 4t to 4t+3 (``arr_valid``, ``arr_output``, ``arr_class``,
-       ``gnt_valid``, ``gnt_output``, ``gnt_class`` of each port in turn), after
-       ``scan_in`` and ``scan_out`` of chains 2t and 2t+1; at the centre of the channel
-       between tiles 3 and 4: ``slot_sync``, ``clk``, ``scan_out[16]``, ``scan_in[17]``; at
-       the east end: ``scan_out[17]``
-south  below tile t: ``xbar_valid`` and ``xbar_input`` of outputs 4t to 4t+3; at the centre:
-       ``xbar_load``
+       ``gnt_valid``, ``gnt_output``, ``gnt_class`` of each port in turn), and at the
+       centre of the channel between tiles 3 and 4: ``slot_sync``, ``clk``
+south  below tile t: ``xbar_valid`` and ``xbar_input`` of outputs 4t to 4t+3, and at the
+       centre: ``xbar_load``
 west   from north to south: ``rst_n``, ``hresetn``, the AHB-Lite ports, ``test_mode``,
-       ``scan_en``, ``scan_in[16]``, ``bist_start``, ``bist_done``, ``bist_fail``
+       ``scan_en``, ``scan_in[k]`` and ``scan_out[k]`` of chains 0 to 17 in turn,
+       ``bist_start``, ``bist_done``, ``bist_fail``
 =====  ====================================================================================
 
-The scan ports of the tiles' chains sit above their tiles rather than on the west edge.
-The functional constraints time them at the fabric clock with 500 ps outside, like every
-port, and the tile's views time its scan pins, so from the west edge tile 7's chains
-missed by 480 ps (run top-01). The top's own chains, 16 and 17, split its flops at the
-centre, so their ports sit at the ends of the halves. They are swapped after the
-floorplan and stitched after a first placement (run top-28: 1,694 and 1,695 flops),
-and ``scan_en`` reaches them through a buffer tree that the flow builds and then holds,
-because timing repair otherwise turns the enable into strings of 30 to 40 buffers. Its
-leaves are BUFx12f cells driving 8 flops each. In run top-28 the tree still broke the
+Every scan port sits on the west edge with the other test pins, so the wires of the
+tiles' chains run up to 700 um between the edge and their tile. The tile's views time
+its scan pins at the fabric clock like any other pin, and the functional constraints
+give the scan ports 500 ps outside, so with the pins moved west and nothing else
+changed these wires missed by up to 378 ps at SS in functional mode (run scan-06b, and
+480 ps in run top-01). A chain carries nothing outside test mode, so the top holds both
+ends of each tile chain low through an AND gate with ``test_mode``. The functional and
+BIST modes hold ``test_mode`` at 0, the timer then finds the tiles' scan pins and
+``scan_out[15:0]`` constant, and only shift mode times them, against its 5 ns budgets.
+The flow's own constraints leave ``test_mode`` free, so they give these ports the shift
+budget too. Otherwise timing repair would chase the long wires at the functional period.
+
+The top's own chains, 16 and 17, are timed in every mode, since the scan flop checks its
+scan input whatever its enable. They split the top's flops by y, chain 16 taking the
+northern half. Each chain runs east along the northern half of its own flops and back
+along the southern half, so its first and last flops lie in the west end, within 17 um of
+the edge. The flops are swapped after the floorplan and stitched after a first placement.
+In run scan-06d the chains hold 1,701 flops each with 16,759 um from flop to flop,
+against 19,398 um for the halves by x before (run scan-06a). At that placement, with
+ideal clocks, every scan port meets its budgets. The least setup slack at SS is
+255.3 ps in functional mode and 3,105.8 ps in shift mode, and the least hold slack at
+FF is 67.5 ps and 68.1 ps.
+
+``scan_en`` reaches the top's flops through a buffer tree that the flow builds and then
+holds, because timing repair otherwise turns the enable into strings of 30 to 40 buffers.
+Its leaves are BUFx12f cells driving 8 flops each. In run top-28 the tree still broke the
 slew limit at 23 pins, the worst at the input of its root buffer (284%), since the wire
 from its root to the four branches crosses half the strip. The ECO on the routed
 database puts repeaters on the six nets over the limit (19 buffers in run top-29, see

@@ -234,10 +234,14 @@ a random value.
 
 Scan leaves every output unknown, so the bench judges nothing while ``test_mode`` is
 high, and starts again from the fourth cycle after it falls, as it does after ``rst_n``
-falls. The bench also checks its own side of the rule. It fails if ``test_mode`` rises
-outside both resets, if it falls less than 4 cycles after either reset was asserted,
-or if either reset is released less than 4 cycles after it falls. The three checks
-were each seen to fail on a copy of the bench that broke them.
+falls. While ``test_mode`` is low it requires ``scan_out[15:0]`` at 0 in every cycle,
+because the top holds the tiles' chains low outside test mode and its flow times them at
+the shift budget alone. The tiles' chains are tied low in the RTL, so there the check
+only catches a gate that drives those outputs high outside test mode, as it did on such
+a copy of the RTL (run scan-06). The bench also checks its own side of the rule. It
+fails if ``test_mode`` rises outside both resets, if it falls less than 4 cycles after
+either reset was asserted, or if either reset is released less than 4 cycles after it
+falls. The three checks were each seen to fail on a copy of the bench that broke them.
 
 The design's own assertions are switched off (``$assertoff``) from the rise of
 ``test_mode`` until both resets have been released again. On the routed netlist the
@@ -360,7 +364,9 @@ The expected lengths come from the netlist itself rather than from the stitching
 scripts. The tracer starts at ``scan_in[k]``, finds the ``SI`` pin that the net reaches
 through buffers and inverters, moves on from that flop's ``QN`` and stops at
 ``scan_out[k]``. At the top a chain that reaches a tile's ``scan_in[j]`` goes on along
-the tile's own chain j and comes back out at the tile's ``scan_out[j]``. Every flop
+the tile's own chain j and comes back out at the tile's ``scan_out[j]``. On the way it
+passes the two-input AND gates with which the top holds the tiles' chains low outside
+test mode, and only those whose other input comes from ``test_mode``. Every flop
 inverts, and so does every inverter between two flops, so each chain has a parity
 that the testbench allows for.
 
@@ -459,6 +465,16 @@ Run scan-05 is the same on the routed top of run top-29, after its ECO
 lengths, and again 121 captured bits follow the start state with the SRAMs free and
 none with them held. The build took 1,165 s and the whole run 1,259 s, beside a
 sign-off run.
+
+Run scan-07 is the top placed in run scan-06d, with every scan port on the west edge
+and the tiles' chains passing the top's ``test_mode`` gates, on the tile's placed
+netlist (``desna_sch_place.v``, sha256 3b06a5f8a4f1, and ``sch_tile_place.v``, sha256
+9add5f9d3b9f). All 18 chains trace through the gates and pass load and unload from both
+start states, with the lengths and parities of scan-02 for chains 0 to 15 and 1,701 flops
+in each of chains 16 and 17. 67 captured bits follow the start state with the SRAMs free
+and none with them held. The build took 549 s and the whole run 612 s. A copy of that
+netlist whose chain 0 gate takes ``scan_en`` in place of ``test_mode`` fails the trace at
+``scan_in[0]``.
 
 Run scan-03 is the check on bad input. A copy of the tile with one flop dropped from
 chain 0 (the flop behind it takes its scan input) fails the trace with the flop on no
