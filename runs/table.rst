@@ -164,6 +164,14 @@ r14b-tile   routed       -1.4                    +4.4             0      74.8 x 
                                                                                         89a0d99; tile SIGNOFF PASS
 r14b-top    ECO          +14.0      0            +18.0            0      712.8 x 153.4  release-1.4-attempts: 4 pins over the
                                                                                         slew limit in sign-off
+scan-06a    global rt.   +76.8 /    0                   101              712.8 x 153.4  scan-06: scan pins above the tiles, the
+                         -218.5                                                         base
+scan-06b    placement    -378.3                                          712.8 x 153.4  scan-06: scan pins on the west edge only,
+                                                                                        report stopped at the chain trace
+scan-06c    global rt.   +74.6 /    0                   103              712.8 x 153.4  scan-06: tile chains gated by test_mode
+                         -296.3
+scan-06d    global rt.   +88.1 /    0                   67               712.8 x 153.4  scan-06: chains 16 and 17 looped from the
+                         -190.6                                                         west end
 flat-01     placement    -49.1      -4,826                                              w10-03: tiles of tile-02, top-14
 flat-02     placement    -46.7      -6,496                                              w10-03: tiles of tile-03, top-15
 flat-03     placement    -23.0      -2,299                                              top-17: routed tile of tile-04, top-17
