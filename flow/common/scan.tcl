@@ -108,6 +108,16 @@ proc scan_snake_order { flops column_um } {
   return $ordered
 }
 
+# Orders flops out along the northern half of their rows and back along the southern half,
+# each half snaked in columns, so that a chain starts and ends at the west end of its flops.
+proc scan_loop_order { flops column_um } {
+  set by_y [lsort -integer -decreasing -index 0 [lmap inst $flops { list [lindex [scan_location $inst] 1] $inst }]]
+  set half [expr { [llength $by_y] / 2 }]
+  set outward [lmap pair [lrange $by_y 0 [expr { $half - 1 }]] { lindex $pair 1 }]
+  set back [lmap pair [lrange $by_y $half end] { lindex $pair 1 }]
+  return [concat [scan_snake_order $outward $column_um] [lreverse [scan_snake_order $back $column_um]]]
+}
+
 proc scan_port_net { block port_name } {
   set bterm [$block findBTerm $port_name]
   if { $bterm eq "NULL" } {
@@ -205,10 +215,12 @@ proc scan_keep_off_end { flops patterns } {
   return [concat [lreplace $flops $index $index] [list $moved]]
 }
 
-# Chains of equal length, split by x and snaked by location. Falling-edge flops go last in a
-# chain, since a rising-edge flop behind one would need a lockup latch. Chains are numbered
-# from first_chain in the port names.
-proc scan_stitch_chains { chain_count enable_port in_pattern out_pattern {column_um 6.0} {first_chain 0} {not_last {}} } {
+# Chains of equal length, snaked by location. Falling-edge flops go last in a chain, since a
+# rising-edge flop behind one would need a lockup latch. Chains are numbered from first_chain
+# in the port names. With ends north, the flops are split by x and every chain starts and
+# ends at the north edge. With ends west, they are split by y, north first, and every chain
+# loops out from the west end and back (scan_loop_order).
+proc scan_stitch_chains { chain_count enable_port in_pattern out_pattern {column_um 6.0} {first_chain 0} {not_last {}} {ends north} } {
   set block [ord::get_db_block]
   set flops [scan_flops $block]
   set count [llength $flops]
@@ -216,7 +228,11 @@ proc scan_stitch_chains { chain_count enable_port in_pattern out_pattern {column
     utl::error FLW 9102 "scan: no scan flops to stitch"
   }
 
-  set by_x [lsort -integer -index 0 [lmap inst $flops { list [lindex [scan_location $inst] 0] $inst }]]
+  switch $ends {
+    north { set by_place [lsort -integer -index 0 [lmap inst $flops { list [lindex [scan_location $inst] 0] $inst }]] }
+    west { set by_place [lsort -integer -decreasing -index 0 [lmap inst $flops { list [lindex [scan_location $inst] 1] $inst }]] }
+    default { error "scan: chains end at the north or the west, not $ends" }
+  }
   set enable_net [scan_port_net $block $enable_port]
 
   set lengths {}
@@ -224,8 +240,12 @@ proc scan_stitch_chains { chain_count enable_port in_pattern out_pattern {column
   for { set chain 0 } { $chain < $chain_count } { incr chain } {
     set first [expr { $chain * $count / $chain_count }]
     set last [expr { ($chain + 1) * $count / $chain_count - 1 }]
-    set members [lmap pair [lrange $by_x $first $last] { lindex $pair 1 }]
-    set ordered [scan_snake_order $members $column_um]
+    set members [lmap pair [lrange $by_place $first $last] { lindex $pair 1 }]
+    if { $ends eq "west" } {
+      set ordered [scan_loop_order $members $column_um]
+    } else {
+      set ordered [scan_snake_order $members $column_um]
+    }
 
     set rising {}
     set falling {}
@@ -365,13 +385,46 @@ proc scan_buffer_enable { enable_port leaf_name branch_name {leaf_fanout 12} } {
   utl::info FLW 9105 "scan: $enable_port reaches [llength $items] pins through $count buffers"
 }
 
+# A two-input AND passes a chain in test mode when its other input comes from the test
+# mode port through buffers alone. Such a gate only holds the chain low outside test mode.
+proc scan_test_gate { inst iterm {test_port test_mode} } {
+  foreach input [$inst getITerms] {
+    if { ![$input isInputSignal] || [[$input getMTerm] getName] eq [[$iterm getMTerm] getName] } {
+      continue
+    }
+    set net [$input getNet]
+    for { set depth 0 } { $depth <= 128 && $net ne "NULL" } { incr depth } {
+      foreach bterm [$net getBTerms] {
+        if { [$bterm getName] eq $test_port } {
+          return 1
+        }
+      }
+      set driver "NULL"
+      foreach candidate [$net getITerms] {
+        if { [$candidate isOutputSignal] } {
+          set driver [$candidate getInst]
+        }
+      }
+      if { $driver eq "NULL" || ![string match {BUF*} [[$driver getMaster] getName]]
+           && ![string match {HB*} [[$driver getMaster] getName]] } {
+        return 0
+      }
+      set net [[$driver findITerm A] getNet]
+    }
+    return 0
+  }
+  return 0
+}
+
 # What a net reaches through buffers and inverters: scan inputs of flops, and ports. A block,
 # such as a hardened tile with chains of its own, is crossed from its scan input to the
-# scan output of the same index.
+# scan output of the same index, and a gate that holds a chain low outside test mode from
+# its chain input to its output. The tiles' chains cross the strip to the west edge and back,
+# with up to 50 repeaters on the way (run scan-06c), so up to 128 cells are followed.
 proc scan_reach { net depth {in_pattern ""} {out_pattern ""} } {
   set flops {}
   set ports [$net getBTerms]
-  if { $depth > 32 } {
+  if { $depth > 128 } {
     return [list $flops $ports]
   }
   foreach iterm [$net getITerms] {
@@ -391,6 +444,8 @@ proc scan_reach { net depth {in_pattern ""} {out_pattern ""} } {
       }
     } elseif { [[$inst getMaster] isBlock] && $in_pattern ne "" } {
       set next [scan_block_output $iterm $in_pattern $out_pattern]
+    } elseif { [string match {AND2x*} $master] && [scan_test_gate $inst $iterm] } {
+      set next [list [$inst findITerm Y]]
     }
     foreach output $next {
       if { [$output getNet] ne "NULL" } {
