@@ -64,18 +64,18 @@ module sch_match
   } request_t;
 
   // The rank makes every request of one output distinct, so equal keys always resolve.
-  // Keys in the same half of the range compare as plain numbers with the rank below
-  // them, and keys in different halves by their lower bits turned over, with the
-  // inverted rank below them for keys exactly half the range apart. This is the serial
-  // order written as one magnitude compare and a select, which builds smaller and
-  // faster in the quad's cycle than a subtraction with the rank as its borrow.
+  // Keys compare by their lower bits with the rank below them, and the result is turned
+  // over where the keys lie in different halves of the range with lower bits that
+  // differ. Keys equal or exactly half the range apart thus go by rank. One magnitude
+  // compare serves both halves, which builds smaller and faster in the quad's cycle than
+  // a subtraction with the rank as its borrow.
   function automatic logic right_wins(request_t left, request_t right);
     logic right_before;
-    if (right.key[TAG_WIDTH-1] != left.key[TAG_WIDTH-1]) begin
-      right_before = {right.key[TAG_WIDTH-2:0], ~right.rank} > {left.key[TAG_WIDTH-2:0], ~left.rank};
-    end else begin
-      right_before = {right.key[TAG_WIDTH-2:0], right.rank} < {left.key[TAG_WIDTH-2:0], left.rank};
-    end
+    logic plain_less;
+    logic turned;
+    plain_less = {right.key[TAG_WIDTH-2:0], right.rank} < {left.key[TAG_WIDTH-2:0], left.rank};
+    turned = right.key[TAG_WIDTH-1] != left.key[TAG_WIDTH-1] && right.key[TAG_WIDTH-2:0] != left.key[TAG_WIDTH-2:0];
+    right_before = plain_less ^ turned;
     return right.valid && (!left.valid || right_before);
   endfunction
 
