@@ -136,6 +136,8 @@ module desna_sch
     .reset_out_n (fabric_reset_n)
   );
 
+  // The bus slave also samples the pin itself, to take a transfer in the first cycle that
+  // begins with hresetn high, while the synchronized reset still lasts (see sch_bus_slave).
   sch_reset_sync u_bus_reset_sync (
     .clk         (clk),
     .reset_in_n  (hresetn),
@@ -244,6 +246,7 @@ module desna_sch
   sch_bus_slave u_bus_slave (
     .clk            (clk),
     .reset_n        (bus_reset_n),
+    .hresetn        (hresetn),
     .test_mode      (test_mode),
     .hsel           (hsel),
     .haddr          (haddr),

@@ -14,11 +14,15 @@
 // the free clock. Each register group that only loads on an event has a gate of its own
 // beside it, since one gate for the whole slave, near the root of the tree, missed its
 // enable's setup (runs top-34 and top-35).
+// The synchronized bus reset ends two cycles after the pin rises, but AHB-Lite lets the
+// master start a transfer in the first cycle that begins with hresetn high. The slave
+// samples the pin itself to know that cycle, and takes its address phase as in IDLE.
 module sch_bus_slave
   import sch_pkg::*;
 (
   input  logic                                clk,
   input  logic                                reset_n,
+  input  logic                                hresetn,
   input  logic                                test_mode,
 
   // AHB-Lite
@@ -64,6 +68,11 @@ module sch_bus_slave
   } state_t;
 
   state_t                    state;
+  state_t                    state_now;
+  logic                      hresetn_seen;
+  logic                      hresetn_seen_last;
+  logic                      held;
+  logic                      restart;
   logic                      request_write;
   logic [CFG_ADDR_WIDTH-1:0] request_addr;
   logic [CFG_DATA_WIDTH-1:0] request_data;
@@ -130,6 +139,30 @@ module sch_bus_slave
   logic                      unused_htrans;
 
   assign unused_htrans = htrans[0];
+
+  // The hresetn pin as it stood at the edge that began this cycle, and at the edge before.
+  // AHB-Lite releases HRESETn just after a rising edge, so the release is timed as an
+  // input here. The pin falls at any time, but the sample counts only while the
+  // synchronized reset is still low, which the pin's fall reaches two edges later: only a
+  // pin that falls again within a cycle of its release can be sampled unsettled, and the
+  // synchronized reset then follows within two cycles, while the drain count still bars
+  // any request to the tiles.
+  always_ff @(posedge clk) begin
+    hresetn_seen <= hresetn;
+    hresetn_seen_last <= hresetn_seen;
+  end
+
+  // held: the slave is in reset in this cycle, which began with the pin low, so it takes
+  // no transfer and answers ready. restart: the first cycle that began with the pin high
+  // after one that began with it low (cycle r of the release, while the synchronized reset
+  // still lasts). The slave leaves whatever it was doing, as the reset would, and takes
+  // this cycle's address phase as in IDLE. Compared with the synchronized reset at every
+  // edge, a release that the synchronizer takes a cycle later than the sample leaves the
+  // slave running in that cycle, and one that it takes a cycle earlier holds the slave in
+  // reset through cycle r, as before.
+  assign held = !reset_n && !hresetn_seen;
+  assign restart = hresetn_seen && !hresetn_seen_last;
+  assign state_now = restart ? IDLE : state;
 
   // address phase decode
   assign take = hsel && hready && htrans[1];
@@ -229,7 +262,7 @@ module sch_bus_slave
 
   // transfer state
   always_ff @(posedge clk) begin
-    if (!reset_n) begin
+    if (held) begin
       state <= IDLE;
       hreadyout <= 1'b1;
       hresp <= 1'b0;
@@ -238,8 +271,9 @@ module sch_bus_slave
     end else begin
       cfg_valid <= 1'b0;
       status_write <= 1'b0;
-      case (state)
+      case (state_now)
         IDLE: begin
+          state <= IDLE;
           hreadyout <= 1'b1;
           hresp <= 1'b0;
           if (take && refused) begin
@@ -295,7 +329,7 @@ module sch_bus_slave
   // no decode of the pins, which made the path 8.4 ps late at SS (run top-37). They stay
   // on the free clock, because a gate enable from the pins would be later still.
   always_comb begin
-    if (state == IDLE) begin
+    if (state_now == IDLE) begin
       request_write_next = hwrite;
       request_addr_next = haddr[CFG_ADDR_WIDTH+1:2];
     end else begin
@@ -436,11 +470,11 @@ module sch_bus_slave
 
   // read data
   always_comb begin
-    if (!reset_n) begin
+    if (held) begin
       hrdata_next = '0;
-    end else if (state == IDLE && take && !queue && !hwrite) begin
+    end else if (state_now == IDLE && take && !queue && !hwrite) begin
       hrdata_next = id ? ID : status_word;
-    end else if (state == RESPONSE && done) begin
+    end else if (state_now == RESPONSE && done) begin
       hrdata_next = {{(32-CFG_DATA_WIDTH){1'b0}}, response_data};
     end else begin
       hrdata_next = hrdata;
@@ -470,6 +504,11 @@ module sch_bus_slave
 
   return_gate_closed : assert property (@(posedge clk) disable iff (reset_n !== 1'b1 || checks_armed !== 1'b1)
     (reset_n && state != RESPONSE) === 1'b1 |-> return_enable !== 1'b1);
+
+  // A cycle of the bus reset that began with the pin low leaves the slave idle and ready,
+  // with no request, no status write and no ERROR in the next cycle.
+  held_quiet : assert property (@(posedge clk) disable iff (checks_armed !== 1'b1)
+    held === 1'b1 |=> (state == IDLE && hreadyout && !hresp && !cfg_valid && !status_write) === 1'b1);
 
   // protocol checks
   assert property (@(posedge clk) disable iff (!reset_n || !checks_armed) cfg_valid |=> !cfg_valid);
