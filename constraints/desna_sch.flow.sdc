@@ -73,10 +73,16 @@ if { [catch { mean_clock_arrival clk } mean_arrival] } {
 }
 set reset_bound [expr {$mean_arrival + 1111}]
 set_max_delay [expr {$reset_bound + 500}] -ignore_clock_latency -from [get_ports rst_n]
-set_max_delay [expr {$reset_bound + 610}] -ignore_clock_latency -from [get_ports hresetn]
+# The bus slave also samples hresetn in a flop of its own, u_bus_slave.hresetn_seen, to
+# take a transfer in the first cycle that begins with the pin high. AHB-Lite releases
+# HRESETn just after a rising edge, so that path keeps the port's input budget, and the
+# bound covers only the first stage of the synchronizer.
+set_max_delay [expr {$reset_bound + 610}] -ignore_clock_latency -from [get_ports hresetn] \
+  -to [get_pins {u_bus_reset_sync.first_stage_n*/D}]
 # A reset edge can land anywhere in the cycle, so hold into the first stage
 # carries no meaning.
-set_false_path -hold -from [get_ports {rst_n hresetn}]
+set_false_path -hold -from [get_ports rst_n]
+set_false_path -hold -from [get_ports hresetn] -to [get_pins {u_bus_reset_sync.first_stage_n*/D}]
 
 # Scan enable and test mode are constant in functional mode, where sign-off holds
 # them by case analysis, and are timed at the 10 ns shift period in shift mode.

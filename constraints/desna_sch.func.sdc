@@ -70,7 +70,13 @@ set_input_delay {*}$outside -min 0 [get_ports hresetn]
 # clock arrival, so that is added to the input budget and the period.
 set reset_bound [expr {[mean_clock_arrival clk] + 1111}]
 set_max_delay [expr {$reset_bound + 500}] -ignore_clock_latency -from [get_ports rst_n]
-set_max_delay [expr {$reset_bound + 610}] -ignore_clock_latency -from [get_ports hresetn]
+# The bus slave also samples hresetn in a flop of its own, u_bus_slave.hresetn_seen, to
+# take a transfer in the first cycle that begins with the pin high. AHB-Lite releases
+# HRESETn just after a rising edge, so that path keeps the port's input budget, and the
+# bound covers only the first stage of the synchronizer.
+set_max_delay [expr {$reset_bound + 610}] -ignore_clock_latency -from [get_ports hresetn] \
+  -to [get_pins {u_bus_reset_sync.first_stage_n*/D}]
 # A reset edge can land anywhere in the cycle, so hold into the first stage
 # carries no meaning.
-set_false_path -hold -from [get_ports {rst_n hresetn}]
+set_false_path -hold -from [get_ports rst_n]
+set_false_path -hold -from [get_ports hresetn] -to [get_pins {u_bus_reset_sync.first_stage_n*/D}]

@@ -55,6 +55,15 @@ lef = "build/sch_tile/views/sch_tile.lef"
 gds = "build/sch_tile/final.gds"
 lib = { slow = "build/sch_tile/views/sch_tile_SS.lib", typical = "build/sch_tile/views/sch_tile_TT.lib", fast = "build/sch_tile/views/sch_tile_FF.lib" }
 
+# The bus slave samples hresetn in a flop of its own, to take a transfer in the first cycle
+# that begins with the pin high while the synchronized reset still lasts. This entry comes
+# first, so that the synchroniser entry keeps every other path from hresetn.
+[[crossing]]
+scheme = "other"
+from = ["hresetn"]
+to = ["u_bus_slave.hresetn_seen"]
+reason = "AHB-Lite releases HRESETn just after a rising edge, so the release is sampled as an input; the sample counts only while the synchronized bus reset is low, so only a pin that falls again within a cycle of its release can be caught unsettled, and the synchronized reset then follows"
+
 [[crossing]]
 scheme = "synchroniser"
 from = ["rst_n", "hresetn"]
