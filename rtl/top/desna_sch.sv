@@ -247,6 +247,7 @@ module desna_sch
     .clk            (clk),
     .reset_n        (bus_reset_n),
     .hresetn        (hresetn),
+    .scheduler_reset_n (fabric_reset_n),
     .test_mode      (test_mode),
     .hsel           (hsel),
     .haddr          (haddr),

@@ -23,6 +23,7 @@ module sch_bus_slave
   input  logic                                clk,
   input  logic                                reset_n,
   input  logic                                hresetn,
+  input  logic                                scheduler_reset_n,
   input  logic                                test_mode,
 
   // AHB-Lite
@@ -460,11 +461,22 @@ module sch_bus_slave
 
   always_ff @(posedge clk) begin
     if (!reset_n) begin
-      defaults <= 1'b0;
       overflow <= '0;
     end else begin
-      defaults <= defaults_next;
       overflow <= overflow_next;
+    end
+  end
+
+  // STATUS.defaults tells of the sweeps, so the bus reset leaves it alone: the end of a
+  // sweep sets it in any cycle, also while the bus reset holds the slave, and only a W1C
+  // clears it. Both resets at once (power-up, leaving test mode) clear it, so that it
+  // starts known. A W1C can act only in a cycle in which the slave runs or in the first
+  // cycle of its reset, the data phase of a write that it had already answered.
+  always_ff @(posedge clk) begin
+    if (!reset_n && !scheduler_reset_n) begin
+      defaults <= 1'b0;
+    end else begin
+      defaults <= defaults_next;
     end
   end
 
