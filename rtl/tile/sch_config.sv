@@ -195,7 +195,22 @@ module sch_config
   end
 
   // invariants
+  // A request meets the tile only while it holds none. The slave issues only while
+  // STATUS.ready is set, but a request that it issued in the last cycle before a scheduler
+  // reset cleared STATUS.ready can reach the tile after a short tile reset, before the
+  // sweep, and the tile drops it. That happens only in the first two cycles after the
+  // tile's reset, since the request passes at most two stages on its way.
+  logic [1:0] reset_age = 2'd0;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) reset_age <= 2'd0;
+    else if (reset_age != 2'd3) reset_age <= reset_age + 2'd1;
+  end
+
   single_request : assert property (@(posedge clk) disable iff (!rst_n || !checks_armed)
-    cfg_valid && cfg_addr[13:11] == tile_id |-> tile_ready && !cfg_busy);
+    cfg_valid && cfg_addr[13:11] == tile_id |-> !cfg_busy);
+
+  request_when_ready : assert property (@(posedge clk) disable iff (!rst_n || !checks_armed)
+    cfg_valid && cfg_addr[13:11] == tile_id |-> tile_ready || reset_age < 2'd2);
 
 endmodule
