@@ -89,7 +89,10 @@ STATUS:
 Bit    Name       Access  Meaning
 =====  =========  ======  ===============================================================
 0      ready      RO      the sweep has finished and slots are running
-1      defaults   W1C     a sweep has restored the default quanta and increments
+1      defaults   W1C     a sweep has restored the default quanta and increments: set at
+                          the end of every sweep, also while ``hresetn`` holds the slave,
+                          and cleared by a W1C or while ``rst_n`` and ``hresetn`` are both
+                          low. ``hresetn`` alone leaves it as it is
 2      bist_done  RO      as the pin
 3      bist_fail  RO      as the pin
 15:8   overflow   W1C     tile t dropped an arrival to a full class queue (bit 8 + t)
@@ -162,10 +165,19 @@ Resets
 
 Both resets are synchronized on both edges by two flip-flops, so their effect starts
 three to four cycles after the pin changes, and one cycle later in the tiles, whose
-reset passes one more register. *Desna-SCH specification* gives what each reset does. A
-transfer in the first cycle after ``hresetn``'s synchronized release is taken
-normally. After ``rst_n`` is released, ``STATUS.ready`` rises after the sweep (about
-260 cycles), and the first ``slot_sync`` follows within 16 cycles.
+reset passes one more register. *Desna-SCH specification* gives what each reset does.
+The bus slave is the exception at the release of ``hresetn``, which AHB-Lite makes just
+after a rising edge of ``clk``. Counting cycle r as the first cycle that begins with
+``hresetn`` high, the slave takes a transfer whose address phase is in cycle r or later
+as in any other cycle: an ID or STATUS read and a STATUS write complete in cycle r+1
+without wait states, a refused access answers ERROR in cycles r+1 and r+2, and a
+queue-window access holds ``hreadyout`` low from cycle r+1 until its tile has carried
+it out. A transfer whose address phase is in a cycle that begins with ``hresetn`` low,
+after a cycle that began so too, is not taken, and its data phase has ``hreadyout``
+high and OKAY. After a reset that held ``hresetn`` low at two edges or more, that is
+true of cycle r-1, so ``hreadyout`` is high in cycle r. After ``rst_n`` is released,
+``STATUS.ready`` rises after the sweep (about 260 cycles), and the first ``slot_sync``
+follows within 16 cycles.
 
 Tile ports
 ----------

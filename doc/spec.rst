@@ -505,7 +505,9 @@ Resets
 
 ``rst_n`` resets the scheduler and ``hresetn`` the AHB-Lite slave and the BIST
 engine. Each passes through its own two-flop synchronizer, which synchronizes both
-edges, and only the synchronizer's output reaches any logic or clock-gate enable.
+edges, and only the synchronizer's output reaches any logic or clock-gate enable, but
+for one flop of the bus slave that samples ``hresetn`` to find the first cycle after
+its release.
 The reset is then an ordinary timed signal and every register sees it assert and
 release on the same edge, so a reset cannot catch half of a register group in the
 middle of a transfer. All other registers have synchronous resets, because no ASAP7
@@ -525,7 +527,9 @@ Event                     Effect
                           outstanding completes in the tile, and its answer is dropped.
 ``hresetn`` released      The slave takes the next transfer, but holds a queue-window
                           access with ``hreadyout`` low until no tile reports
-                          ``cfg_busy``, so that it never meets the old request.
+                          ``cfg_busy``, so that it never meets the old request. The next
+                          transfer may have its address phase in the first cycle that
+                          begins with ``hresetn`` high (*Desna-SCH interface*, "Resets").
 ========================  ==============================================================
 
 BIST starts only while ``rst_n`` holds the scheduler in reset. It leaves the SRAMs in
