@@ -83,6 +83,17 @@ to each accept stage); closure and hold    30% load (*Power run 11*); review
 checks of the new enables,                 findings 59 to 64
 ``grant_requested``,
 ``result_keeps_backlog``
+leads wrap modulo ``2^W`` and every tree   with a VOQ alone on a lead near 0,     tile-36,
+compares them as serial numbers, a         G stepped by 1 and the leads of a      top-67,
+refilled queue starts from G, increments   busy output saturated, so inputs at    ``test=shares``
+up to ``2^(W-2) - 1``, the lead gate       increments 32 and 64 shared it 1:1
+opens for a backlogged VOQ, the quads      (225 and 225 grants in 450 slots);
+give the binary tree's result              review findings 32 and 69 to 73
+the tiles' scan chains pass an AND with    35 of 36 scan ports were off the west  scan-06,
+``test_mode`` at both ends                 edge, because the tiles' views time    top-67
+                                           their chains' wires to the west edge
+                                           at the functional period (up to
+                                           -378 ps at SS, run scan-06b)
 =========================================  =====================================  ==========
 
 Lead gates per VOQ or per half group, node gates per output and quad, and reduction
