@@ -94,6 +94,15 @@ the tiles' scan chains pass an AND with    35 of 36 scan ports were off the west
                                            their chains' wires to the west edge
                                            at the functional period (up to
                                            -378 ps at SS, run scan-06b)
+the bus slave samples ``hresetn`` in a     a transfer in the first cycle after    bus_first,
+register of its own and takes a transfer   ``hresetn`` rose was answered OKAY     defaults,
+in the first cycle after the release;      and dropped, and an ID read gave 0;    config_reset
+``STATUS.defaults`` is set at the end of   ``hresetn`` alone cleared              (bench),
+every sweep and cleared only by a W1C or   ``STATUS.defaults``; the assertion     top-67
+both resets; ``single_request`` allows a   ``single_request`` failed on a
+request that meets a tile between its      one-cycle ``rst_n`` pulse in a queue
+reset and its sweep                        access's first data cycle
+(``request_when_ready``)
 =========================================  =====================================  ==========
 
 Lead gates per VOQ or per half group, node gates per output and quad, and reduction
