@@ -4,10 +4,9 @@ package sch_model_pkg;
   import sch_pkg::*;
 
   localparam int MAX_COUNT = (1 << COUNT_WIDTH) - 1;
-  localparam int MAX_INCREMENT = (1 << (TAG_WIDTH - 1)) - 1;
-  localparam longint LEAD_LIMIT = longint'(1) << TAG_WIDTH;
-  localparam longint LEAD_MAX = LEAD_LIMIT - 1;
-  localparam longint UPDATE_LIMIT = longint'(1) << (TAG_WIDTH + 1);
+  localparam int MAX_INCREMENT = (1 << (TAG_WIDTH - 2)) - 1;
+  localparam longint TAG_RANGE = longint'(1) << TAG_WIDTH;
+  localparam longint HALF_RANGE = TAG_RANGE / 2;
 
   // what the pins carry in a slot's xbar_load cycle, invalid lanes zero
   typedef struct packed {
@@ -23,6 +22,15 @@ package sch_model_pkg;
     int destination;
     int traffic_class;
   } arrival_t;
+
+  // a request or a grant at a node of a tree
+  typedef struct {
+    bit     valid;
+    longint key;
+    int     rank;
+    longint tag;
+    int     index;
+  } operand_t;
 
   typedef struct {
     int input_port;
@@ -63,8 +71,16 @@ package sch_model_pkg;
 
     int slot;
     bit overflow_seen [TILES];
-    longint max_lead;
     string errors[$];
+
+    // Figures of the tag arithmetic. Distances are those of the unbounded tags of two
+    // valid operands that meet at a node, wraps count the commits of a backlogged VOQ
+    // whose lead passes 2^W or 0, and a reduction counts as shaped when a plain scan in
+    // index order would pick another winner.
+    longint max_distance;
+    longint wide_meetings;
+    longint wrapped_leads;
+    longint shaped_reductions;
 
     function new();
       reset();
@@ -91,17 +107,53 @@ package sch_model_pkg;
       end
       for (int t = 0; t < TILES; t++) overflow_seen[t] = 0;
       slot = 0;
-      max_lead = 0;
+      max_distance = 0;
+      wide_meetings = 0;
+      wrapped_leads = 0;
+      shaped_reductions = 0;
     endfunction
 
     function void note_error(string message);
       errors.push_back($sformatf("model, slot %0d: %s", slot, message));
     endfunction
 
+    static function longint modulo(longint value);
+      return value & (TAG_RANGE - 1);
+    endfunction
+
     function longint lead(int i, int j);
-      longint difference = tag[i][j] - virtual_time;
-      if (difference < 0) return 0;
-      return difference > LEAD_MAX ? LEAD_MAX : difference;
+      return modulo(tag[i][j] - virtual_time);
+    endfunction
+
+    // serial order of keys, the lower rank first between equal keys
+    static function bit comes_before(operand_t a, operand_t b);
+      if (a.key != b.key) return modulo(a.key - b.key) >= HALF_RANGE;
+      return a.rank < b.rank;
+    endfunction
+
+    function operand_t node(operand_t left, operand_t right);
+      if (left.valid && right.valid) begin
+        longint distance = left.tag > right.tag ? left.tag - right.tag : right.tag - left.tag;
+        if (distance > max_distance) max_distance = distance;
+        if (distance >= HALF_RANGE) wide_meetings++;
+      end
+      if (right.valid && (!left.valid || comes_before(right, left))) return right;
+      return left;
+    endfunction
+
+    // binary tree over the 32 operands in index order, pairs first
+    function operand_t reduce(operand_t leaves[PORTS]);
+      operand_t level[PORTS];
+      operand_t scan;
+      level = leaves;
+      for (int width = PORTS / 2; width >= 1; width /= 2)
+        for (int k = 0; k < width; k++) level[k] = node(level[2 * k], level[2 * k + 1]);
+
+      scan = leaves[0];
+      for (int k = 1; k < PORTS; k++)
+        if (leaves[k].valid && (!scan.valid || comes_before(leaves[k], scan))) scan = leaves[k];
+      if (scan.valid && scan.index != level[0].index) shaped_reductions++;
+      return level[0];
     endfunction
 
     function bit backlogged(int i, int j);
@@ -133,8 +185,8 @@ package sch_model_pkg;
     endfunction
 
     // Evaluates one slot from its arrivals: the previous slot's services, the
-    // arrivals, the three iterations and the class choice for this slot's grants.
-    // Returns the tiles that dropped an arrival.
+    // arrivals, the three iterations, the commit of the tags and the class choice for
+    // this slot's grants. Returns the tiles that dropped an arrival.
     function bit [TILES-1:0] run_slot(input arrival_t arrivals[PORTS], output slot_pins_t pins);
       int  served_class [PORTS];
       int  served_output [PORTS];
@@ -147,6 +199,7 @@ package sch_model_pkg;
       int  output_grant [PORTS];
       int  slot_pointer = slot % PORTS;
       longint smallest_key = -1;
+      longint step;
       bit [TILES-1:0] dropped = '0;
 
       for (int i = 0; i < PORTS; i++)
@@ -160,8 +213,6 @@ package sch_model_pkg;
           int j = grant_output[i];
           int c = grant_class[i];
           bit fresh_service = fresh[i][j] || (c != pointer[i][j]);
-          longint base;
-          longint update;
           if (count[i][j][c] == 0) note_error($sformatf("service of empty class queue (%0d, %0d, %0d)", i, j, c));
           else count[i][j][c]--;
           new_credit[i] = (fresh_service ? quantum[i][j][c] : credit[i][j][c]) - 1;
@@ -173,11 +224,11 @@ package sch_model_pkg;
           served_class[i] = c;
           served_output[i] = j;
 
-          // new finish tag, visible from the next slot
-          base = tag[i][j] > virtual_time ? tag[i][j] : virtual_time;
-          next_tag[i][j] = base + increment[i][j][c];
-          update = lead(i, j) + increment[i][j][c];
-          if (update >= UPDATE_LIMIT) note_error($sformatf("pending update %0d of VOQ (%0d, %0d) needs more than %0d bits", update, i, j, TAG_WIDTH + 1));
+          // The serial order holds only while two VOQs served back to back on one tag
+          // stay within half the range, which the increment's bound ensures.
+          if (increment[i][j][c] < 1 || increment[i][j][c] > MAX_INCREMENT)
+            note_error($sformatf("service of VOQ (%0d, %0d) with increment %0d", i, j, increment[i][j][c]));
+          next_tag[i][j] = tag[i][j] + increment[i][j][c];
         end
       end
 
@@ -217,55 +268,62 @@ package sch_model_pkg;
         for (int j = 0; j < PORTS; j++) begin
           request[i][j] = backlogged(i, j);
           key[i][j] = lead(i, j);
-          if (key[i][j] >= LEAD_LIMIT) note_error($sformatf("lead %0d of VOQ (%0d, %0d) needs more than %0d bits", key[i][j], i, j, TAG_WIDTH));
-          if (request[i][j] && key[i][j] > max_lead) max_lead = key[i][j];
-          if (request[i][j] && (smallest_key < 0 || key[i][j] < smallest_key)) smallest_key = key[i][j];
         end
       end
 
       // request, grant and accept, three times
       for (int iteration = 0; iteration < 3; iteration++) begin
         for (int j = 0; j < PORTS; j++) begin
-          longint best_key = -1;
-          int best_rank = 0;
+          operand_t leaves [PORTS];
+          operand_t root;
           output_grant[j] = -1;
           if (output_match[j] >= 0) continue;
           for (int i = 0; i < PORTS; i++) begin
-            int rank = i ^ ((slot_pointer + j) % PORTS);
-            if (input_match[i] >= 0 || !request[i][j]) continue;
-            if (output_grant[j] < 0 || key[i][j] < best_key || (key[i][j] == best_key && rank < best_rank)) begin
-              output_grant[j] = i;
-              best_key = key[i][j];
-              best_rank = rank;
-            end
+            leaves[i].valid = input_match[i] < 0 && request[i][j];
+            leaves[i].key = key[i][j];
+            leaves[i].rank = i ^ ((slot_pointer + j) % PORTS);
+            leaves[i].tag = tag[i][j];
+            leaves[i].index = i;
           end
+          root = reduce(leaves);
+          if (!root.valid) continue;
+          output_grant[j] = root.index;
+          if (iteration == 0 && (smallest_key < 0 || root.key < smallest_key)) smallest_key = root.key;
         end
         for (int i = 0; i < PORTS; i++) begin
-          longint best_key = -1;
-          int best_rank = 0;
-          int chosen = -1;
+          operand_t leaves [PORTS];
+          operand_t chosen;
           if (input_match[i] >= 0) continue;
           for (int j = 0; j < PORTS; j++) begin
-            int rank = j ^ ((slot_pointer + i) % PORTS);
-            if (output_grant[j] != i) continue;
-            if (chosen < 0 || key[i][j] < best_key || (key[i][j] == best_key && rank < best_rank)) begin
-              chosen = j;
-              best_key = key[i][j];
-              best_rank = rank;
-            end
+            leaves[j].valid = output_grant[j] == i;
+            leaves[j].key = key[i][j];
+            leaves[j].rank = j ^ ((slot_pointer + i) % PORTS);
+            leaves[j].tag = tag[i][j];
+            leaves[j].index = j;
           end
-          if (chosen >= 0) begin
-            input_match[i] = chosen;
-            output_match[chosen] = i;
+          chosen = reduce(leaves);
+          if (chosen.valid) begin
+            input_match[i] = chosen.index;
+            output_match[chosen.index] = i;
           end
         end
       end
 
-      // virtual time and visible tags of the next slot, tags at most 2^W - 1 ahead
-      virtual_time += smallest_key > 1 ? smallest_key : 1;
+      // Commit. A backlogged VOQ keeps its tag and update, and an idle one starts from
+      // the next virtual time unless it still lies ahead of the step.
+      step = smallest_key > 1 ? smallest_key : 1;
       for (int i = 0; i < PORTS; i++)
-        for (int j = 0; j < PORTS; j++)
-          tag[i][j] = next_tag[i][j] > virtual_time + LEAD_MAX ? virtual_time + LEAD_MAX : next_tag[i][j];
+        for (int j = 0; j < PORTS; j++) begin
+          longint base = key[i][j] + next_tag[i][j] - tag[i][j];
+          if (request[i][j]) begin
+            if (base >= TAG_RANGE || base < step) wrapped_leads++;
+          end else begin
+            longint ahead = modulo(base);
+            if (ahead >= HALF_RANGE || ahead < step) next_tag[i][j] = virtual_time + step;
+          end
+        end
+      virtual_time += step;
+      tag = next_tag;
 
       // class choice for this slot's grants
       pins = '0;

@@ -1342,8 +1342,8 @@ module desna_sch_tb;
         if (pattern[slot] == 1) first++;
       if (first < 23 || first > 25) fail($sformatf("model example: %0d of 36 grants to VOQ 1, expected 2:1", first));
     end
-    if (example.max_lead > 128) fail($sformatf("model example: lead %0d", example.max_lead));
-    $display("model example: slots 0 to 3 grant 1 1 2 2, then 2:1, largest lead %0d", example.max_lead);
+    if (example.max_distance > 128) fail($sformatf("model example: tags %0d apart", example.max_distance));
+    $display("model example: slots 0 to 3 grant 1 1 2 2, then 2:1, tags at most %0d apart", example.max_distance);
   endtask
 
   function automatic void start_tally(int first, int last);
@@ -1419,7 +1419,11 @@ module desna_sch_tb;
     // then a contender at the smallest
     set_traffic(17, 17, 1.0, 32'h1 << 20);
     wait_slots(400);
-    $display("largest lead seen by the model: %0d of %0d", model.max_lead, LEAD_LIMIT - 1);
+    $display("model: %0d lead wraps, tags met up to %0d apart, %0d meetings %0d or more apart, %0d reductions decided by the tree",
+             model.wrapped_leads, model.max_distance, model.wide_meetings, HALF_RANGE, model.shaped_reductions);
+    if (model.wrapped_leads == 0) fail("no lead wrapped");
+    if (model.wide_meetings == 0) fail("no tags met half the range apart");
+    if (model.shaped_reductions == 0) fail("no reduction depended on the tree");
   endtask
 
   task automatic poll_queue_until_ready();
@@ -1570,7 +1574,7 @@ module desna_sch_tb;
       queue_read(i, j, t % CLASSES, COUNT);
       queue_read(i, j, t % CLASSES, CREDIT);
       queue_write(i, j, t % CLASSES, QUANTUM, 2 + t);
-      write_increment(i, j, 20 + 40 * t);
+      write_increment(i, j, 20 + 30 * t);
     end
     wait_slots(10);
     for (int t = 0; t < TILES; t++) begin
@@ -1623,13 +1627,13 @@ module desna_sch_tb;
     wait_slots(3);
 
     // increment write outstanding, then served on all four classes against a contender
-    interrupted_access(2, 6, 0, INCREMENT, 1, 300, 20, issue_slot);
-    record_op(OP_INCREMENT, queue_index(2, 6, 0, INCREMENT), 300, 0, issue_slot + 3);
+    interrupted_access(2, 6, 0, INCREMENT, 1, 200, 20, issue_slot);
+    record_op(OP_INCREMENT, queue_index(2, 6, 0, INCREMENT), 200, 0, issue_slot + 3);
     abandoned_busy = 0;
     wait_cycles(4);
     release_bus_reset();
     queue_access(2, 6, 3, INCREMENT, 0, 0, 0, result);
-    if (result.data[15:0] != 300) fail($sformatf("increment read after the bus reset returns %0d, expected 300", result.data[15:0]));
+    if (result.data[15:0] != 200) fail($sformatf("increment read after the bus reset returns %0d, expected 200", result.data[15:0]));
     set_traffic(2, 3, 1.0, 32'h40);
     wait_slots(60);
     set_traffic(2, 3, 0.0, '0);
@@ -1855,6 +1859,7 @@ module desna_sch_tb;
     queue_write(4, 9, 0, QUANTUM, 16'hffff, 1);
     queue_write(4, 9, 0, INCREMENT, 0, 1);
     queue_write(4, 9, 0, INCREMENT, MAX_INCREMENT + 1, 1);
+    queue_write(4, 9, 0, INCREMENT, 2 * MAX_INCREMENT + 1, 1);
     queue_write(4, 9, 0, INCREMENT, 16'hffff, 1);
     queue_write(4, 9, 0, COUNT, 1, 1);
     queue_write(4, 9, 0, CREDIT, 1, 1);
@@ -2031,7 +2036,8 @@ module desna_sch_tb;
       if (slot < now_slot - 2) fail($sformatf("no grants seen for slot %0d", slot));
     foreach (observed_pins[slot]) fail($sformatf("grants of slot %0d never predicted", slot));
     if (failed) return;
-    $display("%0d slots compared, %0d grants, largest lead %0d", compared_slots, compared_grants, model.max_lead);
+    $display("%0d slots compared, %0d grants, %0d lead wraps, tags met up to %0d apart", compared_slots, compared_grants,
+             model.wrapped_leads, model.max_distance);
     $display("awake bits judged: %0d tiles awake with a backlog, %0d asleep with nothing to do", awake_checks, asleep_checks);
     $display("BENCH PASS");
     $finish;
