@@ -897,6 +897,15 @@ module desna_sch_tb;
     wait_running();
   endtask
 
+  // a fabric reset in mid-run, after which the sweep has restored every default
+  task automatic restart_scheduler();
+    set_traffic(0, PORTS - 1, 0.0, '0);
+    assert_fabric_reset();
+    wait_cycles(6);
+    release_fabric_reset();
+    wait_running();
+  endtask
+
   // Test mode as a tester enters and leaves it. The longest chain holds 2,051 flops,
   // so 2,200 shift cycles load every flop of the routed netlist with random bits and
   // leave room for a chain that grows in a later layout.
@@ -1401,6 +1410,49 @@ module desna_sch_tb;
       if (share < expected_share[k] - 0.02 || share > expected_share[k] + 0.02)
         fail($sformatf("share of input %0d outside %0.2f +- 0.02", inputs[k], expected_share[k]));
     end
+  endtask
+
+  // Two pairs at a 2:1 share on outputs 7 and 14, while input 9 alone on output 9 at
+  // increment 1 holds the virtual time to about one a slot. The pairs' tags run on at
+  // about 21 and 67 a slot, so their leads wrap many times in the counted window.
+  localparam int SHARE_WARMUP_SLOTS = 100;
+  localparam int SHARE_SLOTS = 450;
+
+  task automatic run_shares();
+    int inputs[2][2] = '{'{3, 5}, '{12, 20}};
+    int outputs[2] = '{7, 14};
+    int first;
+    int last;
+
+    write_increment(5, 7, 64);
+    write_increment(9, 9, 1);
+    write_increment(12, 14, 100);
+    write_increment(20, 14, 200);
+    set_traffic(9, 9, 1.0, 32'h1 << 9);
+    for (int k = 0; k < 2; k++)
+      for (int m = 0; m < 2; m++) set_traffic(inputs[k][m], inputs[k][m], 1.0, 32'h1 << outputs[k]);
+
+    first = now_slot + 1 + SHARE_WARMUP_SLOTS;
+    last = first + SHARE_SLOTS - 1;
+    watch_input = '{3, 5, 12, 20};
+    watch_output = '{7, 7, 14, 14};
+    start_tally(first, last);
+    wait_slots(last + 4 - now_slot);
+    if (watch_failed) fail({"shares: ", watch_message});
+    for (int k = 0; k < 2; k++) begin
+      int j = outputs[k];
+      int more = grant_tally[inputs[k][0]][j];
+      int fewer = grant_tally[inputs[k][1]][j];
+      real ratio = fewer == 0 ? 0.0 : real'(more) / real'(fewer);
+      $display("FIGURE shares_output%0d_input%0d_grants %0d", j, inputs[k][0], more);
+      $display("FIGURE shares_output%0d_input%0d_grants %0d", j, inputs[k][1], fewer);
+      $display("FIGURE shares_output%0d_ratio %0.3f", j, ratio);
+      if (more + fewer != SHARE_SLOTS) fail($sformatf("output %0d granted %0d times in %0d slots", j, more + fewer, SHARE_SLOTS));
+      if (ratio < 1.90 || ratio > 2.10)
+        fail($sformatf("inputs %0d and %0d on output %0d share %0d:%0d, outside 1.90 to 2.10", inputs[k][0], inputs[k][1], j, more, fewer));
+    end
+    watch_input.delete();
+    watch_output.delete();
   endtask
 
   task automatic run_wrap();
@@ -2078,7 +2130,7 @@ module desna_sch_tb;
       "load30":       begin watchdog_cycles = 20000;  run_load30(); end
       "idle":         begin watchdog_cycles = 20000;  run_idle(); end
       "single":       begin watchdog_cycles = 20000;  run_single(); end
-      "weights":      begin watchdog_cycles = 40000;  run_weights(); end
+      "weights":      begin watchdog_cycles = 60000;  run_weights(); restart_scheduler(); run_shares(); end
       "wrap":         begin watchdog_cycles = 60000;  run_wrap(); end
       "fabric_reset": begin watchdog_cycles = 30000;  run_fabric_reset(); end
       "bus_reset":    begin watchdog_cycles = 20000;  run_bus_reset(); end
@@ -2086,6 +2138,7 @@ module desna_sch_tb;
       "config":       begin watchdog_cycles = 30000;  run_config(); end
       "same_word":    begin watchdog_cycles = 160000; run_same_word(); end
       "random":       begin watchdog_cycles = 30000;  run_random(); end
+      "shares":       begin watchdog_cycles = 20000;  start_up(); run_shares(); end
       default: fail({"unknown run ", test_name});
     endcase
     finish_run();
