@@ -882,6 +882,17 @@ module desna_sch_tb;
     release_config_tiles(6 * SLOT_CYCLES);
   endtask
 
+  // low across exactly one rising edge
+  task automatic one_cycle_bus_reset();
+    @(posedge clk);
+    #(period_ns * (0.55 + 0.35 * (real'(random_below(1000)) / 1000.0)));
+    hresetn = 1'b0;
+    release_config_tiles(6 * SLOT_CYCLES);
+    @(posedge clk);
+    #(period_ns * (0.1 + 0.35 * (real'(random_below(1000)) / 1000.0)));
+    hresetn = 1'b1;
+  endtask
+
   // returns so that the next transfer starts in the first cycle after the synchronized release
   task automatic release_bus_reset();
     reset_edge_delay();
@@ -1764,6 +1775,82 @@ module desna_sch_tb;
     wait_slots(4);
   endtask
 
+  // Returns at the start of the first cycle that begins with hresetn high, in which the
+  // slave's synchronizer still holds it in reset.
+  task automatic release_bus_reset_early();
+    reset_edge_delay();
+    hresetn = 1'b1;
+    @(posedge clk);
+  endtask
+
+  task automatic first_cycle_quantum(int i, int j, int c, int value, string after);
+    bus_result_t result;
+    queue_access(i, j, c, QUANTUM, 1, value, 0, result);
+    if (result.address_cycle != bus_high_cycle + 1) fail("bench missed the first cycle after the bus reset");
+    queue_access(i, j, c, QUANTUM, 0, 0, 0, result);
+    if (result.data[15:0] != value)
+      fail($sformatf("quantum written in the first cycle after %s reads %0d, expected %0d", after, result.data[15:0], value));
+  endtask
+
+  // Transfers with their address phase in the first cycle after a bus reset, and queue
+  // writes around the end of the sweep after a fabric reset
+  task automatic run_bus_first();
+    bus_result_t result;
+    assert_bus_reset();
+    wait_cycles(6);
+    release_bus_reset_early();
+    first_cycle_quantum(11, 7, 2, 5, "a bus reset of 6 cycles");
+    one_cycle_bus_reset();
+    @(posedge clk);
+    first_cycle_quantum(26, 19, 1, 9, "a bus reset at one edge");
+
+    assert_bus_reset();
+    wait_cycles(6);
+    release_bus_reset_early();
+    expect_register(32'h0, 0, 0, 0, 3'd2, result);
+    if (result.address_cycle != bus_high_cycle + 1) fail("bench missed the first cycle after the bus reset");
+    if (result.data !== ID_VALUE) fail($sformatf("ID reads %h in the first cycle after a bus reset, expected %h", result.data, ID_VALUE));
+
+    first_write_after_sweep();
+  endtask
+
+  // Queue writes whose address phase comes one cycle later after each fabric reset,
+  // from a cycle in which the sweep still runs until one is taken. The write before it
+  // was refused, so the one taken is in the first cycle after the sweep.
+  task automatic first_write_after_sweep();
+    bus_result_t result;
+    int refused = 0;
+    bit taken = 0;
+    while (!taken) begin
+      int value = 2 + refused % 14;
+      longint address_cycle;
+      assert_fabric_reset();
+      wait_cycles(6);
+      release_fabric_reset();
+      @(posedge clk);
+      @(negedge clk);
+      address_cycle = fabric_high_cycle + SWEEP_CYCLES + refused;
+      while (cycle < address_cycle - 1) @(negedge clk);
+      bus_transfer(queue_address(13, 2, 1, QUANTUM), 1, value, result);
+      if (result.address_cycle != address_cycle) fail("bench missed its address cycle after the fabric reset");
+      taken = !result.error;
+      if (taken) begin
+        if (refused == 0) fail($sformatf("queue write taken %0d cycles after the fabric reset's release, inside the sweep", SWEEP_CYCLES));
+        if (result.wait_states > 26) fail($sformatf("queue write took %0d wait states", result.wait_states));
+        record_op(OP_QUANTUM, queue_index(13, 2, 1, QUANTUM), value, result.done_cycle);
+      end
+      wait_running();
+      queue_access(13, 2, 1, QUANTUM, 0, 0, 0, result);
+      if (result.data[15:0] != (taken ? value : DEFAULT_QUANTUM))
+        fail($sformatf("quantum reads %0d after a write %0d cycles after the fabric reset's release that was %s",
+                       result.data[15:0], SWEEP_CYCLES + refused, taken ? "taken" : "refused"));
+      if (!taken) refused++;
+      if (refused > 40) fail("no queue write taken within 40 cycles of the sweep's length");
+    end
+    $display("[%0t] queue writes refused up to %0d cycles after the fabric reset's release, taken at %0d",
+             $time, SWEEP_CYCLES + refused - 1, SWEEP_CYCLES + refused);
+  endtask
+
   task automatic run_bist();
     logic [31:0] status;
     wait_cycles(6);
@@ -2133,12 +2220,13 @@ module desna_sch_tb;
       "weights":      begin watchdog_cycles = 60000;  run_weights(); restart_scheduler(); run_shares(); end
       "wrap":         begin watchdog_cycles = 60000;  run_wrap(); end
       "fabric_reset": begin watchdog_cycles = 30000;  run_fabric_reset(); end
-      "bus_reset":    begin watchdog_cycles = 20000;  run_bus_reset(); end
+      "bus_reset":    begin watchdog_cycles = 30000;  run_bus_reset(); run_bus_first(); end
       "bist":         begin watchdog_cycles = 50000;  run_bist(); end
       "config":       begin watchdog_cycles = 30000;  run_config(); end
       "same_word":    begin watchdog_cycles = 160000; run_same_word(); end
       "random":       begin watchdog_cycles = 30000;  run_random(); end
       "shares":       begin watchdog_cycles = 20000;  start_up(); run_shares(); end
+      "bus_first":    begin watchdog_cycles = 20000;  start_up(); run_bus_first(); end
       default: fail({"unknown run ", test_name});
     endcase
     finish_run();
