@@ -1170,7 +1170,8 @@ module desna_sch_tb;
     end
     if (value[31:24] !== 8'h0) fail($sformatf("STATUS upper bits %h", value));
     if (ready != 2 && value[0] !== ready[0]) fail($sformatf("STATUS.ready %b, expected %0d", value[0], ready));
-    if (running && value[1] !== status_defaults) fail($sformatf("STATUS.defaults %b, expected %b", value[1], status_defaults));
+    if (running && value[1] !== status_defaults)
+      fail($sformatf("STATUS reads %h, defaults %b, expected %b", value, value[1], status_defaults));
     if (value[2] !== seen_bist_done && value[2] !== address_bist_done) fail("STATUS.bist_done differs from the pin");
     if (value[3] !== seen_bist_fail) fail("STATUS.bist_fail differs from the pin");
     if (running) begin
@@ -1851,6 +1852,43 @@ module desna_sch_tb;
              $time, SWEEP_CYCLES + refused - 1, SWEEP_CYCLES + refused);
   endtask
 
+  task automatic expect_status(logic [31:0] expected, string when);
+    logic [31:0] status;
+    $display("[%0t] STATUS %s", $time, when);
+    read_status(status);
+    if (status !== expected) fail($sformatf("STATUS reads %h %s, expected %h", status, when, expected));
+  endtask
+
+  // STATUS.defaults is set by every sweep and cleared only by its W1C, so a bus reset
+  // keeps it and a sweep that ends during one still sets it.
+  task automatic run_defaults();
+    set_traffic(0, PORTS - 1, 0.0, '0);
+    clear_status(32'h2);
+    restart_scheduler();
+    wait_slots(3);
+    expect_status(32'h3, "after a fabric reset alone");
+
+    one_cycle_bus_reset();
+    repeat (3) @(posedge clk);
+    expect_status(32'h3, "after a bus reset at one edge");
+    assert_bus_reset();
+    wait_cycles(40);
+    release_bus_reset();
+    expect_status(32'h3, "after a bus reset of 40 cycles");
+    clear_status(32'h2);
+    expect_status(32'h1, "after its W1C");
+
+    assert_bus_reset();
+    wait_cycles(4);
+    assert_fabric_reset();
+    wait_cycles(8);
+    release_fabric_reset();
+    wait_running();
+    wait_slots(3);
+    release_bus_reset();
+    expect_status(32'h3, "after a sweep that ended in a bus reset");
+  endtask
+
   task automatic run_bist();
     logic [31:0] status;
     wait_cycles(6);
@@ -2220,13 +2258,14 @@ module desna_sch_tb;
       "weights":      begin watchdog_cycles = 60000;  run_weights(); restart_scheduler(); run_shares(); end
       "wrap":         begin watchdog_cycles = 60000;  run_wrap(); end
       "fabric_reset": begin watchdog_cycles = 30000;  run_fabric_reset(); end
-      "bus_reset":    begin watchdog_cycles = 30000;  run_bus_reset(); run_bus_first(); end
+      "bus_reset":    begin watchdog_cycles = 30000;  run_bus_reset(); run_bus_first(); run_defaults(); end
       "bist":         begin watchdog_cycles = 50000;  run_bist(); end
       "config":       begin watchdog_cycles = 30000;  run_config(); end
       "same_word":    begin watchdog_cycles = 160000; run_same_word(); end
       "random":       begin watchdog_cycles = 30000;  run_random(); end
       "shares":       begin watchdog_cycles = 20000;  start_up(); run_shares(); end
       "bus_first":    begin watchdog_cycles = 20000;  start_up(); run_bus_first(); end
+      "defaults":     begin watchdog_cycles = 10000;  start_up(); run_defaults(); end
       default: fail({"unknown run ", test_name});
     endcase
     finish_run();
