@@ -1653,6 +1653,40 @@ module desna_sch_tb;
     wait_slots(16);
   endtask
 
+  // One queue access with rst_n low at exactly one rising edge, the one that ends the
+  // access's first data cycle. The access is refused, and after the sweep its word
+  // holds the default.
+  task automatic reset_in_first_data_cycle(int i, int j, int c, int field, bit write, int value, int phase);
+    bus_result_t result;
+    int expected = field == INCREMENT ? DEFAULT_INCREMENT : DEFAULT_QUANTUM;
+    wait_phase((phase + SLOT_CYCLES - 1) % SLOT_CYCLES);
+    $display("[%0t] rst_n in the first data cycle of a %s of field %0d of (%0d, %0d, %0d) in phase %0d",
+             $time, write ? "write" : "read", field, i, j, c, phase);
+    fork
+      queue_access(i, j, c, field, write, value, 1, result, 0);
+      begin
+        @(negedge clk);
+        one_cycle_fabric_reset();
+      end
+    join
+    wait_running();
+    queue_access(i, j, c, field, 0, 0, 0, result);
+    if (result.data[15:0] != expected)
+      fail($sformatf("field %0d of (%0d, %0d, %0d) reads %0d after a reset in the first data cycle of its %s in phase %0d",
+                     field, i, j, c, result.data[15:0], write ? "write" : "read", phase));
+  endtask
+
+  // a read in phase 0, then quantum and increment writes in every phase, over all tiles
+  task automatic run_config_reset();
+    set_traffic(0, PORTS - 1, 0.0, '0);
+    reset_in_first_data_cycle(22, 3, 2, QUANTUM, 0, 0, 0);
+    for (int phase = 0; phase < SLOT_CYCLES; phase++) begin
+      int t = phase % TILES;
+      reset_in_first_data_cycle(4 * t + phase % 4, (3 * phase + 1) % PORTS, phase % CLASSES, QUANTUM, 1, 2 + phase % 14, phase);
+      reset_in_first_data_cycle(4 * ((t + 3) % TILES) + (phase + 1) % 4, (5 * phase + 2) % PORTS, 0, INCREMENT, 1, 40 + 9 * phase, phase);
+    end
+  endtask
+
   // Starts a queue access and asserts the bus reset once it has waited the given
   // number of cycles. The access then has no response.
   task automatic interrupted_access(int i, int j, int c, int field, bit write, int value, int waits, output int issue_slot);
@@ -2257,7 +2291,7 @@ module desna_sch_tb;
       "single":       begin watchdog_cycles = 20000;  run_single(); end
       "weights":      begin watchdog_cycles = 60000;  run_weights(); restart_scheduler(); run_shares(); end
       "wrap":         begin watchdog_cycles = 60000;  run_wrap(); end
-      "fabric_reset": begin watchdog_cycles = 30000;  run_fabric_reset(); end
+      "fabric_reset": begin watchdog_cycles = 45000;  run_fabric_reset(); run_config_reset(); end
       "bus_reset":    begin watchdog_cycles = 30000;  run_bus_reset(); run_bus_first(); run_defaults(); end
       "bist":         begin watchdog_cycles = 50000;  run_bist(); end
       "config":       begin watchdog_cycles = 30000;  run_config(); end
@@ -2266,6 +2300,7 @@ module desna_sch_tb;
       "shares":       begin watchdog_cycles = 20000;  start_up(); run_shares(); end
       "bus_first":    begin watchdog_cycles = 20000;  start_up(); run_bus_first(); end
       "defaults":     begin watchdog_cycles = 10000;  start_up(); run_defaults(); end
+      "config_reset": begin watchdog_cycles = 20000;  start_up(); run_config_reset(); end
       default: fail({"unknown run ", test_name});
     endcase
     finish_run();
