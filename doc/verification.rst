@@ -16,17 +16,22 @@ The model is the class ``sch_model`` in the package ``sch_model_pkg``. It keeps 
 the specification defines, not what the hardware stores:
 
 * a 64-bit finish tag per VOQ and the shared 64-bit virtual time G, following the
-  rules of the section *Tags and virtual time*. The key of a VOQ is computed as
-  ``min(max(T - G, 0), 2^W - 1)`` in every slot, G steps by ``max(1, m)`` with m the
-  smallest backlogged key, and a tag is lowered to ``G + 2^W - 1`` when it becomes
-  visible, so the bench checks the lead arithmetic of the hardware instead of
-  repeating it,
+  rules of the section *Tags and virtual time*. The key of a VOQ is ``(T - G) mod 2^W``,
+  G steps by ``max(1, m)`` with m the smallest root key of the first iteration read as
+  a plain number, a backlogged VOQ's tag changes only by its increments, and a VOQ
+  that was not backlogged in the slot that ends takes the new G unless its tag still
+  lies ahead by the step or more. The bench thus checks the lead arithmetic of the
+  hardware instead of repeating it,
 * the exact count, credit, quantum and increment of every class queue, which are the
   SRAM word fields that register reads return,
 * the class pointer and fresh bit of every VOQ, and the weighted round robin of the
   section *Class queues and weighted round robin*,
 * the three request-grant-accept iterations with the rotating tie break of the
-  section *Matching*.
+  section *Matching*. Keys are compared as serial numbers in the specification's trees,
+  node by node, with each output's requests reduced over the inputs in input order and
+  each input's grants over the outputs in output order. The model therefore agrees
+  with the design even where the tags that meet lie half the range apart or more, and
+  the order of three or more keys is no longer transitive.
 
 One call evaluates one slot in the order the hardware does it: the services of the
 previous slot's grants, then the slot's arrivals, then the pointer updates, the
@@ -34,8 +39,20 @@ matching, the virtual-time step, the tag updates and the class choice for the sl
 grants. Configuration accesses are applied between slots, after the services and
 arrivals of the slot in which the tile carried them out.
 
-The model also checks that every pending update stays below ``2^(W+1)`` and that a
-service never finds its class queue empty. A violation fails the run.
+Leads and pending updates wrap modulo ``2^W`` as the hardware's do, so they have no
+width left to check. The model checks instead that every service uses an increment
+from 1 to ``2^(W-2) - 1``, on which the serial order relies, and that a service never
+finds its class queue empty. A violation fails the run. It also counts, for the runs
+to report and judge, the commits at which a backlogged VOQ's lead wraps past ``2^W`` or
+below 0, the largest distance between two unbounded tags that meet at a node, the
+meetings of tags half the range apart or more, and the reductions whose winner a plain
+scan in index order would not pick, which only the tree's shape decides.
+
+The unbounded numbers follow the specification's step as written. Where every root key
+reads behind G, as ``2^W - 1`` does in the slot after a VOQ was served on a lead of 0,
+the step is nearly ``2^W`` and moves G a whole range ahead of the backlogged tags. This
+changes no key, but a tag that is then set from G lies that range further from the
+older ones, and the distances count it.
 
 Testbench
 ---------
@@ -65,9 +82,10 @@ Register accesses
 ~~~~~~~~~~~~~~~~~
 
 The bench has one AHB-Lite master, which makes one transfer at a time. ID and STATUS
-accesses must complete without wait states. A queue-window access must complete
-within 26 wait states, or 74 for an increment write, except for the first access
-after a bus reset, as the interface states. An ERROR must be the two-cycle response.
+accesses must complete without wait states, except for the ID read of ``bus_first``,
+which may wait. A queue-window access must complete within 26 wait states, or 74 for
+an increment write, except for the first access after a bus reset, as the interface
+states. An ERROR must be the two-cycle response.
 
 The slot in which a tile carried out a queue-window access is not visible at the
 pins, so the bench derives it from the cycle in which the access completed. The
@@ -157,7 +175,8 @@ be low. Slot 0 must start no earlier than 256 cycles after ``rst_n`` rises, or a
 the SRAMs were freed by BIST if a BIST run was active at the release, and no later
 than 64 cycles after the sweep. From the fourth cycle of a bus reset ``hreadyout``
 must be high. The first transfer after a bus reset is driven in the fourth cycle
-after the pin rises.
+after the pin rises, except in ``bus_first``, which drives it in the first cycle that
+begins with ``hresetn`` high.
 
 A ``bist_start`` edge starts a run only while the scheduler is in reset and no run is
 active. ``bist_done`` must rise at least 2,560 cycles and at most 2,624 cycles after
@@ -266,7 +285,11 @@ Runs
 There are twelve runs, each selected by ``+test=NAME``. The sleeping tile is tested
 inside ``same_word``, because filling a class queue to its limit of 1,023 cells takes
 more than ``2^W`` slots in which only tile 1 is busy. The planted SRAM faults are
-tested inside ``bist``, because the sign-off takes at most twelve runs of a bench.
+tested inside ``bist``, because the sign-off takes at most twelve runs of a bench. For
+the same reason four further parts run at the end of other runs: ``shares`` after
+``weights``, ``bus_first`` and ``defaults`` after ``bus_reset``, and ``config_reset``
+after ``fabric_reset``. Each of them can also be run alone by its own name, which
+starts it from power-up.
 ``+seed=N`` changes the random traffic of any run, and the bench uses its own random
 number generator so that every simulator sees the same stimulus.
 
@@ -288,29 +311,32 @@ idle             no access before the first slot, then a cell to sleeping  STATU
 single           in 128 rounds, every input sends one cell to a            no grant to a class queue that the previous
                  different output, so every class queue of every VOQ       slot emptied
                  holds one cell, is served and empties
-weights          the specification's worked example on the model alone;    the example's pattern (1, 1, 2, 2, then 2:1, leads
-                 input 0 with VOQs at increments 32 and 64, backlogged     up to 128); 124 to                                  
-                 behind four competitors and then alone for 192 slots;     132 of 192 grants at increment 32 with both VOQs
-                 inputs 8, 13, 18 and 27 at increments 4, 4, 4 and 32      backlogged throughout; shares within 0.02 of
-                 on output 7 for 256 slots                                 0.32, 0.32, 0.32 and 0.04
-wrap             32 VOQs at increments 1 and 2,047 with 80% load, an       leads at the limit ``2^W - 1`` against the model,
-                 uncontested VOQ at 2,047 for 60 slots and then a          no pending update reaches ``2^(W+1)``
-                 contender at 1 for 400 slots                            
+weights          the specification's worked example on the model alone;    the example's pattern (1, 1, 2, 2, then 2:1, the two
+                 input 0 with VOQs at increments 32 and 64, backlogged     tags at most 128 apart); 124 to 132 of 192 grants at
+                 behind four competitors and then alone for 192 slots;     increment 32 with both VOQs backlogged throughout;
+                 inputs 8, 13, 18 and 27 at increments 4, 4, 4 and 32 on   shares within 0.02 of 0.32, 0.32, 0.32 and 0.04
+                 output 7 for 256 slots; then ``shares``
+wrap             32 VOQs at increments 1 and 255 with 80% load, an         leads that wrap, tags that meet half the range apart
+                 uncontested VOQ at 255 for 60 slots and then a contender  or more, and reductions that the tree's shape
+                 at 1 for 400 slots                                        decides, each seen at least once by the model and
+                                                                           compared with the design; no service with an
+                                                                           increment outside 1 to 255
 fabric_reset     ``rst_n`` in mid-traffic, while a queue write waits for   outputs quiet, ERROR during reset and sweep then
-                 its slot, while one waits behind an increment write cut   OKAY, ERROR for both waiting writes,
-                 off by a bus reset, and as a short pulse in phase 2;      STATUS.ready and STATUS.defaults, quanta and
-                 a pulse sampled low at one edge alone while every tile    increments back to defaults; after the one-edge
-                 sleeps, after a grant that moved a class pointer;         pulse STATUS.ready low then high after the sweep,
-                 arrivals in slot 0; then test mode with a 2,200-cycle     STATUS.defaults set again, every tile awake in the
-                 shift and one capture, left with both resets held, and    sweep, and the first service after it taking
-                 traffic, STATUS and register accesses after it            class 0 from the restarted pointer; after test mode
-                                                                           the same, with register reads and writes in every
-                                                                           tile and the bench's own test-mode rule
+                 its slot, while one waits behind an increment write cut   OKAY, ERROR for both waiting writes, STATUS.ready
+                 off by a bus reset, and as a short pulse in phase 2; a    and STATUS.defaults, quanta and increments back to
+                 pulse sampled low at one edge alone while every tile      defaults; after the one-edge pulse STATUS.ready low
+                 sleeps, after a grant that moved a class pointer;         then high after the sweep, STATUS.defaults set
+                 arrivals in slot 0; then test mode with a 2,200-cycle     again, every tile awake in the sweep, and the first
+                 shift and one capture, left with both resets held, and    service after it taking class 0 from the restarted
+                 traffic, STATUS and register accesses after it; then      pointer; after test mode the same, with register
+                 ``config_reset``                                          reads and writes in every tile and the bench's own
+                                                                           test-mode rule
 bus_reset        ``hresetn`` 3 cycles into a quantum write, 20 cycles      the first read after release returns the written
-                 into an increment write, and 0, 1, 2, 5, 9 and 14         value; writes reset 2 or more cycles in must land;
-                 cycles into quantum writes; a transfer offered during     the increment is used by all four classes; the
-                 the reset; ID and STATUS reads in the first cycle after   offered transfer is not taken; other queues
-                 two more releases                                         unchanged; ID and STATUS read their own values
+                 into an increment write, and 0, 1, 2, 5, 9 and 14 cycles  value; writes reset 2 or more cycles in must land;
+                 into quantum writes; a transfer offered during the        the increment is used by all four classes; the
+                 reset; ID and STATUS reads in the first cycle after two   offered transfer is not taken; other queues
+                 more synchronized releases; then ``bus_first`` and        unchanged; ID and STATUS read their own values
+                 ``defaults``
 bist             BIST with ``rst_n`` low, a second start during the run    ``bist_done`` timing; ``bist_fail`` and its STATUS
                  and ``rst_n`` released before it ends; a start while      bit low on the good array and high after each faulty
                  slots run, ``bist_start`` held high through a scheduler   run; no run from a start held through a reset, so
@@ -318,22 +344,93 @@ bist             BIST with ``rst_n`` low, a second start during the run    ``bis
                  fault planted in one SRAM model, the last with            held to the end starts on the next edge; the sweep
                  ``bist_start`` held to its end, a run on the good array,  waits for BIST; defaults after every sweep
                  then traffic
-config           ID and STATUS accesses, W1C, unmapped addresses, address  ERROR and OKAY as the register map gives; read-back
-                 bits 31:17, ``hsize`` 0, 1 and 3, out-of-range values,    of quanta and increments; the increment read returns
-                 writes to ID, count and credit, IDLE, BUSY, SEQ and       class 0's word; weighted round robin on a
-                 unselected transfers; quanta 3, 1, 2, 15 on a backlogged  backlogged VOQ; count and credit reads mid-traffic
-                 VOQ with reads and writes mid-traffic
+config           ID and STATUS accesses, W1C, unmapped addresses, address  ERROR and OKAY as the register map gives, with
+                 bits 31:17, ``hsize`` 0, 1 and 3, out-of-range values,    increments 0, 256, 511 and 65,535 refused and 255
+                 writes to ID, count and credit, IDLE, BUSY, SEQ and       taken; read-back of quanta and increments; the
+                 unselected transfers; quanta 3, 1, 2, 15 on a backlogged  increment read returns class 0's word; weighted
+                 VOQ with reads and writes mid-traffic                     round robin on a backlogged VOQ; count and credit
+                                                                           reads mid-traffic
 same_word        two single cells of tile 0 to output 5; one class queue   both single cells granted; count and credit of a
                  with an arrival in every slot and served in every slot,   queue served and fed in the same slot;
                  with reads and quantum and increment writes; tile 2       STATUS.overflow of tile 1 set, the count stays at
-                 builds large leads and goes idle; the queue at increment  1,023, W1C clears the bit; tile 2 was idle for
-                 511 behind a contender at 1 until its count reaches       more than ``2^W`` slots and input 6 is backlogged
-                 1,023 and one more arrival is dropped; then a 20-slot     when the burst starts
+                 builds large leads and goes idle; the queue at increment  1,023, W1C clears the bit; tile 2 was idle for more
+                 255 behind a contender at 1 until its count reaches       than ``2^W`` slots and input 6 is backlogged when
+                 1,023 and one more arrival is dropped; then a 20-slot     the burst starts
                  burst from tile 2 against input 6
 random           random loads, output sets and classes per epoch, quantum  as the model predicts
                  and increment writes, reads, STATUS and refused writes
                  mid-traffic, random arrival values outside cycle 0
+shares           after a fabric reset, increments 64 on VOQ (5, 7), 1 on   over the 450 slots after the first 100, inputs 3 and
+                 (9, 9), 100 on (12, 14) and 200 on (20, 14), input 3      5 and inputs 12 and 20 each share their output 1.90
+                 keeping 32; one cell per slot in random classes from      to 2.10 to 1, with a grant in every slot and all
+                 inputs 3 and 5 to output 7, 12 and 20 to output 14, and   four VOQs backlogged; counts and ratios printed as
+                 9 to output 9, until the count ends                       figures
+bus_first        quantum writes with their address phase in the first      each write OKAY after any wait states and read back,
+                 cycle that begins with ``hresetn`` high, after a bus      the ID 0x4453010A; the writes after the fabric
+                 reset of 6 cycles and after one sampled low at one edge,  resets refused with ERROR and not landing until the
+                 and an ID read in the same place after another; then      first taken, which lands
+                 fabric resets, each with a quantum write whose address
+                 phase is one cycle later than the last, from 256 cycles
+                 after ``rst_n`` rises until one is taken
+defaults         W1C of STATUS.defaults and a fabric reset alone; a bus    STATUS reads 0x00000003 after the fabric reset and
+                 reset at one edge and one of 40 cycles; a W1C; a fabric   after each bus reset, 0x00000001 after the W1C, and
+                 reset whose sweep ends while ``hresetn`` is low           0x00000003 once ``hresetn`` is released after the
+                                                                           sweep
+config_reset     a queue read in phase 0, then quantum and increment       every access answered with the two-cycle ERROR; the
+                 writes in each of the 16 phases across all eight tiles,   word reads its default after the sweep; no assertion
+                 each with ``rst_n`` low across exactly the rising edge    of the design fires
+                 that ends the access's first data cycle (33 fabric
+                 resets)
 ===============  ========================================================  ====================================================
+
+Against the RTL before the tag rule
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The RTL of commit e3cf4b0 still saturates its leads at 0 and ``2^W - 1`` and compares
+keys as plain numbers, so the model disagrees with it as soon as a backlogged lead
+would wrap. That happens in the second slot of any run with competing traffic, since a
+VOQ served on a lead of 0 reads ``2^W - 1`` in the next slot. In the bench run of the
+sign-off on that RTL (Verilator), ``idle`` and ``single`` pass and the other ten fail:
+
+==============  ===============================================================
+Run             First failure
+==============  ===============================================================
+full, load30,   slot 2, grants differ from the model
+fabric_reset
+random          slot 3, grants differ
+weights         slot 5, grants differ
+bus_reset       slot 9, grants differ
+bist            slot 13 after the first BIST run, grants differ
+same_word       slot 67, grants differ
+wrap            slot 137, grants differ
+config          increment 256 answered OKAY, expected ERROR
+==============  ===============================================================
+
+The four new parts were also run alone on that RTL, in the simulator and in Verilator:
+
+==============  ===============================================================
+Part            Result
+==============  ===============================================================
+shares          slot 20, grants differ; with the earlier model, which follows
+                that RTL slot by slot, the pairs share 224:226 and 226:224
+bus_first       both writes answered OKAY with no wait state and read back as 1,
+                the ID read returns 0x00000000; the writes after fabric resets
+                pass (refused up to 261 cycles after the release, taken at 262)
+defaults        STATUS reads 0x00000003 after the fabric reset, and 0x00000001
+                after each bus reset and after the sweep that ended in one
+config_reset    every access refused and read back at its default, but
+                ``single_request`` in ``sch_config`` fails for each of the 16
+                writes to tiles 4 to 7 in the simulator, and Verilator stops at
+                the first of them (tile 4, an increment write in phase 1)
+==============  ===============================================================
+
+What each part shows past its first failure was read from a copy of the bench whose
+checks print and carry on. Such copies are for looking only and are not kept.
+
+With every comparison and check of the bench made non-fatal, which only serves to
+measure, the twelve runs with their new parts took 50 s in Verilator one after
+another on one core, against 42 s before. ``shares`` adds about 3 s and
+``config_reset`` about 3.4 s.
 
 Figures
 -------
@@ -342,6 +439,12 @@ The ``full`` run measures both figures at the pins. ``grant_latency_cycles`` is 
 largest distance from a slot's cycle 0 to its ``xbar_load``, and
 ``match_interval_cycles`` is the largest distance between two ``xbar_load`` cycles
 whose slots gave at least one grant. The specification's limits are 26 and 16.
+
+The ``shares`` part prints the grants of each of its inputs in the counted window and
+the ratio of each pair (``shares_output7_ratio`` and ``shares_output14_ratio``, whose
+bound is 1.90 to 2.10). The pair on output 14 gets about 67 increments a slot and the
+pair on output 7 about 21, while the virtual time steps by about 1, so both pairs'
+leads wrap every 15 to 50 slots.
 
 Scan shift simulation
 ---------------------
@@ -507,7 +610,7 @@ off, which keeps its tile busy for up to four slots.
 Readings of the specification
 -----------------------------
 
-Where the specification leaves room, the model takes these readings:
+Where the specification leaves room, the model and the bench take these readings:
 
 * After a sweep every class pointer is 0 and every fresh bit is set, so the first
   service of a class starts a new turn.
@@ -516,8 +619,15 @@ Where the specification leaves room, the model takes these readings:
 * The class choice for the grants of slot n sees the backlog of slot n (the grants
   of slot n-1 and the arrivals of slot n), not the arrivals of slot n+1.
 * ID reads ``0x4453_010A`` at W = 10: WW is the tag width as a hexadecimal byte.
-* Tags are lowered to ``G + 2^W - 1`` after G has stepped for the slot in which they
-  become visible.
+* A transfer whose address phase is in the first cycle that begins with ``hresetn``
+  high is an AHB-Lite transfer like any other, although the slave's synchronizer still
+  holds it in reset. It may wait with ``hreadyout`` low, and it must be carried out.
+* ``STATUS.defaults`` is set by every sweep and cleared only by its W1C. A bus reset
+  leaves it as it is, because it reports on the SRAM words, which the bus reset does
+  not touch, and a sweep that ends while ``hresetn`` is low still sets it.
+* A queue-window access that ``rst_n`` meets in its first data cycle is still waiting
+  for its tile, so it is answered with ERROR, and its request must not reach the tile
+  after the sweep.
 * The increment write takes four consecutive configuration slots, and a read
   returns the state after the services and arrivals of its own slot.
 * A queue-window write whose data phase has seen 2 or more cycles before
@@ -541,9 +651,8 @@ Not covered
 * The enables of the clock gates in scan test. ``test_mode`` holds every gate open
   through capture, so no scan pattern sees an enable cone (*Design review*, finding
   68).
-* Reset effects on ``STATUS.overflow`` and ``STATUS.defaults``, which the
-  specification does not give. The bench clears ``STATUS.defaults`` before the bus
-  resets, and sets an overflow bit only in ``same_word``, where it is cleared again.
+* Reset effects on ``STATUS.overflow``, which the specification does not give. The
+  bench sets an overflow bit only in ``same_word``, where it is cleared again.
 * Pipelined AHB-Lite transfers (an address phase during a data phase), ``hprot``,
   ``hburst`` and ``hmastlock`` values other than one setting, and unaligned
   addresses.
