@@ -886,6 +886,17 @@ module desna_sch_tb;
     release_config_tiles(6 * SLOT_CYCLES);
   endtask
 
+  // low across exactly one rising edge
+  task automatic one_cycle_bus_reset();
+    @(posedge clk);
+    #(period_ns * (0.55 + 0.35 * (real'(random_below(1000)) / 1000.0)));
+    hresetn = 1'b0;
+    release_config_tiles(6 * SLOT_CYCLES);
+    @(posedge clk);
+    #(period_ns * (0.1 + 0.35 * (real'(random_below(1000)) / 1000.0)));
+    hresetn = 1'b1;
+  endtask
+
   // returns so that the next transfer starts in the first cycle after the synchronized release
   task automatic release_bus_reset();
     reset_edge_delay();
@@ -897,6 +908,15 @@ module desna_sch_tb;
     wait_cycles(6);
     release_bus_reset();
     wait_cycles(3);
+    release_fabric_reset();
+    wait_running();
+  endtask
+
+  // a fabric reset in mid-run, after which the sweep has restored every default
+  task automatic restart_scheduler();
+    set_traffic(0, PORTS - 1, 0.0, '0);
+    assert_fabric_reset();
+    wait_cycles(6);
     release_fabric_reset();
     wait_running();
   endtask
@@ -1154,7 +1174,8 @@ module desna_sch_tb;
     end
     if (value[31:24] !== 8'h0) fail($sformatf("STATUS upper bits %h", value));
     if (ready != 2 && value[0] !== ready[0]) fail($sformatf("STATUS.ready %b, expected %0d", value[0], ready));
-    if (running && value[1] !== status_defaults) fail($sformatf("STATUS.defaults %b, expected %b", value[1], status_defaults));
+    if (running && value[1] !== status_defaults)
+      fail($sformatf("STATUS reads %h, defaults %b, expected %b", value, value[1], status_defaults));
     if (value[2] !== seen_bist_done && value[2] !== address_bist_done) fail("STATUS.bist_done differs from the pin");
     if (value[3] !== seen_bist_fail) fail("STATUS.bist_fail differs from the pin");
     if (running) begin
@@ -1346,8 +1367,8 @@ module desna_sch_tb;
         if (pattern[slot] == 1) first++;
       if (first < 23 || first > 25) fail($sformatf("model example: %0d of 36 grants to VOQ 1, expected 2:1", first));
     end
-    if (example.max_lead > 128) fail($sformatf("model example: lead %0d", example.max_lead));
-    $display("model example: slots 0 to 3 grant 1 1 2 2, then 2:1, largest lead %0d", example.max_lead);
+    if (example.max_distance > 128) fail($sformatf("model example: tags %0d apart", example.max_distance));
+    $display("model example: slots 0 to 3 grant 1 1 2 2, then 2:1, tags at most %0d apart", example.max_distance);
   endtask
 
   function automatic void start_tally(int first, int last);
@@ -1407,6 +1428,49 @@ module desna_sch_tb;
     end
   endtask
 
+  // Two pairs at a 2:1 share on outputs 7 and 14, while input 9 alone on output 9 at
+  // increment 1 holds the virtual time to about one a slot. The pairs' tags run on at
+  // about 21 and 67 a slot, so their leads wrap many times in the counted window.
+  localparam int SHARE_WARMUP_SLOTS = 100;
+  localparam int SHARE_SLOTS = 450;
+
+  task automatic run_shares();
+    int inputs[2][2] = '{'{3, 5}, '{12, 20}};
+    int outputs[2] = '{7, 14};
+    int first;
+    int last;
+
+    write_increment(5, 7, 64);
+    write_increment(9, 9, 1);
+    write_increment(12, 14, 100);
+    write_increment(20, 14, 200);
+    set_traffic(9, 9, 1.0, 32'h1 << 9);
+    for (int k = 0; k < 2; k++)
+      for (int m = 0; m < 2; m++) set_traffic(inputs[k][m], inputs[k][m], 1.0, 32'h1 << outputs[k]);
+
+    first = now_slot + 1 + SHARE_WARMUP_SLOTS;
+    last = first + SHARE_SLOTS - 1;
+    watch_input = '{3, 5, 12, 20};
+    watch_output = '{7, 7, 14, 14};
+    start_tally(first, last);
+    wait_slots(last + 4 - now_slot);
+    if (watch_failed) fail({"shares: ", watch_message});
+    for (int k = 0; k < 2; k++) begin
+      int j = outputs[k];
+      int more = grant_tally[inputs[k][0]][j];
+      int fewer = grant_tally[inputs[k][1]][j];
+      real ratio = fewer == 0 ? 0.0 : real'(more) / real'(fewer);
+      $display("FIGURE shares_output%0d_input%0d_grants %0d", j, inputs[k][0], more);
+      $display("FIGURE shares_output%0d_input%0d_grants %0d", j, inputs[k][1], fewer);
+      $display("FIGURE shares_output%0d_ratio %0.3f", j, ratio);
+      if (more + fewer != SHARE_SLOTS) fail($sformatf("output %0d granted %0d times in %0d slots", j, more + fewer, SHARE_SLOTS));
+      if (ratio < 1.90 || ratio > 2.10)
+        fail($sformatf("inputs %0d and %0d on output %0d share %0d:%0d, outside 1.90 to 2.10", inputs[k][0], inputs[k][1], j, more, fewer));
+    end
+    watch_input.delete();
+    watch_output.delete();
+  endtask
+
   task automatic run_wrap();
     start_up();
     for (int i = 0; i < 8; i++)
@@ -1423,7 +1487,11 @@ module desna_sch_tb;
     // then a contender at the smallest
     set_traffic(17, 17, 1.0, 32'h1 << 20);
     wait_slots(400);
-    $display("largest lead seen by the model: %0d of %0d", model.max_lead, LEAD_LIMIT - 1);
+    $display("model: %0d lead wraps, tags met up to %0d apart, %0d meetings %0d or more apart, %0d reductions decided by the tree",
+             model.wrapped_leads, model.max_distance, model.wide_meetings, HALF_RANGE, model.shaped_reductions);
+    if (model.wrapped_leads == 0) fail("no lead wrapped");
+    if (model.wide_meetings == 0) fail("no tags met half the range apart");
+    if (model.shaped_reductions == 0) fail("no reduction depended on the tree");
   endtask
 
   task automatic poll_queue_until_ready();
@@ -1574,7 +1642,7 @@ module desna_sch_tb;
       queue_read(i, j, t % CLASSES, COUNT);
       queue_read(i, j, t % CLASSES, CREDIT);
       queue_write(i, j, t % CLASSES, QUANTUM, 2 + t);
-      write_increment(i, j, 20 + 40 * t);
+      write_increment(i, j, 20 + 30 * t);
     end
     wait_slots(10);
     for (int t = 0; t < TILES; t++) begin
@@ -1587,6 +1655,40 @@ module desna_sch_tb;
     clear_status(32'h2);
     read_status(status);
     wait_slots(16);
+  endtask
+
+  // One queue access with rst_n low at exactly one rising edge, the one that ends the
+  // access's first data cycle. The access is refused, and after the sweep its word
+  // holds the default.
+  task automatic reset_in_first_data_cycle(int i, int j, int c, int field, bit write, int value, int phase);
+    bus_result_t result;
+    int expected = field == INCREMENT ? DEFAULT_INCREMENT : DEFAULT_QUANTUM;
+    wait_phase((phase + SLOT_CYCLES - 1) % SLOT_CYCLES);
+    $display("[%0t] rst_n in the first data cycle of a %s of field %0d of (%0d, %0d, %0d) in phase %0d",
+             $time, write ? "write" : "read", field, i, j, c, phase);
+    fork
+      queue_access(i, j, c, field, write, value, 1, result, 0);
+      begin
+        @(negedge clk);
+        one_cycle_fabric_reset();
+      end
+    join
+    wait_running();
+    queue_access(i, j, c, field, 0, 0, 0, result);
+    if (result.data[15:0] != expected)
+      fail($sformatf("field %0d of (%0d, %0d, %0d) reads %0d after a reset in the first data cycle of its %s in phase %0d",
+                     field, i, j, c, result.data[15:0], write ? "write" : "read", phase));
+  endtask
+
+  // a read in phase 0, then quantum and increment writes in every phase, over all tiles
+  task automatic run_config_reset();
+    set_traffic(0, PORTS - 1, 0.0, '0);
+    reset_in_first_data_cycle(22, 3, 2, QUANTUM, 0, 0, 0);
+    for (int phase = 0; phase < SLOT_CYCLES; phase++) begin
+      int t = phase % TILES;
+      reset_in_first_data_cycle(4 * t + phase % 4, (3 * phase + 1) % PORTS, phase % CLASSES, QUANTUM, 1, 2 + phase % 14, phase);
+      reset_in_first_data_cycle(4 * ((t + 3) % TILES) + (phase + 1) % 4, (5 * phase + 2) % PORTS, 0, INCREMENT, 1, 40 + 9 * phase, phase);
+    end
   endtask
 
   // Starts a queue access and asserts the bus reset once it has waited the given
@@ -1627,13 +1729,13 @@ module desna_sch_tb;
     wait_slots(3);
 
     // increment write outstanding, then served on all four classes against a contender
-    interrupted_access(2, 6, 0, INCREMENT, 1, 300, 20, issue_slot);
-    record_op(OP_INCREMENT, queue_index(2, 6, 0, INCREMENT), 300, 0, issue_slot + 3);
+    interrupted_access(2, 6, 0, INCREMENT, 1, 200, 20, issue_slot);
+    record_op(OP_INCREMENT, queue_index(2, 6, 0, INCREMENT), 200, 0, issue_slot + 3);
     abandoned_busy = 0;
     wait_cycles(4);
     release_bus_reset();
     queue_access(2, 6, 3, INCREMENT, 0, 0, 0, result);
-    if (result.data[15:0] != 300) fail($sformatf("increment read after the bus reset returns %0d, expected 300", result.data[15:0]));
+    if (result.data[15:0] != 200) fail($sformatf("increment read after the bus reset returns %0d, expected 200", result.data[15:0]));
     set_traffic(2, 3, 1.0, 32'h40);
     wait_slots(60);
     set_traffic(2, 3, 0.0, '0);
@@ -1710,6 +1812,119 @@ module desna_sch_tb;
     if (result.data[31:24] !== 8'h0 || result.data[0] !== 1'b1 || result.data[3:2] !== 2'b00)
       fail($sformatf("STATUS reads %h in the first cycle after a bus reset", result.data));
     wait_slots(4);
+  endtask
+
+  // Returns at the start of the first cycle that begins with hresetn high, in which the
+  // slave's synchronizer still holds it in reset.
+  task automatic release_bus_reset_early();
+    reset_edge_delay();
+    hresetn = 1'b1;
+    @(posedge clk);
+  endtask
+
+  task automatic first_cycle_quantum(int i, int j, int c, int value, string after);
+    bus_result_t result;
+    queue_access(i, j, c, QUANTUM, 1, value, 0, result);
+    if (result.address_cycle != bus_high_cycle + 1) fail("bench missed the first cycle after the bus reset");
+    queue_access(i, j, c, QUANTUM, 0, 0, 0, result);
+    if (result.data[15:0] != value)
+      fail($sformatf("quantum written in the first cycle after %s reads %0d, expected %0d", after, result.data[15:0], value));
+  endtask
+
+  // Transfers with their address phase in the first cycle after a bus reset, and queue
+  // writes around the end of the sweep after a fabric reset
+  task automatic run_bus_first();
+    bus_result_t result;
+    assert_bus_reset();
+    wait_cycles(6);
+    release_bus_reset_early();
+    first_cycle_quantum(11, 7, 2, 5, "a bus reset of 6 cycles");
+    one_cycle_bus_reset();
+    @(posedge clk);
+    first_cycle_quantum(26, 19, 1, 9, "a bus reset at one edge");
+
+    assert_bus_reset();
+    wait_cycles(6);
+    release_bus_reset_early();
+    expect_register(32'h0, 0, 0, 0, 3'd2, result);
+    if (result.address_cycle != bus_high_cycle + 1) fail("bench missed the first cycle after the bus reset");
+    if (result.data !== ID_VALUE) fail($sformatf("ID reads %h in the first cycle after a bus reset, expected %h", result.data, ID_VALUE));
+
+    first_write_after_sweep();
+  endtask
+
+  // Queue writes whose address phase comes one cycle later after each fabric reset,
+  // from a cycle in which the sweep still runs until one is taken. The write before it
+  // was refused, so the one taken is in the first cycle after the sweep.
+  task automatic first_write_after_sweep();
+    bus_result_t result;
+    int refused = 0;
+    bit taken = 0;
+    while (!taken) begin
+      int value = 2 + refused % 14;
+      longint address_cycle;
+      assert_fabric_reset();
+      wait_cycles(6);
+      release_fabric_reset();
+      @(posedge clk);
+      @(negedge clk);
+      address_cycle = fabric_high_cycle + SWEEP_CYCLES + refused;
+      while (cycle < address_cycle - 1) @(negedge clk);
+      bus_transfer(queue_address(13, 2, 1, QUANTUM), 1, value, result);
+      if (result.address_cycle != address_cycle) fail("bench missed its address cycle after the fabric reset");
+      taken = !result.error;
+      if (taken) begin
+        if (refused == 0) fail($sformatf("queue write taken %0d cycles after the fabric reset's release, inside the sweep", SWEEP_CYCLES));
+        if (result.wait_states > 26) fail($sformatf("queue write took %0d wait states", result.wait_states));
+        record_op(OP_QUANTUM, queue_index(13, 2, 1, QUANTUM), value, result.done_cycle);
+      end
+      wait_running();
+      queue_access(13, 2, 1, QUANTUM, 0, 0, 0, result);
+      if (result.data[15:0] != (taken ? value : DEFAULT_QUANTUM))
+        fail($sformatf("quantum reads %0d after a write %0d cycles after the fabric reset's release that was %s",
+                       result.data[15:0], SWEEP_CYCLES + refused, taken ? "taken" : "refused"));
+      if (!taken) refused++;
+      if (refused > 40) fail("no queue write taken within 40 cycles of the sweep's length");
+    end
+    $display("[%0t] queue writes refused up to %0d cycles after the fabric reset's release, taken at %0d",
+             $time, SWEEP_CYCLES + refused - 1, SWEEP_CYCLES + refused);
+  endtask
+
+  task automatic expect_status(logic [31:0] expected, string when);
+    logic [31:0] status;
+    $display("[%0t] STATUS %s", $time, when);
+    read_status(status);
+    if (status !== expected) fail($sformatf("STATUS reads %h %s, expected %h", status, when, expected));
+  endtask
+
+  // STATUS.defaults is set by every sweep and cleared only by its W1C, so a bus reset
+  // keeps it and a sweep that ends during one still sets it.
+  task automatic run_defaults();
+    set_traffic(0, PORTS - 1, 0.0, '0);
+    clear_status(32'h2);
+    restart_scheduler();
+    wait_slots(3);
+    expect_status(32'h3, "after a fabric reset alone");
+
+    one_cycle_bus_reset();
+    repeat (3) @(posedge clk);
+    expect_status(32'h3, "after a bus reset at one edge");
+    assert_bus_reset();
+    wait_cycles(40);
+    release_bus_reset();
+    expect_status(32'h3, "after a bus reset of 40 cycles");
+    clear_status(32'h2);
+    expect_status(32'h1, "after its W1C");
+
+    assert_bus_reset();
+    wait_cycles(4);
+    assert_fabric_reset();
+    wait_cycles(8);
+    release_fabric_reset();
+    wait_running();
+    wait_slots(3);
+    release_bus_reset();
+    expect_status(32'h3, "after a sweep that ended in a bus reset");
   endtask
 
   task automatic run_bist();
@@ -1859,6 +2074,7 @@ module desna_sch_tb;
     queue_write(4, 9, 0, QUANTUM, 16'hffff, 1);
     queue_write(4, 9, 0, INCREMENT, 0, 1);
     queue_write(4, 9, 0, INCREMENT, MAX_INCREMENT + 1, 1);
+    queue_write(4, 9, 0, INCREMENT, 2 * MAX_INCREMENT + 1, 1);
     queue_write(4, 9, 0, INCREMENT, 16'hffff, 1);
     queue_write(4, 9, 0, COUNT, 1, 1);
     queue_write(4, 9, 0, CREDIT, 1, 1);
@@ -2035,7 +2251,8 @@ module desna_sch_tb;
       if (slot < now_slot - 2) fail($sformatf("no grants seen for slot %0d", slot));
     foreach (observed_pins[slot]) fail($sformatf("grants of slot %0d never predicted", slot));
     if (failed) return;
-    $display("%0d slots compared, %0d grants, largest lead %0d", compared_slots, compared_grants, model.max_lead);
+    $display("%0d slots compared, %0d grants, %0d lead wraps, tags met up to %0d apart", compared_slots, compared_grants,
+             model.wrapped_leads, model.max_distance);
     $display("awake bits judged: %0d tiles awake with a backlog, %0d asleep with nothing to do", awake_checks, asleep_checks);
     $display("BENCH PASS");
     $finish;
@@ -2076,14 +2293,18 @@ module desna_sch_tb;
       "load30":       begin watchdog_cycles = 20000;  run_load30(); end
       "idle":         begin watchdog_cycles = 20000;  run_idle(); end
       "single":       begin watchdog_cycles = 20000;  run_single(); end
-      "weights":      begin watchdog_cycles = 40000;  run_weights(); end
+      "weights":      begin watchdog_cycles = 60000;  run_weights(); restart_scheduler(); run_shares(); end
       "wrap":         begin watchdog_cycles = 60000;  run_wrap(); end
-      "fabric_reset": begin watchdog_cycles = 30000;  run_fabric_reset(); end
-      "bus_reset":    begin watchdog_cycles = 20000;  run_bus_reset(); end
+      "fabric_reset": begin watchdog_cycles = 45000;  run_fabric_reset(); run_config_reset(); end
+      "bus_reset":    begin watchdog_cycles = 30000;  run_bus_reset(); run_bus_first(); run_defaults(); end
       "bist":         begin watchdog_cycles = 50000;  run_bist(); end
       "config":       begin watchdog_cycles = 30000;  run_config(); end
       "same_word":    begin watchdog_cycles = 160000; run_same_word(); end
       "random":       begin watchdog_cycles = 30000;  run_random(); end
+      "shares":       begin watchdog_cycles = 20000;  start_up(); run_shares(); end
+      "bus_first":    begin watchdog_cycles = 20000;  start_up(); run_bus_first(); end
+      "defaults":     begin watchdog_cycles = 10000;  start_up(); run_defaults(); end
+      "config_reset": begin watchdog_cycles = 20000;  start_up(); run_config_reset(); end
       default: fail({"unknown run ", test_name});
     endcase
     finish_run();
