@@ -463,7 +463,7 @@ concern no RTL of the release.
    * - 59
      - Every variant of the tile enables grows the synthesized tile (by 52 to 352 cells), and the floorplan step then widens the die by at least a site and a rail pair, which moved the top's SRAM columns off the M4 tracks before (finding 57)
      - serious
-     - The floorplan keeps the outline of release 1.3 while the cells fill at most 58.5% of it. The tile starts at 58.11% (3,692.6 um2 of cells and 299.0 of scan)
+     - The floorplan keeps the outline of release 1.3 while the cells fill at most 58.7% of it. The tile started at 58.11% (3,692.6 um2 of cells and 299.0 of scan), and with the serial comparison of tags at 58.62% (3,728.0 and 298.7, run tile-36), where the bound had been 58.5%
      - the floorplan check, the top's route check, sign-off DRC
    * - 60
      - The closure checks of the request stage, the accept result and the status registers still described the old phase windows, and the accept stages had none, so each enable put back to its old form passed all 12 bench runs

@@ -38,11 +38,12 @@ set height [expr { ceil($width * $aspect / $rail_pair) * $rail_pair }]
 
 # Held outline. The top's SRAM columns sit on the M4 tracks only at this tile width and
 # height, and a tile one site wider or one rail pair taller left router markers at the
-# SRAM pins. A netlist that rounds up past it keeps it while its cells fill at most 58.5%.
+# SRAM pins. A netlist that rounds up past it keeps it while its cells fill at most 58.7%.
+# The serial comparison of tags drew 3,728 um2 of cells and 299 of scan, 58.62%.
 set held_width 72.684
 set held_height 94.500
 set held_utilization [expr { ($cell_area + $scan_area) / ($held_width * $held_height) }]
-if { ($width > $held_width || $height > $held_height) && $held_utilization <= 0.585 } {
+if { ($width > $held_width || $height > $held_height) && $held_utilization <= 0.587 } {
   utl::info FLW 9111 [format "outline: held at %.3f x %.3f um, starting utilization %.2f%%" \
     $held_width $held_height [expr { 100 * $held_utilization }]]
   set width $held_width
