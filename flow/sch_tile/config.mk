@@ -45,9 +45,13 @@ export TILE_SDC = $(abspath $(dir $(DESIGN_CONFIG))../../constraints/sch_tile.fl
 # brings it to about 299 ps, the arrival of release 1.3's tile that the top's tree and
 # repair are tuned to. Tiles 10 ps earlier or later than that missed the top's setup by
 # 19 to 55 ps (runs top-59 to top-63). The request and accept outputs launch 17 ps ahead
-# of the mean, which puts them where release 1.3's did (about 278 ps).
+# of the mean, which puts them where release 1.3's did (about 278 ps). With the serial
+# comparison of tags the tile routes about 4 ps later for the same root delay: at 304 ps
+# (mean 300.8 ps, run tile-36b) and 302 ps (297.2 ps, tile-36c) the top's tree put its
+# quad registers late and the top's ECO ran out of hold buffers, and at 300 ps (295.8 ps,
+# tile-36d) the top closed in the flow (run top-67d).
 export TILE_GATE_CLUSTER ?= 1
-export TILE_CLOCK_ROOT_PS ?= 304
+export TILE_CLOCK_ROOT_PS ?= 300
 export TILE_OUTPUT_EARLY_PS ?= 17
 export POST_CTS_TCL = $(dir $(DESIGN_CONFIG))cts_repair.tcl
 export SKIP_CTS_REPAIR_TIMING = 1
