@@ -172,6 +172,21 @@ scan-06c    global rt.   +74.6 /    0                   103              712.8 x
                          -296.3
 scan-06d    global rt.   +88.1 /    0                   67               712.8 x 153.4  scan-06: chains 16 and 17 looped from the
                          -190.6                                                         west end
+tile-36a    routed       -6.6                    +3.3             0      75.3 x 97.7    top-67: serial tags; outline grew past
+                                                                                        7,300 um2
+top-67a     ECO          -1.5       -2.8         +18.1            0      715.8 x 155.5  top-67: on tile-36a; sign-off -0.6 ps
+                                                                                        (bus slave)
+top-67b     ECO          -1.5       -2.8         +18.1            0      715.8 x 155.5  top-67: ECO sizing valued higher; no
+                                                                                        change, withdrawn
+tile-36b    routed       -5.4                    +2.2             0      74.8 x 96.7    top-67: outline held to 58.7%
+top-67c     ECO          stop                                            712.8 x 153.4  top-67: on tile-36b; tree late at the
+                                                                                        quads, ECO out of hold buffers
+tile-36c    routed                               +6.0             0      74.8 x 96.7    top-67: root delay 302 ps
+tile-36d    routed       -6.9                    +4.5             0      74.8 x 96.7    top-67: root delay 300 ps
+top-67d     ECO          -3.5       -3.8         +17.7            0      712.8 x 153.4  top-67: on tile-36d; sign-off -2.6 ps
+                                                                                        (bus slave)
+top-67e     ECO          stop                                            712.8 x 153.4  top-67: on tile-36c; ECO out of hold
+                                                                                        buffers
 flat-01     placement    -49.1      -4,826                                              w10-03: tiles of tile-02, top-14
 flat-02     placement    -46.7      -6,496                                              w10-03: tiles of tile-03, top-15
 flat-03     placement    -23.0      -2,299                                              top-17: routed tile of tile-04, top-17
