@@ -133,19 +133,27 @@ proc reroute { places stage } {
 }
 
 # Detailed route; its markers are counted from its report, and antenna violations are
-# checked. The kit has no diode cell, so a violation ends the stage.
+# checked. The kit has no diode cell, so a violation ends the stage. A call that leaves
+# markers is followed by up to two more, which start from its wires: the second pass of
+# run top-68's ECO left 12 shorts after one call, and extraction refused the layout.
 proc route_clean { stage } {
   set drc [file join [file dirname $::env(REPORT)] eco_drc.rpt]
-  detailed_route -output_drc $drc {*}$::env(DETAILED_ROUTE_ARGS)
-  set markers 0
-  if { [file exists $drc] } {
-    set in [open $drc]
-    while { [gets $in line] >= 0 } {
-      if { [string match {violation type:*} $line] } {
-        incr markers
+  for {set call 1} {$call <= 3} {incr call} {
+    detailed_route -output_drc $drc {*}$::env(DETAILED_ROUTE_ARGS)
+    set markers 0
+    if { [file exists $drc] } {
+      set in [open $drc]
+      while { [gets $in line] >= 0 } {
+        if { [string match {violation type:*} $line] } {
+          incr markers
+        }
       }
+      close $in
     }
-    close $in
+    if { $markers == 0 } {
+      break
+    }
+    note "$stage: router markers $markers after call $call"
   }
   set antennas [check_antennas]
   note "$stage: router markers $markers, antenna violations $antennas"
