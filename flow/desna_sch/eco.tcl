@@ -134,26 +134,39 @@ proc reroute { places stage } {
 
 # Detailed route; its markers are counted from its report, and antenna violations are
 # checked. The kit has no diode cell, so a violation ends the stage. A call that leaves
-# markers is followed by up to two more, which start from its wires: the second pass of
-# run top-68's ECO left 12 shorts after one call, and extraction refused the layout.
+# markers is followed by up to two more, each after the wires of the nets that the markers
+# name are taken away: the second pass of run top-68's ECO left 12 markers in one spot
+# of the north band, and calls on the same wires only brought them to 8.
 proc route_clean { stage } {
   set drc [file join [file dirname $::env(REPORT)] eco_drc.rpt]
   for {set call 1} {$call <= 3} {incr call} {
     detailed_route -output_drc $drc {*}$::env(DETAILED_ROUTE_ARGS)
     set markers 0
+    set names [dict create]
     if { [file exists $drc] } {
       set in [open $drc]
       while { [gets $in line] >= 0 } {
         if { [string match {violation type:*} $line] } {
           incr markers
         }
+        foreach {match name} [regexp -all -inline {net:(\S+)} $line] {
+          dict set names $name 1
+        }
       }
       close $in
     }
-    if { $markers == 0 } {
+    if { $markers == 0 || $call == 3 } {
       break
     }
-    note "$stage: router markers $markers after call $call"
+    set cleared 0
+    foreach name [dict keys $names] {
+      set net [$::block findNet $name]
+      if { $net ne "NULL" && [$net getWire] ne "NULL" } {
+        odb::dbWire_destroy [$net getWire]
+        incr cleared
+      }
+    }
+    note "$stage: router markers $markers after call $call, wires of $cleared nets taken away"
   }
   set antennas [check_antennas]
   note "$stage: router markers $markers, antenna violations $antennas"
