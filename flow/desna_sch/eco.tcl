@@ -457,6 +457,13 @@ if { $tightened != [llength [all_outputs]] } {
 }
 note "output budgets $::env(ECO_OUTPUT_MARGIN) ps tighter on $tightened outputs"
 
+# Bus input budgets. On runs top-67a and top-67d the flow read write data into the bus
+# slave's state register at +1.9 and +5.0 ps where sign-off read -0.6 and -2.6 ps, so the
+# ECO times the AHB-Lite inputs' -max budget ECO_INPUT_MARGIN ps tighter and sizes those
+# paths too; sign-off keeps the specification's budgets.
+set_input_delay {*}$::outside -max [expr { 610 + $::env(ECO_INPUT_MARGIN) }] $::bus_inputs
+note "bus input budgets $::env(ECO_INPUT_MARGIN) ps tighter on [llength $::bus_inputs] inputs"
+
 # Slew limit. Sign-off's extraction read a scan-enable net at 348 ps where the ECO's
 # read it under the 320 ps limit (run release-1.4), so the ECO holds every pin to 288.
 set_max_transition 288 [current_design]

@@ -251,7 +251,7 @@ module sch_bus_slave
   end
 
   // issue and answer
-  assign issue = state == REQUEST && !hresp && ready && !(|busy_returned) && drain_count == 2'd0;
+  assign issue = state == REQUEST && ready && !(|busy_returned) && drain_count == 2'd0;
   assign done = done_returned[cfg_addr[CFG_ADDR_WIDTH-1 -: 3]];
 
   always_comb begin
@@ -288,19 +288,16 @@ module sch_bus_slave
             status_write <= 1'b1;
           end
         end
-        // A refused value goes on as REQUEST with hresp set, which is the first ERROR
-        // cycle, so that the write data reaches hresp alone and not the state register
-        // (hwdata into the state missed setup at sign-off by 0.6 and 2.6 ps, runs top-67a
-        // and top-67c).
         DATA_CHECK: begin
-          state <= REQUEST;
-          hresp <= !value_ok;
+          if (value_ok) begin
+            state <= REQUEST;
+          end else begin
+            state <= ERROR;
+            hresp <= 1'b1;
+          end
         end
         REQUEST: begin
-          if (hresp) begin
-            state <= IDLE;
-            hreadyout <= 1'b1;
-          end else if (!ready) begin
+          if (!ready) begin
             state <= ERROR;
             hresp <= 1'b1;
           end else if (issue) begin
@@ -329,7 +326,7 @@ module sch_bus_slave
   end
 
   // The request fields follow the address bus in every idle cycle and hold from the
-  // cycle that takes a queue access. A refused access never issues a request, so they need
+  // cycle that takes a queue access. A refused access never reaches REQUEST, so they need
   // no decode of the pins, which made the path 8.4 ps late at SS (run top-37). They stay
   // on the free clock, because a gate enable from the pins would be later still.
   always_comb begin
