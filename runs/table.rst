@@ -187,6 +187,10 @@ top-67d     ECO          -3.5       -3.8         +17.7            0      712.8 x
                                                                                         (bus slave)
 top-67e     ECO          stop                                            712.8 x 153.4  top-67: on tile-36c; ECO out of hold
                                                                                         buffers
+top-68      ECO          stop                                     8      712.8 x 153.4  top-67: slave without write data in its
+                                                                                        state; -98.2 ps before the ECO
+top-69      ECO          -3.1       -3.1         +17.8            0      712.8 x 153.4  top-67: top-67d with bus inputs 15 ps
+                                                                                        tighter in the ECO; signoff-04
 flat-01     placement    -49.1      -4,826                                              w10-03: tiles of tile-02, top-14
 flat-02     placement    -46.7      -6,496                                              w10-03: tiles of tile-03, top-15
 flat-03     placement    -23.0      -2,299                                              top-17: routed tile of tile-04, top-17

@@ -46,6 +46,12 @@ top-67b    tile-36a      as top-67a    -1.5      +18.1      ECO valuing slack 20
 top-67c    tile-36b      675.7 mean    \-        \-         ECO out of hold buffers
 top-67e    tile-36c      638.8 mean    \-        \-         ECO out of hold buffers
 top-67d    tile-36d      610.1 mean    -3.5      +17.7      sign-off -2.6 ps setup
+top-68     tile-36d      607.8 mean    \-        \-         slave without write data in its
+                                                            state; -98.2 ps before the ECO,
+                                                            router markers left
+top-69     tile-36d      610.1 mean    -3.1      +17.8      ECO on top-67d with the bus
+                                                            inputs 15 ps tighter; sign-off
+                                                            slack +5.0 ps
 =========  ============  ============  ========  =========  ===============================
 
 Both tops that reached sign-off failed it on one path alone, from the write data into the
@@ -56,17 +62,26 @@ bus slave's state register::
 
 The flow read the same path at +1.9 and +5.0 ps. The input budget counts from the mean
 clock arrival of the registers, and the slave's registers arrive 97 ps before it, so
-every bus input starts late; the write value's check (zero on 24 bits, non-zero on the
-field) then decides between REQUEST and ERROR in the state register. Sizing in the ECO
-found nothing more (top-67b). The slave now sends a refused value on as REQUEST with
-``hresp`` set, which is the first ERROR cycle, so the write data reaches ``hresp`` alone
-and the pins see the same response. ``hresp`` had 10.7 ps in the flow on top-67d. All 12
-bench runs pass on the changed slave.
+every bus input starts late, and the write value's check (zero on 24 bits, non-zero on
+the field) then decides between REQUEST and ERROR in the state register. Sizing in the
+ECO, with slack valued at 20 times the area, found nothing more (top-67b).
+
+A slave that sent a refused value on as REQUEST with ``hresp`` set, so that the write
+data reached ``hresp`` alone, passed all 12 bench runs, but its top (run top-68, clean
+clone) came out of the tree at -28.9 ps and of routing at -98.2 ps before the ECO, at the
+west end's outputs (``bist_done``, ``xbar_input[1]``), and the ECO's second pass left 12
+router markers in one spot of the north band, which three calls of the router brought
+only to 8. That slave was withdrawn and the RTL of top-67d restored. Two changes to the
+ECO stay: a routing call that leaves markers is followed by up to two more, after the
+wires of the named nets are taken away, and the ECO times the AHB-Lite inputs 15 ps
+tighter than their budgets. On the routed database of top-67d that ECO gave run top-69:
+flow -3.1 ps setup and +17.8 ps hold, and sign-off's slack and electrical checks passed
+(setup +5.0 ps at SS, hold +10.4 ps at FF). The clean clone of the sign-off run drew the
+same final DEF (compared with ``cmp``).
 
 Everything else passed on both: electrical 19 of 19, setup at TT and FF, hold at every
 corner (+9.7 and +10.3 ps at FF), and the quad registers, which the flow read at -3.5 ps on top-67d, positive at sign-off.
 The top's synthesized cells rose from 23,502 to 28,766 with the serial compare of the
 224 reduction nodes, and the placed top has 59,141 cells on top-67a.
 
-Not run on these layouts: the whole sign-off, the own checks and power. They are in the
-sign-off run of the commit that follows (*Run signoff-04*).
+The whole sign-off, the own checks and power were run on top-69 only (*Run signoff-04*).
