@@ -1,30 +1,42 @@
 name,figure,value
 desna_sch,bench_grant_latency_cycles,19
 desna_sch,bench_match_interval_cycles,16
-desna_sch,cell_area_um2,5790.52
+desna_sch,bench_shares_output14_input12_grants,300
+desna_sch,bench_shares_output14_input20_grants,150
+desna_sch,bench_shares_output14_ratio,2
+desna_sch,bench_shares_output7_input3_grants,299
+desna_sch,bench_shares_output7_input5_grants,151
+desna_sch,bench_shares_output7_ratio,1.98
+desna_sch,cell_area_um2,6266.98
 desna_sch,core_area_um2,105592
 desna_sch,die_area_um2,109315
-desna_sch,excepted_endpoints,12
-desna_sch,exceptions,14
-desna_sch,hold_slack_ns,0.008515
-desna_sch,max_delays_ns,14.4901
+desna_sch,excepted_endpoints,14
+desna_sch,exceptions,16
+desna_sch,hold_slack_ns,0.010431
+desna_sch,max_delays_ns,14.5084
 desna_sch,period_ns,1.111
-desna_sch,power_mw,41.9818
-desna_sch,setup_slack_ns,0.006525
-desna_sch,synth_cells,23334
-desna_sch,timed_endpoints,32058
-desna_sch,wire_length_um,1.54772e+06
+desna_sch,power_mw,44.0536
+desna_sch,setup_slack_ns,0.005034
+desna_sch,synth_cells,28617
+desna_sch,timed_endpoints,32006
+desna_sch,wire_length_um,1.59392e+06
 sch_tile,bench_grant_latency_cycles,19
 sch_tile,bench_match_interval_cycles,16
-sch_tile,cell_area_um2,4416.24
+sch_tile,bench_shares_output14_input12_grants,300
+sch_tile,bench_shares_output14_input20_grants,150
+sch_tile,bench_shares_output14_ratio,2
+sch_tile,bench_shares_output7_input3_grants,299
+sch_tile,bench_shares_output7_input5_grants,151
+sch_tile,bench_shares_output7_ratio,1.98
+sch_tile,cell_area_um2,4512.22
 sch_tile,core_area_um2,6868.64
 sch_tile,die_area_um2,7234.42
 sch_tile,excepted_endpoints,0
 sch_tile,exceptions,4
-sch_tile,hold_slack_ns,0.003411
+sch_tile,hold_slack_ns,0.003969
 sch_tile,period_ns,1.111
-sch_tile,power_mw,1.59583
-sch_tile,setup_slack_ns,0.035217
-sch_tile,synth_cells,29570
-sch_tile,timed_endpoints,18010
-sch_tile,wire_length_um,181337
+sch_tile,power_mw,1.68196
+sch_tile,setup_slack_ns,0.029525
+sch_tile,synth_cells,29453
+sch_tile,timed_endpoints,17994
+sch_tile,wire_length_um,179792
