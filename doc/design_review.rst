@@ -538,7 +538,7 @@ fabric reset, and shares are counted over 4,000 slots.
    * - 70
      - Compared tags drift apart in ordinary traffic, because a VOQ served on an output that its competitor's input declined gains its increment on the competitor, and beyond half the range the order inverts. X = (1,7) at 255, Y = (4,7) at 32 and Y' = (4,20) at 128 got 1,594, 2,406 and 1,594 grants against the increments' 800, 3,200 and 800. In 40 VOQs at random over 12 ports, shares left the weighted max-min shares by 0.03 to 0.10 of a port on average (the previous rule 0.02 to 0.11, unbounded tags 0.02 to 0.05) and a VOQ waited up to 1,626 slots (previous rule 447, unbounded tags 408)
      - serious
-     - None that fits the tile. Bounding the spread needs each output's smallest key in the tile (about 40 wires a tile and a selection at the top) and a cap on every update, and the tile's die has 66 um2 left under its limit. The specification states the limit. The unbounded tags drift the same way, so a wider tag would only move it
+     - None that fits the tile. A lead held near its output's smallest key mends single cases, but not random traffic, since tags of different outputs meet at the inputs. Shares within a few percent of unbounded tags need the gaps between groups of tags closed across the whole switch and leads of 14 bits (run tag-study-01). A 14-bit tile alone drew 4,692 um2 of cells against 3,729, which needs about 9,100 um2 of die against the limit of 7,300. The specification states the limit
      - none in the bench beyond the comparison with the model; listed in *Verification plan*
    * - 71
      - A queue that becomes backlogged starts from G, which can lie anywhere among its output's tags. With inputs 0 and 1 at increments 1 and 2 on output 0, inputs 2 and 3 at 128 and 255 on output 1, and one cell of input 4 at increment 32 to output 0 every 100 slots, 12 of 100 cells waited more than 100 slots, up to 676 (unbounded tags: 3). A burst of 100 cells at increment 4 locked two VOQs at 32 out of their output for 100 slots
@@ -555,3 +555,8 @@ fabric reset, and shares are counted over 4,000 slots.
      - minor
      - None. The step is defined on the W-bit keys and the model follows it. Counting keys of ``2^(W-1)`` or more as 0 moved shares further from the increments in the review model (case of finding 69: 0.44 of a port against 0.07)
      - the comparison with the model in every bench run
+   * - 74
+     - Inputs 1 and 10 send to outputs 7 and 20 in every slot and input 4 to each in turn, at increments 255 for (1,7), 32 for (4,7) and 128 for (4,20) and (10,20). Output 7 compares the tags of (1,7) and (4,7) inverted, which pulls those of (4,20) and (10,20) apart until output 20 does too. (4,20) and (10,20) got 854 and 1,546 of 2,400 slots, where unbounded tags and weighted max-min fairness give 1,200 each (run tag-study-01)
+     - serious
+     - None that fits the tile, as for finding 70. Holding a served VOQ's lead within 256 of its output's smallest key gives 1,200 each here, but moves shares in random traffic by as much as the serial rule does
+     - none; listed in *Verification plan*

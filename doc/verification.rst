@@ -387,55 +387,6 @@ config_reset     a queue read in phase 0, then quantum and increment       every
                  resets)
 ===============  ========================================================  ====================================================
 
-Against the RTL before the tag rule
-~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
-
-The RTL of commit e3cf4b0 still saturates its leads at 0 and ``2^W - 1`` and compares
-keys as plain numbers, so the model disagrees with it as soon as a backlogged lead
-would wrap. That happens in the second slot of any run with competing traffic, since a
-VOQ served on a lead of 0 reads ``2^W - 1`` in the next slot. In the bench run of the
-sign-off on that RTL (Verilator), ``idle`` and ``single`` pass and the other ten fail:
-
-==============  ===============================================================
-Run             First failure
-==============  ===============================================================
-full, load30,   slot 2, grants differ from the model
-fabric_reset
-random          slot 3, grants differ
-weights         slot 5, grants differ
-bus_reset       slot 9, grants differ
-bist            slot 13 after the first BIST run, grants differ
-same_word       slot 67, grants differ
-wrap            slot 137, grants differ
-config          increment 256 answered OKAY, expected ERROR
-==============  ===============================================================
-
-The four new parts were also run alone on that RTL, in the simulator and in Verilator:
-
-==============  ===============================================================
-Part            Result
-==============  ===============================================================
-shares          slot 20, grants differ; with the earlier model, which follows
-                that RTL slot by slot, the pairs share 224:226 and 226:224
-bus_first       both writes answered OKAY with no wait state and read back as 1,
-                the ID read returns 0x00000000; the writes after fabric resets
-                pass (refused up to 261 cycles after the release, taken at 262)
-defaults        STATUS reads 0x00000003 after the fabric reset, and 0x00000001
-                after each bus reset and after the sweep that ended in one
-config_reset    every access refused and read back at its default, but
-                ``single_request`` in ``sch_config`` fails for each of the 16
-                writes to tiles 4 to 7 in the simulator, and Verilator stops at
-                the first of them (tile 4, an increment write in phase 1)
-==============  ===============================================================
-
-What each part shows past its first failure was read from a copy of the bench whose
-checks print and carry on. Such copies are for looking only and are not kept.
-
-With every comparison and check of the bench made non-fatal, which only serves to
-measure, the twelve runs with their new parts took 50 s in Verilator one after
-another on one core, against 42 s before. ``shares`` adds about 3 s and
-``config_reset`` about 3.4 s.
-
 Figures
 -------
 
@@ -673,9 +624,9 @@ Not covered
 * The reset effects on ``STATUS.overflow``. The bench sets an overflow bit only in
   ``same_word``, where it is cleared again.
 * Shares when compared tags drift more than half the range apart, and the wait of a
-  queue that starts from G far from its output's tags (*Design review*, findings 70 and
-  71). The bench compares every grant with the model, which follows the same W-bit
-  rule, so it checks the arithmetic there but judges no share.
+  queue that starts from G far from its output's tags (*Design review*, findings 70, 71
+  and 74). The bench compares every grant with the model, which follows the same W-bit
+  rule, so it checks the arithmetic there but judges no share against unbounded tags.
 * Pipelined AHB-Lite transfers (an address phase during a data phase), ``hprot``,
   ``hburst`` and ``hmastlock`` values other than one setting, and unaligned
   addresses.
