@@ -28,10 +28,14 @@
 # delay_pin). With the buffers on the bus inputs' branches (run top-45), flat timing's
 # worst hold at FF lies inside the tiles again (+4.6 ps, run flat-15).
 #
-# Outputs are timed 25 ps tighter than their budgets: flat timing counts the budgets from
+# Outputs are timed 40 ps tighter than their budgets: flat timing counts the budgets from
 # the whole design's mean clock arrival, 18.5 ps before the top's own at SS on run
-# top-56, where the top alone met the crossbar outputs by 14.2 ps and flat timing
-# missed them by 4.3 ps.
+# top-56, and at 25 ps the outputs bist_done, xbar_valid[0], xbar_input[3] and
+# xbar_input[34] still missed flat by up to 4.6 ps (run signoff-04).
+#
+# After the fillers' route, ends under 10 ps in the functional mode get LVT twins of the
+# RVT cells on their paths (run top-70h): that route moved the BIST engine gate's enable
+# and one quad register 3 to 4 ps below zero, and no sizing pass follows it.
 ECO_VARS = ECO_SETUP_MARGIN=25 ECO_HOLD_MARGIN=18 ECO_SIZING_PASSES=3 \
-  ECO_PORT_HOLD_MARGIN=35 ECO_HOLD_CELL=BUFx2_ASAP7_75t_R ECO_OUTPUT_MARGIN=25 \
-  ECO_INPUT_MARGIN=15
+  ECO_PORT_HOLD_MARGIN=35 ECO_HOLD_CELL=BUFx2_ASAP7_75t_R ECO_OUTPUT_MARGIN=40 \
+  ECO_INPUT_MARGIN=15 ECO_SWAP_MARGIN=10

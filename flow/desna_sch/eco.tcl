@@ -550,6 +550,60 @@ route_clean fillers
 global_connect
 extract
 figures final
+
+# Round 4: the fillers' route moves the last ends by a few ps, and no sizing follows it.
+# Ends still under the swap margin get the LVT twins of the RVT cells on their paths.
+# The twins share footprint and pins, so no cell moves and no wire changes. A swap that
+# takes the worst hold at the fast corner under both its margin and its value before the
+# swap is taken back.
+proc lvt_twin { master } {
+  if { [regsub {_ASAP7_75t_R$} $master {_ASAP7_75t_L} twin] == 0 || [string match {ICG*} $master] } {
+    return ""
+  }
+  set cells [get_lib_cells -quiet */$twin]
+  if { [llength $cells] == 0 } {
+    return ""
+  }
+  return [lindex $cells 0]
+}
+
+# The ends are found in the functional mode, as sign-off and flat timing time them: with
+# the test inputs free, the BIST engine gate's enable read 13 ps better (run top-70g).
+set_case_analysis 0 [get_ports {scan_en test_mode}]
+set candidates [dict create]
+foreach end [find_timing_paths -path_delay max -corner slow -sort_by_slack \
+               -slack_max $::env(ECO_SWAP_MARGIN) -group_path_count 100 -endpoint_path_count 1] {
+  foreach point [get_property $end points] {
+    set cell [get_cells -quiet -of_objects [get_property $point pin]]
+    if { $cell ne "" && ![dict exists $candidates [get_full_name $cell]] } {
+      dict set candidates [get_full_name $cell] $cell
+    }
+  }
+}
+unset_case_analysis [get_ports {scan_en test_mode}]
+
+set hold_floor [expr { min([ps [sta::worst_slack_cmd min]], $::env(ECO_HOLD_MARGIN)) }]
+set swapped 0
+set refused 0
+dict for {name cell} $candidates {
+  set master [get_property $cell ref_name]
+  set twin [lvt_twin $master]
+  if { $twin eq "" } {
+    continue
+  }
+  replace_cell $cell $twin
+  if { [ps [sta::worst_slack_cmd min]] < $hold_floor } {
+    replace_cell $cell [lindex [get_lib_cells */$master] 0]
+    incr refused
+  } else {
+    incr swapped
+  }
+}
+note "swap: $swapped cells to their LVT twins, $refused taken back for hold"
+figures swap
+set_case_analysis 0 [get_ports {scan_en test_mode}]
+figures "swap, functional"
+unset_case_analysis [get_ports {scan_en test_mode}]
 report_check_types -max_slew -max_capacitance -violators -corner slow
 write_db $::env(ODB_OUT)
 close $report
