@@ -23,8 +23,11 @@ utilization, at a height of 1.3 times the width:
 This gives a core of 72.31 um by 94.50 um. The width is rounded up to the 0.054 um site
 and the height to 0.54 um, two rows, so that the rails end in pairs. A margin of 1.08 um
 on every side brings the die to 74.466 um by 96.660 um, or 7,198 um2. The floorplan hook
-computes the outline from the netlist in the same way at every run, so the outline
-follows the RTL. Taps, timing repair, the clock tree and the hold buffers come on top of
+computes the outline from the netlist in the same way at every run, but holds a core of
+72.684 um by 94.500 um (die 74.844 um by 96.660 um, 7,234 um2) while the cells with their
+scan flops fill at most 58.7% of it, because the top's SRAM columns sit on the M4 tracks
+only at this tile size. The netlist of the serial tags fills 58.62% of it (run tile-36b),
+above the 58%, and that is listed as open. Taps, timing repair, the clock tree and the hold buffers come on top of
 the 58%: the placed tile fills 60.7% of its rows and the routed one 65.0% (run tile-06).
 
 Pins
@@ -500,9 +503,10 @@ the router's markers and the antenna rules, and a new extraction:
   every long net and every net over a tile. It reads placement estimates, so a net found
   over the limit again gets 20 points more margin each pass (one scan-enable net read
   344 ps against 320 at sign-off after three passes at 20%, run top-55);
-- every output timed 25 ps tighter than its budget, since flat timing counts the
+- every output timed 40 ps tighter than its budget, since flat timing counts the
   budgets from the whole design's mean clock arrival, which at SS lay 18.5 ps before
-  the top's own (run top-56: +14.2 ps alone, -4.3 ps flat on the crossbar outputs);
+  the top's own (run top-56: +14.2 ps alone, -4.3 ps flat on the crossbar outputs), and
+  at 25 ps four outputs still missed flat timing by up to 4.6 ps (run signoff-04);
 - passes of sizing for setup at SS (three, aiming for 25 ps), with no buffers added or
   removed and no logic rebuilt, so that the strip's repeaters grow to the size their
   wires need; hold buffers at FF where an end has under 18 ps; and 35 ps of hold at ends
@@ -514,7 +518,12 @@ the router's markers and the antenna rules, and a new extraction:
   behind its multiplexer, takes them branch after branch, its hold read again after
   each (up to six a pass). The settings, with the runs that set them, are in
   ``eco.mk``;
-- fillers back, a last route and extraction.
+- fillers back, a last route and extraction;
+- the LVT twins of the RVT cells on every path under 10 ps in the functional mode,
+  which share footprint and pins, so that no cell moves and no wire changes, each swap
+  taken back if it lowers the worst hold. The fillers' route had moved the BIST engine
+  gate's enable and one quad register 3 to 4 ps below zero after the last sizing pass,
+  and flat timing met setup only with this round (run top-70).
 
 On run top-29 (the database of top-28, rebuilt) it took setup at SS from -131.5 to
 -4.3 ps on the flow's extraction, and sign-off's slack and electrical checks to +9.6 ps

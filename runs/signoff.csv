@@ -7,19 +7,19 @@ desna_sch,bench_shares_output14_ratio,2
 desna_sch,bench_shares_output7_input3_grants,299
 desna_sch,bench_shares_output7_input5_grants,151
 desna_sch,bench_shares_output7_ratio,1.98
-desna_sch,cell_area_um2,6266.98
+desna_sch,cell_area_um2,6258.39
 desna_sch,core_area_um2,105592
 desna_sch,die_area_um2,109315
 desna_sch,excepted_endpoints,14
 desna_sch,exceptions,16
-desna_sch,hold_slack_ns,0.010431
-desna_sch,max_delays_ns,14.5084
+desna_sch,hold_slack_ns,0.010153
+desna_sch,max_delays_ns,14.5078
 desna_sch,period_ns,1.111
-desna_sch,power_mw,44.0536
-desna_sch,setup_slack_ns,0.005034
+desna_sch,power_mw,44.0504
+desna_sch,setup_slack_ns,0.003396
 desna_sch,synth_cells,28617
 desna_sch,timed_endpoints,32006
-desna_sch,wire_length_um,1.59392e+06
+desna_sch,wire_length_um,1.59545e+06
 sch_tile,bench_grant_latency_cycles,19
 sch_tile,bench_match_interval_cycles,16
 sch_tile,bench_shares_output14_input12_grants,300

@@ -191,6 +191,16 @@ top-68      ECO          stop                                     8      712.8 x
                                                                                         state; -98.2 ps before the ECO
 top-69      ECO          -3.1       -3.1         +17.8            0      712.8 x 153.4  top-67: top-67d with bus inputs 15 ps
                                                                                         tighter in the ECO; signoff-04
+top-70a     ECO          -3.7       -6.8         +18.0            0      712.8 x 153.4  top-70: outputs 40 ps tighter; flat -3.7
+top-70b     ECO          -2.8       -4.8         +17.9            0      712.8 x 153.4  top-70: sizing price; flat -2.0
+top-70c     ECO          -2.5       -2.9         +12.4            0      712.8 x 153.4  top-70: pass with buffers; sign-off -0.5
+top-70d     ECO          -3.2       -3.2         +12.6            0      712.8 x 153.4  top-70: pass with every repair;
+                                                                                        sign-off -0.6, slew
+top-70e     ECO          -3.6       -3.6         +18.0            0      712.8 x 153.4  top-70: sizing in functional mode
+top-70f     ECO          -3.1       -6.1         +17.9            0      712.8 x 153.4  top-70: outputs 40 ps tighter alone
+top-70g     ECO          -3.1       -3.1         +17.9            0      712.8 x 153.4  top-70: LVT round, test inputs free
+top-70h     ECO          +10.3      0            +17.9            0      712.8 x 153.4  top-70: LVT round in functional mode;
+                                                                                        signoff-05
 flat-01     placement    -49.1      -4,826                                              w10-03: tiles of tile-02, top-14
 flat-02     placement    -46.7      -6,496                                              w10-03: tiles of tile-03, top-15
 flat-03     placement    -23.0      -2,299                                              top-17: routed tile of tile-04, top-17
@@ -206,4 +216,5 @@ flat-15     routed       +18.8      0            +4.6                           
 flat-16     routed       +18.8      0            +4.6                                   release-1.2: tile-12b and top-45, flat
 flat-17     routed       -4.3       -8.3         +3.7                                   power-08: tile-28 and top-56, flat
 flat-18     routed       +4.5       0            +3.7                                   power-08: tile-28 and top-57, flat
+flat-19     routed       +5.9       0            +4.5                                   top-70: tile-36d and top-70h, flat
 ==========  ===========  =========  ===========  =====  ========  =====  =============  ========================================
