@@ -108,8 +108,8 @@ neighbours would win 31 times out of 32. Slot 0 is the first slot after the
 initialization sweep, which is the slot whose ``slot_sync`` is the first one after
 reset.
 
-A request is the pair (key, rank), compared as one number with the key in the upper
-bits. That is ``W + 5`` bits (15 at W = 10). The root of each output's reduction
+A request is the pair (key, rank), compared as one plain number with the key in the
+upper bits. That is ``W + 5`` bits (19 at W = 14). The root of each output's reduction
 turns the winning rank back into the input number, ``i = rank xor ((p + j) mod 32)``,
 and broadcasts it with a valid bit.
 
@@ -118,34 +118,18 @@ Tags and virtual time
 
 Each VOQ has a finish tag ``T[i][j]``, and the inputs share one virtual time ``G``.
 Slot n sees the values ``G(n)`` and ``T[i][j](n)``, which are constant for the whole
-slot. The key of VOQ (i, j) in slot n is its lead over the virtual time, taken modulo
-the tag range:
-
-``K[i][j](n) = (T[i][j](n) - G(n)) mod 2^W``
-
-Keys are compared as serial numbers, so that only the difference of two tags counts.
-With ``d = (a - b) mod 2^W``, key ``a`` comes before key ``b`` when d is more than
-``2^(W-1)``, and when d is 0 or exactly ``2^(W-1)`` the lower rank comes first. This
-order is that of the unbounded tags whenever the tags being compared lie less than
-``2^(W-1)`` apart, whatever G is and however far the tags have run from it. G orders
-nothing among the backlogged VOQs. It only sets where a queue that becomes backlogged
-starts.
-
-Written with unbounded numbers, the rules are:
+slot. Written with unbounded numbers, the rules are:
 
 * After slot n, ``G(n+1) = G(n) + s(n)`` with ``s(n) = max(1, m)``, where m is the
-  smallest root key of the first iteration of slot n, compared as a plain number (m = 0
-  if no VOQ is backlogged). The virtual time thus advances every slot.
+  smallest root key of the first iteration of slot n (m = 0 if no VOQ is
+  backlogged). The virtual time thus advances every slot.
 * A grant of slot n to VOQ (i, j) is turned into a new tag in slot n+1, as
   ``T[i][j](n+1) + increment[i][j]``. It becomes visible as ``T[i][j](n+2)``. Tags
   seen by slot n+2 thus reflect the grants of slot n. The tag of a VOQ that stays
   backlogged changes only by its own increments.
-* A VOQ that was not backlogged in slot n starts slot n+1 from the virtual time,
-  unless its tag (with the update of a grant, if one commits) still lies ahead of it.
-  With ``L = (T - G(n)) mod 2^W``, the tag becomes ``G(n+1)`` when ``L`` is ``2^(W-1)`` or
-  more, or less than ``s(n)``, and stays as it is otherwise. This is equation 2 of the
-  LHFS paper (section 2.2.1) for a queue that was empty, ``max(T, V)``, judged over
-  half the tag range.
+* A VOQ that was not backlogged in slot n starts slot n+1 from
+  ``max(T, G(n+1))``, with T including the update of a grant if one commits. This is
+  equation 2 of the LHFS paper (section 2.2.1) for a queue that was empty.
 * G and every tag start at 0 after a fabric reset.
 
 The smallest root key of slot n is taken over the results of the 32 reductions in
@@ -157,47 +141,67 @@ A VOQ that was served in slot n can win again in slot n+1 on its old tag. Its up
 for slot n+1 then starts from the tag that slot n's grant produced, which by then is
 visible, so back-to-back services each add their increment.
 
-The hardware never holds G or T. It holds the lead ``K[i][j]`` of every VOQ, W bits,
-which is the key itself. At the tag commit in cycle 1 every lead drops by the step s.
-A VOQ with a pending update P starts from P instead, which was formed in cycles 4 and 5
-of slot n+1, when the SRAM had returned the increment, as
-``P = (K + increment) mod 2^W`` from that slot's lead. With ``B`` the lead or P:
+Leads
+~~~~~
 
-========================================================  ==========================
-Case                                                      New lead
-========================================================  ==========================
-VOQ backlogged in the slot that ends                      ``(B - s) mod 2^W``
-VOQ not backlogged, ``B < s`` or ``B >= 2^(W-1)``         0
-VOQ not backlogged, otherwise                             ``B - s``
-========================================================  ==========================
+The hardware never holds G or T. It holds the lead ``K[i][j] = T[i][j] - G`` of every
+VOQ as a plain number of W = 14 bits, from 0 to 16,383, and the lead is the key. Keys
+are compared as plain numbers. At the tag commit in cycle 1 every lead drops by the
+step s. A VOQ with a pending update P starts from P instead, which was formed in
+cycles 4 and 5 of slot n+1, when the SRAM had returned the increment, as
+``P = min(K + increment, 16383)`` from that slot's lead. With ``B`` the lead or P, the
+new lead is
 
-"Backlogged in the slot that ends" is the backlog bit before the commit's own
-arrivals and grants are applied, so a queue that an arrival refills in cycle 1 starts
-from the virtual time, and one that a grant empties keeps its tag for one more slot.
+``K' = max(0, B - s - d)``
+
+for every VOQ, backlogged or not, where d is the drop of gap closing (below) and is 0
+in most slots. An idle VOQ whose tag the virtual time has passed thus restarts from 0,
+and one whose tag lies ahead keeps it.
+
+Unbounded tags spread without limit, because G follows the smallest tag while VOQs
+that are served at different rates run apart, and a VOQ alone on its output with
+increment 255 gains up to 254 a slot. What decides grants is only the order of the
+tags that meet at an output or an input, and the exact differences among tags that
+lie near each other. Gap closing keeps both while it holds the leads in range.
+
+Gap closing. A bin is a range of 256 leads, given by the lead's upper six bits, so
+there are 64. In slot n, a bin is occupied when it holds the lead of any VOQ of the
+slot or a pending update that commits at the slot's end. A VOQ's own lead still counts
+when a pending update replaces it, which can only mark a bin too many. The top finds
+the lowest occupied bin c that has at least two empty bins right below it. With bins
+a to c - 1 empty and bin a - 1 occupied (or a = 0), the commit drops every B in bin c
+or above by ``d = (c - a - 1) x 256``, and d = 0 for the others. No B lies in the
+closed bins, so closing keeps every order among the leads and every difference on
+either side of the gap. One empty bin is left, so the leads on either side stay more
+than 256 apart, which no increment can cross in one service. The gap is closed in
+one commit, and the lowest one is taken, so a VOQ that runs ahead of all others is
+pulled down in every slot in which it opens a gap.
+
+Limits. The leads depart from the unbounded tags in three ways:
+
+* A VOQ that trails G is held at lead 0, where VOQs tie and the rank decides. With
+  unbounded tags it keeps its order, and a queue that becomes backlogged behind
+  such VOQs waits until their tags reach G.
+* Closing shortens the difference across a gap, so a VOQ below the gap reaches the
+  leads above it sooner than its unbounded tag would.
+* A lead that would pass 16,383 is held there, which needs leads spread over the
+  whole range without two empty bins in a row.
+
+*Run tag-study-02* gives their cost against unbounded tags: the grants of the review's
+cases and the mean distance of shares in random sustained traffic.
 
 Trees. Every comparison of two requests or grants is made by a node that has a left
 and a right operand, and the right one wins when it is valid and comes before the
 left one or the left one is invalid. The request of output j is reduced over the 32
 inputs as a binary tree in input order (inputs ``2n`` and ``2n + 1`` first, in the tile,
 then pairs of pairs, then the tiles as pairs, quads and the root at the top), and an
-input's grants over the 32 outputs as a binary tree in output order. While the
-compared tags lie within half the range the tree's shape does not matter. The
-reference model follows the same trees, so it agrees with the design beyond that
-as well.
+input's grants over the 32 outputs as a binary tree in output order. The order of
+plain keys and ranks is total, so the result is the smallest request whatever the
+shape.
 
-Bounds. Increments lie between 1 and ``2^(W-2) - 1``. Two VOQs that compete for one
-output and are level when one of them is served twice on the same tag, before its
-first update is visible, then lie at most ``2 x (2^(W-2) - 1)`` apart, which is still
-less than half the range. Tags compared at one output or one input drift further
-apart in ordinary traffic, because a VOQ that is served on an output that its
-competitor's input declined gains its increment on that competitor, and a queue that
-becomes backlogged starts from G, which may lie anywhere among the tags of its
-output. Once two compared tags lie ``2^(W-1)`` or more apart, the one ahead reads as
-behind, and it keeps winning until the gap passes the whole range. Shares then move
-away from the increments' ratio, and a queue can wait for a few hundred slots. This is
-the cost of W bits a VOQ, and *Design review* gives the cases and figures. The unbounded
-tags of the rules above drift the same way, so no width makes the two agree for every
-input.
+Bounds. Increments lie between 1 and 255. Held at 0 after reset, leads fall to 0
+again within 16,383 slots of the last backlog, since s is at least 1 and closing
+only speeds this.
 
 A tile whose clock is stopped must not hold a non-zero lead, because G keeps moving
 (see `Clock gating`_). Leads of zero stay right however long the tile sleeps.
@@ -205,17 +209,19 @@ A tile whose clock is stopped must not hold a non-zero lead, because G keeps mov
 Example. Input 0 alone has two VOQs backlogged to outputs 1 and 2, with
 increments 32 and 64 and both leads at 0. Slot 0 grants output 1 and slot 1 grants
 it again, because the first update is visible only in slot 2, where VOQ 1's tag lies
-32 ahead of VOQ 2's. Slots 2 and 3 then grant output 2 in the same way. From then on the input serves
-VOQ 1 twice for every service of VOQ 2, the 2:1 share of the increments, with the two
-tags never more than 2 x 64 apart. The same holds for two inputs that compete for one
-output with increments 32 and 64, whatever the other ports carry. When input 9 is
-alone on output 9 with increment 1, its lead stays near 0, G steps by 1 a slot, and
-the leads of inputs 3 and 5 at output 7 run through the whole range and wrap, but
-their difference stays below 128 and output 7 keeps the 2:1 share.
+32 ahead of VOQ 2's. Slots 2 and 3 then grant output 2 in the same way. From then on
+the input serves VOQ 1 twice for every service of VOQ 2, the 2:1 share of the
+increments, with the two tags never more than 2 x 64 apart. The same holds for two
+inputs that compete for one output with increments 32 and 64, whatever the other
+ports carry. When input 9 is alone on output 9 with increment 1, its lead stays near
+0 and G steps by 1 a slot. Inputs 3 and 5 at output 7 then climb away from G by about
+32 a slot, and whenever two bins below their pair have emptied, closing pulls the
+pair down. Their difference stays below 128, so no gap opens between them, and
+output 7 keeps the 2:1 share.
 
-The tag width W sets the weight resolution, not the throughput. It was planned at
-12 and may be 10 to 14. The first synthesis set it to 10 (see `Sizes`_), so
-increments run from 1 to 255.
+The tag width W sets the range of the leads, and the increments of 1 to 255 set the
+weight resolution. It was planned at 12 and may be 10 to 14. At W = 10 the range held
+no more than about four groups of tags, so W is 14 (see `Sizes`_).
 
 Class queues and weighted round robin
 -------------------------------------
@@ -262,20 +268,19 @@ Class-queue memory
 
 Each tile has two SRAMs (``fakeram7_256x32``), one for its inputs 0 and 1 and one for
 inputs 2 and 3. Word ``{input[0], output[4:0], class[1:0]}`` of an SRAM belongs to
-class queue (input, output, class). The word layout at W = 10 is:
+class queue (input, output, class). The word layout is:
 
 =============  ==============================  =======================================
-Bits (W = 10)  Field                           Meaning
+Bits           Field                           Meaning
 =============  ==============================  =======================================
 31:27          reserved                        written 0
 26:17          count (10 bits)                 cells waiting, saturates when full
 16:13          credit (4 bits)                 grants left in the current turn
 12:9           quantum (4 bits)                grants per turn, 1 to 15
-8:0            increment (``W - 1`` bits)      tag increment, 1 to ``2^(W-2) - 1``
+8:0            increment (9 bits)              tag increment, 1 to 255
 =============  ==============================  =======================================
 
-Field positions follow W: increment in the low W - 1 bits, then quantum, credit and
-count upwards. All four class words of a VOQ hold the same increment. The count
+All four class words of a VOQ hold the same increment. The count
 limits each class queue to 1,023 cells, which is the ingress buffer's limit per class
 queue and must be respected by ingress. An arrival to a full count leaves it full and
 sets the tile's sticky overflow bit in ``STATUS``, because the cell would otherwise be
@@ -384,7 +389,7 @@ request that the tile takes in a cycle keeps the gate open from the next cycle o
 after the top's one-cycle terms have gone. Its reset value is 1, because the sweep
 is pending after reset and the tile must see its reset released. A
 tile with no backlog thus keeps running until its leads have decayed to 0, at most
-``2^(W-1)`` slots, and then stops. While stopped its outputs are all invalid and nothing
+16,383 slots, and then stops. While stopped its outputs are all invalid and nothing
 it holds needs to change, which is why the leads must have reached 0 first: the
 virtual time of an idle input keeps advancing.
 

@@ -20,8 +20,10 @@ const int PORTS = 32;
 // unbounded: tags compared plainly; shifted: the same with the rotating pointer one slot
 // ahead; serial: W-bit leads as serial numbers; output_cap: serial, with a served VOQ's
 // new lead held within PARAMETER of its output's smallest key; compressed: unbounded,
-// with every gap wider than PARAMETER between backlogged tags closed after each commit
-enum Rule { UNBOUNDED, SHIFTED, SERIAL, OUTPUT_CAP, COMPRESSED };
+// with every gap wider than PARAMETER between backlogged tags closed after each commit;
+// closing: W-bit leads held between 0 and 2^W - 1 and compared plainly, where each
+// commit also closes the lowest gap of two or more empty bins of PARAMETER
+enum Rule { UNBOUNDED, SHIFTED, SERIAL, OUTPUT_CAP, COMPRESSED, CLOSING };
 
 struct Operand {
   bool valid;
@@ -50,6 +52,10 @@ struct Scheduler {
   bool output_backlogged[PORTS];
   tag_t largest_spread;
   int slot;
+  int bin_pointer;
+  long closings;
+  tag_t lowest = 0, highest = 0;
+  long top_clamps = 0, bottom_clamps = 0;
 
   Scheduler(Rule r, int w, tag_t p) : rule(r), width(w), parameter(p) {
     memset(backlog, 0, sizeof(backlog));
@@ -62,9 +68,12 @@ struct Scheduler {
     virtual_time = 0;
     largest_spread = 0;
     slot = 0;
+    bin_pointer = 1;
+    closings = 0;
   }
 
   bool wbit() const { return rule == SERIAL || rule == OUTPUT_CAP; }
+  tag_t highest_lead() const { return range() - 1; }
   tag_t range() const { return tag_t(1) << width; }
   tag_t half() const { return tag_t(1) << (width - 1); }
   tag_t wrap(tag_t value) const { return value & (range() - 1); }
@@ -92,7 +101,7 @@ struct Scheduler {
   }
 
   // W-bit rules hold leads, the others unbounded tags
-  tag_t key(int i, int j) const { return wbit() ? tag[i][j] : tag[i][j] - virtual_time; }
+  tag_t key(int i, int j) const { return (wbit() || rule == CLOSING) ? tag[i][j] : tag[i][j] - virtual_time; }
 
   void run(const std::vector<Arrival>& arrivals, bool count) {
     tag_t next[PORTS][PORTS];
@@ -103,6 +112,11 @@ struct Scheduler {
       if (!grant_valid[i]) continue;
       int j = grant_output[i];
       backlog[i][j]--;
+      if (rule == CLOSING) {
+        next[i][j] = std::min(tag[i][j] + increment[i][j], highest_lead());
+        if (tag[i][j] + increment[i][j] > highest_lead()) top_clamps++;
+        continue;
+      }
       if (!wbit()) {
         next[i][j] = tag[i][j] + increment[i][j];
         continue;
@@ -155,8 +169,42 @@ struct Scheduler {
 
     // commit
     tag_t step = smallest == LLONG_MAX ? 1 : std::max<tag_t>(1, smallest);
+    // closing: bins that hold a lead or a pending update, and the lowest occupied bin
+    // with two or more empty bins right below it
+    const tag_t bins = range() / parameter;
+    tag_t next_bin = bins;
+    tag_t closed_bins = 0;
+    if (rule == CLOSING) {
+      std::vector<bool> occupied(bins, false);
+      for (int i = 0; i < PORTS; i++)
+        for (int j = 0; j < PORTS; j++) {
+          occupied[tag[i][j] / parameter] = true;
+          occupied[next[i][j] / parameter] = true;
+        }
+      tag_t run = 0;
+      for (tag_t bin = 0; bin < bins; bin++) {
+        if (!occupied[bin]) {
+          run++;
+          continue;
+        }
+        if (run >= 2) {
+          next_bin = bin;
+          closed_bins = run - 1;
+          break;
+        }
+        run = 0;
+      }
+    }
     for (int i = 0; i < PORTS; i++)
       for (int j = 0; j < PORTS; j++) {
+        if (rule == CLOSING) {
+          tag_t base = next[i][j];
+          tag_t shift = base / parameter >= next_bin ? closed_bins * parameter : 0;
+          tag_t lead = base - step - shift;
+          if (request[i][j] && lead < 0) bottom_clamps++;
+          next[i][j] = std::max<tag_t>(lead, 0);
+          continue;
+        }
         if (!wbit()) {
           if (!request[i][j] && next[i][j] - virtual_time < step) next[i][j] = virtual_time + step;
           continue;
@@ -170,6 +218,10 @@ struct Scheduler {
     virtual_time += step;
     memcpy(tag, next, sizeof(next));
     if (rule == COMPRESSED) compress();
+    if (rule == CLOSING) {
+      if (closed_bins > 0) closings++;
+      measure_spread();
+    }
 
     for (int i = 0; i < PORTS; i++) {
       grant_valid[i] = input_match[i] >= 0;
@@ -177,6 +229,20 @@ struct Scheduler {
       if (grant_valid[i] && count) grants[i][input_match[i]]++;
     }
     slot++;
+  }
+
+  // spread of backlogged leads, read as signed numbers
+  void measure_spread() {
+    tag_t low = LLONG_MAX, high = LLONG_MIN;
+    for (int i = 0; i < PORTS; i++)
+      for (int j = 0; j < PORTS; j++)
+        if (backlog[i][j] > 0) {
+          tag_t value = tag[i][j];
+          low = std::min(low, value);
+          high = std::max(high, value);
+        }
+    if (low != LLONG_MAX) largest_spread = std::max(largest_spread, high - low);
+    if (low != LLONG_MAX) lowest = std::min(lowest, low), highest = std::max(highest, high);
   }
 
   // closes every gap wider than the parameter between neighbouring backlogged tags
@@ -204,6 +270,7 @@ Rule parse_rule(const char* name) {
   if (text == "serial") return SERIAL;
   if (text == "output_cap") return OUTPUT_CAP;
   if (text == "compressed") return COMPRESSED;
+  if (text == "closing") return CLOSING;
   fprintf(stderr, "unknown rule %s\n", name);
   exit(2);
 }
@@ -223,8 +290,44 @@ void run_case(Rule rule, int width, tag_t parameter) {
   }
   printf("(1,7) %ld  (4,7) %ld  (4,20) %ld  (10,20) %ld", s.grants[1][7], s.grants[4][7], s.grants[4][20],
          s.grants[10][20]);
-  if (rule == COMPRESSED) printf("  spread %lld", s.largest_spread);
+  if (rule == COMPRESSED || rule == CLOSING) printf("  spread %lld", s.largest_spread);
+  if (rule == CLOSING) printf("  held at the top %ld, at the bottom %ld", s.top_clamps, s.bottom_clamps);
   printf("\n");
+}
+
+// Inputs 0 and 1 send to output 0 at increments 1 and 2, inputs 2 and 3 to output 1 at
+// 128 and 255, all never empty, and input 4 sends one cell at increment 32 to output 0
+// every 100 slots. Prints how many of those 100 cells waited more than 100 slots, and
+// the longest wait.
+void run_waits(Rule rule, int width, tag_t parameter) {
+  Scheduler s(rule, width, parameter);
+  s.increment[0][0] = 1;
+  s.increment[1][0] = 2;
+  s.increment[2][1] = 128;
+  s.increment[3][1] = 255;
+  for (int i = 0; i < 4; i++) s.backlog[i][i / 2] = 1L << 40;
+  long granted = 0;
+  int arrival_slot = -1;
+  int long_waits = 0;
+  int longest = 0;
+  int cells = 0;
+  for (int n = 0; n < 100 * 101 + 2000 && cells <= 100; n++) {
+    std::vector<Arrival> arrivals;
+    if (n % 100 == 0 && arrival_slot < 0 && cells < 100) {
+      arrivals.push_back({4, 0});
+      arrival_slot = n;
+    }
+    s.run(arrivals, true);
+    if (arrival_slot >= 0 && s.grants[4][0] > granted) {
+      int wait = n - arrival_slot;
+      granted = s.grants[4][0];
+      if (wait > 100) long_waits++;
+      longest = std::max(longest, wait);
+      arrival_slot = -1;
+      cells++;
+    }
+  }
+  printf("%d of %d cells waited more than 100 slots, longest %d\n", long_waits, cells, longest);
 }
 
 struct Voq {
@@ -251,6 +354,8 @@ std::vector<Voq> random_voqs(unsigned seed, int count, int ports, bool limited) 
   return voqs;
 }
 
+long clamps[2];
+
 std::vector<long> run_random(Rule rule, int width, tag_t parameter, const std::vector<Voq>& voqs, unsigned seed,
                              tag_t* spread) {
   Scheduler* s = new Scheduler(rule, width, parameter);
@@ -275,6 +380,8 @@ std::vector<long> run_random(Rule rule, int width, tag_t parameter, const std::v
   std::vector<long> result;
   for (const Voq& v : voqs) result.push_back(s->grants[v.input][v.output]);
   *spread = std::max(*spread, s->largest_spread);
+  clamps[0] += s->top_clamps;
+  clamps[1] += s->bottom_clamps;
   delete s;
   return result;
 }
@@ -301,7 +408,8 @@ void run_study(Rule rule, int width, tag_t parameter, int configs, int count, in
     }
   }
   printf("mean %.4f of a port, worst %.2f of a share", total / voq_count, worst_relative);
-  if (rule == COMPRESSED) printf(", spread %lld", spread);
+  if (rule == COMPRESSED || rule == CLOSING) printf(", spread %lld", spread);
+  if (rule == CLOSING) printf(", held at the top %ld, at the bottom %ld", clamps[0], clamps[1]);
   printf("\n");
 }
 
@@ -310,6 +418,12 @@ int main(int argc, char** argv) {
     int width = argc > 3 ? atoi(argv[3]) : 10;
     tag_t parameter = argc > 4 ? atoll(argv[4]) : 256;
     run_case(parse_rule(argv[2]), width, parameter);
+    return 0;
+  }
+  if (argc >= 3 && std::string(argv[1]) == "waits") {
+    int width = argc > 3 ? atoi(argv[3]) : 10;
+    tag_t parameter = argc > 4 ? atoll(argv[4]) : 256;
+    run_waits(parse_rule(argv[2]), width, parameter);
     return 0;
   }
   if (argc == 9 && std::string(argv[1]) == "random") {
