@@ -68,9 +68,10 @@ max = 16
 figure = "bench_grant_latency_cycles"
 max = 26
 
-# Outline at the 52% starting utilization, the tiles (at their own goal) and the SRAMs
-# counted as placed area beside the top's own synthesized cells; the strip's length is
-# set by the tile row and its channels of at most 12 um.
+# Outline at the 52% starting utilization: the tiles at their own goal (8 x 11,500 um2), the
+# 16 SRAMs (351 um2 each) and 9,000 um2 for the top's own cells with 14-bit keys, counted as
+# placed area over 52%. The strip's length is set by the tile row and its channels of at
+# most 12 um.
 [[goal]]
 figure = "die_area_um2"
-max = 132000
+max = 205500

@@ -22,9 +22,10 @@ modes = ["shift"]
 period_ns = 10.0
 uncertainty_ns = [0.008, 0.035]
 
-# Outline at the 58% starting utilization: the frozen netlist's cells and scan flops
-# (about 3,950 um2) over a 58% core of 1.3:1, a 1.08 um margin and site and row-pair
-# rounding give 7,210 um2; the rest covers the row and group clock gates still to come.
+# Outline at the 58% starting utilization, for tags of up to 14 bits: the trial synthesis of
+# the tile at 14 bits gave 4,692 um2 of cells, which with scan flops (8%, as at 10 bits) and
+# 25% for the logic that keeps compared tags within range makes about 6,330 um2. Over a 58%
+# core of 1.3:1, a 1.08 um margin and site and row-pair rounding, that gives 11,403 um2.
 [[goal]]
 figure = "die_area_um2"
-max = 7300
+max = 11500
