@@ -7,7 +7,8 @@ tile clock gate had changed, once more when clock gating moved to register group
 once more when the tile's key gates were to move behind a second gate, and three times
 when every register of the tile was to sit two gates deep: first with the bus slave's
 gates, then with finer lead gates and node gates per output, then with reduction stages
-that load once a window, and again when tags came to be compared as serial numbers.
+that load once a window, again when tags came to be compared as serial numbers, and
+once more when 14-bit leads with gap closing replaced them.
 Each row is a fault that a
 worked case showed, with the
 fix that the specification now carries and the run that covers it. Runs named
@@ -538,13 +539,13 @@ fabric reset, and shares are counted over 4,000 slots.
    * - 70
      - Compared tags drift apart in ordinary traffic, because a VOQ served on an output that its competitor's input declined gains its increment on the competitor, and beyond half the range the order inverts. X = (1,7) at 255, Y = (4,7) at 32 and Y' = (4,20) at 128 got 1,594, 2,406 and 1,594 grants against the increments' 800, 3,200 and 800. In 40 VOQs at random over 12 ports, shares left the weighted max-min shares by 0.03 to 0.10 of a port on average (the previous rule 0.02 to 0.11, unbounded tags 0.02 to 0.05) and a VOQ waited up to 1,626 slots (previous rule 447, unbounded tags 408)
      - serious
-     - None that fits the tile. A lead held near its output's smallest key mends single cases, but not random traffic, since tags of different outputs meet at the inputs. Shares within a few percent of unbounded tags need the gaps between groups of tags closed across the whole switch and leads of 14 bits (run tag-study-01). A 14-bit tile alone drew 4,692 um2 of cells against 3,729, which needs about 9,100 um2 of die against the limit of 7,300. The specification states the limit
-     - none in the bench beyond the comparison with the model; listed in *Verification plan*
+     - Leads of 14 bits compared as plain numbers, held at 0 and 16,383, and at each commit the lowest gap of two or more empty bins of 256 closed down to one, across the whole switch (review of gap closing below). Shares of random sustained traffic then lie within 0.0002 to 0.0041 of a port of unbounded tags on average (run tag-study-02)
+     - run tag-study-02; the bench's run of finding 74's case against unbounded tags
    * - 71
      - A queue that becomes backlogged starts from G, which can lie anywhere among its output's tags. With inputs 0 and 1 at increments 1 and 2 on output 0, inputs 2 and 3 at 128 and 255 on output 1, and one cell of input 4 at increment 32 to output 0 every 100 slots, 12 of 100 cells waited more than 100 slots, up to 676 (unbounded tags: 3). A burst of 100 cells at increment 4 locked two VOQs at 32 out of their output for 100 slots
      - serious
-     - None that fits the tile: starting from the output's smallest key needs that key in the tile and a third source in each of the 128 lead multiplexers (about 110 um2). The specification states the limit
-     - none in the bench beyond the comparison with the model; listed in *Verification plan*
+     - Gap closing, as for finding 70, and a service takes the larger of its tag and G (finding 78). Leads that trail G are held at 0, so a queue that becomes backlogged ties with them. No cell of the case waited more than 4 slots, and 3 with unbounded tags (run tag-study-02)
+     - run tag-study-02 (slot model); not in the bench
    * - 72
      - A group's lead gate opened only for a non-zero lead or a pending update, but a backlogged lead of 0 changes at every commit, so after every reset the busy leads stayed 0 where the rule makes them ``2^W - s``
      - serious
@@ -558,5 +559,66 @@ fabric reset, and shares are counted over 4,000 slots.
    * - 74
      - Inputs 1 and 10 send to outputs 7 and 20 in every slot and input 4 to each in turn, at increments 255 for (1,7), 32 for (4,7) and 128 for (4,20) and (10,20). Output 7 compares the tags of (1,7) and (4,7) inverted, which pulls those of (4,20) and (10,20) apart until output 20 does too. (4,20) and (10,20) got 854 and 1,546 of 2,400 slots, where unbounded tags and weighted max-min fairness give 1,200 each (run tag-study-01)
      - serious
-     - None that fits the tile, as for finding 70. Holding a served VOQ's lead within 256 of its output's smallest key gives 1,200 each here, but moves shares in random traffic by as much as the serial rule does
-     - none; listed in *Verification plan*
+     - Gap closing, as for finding 70: 1,200 grants each in the slot model (run tag-study-02)
+     - the bench's run of this case against unbounded tags
+
+Review of gap closing
+---------------------
+
+Leads of 14 bits are compared as plain numbers, held at 0 and 16,383, and at each commit
+the lowest gap of two or more empty bins of 256 is closed down to one (*Desna-SCH
+specification*, section "Tags and virtual time"). The plan was reviewed from the
+requirements and the specification alone, with the slot model of run tag-study-02 and
+trial synthesis of the new logic, before the RTL changed. The reviewed text compared
+against unbounded tags that took ``T + increment`` on a service and searched for gaps
+from bin 0.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 30 8 34 24
+
+   * - #
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - 75
+     - With 256 VOQs over 32 ports that never empty, every set of VOQs held leads at 16,383 (165,352 updates over 20 sets) and one VOQ's share moved by 1.66 of itself. Holds start at about 64 such VOQs, and at W = 16 none occur
+     - serious
+     - None within the requirements' 14 bits. Bins of 128 remove the holds up to 384 VOQs but move sparse loads further (32 VOQs: 0.36 of a share against 0.10). The specification states the limit, and run tag-study-02 gives the mean distance of shares in families of 100, 256, 300 and 600 VOQs
+     - run tag-study-02 (families D to G)
+   * - 76
+     - The section on sizes still chose W = 10. At W = 14 the tile's trend alone gives about 35,800 cells, and the map (3,300 cells if read 16 leads a cycle, 12,100 at once), the drop in each lead's commit (about 5,800) and the top's gap search (about 1,900) come on top, with 64 more output pins a tile
+     - serious
+     - The map reads 16 leads a cycle. Synthesis of both levels at W = 14 replaces the estimate, and the limits give the tile 11,500 um2 and the top 205,500 um2 (*Desna-SCH specification*, section "Sizes")
+     - the synthesis and layout runs of this change
+   * - 77
+     - When m, the smallest backlogged lead, lies above the gap, the step and the drop both pull it. In the example of the specification with input 9 emptying at slot 116, leads 814 and 845 met s = 782 and d = 256, both fell to 0 and tied, and output 7 granted input 5 where unbounded tags grant input 3
+     - moderate
+     - Bins up to m's bin count as occupied, so a gap always lies above m and no lead above the gap falls below 256 after step and drop
+     - every bench run against the model; run tag-study-02
+   * - 78
+     - The unbounded rules added the increment to T for a VOQ that stays backlogged, where the requirements take the larger of T and the virtual time. In finding 71's case that let G run ahead of output 0's tags and the 10th cell wait 3,062 slots. A bench that compared grants with unbounded tags one by one would also fail from slot 2
+     - serious
+     - The rules take ``max(T, G) + increment`` on every service. The bench compares every grant with the model of the leads and judges shares against unbounded tags
+     - every bench run; the bench's run of finding 74's case
+   * - 79
+     - Backlogged VOQs whose tags G has passed tie at lead 0. With 256 VOQs, (4,25) at increment 7 got 351 grants against 504 with unbounded tags, and (10,14) at 9 got 250 against 389
+     - moderate
+     - None. Signed leads with a floor of -256 mend it but take range that finding 75 needs. The specification states the limit
+     - run tag-study-02 (families F and G)
+   * - 80
+     - Where two VOQs at one input run apart in unbounded tags, closing keeps pulling the one ahead back. With 64 VOQs, (17,16) at increment 190 got 1,424 grants against 879, at any width
+     - moderate
+     - None. The specification states the limit
+     - run tag-study-02
+   * - 81
+     - The map's registers were in no slot table or gating table, and a tile that stops keeps the map of its last slot, whose bins may no longer hold a lead. One stale bin at 40 raised the held updates with 128 VOQs from 84,689 to 92,556
+     - moderate
+     - A tile whose clock is stopped presents bin 0 alone. The slot table and the gating tables list the map, bin and drop registers
+     - every bench run with sleeping tiles (``test=idle``, ``test=load30``)
+   * - 82
+     - With nothing backlogged the step is 1, so a tile stays awake up to 16,383 slots after its last cell, against 1,023 at W = 10
+     - minor
+     - None. The idle workload starts from empty queues, and a lead of the default increment decays in 32 slots. The specification states the bound
+     - ``test=idle``

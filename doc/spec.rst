@@ -124,9 +124,9 @@ slot. Written with unbounded numbers, the rules are:
   smallest root key of the first iteration of slot n (m = 0 if no VOQ is
   backlogged). The virtual time thus advances every slot.
 * A grant of slot n to VOQ (i, j) is turned into a new tag in slot n+1, as
-  ``T[i][j](n+1) + increment[i][j]``. It becomes visible as ``T[i][j](n+2)``. Tags
-  seen by slot n+2 thus reflect the grants of slot n. The tag of a VOQ that stays
-  backlogged changes only by its own increments.
+  ``max(T[i][j](n+1), G(n+1)) + increment[i][j]``, the larger of the tag and the
+  virtual time plus the increment. It becomes visible as ``T[i][j](n+2)``. Tags
+  seen by slot n+2 thus reflect the grants of slot n.
 * A VOQ that was not backlogged in slot n starts slot n+1 from
   ``max(T, G(n+1))``, with T including the update of a grant if one commits. This is
   equation 2 of the LHFS paper (section 2.2.1) for a queue that was empty.
@@ -149,8 +149,9 @@ VOQ as a plain number of W = 14 bits, from 0 to 16,383, and the lead is the key.
 are compared as plain numbers. At the tag commit in cycle 1 every lead drops by the
 step s. A VOQ with a pending update P starts from P instead, which was formed in
 cycles 4 and 5 of slot n+1, when the SRAM had returned the increment, as
-``P = min(K + increment, 16383)`` from that slot's lead. With ``B`` the lead or P, the
-new lead is
+``P = min(K + increment, 16383)`` from that slot's lead. K is never below 0, so P is
+the rule's ``max(T, G) + increment`` as a lead. With ``B`` the lead or P, the new
+lead is
 
 ``K' = max(0, B - s - d)``
 
@@ -167,28 +168,36 @@ lie near each other. Gap closing keeps both while it holds the leads in range.
 Gap closing. A bin is a range of 256 leads, given by the lead's upper six bits, so
 there are 64. In slot n, a bin is occupied when it holds the lead of any VOQ of the
 slot or a pending update that commits at the slot's end. A VOQ's own lead still counts
-when a pending update replaces it, which can only mark a bin too many. The top finds
-the lowest occupied bin c that has at least two empty bins right below it. With bins
-a to c - 1 empty and bin a - 1 occupied (or a = 0), the commit drops every B in bin c
-or above by ``d = (c - a - 1) x 256``, and d = 0 for the others. No B lies in the
-closed bins, so closing keeps every order among the leads and every difference on
-either side of the gap. One empty bin is left, so the leads on either side stay more
-than 256 apart, which no increment can cross in one service. The gap is closed in
-one commit, and the lowest one is taken, so a VOQ that runs ahead of all others is
-pulled down in every slot in which it opens a gap.
+when a pending update replaces it, which can only mark a bin too many. Bins up to the
+one that holds m, the smallest root key of the slot's first iteration, count as
+occupied. The top finds the lowest occupied bin c that has at least two empty bins
+right below it. With bins a to c - 1 empty and bin a - 1 occupied, the commit drops
+every B in bin c or above by ``d = (c - a - 1) x 256``, and d = 0 for the others. No
+B lies in the closed bins, so closing keeps every order among the leads and every
+difference on either side of the gap. One empty bin is left, so the leads on either
+side stay more than 256 apart, which no increment can cross in one service. The gap
+lies above m, so the step and the drop never pull the same leads below 0. The gap is
+closed in one commit, and the lowest one is taken, so a VOQ that runs ahead of all
+others is pulled down in every slot in which it opens a gap.
+
+For example, if the leads of a slot lie in bins 0, 1, 5 and 6 and m lies in bin 1,
+bins 2 to 4 are empty, c is 5 and a is 2, so the leads of bins 5 and 6 drop by 512
+more than the step and land in bins 3 and 4.
 
 Limits. The leads depart from the unbounded tags in three ways:
 
-* A VOQ that trails G is held at lead 0, where VOQs tie and the rank decides. With
-  unbounded tags it keeps its order, and a queue that becomes backlogged behind
-  such VOQs waits until their tags reach G.
-* Closing shortens the difference across a gap, so a VOQ below the gap reaches the
-  leads above it sooner than its unbounded tag would.
-* A lead that would pass 16,383 is held there, which needs leads spread over the
-  whole range without two empty bins in a row.
+* A backlogged VOQ whose tag G has passed is held at lead 0, where such VOQs tie and
+  the rank decides. With unbounded tags they keep their order until served.
+* Closing shortens the difference across a gap. A VOQ below the gap reaches the leads
+  above it sooner than its unbounded tag would, and where two VOQs that meet at an
+  input run apart in unbounded tags, closing keeps pulling the one ahead back.
+* A lead that would pass 16,383 is held there. This happens once about 100 or more
+  VOQs stay backlogged with increments spread over their range, because their leads
+  then fill the range without two empty bins in a row.
 
-*Run tag-study-02* gives their cost against unbounded tags: the grants of the review's
-cases and the mean distance of shares in random sustained traffic.
+Run tag-study-02 gives their cost against unbounded tags: the grants of the review's
+cases, the waits of a queue that becomes backlogged, and the mean distance of shares in
+random sustained traffic, which stays below 0.01 of a port in every family run.
 
 Trees. Every comparison of two requests or grants is made by a node that has a left
 and a right operand, and the right one wins when it is valid and comes before the
@@ -199,9 +208,9 @@ input's grants over the 32 outputs as a binary tree in output order. The order o
 plain keys and ranks is total, so the result is the smallest request whatever the
 shape.
 
-Bounds. Increments lie between 1 and 255. Held at 0 after reset, leads fall to 0
-again within 16,383 slots of the last backlog, since s is at least 1 and closing
-only speeds this.
+Bounds. Increments lie between 1 and 255. Leads fall to 0 again within 16,383 slots
+of the last backlog, since s is at least 1 and closing only speeds this. A tile
+therefore stays awake for as many slots as its largest lead after its last cell.
 
 A tile whose clock is stopped must not hold a non-zero lead, because G keeps moving
 (see `Clock gating`_). Leads of zero stay right however long the tile sleeps.

@@ -1,4 +1,5 @@
-// Slot model of the tag arithmetic, which judges tag rules against unbounded tags
+// Slot model of the tag arithmetic, which judges tag rules against unbounded tags, where
+// a service makes a tag the larger of the tag and the virtual time, plus the increment
 //
 //   g++ -O2 -o build/tag_study model/tag_study.cpp
 //   build/tag_study case RULE [WIDTH] [PARAMETER]
@@ -118,7 +119,7 @@ struct Scheduler {
         continue;
       }
       if (!wbit()) {
-        next[i][j] = tag[i][j] + increment[i][j];
+        next[i][j] = std::max(tag[i][j], virtual_time) + increment[i][j];
         continue;
       }
       next[i][j] = wrap(tag[i][j] + increment[i][j]);
@@ -170,12 +171,13 @@ struct Scheduler {
     // commit
     tag_t step = smallest == LLONG_MAX ? 1 : std::max<tag_t>(1, smallest);
     // closing: bins that hold a lead or a pending update, and the lowest occupied bin
-    // with two or more empty bins right below it
+    // with two or more empty bins right below it, above the bin of the smallest key
     const tag_t bins = range() / parameter;
     tag_t next_bin = bins;
     tag_t closed_bins = 0;
     if (rule == CLOSING) {
       std::vector<bool> occupied(bins, false);
+      for (tag_t bin = 0; smallest != LLONG_MAX && bin <= smallest / parameter; bin++) occupied[bin] = true;
       for (int i = 0; i < PORTS; i++)
         for (int j = 0; j < PORTS; j++) {
           occupied[tag[i][j] / parameter] = true;
