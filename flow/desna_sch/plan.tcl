@@ -1,28 +1,21 @@
 # Floorplan of the top, derived from the tile's size (nm)
 
-# Tiles and SRAM columns go on a grid of 432 nm across (sites of 54, M5 tracks of
-# 48) and 2160 nm up (rows of 270, M4 tracks of 48), so their pins stay on track.
-set ::plan(grid_x) 432
-set ::plan(grid_y) 2160
-set ::plan(site) 54
+source [file join [file dirname [info script]] .. common tile_row.tcl]
 
 set ::plan(margin) 2160
 set ::plan(west) 12960
-set ::plan(band_north) 25920
-set ::plan(band_south) 25920
-set ::plan(channel_max) 12000
-set ::plan(strip) 2592
-set ::plan(sram_width) 8360
 set ::plan(sram_height) 42000
 set ::plan(sram_gap) 960
 set ::plan(tiles) 8
 
-# The core's M5 straps (pdn.tcl) come in VDD/VSS pairs 312 nm wide, every 2160 nm from
-# 1200 nm. A tile's M4 pins end at its east edge, and a pair's vias within a few tens of
-# nm of them break the end-of-line rules (622 router markers in run top-30).
-set ::plan(strap_offset) 1200
-set ::plan(strap_pitch) 2160
-set ::plan(strap_pair) 312
+set ::plan(band_north) 25920
+set ::plan(band_south) 25920
+
+# A strap just outside a macro's edge breaks the rules there. An M5 pair's vias within
+# a few tens of nm of a tile's M4 pins left 585 router markers at 110 nm (run top-30) and
+# 154 at 114 nm (run top-51). The plan keeps every strap this far from the tiles' east
+# edges and the SRAMs' west edges.
+set ::plan(strap_clearance) 432
 
 proc plan_round_up { value step } {
   return [expr { (($value + $step - 1) / $step) * $step }]
@@ -32,18 +25,20 @@ proc plan_derive { tile_width tile_height } {
   set ::plan(tile_width) $tile_width
   set ::plan(tile_height) $tile_height
 
-  # Tile pitch: the widest that keeps the channel within its limit
-  set ::plan(pitch) [expr { (($tile_width + $::plan(channel_max)) / $::plan(grid_x)) * $::plan(grid_x) }]
+  set ::plan(pitch) [plan_pitch $tile_width]
   set ::plan(channel) [expr { $::plan(pitch) - $tile_width }]
+  if { ![plan_channel_fits $tile_width] } {
+    error "plan: a channel of $::plan(channel) nm holds no SRAM column"
+  }
 
-  # The row moves east by whole grid steps until the tiles' east edges lie midway between
-  # two strap pairs. The pitch is whole grid steps, so the tiles differ by whole pitches
-  # of the straps or by one grid step at most.
-  set gap_middle [expr { $::plan(strap_pair) + ($::plan(strap_pitch) - $::plan(strap_pair)) / 2 }]
-  set best_distance $::plan(strap_pitch)
-  for { set shift 0 } { $shift < $::plan(strap_pitch) } { incr shift $::plan(grid_x) } {
-    set edge [expr { $::plan(west) + $shift + $tile_width - $::plan(strap_offset) }]
-    set distance [expr { abs($edge % $::plan(strap_pitch) - $gap_middle) }]
+  # The row moves east by whole grid steps until the tiles' east edges lie midway
+  # between two M5 strap pairs.
+  lassign $::plan(M5) centre strap_pitch width pair
+  set gap_middle [expr { $centre - $width / 2 + $pair + ($strap_pitch - $pair) / 2 }]
+  set best_distance $strap_pitch
+  for { set shift 0 } { $shift < $strap_pitch } { incr shift $::plan(grid_x) } {
+    set edge [expr { ($::plan(west) + $shift + $tile_width - $gap_middle) % $strap_pitch }]
+    set distance [expr { min($edge, $strap_pitch - $edge) }]
     if { $distance < $best_distance } {
       set best_distance $distance
       set ::plan(row_shift) $shift
@@ -62,11 +57,38 @@ proc plan_derive { tile_width tile_height } {
   # SRAM column east of each tile: the wrapper strip, then SRAM 1 (south) and
   # SRAM 0 (north), centred on the tile
   set column [expr { 2 * $::plan(sram_height) + $::plan(sram_gap) }]
+  if { $tile_height < $column } {
+    error "plan: a tile $tile_height nm high is lower than its SRAM column"
+  }
   set ::plan(sram_dy) [expr { (($tile_height - $column) / 2 / 48) * 48 }]
 
-  if { $::plan(channel) < $::plan(strip) + $::plan(sram_width) + 500 } {
-    error "plan: a channel of $::plan(channel) nm holds no SRAM column"
+  # The pitch is whole strap pitches, so tile 0 and its SRAMs stand for every column.
+  set ::plan(tile_clearance) [plan_strap_clearance \
+    [expr { [plan_tile_x 0] + $tile_width - $::plan(core_llx) }] high M5]
+  set ::plan(sram_clearance) [plan_strap_clearance [expr { [plan_sram_x 0] - $::plan(core_llx) }] low M5]
+  if { min($::plan(tile_clearance), $::plan(sram_clearance)) < $::plan(strap_clearance) } {
+    error "plan: M5 straps $::plan(tile_clearance) nm east of a tile and $::plan(sram_clearance) nm\
+      west of an SRAM, less than $::plan(strap_clearance)"
   }
+}
+
+# Distance from a macro's edge, counted from the core's edge, to the nearest strap of a
+# layer on the free side of the edge, high (east or north) or low (west or south). A
+# strap across the edge lies over the macro, and the grid leaves it out.
+proc plan_strap_clearance { at side layer } {
+  lassign $::plan($layer) centre pitch width pair
+  set first [expr { $centre - $width / 2 }]
+  set nearest $pitch
+  foreach start [list $first [expr { $first + $pair - $width }]] {
+    set into [expr { ($at - $start) % $pitch }]
+    if { $side eq "high" } {
+      set distance [expr { ($pitch - $into) % $pitch }]
+    } else {
+      set distance [expr { ($into - $width) % $pitch }]
+    }
+    set nearest [expr { min($nearest, $distance) }]
+  }
+  return $nearest
 }
 
 proc plan_tile_x { tile } {

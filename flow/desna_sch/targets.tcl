@@ -18,10 +18,10 @@ set target(macros) {
 }
 
 # Keep-outs in um: west, south, east, north. Rows run right up to the macros, and the
-# gap between an SRAM column and the next tile (0.66 um) keeps no rows and no cells.
+# gap between an SRAM column and the next tile (at least 0.5 um) keeps no rows and no cells.
 set target(halos) {
   sch_tile        {0 0 0 0}
-  fakeram7_256x32 {0 0 0.65 0}
+  fakeram7_256x32 {0 0 0.5 0}
 }
 
 # Tiles on the grid of 0.432 um across and 2.16 um up, and channels between tiles
