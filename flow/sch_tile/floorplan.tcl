@@ -24,34 +24,42 @@ foreach inst [$block getInsts] {
 }
 
 # The specification's starting utilization: the netlist's cells with their scan flops
-# fill 58% of a core of 1.3:1. Repair and the tree add their cells on top of that.
+# fill at most 58% of a core of about 1.3:1. Repair and the tree add their cells on top.
 set utilization 0.58
 set aspect 1.3
 set core_area [expr { ($cell_area + $scan_area) / $utilization }]
 
-# Width on the site grid, height on whole rail pairs, margin on both.
+# The width comes from the top's row. Its pitch is a whole number of strap pitches, and
+# only a die width whose channel still holds the SRAM column passes, about one width in
+# four on the site grid. Of the widths that pass near a 1.3:1 core, the tile takes the
+# one whose core, grown to the area on whole rail pairs, comes nearest 1.3:1.
+source [file join [file dirname [info script]] .. common tile_row.tcl]
 set site_width 0.054
 set rail_pair 0.54
 set margin 1.08
-set width [expr { ceil(sqrt($core_area / $aspect) / $site_width) * $site_width }]
-set height [expr { ceil($width * $aspect / $rail_pair) * $rail_pair }]
-
-# Held outline. The top's SRAM columns sit on the M4 tracks only at this tile width and
-# height, and a tile one site wider or one rail pair taller left router markers at the
-# SRAM pins. A netlist that rounds up past it keeps it while its cells fill at most 58.7%.
-# The serial comparison of tags drew 3,728 um2 of cells and 299 of scan, 58.62%.
-set held_width 72.684
-set held_height 94.500
-set held_utilization [expr { ($cell_area + $scan_area) / ($held_width * $held_height) }]
-if { ($width > $held_width || $height > $held_height) && $held_utilization <= 0.587 } {
-  utl::info FLW 9111 [format "outline: held at %.3f x %.3f um, starting utilization %.2f%%" \
-    $held_width $held_height [expr { 100 * $held_utilization }]]
-  set width $held_width
-  set height $held_height
+set sites [expr { round(sqrt($core_area / $aspect) / $site_width) }]
+set reach [expr { [lindex $::plan(M5) 1] / round($site_width * 1000) }]
+set best ""
+for { set count [expr { $sites - $reach }] } { $count <= $sites + $reach } { incr count } {
+  set die_nm [expr { $count * round($site_width * 1000) + round(2 * $margin * 1000) }]
+  if { ![plan_channel_fits $die_nm] } {
+    continue
+  }
+  set trial_width [expr { $count * $site_width }]
+  set trial_height [expr { ceil($core_area / $trial_width / $rail_pair) * $rail_pair }]
+  set error [expr { abs($trial_height / $trial_width - $aspect) }]
+  if { $best eq "" || $error < [lindex $best 0] } {
+    set best [list $error $trial_width $trial_height]
+  }
 }
+if { $best eq "" } {
+  error "floorplan: no die width near [format %.3f [expr { $sites * $site_width }]] um leaves the top's channel room for an SRAM column"
+}
+lassign $best error width height
 
 set ::env(CORE_AREA) [format "%.3f %.3f %.3f %.3f" $margin $margin [expr { $margin + $width }] [expr { $margin + $height }]]
 set ::env(DIE_AREA) [format "%.3f %.3f %.3f %.3f" 0 0 [expr { 2 * $margin + $width }] [expr { 2 * $margin + $height }]]
 
-utl::info FLW 9110 [format "outline: cells %.1f um2, scan %.1f um2, core %.2f x %.2f um, die %s" \
-  $cell_area $scan_area $width $height $::env(DIE_AREA)]
+utl::info FLW 9110 [format "outline: cells %.1f um2, scan %.1f um2, core %.3f x %.3f um (%.3f:1), die %s, starting utilization %.2f%%" \
+  $cell_area $scan_area $width $height [expr { $height / $width }] $::env(DIE_AREA) \
+  [expr { 100 * ($cell_area + $scan_area) / ($width * $height) }]]
