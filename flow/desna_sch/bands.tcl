@@ -6,7 +6,7 @@ set db [ord::get_db]
 set block [ord::get_db_block]
 set tile_master [$db findMaster sch_tile]
 set sram_master [$db findMaster fakeram7_256x32]
-plan_derive [$tile_master getWidth] [$tile_master getHeight]
+plan_derive [$tile_master getWidth] [$tile_master getHeight] [lmap mterm [$tile_master getMTerms] { $mterm getName }]
 
 # Logic in the regions is placed at this density, and the rest of each band is
 # left to the wires.

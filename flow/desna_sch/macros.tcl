@@ -6,7 +6,7 @@ set db [ord::get_db]
 set block [ord::get_db_block]
 set tile_master [$db findMaster sch_tile]
 set sram_master [$db findMaster fakeram7_256x32]
-plan_derive [$tile_master getWidth] [$tile_master getHeight]
+plan_derive [$tile_master getWidth] [$tile_master getHeight] [lmap mterm [$tile_master getMTerms] { $mterm getName }]
 
 # Instances by master, keyed by the indices in their hierarchical names. A tile
 # carries one index. An SRAM carries its tile and its memory number, or one

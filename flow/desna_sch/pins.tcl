@@ -5,7 +5,7 @@ source [file join [file dirname [info script]] plan.tcl]
 set db [ord::get_db]
 set block [ord::get_db_block]
 set tile_master [$db findMaster sch_tile]
-plan_derive [$tile_master getWidth] [$tile_master getHeight]
+plan_derive [$tile_master getWidth] [$tile_master getHeight] [lmap mterm [$tile_master getMTerms] { $mterm getName }]
 
 proc bits { bus low width } {
   set names {}

@@ -8,22 +8,62 @@ set ::plan(sram_height) 42000
 set ::plan(sram_gap) 960
 set ::plan(tiles) 8
 
-set ::plan(band_north) 25920
-set ::plan(band_south) 25920
+# The core's M6 straps, as ::plan(M5)
+set ::plan(M6) {2000 8640 288 672}
 
 # A strap just outside a macro's edge breaks the rules there. An M5 pair's vias within
 # a few tens of nm of a tile's M4 pins left 585 router markers at 110 nm (run top-30) and
-# 154 at 114 nm (run top-51). The plan keeps every strap this far from the tiles' east
-# edges and the SRAMs' west edges.
+# 154 at 114 nm (run top-51), and an M6 strap 16 nm below the tiles met each tile's
+# south-west corner within the corner spacing. The plan keeps every strap this far from
+# the tiles' east, south and north edges and the SRAMs' west edges.
 set ::plan(strap_clearance) 432
 
 proc plan_round_up { value step } {
   return [expr { (($value + $step - 1) / $step) * $step }]
 }
 
-proc plan_derive { tile_width tile_height } {
+# A band's height follows from the wires along it. Over a tile next to a pair node, the
+# tile's requests of the band's outputs run to the pair and the pair's result runs on to
+# the quad, while the winners, the accepts (up to four a output), the bin maps and about
+# 80 wires of the configuration bus pass by. A band carries about 26 of them per um on
+# M2, M4 and M6: at 14-bit keys, 944 wires left 49 tracks of overflow in bands of
+# 36.72 um and 375 gcell edges short of tracks in bands of 34.56 um (runs top-71f and
+# top-71e).
+set ::plan(wires_per_um) 26
+set ::plan(config_wires) 80
+
+proc plan_bits { pins bus } {
+  return [llength [lsearch -all -glob $pins "$bus\\\[*"]]
+}
+
+proc plan_derive { tile_width tile_height pins } {
   set ::plan(tile_width) $tile_width
   set ::plan(tile_height) $tile_height
+
+  set outputs [plan_bits $pins req_valid]
+  if { $outputs == 0 } {
+    error "plan: the tile has no req_valid pins"
+  }
+  set request [expr { [plan_bits $pins req_valid] + [plan_bits $pins req_key] + [plan_bits $pins req_rank] }]
+  set winner [expr { [plan_bits $pins win_valid] + [plan_bits $pins win_input] }]
+  set ::plan(band_wires) [expr { $request + ($winner + 4 * $outputs) / 2 + [plan_bits $pins bin_map]
+                                 + $::plan(config_wires) }]
+  set band [expr { int(ceil(double($::plan(band_wires)) / $::plan(wires_per_um) * 1000)) }]
+  set ::plan(band_north) [plan_round_up $band $::plan(grid_y)]
+
+  # The row moves north by whole grid steps until the M6 straps clear the tiles' edges.
+  set ::plan(band_south) $::plan(band_north)
+  for { set step 0 } { $step < 4 } { incr step } {
+    set below [plan_strap_clearance $::plan(band_south) low M6]
+    set above [plan_strap_clearance [expr { $::plan(band_south) + $tile_height }] high M6]
+    if { min($below, $above) >= $::plan(strap_clearance) } {
+      break
+    }
+    incr ::plan(band_south) $::plan(grid_y)
+  }
+  if { $step == 4 } {
+    error "plan: no row height keeps the M6 straps $::plan(strap_clearance) nm from the tiles"
+  }
 
   set ::plan(pitch) [plan_pitch $tile_width]
   set ::plan(channel) [expr { $::plan(pitch) - $tile_width }]
@@ -123,7 +163,8 @@ if { [info exists argv0] && [file tail $argv0] eq "plan.tcl" } {
   if { ![regexp {MACRO sch_tile.*?SIZE\s+([0-9.]+)\s+BY\s+([0-9.]+)\s*;} $text -> width height] } {
     error "plan: no sch_tile SIZE in [lindex $argv 0]"
   }
-  plan_derive [expr { round($width * 1000) }] [expr { round($height * 1000) }]
+  set pins [lmap {match name} [regexp -all -inline {\n\s*PIN\s+(\S+)} $text] { set name }]
+  plan_derive [expr { round($width * 1000) }] [expr { round($height * 1000) }] $pins
   puts "0 0 [plan_um $::plan(die_urx)] [plan_um $::plan(die_ury)]\
     [plan_um $::plan(core_llx)] [plan_um $::plan(core_lly)] [plan_um $::plan(core_urx)] [plan_um $::plan(core_ury)]"
 }
