@@ -17,3 +17,6 @@ scan_stitch_chains 2 scan_en {scan_in[%d]} {scan_out[%d]} 6.0 16 {u_*_reset_sync
 # broke the slew limit at 72 pins on the routed top of run top-27, so the leaves are
 # BUFx12f driving 8.
 scan_buffer_enable scan_en BUFx12f_ASAP7_75t_R BUFx12f_ASAP7_75t_R 8
+
+# The grid's global connections were made in the floorplan, before these buffers existed.
+global_connect

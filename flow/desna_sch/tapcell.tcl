@@ -7,19 +7,38 @@
 # and pdngen keeps its rail off the tile.
 cut_rows -halo_width_x 0.054 -halo_width_y 0
 
-# The gap between an SRAM column and the next tile keeps no rows, which
-# would only hold taps.
-set minimum_width 2000
-foreach row [[ord::get_db_block] getRows] {
-  set box [$row getBBox]
-  if { [$box xMax] - [$box xMin] < $minimum_width } {
-    odb::dbRow_destroy $row
-  }
-}
-
 tapcell \
   -distance 25 \
   -tapcell_master $::env(TAP_CELL_NAME) \
   -endcap_master $::env(TAP_CELL_NAME) \
   -halo_width_x 0 \
   -halo_width_y 0
+
+# The gap between an SRAM column and the next tile keeps no rows, which would only hold
+# taps. This runs after tapcell, because tapcell cuts the rows again: the two rows between
+# the SRAMs of a column came back east of the column with their taps, and their rails
+# were left without a strap (check_power_grid, 53 VDD and 109 VSS shapes apart on the
+# placed top of run top-71g).
+set block [ord::get_db_block]
+set minimum_width 2000
+set narrow {}
+foreach row [$block getRows] {
+  set box [$row getBBox]
+  if { [$box xMax] - [$box xMin] < $minimum_width } {
+    lappend narrow [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+    odb::dbRow_destroy $row
+  }
+}
+foreach inst [$block getInsts] {
+  if { [[$inst getMaster] getName] ne $::env(TAP_CELL_NAME) } {
+    continue
+  }
+  set box [$inst getBBox]
+  foreach row $narrow {
+    lassign $row x0 y0 x1 y1
+    if { [$box xMin] >= $x0 && [$box xMax] <= $x1 && [$box yMin] >= $y0 && [$box yMax] <= $y1 } {
+      odb::dbInst_destroy $inst
+      break
+    }
+  }
+}
