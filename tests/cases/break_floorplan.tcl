@@ -7,8 +7,12 @@ foreach lef $::env(SC_LEFS) {
 read_db $::env(ODB)
 set block [ord::get_db_block]
 
-# clk belongs at the centre of the north edge.
-place_pin -pin_name clk -layer M5 -location {41.292 0} -force_to_die_boundary
+# clk belongs at the centre of the north edge. It goes to the centre of the south edge,
+# on an M5 track.
+set die [$block getDieArea]
+set dbu [$block getDefUnits]
+set centre [expr { (([$die xMin] + [$die xMax]) / 2 - 12) / 48 * 48 + 12 }]
+place_pin -pin_name clk -layer M5 -location [list [expr { double($centre) / $dbu }] 0] -force_to_die_boundary
 
 # The first flop whose scan output feeds the next scan input directly is bypassed: the next
 # flop takes its scan input, and its own scan input is left open.
