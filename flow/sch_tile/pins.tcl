@@ -75,7 +75,7 @@ proc control_bits { buses patterns } {
 
 set west_control [control_bits $buses {
   rst_n arr_valid arr_output arr_class arr_* gnt_valid gnt_output gnt_class gnt_*
-  slot_phase slot_pointer slot_*}]
+  slot_phase slot_pointer slot_step slot_close_bin slot_close_drop slot_* bin_map}]
 set east_control [control_bits $buses {
   cfg_valid cfg_write cfg_addr cfg_wdata cfg_done cfg_rdata cfg_busy cfg_*
   tile_id tile_* test_mode scan_en scan_in scan_out}]

@@ -23,7 +23,7 @@ set target(slices) {
   output {req_valid req_key req_rank win_valid win_input acc_valid}
 }
 set target(pins) {
-  north M5 {output:0-7 rst_n arr_* gnt_* slot_* clk cfg_* tile_* test_mode scan_en
+  north M5 {output:0-7 rst_n arr_* gnt_* slot_* bin_map* clk cfg_* tile_* test_mode scan_en
             scan_in* scan_out* output:8-15}
   south M5 {output:16-31}
   east  M4 {mem0_* mem1_*}
