@@ -35,6 +35,11 @@ set registered_outputs [get_ports {gnt_* cfg_done cfg_rdata* cfg_busy tile_busy 
 set_output_delay {*}$outside -max 800 $registered_outputs
 set_output_delay {*}$outside -min 0 $registered_outputs
 
+# Bin map into the top's OR over the eight tiles and its gap search, which must fit in
+# what the wire from the far tiles leaves of this budget.
+set_output_delay {*}$outside -max 800 [get_ports bin_map*]
+set_output_delay {*}$outside -min 0 [get_ports bin_map*]
+
 # to the SRAM pins through the top's wrapper
 set_output_delay {*}$outside -max 200 [get_ports {mem*_ce mem*_we mem*_addr* mem*_wdata*}]
 set_output_delay {*}$outside -min -30 [get_ports {mem*_ce mem*_we mem*_addr* mem*_wdata*}]
