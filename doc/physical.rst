@@ -11,24 +11,64 @@ Scheduling tile
 Outline
 ~~~~~~~
 
-The outline follows from the tile's synthesis (run tile-06). The netlist has 3,639 um2
-of cells. Each flop becomes a scan flop after the floorplan, and ``SDFHx1`` is 0.073 um2
-larger than ``DFFHQNx1``, which adds 299 um2. These start at the specification's 58%
-utilization, at a height of 1.3 times the width:
+The floorplan hook sizes the core from the netlist at every run. Each flop becomes a scan
+flop after the floorplan, and ``SDFHx1`` is 0.073 um2 larger than ``DFFHQNx1``, so the
+hook counts every flop at its scan twin's size. The cells then fill the specification's
+58% of the core or less, and the core is about 1.3 times as tall as wide. A margin of
+1.08 um surrounds it.
+
+The width must also suit the top's row (see `Floorplan`_ under `Top level`_). The tile
+pitch there is a whole number of M5 strap pitches (2.16 um), and the channel between two
+tiles must stay within 12 um and still hold the wrapper strip, the SRAM column and a gap
+of 0.5 um, 11.452 um in all. Only a die width that leaves 0.96 to 1.508 um over a whole
+number of 2.16 um passes, about one site width in four. The hook tries every site count
+within 2.16 um of the width of a 1.3:1 core, gives each passing width the height that
+holds the core area on whole rail pairs (0.54 um), and takes the one that comes nearest
+1.3:1. The height is only ever rounded up, so the cells never start above 58%. The
+numbers of the top's row live in ``flow/common/tile_row.tcl``, which both levels read.
+
+For the trial netlist of run tile-37 (14-bit keys, the new ports as stubs), the cells
+come to 4,697.5 um2 with 364.0 um2 of scan:
 
 ::
 
-   core area = (3639 + 299) um2 / 0.58 = 6790 um2
+   core area = (4697.5 + 364.0) um2 / 0.58 = 8727 um2
 
-This gives a core of 72.31 um by 94.50 um. The width is rounded up to the 0.054 um site
-and the height to 0.54 um, two rows, so that the rails end in pairs. A margin of 1.08 um
-on every side brings the die to 74.466 um by 96.660 um, or 7,198 um2. The floorplan hook
-computes the outline from the netlist in the same way at every run, but holds a core of
-72.684 um by 94.500 um (die 74.844 um by 96.660 um, 7,234 um2) while the cells with their
-scan flops fill at most 58.7% of it, because the top's SRAM columns sit on the M4 tracks
-only at this tile size. The netlist of the serial tags fills 58.62% of it (run tile-36b),
-above the 58%, and that is listed as open. Taps, timing repair, the clock tree and the hold buffers come on top of
-the 58%: the placed tile fills 60.7% of its rows and the routed one 65.0% (run tile-06).
+A 1.3:1 core would be 81.9 um wide. The nearest width that the row takes gives a core of
+81.378 um by 107.460 um (1.32:1) and a die of 83.538 um by 109.620 um (9,157 um2), where
+the cells start at 57.88%. The tile's die goal of 11,500 um2 allows for about 6,330 um2
+of cells with their scan flops, and such a netlist gets a core of 91.800 um by
+119.340 um (1.30:1), a die of 93.960 um by 121.500 um (11,416 um2) and 57.78%. Taps and
+repair come on top of the start: the placed trial fills 61.5% of its rows.
+
+The hook used to hold release 1.3's core of 72.684 um by 94.500 um, because tops on a tile
+one site wider (74.898 um, run top-51) left router markers at the SRAM ports of two tiles.
+The pitch was then the widest multiple of 0.432 um within the channel limit, 86.832 um
+for that tile, which is 0.432 um over a whole number of strap pitches. The eight tiles
+therefore met the M5 strap pairs at five different places, and shifting the row could
+suit only one of them. The tiles' SRAM port pins on M4 end at the east edge, and a pair's
+via stacks within about 0.12 um of them break the M4 end-of-line rules (run top-30). We
+laid out the top's floorplan of release 1.3 on tile abstracts of both widths and routed
+only the SRAM ports, from each tile's pins straight to its SRAMs (runs top-71k and
+top-71l):
+
+=================  ====================================  ===========================
+Tile die (um)      Nearest M5 strap east of tiles 2, 7   M4 markers at tiles 2, 7
+=================  ====================================  ===========================
+74.844 x 96.660    0.168 um                              0
+74.898 x 97.200    0.114 um                              144 (run top-51: 154)
+74.844 x 97.740    0.168 um                              not routed
+=================  ====================================  ===========================
+
+Both routes also left 32 M1 and M2 shorts at the tiles' west edges, since an abstract
+written from the placed tile keeps its full M1 and M2 blockages, which the routed tile's
+abstract pulls in. The height moves no M5 strap. The taller tile of runs top-49 and top-50
+was also one site wider (74.898 um), which alone puts a pair next to the pins. With the
+pitch a whole number of strap pitches every column meets the straps alike, and the top's
+floorplan stops if a strap comes within 0.432 um of a tile's east edge or an SRAM's west
+edge. The same route of the SRAM ports on the new plan left no marker at any tile's east
+edge, on the floorplan of run top-71i and on that of the 93.96 um tile, and none at all
+once the abstract's blockages were pulled in as the routed tile's are.
 
 Pins
 ~~~~
@@ -39,19 +79,26 @@ east edge. No pin comes within 1.5 um of a corner.
 =====  ================================================================================
 Edge   Pins, in order from west to east or from north to south
 =====  ================================================================================
-north  outputs 0 to 7, then ``rst_n``, ``arr_*``, ``gnt_*``, ``slot_*``, ``clk`` at the
-       centre, ``cfg_*``, ``tile_*``, ``test_mode``, ``scan_en``, ``scan_in``,
-       ``scan_out``, then outputs 8 to 15
+north  outputs 0 to 7, then ``rst_n``, ``arr_*``, ``gnt_*``, ``slot_phase``,
+       ``slot_pointer``, ``slot_step``, ``slot_close_bin``, ``slot_close_drop``,
+       ``bin_map``, ``clk`` at the centre, ``cfg_*``, ``tile_*``, ``test_mode``,
+       ``scan_en``, ``scan_in``, ``scan_out``, then outputs 8 to 15
 south  outputs 16 to 31
 east   ``mem0_*`` in the upper half, ``mem1_*`` in the lower half
 =====  ================================================================================
 
-The pins of one output stay together: ``req_valid[o]``, the key bits ``req_key[12o+11:12o]``,
-``req_rank[5o+4:5o]``, ``win_valid[o]``, ``win_input[5o+4:5o]`` and ``acc_valid[o]``.
-With 549 pins, the north edge takes one pin every two M5 tracks (0.096 um). A bus that
-joins one of the control groups by its prefix (``slot_*``, ``cfg_*``, ``tile_*``) takes its
-place in that group. The key width is read from the ports, so a change of W moves the pins
-along.
+The pins of one output stay together: ``req_valid[o]``, the W key bits
+``req_key[W(o+1)-1:Wo]``, ``req_rank[5o+4:5o]``, ``win_valid[o]``, ``win_input[5o+4:5o]``
+and ``acc_valid[o]``. The key width is read from the ports, so a change of W moves the
+pins along. A bus that joins one of the control groups by its prefix (``slot_*``,
+``cfg_*``, ``tile_*``) takes its place in that group.
+
+The slot closing inputs and the bin map sit with the slot step, just west of the clock,
+because the top keeps the registers that drive ``slot_close_*`` beside each tile's copy
+of the step, and gathers the eight maps along the north band. At 14-bit keys the north
+edge holds 659 pins, 380 of them west of the clock, and still takes one pin every two M5
+tracks (0.096 um) on a die 83.5 um wide. Below about 76 um the west half would run out of
+tracks, and the pin script stops the floorplan with an error.
 
 Power grid
 ~~~~~~~~~~
@@ -102,7 +149,15 @@ tile 626 ps for the broadcast, the grant match and the first half of the accept 
 
 Grants, the configuration bus, status and scan outputs go to registers of the top. The
 top keeps 800 ps for wire across the die. Inputs from top registers arrive 300 ps after
-the clock (clock to output, about 100 um of wire and two buffers).
+the clock (clock to output, about 100 um of wire and two buffers). The slot closing
+inputs come from such registers, one pair for each tile beside its copy of the step.
+
+The bin map is registered in the tile and goes into the top's OR over the eight tiles
+and the search for the gap to close, ahead of the top's registers. It gets the same
+800 ps as the other outputs into top registers, which leaves the tile 276 ps for the
+flop and the port buffer. The OR and the search must fit into what the wire from the far
+tiles leaves of the 800 ps, and flat timing checks them with the real arrivals. The
+budget lines name ``bin_map``, so they match nothing on a netlist without the port.
 
 The whole design's timing (run flat-09, every tile flat) showed both late budgets short
 at the far tiles: the winners arrived 558 ps and the slot broadcast 522 ps after the
@@ -131,7 +186,7 @@ new layout.
 Ports                                                                         Kind   Max (ns)  Min (ns)  Tile (ps)
 ============================================================================  =====  ========  ========  ==========
 ``req_*``, ``acc_*``                                                          out    0.95      0.00      126
-``gnt_*``, ``cfg_*`` outputs, ``tile_*`` outputs, ``scan_out``                out    0.80      0.00      276
+``gnt_*``, ``cfg_*`` outputs, ``tile_*`` outputs, ``scan_out``, ``bin_map``   out    0.80      0.00      276
 ``mem*_ce``, ``mem*_we``, ``mem*_addr``, ``mem*_wdata``                       out    0.20      -0.03     876
 ``win_*``                                                                     in     0.45      0.02      626
 ``mem*_rdata``                                                                in     0.28      0.19      796
@@ -241,77 +296,125 @@ to the south. The eight tiles sit in one row, tile 0 (inputs 0 to 3) at the west
 each with its two SRAMs in the channel to its east. The reductions of outputs 0 to 15 run
 in a band north of the row and those of outputs 16 to 31 in a band south of it. The
 AHB-Lite pins, the resets and the test controls enter at the west end. The figures below
-are for the tile of run tile-02 (82.566 um by 106.92 um) and come from run top-14, unless
-another run is named.
+are for the trial tile of run tile-37 (83.538 um by 109.62 um, 14-bit keys) and come from
+run top-71i, unless another run is named.
 
 Floorplan
 ~~~~~~~~~
 
 Everything follows from the tile's LEF, so the outline moves with the tile. The flow
-reads the tile's size at every run (``flow/desna_sch/plan.tcl``) and derives the rest:
+reads the tile's size and pins at every run (``flow/desna_sch/plan.tcl``, with the row's
+own numbers in ``flow/common/tile_row.tcl``) and derives the rest:
 
-* Tiles and SRAM columns lie on a grid of 0.432 um across, the least common multiple of
-  the 0.054 um site and the 0.048 um M5 pitch, and 2.16 um up, that of the 0.27 um row and
-  the 0.048 um M4 pitch. Their pins then fall on the top's tracks.
-* The tile pitch is the widest multiple of 0.432 um that keeps the channel between tiles
-  within the specification's 12 um: 94.176 um, which leaves a channel of 11.61 um.
+* Tiles lie on a grid of 0.432 um across, the least common multiple of the 0.054 um site,
+  the 0.048 um M5 pitch and the 0.036 um M3 pitch, and 2.16 um up, that of the 0.27 um
+  row and the 0.048 um M4 pitch. Their pins then fall on the top's tracks. Each SRAM
+  column stands on the site grid beside its tile, at a height of the tile's origin plus
+  a multiple of 0.048 um, so the SRAMs' M4 pins lie on M4 tracks too.
+* The tile pitch is the widest whole number of M5 strap pitches (2.16 um) that keeps the
+  channel between tiles within the specification's 12 um, so that every tile and every
+  SRAM column meets the straps at the same place (see `Outline`_ of the tile). The
+  tile's outline is chosen so that the channel still holds the SRAM column. The trial
+  tile gets a pitch of 95.04 um and a channel of 11.502 um.
 * The channel holds, from west to east, the wrapper strip (2.592 um, 48 sites), the SRAM
-  column (8.36 um) and a gap of 0.66 um to the next tile. The SRAMs are unrotated, so
-  their pins on the west edge face the strip and the tile, with SRAM 0 north of SRAM 1.
-  The column is centred on the tile, with 0.96 um between the two SRAMs.
+  column (8.36 um) and a gap of at least 0.5 um to the next tile. The SRAMs are
+  unrotated, so their pins on the west edge face the strip and the tile, with SRAM 0
+  north of SRAM 1. The column is centred on the tile, with 0.96 um between the two SRAMs.
 * The west end is 12.96 um wide. It takes the west-edge pins, their port buffers and
-  the AHB-Lite slave.
+  the AHB-Lite slave. The row then moves east by whole grid steps until the tiles' east
+  edges lie midway between two M5 strap pairs, 0.864 um for the trial, which leaves the
+  nearest strap 0.978 um east of each tile and 1.302 um west of each SRAM. The plan stops
+  on any strap nearer than 0.432 um to a tile's east edge or an SRAM's west edge.
 * Rows end one site short of the macros, so that the wrapper strip keeps 46 of its 48
   sites and the rails of those rows stay clear of the tiles' blockages. The gap east of
-  each SRAM column keeps no rows. The rails along the tiles' north and south edges stay,
-  and the tile's abstract pulls its M1 and M2 blockages in by 36 nm there.
-* Both bands are 25.92 um high (see `Bands`_), and the tile's 106.92 um round up to
-  108.0 um on the 2.16 um grid. A margin of 2.16 um surrounds the core.
+  each SRAM column keeps no rows. Rows narrower than 2 um are removed with their taps
+  after the taps are placed, because the tap step cuts the rows again and left two short
+  rows between the SRAMs of every column east of it, whose rails no strap reached. The
+  rails along the tiles' north and south edges stay, and the tile's routed abstract pulls
+  its M1 and M2 blockages in by 36 nm there.
+* The bands' height follows from the tile's request width (see `Bands`_), 36.72 um at
+  14-bit keys. The row then moves north by whole grid steps until no M6 strap of the
+  core's grid lies within 0.432 um outside a tile's south or north edge. With bands of
+  36.72 um an M6 strap ended 16 nm below the 93.96 um tiles, and the route of the SRAM
+  ports found it within the M6 corner spacing of each tile's south-west corner. For the
+  trial tile the row moved two steps, so the south band is 41.04 um high. The tile's
+  109.62 um round up to 110.16 um on the 2.16 um grid, and a margin of 2.16 um surrounds
+  the core.
 
-=======================  ==========================================  ===========
-Size                     Sum                                         um
-=======================  ==========================================  ===========
-die width                2.16 + 12.96 + 8 x 94.176 + 2.16            770.688
-die height               2.16 + 25.92 + 108.00 + 25.92 + 2.16        164.16
-tile row (lower left)    x = 15.12 + 94.176 t, y = 28.08
-SRAMs of tile 0          x = 100.278, y = 39.024 (SRAM 1), 81.984
-=======================  ==========================================  ===========
+=======================  ===================================================  ===========
+Size                     Sum                                                  um
+=======================  ===================================================  ===========
+die width                2.16 + 12.96 + 0.864 + 8 x 95.04 + 2.16              778.464
+die height               2.16 + 41.04 + 110.16 + 36.72 + 2.16                 192.24
+tile row (lower left)    x = 15.984 + 95.04 t, y = 43.2
+SRAMs of tile 0          x = 102.114, y = 55.488 (SRAM 1), 98.448
+=======================  ===================================================  ===========
 
-The die is 0.127 mm2, of which the tiles take 70,623 um2 and the SRAMs 5,618 um2. The
-top's own cells take a tenth of the rows that remain (10.6% in run top-14), because the
-bands are sized by their wires, not by their cells.
+The die is 0.150 mm2 (goal 0.2055 mm2), 4.05 times as long as high, of which the tiles
+take 73,259 um2 and the SRAMs 5,618 um2. The top's own cells take a tenth of the rows
+that remain (10.5%), because the bands are sized by their wires, not by their cells.
+The tile that the die goal of the tile allows for (93.96 um by 121.5 um, see `Outline`_)
+gives a pitch of 105.84 um, a channel of 11.88 um, bands of 38.88 and 36.72 um and a die
+of 865.296 um by 203.04 um (0.176 mm2, 4.26:1, run top-71j). The strip cannot come much
+nearer the specification's 5:1, since the tile row and its channels set the length and
+the bands must carry the wider requests.
 
 Bands
 ~~~~~
 
-A band's height follows from the wires that run along it. The densest cut across the
-north band lies over a tile next to a pair node, where one tile's requests (16 outputs x
-18 bits = 288 wires) run to the pair, the pair's result (288) runs on to the quad, and the
-winners (16 x 6 = 96), the accepts (up to 64) and the configuration bus (about 80) pass
-by: about 800 wires. The horizontal layers M2, M4 and M6 offer 28, 21 and 16 tracks per um,
-less the M6 straps, about 60 per um. With the global route's adjustment of 25% and
-another third kept free for the pins, the vias and the cells' own wiring, the cut needs
-about 800 / 30 = 27 um, and the bands got 25.92 um (12 steps of 2.16 um). The global route
-of run top-14 fills 50 to 60% of the raw horizontal tracks over most of each band (61% at
-the peak). It exceeds the adjusted capacity by 170 tracks on 152 gcell edges, each of
-which still has free tracks, most of them in the north band above the root window.
+A band's height follows from the wires that run along it, and the plan counts them from
+the tile's pins. The densest cut lies over a tile next to a pair node, where the tile's
+requests of the band's 16 outputs run to the pair and the pair's result runs on to the
+quad (16 x 20 bits each at 14-bit keys, 16 x 16 at 10-bit keys), and the winners (16 x 6 =
+96), the accepts (up to 64), the bin maps (64) and the configuration bus (about 80) pass
+by. The horizontal layers M2, M4 and M6 offer about 60 tracks per um, less the M6 straps,
+and the global route takes 25% off. At 10-bit keys the cut held 752 wires, and bands of
+25.92 um (29 wires per um) left the global route 373 tracks over on 353 gcell edges, none
+of them short (run top-70i, the 10-bit netlist laid out again on tile-36e). At 14-bit keys
+the cut holds 944 wires, the strip is longer and carries more repeaters, and 26 wires per
+um is what routed, so the plan divides the count by 26 and rounds up to the 2.16 um grid:
+36.72 um.
+
+=======  ==================  =========  ========  ======================================
+Run      Tile                Bands um   Wires/um  Global route overflow
+=======  ==================  =========  ========  ======================================
+top-71a  tile-37             25.92      36.4      181,110 tracks (congestion report), 93%
+                                                  of the raw horizontal tracks at the peak
+top-71b  tile-37             30.24      31.2      6,921 tracks, 2,550 edges short
+top-71c  tile-37             32.40      29.1      20,376 tracks, 1,233 edges short
+top-71d  tile-37             34.56      27.3      500 tracks on 291 edges
+top-71e  93.96 x 121.5       34.56      27.3      989 tracks, 375 edges short
+top-71f  93.96 x 121.5       36.72      25.7      49 tracks on 47 edges
+top-71i  tile-37             36.72      25.7      47 tracks on 47 edges, 1 short (south
+                                                  band 41.04 um)
+top-71j  93.96 x 121.5       36.72      25.7      175 tracks on 151 edges (south band
+                                                  38.88 um)
+=======  ==================  =========  ========  ======================================
+
+Runs top-71e, top-71f and top-71j placed the top on an abstract of the outline that the
+tile's rule gives for 6,330 um2 of cells, with the trial tile's timing views. Runs top-71i
+and top-71j have the south band raised for the M6 straps (see `Floorplan`_). Over most of
+each band the global route of top-71j fills 50 to 60% of the raw horizontal tracks (61% at
+the peak), as at 10-bit keys (64% in run top-70i). The results scatter from run to run, so
+the rule keeps a step of margin over the narrowest band that routed once.
 
 Inside a band the logic keeps to regions, placed at a density of 0.52:
 
-* A strip along the tile row (3.78 um high) holds the pair and quad nodes of the
-  band's 16 outputs. The cells of a node are found by tracing the requests forward from
-  the tiles' pins: a cell fed by the two tiles of one pair belongs to that pair, a cell
-  fed by more to the quad. The placer picks their x. Since a request pin of output j lies
-  at the same place in every tile, each pair node ends up halfway between the pins of its
-  two tiles and each quad between its pairs, so no wire of the first cycle (T1) crosses
-  more than one tile and the nodes of the 16 outputs spread evenly along the band.
+* A strip along the tile row (7.29 um high in the north band and 7.02 um in the south)
+  holds the pair and quad nodes of the band's 16 outputs. The cells of a node are found by
+  tracing the requests forward from the tiles' pins: a cell fed by the two tiles of one
+  pair belongs to that pair, a cell fed by more to the quad. The placer picks their x.
+  Since a request pin of output j lies at the same place in every tile, each pair node
+  ends up halfway between the pins of its two tiles and each quad between its pairs, so no
+  wire of the first cycle (T1) crosses more than one tile and the nodes of the 16 outputs
+  spread evenly along the band.
 * A window over the channel between tiles 3 and 4, the full height of the band, holds
   the root, the matched-output mask and the winner and setting
   registers of the band's outputs, which are traced forward from the quad registers and
-  from the tiles' accept pins. It is 32.4 um wide in the north band and 33.7 um in the
+  from the tiles' accept pins. It is 33.7 um wide in the north band and 30.7 um in the
   south.
 * The west end holds the AHB-Lite slave: the cells that the bus inputs reach before a
-  register, and those registers (224 cells). Its inputs arrive 610 ps into the cycle, so
+  register, and those registers (312 cells). Its inputs arrive 610 ps into the cycle, so
   its first stage must sit next to its pins.
 * Each wrapper strip holds the multiplexers in front of its two SRAMs (84 cells), found as
   the drivers of the SRAMs' input pins. Every one of its rows ends in taps on both sides.
@@ -402,13 +505,15 @@ drops vias onto them from every M7 strap that crosses them.
 
 The bumps form one array, 50 um apart in both directions, with VDD and VSS alternating
 along every row and every column, so each bump's four neighbours are of the other supply.
-Pads are 16 um across, and the array is centred on the die: 21 VDD and 21 VSS bumps in
-three rows of 14 for the 709.8 um by 153.4 um strip. A bump feeds every M9 strap of its
-net under its pad at four points, 4 um apart. The flow writes these points as ``[power]``
-sources, each ``[layer, x, y]``, to ``build/desna_sch/reports/power_sources.toml`` after
-the floorplan, and the target fails until ``signoff/desna_sch.bumps.toml`` holds the
-same points. The first array put the VSS bumps 25 um east of the VDD bumps, which made
-twice as many bumps as a 50 um pitch allows (45 and 42 on the older, wider strip).
+Pads are 16 um across, and the array is centred on the die: 32 VDD and 32 VSS bumps in
+four rows of 16 for the 778.464 um by 192.24 um strip of run top-71i (21 and 21 in three
+rows of 14 for the 712.8 um by 153.36 um strip of release 1.3). A bump feeds every M9
+strap of its net under its pad at four points, 4 um apart. The flow writes these points as
+``[power]`` sources, each ``[layer, x, y]``, to
+``build/desna_sch/reports/power_sources.toml`` after the floorplan, and the target fails
+until ``signoff/desna_sch.bumps.toml`` holds the same points. The first array put the VSS
+bumps 25 um east of the VDD bumps, which made twice as many bumps as a 50 um pitch allows
+(45 and 42 on the older, wider strip).
 
 Top-level budgets
 ~~~~~~~~~~~~~~~~~
@@ -746,8 +851,8 @@ Check                  What is held                          Tile               
 ``macro_grid``         tile origins                                              0.432 by 2.16 um
 ``macro_pins``         macro pins on the top's tracks                            every pin
 ``macro_halos``        cells and rows next to macros                             none, and none in
-                                                                                 the 0.66 um gap east
-                                                                                 of each SRAM
+                                                                                 the 0.5 um east of
+                                                                                 each SRAM
 ``channels``           gap between neighbouring tiles                            at most 12 um
 ``macro_facing``       SRAM pins on the west edge, towards                       every SRAM
                        the tile of the same index
