@@ -595,7 +595,7 @@ from bin 0.
    * - 77
      - When m, the smallest backlogged lead, lies above the gap, the step and the drop both pull it. In the example of the specification with input 9 emptying at slot 116, leads 814 and 845 met s = 782 and d = 256, both fell to 0 and tied, and output 7 granted input 5 where unbounded tags grant input 3
      - moderate
-     - Bins up to m's bin count as occupied, so a gap always lies above m and no lead above the gap falls below 256 after step and drop
+     - Bins up to the step's bin count as occupied, so a gap always lies above m and no lead above the gap falls below 256 after step and drop
      - every bench run against the model; run tag-study-02
    * - 78
      - The unbounded rules added the increment to T for a VOQ that stays backlogged, where the requirements take the larger of T and the virtual time. In finding 71's case that let G run ahead of output 0's tags and the 10th cell wait 3,062 slots. A bench that compared grants with unbounded tags one by one would also fail from slot 2

@@ -169,18 +169,18 @@ Gap closing. A bin is a range of 256 leads, given by the lead's upper six bits, 
 there are 64. In slot n, a bin is occupied when it holds the lead of any VOQ of the
 slot or a pending update that commits at the slot's end. A VOQ's own lead still counts
 when a pending update replaces it, which can only mark a bin too many. Bins up to the
-one that holds m, the smallest root key of the slot's first iteration, count as
-occupied. The top finds the lowest occupied bin c that has at least two empty bins
+one that holds the step s count as occupied. The top finds the lowest occupied bin c that has at least two empty bins
 right below it. With bins a to c - 1 empty and bin a - 1 occupied, the commit drops
 every B in bin c or above by ``d = (c - a - 1) x 256``, and d = 0 for the others. No
 B lies in the closed bins, so closing keeps every order among the leads and every
 difference on either side of the gap. One empty bin is left, so the leads on either
 side stay more than 256 apart, which no increment can cross in one service. The gap
-lies above m, so the step and the drop never pull the same leads below 0. The gap is
+lies above the step, and so above m when m is 1 or more, so the step and the drop never
+pull the same leads below 0. The gap is
 closed in one commit, and the lowest one is taken, so a VOQ that runs ahead of all
 others is pulled down in every slot in which it opens a gap.
 
-For example, if the leads of a slot lie in bins 0, 1, 5 and 6 and m lies in bin 1,
+For example, if the leads of a slot lie in bins 0, 1, 5 and 6 and s lies in bin 1,
 bins 2 to 4 are empty, c is 5 and a is 2, so the leads of bins 5 and 6 drop by 512
 more than the step and land in bins 3 and 4.
 

@@ -171,13 +171,13 @@ struct Scheduler {
     // commit
     tag_t step = smallest == LLONG_MAX ? 1 : std::max<tag_t>(1, smallest);
     // closing: bins that hold a lead or a pending update, and the lowest occupied bin
-    // with two or more empty bins right below it, above the bin of the smallest key
+    // with two or more empty bins right below it, above the bin of the step
     const tag_t bins = range() / parameter;
     tag_t next_bin = bins;
     tag_t closed_bins = 0;
     if (rule == CLOSING) {
       std::vector<bool> occupied(bins, false);
-      for (tag_t bin = 0; smallest != LLONG_MAX && bin <= smallest / parameter; bin++) occupied[bin] = true;
+      for (tag_t bin = 0; bin <= step / parameter; bin++) occupied[bin] = true;
       for (int i = 0; i < PORTS; i++)
         for (int j = 0; j < PORTS; j++) {
           occupied[tag[i][j] / parameter] = true;

@@ -6,7 +6,7 @@ gaps between groups of tags are closed across the whole switch, and that the tag
 span up to 5,181, more than half of a 14-bit range. This run judges the rule that the
 specification now carries (section "Tags and virtual time"): 14-bit leads compared as
 plain numbers and held at 0 and 16,383, and at each commit the lowest occupied bin of
-256 with two or more empty bins below it, above the bin of the smallest key, pulled
+256 with two or more empty bins below it, above the bin of the step, pulled
 down to one empty bin. The map counts every lead of the slot and every pending update,
 so the closed bins never hold a lead.
 
