@@ -8,8 +8,8 @@ package sch_pkg;
   localparam int SLOT_CYCLES = 16;
 
   // tag and word layout
-  localparam int TAG_WIDTH = 10;
-  localparam int INCREMENT_WIDTH = TAG_WIDTH - 1;
+  localparam int TAG_WIDTH = 14;
+  localparam int INCREMENT_WIDTH = 9;
   localparam int QUANTUM_WIDTH = 4;
   localparam int CREDIT_WIDTH = 4;
   localparam int COUNT_WIDTH = 10;
@@ -29,21 +29,39 @@ package sch_pkg;
   localparam int RANK_WIDTH = 5;
   localparam int REQUEST_WIDTH = TAG_WIDTH + RANK_WIDTH;
 
-  // Keys are serial numbers: a comes before b when a - b, taken modulo 2^W, is more
-  // than 2^(W-1), and at a difference of 0 or exactly 2^(W-1) by tie. Beyond half the
-  // range this order is not transitive, so every tree applies it in a fixed shape. The
-  // tie enters as a borrow where the top bits agree and as its inverse where they
-  // differ, which moves the half-range case onto the tie as well.
+  // Bins of 256 leads, by the upper six bits of a lead, for gap closing
+  localparam int BIN_WIDTH = 6;
+  localparam int BINS = 1 << BIN_WIDTH;
+  localparam int BIN_LSB = TAG_WIDTH - BIN_WIDTH;
+
+  // Keys are plain numbers: a comes before b when it is smaller, or equal with the tie
+  // set. The tie enters as the lowest bit of one compare, which synthesis builds smaller
+  // and faster than a separate compare and equality.
   function automatic logic comes_first(
     input logic [TAG_WIDTH-1:0] a,
     input logic [TAG_WIDTH-1:0] b,
     input logic                 tie
   );
-    logic                 low_tie;
-    logic [TAG_WIDTH-1:0] difference;
-    low_tie = tie ^ (a[TAG_WIDTH-1] != b[TAG_WIDTH-1]);
-    difference = a - b - TAG_WIDTH'(low_tie);
-    return difference[TAG_WIDTH-1];
+    return {a, 1'b0} < {b, tie};
+  endfunction
+
+  // Lead after the tag commit, from the lead or pending update B: B less the step, and
+  // less the drop of whole bins where B lies at or above the closed gap, held at 0. A
+  // drop is never larger than the bins below the gap, so only the step can take the
+  // lead below 0.
+  function automatic logic [TAG_WIDTH-1:0] committed_lead(
+    input logic [TAG_WIDTH-1:0] base,
+    input logic [TAG_WIDTH-1:0] step,
+    input logic [BIN_WIDTH-1:0] close_bin,
+    input logic [BIN_WIDTH-1:0] close_drop
+  );
+    logic [BIN_WIDTH-1:0] base_bin;
+    logic [BIN_WIDTH-1:0] drop;
+    logic [TAG_WIDTH:0]   difference;
+    base_bin = base[TAG_WIDTH-1:BIN_LSB];
+    drop = (base_bin >= close_bin) ? close_drop : '0;
+    difference = {1'b0, base_bin - drop, base[BIN_LSB-1:0]} - {1'b0, step};
+    return difference[TAG_WIDTH] ? '0 : difference[TAG_WIDTH-1:0];
   endfunction
 
   // configuration bus

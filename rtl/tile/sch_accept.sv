@@ -1,5 +1,5 @@
 // Accept tree of one input over the 32 outputs, a binary tree in output order that takes
-// the first grant with keys in serial-number order.
+// the grant with the smallest {key, rank}.
 // In A1 the tile matches every output's winner against this input and reduces the
 // grants in eight groups of four, which are registered. In A2 the eight group minima
 // give the accepted output and its key. The input ranks output j at j xor offset, with

@@ -1,8 +1,8 @@
 // One input of the tile: its 32 VOQs in four gated groups, its match and its grant.
 // The row keeps the accept of the current slot and, in phase 1 of the next, turns it
 // into the class choice and the grant to the top. A service's SRAM result leaves a
-// pending update, the served VOQ's lead plus its increment modulo 2^W, which the next
-// commit folds into that VOQ's lead.
+// pending update, the served VOQ's lead plus its increment held at 16,383, which the
+// next commit folds into that VOQ's lead.
 module sch_input_row
   import sch_pkg::*;
 (
@@ -11,6 +11,8 @@ module sch_input_row
   input  logic                                test_mode,
   input  logic                                commit,
   input  logic [TAG_WIDTH-1:0]                step,
+  input  logic [BIN_WIDTH-1:0]                close_bin,
+  input  logic [BIN_WIDTH-1:0]                close_drop,
 
   // arrival of this slot, valid in phase 1
   input  logic                                arrival_valid,
@@ -32,6 +34,10 @@ module sch_input_row
   output logic [PORTS-1:0]                    backlogged,
   output logic                                matched,
 
+  // pending update, for the bin map
+  output logic                                pending_valid,
+  output logic [BIN_WIDTH-1:0]                pending_bin,
+
   // grant and the service it starts
   output logic                                gnt_valid,
   output logic [4:0]                          gnt_output,
@@ -47,12 +53,10 @@ module sch_input_row
 
   logic                                row_clk;
   logic [TAG_WIDTH-1:0]                accepted_key;
-  logic                                pending_valid;
   logic [4:0]                          pending_output;
   logic [TAG_WIDTH-1:0]                pending_value;
-  logic [TAG_WIDTH:0]                  pending_difference;
   logic [TAG_WIDTH-1:0]                pending_lead;
-  logic                                pending_behind;
+  logic [TAG_WIDTH:0]                  pending_sum;
   logic                                served_pending;
   logic [TAG_WIDTH-1:0]                served_lead;
   logic [PORTS-1:0][CLASSES-1:0][1:0]  backlog_state;
@@ -161,11 +165,10 @@ module sch_input_row
     accepted_key <= key_next;
   end
 
-  // pending update less the step, and whether it falls behind the virtual time
+  // pending update after the commit, shared by the row's groups
   always_comb begin
-    pending_difference = {1'b0, pending_value} - {1'b0, step};
-    pending_lead = pending_difference[TAG_WIDTH-1:0];
-    pending_behind = pending_difference[TAG_WIDTH] || pending_value[TAG_WIDTH-1];
+    pending_lead = committed_lead(pending_value, step, close_bin, close_drop);
+    pending_bin = pending_value[TAG_WIDTH-1:BIN_LSB];
   end
 
   // class choice for the grant
@@ -217,9 +220,7 @@ module sch_input_row
 
   // pending update from the service result
   // The served VOQ's lead after the commit is formed here from its accepted key, which
-  // is its lead before the commit, so the row needs no read port on its 32 leads. The
-  // served VOQ requested in the ending slot, so it is backlogged at the commit
-  // (served_queue_backlogged) and its lead always wraps, never falls to 0.
+  // is its lead before the commit, so the row needs no read port on its 32 leads.
   always_comb begin
     served_pending = pending_valid && pending_output == gnt_output;
   end
@@ -230,7 +231,7 @@ module sch_input_row
     end else if (served_pending) begin
       lead_next = pending_lead;
     end else begin
-      lead_next = accepted_key - step;
+      lead_next = committed_lead(accepted_key, step, close_bin, close_drop);
     end
   end
 
@@ -239,10 +240,11 @@ module sch_input_row
   end
 
   always_comb begin
+    pending_sum = {1'b0, served_lead} + (TAG_WIDTH + 1)'(result_increment);
     if (result_valid) begin
       pending_next = 1'b1;
       pending_output_next = gnt_output;
-      pending_value_next = served_lead + TAG_WIDTH'(result_increment);
+      pending_value_next = pending_sum[TAG_WIDTH] ? '1 : pending_sum[TAG_WIDTH-1:0];
     end else begin
       pending_next = pending_valid && !commit;
       pending_output_next = pending_output;
@@ -272,10 +274,11 @@ module sch_input_row
       .group_index    (2'(m)),
       .commit         (commit),
       .step           (step),
+      .close_bin      (close_bin),
+      .close_drop     (close_drop),
       .pending_valid  (pending_valid),
       .pending_output (pending_output),
       .pending_lead   (pending_lead),
-      .pending_behind (pending_behind),
       .served         (commit && matched),
       .service_output (gnt_output),
       .service_class  (choice_class),
@@ -311,5 +314,25 @@ module sch_input_row
 
   served_lead_matches : assert property (@(posedge clk) disable iff (!rst_n || !checks_armed)
     result_valid |-> served_lead == leads[gnt_output]);
+
+  // At a commit that closes a gap, no lead or pending update that the commit takes lies
+  // in the closed bins, from c - drop - 1 to c - 1, so the drop keeps every order.
+  logic [BIN_WIDTH-1:0] gap_low;
+  logic                 base_in_gap;
+
+  always_comb begin
+    logic [BIN_WIDTH-1:0] base_bin;
+    gap_low = close_bin - close_drop - BIN_WIDTH'(1);
+    base_in_gap = 1'b0;
+    for (int j = 0; j < PORTS; j++) begin
+      base_bin = (pending_valid && pending_output == 5'(j)) ? pending_bin : leads[j][TAG_WIDTH-1:BIN_LSB];
+      if (base_bin >= gap_low && base_bin < close_bin) begin
+        base_in_gap = 1'b1;
+      end
+    end
+  end
+
+  closing_gap_empty : assert property (@(posedge clk) disable iff (!rst_n || !checks_armed)
+    commit && close_drop != '0 |-> !base_in_gap);
 
 endmodule

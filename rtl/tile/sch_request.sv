@@ -1,11 +1,10 @@
-// Request trees: for every output, the first request {key, rank} of the tile's four
-// inputs, with keys in serial-number order and the tree fixed as inputs 0 and 1, inputs
-// 2 and 3, then the two pairs. An input requests an output when it is unmatched and its
-// VOQ is backlogged. Output j ranks input i at i xor offset, with offset = (p + j) mod 32.
-// The four local inputs share the upper three rank bits, and at each node of the tree the
-// two sides' ranks first differ in the one bit that the node splits on, so each node
-// compares the lead with that rank bit below it. The winning input xor offset is the
-// request's rank.
+// Request trees: for every output, the smallest request {key, rank} of the tile's four
+// inputs, as a tree of inputs 0 and 1, inputs 2 and 3, then the two pairs. An input
+// requests an output when it is unmatched and its VOQ is backlogged. Output j ranks
+// input i at i xor offset, with offset = (p + j) mod 32. The four local inputs share the
+// upper three rank bits, and at each node of the tree the two sides' ranks first differ
+// in the one bit that the node splits on, so each node compares the lead with that rank
+// bit below it. The winning input xor offset is the request's rank.
 module sch_request
   import sch_pkg::*;
 (

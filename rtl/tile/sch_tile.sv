@@ -10,6 +10,8 @@ module sch_tile
   input  logic [3:0]                          slot_phase,
   input  logic [4:0]                          slot_pointer,
   input  logic [TAG_WIDTH-1:0]                slot_step,
+  input  logic [BIN_WIDTH-1:0]                slot_close_bin,
+  input  logic [BIN_WIDTH-1:0]                slot_close_drop,
 
   // arrivals of this tile's four inputs
   input  logic [TILE_INPUTS-1:0]              arr_valid,
@@ -27,6 +29,9 @@ module sch_tile
 
   // outputs accepted by this tile's inputs
   output logic [PORTS-1:0]                    acc_valid,
+
+  // bins that hold a lead or a pending update of this tile
+  output logic [BINS-1:0]                     bin_map,
 
   // grants of this tile's inputs
   output logic [TILE_INPUTS-1:0]              gnt_valid,
@@ -68,6 +73,8 @@ module sch_tile
   output logic [1:0]                          scan_out
 );
 
+  localparam int GROUPS = PORTS / GROUP_VOQS;
+
   logic [SLOT_CYCLES-1:0]                              phase;
   logic                                                commit;
   logic                                                request_phase;
@@ -85,6 +92,8 @@ module sch_tile
   logic [TILE_INPUTS-1:0][PORTS-1:0][TAG_WIDTH-1:0]    leads;
   logic [TILE_INPUTS-1:0][PORTS-1:0]                   backlogged;
   logic [TILE_INPUTS-1:0]                              matched;
+  logic [TILE_INPUTS-1:0]                              pending_valid;
+  logic [TILE_INPUTS-1:0][BIN_WIDTH-1:0]               pending_bin;
   logic [TILE_INPUTS-1:0]                              requesting;
   logic [TILE_INPUTS-1:0]                              accept_valid;
   logic [TILE_INPUTS-1:0][4:0]                         accept_output;
@@ -121,6 +130,16 @@ module sch_tile
   logic                                                status_front_clk;
   logic                                                status_clk;
   logic                                                status_enable;
+  logic                                                lead_scan;
+  logic                                                pending_scan;
+  logic [TILE_INPUTS-1:0][GROUPS-1:0]                  scan_valid;
+  logic [TILE_INPUTS-1:0][GROUPS-1:0][BIN_WIDTH-1:0]   scan_bin;
+  logic [BINS-1:0]                                     scan_map;
+  logic [BINS-1:0]                                     map_next;
+  logic                                                map_window;
+  logic                                                map_enable;
+  logic                                                map_front_clk;
+  logic                                                map_clk;
 
   // The checks start once the reset has been held for four cycles in a row: the state is
   // arbitrary until a reset has acted, and a register that drives the reset
@@ -207,6 +226,8 @@ module sch_tile
       .test_mode        (test_mode),
       .commit           (commit),
       .step             (slot_step),
+      .close_bin        (slot_close_bin),
+      .close_drop       (slot_close_drop),
       .arrival_valid    (commit && arr_valid[k]),
       .arrival_output   (arr_output[5*k +: 5]),
       .arrival_class    (arr_class[2*k +: 2]),
@@ -220,6 +241,8 @@ module sch_tile
       .leads            (leads[k]),
       .backlogged       (backlogged[k]),
       .matched          (matched[k]),
+      .pending_valid    (pending_valid[k]),
+      .pending_bin      (pending_bin[k]),
       .gnt_valid        (gnt_valid[k]),
       .gnt_output       (gnt_output[5*k +: 5]),
       .gnt_class        (gnt_class[2*k +: 2]),
@@ -314,6 +337,83 @@ module sch_tile
 
   acc_gate_holds : assert property (@(posedge clk) disable iff (!rst_n || !checks_armed)
     !acc_enable |-> accepted_outputs === acc_valid);
+
+  // bin map
+  // Leads hold from phase 2 to the commit, and the pending updates that the commit takes
+  // are formed in phases 4 and 5. We read one VOQ of each of the 16 groups per cycle in
+  // phases 2 to 9, then the four pending updates in phase 10 through the first group's
+  // decoders, and OR their bins into the map. The map itself is the output, complete from
+  // phase 11 to phase 2, where the top reads it in phase 11.
+  always_comb begin
+    lead_scan = |phase[9:2];
+    pending_scan = phase[10];
+    for (int k = 0; k < TILE_INPUTS; k++) begin
+      for (int m = 0; m < GROUPS; m++) begin
+        scan_valid[k][m] = lead_scan;
+        scan_bin[k][m] = '0;
+        for (int v = 0; v < GROUP_VOQS; v++) begin
+          scan_bin[k][m] |= leads[k][GROUP_VOQS*m+v][TAG_WIDTH-1:BIN_LSB] & {BIN_WIDTH{phase[2+v]}};
+        end
+      end
+      scan_valid[k][0] = lead_scan || pending_scan && pending_valid[k];
+      scan_bin[k][0] |= pending_bin[k] & {BIN_WIDTH{pending_scan && pending_valid[k]}};
+    end
+  end
+
+  always_comb begin
+    scan_map = '0;
+    for (int k = 0; k < TILE_INPUTS; k++) begin
+      for (int m = 0; m < GROUPS; m++) begin
+        for (int b = 0; b < BINS; b++) begin
+          scan_map[b] |= scan_valid[k][m] && scan_bin[k][m] == BIN_WIDTH'(b);
+        end
+      end
+    end
+    map_next = phase[2] ? scan_map : bin_map | scan_map;
+  end
+
+  // Map gates. The front gate opens in phases 2 to 10, and the map gate behind it in
+  // phase 2, which starts the map afresh, and then only for a bin not yet in the map.
+  always_comb begin
+    map_window = !rst_n || lead_scan || pending_scan;
+    map_enable = !rst_n || phase[2] || map_window && |(scan_map & ~bin_map);
+  end
+
+  sch_clock_gate u_map_front_gate (
+    .clk         (clk),
+    .enable      (map_window),
+    .test_enable (test_mode),
+    .gated_clk   (map_front_clk)
+  );
+
+  sch_clock_gate u_map_gate (
+    .clk         (map_front_clk),
+    .enable      (map_enable),
+    .test_enable (test_mode),
+    .gated_clk   (map_clk)
+  );
+
+  // A tile holds bin 0 alone after reset and whenever its clock stops, since all its
+  // leads are 0 by then, so a sleeping tile never hides a gap from the top.
+  always_ff @(posedge map_clk) begin
+    if (!rst_n) begin
+      bin_map <= BINS'(1);
+    end else begin
+      bin_map <= map_next;
+    end
+  end
+
+  map_gate_closed : assert property (@(posedge clk) disable iff (rst_n !== 1'b1 || checks_armed !== 1'b1)
+    (rst_n === 1'b1 && checks_armed === 1'b1 && (!tile_ready || !(slot_phase inside {[4'd2:4'd10]}))) === 1'b1 |-> map_window !== 1'b1);
+
+  map_gate_covered : assert property (@(posedge clk) disable iff (checks_armed !== 1'b1)
+    map_enable === 1'b1 |-> map_window === 1'b1);
+
+  map_gate_holds : assert property (@(posedge clk) disable iff (!rst_n || !checks_armed)
+    !map_enable |-> map_next === bin_map);
+
+  sleeping_map_bin_zero : assert property (@(posedge clk) disable iff (!rst_n || !checks_armed)
+    !tile_busy |-> bin_map == BINS'(1));
 
   // SRAM ports, inputs 0 and 1 on the first, 2 and 3 on the second
   for (genvar m = 0; m < 2; m++) begin : g_port
@@ -452,5 +552,9 @@ module sch_tile
   // invariants
   step_nonzero : assert property (@(posedge clk) disable iff (!rst_n || !checks_armed)
     commit |-> slot_step != '0);
+
+  // A closed gap has two empty bins or more, the lowest of which is bin 0 or above.
+  close_in_range : assert property (@(posedge clk) disable iff (!rst_n || !checks_armed)
+    commit && slot_close_drop != '0 |-> slot_close_drop < slot_close_bin);
 
 endmodule

@@ -1,9 +1,9 @@
 // Eight VOQs of one input, with their tag leads, class backlog states, class pointers
 // and fresh bits. At the tag commit in phase 1 each lead, or its pending update, drops by
-// the slot's step modulo 2^W while the VOQ is backlogged, and falls to 0 for an idle VOQ
-// that the virtual time has reached. The backlog states take the previous slot's grant
-// and this slot's arrival in the same cycle. The SRAM result of a service later sets the
-// served class, pointer and fresh bit.
+// the slot's step, and by the closing drop where it lies at or above the closed gap, and
+// is held at 0. The backlog states take the previous slot's grant and this slot's arrival
+// in the same cycle. The SRAM result of a service later sets the served class, pointer
+// and fresh bit.
 module sch_voq_group
   import sch_pkg::*;
 (
@@ -15,10 +15,11 @@ module sch_voq_group
   // tag commit
   input  logic                                commit,
   input  logic [TAG_WIDTH-1:0]                step,
+  input  logic [BIN_WIDTH-1:0]                close_bin,
+  input  logic [BIN_WIDTH-1:0]                close_drop,
   input  logic                                pending_valid,
   input  logic [4:0]                          pending_output,
   input  logic [TAG_WIDTH-1:0]                pending_lead,
-  input  logic                                pending_behind,
 
   // grant of the previous slot and arrival of this slot, both in phase 1
   input  logic                                served,
@@ -50,9 +51,6 @@ module sch_voq_group
   logic [GROUP_VOQS-1:0][4:0]                   voq_output;
   logic [GROUP_VOQS-1:0]                        lead_nonzero;
   logic [GROUP_VOQS-1:0]                        pending_hit;
-  logic [GROUP_VOQS-1:0][TAG_WIDTH:0]           lead_difference;
-  logic [GROUP_VOQS-1:0][TAG_WIDTH-1:0]         base_lead;
-  logic [GROUP_VOQS-1:0]                        base_behind;
   logic [GROUP_VOQS-1:0][TAG_WIDTH-1:0]         lead_next;
   logic [GROUP_VOQS-1:0]                        service_hit;
   logic [GROUP_VOQS-1:0]                        arrival_hit;
@@ -62,24 +60,18 @@ module sch_voq_group
   logic [1:0]                                   pointer_next;
 
   // lead commit
-  // A lead below the step, or in the upper half of the range, has fallen behind the new
-  // virtual time. Only a VOQ that was idle in the ending slot restarts from 0, because
-  // a backlogged VOQ keeps its tag however far it trails. The backlog bits are read
-  // before this edge's own arrival and grant.
+  // The row forms the committed pending update once for its 32 VOQs, so a VOQ with one
+  // only selects it.
   always_comb begin
     for (int v = 0; v < GROUP_VOQS; v++) begin
       voq_output[v] = {group_index, 3'(v)};
       lead_nonzero[v] = |leads[v];
       pending_hit[v] = pending_valid && pending_output == voq_output[v];
-      lead_difference[v] = {1'b0, leads[v]} - {1'b0, step};
       if (pending_hit[v]) begin
-        base_lead[v] = pending_lead;
-        base_behind[v] = pending_behind;
+        lead_next[v] = pending_lead;
       end else begin
-        base_lead[v] = lead_difference[v][TAG_WIDTH-1:0];
-        base_behind[v] = lead_difference[v][TAG_WIDTH] || leads[v][TAG_WIDTH-1];
+        lead_next[v] = committed_lead(leads[v], step, close_bin, close_drop);
       end
-      lead_next[v] = (base_behind[v] && !backlogged[v]) ? '0 : base_lead[v];
     end
   end
 
@@ -112,12 +104,12 @@ module sch_voq_group
 
   // group gates
   // Leads and states have separate gates and no hold path. The lead gate opens only at
-  // a commit that finds a non-zero lead, a backlogged VOQ or a pending update, since an
-  // idle zero lead reloads as zero, while a backlogged one wraps below zero. The state of
-  // a VOQ that no event addresses reloads as it was.
+  // a commit that finds a non-zero lead or a pending update, since a zero lead reloads
+  // as zero, backlogged or not. The state of a VOQ that no event addresses reloads as it
+  // was.
   always_comb begin
     lead_active = |lead_nonzero || |backlogged;
-    lead_enable = commit && (lead_active || |pending_hit);
+    lead_enable = commit && (|lead_nonzero || |pending_hit);
     state_enable = |service_hit || |arrival_hit || |result_hit;
     group_write = lead_enable || state_enable;
   end
@@ -138,9 +130,8 @@ module sch_voq_group
 
   // Closure checks. They run on the row's gated clock, which is enough, because a group
   // gate cannot pass an edge while the gate in front of it is shut. The lead gate opens
-  // only at a commit that finds a non-zero lead, a backlogged VOQ or a pending update in
-  // the group, and the state gate only for an arrival, service or result to one of its
-  // VOQs.
+  // only at a commit that finds a non-zero lead or a pending update in the group, and the
+  // state gate only for an arrival, service or result to one of its VOQs.
   logic [1:0] armed_count = 2'd0;
   logic checks_armed = 1'b0;
 
@@ -151,7 +142,7 @@ module sch_voq_group
   end
 
   lead_gate_closed : assert property (@(posedge clk) disable iff (rst_n !== 1'b1 || checks_armed !== 1'b1)
-    (rst_n === 1'b1 && checks_armed === 1'b1 && (!commit || leads == '0 && backlog_state == '0 && !(pending_valid && pending_output[4:3] == group_index))) === 1'b1
+    (rst_n === 1'b1 && checks_armed === 1'b1 && (!commit || leads == '0 && !(pending_valid && pending_output[4:3] == group_index))) === 1'b1
       |-> lead_enable !== 1'b1);
 
   // a commit that leaves the gate shut changes no lead

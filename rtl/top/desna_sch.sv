@@ -64,11 +64,17 @@ module desna_sch
   logic                                   accept_phase;
   logic                                   result_phase;
   logic                                   step_phase;
+  logic                                   map_phase;
+  logic                                   merge_phase;
+  logic                                   gap_phase;
+  logic                                   close_phase;
   logic                                   node_window;
   logic                                   winner_window;
   logic                                   key_phase;
   logic                                   key_window;
   logic [TILES-1:0][TAG_WIDTH-1:0]        tile_slot_step;
+  logic [TILES-1:0][BIN_WIDTH-1:0]        tile_slot_close_bin;
+  logic [TILES-1:0][BIN_WIDTH-1:0]        tile_slot_close_drop;
 
   // arrivals to the tiles
   logic [TILES-1:0][TILE_INPUTS-1:0]      tile_arr_valid;
@@ -83,6 +89,7 @@ module desna_sch
   logic [PORTS-1:0]                       win_valid;
   logic [PORTS*5-1:0]                     win_input;
   logic [TILES-1:0][PORTS-1:0]            tile_acc_valid;
+  logic [TILES-1:0][BINS-1:0]             tile_bin_map;
   logic [PORTS-1:0]                       matched;
   logic [PORTS*5-1:0]                     setting;
 
@@ -163,6 +170,10 @@ module desna_sch
     .accept_phase      (accept_phase),
     .result_phase      (result_phase),
     .step_phase        (step_phase),
+    .map_phase         (map_phase),
+    .merge_phase       (merge_phase),
+    .gap_phase         (gap_phase),
+    .close_phase       (close_phase),
     .node_window       (node_window),
     .winner_window     (winner_window),
     .key_phase         (key_phase),
@@ -194,7 +205,7 @@ module desna_sch
     tiles_busy <= |tile_busy;
   end
 
-  // reductions, mask and settings
+  // reductions, mask, settings and gap closing
   sch_match u_match (
     .clk            (clk),
     .test_mode      (test_mode),
@@ -210,6 +221,10 @@ module desna_sch
     .winner_window  (winner_window),
     .key_phase      (key_phase),
     .key_window     (key_window),
+    .map_phase      (map_phase),
+    .merge_phase    (merge_phase),
+    .gap_phase      (gap_phase),
+    .close_phase    (close_phase),
     .req_valid      (tile_req_valid),
     .req_key        (tile_req_key),
     .req_rank       (tile_req_rank),
@@ -218,7 +233,10 @@ module desna_sch
     .acc_valid      (tile_acc_valid),
     .matched        (matched),
     .setting        (setting),
-    .tile_slot_step (tile_slot_step)
+    .tile_slot_step (tile_slot_step),
+    .tile_bin_map   (tile_bin_map),
+    .tile_slot_close_bin (tile_slot_close_bin),
+    .tile_slot_close_drop (tile_slot_close_drop)
   );
 
   // grants and crossbar settings
@@ -343,6 +361,8 @@ module desna_sch
     .slot_phase    (tile_slot_phase[0]),
     .slot_pointer  (tile_slot_pointer[0]),
     .slot_step     (tile_slot_step[0]),
+    .slot_close_bin (tile_slot_close_bin[0]),
+    .slot_close_drop (tile_slot_close_drop[0]),
     .arr_valid     (tile_arr_valid[0]),
     .arr_output    (tile_arr_output[0]),
     .arr_class     (tile_arr_class[0]),
@@ -352,6 +372,7 @@ module desna_sch
     .win_valid     (win_valid),
     .win_input     (win_input),
     .acc_valid     (tile_acc_valid[0]),
+    .bin_map       (tile_bin_map[0]),
     .gnt_valid     (tile_gnt_valid[0]),
     .gnt_output    (tile_gnt_output[0]),
     .gnt_class     (tile_gnt_class[0]),
@@ -428,6 +449,8 @@ module desna_sch
     .slot_phase    (tile_slot_phase[1]),
     .slot_pointer  (tile_slot_pointer[1]),
     .slot_step     (tile_slot_step[1]),
+    .slot_close_bin (tile_slot_close_bin[1]),
+    .slot_close_drop (tile_slot_close_drop[1]),
     .arr_valid     (tile_arr_valid[1]),
     .arr_output    (tile_arr_output[1]),
     .arr_class     (tile_arr_class[1]),
@@ -437,6 +460,7 @@ module desna_sch
     .win_valid     (win_valid),
     .win_input     (win_input),
     .acc_valid     (tile_acc_valid[1]),
+    .bin_map       (tile_bin_map[1]),
     .gnt_valid     (tile_gnt_valid[1]),
     .gnt_output    (tile_gnt_output[1]),
     .gnt_class     (tile_gnt_class[1]),
@@ -513,6 +537,8 @@ module desna_sch
     .slot_phase    (tile_slot_phase[2]),
     .slot_pointer  (tile_slot_pointer[2]),
     .slot_step     (tile_slot_step[2]),
+    .slot_close_bin (tile_slot_close_bin[2]),
+    .slot_close_drop (tile_slot_close_drop[2]),
     .arr_valid     (tile_arr_valid[2]),
     .arr_output    (tile_arr_output[2]),
     .arr_class     (tile_arr_class[2]),
@@ -522,6 +548,7 @@ module desna_sch
     .win_valid     (win_valid),
     .win_input     (win_input),
     .acc_valid     (tile_acc_valid[2]),
+    .bin_map       (tile_bin_map[2]),
     .gnt_valid     (tile_gnt_valid[2]),
     .gnt_output    (tile_gnt_output[2]),
     .gnt_class     (tile_gnt_class[2]),
@@ -598,6 +625,8 @@ module desna_sch
     .slot_phase    (tile_slot_phase[3]),
     .slot_pointer  (tile_slot_pointer[3]),
     .slot_step     (tile_slot_step[3]),
+    .slot_close_bin (tile_slot_close_bin[3]),
+    .slot_close_drop (tile_slot_close_drop[3]),
     .arr_valid     (tile_arr_valid[3]),
     .arr_output    (tile_arr_output[3]),
     .arr_class     (tile_arr_class[3]),
@@ -607,6 +636,7 @@ module desna_sch
     .win_valid     (win_valid),
     .win_input     (win_input),
     .acc_valid     (tile_acc_valid[3]),
+    .bin_map       (tile_bin_map[3]),
     .gnt_valid     (tile_gnt_valid[3]),
     .gnt_output    (tile_gnt_output[3]),
     .gnt_class     (tile_gnt_class[3]),
@@ -683,6 +713,8 @@ module desna_sch
     .slot_phase    (tile_slot_phase[4]),
     .slot_pointer  (tile_slot_pointer[4]),
     .slot_step     (tile_slot_step[4]),
+    .slot_close_bin (tile_slot_close_bin[4]),
+    .slot_close_drop (tile_slot_close_drop[4]),
     .arr_valid     (tile_arr_valid[4]),
     .arr_output    (tile_arr_output[4]),
     .arr_class     (tile_arr_class[4]),
@@ -692,6 +724,7 @@ module desna_sch
     .win_valid     (win_valid),
     .win_input     (win_input),
     .acc_valid     (tile_acc_valid[4]),
+    .bin_map       (tile_bin_map[4]),
     .gnt_valid     (tile_gnt_valid[4]),
     .gnt_output    (tile_gnt_output[4]),
     .gnt_class     (tile_gnt_class[4]),
@@ -768,6 +801,8 @@ module desna_sch
     .slot_phase    (tile_slot_phase[5]),
     .slot_pointer  (tile_slot_pointer[5]),
     .slot_step     (tile_slot_step[5]),
+    .slot_close_bin (tile_slot_close_bin[5]),
+    .slot_close_drop (tile_slot_close_drop[5]),
     .arr_valid     (tile_arr_valid[5]),
     .arr_output    (tile_arr_output[5]),
     .arr_class     (tile_arr_class[5]),
@@ -777,6 +812,7 @@ module desna_sch
     .win_valid     (win_valid),
     .win_input     (win_input),
     .acc_valid     (tile_acc_valid[5]),
+    .bin_map       (tile_bin_map[5]),
     .gnt_valid     (tile_gnt_valid[5]),
     .gnt_output    (tile_gnt_output[5]),
     .gnt_class     (tile_gnt_class[5]),
@@ -853,6 +889,8 @@ module desna_sch
     .slot_phase    (tile_slot_phase[6]),
     .slot_pointer  (tile_slot_pointer[6]),
     .slot_step     (tile_slot_step[6]),
+    .slot_close_bin (tile_slot_close_bin[6]),
+    .slot_close_drop (tile_slot_close_drop[6]),
     .arr_valid     (tile_arr_valid[6]),
     .arr_output    (tile_arr_output[6]),
     .arr_class     (tile_arr_class[6]),
@@ -862,6 +900,7 @@ module desna_sch
     .win_valid     (win_valid),
     .win_input     (win_input),
     .acc_valid     (tile_acc_valid[6]),
+    .bin_map       (tile_bin_map[6]),
     .gnt_valid     (tile_gnt_valid[6]),
     .gnt_output    (tile_gnt_output[6]),
     .gnt_class     (tile_gnt_class[6]),
@@ -938,6 +977,8 @@ module desna_sch
     .slot_phase    (tile_slot_phase[7]),
     .slot_pointer  (tile_slot_pointer[7]),
     .slot_step     (tile_slot_step[7]),
+    .slot_close_bin (tile_slot_close_bin[7]),
+    .slot_close_drop (tile_slot_close_drop[7]),
     .arr_valid     (tile_arr_valid[7]),
     .arr_output    (tile_arr_output[7]),
     .arr_class     (tile_arr_class[7]),
@@ -947,6 +988,7 @@ module desna_sch
     .win_valid     (win_valid),
     .win_input     (win_input),
     .acc_valid     (tile_acc_valid[7]),
+    .bin_map       (tile_bin_map[7]),
     .gnt_valid     (tile_gnt_valid[7]),
     .gnt_output    (tile_gnt_output[7]),
     .gnt_class     (tile_gnt_class[7]),

@@ -193,7 +193,7 @@ module sch_bus_slave
     if (request_addr[1:0] == FIELD_QUANTUM) begin
       value_ok = hwdata[31:QUANTUM_WIDTH] == '0 && hwdata[QUANTUM_WIDTH-1:0] != '0;
     end else begin
-      value_ok = hwdata[31:TAG_WIDTH-2] == '0 && hwdata[TAG_WIDTH-3:0] != '0;
+      value_ok = hwdata[31:INCREMENT_WIDTH-1] == '0 && hwdata[INCREMENT_WIDTH-2:0] != '0;
     end
   end
 

@@ -1,20 +1,25 @@
-// Per-output reductions over the eight tiles, the matched-output mask and the settings
+// Per-output reductions over the eight tiles, the matched-output mask, the settings and
+// the closing of gaps between the leads
 //
-// Each output takes the first {key, rank} among the tiles' requests, with keys in
-// serial-number order, over a binary tree of the tiles in order: pairs, quads and the
-// root. The quad nodes over tiles 0 to 3 and 4 to 7 run in the cycle after the tiles'
-// request registers, each in one level of compares, and are registered. The root
-// compares the two quads in the next cycle, drops the output if an earlier iteration
-// matched it, and turns the rank back into an input number for the winner registers.
-// Accepts from the tiles set the mask and record the winner as the output's crossbar
-// setting, and the mask clears with the result load in phase 2. The smallest root key
-// of the first iteration, which every backlogged VOQ joins, taken as a plain number,
-// gives the step of the virtual time. We register the root keys, find the smallest over
-// groups of four outputs in the next cycle and over the eight groups in the one after,
-// so that the root cycle holds only the root's own compare. Every tile reads the step
-// from a copy of its own, loaded from the same next value as ours. Nodes, winners, mask
-// and root keys sit behind four clock gates that open in their phases while a tile is
-// busy, and during the scheduler reset.
+// Each output takes the smallest {key, rank} among the tiles' requests over a binary tree
+// of the tiles in order: pairs, quads and the root. The quad nodes over tiles 0 to 3 and
+// 4 to 7 run in the cycle after the tiles' request registers, each in one level of
+// compares, and are registered. The root compares the two quads in the next cycle, drops
+// the output if an earlier iteration matched it, and turns the rank back into an input
+// number for the winner registers. Accepts from the tiles set the mask and record the
+// winner as the output's crossbar setting, and the mask clears with the result load in
+// phase 2. The smallest root key of the first iteration, which every backlogged VOQ
+// joins, taken as a plain number, gives the step of the virtual time. We register the
+// root keys, find the smallest over groups of four outputs in the next cycle and over the
+// eight groups in the one after, so that the root cycle holds only the root's own
+// compare. Every tile reads the step from a copy of its own, loaded from the same next
+// value as ours. Nodes, winners, mask and root keys sit behind four clock gates that open
+// in their phases while a tile is busy, and during the scheduler reset.
+//
+// The tiles' bin maps are complete from phase 11. We OR the west and east four in
+// phase 11, join the halves in phase 12, find the gap in phase 13 and load every tile's
+// copy of the closing in phase 14, in time for the commit in phase 1. Each of these
+// stages has a gate of its own.
 module sch_match
   import sch_pkg::*;
 (
@@ -34,6 +39,10 @@ module sch_match
   input  logic                                  winner_window,
   input  logic                                  key_phase,
   input  logic                                  key_window,
+  input  logic                                  map_phase,
+  input  logic                                  merge_phase,
+  input  logic                                  gap_phase,
+  input  logic                                  close_phase,
 
   // requests from the tiles
   input  logic [TILES-1:0][PORTS-1:0]           req_valid,
@@ -52,7 +61,12 @@ module sch_match
   output logic [PORTS*5-1:0]                    setting,
 
   // step of the virtual time, one copy a tile
-  output logic [TILES-1:0][TAG_WIDTH-1:0]       tile_slot_step
+  output logic [TILES-1:0][TAG_WIDTH-1:0]       tile_slot_step,
+
+  // bin maps from the tiles, and the closing, one copy a tile
+  input  logic [TILES-1:0][BINS-1:0]            tile_bin_map,
+  output logic [TILES-1:0][BIN_WIDTH-1:0]       tile_slot_close_bin,
+  output logic [TILES-1:0][BIN_WIDTH-1:0]       tile_slot_close_drop
 );
 
   localparam int GROUPS = PORTS / 4;
@@ -64,19 +78,8 @@ module sch_match
   } request_t;
 
   // The rank makes every request of one output distinct, so equal keys always resolve.
-  // Keys compare by their lower bits with the rank below them, and the result is turned
-  // over where the keys lie in different halves of the range with lower bits that
-  // differ. Keys equal or exactly half the range apart thus go by rank. One magnitude
-  // compare serves both halves, which builds smaller and faster in the quad's cycle than
-  // a subtraction with the rank as its borrow.
   function automatic logic right_wins(request_t left, request_t right);
-    logic right_before;
-    logic plain_less;
-    logic turned;
-    plain_less = {right.key[TAG_WIDTH-2:0], right.rank} < {left.key[TAG_WIDTH-2:0], left.rank};
-    turned = right.key[TAG_WIDTH-1] != left.key[TAG_WIDTH-1] && right.key[TAG_WIDTH-2:0] != left.key[TAG_WIDTH-2:0];
-    right_before = plain_less ^ turned;
-    return right.valid && (!left.valid || right_before);
+    return right.valid && (!left.valid || {right.key, right.rank} < {left.key, left.rank});
   endfunction
 
   function automatic request_t node(request_t left, request_t right);
@@ -85,6 +88,24 @@ module sch_match
 
   function automatic logic [TAG_WIDTH-1:0] lower(logic [TAG_WIDTH-1:0] a, logic [TAG_WIDTH-1:0] b);
     return b < a ? b : a;
+  endfunction
+
+  // Lowest set bit of a bin vector, 0 for none. It is written as groups of eight, since
+  // synthesis builds a plain loop as one chain through all 64 bits.
+  function automatic logic [BIN_WIDTH-1:0] lowest_set(logic [BINS-1:0] bits);
+    logic [7:0]      group_any;
+    logic [7:0][2:0] group_index;
+    logic [2:0]      group;
+    group = '0;
+    for (int g = 7; g >= 0; g--) begin
+      group_any[g] = |bits[8*g +: 8];
+      group_index[g] = '0;
+      for (int b = 7; b >= 0; b--) begin
+        if (bits[8*g+b]) group_index[g] = 3'(b);
+      end
+      if (group_any[g]) group = 3'(g);
+    end
+    return {group, group_index[group]};
   endfunction
 
   // An output without requests enters the key minimum as all ones.
@@ -108,6 +129,36 @@ module sch_match
   logic                             winner_clk;
   logic                             mask_clk;
   logic                             key_clk;
+  logic                             map_enable;
+  logic                             merge_enable;
+  logic                             gap_enable;
+  logic                             close_enable;
+  logic                             map_clk;
+  logic                             merge_clk;
+  logic                             gap_clk;
+  logic                             close_clk;
+
+  // gap closing
+  logic [1:0][BINS-1:0]             half_map_next;
+  logic [1:0][BINS-1:0]             half_map;
+  logic                             half_valid_next;
+  logic                             half_valid;
+  logic [BINS-1:0]                  joined_map_next;
+  logic [BINS-1:0]                  joined_map;
+  logic                             joined_valid_next;
+  logic                             joined_valid;
+  logic [BINS-2:0]                  empty_pair;
+  logic [BINS-1:0]                  gap_end;
+  logic                             found_next;
+  logic [BIN_WIDTH-1:0]             low_next;
+  logic [BIN_WIDTH-1:0]             bin_next;
+  logic                             gap_found;
+  logic [BIN_WIDTH-1:0]             gap_low;
+  logic [BIN_WIDTH-1:0]             gap_bin;
+  logic                             copy_closing;
+  logic [BIN_WIDTH-1:0]             copy_bin_next;
+  logic [BIN_WIDTH-1:0]             copy_drop_next;
+  logic                             closing_held;
 
   // The checks start once ready has been low for four cycles in a row: the state is
   // arbitrary until a reset has acted, and a register that drives the reset
@@ -184,10 +235,8 @@ module sch_match
     // compare levels with the wires between them missed the cycle. We compare the leaf
     // pairs 0-1 and 2-3, and every leaf of the first pair with every leaf of the second,
     // all at once, and take each leaf from these six results exactly as the tree's two
-    // levels would. Keys more than half the range apart can beat each other in a cycle,
-    // so the quad must follow the tree's shape rather than look for a leaf that no other
-    // beats. A quad without a valid leaf is all zeros, so the nodes hold between the
-    // request phases.
+    // levels would. A quad without a valid leaf is all zeros, so the nodes hold between
+    // the request phases.
     always_comb begin
       for (int t = 0; t < TILES; t++) begin
         leaf[t].valid = req_valid[t][j];
@@ -327,5 +376,157 @@ module sch_match
   key_gate_holds : assert property (@(posedge clk) disable iff (!checks_armed)
     !key_enable |-> {root_key, |root_valid, group_key_next, root_requested, step_next, {TILES{step_next}}}
                     === {root_key_q, root_requested, group_key, requested, slot_step, tile_slot_step});
+
+  // Closing gates. Every stage opens in its phase while a tile is busy, and once more
+  // after the tiles have gone idle, to clear its valid bit or closing. A stage that sees
+  // no busy tile passes no closing on, because every lead is then 0 and nothing is
+  // pending, so the tiles' maps hold bin 0 alone.
+  always_comb begin
+    map_enable = reset_window || map_phase && (tiles_busy || half_valid);
+    merge_enable = reset_window || merge_phase && (tiles_busy || joined_valid);
+    gap_enable = reset_window || gap_phase && (tiles_busy || gap_found);
+    close_enable = reset_window || close_phase && (tiles_busy || closing_held);
+  end
+
+  sch_clock_gate u_map_gate (
+    .clk         (clk),
+    .enable      (map_enable),
+    .test_enable (test_mode),
+    .gated_clk   (map_clk)
+  );
+
+  sch_clock_gate u_merge_gate (
+    .clk         (clk),
+    .enable      (merge_enable),
+    .test_enable (test_mode),
+    .gated_clk   (merge_clk)
+  );
+
+  sch_clock_gate u_gap_gate (
+    .clk         (clk),
+    .enable      (gap_enable),
+    .test_enable (test_mode),
+    .gated_clk   (gap_clk)
+  );
+
+  sch_clock_gate u_close_gate (
+    .clk         (clk),
+    .enable      (close_enable),
+    .test_enable (test_mode),
+    .gated_clk   (close_clk)
+  );
+
+  // west and east halves
+  always_comb begin
+    half_map_next = '0;
+    for (int t = 0; t < TILES; t++) begin
+      half_map_next[t / (TILES / 2)] |= tile_bin_map[t];
+    end
+    half_valid_next = ready && tiles_busy;
+  end
+
+  always_ff @(posedge map_clk) begin
+    half_map <= half_map_next;
+    half_valid <= half_valid_next;
+  end
+
+  // both halves
+  always_comb begin
+    joined_map_next = half_map[0] | half_map[1];
+    joined_valid_next = ready && tiles_busy && half_valid;
+  end
+
+  always_ff @(posedge merge_clk) begin
+    joined_map <= joined_map_next;
+    joined_valid <= joined_valid_next;
+  end
+
+  // Gap search. The lowest pair of empty bins starts the lowest run of two or more, at
+  // bin a, and the lowest occupied bin with two empty bins below it ends that run, at
+  // bin c. Both are found at once. Without an occupied bin above the run there is no c.
+  always_comb begin
+    for (int b = 0; b < BINS - 1; b++) begin
+      empty_pair[b] = !joined_map[b] && !joined_map[b+1];
+    end
+    gap_end = '0;
+    for (int b = 2; b < BINS; b++) begin
+      gap_end[b] = joined_map[b] && empty_pair[b-2];
+    end
+    low_next = lowest_set({1'b0, empty_pair});
+    bin_next = lowest_set(gap_end);
+    found_next = ready && tiles_busy && joined_valid && |gap_end;
+  end
+
+  always_ff @(posedge gap_clk) begin
+    gap_found <= found_next;
+    gap_low <= low_next;
+    gap_bin <= bin_next;
+  end
+
+  // Tile copies, and whether they hold a closing. The drop, c - a - 1, is formed here
+  // on the way to the copies, which leaves the search its own cycle.
+  always_comb begin
+    copy_closing = ready && tiles_busy && gap_found;
+    copy_bin_next = copy_closing ? gap_bin : '0;
+    copy_drop_next = copy_closing ? gap_bin - gap_low - BIN_WIDTH'(1) : '0;
+  end
+
+  always_ff @(posedge close_clk) begin
+    for (int t = 0; t < TILES; t++) begin
+      tile_slot_close_bin[t] <= copy_bin_next;
+      tile_slot_close_drop[t] <= copy_drop_next;
+    end
+    closing_held <= copy_closing;
+  end
+
+  // The search against the rule as written: the lowest occupied bin c with two empty bins
+  // or more right below it, down to bin a, and a drop of c - a - 1.
+  logic [BINS-1:0][BIN_WIDTH:0] run_below;
+  logic [BIN_WIDTH-1:0]         rule_bin;
+  logic [BIN_WIDTH-1:0]         rule_drop;
+
+  always_comb begin
+    logic [BIN_WIDTH:0] run;
+    run = '0;
+    for (int b = 0; b < BINS; b++) begin
+      run_below[b] = run;
+      run = joined_map[b] ? '0 : run + 1'b1;
+    end
+    rule_bin = '0;
+    rule_drop = '0;
+    for (int c = BINS - 1; c >= 0; c--) begin
+      if (joined_map[c] && run_below[c] >= 2) begin
+        rule_bin = BIN_WIDTH'(c);
+        rule_drop = BIN_WIDTH'(run_below[c] - 1);
+      end
+    end
+  end
+
+  logic [BIN_WIDTH-1:0]         search_bin;
+  logic [BIN_WIDTH-1:0]         search_drop;
+
+  always_comb begin
+    search_bin = found_next ? bin_next : '0;
+    search_drop = found_next ? bin_next - low_next - BIN_WIDTH'(1) : '0;
+  end
+
+  gap_is_lowest : assert property (@(posedge clk) disable iff (!ready || !checks_armed)
+    gap_phase && tiles_busy && joined_valid |-> {search_bin, search_drop} === {rule_bin, rule_drop});
+
+  // gated registers hold while their gate is closed in their phase
+  map_gate_holds : assert property (@(posedge clk) disable iff (!checks_armed)
+    map_phase && !map_enable |-> half_valid_next === half_valid);
+  merge_gate_holds : assert property (@(posedge clk) disable iff (!checks_armed)
+    merge_phase && !merge_enable |-> joined_valid_next === joined_valid);
+  gap_gate_holds : assert property (@(posedge clk) disable iff (!checks_armed)
+    gap_phase && !gap_enable |-> found_next === gap_found);
+  close_gate_holds : assert property (@(posedge clk) disable iff (!checks_armed)
+    close_phase && !close_enable |-> {{TILES{copy_bin_next}}, {TILES{copy_drop_next}}, copy_closing}
+                                     === {tile_slot_close_bin, tile_slot_close_drop, closing_held});
+
+  // Closure check. The closing stages open only in their phases and in the reset window.
+  closing_phases_only : assert property (@(posedge clk) disable iff (!checks_armed)
+    !reset_window && !map_phase && !merge_phase && !gap_phase && !close_phase
+      |-> !map_enable && !merge_enable && !gap_enable && !close_enable);
 
 endmodule

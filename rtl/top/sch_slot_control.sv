@@ -4,9 +4,10 @@
 // reset or BIST owns the SRAMs. Once every tile has finished its sweep we set ready and
 // start the phase counter in phase 15, so the first slot_sync comes right before slot 0.
 // The decoded phase flags, and the windows in which the top's clock gates open, are
-// registered here, one cycle ahead, for the rest of the top. Each tile gets its own copy
-// of the phase and pointer registers, loaded from the same next values, so that the copy
-// can sit next to the tile's pins.
+// registered here, one cycle ahead, for the rest of the top. The closing stages decode
+// the phase register itself, which adds no register on the free clock. Each tile gets
+// its own copy of the phase and pointer registers, loaded from the same next values, so
+// that the copy can sit next to the tile's pins.
 module sch_slot_control
   import sch_pkg::*;
 (
@@ -38,6 +39,10 @@ module sch_slot_control
   output logic                       accept_phase,
   output logic                       result_phase,
   output logic                       step_phase,
+  output logic                       map_phase,
+  output logic                       merge_phase,
+  output logic                       gap_phase,
+  output logic                       close_phase,
 
   // clock gate windows for the top
   output logic                       node_window,
@@ -125,6 +130,14 @@ module sch_slot_control
                     && (phase_next == 4'd7 || phase_next == 4'd12 || phase_next == 4'd1);
     result_phase <= ready_next && matching && phase_next == 4'd2;
     step_phase <= ready_next && phase_next == 4'd6;
+  end
+
+  // closing stages, phases 11 to 14
+  always_comb begin
+    map_phase = ready && slot_phase == 4'd11;
+    merge_phase = ready && slot_phase == 4'd12;
+    gap_phase = ready && slot_phase == 4'd13;
+    close_phase = ready && slot_phase == 4'd14;
   end
 
   // Gate windows. The reduction nodes and the winners clear in the cycle after each load,
