@@ -83,6 +83,13 @@ module sch_tile
   logic                                                accept_phase;
   logic                                                accept_clear;
   logic                                                pointer_clk;
+  logic                                                slot_enable;
+  logic                                                slot_front_clk;
+  logic                                                slot_clk;
+  logic [TAG_WIDTH-1:0]                                step;
+  logic [BIN_WIDTH-1:0]                                close_bin;
+  logic [BIN_WIDTH-1:0]                                close_drop;
+  logic [BIN_WIDTH-1:0]                                commit_drop;
   logic                                                pointer_enable;
   logic [4:0]                                          pointer;
   logic [TILE_INPUTS-1:0][4:0]                         accept_offset;
@@ -201,6 +208,45 @@ module sch_tile
   pointer_gate_holds : assert property (@(posedge clk) disable iff (!rst_n || !checks_armed)
     !pointer_enable |-> {slot_pointer, offset_next} === {pointer, accept_offset});
 
+  // step and closing for the commit
+  // The top's copies arrive late at the far tiles, and the commit takes them through a
+  // subtraction of the full width, so we take our own copies in phase 0, where both are
+  // settled. A tile that is not busy at the commit may have missed that edge, because
+  // its clock can start in phase 1, but then every lead is 0 and nothing is pending,
+  // which no step or drop changes. Its drop is forced to 0 so that the closing checks
+  // stay exact.
+  always_comb begin
+    slot_enable = !rst_n || phase[0];
+    commit_drop = tile_busy ? close_drop : '0;
+  end
+
+  sch_clock_gate u_slot_front_gate (
+    .clk         (clk),
+    .enable      (slot_enable),
+    .test_enable (test_mode),
+    .gated_clk   (slot_front_clk)
+  );
+
+  sch_clock_gate u_slot_gate (
+    .clk         (slot_front_clk),
+    .enable      (slot_enable),
+    .test_enable (test_mode),
+    .gated_clk   (slot_clk)
+  );
+
+  always_ff @(posedge slot_clk) begin
+    step <= slot_step;
+    close_bin <= slot_close_bin;
+    close_drop <= slot_close_drop;
+  end
+
+  slot_gate_closed : assert property (@(posedge clk) disable iff (rst_n !== 1'b1 || checks_armed !== 1'b1)
+    (rst_n === 1'b1 && checks_armed === 1'b1 && (!tile_ready || slot_phase != 4'd0)) === 1'b1 |-> slot_enable !== 1'b1);
+
+  // a busy tile commits with the values of this slot
+  slot_copies_current : assert property (@(posedge clk) disable iff (!rst_n || !checks_armed)
+    commit && tile_busy |-> {step, close_bin, close_drop} == {slot_step, slot_close_bin, slot_close_drop});
+
   // initialization sweep
   // The address runs one step past the last word, so that tile_ready rises only once
   // the last write is done.
@@ -225,9 +271,9 @@ module sch_tile
       .rst_n            (rst_n),
       .test_mode        (test_mode),
       .commit           (commit),
-      .step             (slot_step),
-      .close_bin        (slot_close_bin),
-      .close_drop       (slot_close_drop),
+      .step             (step),
+      .close_bin        (close_bin),
+      .close_drop       (commit_drop),
       .arrival_valid    (commit && arr_valid[k]),
       .arrival_output   (arr_output[5*k +: 5]),
       .arrival_class    (arr_class[2*k +: 2]),
@@ -551,10 +597,10 @@ module sch_tile
 
   // invariants
   step_nonzero : assert property (@(posedge clk) disable iff (!rst_n || !checks_armed)
-    commit |-> slot_step != '0);
+    commit |-> step != '0);
 
   // A closed gap has two empty bins or more, the lowest of which is bin 0 or above.
   close_in_range : assert property (@(posedge clk) disable iff (!rst_n || !checks_armed)
-    commit && slot_close_drop != '0 |-> slot_close_drop < slot_close_bin);
+    commit && commit_drop != '0 |-> commit_drop < close_bin);
 
 endmodule
