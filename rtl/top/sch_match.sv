@@ -117,6 +117,7 @@ module sch_match
   logic [GROUPS-1:0][TAG_WIDTH-1:0] group_key;
   logic                             requested;
   logic [TAG_WIDTH-1:0]             smallest;
+  logic                             smallest_zero;
   logic [TAG_WIDTH-1:0]             step_next;
   logic [TAG_WIDTH-1:0]             slot_step;
 
@@ -345,10 +346,15 @@ module sch_match
     requested <= root_requested;
   end
 
-  // the eight groups in the next cycle, as a tree of three levels
+  // The eight groups in the next cycle, as a tree of three levels. The smallest is 0 when
+  // any group's is, which we find beside the tree rather than behind it.
   always_comb begin
     smallest = lower(lower(lower(group_key[0], group_key[1]), lower(group_key[2], group_key[3])),
                      lower(lower(group_key[4], group_key[5]), lower(group_key[6], group_key[7])));
+    smallest_zero = 1'b0;
+    for (int g = 0; g < GROUPS; g++) begin
+      smallest_zero |= group_key[g] == '0;
+    end
   end
 
   // Step max(1, m), with m taken as 0 when nothing was requested.
@@ -356,7 +362,7 @@ module sch_match
     if (!ready) begin
       step_next = TAG_WIDTH'(1);
     end else if (step_phase) begin
-      step_next = (requested && smallest != '0) ? smallest : TAG_WIDTH'(1);
+      step_next = (requested && !smallest_zero) ? smallest : TAG_WIDTH'(1);
     end else begin
       step_next = slot_step;
     end
