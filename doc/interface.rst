@@ -3,7 +3,7 @@ Desna-SCH interface
 
 This document gives what is seen at the ports and registers of ``desna_sch`` and of
 its tile ``sch_tile``, complete enough to verify from. The behaviour behind it is in
-*Desna-SCH specification*. W is the tag width (10).
+*Desna-SCH specification*. W is the tag width (14).
 
 Top ports
 ---------
@@ -79,7 +79,7 @@ no effect. Bursts are taken beat by beat, and ``hprot``, ``hburst`` and
 ===========  ==========  ======  ==================================================
 Address      Name        Access  Contents
 ===========  ==========  ======  ==================================================
-0x00000      ID          RO      ``0x4453_01WW``, where WW is the tag width
+0x00000      ID          RO      ``0x4453_01WW``, where WW is the tag width (0x0E)
 0x00004      STATUS      RO/W1C  see below
 0x10000 up   queue       RW/RO   one word per class-queue field, see below
 ===========  ==========  ======  ==================================================
@@ -111,7 +111,7 @@ The queue window addresses one field of one class queue:
 Field  Name       Access  Contents
 =====  =========  ======  =================================================================
 0      quantum    RW      grants per turn, 1 to 15
-1      increment  RW      the VOQ's tag increment, 1 to ``2^(W-2) - 1``. The class bits are
+1      increment  RW      the VOQ's tag increment, 1 to 255. The class bits are
                           ignored: a write sets all four class words, a read returns
                           class 0's.
 2      count      RO      cells waiting
@@ -129,7 +129,7 @@ read of ID or STATUS, W1C write to STATUS                              OKAY, no 
 queue-window read or write once ``STATUS.ready`` is set                OKAY after
                                                                        wait states
 write of 0 to a quantum, or of a value over 15                          ERROR
-write of 0 to an increment, or of ``2^(W-2)`` or more                  ERROR
+write of 0 to an increment, or of 256 or more                           ERROR
 write to ID, count or credit, or to an unmapped address                ERROR
 ``hsize`` other than 2, or address bits 31:17 not 0                    ERROR
 queue-window access while the scheduler is in reset or sweeping        ERROR
@@ -201,43 +201,50 @@ Each tile connects only to the top. Every output comes from a flip-flop. Bit gro
 of a per-output bus belongs to output j, and k to the tile's input k (global input
 ``4 x tile_id + k``).
 
-==============  ======  ======  ===========================================================
-Port            Dir     Bits    Function
-==============  ======  ======  ===========================================================
-clk             in      1       gated clock from the top
-rst_n           in      1       scheduler reset, synchronous, active low
-tile_id         in      3       tile number, tied at the top
-slot_phase      in      4       phase of the current cycle
-slot_pointer    in      5       tie-break pointer of the slot in its iterations
-slot_step       in      W       step of the virtual time, valid in phase 1
-arr_valid       in      4       arrivals, valid in phase 1
-arr_output      in      20
-arr_class       in      8
-req_valid       out     32      request to output j, valid in phases 3, 8, 13
-req_key         out     32 x W  its key
-req_rank        out     160     its rank at output j
-win_valid       in      32      output j granted, valid in phases 5, 10, 15
-win_input       in      160     the input it granted
-acc_valid       out     32      output j accepted by one of this tile's inputs, valid in
-                                phases 7, 12, 1
-gnt_valid       out     4       grant of input k, valid in phase 2
-gnt_output      out     20
-gnt_class       out     8
-mem0_*          both    74      SRAM of inputs 0 and 1: ce, we, addr[7:0], wdata[31:0] out,
-                                rdata[31:0] in
-mem1_*          both    74      SRAM of inputs 2 and 3
-cfg_valid       in      1       configuration request, one cycle
-cfg_write       in      1
-cfg_addr        in      14      ``{input[4:0], output[4:0], class[1:0], field[1:0]}``
-cfg_wdata       in      16
-cfg_done        out     1       the addressed tile has completed the request, one cycle
-cfg_rdata       out     16      read data with ``cfg_done``, else 0
-cfg_busy        out     1       a request is in progress in this tile
-tile_busy       out     1       the tile needs its clock (see spec)
-tile_ready      out     1       the sweep has finished
-tile_overflow   out     1       one cycle when an arrival found its count full
-test_mode       in      1
-scan_en         in      1
-scan_in         in      2       chains 2t and 2t+1
-scan_out        out     2
-==============  ======  ======  ===========================================================
+================  ======  ======  ===========================================================
+Port              Dir     Bits    Function
+================  ======  ======  ===========================================================
+clk               in      1       gated clock from the top
+rst_n             in      1       scheduler reset, synchronous, active low
+tile_id           in      3       tile number, tied at the top
+slot_phase        in      4       phase of the current cycle
+slot_pointer      in      5       tie-break pointer of the slot in its iterations
+slot_step         in      W       step of the virtual time, valid in phases 0 and 1
+slot_close_bin    in      6       lowest bin c above the gap that the next commit closes,
+                                  valid in phases 0 and 1
+slot_close_drop   in      6       bins by which the commit lowers every lead in bin c or
+                                  above, 0 for none, valid in phases 0 and 1
+arr_valid         in      4       arrivals, valid in phase 1
+arr_output        in      20
+arr_class         in      8
+req_valid         out     32      request to output j, valid in phases 3, 8, 13
+req_key           out     32 x W  its key
+req_rank          out     160     its rank at output j
+win_valid         in      32      output j granted, valid in phases 5, 10, 15
+win_input         in      160     the input it granted
+acc_valid         out     32      output j accepted by one of this tile's inputs, valid in
+                                  phases 7, 12, 1
+bin_map           out     64      bin b holds a lead or a pending update of the tile, valid
+                                  in phases 11 to 2. Bin 0 alone after reset and while the
+                                  tile's clock is stopped
+gnt_valid         out     4       grant of input k, valid in phase 2
+gnt_output        out     20
+gnt_class         out     8
+mem0_*            both    74      SRAM of inputs 0 and 1: ce, we, addr[7:0], wdata[31:0] out,
+                                  rdata[31:0] in
+mem1_*            both    74      SRAM of inputs 2 and 3
+cfg_valid         in      1       configuration request, one cycle
+cfg_write         in      1
+cfg_addr          in      14      ``{input[4:0], output[4:0], class[1:0], field[1:0]}``
+cfg_wdata         in      16
+cfg_done          out     1       the addressed tile has completed the request, one cycle
+cfg_rdata         out     16      read data with ``cfg_done``, else 0
+cfg_busy          out     1       a request is in progress in this tile
+tile_busy         out     1       the tile needs its clock (see spec)
+tile_ready        out     1       the sweep has finished
+tile_overflow     out     1       one cycle when an arrival found its count full
+test_mode         in      1
+scan_en           in      1
+scan_in           in      2       chains 2t and 2t+1
+scan_out          out     2
+================  ======  ======  ===========================================================
