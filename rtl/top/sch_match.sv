@@ -148,6 +148,7 @@ module sch_match
   logic [BINS-1:0]                  joined_map;
   logic                             joined_valid_next;
   logic                             joined_valid;
+  logic [BINS-1:0]                  searched_map;
   logic [BINS-2:0]                  empty_pair;
   logic [BINS-1:0]                  gap_end;
   logic                             found_next;
@@ -450,13 +451,18 @@ module sch_match
   // Gap search. The lowest pair of empty bins starts the lowest run of two or more, at
   // bin a, and the lowest occupied bin with two empty bins below it ends that run, at
   // bin c. Both are found at once. Without an occupied bin above the run there is no c.
+  // Bins up to the step's count as occupied, so the gap lies above the smallest key and
+  // the step and the drop never both pull the same leads.
   always_comb begin
+    for (int b = 0; b < BINS; b++) begin
+      searched_map[b] = joined_map[b] || BIN_WIDTH'(b) <= slot_step[TAG_WIDTH-1 -: BIN_WIDTH];
+    end
     for (int b = 0; b < BINS - 1; b++) begin
-      empty_pair[b] = !joined_map[b] && !joined_map[b+1];
+      empty_pair[b] = !searched_map[b] && !searched_map[b+1];
     end
     gap_end = '0;
     for (int b = 2; b < BINS; b++) begin
-      gap_end[b] = joined_map[b] && empty_pair[b-2];
+      gap_end[b] = searched_map[b] && empty_pair[b-2];
     end
     low_next = lowest_set({1'b0, empty_pair});
     bin_next = lowest_set(gap_end);
@@ -486,7 +492,7 @@ module sch_match
   end
 
   // The search against the rule as written: the lowest occupied bin c with two empty bins
-  // or more right below it, down to bin a, and a drop of c - a - 1.
+  // or more right below it, down to bin a, above the step's bin, and a drop of c - a - 1.
   logic [BINS-1:0][BIN_WIDTH:0] run_below;
   logic [BIN_WIDTH-1:0]         rule_bin;
   logic [BIN_WIDTH-1:0]         rule_drop;
@@ -496,12 +502,12 @@ module sch_match
     run = '0;
     for (int b = 0; b < BINS; b++) begin
       run_below[b] = run;
-      run = joined_map[b] ? '0 : run + 1'b1;
+      run = (joined_map[b] || b <= int'(slot_step[TAG_WIDTH-1 -: BIN_WIDTH])) ? '0 : run + 1'b1;
     end
     rule_bin = '0;
     rule_drop = '0;
     for (int c = BINS - 1; c >= 0; c--) begin
-      if (joined_map[c] && run_below[c] >= 2) begin
+      if (joined_map[c] && c > int'(slot_step[TAG_WIDTH-1 -: BIN_WIDTH]) && run_below[c] >= 2) begin
         rule_bin = BIN_WIDTH'(c);
         rule_drop = BIN_WIDTH'(run_below[c] - 1);
       end
