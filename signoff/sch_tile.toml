@@ -103,6 +103,13 @@ driver = "BUFx2_ASAP7_75t_L"
 load_ff = 5
 
 [[timing.port]]
+name = "bin_map*"
+modes = ["func", "shift"]
+output_ns = [0.0, 0.80]
+driver = "BUFx2_ASAP7_75t_L"
+load_ff = 5
+
+[[timing.port]]
 name = "scan_out*"
 modes = ["func", "shift"]
 output_ns = [0.0, 0.80]
