@@ -137,6 +137,10 @@ module sch_tile
   logic                                                status_front_clk;
   logic                                                status_clk;
   logic                                                status_enable;
+  logic [GROUP_VOQS:0]                                 scan_step;
+  logic [GROUP_VOQS:0]                                 scan_step_next;
+  logic                                                scan_enable;
+  logic                                                scan_clk;
   logic                                                lead_scan;
   logic                                                pending_scan;
   logic [TILE_INPUTS-1:0][GROUPS-1:0]                  scan_valid;
@@ -390,15 +394,19 @@ module sch_tile
   // phases 2 to 9, then the four pending updates in phase 10 through the first group's
   // decoders, and OR their bins into the map. The map itself is the output, complete from
   // phase 11 to phase 2, where the top reads it in phase 11.
+  // The scan steps through a one-hot register loaded at the commit, so the map and its
+  // gate enable start from a flop rather than from the phase pins, which arrive late.
   always_comb begin
-    lead_scan = |phase[9:2];
-    pending_scan = phase[10];
+    scan_step_next = phase[1] ? (GROUP_VOQS+1)'(1) : scan_step << 1;
+    scan_enable = !rst_n || phase[1] || |scan_step;
+    lead_scan = |scan_step[GROUP_VOQS-1:0];
+    pending_scan = scan_step[GROUP_VOQS];
     for (int k = 0; k < TILE_INPUTS; k++) begin
       for (int m = 0; m < GROUPS; m++) begin
         scan_valid[k][m] = lead_scan;
         scan_bin[k][m] = '0;
         for (int v = 0; v < GROUP_VOQS; v++) begin
-          scan_bin[k][m] |= leads[k][GROUP_VOQS*m+v][TAG_WIDTH-1:BIN_LSB] & {BIN_WIDTH{phase[2+v]}};
+          scan_bin[k][m] |= leads[k][GROUP_VOQS*m+v][TAG_WIDTH-1:BIN_LSB] & {BIN_WIDTH{scan_step[v]}};
         end
       end
       scan_valid[k][0] = lead_scan || pending_scan && pending_valid[k];
@@ -415,14 +423,30 @@ module sch_tile
         end
       end
     end
-    map_next = phase[2] ? scan_map : bin_map | scan_map;
+    map_next = scan_step[0] ? scan_map : bin_map | scan_map;
   end
 
-  // Map gates. The front gate opens in phases 2 to 10, and the map gate behind it in
-  // phase 2, which starts the map afresh, and then only for a bin not yet in the map.
+  // Map gates. The front gate opens in phases 1 to 10, the scan register's gate behind it
+  // likewise, and the map gate in phase 2, which starts the map afresh, and then only for
+  // a bin not yet in the map.
   always_comb begin
-    map_window = !rst_n || lead_scan || pending_scan;
-    map_enable = !rst_n || phase[2] || map_window && |(scan_map & ~bin_map);
+    map_window = scan_enable;
+    map_enable = !rst_n || scan_step[0] || (lead_scan || pending_scan) && |(scan_map & ~bin_map);
+  end
+
+  sch_clock_gate u_scan_gate (
+    .clk         (map_front_clk),
+    .enable      (scan_enable),
+    .test_enable (test_mode),
+    .gated_clk   (scan_clk)
+  );
+
+  always_ff @(posedge scan_clk) begin
+    if (!rst_n) begin
+      scan_step <= '0;
+    end else begin
+      scan_step <= scan_step_next;
+    end
   end
 
   sch_clock_gate u_map_front_gate (
@@ -450,7 +474,7 @@ module sch_tile
   end
 
   map_gate_closed : assert property (@(posedge clk) disable iff (rst_n !== 1'b1 || checks_armed !== 1'b1)
-    (rst_n === 1'b1 && checks_armed === 1'b1 && (!tile_ready || !(slot_phase inside {[4'd2:4'd10]}))) === 1'b1 |-> map_window !== 1'b1);
+    (rst_n === 1'b1 && checks_armed === 1'b1 && (!tile_ready || !(slot_phase inside {[4'd1:4'd10]}))) === 1'b1 |-> map_window !== 1'b1);
 
   map_gate_covered : assert property (@(posedge clk) disable iff (checks_armed !== 1'b1)
     map_enable === 1'b1 |-> map_window === 1'b1);
