@@ -61,6 +61,11 @@ Cycle          Where  Step
 5, 10, 15      tile   winner broadcast, grant match, first half of the accept tree (A1)
 6, 11, 16      tile   second half of the accept tree, accept registered (A2)
 7, 12, 17      top    accepted outputs gathered into the matched-output mask (M)
+2 to 10        tile   bin map, 16 leads a cycle in 2 to 9, the pending updates in 10
+11, 12         top    bin maps of the west and east tiles ORed, then both halves
+13             top    gap search, the lowest bin c and the start a of its gap
+14             top    drop ``c - a - 1`` and the closing copies for the tiles
+16             tile   own copies of the step and the closing (cycle 0 of the next slot)
 17             tile   class choice for the slot's grants, grants to the top (cycle 1
                       of the next slot)
 18             top    grant and crossbar output registers loaded
@@ -213,7 +218,8 @@ of the last backlog, since s is at least 1 and closing only speeds this. A tile
 therefore stays awake for as many slots as its largest lead after its last cell.
 
 A tile whose clock is stopped must not hold a non-zero lead, because G keeps moving
-(see `Clock gating`_). Leads of zero stay right however long the tile sleeps.
+(see `Clock gating`_). Leads of zero stay right however long the tile sleeps, and the
+tile's bin map then reads bin 0 alone, so a sleeping tile never holds a gap open.
 
 Example. Input 0 alone has two VOQs backlogged to outputs 1 and 2, with
 increments 32 and 64 and both leads at 0. Slot 0 grants output 1 and slot 1 grants
@@ -417,8 +423,8 @@ a service result for the row, and in the cycle after a grant, which clears it. A
 without an arrival, a match, a service or an update is therefore not clocked.
 
 The row's 32 VOQs sit in four groups of eight. Each group keeps two gates behind the
-row gate: one for its leads, opened at the commit when the group has a non-zero lead,
-a backlogged VOQ or a pending update, and one for its backlog states, class pointers and fresh bits,
+row gate: one for its leads, opened at the commit when the group has a non-zero lead
+or a pending update (a lead of 0 stays 0), and one for its backlog states, class pointers and fresh bits,
 opened by an arrival, a service or a service result that reaches one of the group's
 VOQs.
 
@@ -462,6 +468,11 @@ sweep counter,             one a tile      while the tile is not ready, and in a
 ``tile_ready``,                            in which ``tile_busy`` or ``tile_overflow``
 ``tile_busy``,                             takes a new value
 ``tile_overflow``
+bin map                    one a tile      phase 2, which starts the map afresh, and
+                                           phases 3 to 10 only for a bin not yet in the
+                                           map (front gate phases 1 to 10)
+map scan step              one a tile      phases 1 to 10
+step and closing copies    one a tile      phase 0
 =========================  ==============  ===============================================
 
 Key and rank of an output without a request keep their old value. The top reads them
@@ -503,6 +514,10 @@ matched-output mask and    phases 7, 12, 1 (accepts), and phase 2, which clears 
 settings
 root keys and step         phases 4, 5 and 6 (the root keys are all ones outside phase 4,
                            so the later iterations leave them alone)
+half and joined bin maps   phases 11 and 12 while a tile is busy or the stage holds a
+                           valid map
+gap search                 phase 13 while a tile is busy or a gap is held
+closing copies             phase 14 while a tile is busy or a closing is held
 grant and crossbar         phase 2, and phase 3, which clears the valid bits
 outputs
 BIST engine                while a run is under way, a start is sampled, the
