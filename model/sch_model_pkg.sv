@@ -4,9 +4,10 @@ package sch_model_pkg;
   import sch_pkg::*;
 
   localparam int MAX_COUNT = (1 << COUNT_WIDTH) - 1;
-  localparam int MAX_INCREMENT = (1 << (TAG_WIDTH - 2)) - 1;
-  localparam longint TAG_RANGE = longint'(1) << TAG_WIDTH;
-  localparam longint HALF_RANGE = TAG_RANGE / 2;
+  localparam int MAX_INCREMENT = 255;
+  localparam longint MAX_LEAD = (longint'(1) << TAG_WIDTH) - 1;
+  localparam int BIN_WIDTH = 256;
+  localparam int BINS = (1 << TAG_WIDTH) / BIN_WIDTH;
 
   // what the pins carry in a slot's xbar_load cycle, invalid lanes zero
   typedef struct packed {
@@ -23,12 +24,11 @@ package sch_model_pkg;
     int traffic_class;
   } arrival_t;
 
-  // a request or a grant at a node of a tree
+  // a request or a grant competing in a reduction
   typedef struct {
     bit     valid;
     longint key;
     int     rank;
-    longint tag;
     int     index;
   } operand_t;
 
@@ -50,6 +50,12 @@ package sch_model_pkg;
 
   class sch_model;
 
+    // With unbounded set, the model runs the same slots on tags without limits: the
+    // lead is then T - G, negative for a VOQ that trails G, and nothing is held or
+    // closed. The bench judges shares against this one and compares the pins with
+    // the other.
+    bit unbounded;
+
     // class-queue words
     int count     [PORTS][PORTS][CLASSES];
     int credit    [PORTS][PORTS][CLASSES];
@@ -60,8 +66,8 @@ package sch_model_pkg;
     int pointer [PORTS][PORTS];
     bit fresh   [PORTS][PORTS];
 
-    // unbounded finish tags and the shared virtual time
-    longint tag [PORTS][PORTS];
+    // leads, which are the keys, and G as the sum of the steps
+    longint lead [PORTS][PORTS];
     longint virtual_time;
 
     // grants of the last evaluated slot, served in the next one
@@ -73,16 +79,18 @@ package sch_model_pkg;
     bit overflow_seen [TILES];
     string errors[$];
 
-    // Figures of the tag arithmetic. Distances are those of the unbounded tags of two
-    // valid operands that meet at a node, wraps count the commits of a backlogged VOQ
-    // whose lead passes 2^W or 0, and a reduction counts as shaped when a plain scan in
-    // index order would pick another winner.
+    // Figures of the tag arithmetic: the widest spread of keys that competed in one
+    // reduction, commits that held a backlogged lead at 0, pending updates held at
+    // the top, and commits that closed a gap with the largest drop among them.
     longint max_distance;
-    longint wide_meetings;
-    longint wrapped_leads;
-    longint shaped_reductions;
+    longint bottom_holds;
+    longint top_holds;
+    longint closings;
+    longint largest_drop;
+    longint highest_lead;
 
-    function new();
+    function new(bit unbounded = 0);
+      this.unbounded = unbounded;
       reset();
     endfunction
 
@@ -94,7 +102,7 @@ package sch_model_pkg;
         grant_output[i] = 0;
         grant_class[i] = 0;
         for (int j = 0; j < PORTS; j++) begin
-          tag[i][j] = 0;
+          lead[i][j] = 0;
           pointer[i][j] = 0;
           fresh[i][j] = 1;
           for (int c = 0; c < CLASSES; c++) begin
@@ -106,55 +114,34 @@ package sch_model_pkg;
         end
       end
       for (int t = 0; t < TILES; t++) overflow_seen[t] = 0;
+      errors.delete();
       slot = 0;
       max_distance = 0;
-      wide_meetings = 0;
-      wrapped_leads = 0;
-      shaped_reductions = 0;
+      bottom_holds = 0;
+      top_holds = 0;
+      closings = 0;
+      largest_drop = 0;
+      highest_lead = 0;
     endfunction
 
     function void note_error(string message);
       errors.push_back($sformatf("model, slot %0d: %s", slot, message));
     endfunction
 
-    static function longint modulo(longint value);
-      return value & (TAG_RANGE - 1);
-    endfunction
-
-    function longint lead(int i, int j);
-      return modulo(tag[i][j] - virtual_time);
-    endfunction
-
-    // serial order of keys, the lower rank first between keys equal or half the range apart
-    static function bit comes_before(operand_t a, operand_t b);
-      longint difference = modulo(a.key - b.key);
-      if (difference == 0 || difference == HALF_RANGE) return a.rank < b.rank;
-      return difference > HALF_RANGE;
-    endfunction
-
-    function operand_t node(operand_t left, operand_t right);
-      if (left.valid && right.valid) begin
-        longint distance = left.tag > right.tag ? left.tag - right.tag : right.tag - left.tag;
-        if (distance > max_distance) max_distance = distance;
-        if (distance >= HALF_RANGE) wide_meetings++;
+    // Keys and ranks compared as one plain number. Ranks differ within a reduction,
+    // so the smallest request is the same whatever the shape of the tree.
+    function operand_t smallest(operand_t leaves[PORTS]);
+      operand_t best;
+      longint highest = 0;
+      best.valid = 0;
+      foreach (leaves[k]) begin
+        if (!leaves[k].valid) continue;
+        if (!best.valid || leaves[k].key > highest) highest = leaves[k].key;
+        if (!best.valid || leaves[k].key < best.key || (leaves[k].key == best.key && leaves[k].rank < best.rank))
+          best = leaves[k];
       end
-      if (right.valid && (!left.valid || comes_before(right, left))) return right;
-      return left;
-    endfunction
-
-    // binary tree over the 32 operands in index order, pairs first
-    function operand_t reduce(operand_t leaves[PORTS]);
-      operand_t level[PORTS];
-      operand_t scan;
-      level = leaves;
-      for (int width = PORTS / 2; width >= 1; width /= 2)
-        for (int k = 0; k < width; k++) level[k] = node(level[2 * k], level[2 * k + 1]);
-
-      scan = leaves[0];
-      for (int k = 1; k < PORTS; k++)
-        if (leaves[k].valid && (!scan.valid || comes_before(leaves[k], scan))) scan = leaves[k];
-      if (scan.valid && scan.index != level[0].index) shaped_reductions++;
-      return level[0];
+      if (best.valid && highest - best.key > max_distance) max_distance = highest - best.key;
+      return best;
     endfunction
 
     function bit backlogged(int i, int j);
@@ -186,28 +173,28 @@ package sch_model_pkg;
     endfunction
 
     // Evaluates one slot from its arrivals: the previous slot's services, the
-    // arrivals, the three iterations, the commit of the tags and the class choice for
+    // arrivals, the three iterations, the commit of the leads and the class choice for
     // this slot's grants. Returns the tiles that dropped an arrival.
     function bit [TILES-1:0] run_slot(input arrival_t arrivals[PORTS], output slot_pins_t pins);
       int  served_class [PORTS];
       int  served_output [PORTS];
       int  new_credit [PORTS];
-      longint next_tag [PORTS][PORTS];
-      longint key [PORTS][PORTS];
+      longint base [PORTS][PORTS];
       bit  request [PORTS][PORTS];
       int  input_match [PORTS];
       int  output_match [PORTS];
       int  output_grant [PORTS];
       int  slot_pointer = slot % PORTS;
-      longint smallest_key = -1;
+      longint smallest_key = 0;
+      bit  any_root = 0;
       longint step;
+      longint drop = 0;
+      int  closed_from = BINS;
       bit [TILES-1:0] dropped = '0;
 
-      for (int i = 0; i < PORTS; i++)
-        for (int j = 0; j < PORTS; j++)
-          next_tag[i][j] = tag[i][j];
+      base = lead;
 
-      // services of the previous slot's grants
+      // services of the previous slot's grants, each forming its pending update
       for (int i = 0; i < PORTS; i++) begin
         served_class[i] = -1;
         if (grant_valid[i]) begin
@@ -225,11 +212,13 @@ package sch_model_pkg;
           served_class[i] = c;
           served_output[i] = j;
 
-          // The serial order holds only while two VOQs served back to back on one tag
-          // stay within half the range, which the increment's bound ensures.
           if (increment[i][j][c] < 1 || increment[i][j][c] > MAX_INCREMENT)
             note_error($sformatf("service of VOQ (%0d, %0d) with increment %0d", i, j, increment[i][j][c]));
-          next_tag[i][j] = tag[i][j] + increment[i][j][c];
+          base[i][j] = lead[i][j] + increment[i][j][c];
+          if (!unbounded && base[i][j] > MAX_LEAD) begin
+            base[i][j] = MAX_LEAD;
+            top_holds++;
+          end
         end
       end
 
@@ -262,14 +251,10 @@ package sch_model_pkg;
         end
       end
 
-      // requests and keys
       for (int i = 0; i < PORTS; i++) begin
         input_match[i] = -1;
         output_match[i] = -1;
-        for (int j = 0; j < PORTS; j++) begin
-          request[i][j] = backlogged(i, j);
-          key[i][j] = lead(i, j);
-        end
+        for (int j = 0; j < PORTS; j++) request[i][j] = backlogged(i, j);
       end
 
       // request, grant and accept, three times
@@ -281,15 +266,17 @@ package sch_model_pkg;
           if (output_match[j] >= 0) continue;
           for (int i = 0; i < PORTS; i++) begin
             leaves[i].valid = input_match[i] < 0 && request[i][j];
-            leaves[i].key = key[i][j];
+            leaves[i].key = lead[i][j];
             leaves[i].rank = i ^ ((slot_pointer + j) % PORTS);
-            leaves[i].tag = tag[i][j];
             leaves[i].index = i;
           end
-          root = reduce(leaves);
+          root = smallest(leaves);
           if (!root.valid) continue;
           output_grant[j] = root.index;
-          if (iteration == 0 && (smallest_key < 0 || root.key < smallest_key)) smallest_key = root.key;
+          if (iteration == 0) begin
+            if (!any_root || root.key < smallest_key) smallest_key = root.key;
+            any_root = 1;
+          end
         end
         for (int i = 0; i < PORTS; i++) begin
           operand_t leaves [PORTS];
@@ -297,34 +284,62 @@ package sch_model_pkg;
           if (input_match[i] >= 0) continue;
           for (int j = 0; j < PORTS; j++) begin
             leaves[j].valid = output_grant[j] == i;
-            leaves[j].key = key[i][j];
+            leaves[j].key = lead[i][j];
             leaves[j].rank = j ^ ((slot_pointer + i) % PORTS);
-            leaves[j].tag = tag[i][j];
             leaves[j].index = j;
           end
-          chosen = reduce(leaves);
+          chosen = smallest(leaves);
           if (chosen.valid) begin
             input_match[i] = chosen.index;
             output_match[chosen.index] = i;
           end
         end
       end
-
-      // Commit. A backlogged VOQ keeps its tag and update, and an idle one starts from
-      // the next virtual time unless it still lies ahead of the step.
       step = smallest_key > 1 ? smallest_key : 1;
-      for (int i = 0; i < PORTS; i++)
-        for (int j = 0; j < PORTS; j++) begin
-          longint base = key[i][j] + next_tag[i][j] - tag[i][j];
-          if (request[i][j]) begin
-            if (base >= TAG_RANGE || base < step) wrapped_leads++;
+
+      // Gap closing. A bin counts as occupied for a VOQ's lead even where a pending
+      // update replaces it. The lowest occupied bin with two or more empty bins right
+      // below it, and everything above, moves down to leave one empty bin.
+      if (!unbounded) begin
+        bit occupied [BINS];
+        int empty_run = 0;
+        foreach (occupied[b]) occupied[b] = 0;
+        for (int i = 0; i < PORTS; i++)
+          for (int j = 0; j < PORTS; j++) begin
+            occupied[lead[i][j] / BIN_WIDTH] = 1;
+            occupied[base[i][j] / BIN_WIDTH] = 1;
+          end
+        for (int b = 0; b < BINS && closed_from == BINS; b++) begin
+          if (!occupied[b]) begin
+            empty_run++;
           end else begin
-            longint ahead = modulo(base);
-            if (ahead >= HALF_RANGE || ahead < step) next_tag[i][j] = virtual_time + step;
+            if (empty_run >= 2) begin
+              closed_from = b;
+              drop = longint'(empty_run - 1) * BIN_WIDTH;
+            end
+            empty_run = 0;
           end
         end
+        if (drop > 0) begin
+          closings++;
+          if (drop > largest_drop) largest_drop = drop;
+        end
+      end
+
+      // Commit. Unbounded, a backlogged VOQ keeps its tag and an idle one starts no
+      // lower than the new G. Otherwise no lead goes below 0.
+      for (int i = 0; i < PORTS; i++)
+        for (int j = 0; j < PORTS; j++) begin
+          longint value = base[i][j] - step;
+          if (!unbounded && base[i][j] / BIN_WIDTH >= closed_from) value -= drop;
+          if (value < 0 && (!unbounded || !request[i][j])) begin
+            if (request[i][j]) bottom_holds++;
+            value = 0;
+          end
+          if (value > highest_lead) highest_lead = value;
+          lead[i][j] = value;
+        end
       virtual_time += step;
-      tag = next_tag;
 
       // class choice for this slot's grants
       pins = '0;
@@ -333,8 +348,8 @@ package sch_model_pkg;
         if (input_match[i] >= 0) begin
           int j = input_match[i];
           int c = -1;
-          for (int step = 0; step < CLASSES; step++) begin
-            int candidate = (pointer[i][j] + step) % CLASSES;
+          for (int offset = 0; offset < CLASSES; offset++) begin
+            int candidate = (pointer[i][j] + offset) % CLASSES;
             if (c < 0 && count[i][j][candidate] != 0) c = candidate;
           end
           grant_valid[i] = 1;

@@ -358,7 +358,7 @@ module desna_sch_tb;
       if (model.grant_valid[i]) quiet[i / TILE_INPUTS] = 1'b0;
       for (int j = 0; j < PORTS; j++) begin
         if (model.backlogged(i, j)) backlog[i / TILE_INPUTS] = 1'b1;
-        if (model.lead(i, j) != 0) quiet[i / TILE_INPUTS] = 1'b0;
+        if (model.lead[i][j] != 0) quiet[i / TILE_INPUTS] = 1'b0;
       end
     end
     quiet_after[slot] = quiet & ~backlog;
@@ -1430,7 +1430,8 @@ module desna_sch_tb;
 
   // Two pairs at a 2:1 share on outputs 7 and 14, while input 9 alone on output 9 at
   // increment 1 holds the virtual time to about one a slot. The pairs' tags run on at
-  // about 21 and 67 a slot, so their leads wrap many times in the counted window.
+  // about 21 and 67 a slot, so closing pulls both pairs down many times in the counted
+  // window.
   localparam int SHARE_WARMUP_SLOTS = 100;
   localparam int SHARE_SLOTS = 450;
 
@@ -1471,27 +1472,93 @@ module desna_sch_tb;
     watch_output.delete();
   endtask
 
+  // Leads at the ends of their range. VOQ (31, 3) at increment 1 holds the virtual time
+  // to one a slot throughout. A climber at 255 alone on output 22 runs ahead of it and
+  // is pulled down whenever it opens a gap, until a contender at 32 meets it. Then 31
+  // climbers stop about two bins apart, so that no two empty bins lie in a row below
+  // the next one up, and VOQ (1, 2) climbs through them to the top, where it is held.
+  // At the end it is the only VOQ with a backlog, and its step takes every other lead
+  // back to 0.
+  localparam int LADDER_CLIMBERS = 31;
+  localparam int LADDER_DELAY = 180;
+
+  function automatic int ladder_output(int k);
+    return (k + 4) % PORTS;
+  endfunction
+
   task automatic run_wrap();
-    start_up();
-    for (int i = 0; i < 8; i++)
-      for (int j = 0; j < 4; j++)
-        write_increment(i, j, ((i + j) % 2) ? MAX_INCREMENT : 1);
-    write_increment(16, 20, MAX_INCREMENT);
-    write_increment(17, 20, 1);
+    int start;
+    int ladder;
+    int flush;
+    int tail;
+    int met = 0;
 
-    // uncontested VOQ at the largest increment, mixed traffic alongside
-    set_traffic(0, 7, 0.8, 32'hf);
-    set_traffic(16, 16, 1.0, 32'h1 << 20);
-    wait_slots(60);
+    write_increment(31, 3, 1);
+    write_increment(16, 22, MAX_INCREMENT);
 
-    // then a contender at the smallest
-    set_traffic(17, 17, 1.0, 32'h1 << 20);
-    wait_slots(400);
-    $display("model: %0d lead wraps, tags met up to %0d apart, %0d meetings %0d or more apart, %0d reductions decided by the tree",
-             model.wrapped_leads, model.max_distance, model.wide_meetings, HALF_RANGE, model.shaped_reductions);
-    if (model.wrapped_leads == 0) fail("no lead wrapped");
-    if (model.wide_meetings == 0) fail("no tags met half the range apart");
-    if (model.shaped_reductions == 0) fail("no reduction depended on the tree");
+    // climber, contender and light traffic from inputs 0 to 7 to outputs 12 to 15
+    start = now_slot + 2;
+    ladder = start + LADDER_DELAY;
+    flush = ladder + 156;
+    tail = flush + 4;
+    for (int k = 0; k < flush - start; k++) schedule_arrival(start + k, 31, 3, k % CLASSES);
+    for (int k = 0; k < 140; k++)
+      for (int i = 0; i < 8; i++)
+        if (random_chance(0.4)) schedule_arrival(start + k, i, 12 + random_below(4), random_below(CLASSES));
+    for (int k = 0; k < 70; k++)
+      if (k < 40 || k % 2 == 0) schedule_arrival(start + k, 16, 22, k % CLASSES);
+    for (int k = 40; k < 140; k++) schedule_arrival(start + k, 17, 22, k % CLASSES);
+
+    // the ladder, its last VOQ at the top against (1, 2), and the step that clears it
+    for (int k = 0; k < LADDER_CLIMBERS; k++) begin
+      int cells = k == LADDER_CLIMBERS - 1 ? 63 : 3 + 2 * k;
+      for (int n = 0; n < cells; n++) schedule_arrival(ladder + n, k, ladder_output(k), n % CLASSES);
+    end
+    for (int n = ladder + 64; n < flush + 2; n++) schedule_arrival(n, 1, 2, n % CLASSES);
+    for (int n = ladder + 140; n < ladder + 148; n++) schedule_arrival(n, 30, 2, n % CLASSES);
+
+    // Ladder VOQs of inputs 0 to 7 against fresh VOQs of inputs 8 to 15 on outputs 4 to
+    // 11. Their leads are 0 again only if the step cleared them.
+    for (int n = tail; n < tail + 4; n++)
+      for (int k = 0; k < 8; k++) begin
+        schedule_arrival(n, k, ladder_output(k), 0);
+        schedule_arrival(n, k + 8, ladder_output(k), 1);
+      end
+
+    // ladder increments, written while the climber runs
+    start_tally(start + 40, start + 139);
+    for (int k = 0; k < LADDER_CLIMBERS; k++) write_increment(k, ladder_output(k), MAX_INCREMENT);
+    write_increment(1, 2, MAX_INCREMENT);
+    if (now_slot >= ladder - 2) fail("ladder increments written too late");
+
+    wait_slots(start + 144 - now_slot);
+    $display("climber at 255 met by a contender at 32: %0d and %0d grants in 100 slots",
+             grant_tally[16][22], grant_tally[17][22]);
+    if (grant_tally[16][22] == 0) fail("climber never served once its contender came");
+
+    // the ladder needs every VOQ but (31, 3) empty
+    while (model.slot < ladder) @(negedge clk);
+    for (int i = 0; i < PORTS; i++)
+      for (int j = 0; j < PORTS; j++)
+        if (model.backlogged(i, j) && !(i == 31 && j == 3)) fail($sformatf("VOQ (%0d, %0d) still backlogged before the ladder", i, j));
+
+    start_tally(ladder + 140, ladder + 155);
+    wait_slots(ladder + 160 - now_slot);
+    $display("at the top: (1, 2) %0d and (30, 2) %0d grants in 16 slots, highest lead %0d",
+             grant_tally[1][2], grant_tally[30][2], model.highest_lead);
+    if (model.top_holds == 0) fail("no lead held at the top");
+    if (grant_tally[1][2] == 0 || grant_tally[30][2] == 0) fail("VOQs (1, 2) and (30, 2) did not meet at the top");
+
+    start_tally(tail, tail + 1);
+    wait_slots(tail + 8 - now_slot);
+    for (int k = 0; k < 8; k++) met += grant_tally[k][ladder_output(k)];
+    $display("after the step: ladder VOQs %0d of 16 grants against fresh ones", met);
+    if (met == 0) fail("ladder VOQs not back at lead 0");
+
+    $display("model: %0d leads held at 0, %0d at the top, %0d gaps closed, drops up to %0d",
+             model.bottom_holds, model.top_holds, model.closings, model.largest_drop);
+    if (model.bottom_holds == 0) fail("no backlogged lead held at 0");
+    if (model.closings == 0) fail("no gap closed");
   endtask
 
   task automatic poll_queue_until_ready();
@@ -2135,11 +2202,10 @@ module desna_sch_tb;
   endtask
 
   // One class queue served and fed in the same slots, then filled to its limit.
-  // The fill also keeps tile 2 idle for more than 2^W slots before its burst.
+  // Meanwhile the leads of tile 2 decay and its clock stops before its burst.
   task automatic run_same_word();
     logic [31:0] status;
     int start;
-    int fill_start;
     start_up();
 
     // two cells in tile 0 and nothing else: both must be served
@@ -2175,7 +2241,6 @@ module desna_sch_tb;
     write_increment(7, 11, 1);
     set_traffic(7, 7, 1.0, 32'h800, 4'h1);
     set_traffic(6, 6, 1.0, 32'h800, 4'h4);
-    fill_start = now_slot;
     while (!model.overflow_seen[1]) wait_slots(1);
     set_traffic(6, 6, 0.0, '0);
     wait_slots(2);
@@ -2186,8 +2251,9 @@ module desna_sch_tb;
     read_status(status);
     if (status[15:8] !== 8'h0) fail("STATUS.overflow not cleared");
 
-    // burst from the idle tile against backlogged input 6
-    if (now_slot - fill_start <= (1 << TAG_WIDTH)) fail("tile 2 idle for too few slots");
+    // burst from the sleeping tile against backlogged input 6
+    for (int k = model.slot - 16; k < model.slot; k++)
+      if (!quiet_after.exists(k) || !quiet_after[k][2]) fail("tile 2 not asleep before the burst");
     if (!model.backlogged(6, 11)) fail("input 6 not backlogged before the burst");
     set_traffic(8, 11, 1.0, 32'h800);
     wait_slots(20);
@@ -2251,8 +2317,8 @@ module desna_sch_tb;
       if (slot < now_slot - 2) fail($sformatf("no grants seen for slot %0d", slot));
     foreach (observed_pins[slot]) fail($sformatf("grants of slot %0d never predicted", slot));
     if (failed) return;
-    $display("%0d slots compared, %0d grants, %0d lead wraps, tags met up to %0d apart", compared_slots, compared_grants,
-             model.wrapped_leads, model.max_distance);
+    $display("%0d slots compared, %0d grants, %0d leads held at 0, %0d at the top, %0d gaps closed", compared_slots,
+             compared_grants, model.bottom_holds, model.top_holds, model.closings);
     $display("awake bits judged: %0d tiles awake with a backlog, %0d asleep with nothing to do", awake_checks, asleep_checks);
     $display("BENCH PASS");
     $finish;
@@ -2294,7 +2360,7 @@ module desna_sch_tb;
       "idle":         begin watchdog_cycles = 20000;  run_idle(); end
       "single":       begin watchdog_cycles = 20000;  run_single(); end
       "weights":      begin watchdog_cycles = 60000;  run_weights(); restart_scheduler(); run_shares(); end
-      "wrap":         begin watchdog_cycles = 60000;  run_wrap(); end
+      "wrap":         begin watchdog_cycles = 20000;  start_up(); run_wrap(); end
       "fabric_reset": begin watchdog_cycles = 45000;  run_fabric_reset(); run_config_reset(); end
       "bus_reset":    begin watchdog_cycles = 30000;  run_bus_reset(); run_bus_first(); run_defaults(); end
       "bist":         begin watchdog_cycles = 50000;  run_bist(); end
