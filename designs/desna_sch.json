@@ -48,7 +48,7 @@
       "+test=idle",
       "+test=single",
       "+test=weights",
-      "+test=wrap",
+      "+test=drift",
       "+test=fabric_reset",
       "+test=bus_reset",
       "+test=bist",

@@ -204,6 +204,9 @@ module desna_sch_tb;
 
   sch_model model;
 
+  // unbounded tags on the same stimulus, kept only by runs that judge shares against them
+  sch_model unbounded_model;
+
   typedef struct packed {
     logic [PORTS-1:0]   valid;
     logic [PORTS*5-1:0] destination;
@@ -265,6 +268,7 @@ module desna_sch_tb;
 
   // grant counts over a window of slots, and VOQs that must stay backlogged in it
   int grant_tally[PORTS][PORTS];
+  int unbounded_tally[PORTS][PORTS];
   int tally_first = NO_LIMIT;
   int tally_last = -1;
   int watch_input[$];
@@ -299,6 +303,8 @@ module desna_sch_tb;
       if (op.kind == OP_INCREMENT) begin
         while (op.pieces < CLASSES && slot - 3 + op.pieces <= last_slot) begin
           model.write_increment_word(address.input_port, address.output_port, op.pieces, op.value);
+          if (unbounded_model != null)
+            unbounded_model.write_increment_word(address.input_port, address.output_port, op.pieces, op.value);
           op.pieces++;
         end
         config_ops[0] = op;
@@ -307,6 +313,8 @@ module desna_sch_tb;
         if (slot > last_slot) break;
         if (op.kind == OP_QUANTUM) begin
           model.write_quantum(address.input_port, address.output_port, address.traffic_class, op.value);
+          if (unbounded_model != null)
+            unbounded_model.write_quantum(address.input_port, address.output_port, address.traffic_class, op.value);
         end else begin
           int expected = model.read_field(op.index);
           if (op.value != expected)
@@ -424,6 +432,14 @@ module desna_sch_tb;
       end
       dropped = model.run_slot(lanes, expected);
       if (model.errors.size() > 0) fail(model.errors[0]);
+      if (unbounded_model != null) begin
+        slot_pins_t unbounded_pins;
+        void'(unbounded_model.run_slot(lanes, unbounded_pins));
+        if (unbounded_model.errors.size() > 0) fail({"unbounded ", unbounded_model.errors[0]});
+        if (slot >= tally_first && slot <= tally_last)
+          for (int i = 0; i < PORTS; i++)
+            if (unbounded_pins.gnt_valid[i]) unbounded_tally[i][unbounded_pins.gnt_output[5*i +: 5]]++;
+      end
       for (int t = 0; t < TILES; t++)
         if (dropped[t]) overflow_events[t].push_back(slot);
       record_tile_activity(slot);
@@ -542,6 +558,7 @@ module desna_sch_tb;
     running = 1;
     slot0_cycle = ended + 1;
     model.reset();
+    if (unbounded_model != null) unbounded_model.reset();
     status_defaults = 1;
     $display("[%0t] slot 0 starts %0d cycles after the fabric reset release", $time, slot0_cycle - fabric_high_cycle);
   endfunction
@@ -1373,7 +1390,10 @@ module desna_sch_tb;
 
   function automatic void start_tally(int first, int last);
     for (int i = 0; i < PORTS; i++)
-      for (int j = 0; j < PORTS; j++) grant_tally[i][j] = 0;
+      for (int j = 0; j < PORTS; j++) begin
+        grant_tally[i][j] = 0;
+        unbounded_tally[i][j] = 0;
+      end
     tally_first = first;
     tally_last = last;
     watch_failed = 0;
@@ -1470,6 +1490,55 @@ module desna_sch_tb;
     end
     watch_input.delete();
     watch_output.delete();
+  endtask
+
+  // The review case of tags that drift apart at outputs 7 and 20, judged against
+  // unbounded tags. The first arrival comes in a slot whose pointer is 0, so that the
+  // counts can be set beside those of the slot model.
+  localparam int DRIFT_WARMUP_SLOTS = 600;
+  localparam int DRIFT_SLOTS = 2400;
+
+  function automatic bit far_from(int count, int reference, int percent);
+    return (count > reference ? count - reference : reference - count) * 100 > percent * reference;
+  endfunction
+
+  task automatic run_drift();
+    int inputs[4] = '{1, 4, 4, 10};
+    int outputs[4] = '{7, 7, 20, 20};
+    int first;
+    int misses = 0;
+
+    unbounded_model = new(1);
+    start_up();
+    write_increment(1, 7, MAX_INCREMENT);
+    write_increment(4, 20, 128);
+    write_increment(10, 20, 128);
+
+    first = (now_slot + 2 + PORTS - 1) / PORTS * PORTS;
+    for (int k = 0; k < DRIFT_WARMUP_SLOTS + DRIFT_SLOTS; k++) begin
+      schedule_arrival(first + k, 1, 7, random_below(CLASSES));
+      schedule_arrival(first + k, 10, 20, random_below(CLASSES));
+      schedule_arrival(first + k, 4, (first + k) % 2 ? 20 : 7, random_below(CLASSES));
+    end
+    start_tally(first + DRIFT_WARMUP_SLOTS, first + DRIFT_WARMUP_SLOTS + DRIFT_SLOTS - 1);
+    wait_slots(tally_last + 4 - now_slot);
+
+    // every count printed before any is judged
+    for (int v = 0; v < 4; v++) begin
+      int i = inputs[v];
+      int j = outputs[v];
+      $display("FIGURE drift_input%0d_output%0d_grants %0d", i, j, grant_tally[i][j]);
+      $display("FIGURE drift_input%0d_output%0d_unbounded %0d", i, j, unbounded_tally[i][j]);
+      if (far_from(grant_tally[i][j], unbounded_tally[i][j], 3)) misses++;
+    end
+    for (int v = 0; v < 4; v++) begin
+      int i = inputs[v];
+      int j = outputs[v];
+      if (far_from(grant_tally[i][j], unbounded_tally[i][j], 3))
+        fail($sformatf("VOQ (%0d, %0d) granted %0d times in %0d slots, %0d with unbounded tags, %0d of 4 VOQs more than 3%% away",
+                       i, j, grant_tally[i][j], DRIFT_SLOTS, unbounded_tally[i][j], misses));
+    end
+    unbounded_model = null;
   endtask
 
   // Leads at the ends of their range. VOQ (31, 3) at increment 1 holds the virtual time
@@ -2360,6 +2429,7 @@ module desna_sch_tb;
       "idle":         begin watchdog_cycles = 20000;  run_idle(); end
       "single":       begin watchdog_cycles = 20000;  run_single(); end
       "weights":      begin watchdog_cycles = 60000;  run_weights(); restart_scheduler(); run_shares(); end
+      "drift":        begin watchdog_cycles = 70000;  run_drift(); restart_scheduler(); run_wrap(); end
       "wrap":         begin watchdog_cycles = 20000;  start_up(); run_wrap(); end
       "fabric_reset": begin watchdog_cycles = 45000;  run_fabric_reset(); run_config_reset(); end
       "bus_reset":    begin watchdog_cycles = 30000;  run_bus_reset(); run_bus_first(); run_defaults(); end
