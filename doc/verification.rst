@@ -13,46 +13,47 @@ Reference model
 ---------------
 
 The model is the class ``sch_model`` in the package ``sch_model_pkg``. It keeps what
-the specification defines, not what the hardware stores:
+the specification defines:
 
-* a 64-bit finish tag per VOQ and the shared 64-bit virtual time G, following the
-  rules of the section *Tags and virtual time*. The key of a VOQ is ``(T - G) mod 2^W``,
-  G steps by ``max(1, m)`` with m the smallest root key of the first iteration read as
-  a plain number, a backlogged VOQ's tag changes only by its increments, and a VOQ
-  that was not backlogged in the slot that ends takes the new G unless its tag still
-  lies ahead by the step or more. The bench thus checks the lead arithmetic of the
-  hardware instead of repeating it,
+* the lead of every VOQ, at the RTL's tag width W (``TAG_WIDTH`` of ``sch_pkg``, 14),
+  following the section *Tags and virtual time*. A served VOQ's pending update is
+  ``P = min(K + increment, 2^W - 1)``, and every commit sets ``K' = max(0, B - s - d)``
+  with B the lead or P, s the step ``max(1, m)`` and d the drop of gap closing. The bin
+  map holds the bin of every lead and of every pending update of the slot, and the
+  lowest occupied bin with two or more empty bins right below it is closed down to one
+  empty bin,
 * the exact count, credit, quantum and increment of every class queue, which are the
   SRAM word fields that register reads return,
 * the class pointer and fresh bit of every VOQ, and the weighted round robin of the
   section *Class queues and weighted round robin*,
 * the three request-grant-accept iterations with the rotating tie break of the
-  section *Matching*. Keys are compared as serial numbers in the specification's trees,
-  node by node, with each output's requests reduced over the inputs in input order and
-  each input's grants over the outputs in output order. The model therefore agrees
-  with the design even where the tags that meet lie half the range apart or more, and
-  the order of three or more keys is no longer transitive.
+  section *Matching*. A request is the pair (key, rank) compared as one plain number,
+  and the ranks within one reduction all differ, so the model takes the smallest
+  request directly instead of building the trees.
+
+Once leads are held at the ends and gaps are closed, they no longer follow from
+unbounded tags, so the model keeps the leads themselves. It repeats the arithmetic of
+the hardware in plain form, and the comparison of every grant is what checks it.
 
 One call evaluates one slot in the order the hardware does it: the services of the
-previous slot's grants, then the slot's arrivals, then the pointer updates, the
-matching, the virtual-time step, the tag updates and the class choice for the slot's
-grants. Configuration accesses are applied between slots, after the services and
-arrivals of the slot in which the tile carried them out.
+previous slot's grants with their pending updates, then the slot's arrivals, then the
+pointer updates, the matching, the step, the bin map, the commit and the class choice
+for the slot's grants. Configuration accesses are applied between slots, after the
+services and arrivals of the slot in which the tile carried them out.
 
-Leads and pending updates wrap modulo ``2^W`` as the hardware's do, so they have no
-width left to check. The model checks instead that every service uses an increment
-from 1 to ``2^(W-2) - 1``, on which the serial order relies, and that a service never
-finds its class queue empty. A violation fails the run. It also counts, for the runs
-to report and judge, the commits at which a backlogged VOQ's lead wraps past ``2^W`` or
-below 0, the largest distance between two unbounded tags that meet at a node, the
-meetings of tags half the range apart or more, and the reductions whose winner a plain
-scan in index order would not pick, which only the tree's shape decides.
+The same class runs the rules written with unbounded numbers when it is created with
+``unbounded`` set. The lead is then ``T - G``, which is negative for a VOQ that trails
+G, the step is ``max(1, m)`` of those keys, a backlogged VOQ's tag changes only by its
+increments, a VOQ that was not backlogged starts from ``max(T, G)``, and nothing is
+held or closed. The bench keeps such a model beside the other one only where a run
+judges shares against unbounded tags. Its grants are counted, never compared with the
+pins.
 
-The unbounded numbers follow the specification's step as written. Where every root key
-reads behind G, as ``2^W - 1`` does in the slot after a VOQ was served on a lead of 0,
-the step is nearly ``2^W`` and moves G a whole range ahead of the backlogged tags. This
-changes no key, but a tag that is then set from G lies that range further from the
-older ones, and the distances count it.
+The model checks that every service uses an increment from 1 to 255 and never finds
+its class queue empty, and a violation fails the run. For the runs to report and judge
+it also counts the commits that hold a backlogged lead at 0, the pending updates held
+at ``2^W - 1``, the commits that close a gap with the largest drop among them, the
+highest lead, and the widest spread of keys that competed in one reduction.
 
 Testbench
 ---------
@@ -136,6 +137,50 @@ closure check of tile 0 failed in the first cycle after the sweep. With the simu
 told to carry on past failed assertions, because mutants run without them, the bench
 failed in ``idle`` (``STATUS.awake ff after the sweep, expected 00``) and in
 ``load30`` (``tile 1 awake with nothing to do since slot 232``).
+
+Shares against unbounded tags
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The leads follow unbounded tags only until one is held at an end or a gap is closed,
+and the specification accepts the difference. The ``drift`` run judges one case
+against unbounded tags, the one of *Design review*, findings 70 and 74. Inputs 1 and
+10 send to outputs 7 and 20 in every slot and input 4 to each in turn, with increments
+255 on (1, 7), 32 on (4, 7) and 128 on (4, 20) and (10, 20). Under the serial tags, output
+7 compared the tags of (1, 7) and (4, 7) the wrong way round, which pulled those of
+output 20 apart as well. With unbounded tags every VOQ gets half a port, 1,200 grants in
+the 2,400 counted slots.
+
+For this run the bench keeps a second model, created with ``unbounded`` set, which takes
+the same arrivals and increment writes and counts its own grants over the same window.
+The run fails if any of the four VOQs is more than 3% away from its unbounded count, and
+every grant is still compared with the model of the leads. The first arrival falls in a
+slot whose pointer is 0, as in the slot model ``model/tag_study.cpp``, so both counts can
+be set beside that model's ``case`` runs. With the rule ``closing`` at W = 14 and bins of
+256, and with ``unbounded``, it gives 1,200 for each VOQ (``tag_study case closing 14
+256`` and ``tag_study case unbounded``, run for this plan).
+
+On the RTL of commit b6c89a3 (W = 10, serial comparison, before the tag rule) the run
+fails at the slot comparison in slot 33, the second slot with traffic::
+
+   slot 33: grant of input 4 expected output 20 class 0, seen none; grant of input 10
+   expected none, seen output 20 class 1; crossbar of output 20 expected input 4, seen
+   input 10;
+
+Both simulators stop there. On a copy of the bench whose slot comparison only counts
+the differences, which serves to look and is not kept, that RTL gives 1,199, 1,201, 854
+and 1,546 grants to (1, 7), (4, 7), (4, 20) and (10, 20), the counts of the serial rule
+in the slot model, and the run then fails on the share check::
+
+   VOQ (4, 20) granted 854 times in 2400 slots, 1200 with unbounded tags, 2 of 4 VOQs
+   more than 3% away
+
+Until the RTL of the rule is in, the bench's own checks were tried on a second such
+copy, built with ``TAG_WIDTH`` at 14 in a copy of the package, which counts the model's
+grants in place of the pins. Both models gave 1,200 grants to each VOQ of ``drift``, and
+every check of ``wrap``, ``weights``, ``shares`` and ``same_word`` held. In ``wrap`` the
+climber got 10 of 100 grants against its contender, (1, 2) and (30, 2) got 8 each at the
+top with the highest lead at 16,382, and the ladder VOQs won 13 of 16 grants after the
+step.
 
 Class rounds
 ~~~~~~~~~~~~
@@ -288,14 +333,20 @@ Runs
 
 There are twelve runs, each selected by ``+test=NAME``. The sleeping tile is tested
 inside ``same_word``, because filling a class queue to its limit of 1,023 cells takes
-more than ``2^W`` slots in which only tile 1 is busy. The planted SRAM faults are
-tested inside ``bist``, because the sign-off takes at most twelve runs of a bench. For
-the same reason four further parts run at the end of other runs: ``shares`` after
-``weights``, ``bus_first`` and ``defaults`` after ``bus_reset``, and ``config_reset``
-after ``fabric_reset``. Each of them can also be run alone by its own name, which
-starts it from power-up.
+about 1,000 slots, in which the leads of tile 2 decay to 0 and its clock stops. The
+planted SRAM faults are tested inside ``bist``, because the sign-off takes at most
+twelve runs of a bench. For the same reason five further parts run at the end of other
+runs: ``shares`` after ``weights``, ``wrap`` after ``drift``, ``bus_first`` and
+``defaults`` after ``bus_reset``, and ``config_reset`` after ``fabric_reset``. Each of
+them can also be run alone by its own name, which starts it from power-up.
 ``+seed=N`` changes the random traffic of any run, and the bench uses its own random
 number generator so that every simulator sees the same stimulus.
+
+``drift`` is the longest run, 61 us of simulated time, of which its 3,000 slots of
+traffic take 54 us. With it the twelve runs simulate 203 us and took 71 s of run time
+in all, in the second copy described in `Shares against unbounded tags`_. The bench of
+commit b6c89a3, with the earlier ``wrap`` run in its place, simulated 152 us in 61 s in
+the sign-off's bench check on the same machine.
 
 ===============  ========================================================  ====================================================
 Run              Stimulus                                                  Checked besides the slot-by-slot comparison
@@ -320,11 +371,19 @@ weights          the specification's worked example on the model alone;    the e
                  behind four competitors and then alone for 192 slots;     increment 32 with both VOQs backlogged throughout;
                  inputs 8, 13, 18 and 27 at increments 4, 4, 4 and 32 on   shares within 0.02 of 0.32, 0.32, 0.32 and 0.04
                  output 7 for 256 slots; then ``shares``
-wrap             32 VOQs at increments 1 and 255 with 80% load, an         leads that wrap, tags that meet half the range apart
-                 uncontested VOQ at 255 for 60 slots and then a contender  or more, and reductions that the tree's shape
-                 at 1 for 400 slots                                        decides, each seen at least once by the model and
-                                                                           compared with the design; no service with an
-                                                                           increment outside 1 to 255
+drift            from reset, increments 255 on VOQ (1, 7) and 128 on       over the 2,400 slots from the 600th after the first
+                 (4, 20) and (10, 20), (4, 7) keeping 32; from a slot      arrival, the grants of each of the four VOQs within
+                 whose pointer is 0, one cell per slot in random classes   3% of its grants under unbounded tags, which the
+                 from input 1 to output 7, from 10 to 20, and from 4 to 7  model counts on the same arrivals and writes; the
+                 in even slots and to 20 in odd ones, for 3,000 slots;     eight counts printed as figures
+                 then ``wrap``
+wrap             (31, 3) at increment 1 throughout; a climber at 255       the climber served again while contended; a
+                 alone on output 22 for 40 slots, then a contender at 32   backlogged lead held at 0, a pending update held at
+                 for 100 slots, beside 40% load from inputs 0 to 7 to      ``2^W - 1`` and a gap closed, each seen by the model
+                 outputs 12 to 15; 31 climbers at 255 that stop two bins   and compared with the design; (1, 2) and (30, 2)
+                 apart, (1, 2) at 255 climbing through them to the top,    both served at the top; the ladder VOQs back at lead
+                 where (30, 2) meets it; (1, 2) alone with a backlog;      0 after the step set by (1, 2), and granted against
+                 then ladder VOQs against fresh VOQs on outputs 4 to 11    the fresh ones
 fabric_reset     ``rst_n`` in mid-traffic, while a queue write waits for   outputs quiet, ERROR during reset and sweep then
                  its slot, while one waits behind an increment write cut   OKAY, ERROR for both waiting writes, STATUS.ready
                  off by a bus reset, and as a short pulse in phase 2; a    and STATUS.defaults, quanta and increments back to
@@ -357,9 +416,9 @@ config           ID and STATUS accesses, W1C, unmapped addresses, address  ERROR
 same_word        two single cells of tile 0 to output 5; one class queue   both single cells granted; count and credit of a
                  with an arrival in every slot and served in every slot,   queue served and fed in the same slot;
                  with reads and quantum and increment writes; tile 2       STATUS.overflow of tile 1 set, the count stays at
-                 builds large leads and goes idle; the queue at increment  1,023, W1C clears the bit; tile 2 was idle for more
-                 255 behind a contender at 1 until its count reaches       than ``2^W`` slots and input 6 is backlogged when
-                 1,023 and one more arrival is dropped; then a 20-slot     the burst starts
+                 builds large leads and goes idle; the queue at increment  1,023, W1C clears the bit; tile 2 asleep with every
+                 255 behind a contender at 1 until its count reaches       lead at 0 for the 16 slots before the burst, and
+                 1,023 and one more arrival is dropped; then a 20-slot     input 6 backlogged when it starts
                  burst from tile 2 against input 6
 random           random loads, output sets and classes per epoch, quantum  as the model predicts
                  and increment writes, reads, STATUS and refused writes
@@ -370,7 +429,7 @@ shares           after a fabric reset, increments 64 on VOQ (5, 7), 1 on   over 
                  inputs 3 and 5 to output 7, 12 and 20 to output 14, and   four VOQs backlogged; counts and ratios printed as
                  9 to output 9, until the count ends                       figures
 bus_first        quantum writes with their address phase in the first      each write OKAY after any wait states and read back,
-                 cycle that begins with ``hresetn`` high, after a bus      the ID 0x4453010A; the writes after the fabric
+                 cycle that begins with ``hresetn`` high, after a bus      the ID 0x4453010E; the writes after the fabric
                  reset of 6 cycles and after one sampled low at one edge,  resets refused with ERROR and not landing until the
                  and an ID read in the same place after another; then      first taken, which lands
                  fabric resets, each with a quantum write whose address
@@ -398,8 +457,13 @@ whose slots gave at least one grant. The specification's limits are 26 and 16.
 The ``shares`` part prints the grants of each of its inputs in the counted window and
 the ratio of each pair (``shares_output7_ratio`` and ``shares_output14_ratio``, whose
 bound is 1.90 to 2.10). The pair on output 14 gets about 67 increments a slot and the
-pair on output 7 about 21, while the virtual time steps by about 1, so both pairs'
-leads wrap every 15 to 50 slots.
+pair on output 7 about 21, while the virtual time steps by about 1, so closing pulls
+both pairs down many times in the counted window. Their ratios show that it keeps the
+difference within each pair.
+
+The ``drift`` run prints, for each of its four VOQs, the grants in the counted window
+and those of the model with unbounded tags (``drift_input1_output7_grants`` and
+``drift_input1_output7_unbounded`` for VOQ (1, 7), and so on).
 
 Scan shift simulation
 ---------------------
@@ -585,7 +649,17 @@ Where the specification leaves room, the model and the bench take these readings
   arrival of the same slot to that class queue, as the backlog state does.
 * The class choice for the grants of slot n sees the backlog of slot n (the grants
   of slot n-1 and the arrivals of slot n), not the arrivals of slot n+1.
-* ID reads ``0x4453_010A`` at W = 10: WW is the tag width as a hexadecimal byte.
+* ID reads ``0x4453_010E`` at W = 14: WW is the tag width as a hexadecimal byte.
+* Increments lie from 1 to 255, as the section *Tags and virtual time* and the 9-bit
+  field of the class word give, and a write of 256 or more is refused. *Desna-SCH
+  interface* still gives ``2^(W-2) - 1`` as the bound, which is 255 only at W = 10.
+* A bin is 256 leads wide, the lead's upper six bits at W = 14. The model keeps the
+  width at 256 and takes ``2^W / 256`` bins, so it runs the same rule at the W of the
+  RTL it is built with.
+* The bin map counts the lead of every VOQ, backlogged or not, so bin 0 is occupied
+  while any of the 1,024 VOQs has a lead below 256.
+* With unbounded tags the smallest root key m is negative whenever every backlogged VOQ
+  trails G, and the step is then 1.
 * A transfer whose address phase is in the first cycle that begins with ``hresetn``
   high is an AHB-Lite transfer like any other, although the slave's synchronizer still
   holds it in reset. It may wait with ``hreadyout`` low, and it must be carried out.
@@ -623,10 +697,11 @@ Not covered
   68).
 * The reset effects on ``STATUS.overflow``. The bench sets an overflow bit only in
   ``same_word``, where it is cleared again.
-* Shares when compared tags drift more than half the range apart, and the wait of a
-  queue that starts from G far from its output's tags (*Design review*, findings 70, 71
-  and 74). The bench compares every grant with the model, which follows the same W-bit
-  rule, so it checks the arithmetic there but judges no share against unbounded tags.
+* Shares against unbounded tags in random traffic, and the wait of a queue that
+  becomes backlogged behind VOQs held at 0 (*Design review*, finding 71). The slot
+  model judges both against unbounded tags in run tag-study-02. The bench compares such
+  grants with the model of the leads only, and judges shares against unbounded tags
+  in the case of findings 70 and 74 alone (``drift``).
 * Pipelined AHB-Lite transfers (an address phase during a data phase), ``hprot``,
   ``hburst`` and ``hmastlock`` values other than one setting, and unaligned
   addresses.
