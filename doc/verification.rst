@@ -174,13 +174,14 @@ in the slot model, and the run then fails on the share check::
    VOQ (4, 20) granted 854 times in 2400 slots, 1200 with unbounded tags, 2 of 4 VOQs
    more than 3% away
 
-Until the RTL of the rule is in, the bench's own checks were tried on a second such
-copy, built with ``TAG_WIDTH`` at 14 in a copy of the package, which counts the model's
-grants in place of the pins. Both models gave 1,200 grants to each VOQ of ``drift``, and
-every check of ``wrap``, ``weights``, ``shares`` and ``same_word`` held. In ``wrap`` the
-climber got 10 of 100 grants against its contender, (1, 2) and (30, 2) got 8 each at the
-top with the highest lead at 16,382, and the ladder VOQs won 13 of 16 grants after the
-step.
+The RTL of the rule (commit c3fda8a) was merged with this bench (commit 94e8d4c) in a
+copy of the repository, and the sign-off's bench check passed all twelve runs at both
+levels, every grant equal to the model's. The twelve runs passed in the four-state
+simulator as well. In ``drift`` the design and the unbounded model both gave 1,200
+grants to each VOQ. In ``wrap`` the climber got 10 of 100 grants against its contender,
+(1, 2) and (30, 2) got 8 each at the top with the highest lead at 16,382, and the
+ladder VOQs won 13 of 16 grants after the step, while the model counted 106 backlogged
+leads held at 0, 18 updates held at the top and 56 gaps closed.
 
 Class rounds
 ~~~~~~~~~~~~
@@ -343,10 +344,11 @@ them can also be run alone by its own name, which starts it from power-up.
 number generator so that every simulator sees the same stimulus.
 
 ``drift`` is the longest run, 61 us of simulated time, of which its 3,000 slots of
-traffic take 54 us. With it the twelve runs simulate 203 us and took 71 s of run time
-in all, in the second copy described in `Shares against unbounded tags`_. The bench of
-commit b6c89a3, with the earlier ``wrap`` run in its place, simulated 152 us in 61 s in
-the sign-off's bench check on the same machine.
+traffic take 54 us. With it the twelve runs simulate 203 us, and they took 84 s in all
+in the sign-off's bench check of the merged RTL described in `Shares against unbounded
+tags`_. The bench of commit b6c89a3, with the earlier ``wrap`` run in its place,
+simulated 152 us in 61 s in the same check on that commit's RTL. Both ran on the same
+machine beside other work (load average about 4).
 
 ===============  ========================================================  ====================================================
 Run              Stimulus                                                  Checked besides the slot-by-slot comparison
@@ -627,6 +629,11 @@ desna_sch  99.7% (772 of 774)      99.6% (266 of 267)
 sch_tile   100% (441 of 441)       100% (150 of 150)
 =========  ======================  ======================
 
+The coverage check of the merged RTL of `Shares against unbounded tags`_ passed at both
+levels. The top reached 1,140 of 1,142 lines and 336 of 337 branches, and the tile 603
+of 605 lines and 181 of 182 branches. Both miss the same branch of ``sch_voq_group``,
+taken where a service result would move a class state between empty and not empty.
+
 Before the planted SRAM faults the one branch that no run reached was the BIST engine
 setting a pair's fail bit on a wrong word. The ``bist`` run now plants a fault in each
 pair, and the top's coverage run of commit f2be001 reached every line and branch (997
@@ -650,9 +657,6 @@ Where the specification leaves room, the model and the bench take these readings
 * The class choice for the grants of slot n sees the backlog of slot n (the grants
   of slot n-1 and the arrivals of slot n), not the arrivals of slot n+1.
 * ID reads ``0x4453_010E`` at W = 14: WW is the tag width as a hexadecimal byte.
-* Increments lie from 1 to 255, as the section *Tags and virtual time* and the 9-bit
-  field of the class word give, and a write of 256 or more is refused. *Desna-SCH
-  interface* still gives ``2^(W-2) - 1`` as the bound, which is 255 only at W = 10.
 * A bin is 256 leads wide, the lead's upper six bits at W = 14. The model keeps the
   width at 256 and takes ``2^W / 256`` bins, so it runs the same rule at the W of the
   RTL it is built with.
