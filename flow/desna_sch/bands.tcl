@@ -168,6 +168,41 @@ foreach {inst label} [concat [array get root_cells] [array get root_registers]] 
   }
 }
 
+# Step cones: each group of outputs reduces its root keys to a group key in its own
+# band, so that only the group keys cross the channel between tiles 3 and 4. With the
+# north root keys taken south, 846 nets had to cross there at 14-bit keys, against 776
+# tracks (run top-72).
+set seeds {}
+set group_registers 0
+foreach inst [$block getInsts] {
+  if { [regexp {group_key\\?\[} [$inst getName]] && [[$inst getMaster] isSequential] } {
+    incr group_registers
+  }
+}
+set outputs_per_group [expr { $pins(valid) * $field_width(key) / $group_registers }]
+foreach inst [$block getInsts] {
+  if { ![regexp {root_key_q\\?\[([0-9]+)\\?\]} [$inst getName] -> bit] || ![[$inst getMaster] isSequential] } {
+    continue
+  }
+  set group [expr { $bit / $field_width(key) / $outputs_per_group }]
+  foreach net [output_nets $inst] {
+    lappend seeds [list $net $group 1]
+  }
+}
+array set step_cells {}
+array set step_registers {}
+trace_cones $seeds step_cells step_registers
+set step_count 0
+foreach {inst label} [concat [array get step_cells] [array get step_registers]] {
+  lassign $label group mask
+  if { $group ne "shared" && ![info exists root_registers($inst)] && ![info exists root_cells($inst)] } {
+    set first_output [expr { $group * $outputs_per_group }]
+    dict lappend members [list [expr { $first_output < $north_outputs ? "north" : "south" }] root] $inst
+    incr step_count
+  }
+}
+puts "bands: $step_count cells of the step's group keys, $outputs_per_group outputs a group"
+
 proc cell_area { insts } {
   set area 0
   foreach inst $insts {
