@@ -599,26 +599,32 @@ about ``32 x (W + 6)`` for the requests, and the accept and SRAM-operation regis
 Its logic is dominated by the 32 request trees (three comparators each), the four
 accept trees (31 comparators each) and the 128 lead updates.
 
-The first synthesis of both levels gave these counts (cells of the synthesized
-netlists, before scan, placement and repair):
+Synthesis of both levels gave these counts (cells of the synthesized netlists, before
+scan, placement and repair). The rows for W = 12 and 10 are the first synthesis, and
+the row for W = 14 is that of the gap-closing tile and top (runs tile-39 and top-73):
 
 ======  ============  ==============  ==================
 W       tile          top's own       8 tiles and top
 ======  ============  ==============  ==================
 12      32,662        21,062          282,358
 10      29,477        19,621          255,437
+14      38,667        29,825          339,161
 ======  ============  ==============  ==================
 
-W = 10 is the width nearest the planned 234,000 cells, so W is 10. The tile is about
-9% above its estimate even so. About 4,000 of its cells are the inverters that the
-kit's flip-flops need, because they only have an inverted output, and the lead
-commit and the accept trees take more than planned.
+W = 10 was first taken as the width nearest the planned 234,000 cells. With 10 bits the
+tags that meet drift apart in ordinary traffic and weighted shares are lost (*Design
+review*, findings 70 and 74), and keeping them needs leads of 14 bits with gap closing
+(run tag-study-02), so W is 14. The tile is then about 43% above its estimate. About
+5,000 of its cells are the inverters that the kit's flip-flops need, because they only
+have an inverted output, and the map and the drop in each lead's commit take about
+1,800 cells more than 14-bit serial tags alone (36,845 cells, run tag-study-01). The limits give the tile 11,500 um2 of die and the top 205,500 um2 for it.
 
 Verification
 ------------
 
-A slot-accurate reference model in SystemVerilog follows this document. It holds
-unbounded tags and virtual times, not leads, so it checks the lead arithmetic rather
-than repeating it. The self-checking testbench drives the top's ports, compares every
+A slot-accurate reference model in SystemVerilog follows this document. It holds the
+14-bit leads, since holding and closing cannot be derived from unbounded tags, and it
+can run the same slots on unbounded tags compared as plain numbers, against which the
+bench judges shares. The self-checking testbench drives the top's ports, compares every
 grant, crossbar setting, status and register read with the model, and runs the
 workloads of *Verification plan*.

@@ -214,7 +214,8 @@ package sch_model_pkg;
 
           if (increment[i][j][c] < 1 || increment[i][j][c] > MAX_INCREMENT)
             note_error($sformatf("service of VOQ (%0d, %0d) with increment %0d", i, j, increment[i][j][c]));
-          base[i][j] = lead[i][j] + increment[i][j][c];
+          // a service starts from the larger of the tag and the virtual time
+          base[i][j] = (lead[i][j] < 0 ? 0 : lead[i][j]) + increment[i][j][c];
           if (!unbounded && base[i][j] > MAX_LEAD) begin
             base[i][j] = MAX_LEAD;
             top_holds++;
@@ -298,12 +299,13 @@ package sch_model_pkg;
       step = smallest_key > 1 ? smallest_key : 1;
 
       // Gap closing. A bin counts as occupied for a VOQ's lead even where a pending
-      // update replaces it. The lowest occupied bin with two or more empty bins right
-      // below it, and everything above, moves down to leave one empty bin.
+      // update replaces it, and so does every bin up to the step's. The lowest occupied
+      // bin with two or more empty bins right below it, and everything above, moves down
+      // to leave one empty bin.
       if (!unbounded) begin
         bit occupied [BINS];
         int empty_run = 0;
-        foreach (occupied[b]) occupied[b] = 0;
+        foreach (occupied[b]) occupied[b] = longint'(b) <= step / BIN_WIDTH;
         for (int i = 0; i < PORTS; i++)
           for (int j = 0; j < PORTS; j++) begin
             occupied[lead[i][j] / BIN_WIDTH] = 1;
