@@ -43,9 +43,9 @@ services and arrivals of the slot in which the tile carried them out.
 
 The same class runs the rules written with unbounded numbers when it is created with
 ``unbounded`` set. The lead is then ``T - G``, which is negative for a VOQ that trails
-G, the step is ``max(1, m)`` of those keys, a backlogged VOQ's tag changes only by its
-increments, a VOQ that was not backlogged starts from ``max(T, G)``, and nothing is
-held or closed. The bench keeps such a model beside the other one only where a run
+G, the step is ``max(1, m)`` of those keys, a service makes the tag
+``max(T, G) + increment``, a VOQ that was not backlogged starts from ``max(T, G)``, and
+nothing is held or closed. The bench keeps such a model beside the other one only where a run
 judges shares against unbounded tags. Its grants are counted, never compared with the
 pins.
 
@@ -661,7 +661,8 @@ Where the specification leaves room, the model and the bench take these readings
   width at 256 and takes ``2^W / 256`` bins, so it runs the same rule at the W of the
   RTL it is built with.
 * The bin map counts the lead of every VOQ, backlogged or not, so bin 0 is occupied
-  while any of the 1,024 VOQs has a lead below 256.
+  while any of the 1,024 VOQs has a lead below 256. Bins up to the step's count as
+  occupied as well, whatever holds them.
 * With unbounded tags the smallest root key m is negative whenever every backlogged VOQ
   trails G, and the step is then 1.
 * A transfer whose address phase is in the first cycle that begins with ``hresetn``
