@@ -529,9 +529,11 @@ for {set pass 1} {$pass <= $::env(ECO_SIZING_PASSES)} {incr pass} {
     -skip_buffering -skip_buffer_removal
   figures "sizing $pass"
   # Hold repair pads ends that meet the margin unless told otherwise, so it runs only
-  # where one does not, and with the flow's options.
+  # where one does not, and with the flow's options. The cap is 4% of the cells: with
+  # 14-bit keys the first pass needed 1,473 buffers, 2% of the top's cells, and the
+  # repair stopped at the cap of 2% (run top-73).
   if { [ps [sta::worst_slack_cmd min]] < $::env(ECO_HOLD_MARGIN) } {
-    repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN) -max_buffer_percent 2 {*}$::env(HOLD_REPAIR_ARGS)
+    repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN) -max_buffer_percent 4 {*}$::env(HOLD_REPAIR_ARGS)
     figures "hold $pass"
   }
   port_hold "sizing $pass"
