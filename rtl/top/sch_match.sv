@@ -130,6 +130,8 @@ module sch_match
   logic                             winner_clk;
   logic                             mask_clk;
   logic                             key_clk;
+  logic                             copy_enable;
+  logic                             copy_clk;
   logic                             map_enable;
   logic                             merge_enable;
   logic                             gap_enable;
@@ -373,16 +375,30 @@ module sch_match
     slot_step <= step_next;
   end
 
-  // tile copies
-  always_ff @(posedge key_clk) begin
+  // Tile copies of the step, loaded with the closing copies in phase 14 from the central
+  // register. Loaded in phase 6 from the tree of group keys, the copies put the tree and
+  // the wires to the far tiles in one cycle, 364 ps over at SS (run top-73). The tiles
+  // take their own copies in phase 0.
+  always_comb begin
+    copy_enable = reset_window || close_phase && tiles_busy;
+  end
+
+  sch_clock_gate u_copy_gate (
+    .clk         (clk),
+    .enable      (copy_enable),
+    .test_enable (test_mode),
+    .gated_clk   (copy_clk)
+  );
+
+  always_ff @(posedge copy_clk) begin
     for (int t = 0; t < TILES; t++) begin
-      tile_slot_step[t] <= step_next;
+      tile_slot_step[t] <= slot_step;
     end
   end
 
   key_gate_holds : assert property (@(posedge clk) disable iff (!checks_armed)
-    !key_enable |-> {root_key, |root_valid, group_key_next, root_requested, step_next, {TILES{step_next}}}
-                    === {root_key_q, root_requested, group_key, requested, slot_step, tile_slot_step});
+    !key_enable |-> {root_key, |root_valid, group_key_next, root_requested, step_next}
+                    === {root_key_q, root_requested, group_key, requested, slot_step});
 
   // Closing gates. Every stage opens in its phase while a tile is busy, and once more
   // after the tiles have gone idle, to clear its valid bit or closing. A stage that sees
