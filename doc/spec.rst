@@ -64,7 +64,7 @@ Cycle          Where  Step
 2 to 10        tile   bin map, 16 leads a cycle in 2 to 9, the pending updates in 10
 11, 12         top    bin maps of the west and east tiles ORed, then both halves
 13             top    gap search, the lowest bin c and the start a of its gap
-14             top    drop ``c - a - 1`` and the closing copies for the tiles
+14             top    drop ``c - a - 1``, and the tiles' copies of the closing and the step
 16             tile   own copies of the step and the closing (cycle 0 of the next slot)
 17             tile   class choice for the slot's grants, grants to the top (cycle 1
                       of the next slot)
@@ -139,8 +139,8 @@ slot. Written with unbounded numbers, the rules are:
 
 The smallest root key of slot n is taken over the results of the 32 reductions in
 the first iteration, in which every backlogged VOQ requests. The top registers the
-root keys in cycle 4, reduces them in cycles 5 and 6, and broadcasts the step ``s`` to
-the tiles for the next commit.
+root keys in cycle 4, reduces them in cycles 5 and 6, and sends the step ``s`` to the
+tiles in cycle 14 for the next commit.
 
 A VOQ that was served in slot n can win again in slot n+1 on its old tag. Its update
 for slot n+1 then starts from the tag that slot n's grant produced, which by then is
@@ -486,7 +486,7 @@ Top
 ~~~
 
 The top's registers on the free clock are the slot counter with ``slot_sync`` and the
-tiles' copies of phase, pointer and step, both reset synchronizers, the per-tile reset
+tiles' copies of phase and pointer, both reset synchronizers, the per-tile reset
 registers, the bus slave's state, address-phase fields, read data, valid bits,
 returned status bits and ``STATUS``, ``xbar_load`` and the two flops that sample
 ``bist_start``. The bus slave's other registers have gates of their own beside them,
@@ -518,6 +518,7 @@ half and joined bin maps   phases 11 and 12 while a tile is busy or the stage ho
                            valid map
 gap search                 phase 13 while a tile is busy or a gap is held
 closing copies             phase 14 while a tile is busy or a closing is held
+step copies                phase 14 while a tile is busy
 grant and crossbar         phase 2, and phase 3, which clears the valid bits
 outputs
 BIST engine                while a run is under way, a start is sampled, the
