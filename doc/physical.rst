@@ -27,6 +27,11 @@ holds the core area on whole rail pairs (0.54 um), and takes the one that comes 
 1.3:1. The height is only ever rounded up, so the cells never start above 58%. The
 numbers of the top's row live in ``flow/common/tile_row.tcl``, which both levels read.
 
+The netlist of run tile-39, the tile of sign-off run signoff-06, has 4,951.0 um2 of cells
+and 365.4 um2 of scan, and gets a core of 83.538 um by 110.160 um (1.319:1) and a die of
+85.698 um by 112.320 um (9,626 um2), where the cells start at 57.77%. The trial below
+shows the rule on the first 14-bit netlist.
+
 For the trial netlist of run tile-37 (14-bit keys, the new ports as stubs), the cells
 come to 4,697.5 um2 with 364.0 um2 of scan:
 
@@ -295,9 +300,11 @@ The top ``desna_sch`` is a strip between ingress to the north and the crossbar d
 to the south. The eight tiles sit in one row, tile 0 (inputs 0 to 3) at the west end,
 each with its two SRAMs in the channel to its east. The reductions of outputs 0 to 15 run
 in a band north of the row and those of outputs 16 to 31 in a band south of it. The
-AHB-Lite pins, the resets and the test controls enter at the west end. The figures below
-are for the trial tile of run tile-37 (83.538 um by 109.62 um, 14-bit keys) and come from
-run top-71i, unless another run is named.
+AHB-Lite pins, the resets and the test controls enter at the west end. With the tile of
+run tile-39 the die of run top-74 is 795.744 um by 192.240 um (152,974 um2, 4.14:1) with
+a channel of 11.5 um (``runs/top-72.rst``). The figures below are for the trial tile of
+run tile-37 (83.538 um by 109.62 um, 14-bit keys) and come from run top-71i, unless
+another run is named.
 
 Floorplan
 ~~~~~~~~~

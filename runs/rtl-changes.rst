@@ -103,6 +103,13 @@ both resets; ``single_request`` allows a   ``single_request`` failed on a
 request that meets a tile between its      one-cycle ``rst_n`` pulse in a queue
 reset and its sweep                        access's first data cycle
 (``request_when_ready``)
+14-bit leads compared as plain numbers,    weighted shares lost once compared     drift
+held at 0 and 16,383, a bin map in each    tags drift half the range apart        (bench),
+tile and a gap search at the top that      (design review findings 70, 74;        tag-study-02,
+closes the lowest gap of two or more       (4,20) and (10,20) got 854 and 1,546   tile-39,
+empty bins at each commit, the tiles'      of 2,400 slots); the step's copies     top-74,
+copies of the step loaded in phase 14      missed setup by 364 ps (top-73)        signoff-06
+from the central register
 =========================================  =====================================  ==========
 
 Lead gates per VOQ or per half group, node gates per output and quad, and reduction
