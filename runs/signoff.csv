@@ -20,23 +20,31 @@ desna_sch,setup_slack_ns,0.003396
 desna_sch,synth_cells,28617
 desna_sch,timed_endpoints,32006
 desna_sch,wire_length_um,1.59545e+06
+sch_tile,bench_drift_input10_output20_grants,1200
+sch_tile,bench_drift_input10_output20_unbounded,1200
+sch_tile,bench_drift_input1_output7_grants,1200
+sch_tile,bench_drift_input1_output7_unbounded,1200
+sch_tile,bench_drift_input4_output20_grants,1200
+sch_tile,bench_drift_input4_output20_unbounded,1200
+sch_tile,bench_drift_input4_output7_grants,1200
+sch_tile,bench_drift_input4_output7_unbounded,1200
 sch_tile,bench_grant_latency_cycles,19
 sch_tile,bench_match_interval_cycles,16
 sch_tile,bench_shares_output14_input12_grants,300
 sch_tile,bench_shares_output14_input20_grants,150
 sch_tile,bench_shares_output14_ratio,2
-sch_tile,bench_shares_output7_input3_grants,299
-sch_tile,bench_shares_output7_input5_grants,151
-sch_tile,bench_shares_output7_ratio,1.98
-sch_tile,cell_area_um2,4512.22
-sch_tile,core_area_um2,6868.64
-sch_tile,die_area_um2,7234.42
+sch_tile,bench_shares_output7_input3_grants,300
+sch_tile,bench_shares_output7_input5_grants,150
+sch_tile,bench_shares_output7_ratio,2
+sch_tile,cell_area_um2,5851.42
+sch_tile,core_area_um2,9202.55
+sch_tile,die_area_um2,9625.6
 sch_tile,excepted_endpoints,0
 sch_tile,exceptions,4
-sch_tile,hold_slack_ns,0.003969
+sch_tile,hold_slack_ns,0.00026
 sch_tile,period_ns,1.111
-sch_tile,power_mw,1.68196
-sch_tile,setup_slack_ns,0.029525
-sch_tile,synth_cells,29453
-sch_tile,timed_endpoints,17994
-sch_tile,wire_length_um,179792
+sch_tile,power_mw,1.92814
+sch_tile,setup_slack_ns,0.016914
+sch_tile,synth_cells,38667
+sch_tile,timed_endpoints,22048
+sch_tile,wire_length_um,268375

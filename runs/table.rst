@@ -201,6 +201,14 @@ top-70f     ECO          -3.1       -6.1         +17.9            0      712.8 x
 top-70g     ECO          -3.1       -3.1         +17.9            0      712.8 x 153.4  top-70: LVT round, test inputs free
 top-70h     ECO          +10.3      0            +17.9            0      712.8 x 153.4  top-70: LVT round in functional mode;
                                                                                         signoff-05
+tile-37     placement    -14.3                          22               83.5 x 109.6   physical design: trial 14-bit netlist
+tile-38     routed       -28.6                   +4.3             0      85.7 x 112.3   tile-38: 14-bit leads, derived outline
+tile-39     routed       -18.1                   +1.1             0      85.7 x 112.3   tile-38: map scan register, edge strips;
+                                                                                        signoff-06
+top-72      global rt.                                  814              795.7 x 192.2  top-72: root keys across the centre
+top-73      ECO          -287.9     -69,442      +7.7   447       0      795.7 x 192.2  top-72: group keys in their bands
+top-74      ECO          -144.1     -28,078      +6.8   501       0      795.7 x 192.2  top-72: step copies from the step
+                                                                                        register; signoff-06
 flat-01     placement    -49.1      -4,826                                              w10-03: tiles of tile-02, top-14
 flat-02     placement    -46.7      -6,496                                              w10-03: tiles of tile-03, top-15
 flat-03     placement    -23.0      -2,299                                              top-17: routed tile of tile-04, top-17
@@ -217,4 +225,5 @@ flat-16     routed       +18.8      0            +4.6                           
 flat-17     routed       -4.3       -8.3         +3.7                                   power-08: tile-28 and top-56, flat
 flat-18     routed       +4.5       0            +3.7                                   power-08: tile-28 and top-57, flat
 flat-19     routed       +5.9       0            +4.5                                   top-70: tile-36d and top-70h, flat
+flat-20     routed       -141.8     -51,452      +1.1                                   signoff-06: tile-39 and top-74, flat
 ==========  ===========  =========  ===========  =====  ========  =====  =============  ========================================
