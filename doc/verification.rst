@@ -733,6 +733,14 @@ the bars of 26 and 14. Ten further mutants of the tile's draw were set aside by 
 check's own rule (a RAM's idle pins, unused reads, word order or scan mode) and redrawn.
 The survivors and why they survive:
 
+* Tile, in run signoff-06 (25 of 30 caught, below the bar of 85%): the comparison of a
+  scanned lead's bin with each bin of the tile's map, and the same with its valid term,
+  stuck at 1. Every bin of the map then reads occupied, so the top never finds a gap and
+  no lead is ever closed. In the bench's runs the leads that meet never both reach the
+  top of the range, where closing would keep them apart, so the grants at the pins do not
+  change. A case in which two VOQs of one output climb away from a virtual time held
+  down elsewhere would show it, because without closing both are held at 16,383 and tie.
+
 * Tile, the test enable inverted at the SE pin of one accept key gate (input 2, group
   7). In functional mode the gate then passes every edge of the stage clock, and the
   key pair loads in cycles where its enable is low. A2 reads a group only with its valid
