@@ -45,6 +45,7 @@ f904cf1  release 1.0, idle machine                      18.5      pass
 f69c3aa  release 1.3 records, idle machine              13.3      pass
 df2b9d9  beside the sign-off run signoff-04             23.0      pass
 25a9802  signoff-05 records, idle machine               15.9      pass
+b158a19  signoff-06 records, beside its top run         15.2      pass
 =======  =============================================  ========  =======
 
 The first run of the clone of 6a8a89b stopped in the top's bench step of the sign-off
