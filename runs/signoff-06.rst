@@ -49,8 +49,11 @@ SIGNOFF FAIL. The slack and electrical checks fail::
    fail slew/func/SS: 124 pins over; worst _61645_/A2 1.098 ns (at most 0.32)
    fail capacitance/func/SS: 4 pins over; worst _61328_/Y 61.83 fF (at most 46.08)
 
-The bist mode fails the same way. Hold, LVS, the grid, IR drop, equivalence, crossings,
-coverage, the gate-level runs and routing pass. The ECO of run top-74 left these nets:
+The bist mode fails the same way, and the levels check fails because the tile's report
+says FAIL. The other 26 checks pass, among them hold, DRC (0 judged markers in 320 of
+1,600 windows), LVS, the grid, IR drop, equivalence, crossings, coverage, the bench
+(15 of 15), the mutants (28 of 30 and 14 of 20 caught), the gate-level runs (24 of 24)
+and routing. The ECO of run top-74 left these nets:
 its routes after each sizing pass gave long wires to weak drivers (a mask register drove
 62.4 fF with a 992 ps slew in its first pass), and its sizing passes, which add no
 buffers, did not recover them (``runs/top-72.rst``).

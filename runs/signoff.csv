@@ -1,25 +1,33 @@
 name,figure,value
+desna_sch,bench_drift_input10_output20_grants,1200
+desna_sch,bench_drift_input10_output20_unbounded,1200
+desna_sch,bench_drift_input1_output7_grants,1200
+desna_sch,bench_drift_input1_output7_unbounded,1200
+desna_sch,bench_drift_input4_output20_grants,1200
+desna_sch,bench_drift_input4_output20_unbounded,1200
+desna_sch,bench_drift_input4_output7_grants,1200
+desna_sch,bench_drift_input4_output7_unbounded,1200
 desna_sch,bench_grant_latency_cycles,19
 desna_sch,bench_match_interval_cycles,16
 desna_sch,bench_shares_output14_input12_grants,300
 desna_sch,bench_shares_output14_input20_grants,150
 desna_sch,bench_shares_output14_ratio,2
-desna_sch,bench_shares_output7_input3_grants,299
-desna_sch,bench_shares_output7_input5_grants,151
-desna_sch,bench_shares_output7_ratio,1.98
-desna_sch,cell_area_um2,6258.39
-desna_sch,core_area_um2,105592
-desna_sch,die_area_um2,109315
+desna_sch,bench_shares_output7_input3_grants,300
+desna_sch,bench_shares_output7_input5_grants,150
+desna_sch,bench_shares_output7_ratio,2
+desna_sch,cell_area_um2,6842.55
+desna_sch,core_area_um2,148724
+desna_sch,die_area_um2,152974
 desna_sch,excepted_endpoints,14
 desna_sch,exceptions,16
-desna_sch,hold_slack_ns,0.010153
-desna_sch,max_delays_ns,14.5078
+desna_sch,hold_slack_ns,0.000585
+desna_sch,max_delays_ns,14.48
 desna_sch,period_ns,1.111
-desna_sch,power_mw,44.0504
-desna_sch,setup_slack_ns,0.003396
-desna_sch,synth_cells,28617
-desna_sch,timed_endpoints,32006
-desna_sch,wire_length_um,1.59545e+06
+desna_sch,power_mw,45.5401
+desna_sch,setup_slack_ns,-0.112246
+desna_sch,synth_cells,29939
+desna_sch,timed_endpoints,36923
+desna_sch,wire_length_um,2.20928e+06
 sch_tile,bench_drift_input10_output20_grants,1200
 sch_tile,bench_drift_input10_output20_unbounded,1200
 sch_tile,bench_drift_input1_output7_grants,1200
