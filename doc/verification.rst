@@ -183,6 +183,45 @@ grants to each VOQ. In ``wrap`` the climber got 10 of 100 grants against its con
 ladder VOQs won 13 of 16 grants after the step, while the model counted 106 backlogged
 leads held at 0, 18 updates held at the top and 56 gaps closed.
 
+Gap closing at the pins
+~~~~~~~~~~~~~~~~~~~~~~~
+
+A lead held at 16,383 changes no grant unless a lead that it meets is held there too,
+so in the other runs closing shows at the pins only through the order of single
+grants. The ``closing`` part of ``drift`` makes a share depend on it. After ``drift``
+the scheduler is restarted, and VOQ (20, 25) at increment 1 gets one cell per slot on
+its own output. Its lead stays at 0, so G advances by 1 a slot. VOQs (13, 29) at 120
+and (29, 29) at 240 get one cell per slot each and share output 29, and their leads
+run ahead of G by about 80 a slot. With closing, the gap they open above (20, 25) is
+closed again and again, and the two keep the 2:1 share of their increments. Without
+it, both would be held at the top about 210 slots after their first cells, where they
+tie, the rank decides, and the share becomes 1:1.
+
+The count covers 240 slots from the 270th after the first cells. Output 29 must be
+granted in every one of them, and (13, 29) must get twice the grants of (29, 29)
+within 5% (a ratio of 1.90 to 2.10). The three VOQs must stay backlogged, and every
+grant is compared with the model as in every run. The counts are printed as the
+figures ``closing_input13_output29_grants`` and ``closing_input29_output29_grants``.
+On the RTL of commit 64b43da the bench check passed at both levels, with 160 and 80
+grants.
+
+We also broke a copy of that RTL so that the tile's bin map reads every bin occupied,
+which stops closing altogether. The bench check then fails every run on the design's
+assertion ``map_gate_holds``. With the simulator told to carry on past failed
+assertions, because mutants run without them, ``drift`` fails in this part at the slot
+comparison, in the first slot in which the two leads tie at the top::
+
+   slot 223: grant of input 13 expected output 29 class 0, seen none; grant of input 29
+   expected none, seen output 29 class 3; crossbar of output 29 expected input 13, seen
+   input 29;
+
+The same copy fails ``weights`` in slot 141, and with the bench before this part it
+failed ``drift`` in ``wrap``, in slot 72, so a map of every bin was caught before as
+well. The sign-off's mutant check of the tile draws two stuck-at mutants in the map
+scan of ``sch_tile``. We ran that check again with this bench, and both still survive
+(25 of 30 caught, the same five survivors as in its last run), so neither of them makes
+every bin occupied. Which bins they do set was not looked into.
+
 Class rounds
 ~~~~~~~~~~~~
 
@@ -336,10 +375,11 @@ There are twelve runs, each selected by ``+test=NAME``. The sleeping tile is tes
 inside ``same_word``, because filling a class queue to its limit of 1,023 cells takes
 about 1,000 slots, in which the leads of tile 2 decay to 0 and its clock stops. The
 planted SRAM faults are tested inside ``bist``, because the sign-off takes at most
-twelve runs of a bench. For the same reason five further parts run at the end of other
-runs: ``shares`` after ``weights``, ``wrap`` after ``drift``, ``bus_first`` and
-``defaults`` after ``bus_reset``, and ``config_reset`` after ``fabric_reset``. Each of
-them can also be run alone by its own name, which starts it from power-up.
+twelve runs of a bench. For the same reason six further parts run at the end of other
+runs: ``shares`` after ``weights``, ``closing`` and ``wrap`` after ``drift``,
+``bus_first`` and ``defaults`` after ``bus_reset``, and ``config_reset`` after
+``fabric_reset``. Each of them can also be run alone by its own name, which starts it
+from power-up.
 ``+seed=N`` changes the random traffic of any run, and the bench uses its own random
 number generator so that every simulator sees the same stimulus.
 
@@ -348,7 +388,9 @@ traffic take 54 us. With it the twelve runs simulate 203 us, and they took 84 s 
 in the sign-off's bench check of the merged RTL described in `Shares against unbounded
 tags`_. The bench of commit b6c89a3, with the earlier ``wrap`` run in its place,
 simulated 152 us in 61 s in the same check on that commit's RTL. Both ran on the same
-machine beside other work (load average about 4).
+machine beside other work (load average about 4). The ``closing`` part added 10 us and
+3 s to ``drift``, and the twelve runs then took 79 s at the top and 84 s at the tile
+level on the RTL of commit 64b43da.
 
 ===============  ========================================================  ====================================================
 Run              Stimulus                                                  Checked besides the slot-by-slot comparison
@@ -378,7 +420,11 @@ drift            from reset, increments 255 on VOQ (1, 7) and 128 on       over 
                  whose pointer is 0, one cell per slot in random classes   3% of its grants under unbounded tags, which the
                  from input 1 to output 7, from 10 to 20, and from 4 to 7  model counts on the same arrivals and writes; the
                  in even slots and to 20 in odd ones, for 3,000 slots;     eight counts printed as figures
-                 then ``wrap``
+                 then ``closing`` and ``wrap``
+closing          from a restart, increment 1 on (20, 25), 120 on (13, 29)  over 240 slots from the 270th after the first cells,
+                 and 240 on (29, 29), one cell per slot on each for 510    output 29 granted in every slot and (13, 29) and
+                 slots                                                     (29, 29) at 2:1 within 5%; both counts printed as
+                                                                           figures
 wrap             (31, 3) at increment 1 throughout; a climber at 255       the climber served again while contended; a
                  alone on output 22 for 40 slots, then a contender at 32   backlogged lead held at 0, a pending update held at
                  for 100 slots, beside 40% load from inputs 0 to 7 to      ``2^W - 1`` and a gap closed, each seen by the model

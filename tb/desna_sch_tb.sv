@@ -1541,6 +1541,47 @@ module desna_sch_tb;
     unbounded_model = null;
   endtask
 
+  // Two VOQs at 120 and 240 share output 29 while (20, 25) at increment 1 holds the
+  // virtual time to one a slot. Their leads run ahead by about 80 a slot, so without
+  // gap closing both would be held at the top some 210 slots after their first cells,
+  // where they tie and share 1:1. The count starts well after that.
+  localparam int CLOSING_WARMUP_SLOTS = 270;
+  localparam int CLOSING_SLOTS = 240;
+
+  task automatic run_closing();
+    int inputs[2] = '{13, 29};
+    int first;
+    int more;
+    int fewer;
+    real ratio;
+
+    write_increment(20, 25, 1);
+    write_increment(13, 29, 120);
+    write_increment(29, 29, 240);
+
+    first = now_slot + 2;
+    for (int k = 0; k < CLOSING_WARMUP_SLOTS + CLOSING_SLOTS; k++) begin
+      schedule_arrival(first + k, 20, 25, k % CLASSES);
+      foreach (inputs[v]) schedule_arrival(first + k, inputs[v], 29, (k + v) % CLASSES);
+    end
+    watch_input = '{20, 13, 29};
+    watch_output = '{25, 29, 29};
+    start_tally(first + CLOSING_WARMUP_SLOTS, first + CLOSING_WARMUP_SLOTS + CLOSING_SLOTS - 1);
+    wait_slots(tally_last + 4 - now_slot);
+    if (watch_failed) fail({"closing: ", watch_message});
+
+    more = grant_tally[13][29];
+    fewer = grant_tally[29][29];
+    ratio = fewer == 0 ? 0.0 : real'(more) / real'(fewer);
+    $display("FIGURE closing_input13_output29_grants %0d", more);
+    $display("FIGURE closing_input29_output29_grants %0d", fewer);
+    if (more + fewer != CLOSING_SLOTS) fail($sformatf("output 29 granted %0d times in %0d slots", more + fewer, CLOSING_SLOTS));
+    if (ratio < 1.90 || ratio > 2.10)
+      fail($sformatf("increments 120 and 240 on output 29 share %0d:%0d, outside 1.90 to 2.10", more, fewer));
+    watch_input.delete();
+    watch_output.delete();
+  endtask
+
   // Leads at the ends of their range. VOQ (31, 3) at increment 1 holds the virtual time
   // to one a slot throughout. A climber at 255 alone on output 22 runs ahead of it and
   // is pulled down whenever it opens a gap, until a contender at 32 meets it. Then 31
@@ -2429,8 +2470,9 @@ module desna_sch_tb;
       "idle":         begin watchdog_cycles = 20000;  run_idle(); end
       "single":       begin watchdog_cycles = 20000;  run_single(); end
       "weights":      begin watchdog_cycles = 60000;  run_weights(); restart_scheduler(); run_shares(); end
-      "drift":        begin watchdog_cycles = 70000;  run_drift(); restart_scheduler(); run_wrap(); end
+      "drift":        begin watchdog_cycles = 80000;  run_drift(); restart_scheduler(); run_closing(); restart_scheduler(); run_wrap(); end
       "wrap":         begin watchdog_cycles = 20000;  start_up(); run_wrap(); end
+      "closing":      begin watchdog_cycles = 20000;  start_up(); run_closing(); end
       "fabric_reset": begin watchdog_cycles = 45000;  run_fabric_reset(); run_config_reset(); end
       "bus_reset":    begin watchdog_cycles = 30000;  run_bus_reset(); run_bus_first(); run_defaults(); end
       "bist":         begin watchdog_cycles = 50000;  run_bist(); end
