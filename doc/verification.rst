@@ -780,12 +780,11 @@ check's own rule (a RAM's idle pins, unused reads, word order or scan mode) and 
 The survivors and why they survive:
 
 * Tile, in run signoff-06 (25 of 30 caught, below the bar of 85%): the comparison of a
-  scanned lead's bin with each bin of the tile's map, and the same with its valid term,
-  stuck at 1. Every bin of the map then reads occupied, so the top never finds a gap and
-  no lead is ever closed. In the bench's runs the leads that meet never both reach the
-  top of the range, where closing would keep them apart, so the grants at the pins do not
-  change. A case in which two VOQs of one output climb away from a virtual time held
-  down elsewhere would show it, because without closing both are held at 16,383 and tie.
+  scanned lead's bin with a bin of the tile's map, and the same with its valid term,
+  stuck at 1. A map with every bin occupied fails ``weights`` and the closing part of
+  ``drift`` (see `Gap closing at the pins`_), but these two mutants pass every run, so
+  they mark less than the whole map, perhaps one bin of one group, which the bench has
+  not been shown to reach.
 
 * Tile, the test enable inverted at the SE pin of one accept key gate (input 2, group
   7). In functional mode the gate then passes every edge of the stage clock, and the
