@@ -4,6 +4,10 @@
 # M4 to M7, so its estimates take M5's values.
 set_wire_rc -clock -layer M5
 
+# set_wire_rc turns the extraction rules off for estimates; they come back here, so that
+# the tree and the repair behind it see the wires as desna_sch_wires.tcl has them.
+set_extraction_rules_file -flow [file join $::env(PLATFORM_DIR) rcx_patterns.rules]
+
 
 # Tiles whose clock gates sit at the core's centre (TILE_GATE_CLUSTER=1) have a tree some
 # 55 ps shorter, and the builder then left their registers about 25 ps ahead of the top's

@@ -60,7 +60,9 @@ ORFS = cd $(PROJECT_ROOT) && HOLD_REPAIR_ARGS="$(HOLD_REPAIR_ARGS)" $(PIN) $(MAK
   DONT_USE_CELLS="$(DONT_USE)" \
   -o $(ORFS_RESULTS)/1_2_yosys.v -o $(ORFS_RESULTS)/1_2_yosys.sdc
 
-# laypnr's own options and hooks for a design's clock tree and routing, where it has them
+# laypnr's own options and hooks for a design's placement, clock tree and routing, where
+# it has them
+PLACE_VARS =
 BACKEND_VARS =
 -include $(PROJECT_ROOT)/tools/$(DESIGN).mk
 
@@ -137,7 +139,7 @@ $(LEVEL)-place: $(BUILD_DIR)/place.def $(LEVEL)-views
 
 $(BUILD_DIR)/place.def: $(BUILD_DIR)/floorplan.def $(BUILD_DIR)/flow_inputs.sha1
 	$(ORFS) clean_place
-	$(ORFS) place place_repair_timing
+	$(ORFS) $(PLACE_VARS) place place_repair_timing
 	cp $(ORFS_RESULTS)/3_6_place_repair_timing.odb $(BUILD_DIR)/place.odb
 	cd $(PROJECT_ROOT) && ODB=$(BUILD_DIR)/place.odb DEF=$@ $(RUN_LAYPNR) flow/common/write_def.tcl > $(BUILD_DIR)/write_def.log 2>&1
 	mkdir -p $(REPORTS)
