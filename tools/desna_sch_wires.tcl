@@ -2,13 +2,13 @@
 # file (LAYER_PARASITICS_FILE)
 
 # The platform's layer values, then the extraction rules, so that estimates at placement,
-# behind the clock tree and on the global routes foretell the extracted wires. With the
-# plain values the tree stage's estimate read the tiles' request wires into the quad
-# registers at 212 ps where the routed and extracted wires took 379 ps.
+# behind the clock tree and on the global routes foretell the extracted wires. The plain
+# values give the tiles' long request wires into the quad registers a little over half
+# the delay that extraction gives them once routed.
 source $::env(PLATFORM_DIR)/setRC.tcl
 set_extraction_rules_file -flow [file join $::env(PLATFORM_DIR) rcx_patterns.rules]
 
-# The top's core has room to spare, and each repair stopped where a step gained less
-# period than it cost in area at the default price (RSZ-9933). One percent of period is
+# The top's core has room to spare, and at the default price of period each repair stops
+# where a step gains less than it costs in area (RSZ-9933). One percent of period is
 # worth ten percent of area here.
 set_opt_config -area_per_period 10
