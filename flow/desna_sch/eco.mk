@@ -36,6 +36,10 @@
 # After the fillers' route, ends under 10 ps in the functional mode get LVT twins of the
 # RVT cells on their paths (run top-70h): that route moved the BIST engine gate's enable
 # and one quad register 3 to 4 ps below zero, and no sizing pass follows it.
+#
+# Up to three closing rounds behind the sizing passes, until no pin is over a limit and
+# the worst hold at FF is 8 ps: sign-off read hold 3.5 ps worse than the ECO on the
+# tile's configuration read data into the bus slave.
 ECO_VARS = ECO_SETUP_MARGIN=25 ECO_HOLD_MARGIN=18 ECO_SIZING_PASSES=3 \
   ECO_PORT_HOLD_MARGIN=35 ECO_HOLD_CELL=BUFx2_ASAP7_75t_R ECO_OUTPUT_MARGIN=40 \
-  ECO_INPUT_MARGIN=15 ECO_SWAP_MARGIN=10
+  ECO_INPUT_MARGIN=15 ECO_SWAP_MARGIN=10 ECO_CLOSING_ROUNDS=3 ECO_LAST_HOLD_MARGIN=8

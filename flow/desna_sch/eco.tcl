@@ -2,18 +2,21 @@
 #
 # Reads the routed database with its fillers (ODB_IN) and writes the mended one
 # (ODB_OUT). Both corners are loaded, each with its own copy of the extracted wires, so
-# that setup counts at the slow corner and hold at the fast one. Two rounds, each closed
-# by legal placement, new wires for every net whose pins changed or moved, a detailed
-# route and a new extraction:
+# that setup counts at the slow corner and hold at the fast one. Rounds, each closed by
+# legal placement, new wires for every net whose pins changed or moved, a detailed route,
+# new wires once more for every net laid far longer than its pins ask, and a new
+# extraction:
 #   1. structure: a buffer at each data input that meets logic without one, and
-#      repeaters on the nets over the slew limit, which design repair buffers with
-#      every other net held as it is;
+#      repeaters on the nets over the slew or capacitance limit, which design repair
+#      buffers with every other net held as it is;
 #   2. sizing: cells resized for setup (no new buffers, no logic rebuilt), then hold
 #      buffers at the fast corner where an end misses the hold margin, more of them
-#      at ends that data inputs reach, and repeaters again where a pin is over the
-#      slew limit.
-# Fillers come out first and go back in at the end. The figures of each step go to
-# REPORT.
+#      at ends that data inputs reach, and repeaters again where a pin is over a limit;
+#   3. closing: hold buffers and repeaters again where the last route left an end under
+#      the hold margin or a pin over a limit.
+# Fillers come out first and go back in at the end. Behind the fillers' route, the LVT
+# twins of cells on the late paths and the RVT twins of cells on the early ones, which
+# share footprint and pins and change no wire. The figures of each step go to REPORT.
 
 define_corners slow fast
 read_lef $::env(TECH_LEF)
@@ -54,10 +57,10 @@ proc ps { seconds } {
   return [sta::time_sta_ui $seconds]
 }
 
-# pins over the slew limit at the slow corner, from the report's table
+# pins over the slew or capacitance limit at the slow corner, from the report's tables
 proc slew_violators { } {
   set file [file join [file dirname $::env(REPORT)] eco_slew.rpt]
-  report_check_types -max_slew -violators -corner slow > $file
+  report_check_types -max_slew -max_capacitance -violators -corner slow > $file
   set pins [list]
   set in [open $file]
   while { [gets $in line] >= 0 } {
@@ -82,7 +85,7 @@ proc figures { stage } {
       incr cells
     }
   }
-  note [format "%-14s setup %8.1f ps (tns %10.1f)  hold %7.1f ps (tns %8.1f)  slew pins %3d  cells %d" \
+  note [format "%-14s setup %8.1f ps (tns %10.1f)  hold %7.1f ps (tns %8.1f)  pins over limits %3d  cells %d" \
     $stage $setup $setup_tns $hold $hold_tns [llength [slew_violators]] $cells]
 }
 
@@ -129,7 +132,66 @@ proc reroute { places stage } {
   note "$stage: $changed cells new, moved or resized; wires of $wired of [dict size $nets] nets laid again"
   global_route -end_incremental
   route_clean $stage
+  detour_pass $stage
   extract
+}
+
+# The detailed route also lays again wires of nets next to the ones it was given, and in
+# the channels between the tiles such a wire can come back far longer than its pins ask
+# (a net of three pins 16 um apart, down the centre channel and back, 250 um). Every net
+# so long loses its wire once more, and the router lays them again alone.
+proc detour_pass { stage } {
+  set signal_nets [list]
+  foreach net [$::block getNets] {
+    if { [$net getSigType] eq "SIGNAL" } {
+      lappend signal_nets $net
+    }
+  }
+  set long [detoured $signal_nets]
+  if { [llength $long] > 0 } {
+    global_route -start_incremental
+    foreach net $long {
+      if { [$net getWire] ne "NULL" } {
+        odb::dbWire_destroy [$net getWire]
+      }
+    }
+    global_route -end_incremental
+    route_clean "$stage, long nets"
+    note "$stage: [llength $long] nets longer than three times their pins' box and 40 um laid again;\
+      [llength [detoured $long]] of them still are"
+  }
+}
+
+# Nets whose wire is longer than three times the half perimeter of their pins' box plus 40 um
+proc detoured { nets } {
+  set long [list]
+  foreach net $nets {
+    set wire [$net getWire]
+    if { $wire eq "NULL" } {
+      continue
+    }
+    set xs {}
+    set ys {}
+    foreach iterm [$net getITerms] {
+      set box [$iterm getBBox]
+      lappend xs [expr { ([$box xMin] + [$box xMax]) / 2.0 }]
+      lappend ys [expr { ([$box yMin] + [$box yMax]) / 2.0 }]
+    }
+    foreach bterm [$net getBTerms] {
+      set box [$bterm getBBox]
+      lappend xs [expr { ([$box xMin] + [$box xMax]) / 2.0 }]
+      lappend ys [expr { ([$box yMin] + [$box yMax]) / 2.0 }]
+    }
+    if { [llength $xs] < 2 } {
+      continue
+    }
+    set half_perimeter [expr { ([tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs] \
+      + [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]) / $::dbu }]
+    if { [$wire getLength] / double($::dbu) > 3.0 * $half_perimeter + 40.0 } {
+      lappend long $net
+    }
+  }
+  return $long
 }
 
 # Detailed route; its markers are counted from its report, and antenna violations are
@@ -545,10 +607,33 @@ for {set pass 1} {$pass <= $::env(ECO_SIZING_PASSES)} {incr pass} {
     -fields {slew cap fanout} -digits 1 -corner slow > [file join [file dirname $::env(REPORT)] eco_setup_$pass.rpt]
 }
 
+# Closing rounds: the route of the last pass can leave pins over the slew or capacitance
+# limit, and lay wires shorter on ends whose hold it then takes under the margin. Each
+# round buffers the ends under ECO_HOLD_MARGIN at the fast corner, repairs the nets over
+# a limit alone, and routes them again, up to ECO_CLOSING_ROUNDS times, until no pin is
+# over a limit and the worst hold is at least ECO_LAST_HOLD_MARGIN.
+for {set round 1} {$round <= $::env(ECO_CLOSING_ROUNDS)} {incr round} {
+  set hold [ps [sta::worst_slack_cmd min]]
+  if { [llength [slew_violators]] == 0 && $hold >= $::env(ECO_LAST_HOLD_MARGIN) } {
+    break
+  }
+  global_route -start_incremental
+  set places [snapshot]
+  if { $hold < $::env(ECO_HOLD_MARGIN) } {
+    repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN) -max_buffer_percent 4 {*}$::env(HOLD_REPAIR_ARGS)
+    figures "closing $round, hold"
+  }
+  repair_slew "closing $round"
+  legalize
+  reroute $places "closing $round"
+  figures "closing $round"
+}
+
 # Fillers back, and a last route for the spacing that they break
 filler_placement $::env(FILL_CELLS)
 check_placement
 route_clean fillers
+detour_pass fillers
 global_connect
 extract
 figures final
@@ -605,6 +690,62 @@ note "swap: $swapped cells to their LVT twins, $refused taken back for hold"
 figures swap
 set_case_analysis 0 [get_ports {scan_en test_mode}]
 figures "swap, functional"
+unset_case_analysis [get_ports {scan_en test_mode}]
+
+# Round 5: hold after the last routes. Those behind the last hold repair lay some wires
+# shorter, the detoured ones most, and the ends that they feed lose hold that only a new
+# buffer and another route could mend. Each end under ECO_HOLD_MARGIN at the fast corner,
+# in any mode, gets the RVT twins of the LVT cells on its worst hold path, where the cell
+# has at least ECO_SETUP_MARGIN of setup slack. A swap that leaves its end no better, or
+# takes the worst setup under its floor, is taken back.
+proc rvt_twin { master } {
+  if { [regsub {_ASAP7_75t_L$} $master {_ASAP7_75t_R} twin] == 0 || [string match {ICG*} $master] } {
+    return ""
+  }
+  set cells [get_lib_cells -quiet */$twin]
+  if { [llength $cells] == 0 } {
+    return ""
+  }
+  return [lindex $cells 0]
+}
+
+set setup_floor [expr { min([ps [sta::worst_slack_cmd max]], $::env(ECO_SWAP_MARGIN)) }]
+set swapped 0
+set refused 0
+set ends 0
+foreach end [find_timing_paths -path_delay min -sort_by_slack -slack_max $::env(ECO_HOLD_MARGIN) \
+               -group_path_count 500 -endpoint_path_count 1] {
+  incr ends
+  set end_pin [get_property $end endpoint]
+  foreach point [get_property $end points] {
+    set pin [get_property $point pin]
+    if { [get_property $pin direction] ne "output" } {
+      continue
+    }
+    set cell [get_cells -quiet -of_objects $pin]
+    if { $cell eq "" || [get_property [get_lib_cells -of_objects $cell] is_sequential] } {
+      continue
+    }
+    set master [get_property $cell ref_name]
+    set twin [rvt_twin $master]
+    set setup [get_property $pin slack_max]
+    if { $twin eq "" || ![string is double -strict $setup] || $setup < $::env(ECO_SETUP_MARGIN) } {
+      continue
+    }
+    set before [get_property $end_pin slack_min]
+    replace_cell $cell $twin
+    if { [get_property $end_pin slack_min] <= $before || [ps [sta::worst_slack_cmd max]] < $setup_floor } {
+      replace_cell $cell [lindex [get_lib_cells */$master] 0]
+      incr refused
+    } else {
+      incr swapped
+    }
+  }
+}
+note "hold swap: $swapped cells to their RVT twins on the paths of $ends ends, $refused taken back"
+figures "hold swap"
+set_case_analysis 0 [get_ports {scan_en test_mode}]
+figures "hold swap, functional"
 unset_case_analysis [get_ports {scan_en test_mode}]
 report_check_types -max_slew -max_capacitance -violators -corner slow
 write_db $::env(ODB_OUT)
