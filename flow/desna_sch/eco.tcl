@@ -12,12 +12,11 @@
 #   2. sizing: cells resized for setup (no new buffers, no logic rebuilt), then hold
 #      buffers at the fast corner where an end misses the hold margin, more of them
 #      at ends that data inputs reach, and repeaters again where a pin is over a limit;
-#   3. closing, with the fillers back in place: sizing, hold buffers and repeaters again
-#      where the last route left a late end, an end under the hold margin or a pin over
-#      a limit, the fillers taken out for the repairs and put back before the route.
-# Fillers come out first. Behind the last route, the LVT twins of cells on the late paths
-# and the RVT twins of cells on the early ones, which share footprint and pins and change
-# no wire. The figures of each step go to REPORT.
+#   3. closing: hold buffers and repeaters again where the last route left an end under
+#      the hold margin or a pin over a limit.
+# Fillers come out first and go back in at the end. Behind the fillers' route, the LVT
+# twins of cells on the late paths and the RVT twins of cells on the early ones, which
+# share footprint and pins and change no wire. The figures of each step go to REPORT.
 
 define_corners slow fast
 read_lef $::env(TECH_LEF)
@@ -109,9 +108,6 @@ proc reroute { places stage } {
   set nets [dict create]
   set changed 0
   foreach inst [$::block getInsts] {
-    if { [[$inst getMaster] getType] eq "CORE_SPACER" } {
-      continue
-    }
     set name [$inst getName]
     set now [list [$inst getLocation] [[$inst getMaster] getName] [$inst getOrient]]
     if { [dict exists $places $name] && [dict get $places $name] eq $now } {
@@ -494,6 +490,14 @@ proc delay_pin { end } {
   return ""
 }
 
+# Fillers without decaps. The decap cells carry M1 shapes, and the route that mends
+# their spacing lays again the wires of the nets around them, some of which come back
+# far longer in the channels between the tiles, with no repair behind that route.
+set fill_cells [lsearch -all -inline -glob $::env(FILL_CELLS) FILLER*]
+if { [llength $fill_cells] == 0 } {
+  error "ECO: no filler cell in FILL_CELLS"
+}
+
 # The port budgets of the constraints follow the mean clock arrival, so the wires come
 # first.
 remove_fillers
@@ -611,58 +615,38 @@ for {set pass 1} {$pass <= $::env(ECO_SIZING_PASSES)} {incr pass} {
     -fields {slew cap fanout} -digits 1 -corner slow > [file join [file dirname $::env(REPORT)] eco_setup_$pass.rpt]
 }
 
-# Setup in the functional mode, as sign-off and flat timing time it
-proc functional_setup { } {
-  set_case_analysis 0 [get_ports {scan_en test_mode}]
-  set value [ps [sta::worst_slack_cmd max]]
-  unset_case_analysis [get_ports {scan_en test_mode}]
-  return $value
+# Closing rounds: the route of the last pass can leave pins over the slew or capacitance
+# limit, and lay wires shorter on ends whose hold it then takes under the margin. Each
+# round buffers the ends under ECO_HOLD_MARGIN at the fast corner, repairs the nets over
+# a limit alone, and routes them again, up to ECO_CLOSING_ROUNDS times, until no pin is
+# over a limit and the worst hold is at least ECO_LAST_HOLD_MARGIN.
+for {set round 1} {$round <= $::env(ECO_CLOSING_ROUNDS)} {incr round} {
+  set hold [ps [sta::worst_slack_cmd min]]
+  if { [llength [slew_violators]] == 0 && $hold >= $::env(ECO_LAST_HOLD_MARGIN) } {
+    break
+  }
+  global_route -start_incremental
+  set places [snapshot]
+  if { $hold < $::env(ECO_HOLD_MARGIN) } {
+    repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN) -max_buffer_percent 4 {*}$::env(HOLD_REPAIR_ARGS)
+    figures "closing $round, hold"
+  }
+  repair_slew "closing $round"
+  legalize
+  reroute $places "closing $round"
+  figures "closing $round"
 }
 
-# Fillers back, and a route for the spacing that they break
-filler_placement $::env(FILL_CELLS)
+# Fillers back, and a last route for the spacing that they break
+filler_placement $::fill_cells
 check_placement
 route_clean fillers
 detour_pass fillers
 global_connect
 extract
-figures fillers
-
-# Closing rounds. Each route lays some wires shorter and others longer, so the route of
-# the last pass and that of the fillers leave a few ends under the hold margin, a few
-# pins over a limit and at times a late end. Each round takes the fillers out, sizes for
-# setup where the functional mode misses ECO_SETUP_MARGIN, buffers the ends under
-# ECO_HOLD_MARGIN at the fast corner, repairs the nets over a limit, puts the fillers
-# back and routes; up to ECO_CLOSING_ROUNDS rounds, until no pin is over a limit, the
-# functional mode meets setup and the worst hold is at least ECO_LAST_HOLD_MARGIN.
-for {set round 1} {$round <= $::env(ECO_CLOSING_ROUNDS)} {incr round} {
-  set setup [functional_setup]
-  set hold [ps [sta::worst_slack_cmd min]]
-  if { [llength [slew_violators]] == 0 && $setup >= 0 && $hold >= $::env(ECO_LAST_HOLD_MARGIN) } {
-    break
-  }
-  remove_fillers
-  global_route -start_incremental
-  set places [snapshot]
-  if { $setup < $::env(ECO_SETUP_MARGIN) } {
-    repair_timing -setup -setup_margin $::env(ECO_SETUP_MARGIN) -skip_pin_swap -skip_gate_cloning \
-      -skip_buffering -skip_buffer_removal
-  }
-  if { $hold < $::env(ECO_HOLD_MARGIN) } {
-    repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN) -max_buffer_percent 4 {*}$::env(HOLD_REPAIR_ARGS)
-  }
-  figures "closing $round, repairs"
-  repair_slew "closing $round"
-  legalize
-  filler_placement $::env(FILL_CELLS)
-  check_placement
-  reroute $places "closing $round"
-  global_connect
-  figures "closing $round"
-}
 figures final
 
-# Round 4: the last route moves the last ends by a few ps, and no sizing follows it.
+# Round 4: the fillers' route moves the last ends by a few ps, and no sizing follows it.
 # Ends still under the swap margin get the LVT twins of the RVT cells on their paths.
 # The twins share footprint and pins, so no cell moves and no wire changes. A swap that
 # takes the worst hold at the fast corner under both its margin and its value before the
