@@ -583,6 +583,14 @@ tile clock pins see the clock at 275 to 300 ps, the top's flops at 546 to 612 ps
 top-28, SS, no derates). The SRAMs sit on the same tree as the flops. Setup and hold
 are repaired behind the tree with the constraints read again, at both corners.
 
+Every step from placement on estimates wires from the platform's extraction rules, not
+from its plain layer values, and repairs take one percent of period to be worth ten of
+area, since the top's core has room to spare (*Runs top-75 and top-76*). On the plain
+values the tree stage read the top at +12 ps at SS, and the tiles' request wires into
+the quad registers at 212 ps, where the first extraction behind the detailed route gave
+-396 ps and 379 ps; the repairs before routing therefore aimed at slack that the routes
+took away.
+
 The global route runs without the flow's design repair, and timing is repaired once on
 the extracted wires after the detailed route, without its design part (see the record
 of runs top-18 to top-28 for why). That repair is told to mend setup however far the
@@ -607,10 +615,16 @@ An ECO stage (``flow/desna_sch/eco.tcl``, settings in ``flow/desna_sch/eco.mk``)
 between the filled database and the final stage. It loads both corners, each with its
 own copy of the extracted wires, and works in rounds, each ended by legal placement, new
 wires for every net whose cells are new, moved or resized, a detailed route, a check of
-the router's markers and the antenna rules, and a new extraction:
+the router's markers and the antenna rules, new wires once more for every net laid far
+longer than its pins ask, and a new extraction. The detailed route also lays again the
+wires of neighbouring nets, and in the channels between the tiles some come back several
+times longer than their pins ask: a net of three pins 16 um apart went 250 um down the
+centre channel and back. Every net longer than three times the half perimeter of its
+pins' box and 40 um therefore loses its wire after each route and is laid again alone.
+The rounds:
 
 - a buffer at each data input that meets logic without one, and design repair on the
-  nets with a pin over the slew limit alone (the scan-enable tree's long wires), with
+  nets with a pin over the slew or capacitance limit alone, with
   every other net and cell held, since on this die design repair would otherwise buffer
   every long net and every net over a tile. It reads placement estimates, so a net found
   over the limit again gets 20 points more margin each pass (one scan-enable net read
@@ -630,21 +644,29 @@ the router's markers and the antenna rules, and a new extraction:
   behind its multiplexer, takes them branch after branch, its hold read again after
   each (up to six a pass). The settings, with the runs that set them, are in
   ``eco.mk``;
-- fillers back, a last route and extraction;
+- up to three closing rounds, until no pin is over a limit and hold at FF is at least
+  8 ps: hold buffers where an end has under 18 ps, and design repair on the nets over a
+  limit. The last sizing pass's route leaves a few of each, since it lays some wires
+  shorter and others longer;
+- fillers back, a last route and extraction. The ECO puts back the plain fillers
+  alone, and takes out the decaps that the flow placed: the decap cells carry M1
+  shapes, and the route that mends their spacing lays again the wires around them,
+  some of which come back far longer in the channels between the tiles, with no repair
+  behind that route. The top's rows therefore hold no decap cells; the tiles keep
+  theirs;
 - the LVT twins of the RVT cells on every path under 10 ps in the functional mode,
-  which share footprint and pins, so that no cell moves and no wire changes, each swap
-  taken back if it lowers the worst hold. The fillers' route had moved the BIST engine
-  gate's enable and one quad register 3 to 4 ps below zero after the last sizing pass,
-  and flat timing met setup only with this round (run top-70).
+  and the RVT twins of the LVT cells on every hold path under 18 ps at FF that have
+  25 ps of setup slack. Twins share footprint and pins, so that no cell moves and no
+  wire changes; a swap is taken back if it lowers the worst hold, or, for the RVT
+  twins, if it leaves its end no better or takes the worst setup under its floor.
 
-On run top-29 (the database of top-28, rebuilt) it took setup at SS from -131.5 to
--4.3 ps on the flow's extraction, and sign-off's slack and electrical checks to +9.6 ps
-setup at SS and +3.4 ps hold at FF, with no pin over the slew limit and every data port
-buffered (record of run top-29). It resized 1,681 cells over its steps and added 1,114
-buffers (1,047 of them in hold repair), and the router reported no violation after any
-round. The tree stays 580 ps deep, so
-the derates still cost about 58 ps between far-apart flops; a shallower tree needs a
-shallower tile.
+On run top-76 it took setup at SS from -38.3 to +4.2 ps in the functional mode on the
+flow's extraction, hold at FF from +5.1 to +17.7 ps, and the pins over its 288 ps slew or
+a capacitance limit from 229 to 8 (*Runs top-75 and top-76*). Sign-off then read setup
++15.9 ps and hold +9.3 ps, and five pins over the slew limit of 320 ps, on three nets
+with a cell in the free north end of the channel between tiles 3 and 4, which every
+route laid 246 to 293 um long against half perimeters of 35 to 81 um. The tree stays
+about 580 ps deep, so the derates still cost about 58 ps between far-apart flops.
 
 Timing across the hierarchy
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~

@@ -1,4 +1,6 @@
 name,figure,value
+desna_sch,bench_closing_input13_output29_grants,160
+desna_sch,bench_closing_input29_output29_grants,80
 desna_sch,bench_drift_input10_output20_grants,1200
 desna_sch,bench_drift_input10_output20_unbounded,1200
 desna_sch,bench_drift_input1_output7_grants,1200
@@ -15,19 +17,21 @@ desna_sch,bench_shares_output14_ratio,2
 desna_sch,bench_shares_output7_input3_grants,300
 desna_sch,bench_shares_output7_input5_grants,150
 desna_sch,bench_shares_output7_ratio,2
-desna_sch,cell_area_um2,6842.55
+desna_sch,cell_area_um2,6721.88
 desna_sch,core_area_um2,148724
 desna_sch,die_area_um2,152974
 desna_sch,excepted_endpoints,14
 desna_sch,exceptions,16
-desna_sch,hold_slack_ns,0.000585
-desna_sch,max_delays_ns,14.48
+desna_sch,hold_slack_ns,0.009302
+desna_sch,max_delays_ns,14.6239
 desna_sch,period_ns,1.111
-desna_sch,power_mw,45.5401
-desna_sch,setup_slack_ns,-0.112246
+desna_sch,power_mw,45.4297
+desna_sch,setup_slack_ns,0.01595
 desna_sch,synth_cells,29939
 desna_sch,timed_endpoints,36923
-desna_sch,wire_length_um,2.20928e+06
+desna_sch,wire_length_um,2.18779e+06
+sch_tile,bench_closing_input13_output29_grants,160
+sch_tile,bench_closing_input29_output29_grants,80
 sch_tile,bench_drift_input10_output20_grants,1200
 sch_tile,bench_drift_input10_output20_unbounded,1200
 sch_tile,bench_drift_input1_output7_grants,1200

@@ -209,6 +209,15 @@ top-72      global rt.                                  814              795.7 x
 top-73      ECO          -287.9     -69,442      +7.7   447       0      795.7 x 192.2  top-72: group keys in their bands
 top-74      ECO          -144.1     -28,078      +6.8   501       0      795.7 x 192.2  top-72: step copies from the step
                                                                                         register; signoff-06
+top-75      ECO          -1.8       -1.8         -6.5   520       0      795.7 x 192.2  top-75: estimates from the extraction
+                                                                                        rules; sign-off +3.8, hold -10.0
+top-75a     ECO          +0.9       0            -3.2   520       0      795.7 x 192.2  top-75: long nets laid again, rounds
+                                                                                        of limits
+top-75b     ECO          -4.3       -4.3         +17.8  520       0      795.7 x 192.2  top-75: closing rounds, then decaps
+top-75c     ECO          stop                           520              795.7 x 192.2  top-75: decaps ahead of the closing
+                                                                                        rounds
+top-76      ECO          +4.2       0            +17.7  520       0      795.7 x 192.2  top-75: plain fillers behind the
+                                                                                        closing rounds; signoff-07
 flat-01     placement    -49.1      -4,826                                              w10-03: tiles of tile-02, top-14
 flat-02     placement    -46.7      -6,496                                              w10-03: tiles of tile-03, top-15
 flat-03     placement    -23.0      -2,299                                              top-17: routed tile of tile-04, top-17
