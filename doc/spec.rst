@@ -408,6 +408,11 @@ tile with no backlog thus keeps running until its leads have decayed to 0, at mo
 it holds needs to change, which is why the leads must have reached 0 first: the
 virtual time of an idle input keeps advancing.
 
+The top can stop the clock in any phase and start it again in any other, so no
+sequence of the tile may be frozen part-way. ``tile_busy`` is therefore also high from
+every commit that the tile sees to the end of its bin-map scan (phases 1 to 10), and a
+tile stops at the earliest in phase 12, with no scan step held.
+
 Input rows and VOQ groups
 ~~~~~~~~~~~~~~~~~~~~~~~~~
 

@@ -482,6 +482,9 @@ module sch_tile
   map_gate_holds : assert property (@(posedge clk) disable iff (!rst_n || !checks_armed)
     !map_enable |-> map_next === bin_map);
 
+  sleeping_scan_idle : assert property (@(posedge clk) disable iff (!rst_n || !checks_armed)
+    !tile_busy |-> scan_step == '0);
+
   sleeping_map_bin_zero : assert property (@(posedge clk) disable iff (!rst_n || !checks_armed)
     !tile_busy |-> bin_map == BINS'(1));
 
@@ -565,10 +568,12 @@ module sch_tile
 
   // status
   // The top stops the clock while tile_busy is low, so it also covers every output
-  // that must still fall and every event taken in this cycle.
+  // that must still fall and every event taken in this cycle. It also holds from the
+  // commit to the end of the map scan, because the top may wake the tile in any phase
+  // and a scan step frozen part-way would run on outside phases 1 to 10.
   always_comb begin
     busy_next = !tile_ready || |row_busy || |port_busy || cfg_busy || cfg_take || cfg_done
-             || |req_valid || |acc_valid || tile_overflow || commit && |arr_valid;
+             || |req_valid || |acc_valid || tile_overflow || commit || |scan_step;
   end
 
   // status gate
