@@ -45,7 +45,7 @@
     "plusargs": [
       "+test=full",
       "+test=load30",
-      "+test=idle",
+      "+test=wake",
       "+test=single",
       "+test=weights",
       "+test=drift",

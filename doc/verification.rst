@@ -138,6 +138,37 @@ told to carry on past failed assertions, because mutants run without them, the b
 failed in ``idle`` (``STATUS.awake ff after the sweep, expected 00``) and in
 ``load30`` (``tile 1 awake with nothing to do since slot 232``).
 
+Tiles woken by the bus
+~~~~~~~~~~~~~~~~~~~~~~
+
+A tile with no backlog stops once its leads have decayed to 0 and the bin-map scan of
+that slot has ended, at the earliest in phase 12 (*Desna-SCH specification*, section
+"Tile level"). An arrival always wakes it in phase 1, but a queue-window access can
+reach it in any phase, and nothing in the tile may then run on from where it stopped.
+The map scan step is the case to watch, because its gate and the bin map's front gate
+are open only in phases 1 to 10 (section "Stage registers").
+
+The ``wake`` run starts with the ``idle`` part and then gives one VOQ of each tile
+increment 2. In each of 16 rounds that VOQ gets two cells in consecutive slots, which
+make the tile's leads non-zero for a few slots. Once the model has left every tile
+with nothing to do for three slots, a STATUS read must show every tile asleep, and the
+bench makes one queue-window access to each tile in turn. The accessed word belongs to
+one of the tile's four inputs and changes with the round, and so does the access,
+which is a quantum write, a read, an increment write or another read. A request
+reaches its tile 3 cycles after the address phase of a read and 4 after that of a
+write, and the address phases are chosen so that over the 16 rounds each tile is woken
+once in each of the 16 phases. After the last round every tile must be asleep again.
+Read data is compared with the model, writes are applied to it, and every slot is
+compared as in the other runs.
+
+A step that runs on changes nothing at the pins, because every lead is 0 and the map
+already holds bin 0 alone, so the run relies on the design's assertions.
+``sleeping_scan_idle`` requires the step to be clear whenever ``tile_busy`` is low. On
+tiles that stop in phase 3 with the step held, the step runs on after the wake and
+``map_gate_closed`` fails in this run, in every tile, for a wake in phase 0 or in
+phases 4 to 15. A wake in phase 1 reloads the step, and one in phase 2 or 3 ends the
+held step inside its window.
+
 Shares against unbounded tags
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
@@ -217,10 +248,40 @@ comparison, in the first slot in which the two leads tie at the top::
 
 The same copy fails ``weights`` in slot 141, and with the bench before this part it
 failed ``drift`` in ``wrap``, in slot 72, so a map of every bin was caught before as
-well. The sign-off's mutant check of the tile draws two stuck-at mutants in the map
-scan of ``sch_tile``. We ran that check again with this bench, and both still survive
-(25 of 30 caught, the same five survivors as in its last run), so neither of them makes
-every bin occupied. Which bins they do set was not looked into.
+well.
+
+A map that marks one bin too many is much harder to see. The extra bin changes the
+closing only in a slot whose lowest gap contains it. That gap is then left open or
+closed by less, and the leads above it stay higher than the model's. Closing acts in
+the slot in which a gap opens, and a lead climbs by less than a bin a slot, so a gap
+can only open where a lead leaves a bin. The two map mutants in `Known survivors`_,
+which add bin 38 or bin 54, pass every other run.
+
+The ``gaps`` part, at the end of ``drift``, moves a gap through every bin in turn. After
+a restart, (31, 3) at increment 1 holds G to one step a slot. Climbers (k, (k + 4) mod
+32) at increment 255, for k from 0 to 30, start in the same slot with 3 + 2k cells each,
+so that they stop about two bins apart with one empty bin between neighbours, as in
+``wrap``. Each climber then gets one more cell, three slots apart, the top climber
+first. Its service lifts it out of its bin, which together with the empty bin below
+forms a gap of two bins, and the commit closes it, moving that climber and every one
+above it down by one bin. The gaps therefore move down one climber at a time, from bins
+61 and 62 to bins 1 and 2. The bench finds the lowest gap of each slot from the model's
+leads and pending updates, and fails unless every bin from 1 to 62 lay in a gap that the
+model closed. Finally the top climber (30, 2) and a fresh VOQ (16, 2) at increment 255
+get a cell in each of 48 slots. The fresh VOQ starts at lead 0 and wins until its lead
+passes the climber's, so a climber left even one bin higher is first granted in a later
+slot. The part fails if (30, 2) is never granted.
+
+Copies of the RTL in which tile 0 sets one more bin in its map during every scan fail
+this part at the slot comparison for every bin from 1 to 62 (in the simulator), in the
+slot where the fresh VOQ should first lose. With bin 38 it reads::
+
+   slot 331: crossbar of output 2 expected input 30, seen input 16; grant of input 16
+   expected none, seen output 2 class 3; grant of input 30 expected output 2 class 3,
+   seen none;
+
+Bins 0 and 63 pass. Bin 0 always counts as occupied, since it holds the step, and no
+gap can hold bin 63 because a gap needs an occupied bin above it.
 
 Class rounds
 ~~~~~~~~~~~~
@@ -375,22 +436,19 @@ There are twelve runs, each selected by ``+test=NAME``. The sleeping tile is tes
 inside ``same_word``, because filling a class queue to its limit of 1,023 cells takes
 about 1,000 slots, in which the leads of tile 2 decay to 0 and its clock stops. The
 planted SRAM faults are tested inside ``bist``, because the sign-off takes at most
-twelve runs of a bench. For the same reason six further parts run at the end of other
-runs: ``shares`` after ``weights``, ``closing`` and ``wrap`` after ``drift``,
-``bus_first`` and ``defaults`` after ``bus_reset``, and ``config_reset`` after
-``fabric_reset``. Each of them can also be run alone by its own name, which starts it
-from power-up.
+twelve runs of a bench. For the same reason ``idle`` runs at the start of ``wake``, and
+seven further parts run at the end of other runs: ``shares`` after ``weights``,
+``closing``, ``wrap`` and ``gaps`` after ``drift``, ``bus_first`` and ``defaults`` after
+``bus_reset``, and ``config_reset`` after ``fabric_reset``. Each of them can also be run
+alone by its own name, which starts it from power-up.
 ``+seed=N`` changes the random traffic of any run, and the bench uses its own random
 number generator so that every simulator sees the same stimulus.
 
-``drift`` is the longest run, 61 us of simulated time, of which its 3,000 slots of
-traffic take 54 us. With it the twelve runs simulate 203 us, and they took 84 s in all
-in the sign-off's bench check of the merged RTL described in `Shares against unbounded
-tags`_. The bench of commit b6c89a3, with the earlier ``wrap`` run in its place,
-simulated 152 us in 61 s in the same check on that commit's RTL. Both ran on the same
-machine beside other work (load average about 4). The ``closing`` part added 10 us and
-3 s to ``drift``, and the twelve runs then took 79 s at the top and 84 s at the tile
-level on the RTL of commit 64b43da.
+``drift`` is the longest run, 77 us of simulated time, of which its 3,000 slots of
+traffic take 54 us. With it the twelve runs simulate about 228 us, and in the sign-off's
+bench check they took 77 s of processor time in all at the tile level (run
+bench-tile-02) and 85 s at the top (run bench-top-02). ``wake`` simulates 12 us, and
+took 3.7 s in both. The ``gaps`` part adds about 6 us to ``drift``.
 
 ===============  ========================================================  ====================================================
 Run              Stimulus                                                  Checked besides the slot-by-slot comparison
@@ -407,6 +465,12 @@ idle             no access before the first slot, then a cell to sleeping  STATU
                  and no arrivals or accesses for 80 slots                  awake in the slot after its cell, each cell to a
                                                                            sleeping tile granted; the first ID and STATUS
                                                                            reads after the quiet spell
+wake             ``idle``, then one VOQ of each tile at increment 2; 16    every tile asleep before each round's accesses and
+                 rounds of two cells to it, a wait until every tile        after the last round; the design's assertions in a
+                 sleeps, and one queue-window access to each tile, a       tile woken in any phase (see `Tiles woken by the
+                 quantum write, read, increment write or read of a word    bus`_)
+                 of one of its inputs, timed so that each tile's request
+                 arrives once in each of the 16 phases
 single           in 128 rounds, every input sends one cell to a            no grant to a class queue that the previous
                  different output, so every class queue of every VOQ       slot emptied
                  holds one cell, is served and empties
@@ -420,7 +484,7 @@ drift            from reset, increments 255 on VOQ (1, 7) and 128 on       over 
                  whose pointer is 0, one cell per slot in random classes   3% of its grants under unbounded tags, which the
                  from input 1 to output 7, from 10 to 20, and from 4 to 7  model counts on the same arrivals and writes; the
                  in even slots and to 20 in odd ones, for 3,000 slots;     eight counts printed as figures
-                 then ``closing`` and ``wrap``
+                 then ``closing``, ``wrap`` and ``gaps``
 closing          from a restart, increment 1 on (20, 25), 120 on (13, 29)  over 240 slots from the 270th after the first cells,
                  and 240 on (29, 29), one cell per slot on each for 510    output 29 granted in every slot and (13, 29) and
                  slots                                                     (29, 29) at 2:1 within 5%; both counts printed as
@@ -432,6 +496,11 @@ wrap             (31, 3) at increment 1 throughout; a climber at 255       the c
                  apart, (1, 2) at 255 climbing through them to the top,    both served at the top; the ladder VOQs back at lead
                  where (30, 2) meets it; (1, 2) alone with a backlog;      0 after the step set by (1, 2), and granted against
                  then ladder VOQs against fresh VOQs on outputs 4 to 11    the fresh ones
+gaps             from a restart, (31, 3) at increment 1 throughout; 31     every bin from 1 to 62 in a gap that the model
+                 climbers at 255 that stop two bins apart, then one more   closed; (30, 2) granted against the fresh VOQ (see
+                 cell to each, the top one first, three slots apart; then  `Gap closing at the pins`_)
+                 a fresh VOQ (16, 2) at 255 against the top climber
+                 (30, 2) for 48 slots
 fabric_reset     ``rst_n`` in mid-traffic, while a queue write waits for   outputs quiet, ERROR during reset and sweep then
                  its slot, while one waits behind an increment write cut   OKAY, ERROR for both waiting writes, STATUS.ready
                  off by a bus reset, and as a short pulse in phase 2; a    and STATUS.defaults, quanta and increments back to
@@ -773,30 +842,58 @@ a mutant does not count it as caught there. The project's answer to a survivor o
 enable is an assertion that fails on the mutant in the bench runs, shown on a copy of
 the RTL with the mutation made by hand.
 
+Run mutants-tile-08 is the tile's mutant check on the RTL of commit 76de50f, whose
+``tile_busy`` holds from the commit to the end of the map scan, with this bench
+(``wake`` in place of ``idle`` and the ``gaps`` part in ``drift``). It caught 27 of 30
+over the bar of 26, and 20 of 20 of the control mutants. Eleven further mutants were set
+aside by the check's own rule (a RAM's idle pins, unused reads, word order or scan mode)
+and redrawn. The draw is that of run signoff-06, which caught 25, and two of its five
+survivors were mutants of the map scan. The check's ``mutated.v`` shows which bin each
+of them sets:
+
+* Mutant 2, the comparison of the bin scanned from input 0, group 1 (outputs 8 to 15)
+  with bin 38, stuck at 1. With the valid term still in front, bin 38 enters tile 0's
+  map in every scan.
+* Mutant 16, the same comparison for input 1, group 3 (outputs 24 to 31) and bin 54,
+  stuck at 1 together with its valid term, so that bin 54 is set in the scan result in
+  every cycle and enters the map in every scan.
+
+Neither marks any other bin. A map is rebuilt only by a scan, so after the tile's first
+scan the extra bin also stays in the map of a sleeping tile 0. Both mutants now fail
+``drift`` in its ``gaps`` part, at slot 331, where the top climber should first win
+against the fresh VOQ (see `Gap closing at the pins`_).
+
+The three survivors of mutants-tile-08 change nothing that any legal input can show at
+the pins of ``desna_sch``:
+
+* Mutant 1, the test enable inverted at the SE pin of the key gate of input 2, group 7
+  in the accept stage. In functional mode the gate then passes every edge of the stage
+  clock, and the key pair also loads where its enable is low. A2 reads a group only with
+  its valid bit, which has its own gate and loads exactly as before, so only power
+  changes. The assertion ``key_holds`` in ``sch_accept`` (the key gate's clock rises in
+  functional mode only where its enable is high) fails the ``load30`` run on this
+  mutant, made by hand on group 7 of every input, in both simulators (in Verilator at
+  304 ns).
+* Mutant 10, bit 28 of the next write data of port 1 (the SRAM of inputs 2 and 3) stuck
+  at 1 at the output of the sweep's multiplexer, so every word that the port writes, the
+  sweep's included, has the bit set. Bit 28 lies in the reserved bits 31:27, outside the
+  count (bits 26:17). The port reads only the four fields, and writes back a whole word
+  only when an arrival finds the count full, which carries the bit into the SRAM again.
+  BIST writes every word before it reads one. No register read, grant or BIST result
+  therefore depends on the bit.
+* Mutant 14, the OR that forms input 1's ``requesting`` flag stuck at 1, so the flag is
+  always set. It only opens gates: the request stage's valid gate in every request
+  phase and input 1's accept valid gate in every grant phase, while the tile is awake.
+  The valid bits then load the values they hold, because a grant reaches only an input
+  that requested in the same iteration and the valid bits of an idle request stage are
+  already clear. Only power changes. The closure assertions ``valid_gate_closed`` of
+  ``sch_request`` and ``sch_accept`` describe those cycles, but the mutant check runs
+  without assertions.
+
 In the draws of release 1.3 (run release-1.3, commit 857695b, on the two-level gating)
 the tile's check caught 28 of 30 and 20 of 20, and the top's 27 of 30 and 18 of 20, over
-the bars of 26 and 14. Ten further mutants of the tile's draw were set aside by the
-check's own rule (a RAM's idle pins, unused reads, word order or scan mode) and redrawn.
-The survivors and why they survive:
+the bars of 26 and 14. The top's survivors and why they survive:
 
-* Tile, in run signoff-06 (25 of 30 caught, below the bar of 85%): the comparison of a
-  scanned lead's bin with a bin of the tile's map, and the same with its valid term,
-  stuck at 1. A map with every bin occupied fails ``weights`` and the closing part of
-  ``drift`` (see `Gap closing at the pins`_), but these two mutants pass every run, so
-  they mark less than the whole map, perhaps one bin of one group, which the bench has
-  not been shown to reach.
-
-* Tile, the test enable inverted at the SE pin of one accept key gate (input 2, group
-  7). In functional mode the gate then passes every edge of the stage clock, and the
-  key pair loads in cycles where its enable is low. A2 reads a group only with its valid
-  bit, which has its own gate, so no output changes and only power rises. The
-  assertion ``key_holds`` in ``sch_accept`` (the key gate's clock rises in functional
-  mode only where its enable is high) fails the ``load30`` run on this mutant, made by
-  hand on group 7 of every input, in both simulators (in Verilator at 304 ns), and the 12
-  runs pass without it.
-* Tile, bit 28 of the next write data of one SRAM port stuck at 1. No run builds a count
-  with that bit set in that port, so a longer burst with a count read would catch it,
-  which was not added.
 * Top, ``!tile_ready`` stuck at 1 in one tile's pointer enable. The pointer gate then
   opens in the cycles before the tile's SRAM initialization ends, where the pointers
   take the values they already hold, so only power changes (the class of the pointer
@@ -804,8 +901,7 @@ The survivors and why they survive:
 * Top, the step condition of the slot control stuck at 1 (``ready_next && phase_next ==
   4'd6``) and ``commit`` stuck in one row's match clear. Both survived earlier draws and
   are not yet understood.
-* Top, bit 21 of the write data of one SRAM port of tile 3 stuck at 0, the write-data
-  class of the tile's survivor.
+* Top, bit 21 of the write data of one SRAM port of tile 3 stuck at 0.
 * Top, the reset term of tile 6's accept gate enable inverted: the accept registers'
   gates then open in every cycle after reset, and the registers take the values they
   hold, so only power changes. The assertion ``acc_gate_closed`` in ``sch_tile`` (the

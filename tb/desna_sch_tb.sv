@@ -276,6 +276,11 @@ module desna_sch_tb;
   bit watch_failed = 0;
   string watch_message;
 
+  // Bins that lay in a gap the model closed, while a run tracks them. The step must
+  // lie in bin 0 then, as it does while a backlogged VOQ stays at lead 0.
+  bit tracking_gaps = 0;
+  bit gap_spanned [sch_model_pkg::BINS];
+
   // figures
   longint cycle0_queue[$];
   longint last_match_cycle = -1;
@@ -411,6 +416,37 @@ module desna_sch_tb;
     end
   endfunction
 
+  // the lowest gap of the model's next slot, from its leads and the pending updates of
+  // its services, empty (high below low) if there is none
+  function automatic void lowest_gap(output int low, output int high);
+    bit occupied [sch_model_pkg::BINS];
+    int empty_run = 0;
+    foreach (occupied[b]) occupied[b] = b == 0;
+    for (int i = 0; i < PORTS; i++)
+      for (int j = 0; j < PORTS; j++) occupied[model.lead[i][j] / sch_model_pkg::BIN_WIDTH] = 1;
+    for (int i = 0; i < PORTS; i++)
+      if (model.grant_valid[i]) begin
+        int j = model.grant_output[i];
+        longint pending = model.lead[i][j] + model.increment[i][j][model.grant_class[i]];
+        if (pending > MAX_LEAD) pending = MAX_LEAD;
+        occupied[pending / sch_model_pkg::BIN_WIDTH] = 1;
+      end
+    low = 0;
+    high = -1;
+    for (int b = 0; b < sch_model_pkg::BINS; b++) begin
+      if (!occupied[b]) begin
+        empty_run++;
+      end else begin
+        if (empty_run >= 2) begin
+          low = b - empty_run;
+          high = b - 1;
+          return;
+        end
+        empty_run = 0;
+      end
+    end
+  endfunction
+
   // Runs the model over every slot whose arrivals are known and whose earlier
   // configuration accesses have all been placed.
   function automatic void evaluate_model();
@@ -424,14 +460,20 @@ module desna_sch_tb;
       arrival_pins_t pins = arrivals_by_slot[slot];
       slot_pins_t expected;
       bit [TILES-1:0] dropped;
+      longint closings = model.closings;
+      int gap_low = 0;
+      int gap_high = -1;
       apply_config_ops(slot - 1);
       for (int i = 0; i < PORTS; i++) begin
         lanes[i].valid = pins.valid[i];
         lanes[i].destination = pins.destination[5*i +: 5];
         lanes[i].traffic_class = pins.traffic_class[2*i +: 2];
       end
+      if (tracking_gaps) lowest_gap(gap_low, gap_high);
       dropped = model.run_slot(lanes, expected);
       if (model.errors.size() > 0) fail(model.errors[0]);
+      if (tracking_gaps && model.closings != closings)
+        for (int b = gap_low; b <= gap_high; b++) gap_spanned[b] = 1;
       if (unbounded_model != null) begin
         slot_pins_t unbounded_pins;
         void'(unbounded_model.run_slot(lanes, unbounded_pins));
@@ -1341,6 +1383,64 @@ module desna_sch_tb;
     read_status(status);
   endtask
 
+  // Tiles put to sleep by the decay of their leads and woken by queue-window accesses.
+  // Word, kind of access and address phase change with the round, so that over the 16
+  // rounds every tile takes reads and writes whose requests reach it in every phase.
+  localparam int WAKE_ROUNDS = 16;
+  localparam int WAKE_INCREMENT = 2;
+
+  // A request reaches its tile 3 cycles after the address phase of a read, and a cycle
+  // later for a write, which the slave checks first. Another offset would only shift
+  // the phases, and each tile would still see all 16.
+  localparam int WAKE_READ_CYCLES = 3;
+
+  function automatic int wake_input(int t);
+    return TILE_INPUTS * t + t % TILE_INPUTS;
+  endfunction
+
+  function automatic int wake_output(int t);
+    return (7 * t + 5) % PORTS;
+  endfunction
+
+  task automatic wake_access(int t, int round);
+    int i = TILE_INPUTS * t + round % TILE_INPUTS;
+    int j = (7 * round + 3 * t + 1) % PORTS;
+    int c = (round + t) % CLASSES;
+    int kind = (round + t) % 4;
+    int delay = WAKE_READ_CYCLES + (kind % 2 == 0 ? 1 : 0);
+    int phase = (round + 5 * t) % SLOT_CYCLES;
+
+    // bus_address drives at the next falling edge
+    wait_phase((phase - delay - 1 + 2 * SLOT_CYCLES) % SLOT_CYCLES);
+    case (kind)
+      0: queue_write(i, j, c, QUANTUM, 1 + (round + t) % 15);
+      1: queue_read(i, j, c, (round / 4 + t) % 4);
+      2: write_increment(i, j, WAKE_INCREMENT + round % 3);
+      default: queue_read(i, j, c, (round / 4 + t + 2) % 4);
+    endcase
+  endtask
+
+  task automatic run_wake();
+    for (int t = 0; t < TILES; t++) write_increment(wake_input(t), wake_output(t), WAKE_INCREMENT);
+
+    for (int round = 0; round < WAKE_ROUNDS; round++) begin
+      int start = now_slot + 2;
+
+      // two cells a tile, then nothing until every lead is back at 0
+      for (int t = 0; t < TILES; t++) begin
+        schedule_arrival(start, wake_input(t), wake_output(t), round % CLASSES);
+        schedule_arrival(start + 1, wake_input(t), wake_output(t), (round + 1) % CLASSES);
+      end
+      while (model.slot < start + 2) @(negedge clk);
+      wait_all_quiet();
+      expect_awake(8'h00, $sformatf("before the accesses of round %0d", round));
+
+      for (int t = 0; t < TILES; t++) wake_access(t, round);
+    end
+    wait_all_quiet();
+    expect_awake(8'h00, "after the last access");
+  endtask
+
   // Single cells. In each round every input sends one cell to a different output, so
   // over 128 rounds every class queue of every VOQ holds exactly one cell, is served
   // and must not request again in the next slot.
@@ -1669,6 +1769,49 @@ module desna_sch_tb;
              model.bottom_holds, model.top_holds, model.closings, model.largest_drop);
     if (model.bottom_holds == 0) fail("no backlogged lead held at 0");
     if (model.closings == 0) fail("no gap closed");
+  endtask
+
+  // Closing in every bin. (31, 3) at increment 1 holds the virtual time to one a slot
+  // while 31 climbers at 255 stop about two bins apart, as in wrap. Each climber is then
+  // served once more, the top one first. It leaves its bin, which with the empty bin
+  // below forms a gap that the commit closes, so the gaps move down through bins 62 to 1.
+  // Every closing moves the top climber, VOQ (30, 2), and a fresh VOQ at 255 then meets
+  // it on its output. The fresh one wins until its lead passes the climber's.
+  localparam int GAP_PROBE_SLOTS = 48;
+
+  task automatic run_gaps();
+    int ladder;
+    int first_lift;
+    int probe;
+
+    write_increment(31, 3, 1);
+    write_increment(16, 2, MAX_INCREMENT);
+    for (int k = 0; k < LADDER_CLIMBERS; k++) write_increment(k, ladder_output(k), MAX_INCREMENT);
+
+    ladder = now_slot + 2;
+    first_lift = ladder + 2 * LADDER_CLIMBERS + 6;
+    probe = first_lift + 3 * LADDER_CLIMBERS + 3;
+    for (int n = ladder; n < probe + GAP_PROBE_SLOTS; n++) schedule_arrival(n, 31, 3, n % CLASSES);
+    for (int k = 0; k < LADDER_CLIMBERS; k++) begin
+      for (int n = 0; n < 3 + 2 * k; n++) schedule_arrival(ladder + n, k, ladder_output(k), n % CLASSES);
+      schedule_arrival(first_lift + 3 * (LADDER_CLIMBERS - 1 - k), k, ladder_output(k), k % CLASSES);
+    end
+    for (int n = probe; n < probe + GAP_PROBE_SLOTS; n++) begin
+      schedule_arrival(n, 16, 2, n % CLASSES);
+      schedule_arrival(n, 30, 2, n % CLASSES);
+    end
+
+    foreach (gap_spanned[b]) gap_spanned[b] = 0;
+    tracking_gaps = 1;
+    start_tally(probe, probe + GAP_PROBE_SLOTS - 1);
+    wait_slots(probe + GAP_PROBE_SLOTS + 4 - now_slot);
+    tracking_gaps = 0;
+
+    $display("gaps: fresh VOQ (16, 2) %0d and top climber (30, 2) %0d grants in %0d slots, %0d gaps closed",
+             grant_tally[16][2], grant_tally[30][2], GAP_PROBE_SLOTS, model.closings);
+    for (int b = 1; b < sch_model_pkg::BINS - 1; b++)
+      if (!gap_spanned[b]) fail($sformatf("gaps: no closed gap spanned bin %0d", b));
+    if (grant_tally[30][2] == 0) fail("gaps: the fresh VOQ never passed the top climber");
   endtask
 
   task automatic poll_queue_until_ready();
@@ -2468,10 +2611,13 @@ module desna_sch_tb;
       "full":         begin watchdog_cycles = 20000;  run_full(); end
       "load30":       begin watchdog_cycles = 20000;  run_load30(); end
       "idle":         begin watchdog_cycles = 20000;  run_idle(); end
+      "wake":         begin watchdog_cycles = 30000;  run_idle(); run_wake(); end
       "single":       begin watchdog_cycles = 20000;  run_single(); end
       "weights":      begin watchdog_cycles = 60000;  run_weights(); restart_scheduler(); run_shares(); end
-      "drift":        begin watchdog_cycles = 80000;  run_drift(); restart_scheduler(); run_closing(); restart_scheduler(); run_wrap(); end
+      "drift":        begin watchdog_cycles = 90000;  run_drift(); restart_scheduler(); run_closing(); restart_scheduler(); run_wrap();
+                            restart_scheduler(); run_gaps(); end
       "wrap":         begin watchdog_cycles = 20000;  start_up(); run_wrap(); end
+      "gaps":         begin watchdog_cycles = 20000;  start_up(); run_gaps(); end
       "closing":      begin watchdog_cycles = 20000;  start_up(); run_closing(); end
       "fabric_reset": begin watchdog_cycles = 45000;  run_fabric_reset(); run_config_reset(); end
       "bus_reset":    begin watchdog_cycles = 30000;  run_bus_reset(); run_bus_first(); run_defaults(); end
