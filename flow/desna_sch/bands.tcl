@@ -303,3 +303,49 @@ dict for {tile insts} $srams {
   make_region "wrapper_$tile" [list $box] $drivers
   puts "bands: wrapper strip of tile $tile, [llength $drivers] cells"
 }
+
+# Channel pockets. The channels between the tiles carry the wires between the bands, and
+# their free ends north and south of each SRAM column hold no logic: a cell placed there
+# has pins that those wires must reach at the channel's crowded mouth, and the router
+# laid such nets four to five times longer than their pins ask, over the slew limit
+# behind a BUFx24 (runs top-76 and top-77). The columns where taps and edge cells stand
+# stay open, since the detailed placer stops on a fixed cell under a blockage.
+set fixed_spans [list]
+foreach inst [$block getInsts] {
+  if { [$inst isFixed] && ![[$inst getMaster] isBlock] } {
+    set box [$inst getBBox]
+    lappend fixed_spans [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+  }
+}
+set pockets 0
+for {set tile 0} {$tile < $::plan(tiles)} {incr tile} {
+  set x0 [expr { [plan_tile_x $tile] + $::plan(tile_width) }]
+  set x1 [expr { $x0 + $::plan(channel) }]
+  set tile_top [expr { $::plan(tile_y) + $::plan(tile_height) }]
+  foreach {y0 y1} [list $::plan(tile_y) [plan_sram_y 1] [expr { [plan_sram_y 0] + $::plan(sram_height) }] $tile_top] {
+    if { $y1 <= $y0 } {
+      continue
+    }
+    set cuts [list]
+    foreach span $fixed_spans {
+      lassign $span fx0 fy0 fx1 fy1
+      if { $fx1 > $x0 && $fx0 < $x1 && $fy1 > $y0 && $fy0 < $y1 } {
+        lappend cuts [list $fx0 $fx1]
+      }
+    }
+    set left $x0
+    foreach cut [lsort -integer -index 0 $cuts] {
+      lassign $cut cx0 cx1
+      if { $cx0 > $left } {
+        odb::dbBlockage_create $block $left $y0 $cx0 $y1
+        incr pockets
+      }
+      set left [expr { max($left, $cx1) }]
+    }
+    if { $x1 > $left } {
+      odb::dbBlockage_create $block $left $y0 $x1 $y1
+      incr pockets
+    }
+  }
+}
+puts "bands: $pockets blockages over the channel pockets, around their taps and edge cells"
