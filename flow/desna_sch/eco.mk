@@ -39,7 +39,15 @@
 #
 # Up to three closing rounds behind the sizing passes, until no pin is over a limit and
 # the worst hold at FF is 8 ps: sign-off read hold 3.5 ps worse than the ECO on the
-# tile's configuration read data into the bus slave.
+# tile's configuration read data into the bus slave. The closing rounds also hold the
+# ends that data inputs reach to their 35 ps, since on run top-76 flat timing missed hold
+# by 1.3 ps at one (haddr[26] into the bus slave's hreadyout) after the last routes.
+#
+# Clock pins are held to 62 ps of slew at SS, which is about 54 ps at TT against
+# sign-off's 60 (run top-76: 70.0 ps at SS read 61.1 at TT). Port flops are held
+# within 45 ps of their mean clock arrival at SS, against sign-off's 55.6 ps, since the
+# ECO's extraction and constraints and sign-off's differ by several ps on a clock path.
 ECO_VARS = ECO_SETUP_MARGIN=25 ECO_HOLD_MARGIN=18 ECO_SIZING_PASSES=3 \
   ECO_PORT_HOLD_MARGIN=35 ECO_HOLD_CELL=BUFx2_ASAP7_75t_R ECO_OUTPUT_MARGIN=40 \
-  ECO_INPUT_MARGIN=15 ECO_SWAP_MARGIN=10 ECO_CLOSING_ROUNDS=3 ECO_LAST_HOLD_MARGIN=8
+  ECO_INPUT_MARGIN=15 ECO_SWAP_MARGIN=10 ECO_CLOSING_ROUNDS=3 ECO_LAST_HOLD_MARGIN=8 \
+  ECO_CLOCK_SLEW=62 ECO_PORT_SKEW=45

@@ -13,7 +13,8 @@
 #      buffers at the fast corner where an end misses the hold margin, more of them
 #      at ends that data inputs reach, and repeaters again where a pin is over a limit;
 #   3. closing: hold buffers and repeaters again where the last route left an end under
-#      the hold margin or a pin over a limit.
+#      the hold margin or a pin over a limit, stronger drivers on clock nets over the
+#      clock slew, and port registers moved to a leaf nearer the ports' mean clock.
 # Fillers come out first and go back in at the end. Behind the fillers' route, the LVT
 # twins of cells on the late paths and the RVT twins of cells on the early ones, which
 # share footprint and pins and change no wire. The figures of each step go to REPORT.
@@ -414,8 +415,7 @@ proc input_ends { nets } {
   return $pins
 }
 
-proc port_hold { stage } {
-  set margin $::env(ECO_PORT_HOLD_MARGIN)
+proc data_input_nets { } {
   set inputs [list]
   foreach port [all_inputs -no_clocks] {
     set net [$::block findNet [get_full_name $port]]
@@ -423,6 +423,24 @@ proc port_hold { stage } {
       lappend inputs $net
     }
   }
+  return $inputs
+}
+
+# ends that data inputs reach with less hold slack than the margin
+proc port_hold_short { } {
+  set short 0
+  foreach pin [input_ends [data_input_nets]] {
+    set hold [get_property $pin slack_min]
+    if { [string is double -strict $hold] && $hold < $::env(ECO_PORT_HOLD_MARGIN) } {
+      incr short
+    }
+  }
+  return $short
+}
+
+proc port_hold { stage } {
+  set margin $::env(ECO_PORT_HOLD_MARGIN)
+  set inputs [data_input_nets]
   set added 0
   set ends 0
   set skipped 0
@@ -615,14 +633,237 @@ for {set pass 1} {$pass <= $::env(ECO_SIZING_PASSES)} {incr pass} {
     -fields {slew cap fanout} -digits 1 -corner slow > [file join [file dirname $::env(REPORT)] eco_setup_$pass.rpt]
 }
 
+# Clock pins over ECO_CLOCK_SLEW ps at the slow corner, by the nets that reach them.
+# Sign-off holds clock pins to 60 ps at the typical corner, about 0.87 of the slow
+# corner's slew on run top-76 (61.1 against 70.0 ps).
+proc clock_slew_nets { } {
+  set nets [dict create]
+  foreach pin [concat [get_pins -quiet -hierarchical */CLK] [get_pins -quiet u_tile_*/clk] [get_pins -quiet u_sram_*/clk]] {
+    set slew [get_property $pin slew_max]
+    if { $slew eq "" || $slew eq "INF" || $slew <= $::env(ECO_CLOCK_SLEW) } {
+      continue
+    }
+    set net [get_nets -quiet -of_objects $pin]
+    if { $net ne "" } {
+      dict set nets [get_full_name $net] 1
+    }
+  }
+  return [dict keys $nets]
+}
+
+# The driver of each such net takes the next larger size of its kind.
+proc repair_clock_slew { stage } {
+  set nets [clock_slew_nets]
+  set upsized 0
+  foreach name $nets {
+    foreach iterm [[$::block findNet $name] getITerms] {
+      if { [$iterm isOutputSignal] } {
+        set master [stronger_master [$iterm getInst]]
+        if { $master ne "" } {
+          [$iterm getInst] swapMaster $master
+          incr upsized
+        }
+      }
+    }
+  }
+  note "$stage: clock nets over [set ::env(ECO_CLOCK_SLEW)] ps: [llength $nets] ([join [lsort $nets] {, }]), $upsized drivers upsized"
+}
+
+# Port registers whose clock arrives more than ECO_PORT_SKEW ps from their mean. The
+# port budgets count from that mean, and sign-off holds every port register within 5% of
+# the period of it (55.6 ps): on run top-76 the BIST engine's start_sample sat at the end
+# of a leaf with three single-load buffers ahead of it, 71.2 ps after the mean at SS.
+# Such a register takes its clock from the nearest leaf of the same clock, not behind
+# another gate, whose driver's arrival lies nearest the mean.
+proc output_starts { } {
+  set starts [dict create]
+  set nets [list]
+  foreach port [all_outputs] {
+    set net [$::block findNet [get_full_name $port]]
+    if { $net ne "NULL" && ![string match {scan_*} [get_full_name $port]] } {
+      lappend nets $net
+    }
+  }
+  set seen [dict create]
+  for {set depth 0} {$depth < 12 && [llength $nets] > 0} {incr depth} {
+    set next [list]
+    foreach net $nets {
+      foreach iterm [$net getITerms] {
+        if { ![$iterm isOutputSignal] } {
+          continue
+        }
+        set inst [$iterm getInst]
+        if { [[$inst getMaster] isBlock] || [dict exists $seen [$inst getName]] } {
+          continue
+        }
+        dict set seen [$inst getName] 1
+        if { [[$inst getMaster] isSequential] } {
+          dict set starts [$inst getName] $inst
+          continue
+        }
+        foreach input [$inst getITerms] {
+          if { [$input isInputSignal] && [$input getNet] ne "NULL" } {
+            lappend next [$input getNet]
+          }
+        }
+      }
+    }
+    set nets $next
+  }
+  return [dict values $starts]
+}
+
+# the net at the root of a clock net's buffers: the clock port's, or a gate's output
+proc clock_root { net } {
+  for {set depth 0} {$depth < 40} {incr depth} {
+    set driver ""
+    foreach iterm [$net getITerms] {
+      if { [$iterm isOutputSignal] } {
+        set driver [$iterm getInst]
+      }
+    }
+    if { $driver eq "" || ![is_buffer $driver] } {
+      return $net
+    }
+    foreach iterm [$driver getITerms] {
+      if { [$iterm isInputSignal] } {
+        set net [$iterm getNet]
+      }
+    }
+  }
+  return $net
+}
+
+proc clock_arrival { iterm } {
+  set arrival [get_property [sta::db_to_sta_pin $iterm] arrival_max_rise]
+  return [expr { [string is double -strict $arrival] ? $arrival : "" }]
+}
+
+proc is_flop { inst } {
+  set master [$inst getMaster]
+  return [expr { ![$master isBlock] && [$master isSequential] && ![string match {ICG*} [$master getName]] }]
+}
+
+# Flops on port paths. Scan and test inputs are held in every functional mode.
+proc port_clocks { } {
+  set inputs [list]
+  foreach port [all_inputs -no_clocks] {
+    set name [get_full_name $port]
+    set net [$::block findNet $name]
+    if { $net ne "NULL" && ![string match {scan_*} $name] && $name ne "test_mode" } {
+      lappend inputs $net
+    }
+  }
+  set registers [dict create]
+  foreach pin [input_ends $inputs] {
+    set inst [sta::sta_to_db_inst [get_cells -of_objects $pin]]
+    if { [is_flop $inst] } {
+      dict set registers [$inst getName] $inst
+    }
+  }
+  foreach inst [output_starts] {
+    if { [is_flop $inst] } {
+      dict set registers [$inst getName] $inst
+    }
+  }
+  set clocks [dict create]
+  set sum 0.0
+  dict for {name inst} $registers {
+    set clock [$inst findITerm CLK]
+    if { $clock eq "NULL" || [$clock getNet] eq "NULL" } {
+      continue
+    }
+    set arrival [clock_arrival $clock]
+    if { $arrival ne "" } {
+      dict set clocks $name [list $clock $arrival]
+      set sum [expr { $sum + $arrival }]
+    }
+  }
+  if { [dict size $clocks] == 0 } {
+    error "ECO: no port register with a clock arrival"
+  }
+  return [list $clocks [expr { $sum / [dict size $clocks] }]]
+}
+
+proc port_skew_outliers { } {
+  lassign [port_clocks] clocks mean
+  set outliers 0
+  dict for {name entry} $clocks {
+    if { abs([lindex $entry 1] - $mean) > $::env(ECO_PORT_SKEW) } {
+      incr outliers
+    }
+  }
+  return $outliers
+}
+
+proc port_skew { stage } {
+  lassign [port_clocks] clocks mean
+  set moved 0
+  set outliers 0
+  dict for {name entry} $clocks {
+    lassign $entry clock arrival
+    if { abs($arrival - $mean) <= $::env(ECO_PORT_SKEW) } {
+      continue
+    }
+    incr outliers
+    set old_net [$clock getNet]
+    set root [clock_root $old_net]
+    lassign [[$clock getInst] getLocation] x y
+    set best ""
+    set best_gap [expr { abs($arrival - $mean) }]
+    foreach inst [$::block getInsts] {
+      if { ![is_buffer $inst] } {
+        continue
+      }
+      lassign [$inst getLocation] bx by
+      if { abs($bx - $x) + abs($by - $y) > 40 * $::dbu } {
+        continue
+      }
+      set output [$inst findITerm Y]
+      if { $output eq "NULL" || [$output getNet] eq "NULL" || [[$output getNet] getSigType] ne "CLOCK"
+           || [$output getNet] eq $old_net || [clock_root [$output getNet]] ne $root } {
+        continue
+      }
+      set driven [clock_arrival $output]
+      if { $driven eq "" } {
+        continue
+      }
+      set gap [expr { abs($driven + 5.0 - $mean) }]
+      if { $gap < $best_gap } {
+        set best [$output getNet]
+        set best_gap $gap
+      }
+    }
+    if { $best eq "" || $best_gap > $::env(ECO_PORT_SKEW) } {
+      note [format "%s: %s clock at %.1f ps, mean %.1f ps: no leaf within reach" $stage $name $arrival $mean]
+      continue
+    }
+    $clock disconnect
+    $clock connect $best
+    foreach net [list $old_net $best] {
+      if { [$net getWire] ne "NULL" } {
+        odb::dbWire_destroy [$net getWire]
+      }
+    }
+    incr moved
+    note [format "%s: %s clock at %.1f ps, mean %.1f ps: moved to %s (%.1f ps from the mean)" $stage $name \
+      $arrival $mean [$best getName] $best_gap]
+  }
+  note "$stage: [dict size $clocks] port registers, mean clock [format %.1f $mean] ps, $outliers beyond $::env(ECO_PORT_SKEW) ps, $moved moved"
+  return $outliers
+}
+
 # Closing rounds: the route of the last pass can leave pins over the slew or capacitance
 # limit, and lay wires shorter on ends whose hold it then takes under the margin. Each
-# round buffers the ends under ECO_HOLD_MARGIN at the fast corner, repairs the nets over
-# a limit alone, and routes them again, up to ECO_CLOSING_ROUNDS times, until no pin is
-# over a limit and the worst hold is at least ECO_LAST_HOLD_MARGIN.
+# round buffers the ends under ECO_HOLD_MARGIN at the fast corner and the ends that data
+# inputs reach under ECO_PORT_HOLD_MARGIN, repairs the nets over a limit alone, upsizes
+# the drivers of clock pins over ECO_CLOCK_SLEW, moves port registers beyond
+# ECO_PORT_SKEW to a nearer leaf, and routes again, up to ECO_CLOSING_ROUNDS times, until
+# none of these is left and the worst hold is at least ECO_LAST_HOLD_MARGIN.
 for {set round 1} {$round <= $::env(ECO_CLOSING_ROUNDS)} {incr round} {
   set hold [ps [sta::worst_slack_cmd min]]
-  if { [llength [slew_violators]] == 0 && $hold >= $::env(ECO_LAST_HOLD_MARGIN) } {
+  if { [llength [slew_violators]] == 0 && [llength [clock_slew_nets]] == 0 && [port_skew_outliers] == 0
+       && [port_hold_short] == 0 && $hold >= $::env(ECO_LAST_HOLD_MARGIN) } {
     break
   }
   global_route -start_incremental
@@ -631,7 +872,10 @@ for {set round 1} {$round <= $::env(ECO_CLOSING_ROUNDS)} {incr round} {
     repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN) -max_buffer_percent 4 {*}$::env(HOLD_REPAIR_ARGS)
     figures "closing $round, hold"
   }
+  port_hold "closing $round"
   repair_slew "closing $round"
+  repair_clock_slew "closing $round"
+  port_skew "closing $round"
   legalize
   reroute $places "closing $round"
   figures "closing $round"
