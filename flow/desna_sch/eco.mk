@@ -43,8 +43,10 @@
 # ends that data inputs reach to their 35 ps, since on run top-76 flat timing missed hold
 # by 1.3 ps at one (haddr[26] into the bus slave's hreadyout) after the last routes.
 #
-# Clock pins are held to 62 ps of slew at SS, which is about 54 ps at TT against
-# sign-off's 60 (run top-76: 70.0 ps at SS read 61.1 at TT). Port flops are held
+# Clock pins are held to 62 ps of slew at SS. Sign-off holds them to 60 ps at TT, and
+# read 0.87 to 1.0 times the ECO's figure at SS on a clock pin (61.1 against 70.0 ps on
+# run top-76, 61.5 against 61.1 ps on run top-78), so this bound leaves some pins over
+# sign-off's. Port flops are held
 # within 45 ps of their mean clock arrival at SS, against sign-off's 55.6 ps, since the
 # ECO's extraction and constraints and sign-off's differ by several ps on a clock path.
 ECO_VARS = ECO_SETUP_MARGIN=25 ECO_HOLD_MARGIN=18 ECO_SIZING_PASSES=3 \

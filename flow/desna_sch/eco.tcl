@@ -634,8 +634,8 @@ for {set pass 1} {$pass <= $::env(ECO_SIZING_PASSES)} {incr pass} {
 }
 
 # Clock pins over ECO_CLOCK_SLEW ps at the slow corner, by the nets that reach them.
-# Sign-off holds clock pins to 60 ps at the typical corner, about 0.87 of the slow
-# corner's slew on run top-76 (61.1 against 70.0 ps).
+# Sign-off holds clock pins to 60 ps at the typical corner, and reads 0.87 to 1.0 times
+# the slew that this extraction gives at the slow corner (runs top-76 and top-78).
 proc clock_slew_nets { } {
   set nets [dict create]
   foreach pin [concat [get_pins -quiet -hierarchical */CLK] [get_pins -quiet u_tile_*/clk] [get_pins -quiet u_sram_*/clk]] {
