@@ -27,9 +27,9 @@ holds the core area on whole rail pairs (0.54 um), and takes the one that comes 
 1.3:1. The height is only ever rounded up, so the cells never start above 58%. The
 numbers of the top's row live in ``flow/common/tile_row.tcl``, which both levels read.
 
-The netlist of run tile-39, the tile of sign-off run signoff-06, has 4,951.0 um2 of cells
-and 365.4 um2 of scan, and gets a core of 83.538 um by 110.160 um (1.319:1) and a die of
-85.698 um by 112.320 um (9,626 um2), where the cells start at 57.77%. The trial below
+The netlist of run tile-40, the tile of sign-off run signoff-08, has 4,933.3 um2 of cells
+and 365.4 um2 of scan, and gets a core of 83.538 um by 109.620 um (1.312:1) and a die of
+85.698 um by 111.780 um (9,579 um2), where the cells start at 57.86%. The trial below
 shows the rule on the first 14-bit netlist.
 
 For the trial netlist of run tile-37 (14-bit keys, the new ports as stubs), the cells
@@ -301,8 +301,8 @@ to the south. The eight tiles sit in one row, tile 0 (inputs 0 to 3) at the west
 each with its two SRAMs in the channel to its east. The reductions of outputs 0 to 15 run
 in a band north of the row and those of outputs 16 to 31 in a band south of it. The
 AHB-Lite pins, the resets and the test controls enter at the west end. With the tile of
-run tile-39 the die of run top-74 is 795.744 um by 192.240 um (152,974 um2, 4.14:1) with
-a channel of 11.5 um (``runs/top-72.rst``). The figures below are for the trial tile of
+run tile-40 the die of run top-78 is 795.744 um by 192.240 um (152,974 um2, 4.14:1) with
+a channel of 11.5 um, as for the taller tile of run tile-39 (``runs/top-72.rst``). The figures below are for the trial tile of
 run tile-37 (83.538 um by 109.62 um, 14-bit keys) and come from run top-71i, unless
 another run is named.
 
@@ -425,6 +425,16 @@ Inside a band the logic keeps to regions, placed at a density of 0.52:
   its first stage must sit next to its pins.
 * Each wrapper strip holds the multiplexers in front of its two SRAMs (84 cells), found as
   the drivers of the SRAMs' input pins. Every one of its rows ends in taps on both sides.
+
+The free ends of each channel, north and south of its SRAM column, hold no cells. They
+are the mouths through which the wires between the bands enter the channel, and a
+repeater placed there puts a pin where every one of those wires passes: on run top-77
+two BIST address nets from a BUFx24 in the north band to a repeater in the north end of
+the centre channel were laid 266 and 310 um against half perimeters near 65 um, with
+0.37 and 0.49 ns of slew at sign-off. Hard placement blockages cover the ends, from
+before global placement to the final database, around the columns where taps and edge
+cells stand, because a fixed cell under a blockage stops the detailed placer. With them
+no movable cell is left in a channel end (2,869 on run top-77).
 
 The band regions are sized for their cells with room for as much again, which repair
 took in runs top-03 to top-05. The first windows over the channels, with each quad
@@ -644,10 +654,19 @@ The rounds:
   behind its multiplexer, takes them branch after branch, its hold read again after
   each (up to six a pass). The settings, with the runs that set them, are in
   ``eco.mk``;
-- up to three closing rounds, until no pin is over a limit and hold at FF is at least
-  8 ps: hold buffers where an end has under 18 ps, and design repair on the nets over a
-  limit. The last sizing pass's route leaves a few of each, since it lays some wires
-  shorter and others longer;
+- up to three closing rounds, until none of the following is left and hold at FF is at
+  least 8 ps: hold buffers where an end has under 18 ps, and again at the ends that data
+  inputs reach where they have under 35 ps; design repair on the nets over a limit; the
+  next size for the driver of every clock net with a pin over 62 ps of slew at SS; and a
+  new leaf for every port flop whose clock arrives more than 45 ps from the port flops'
+  mean. The last sizing pass's route leaves a few of each, since it lays some wires
+  shorter and others longer. Sign-off holds clock pins to 60 ps of slew at TT, and read
+  0.87 to 1.0 times the ECO's figure at SS on runs top-76 and top-78, so the ECO's bound
+  of 62 ps leaves some pins over sign-off's. It holds port registers to 55.6 ps of the
+  mean at every corner. The port flops are those on paths from data inputs and to outputs, scan and
+  test ports aside (790 on run top-78, against sign-off's 789). A flop beyond the bound
+  takes its clock from the nearest leaf within 40 um whose buffer has the same root, the
+  clock port or the same gate, and whose arrival lies nearest the mean;
 - fillers back, a last route and extraction. The ECO puts back the plain fillers
   alone, and takes out the decaps that the flow placed: the decap cells carry M1
   shapes, and the route that mends their spacing lays again the wires around them,
@@ -660,13 +679,13 @@ The rounds:
   wire changes; a swap is taken back if it lowers the worst hold, or, for the RVT
   twins, if it leaves its end no better or takes the worst setup under its floor.
 
-On run top-76 it took setup at SS from -38.3 to +4.2 ps in the functional mode on the
-flow's extraction, hold at FF from +5.1 to +17.7 ps, and the pins over its 288 ps slew or
-a capacitance limit from 229 to 8 (*Runs top-75 and top-76*). Sign-off then read setup
-+15.9 ps and hold +9.3 ps, and five pins over the slew limit of 320 ps, on three nets
-with a cell in the free north end of the channel between tiles 3 and 4, which every
-route laid 246 to 293 um long against half perimeters of 35 to 81 um. The tree stays
-about 580 ps deep, so the derates still cost about 58 ps between far-apart flops.
+On run top-78 it took setup at SS from -4.9 to +3.0 ps in the functional mode on the
+flow's extraction, hold at FF from +1.9 to +16.7 ps, and the pins over its 288 ps slew or
+a capacitance limit from 77 to 1 (*Runs top-77 and top-78*). The closing rounds upsized
+the drivers of 15, 11 and 9 clock nets and moved two port flops to another leaf. Sign-off
+figures for this layout are those of run signoff-08. The top's flops see the clock
+588 to 724 ps after the pin at SS (651.8 ps on average, level report of run signoff-08),
+so the derates still cost about 65 ps between far-apart flops.
 
 Timing across the hierarchy
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~

@@ -17,19 +17,19 @@ desna_sch,bench_shares_output14_ratio,2
 desna_sch,bench_shares_output7_input3_grants,300
 desna_sch,bench_shares_output7_input5_grants,150
 desna_sch,bench_shares_output7_ratio,2
-desna_sch,cell_area_um2,6721.88
+desna_sch,cell_area_um2,6840.7
 desna_sch,core_area_um2,148724
 desna_sch,die_area_um2,152974
 desna_sch,excepted_endpoints,14
 desna_sch,exceptions,16
-desna_sch,hold_slack_ns,0.009302
-desna_sch,max_delays_ns,14.6239
+desna_sch,hold_slack_ns,0.006801
+desna_sch,max_delays_ns,14.6165
 desna_sch,period_ns,1.111
-desna_sch,power_mw,45.4297
-desna_sch,setup_slack_ns,0.01595
+desna_sch,power_mw,47.1909
+desna_sch,setup_slack_ns,0.012722
 desna_sch,synth_cells,29939
 desna_sch,timed_endpoints,36923
-desna_sch,wire_length_um,2.18779e+06
+desna_sch,wire_length_um,2.30313e+06
 sch_tile,bench_closing_input13_output29_grants,160
 sch_tile,bench_closing_input29_output29_grants,80
 sch_tile,bench_drift_input10_output20_grants,1200
@@ -48,15 +48,15 @@ sch_tile,bench_shares_output14_ratio,2
 sch_tile,bench_shares_output7_input3_grants,300
 sch_tile,bench_shares_output7_input5_grants,150
 sch_tile,bench_shares_output7_ratio,2
-sch_tile,cell_area_um2,5851.42
-sch_tile,core_area_um2,9202.55
-sch_tile,die_area_um2,9625.6
+sch_tile,cell_area_um2,5965.89
+sch_tile,core_area_um2,9157.44
+sch_tile,die_area_um2,9579.32
 sch_tile,excepted_endpoints,0
 sch_tile,exceptions,4
-sch_tile,hold_slack_ns,0.00026
+sch_tile,hold_slack_ns,0.00303
 sch_tile,period_ns,1.111
-sch_tile,power_mw,1.92814
-sch_tile,setup_slack_ns,0.016914
-sch_tile,synth_cells,38667
+sch_tile,power_mw,2.08109
+sch_tile,setup_slack_ns,0.02485
+sch_tile,synth_cells,38539
 sch_tile,timed_endpoints,22048
-sch_tile,wire_length_um,268375
+sch_tile,wire_length_um,271411

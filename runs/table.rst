@@ -218,6 +218,14 @@ top-75c     ECO          stop                           520              795.7 x
                                                                                         rounds
 top-76      ECO          +4.2       0            +17.7  520       0      795.7 x 192.2  top-75: plain fillers behind the
                                                                                         closing rounds; signoff-07
+tile-40     routed       -8.4       -80.2        +15.5            0      85.7 x 111.8   top-77: tile busy through the map
+                                                                                        scan; signoff-08
+top-77      ECO          -8.2       -8.2         +18.1  171       0      795.7 x 192.2  top-77: tile-40 under the flow of
+                                                                                        c11fe3d; sign-off +19.1, 2 slew pins
+top-77a     ECO          -8.1       -8.1         +18.1  171       0      795.7 x 192.2  top-77: closing rounds for input
+                                                                                        hold, clock slew and port skew
+top-78      ECO          +3.0       0            +16.7  30        0      795.7 x 192.2  top-77: channel ends blocked;
+                                                                                        signoff-08
 flat-01     placement    -49.1      -4,826                                              w10-03: tiles of tile-02, top-14
 flat-02     placement    -46.7      -6,496                                              w10-03: tiles of tile-03, top-15
 flat-03     placement    -23.0      -2,299                                              top-17: routed tile of tile-04, top-17
@@ -235,4 +243,5 @@ flat-17     routed       -4.3       -8.3         +3.7                           
 flat-18     routed       +4.5       0            +3.7                                   power-08: tile-28 and top-57, flat
 flat-19     routed       +5.9       0            +4.5                                   top-70: tile-36d and top-70h, flat
 flat-20     routed       -141.8     -51,452      +1.1                                   signoff-06: tile-39 and top-74, flat
+flat-21     routed       -13.4      -13.4        +3.2                                   signoff-08: tile-40 and top-78, flat
 ==========  ===========  =========  ===========  =====  ========  =====  =============  ========================================
