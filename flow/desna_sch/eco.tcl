@@ -1032,36 +1032,54 @@ set setup_floor [expr { min([ps [sta::worst_slack_cmd max]], $::env(ECO_SWAP_MAR
 set swapped 0
 set refused 0
 set ends 0
+set unnamed 0
+set failed 0
 foreach end [find_timing_paths -path_delay min -sort_by_slack -slack_max $::env(ECO_HOLD_MARGIN) \
                -group_path_count 500 -endpoint_path_count 1] {
-  incr ends
-  set end_pin [get_property $end endpoint]
-  foreach point [get_property $end points] {
-    set pin [get_property $point pin]
-    if { [get_property $pin direction] ne "output" } {
-      continue
+  # An end whose path the timer cannot walk is passed over and counted, with its message.
+  if { [catch {
+    incr ends
+    set end_pin [get_property $end endpoint]
+    foreach point [get_property $end points] {
+      # A point whose pin the timer cannot name is passed over and counted.
+      if { [catch { get_property [get_property $point pin] direction } direction] } {
+        incr unnamed
+        continue
+      }
+      set pin [get_property $point pin]
+      if { $direction ne "output" } {
+        continue
+      }
+      set cell [get_cells -quiet -of_objects $pin]
+      if { $cell eq "" } {
+        continue
+      }
+      set lib_cell [get_lib_cells -quiet -of_objects $cell]
+      if { $lib_cell eq "" || [get_property $lib_cell is_sequential] } {
+        continue
+      }
+      set master [get_property $cell ref_name]
+      set twin [rvt_twin $master]
+      set setup [get_property $pin slack_max]
+      if { $twin eq "" || ![string is double -strict $setup] || $setup < $::env(ECO_SETUP_MARGIN) } {
+        continue
+      }
+      set before [get_property $end_pin slack_min]
+      replace_cell $cell $twin
+      if { [get_property $end_pin slack_min] <= $before || [ps [sta::worst_slack_cmd max]] < $setup_floor } {
+        replace_cell $cell [lindex [get_lib_cells */$master] 0]
+        incr refused
+      } else {
+        incr swapped
+      }
     }
-    set cell [get_cells -quiet -of_objects $pin]
-    if { $cell eq "" || [get_property [get_lib_cells -of_objects $cell] is_sequential] } {
-      continue
-    }
-    set master [get_property $cell ref_name]
-    set twin [rvt_twin $master]
-    set setup [get_property $pin slack_max]
-    if { $twin eq "" || ![string is double -strict $setup] || $setup < $::env(ECO_SETUP_MARGIN) } {
-      continue
-    }
-    set before [get_property $end_pin slack_min]
-    replace_cell $cell $twin
-    if { [get_property $end_pin slack_min] <= $before || [ps [sta::worst_slack_cmd max]] < $setup_floor } {
-      replace_cell $cell [lindex [get_lib_cells */$master] 0]
-      incr refused
-    } else {
-      incr swapped
-    }
+  } message] } {
+    incr failed
+    note "hold swap: an end passed over: $message"
   }
 }
-note "hold swap: $swapped cells to their RVT twins on the paths of $ends ends, $refused taken back"
+note "hold swap: $swapped cells to their RVT twins on the paths of $ends ends, $refused taken back,\
+  $unnamed path points without a pin and $failed ends passed over"
 figures "hold swap"
 set_case_analysis 0 [get_ports {scan_en test_mode}]
 figures "hold swap, functional"
