@@ -655,9 +655,8 @@ proc clock_slew_nets { } {
 # the pin then sees within ECO_CLOCK_SHIFT ps of its present arrival. Leaf nets often
 # hold a group of sinks near their driver and another about 100 um away, and on run
 # top-78 sign-off found the far groups of two such nets over its limit (71.4 ps behind
-# a BUFx24 with no larger size, 61.5 ps behind a BUFx12f). The driver of a net over the
-# bound also takes the next larger size of its kind, whether or not a pin moved, since
-# its pins under the bound count as staying.
+# a BUFx24 with no larger size, 61.5 ps behind a BUFx12f). A net whose pins find no such
+# leaf takes the next larger driver of its kind.
 proc repair_clock_slew { stage } {
   set nets [clock_slew_nets]
   set moved 0
