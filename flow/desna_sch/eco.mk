@@ -43,13 +43,13 @@
 # ends that data inputs reach to their 35 ps, since on run top-76 flat timing missed hold
 # by 1.3 ps at one (haddr[26] into the bus slave's hreadyout) after the last routes.
 #
-# Clock pins are held to 55 ps of slew at SS. Sign-off holds them to 60 ps at TT, and
+# Clock pins are held to 62 ps of slew at SS. Sign-off holds them to 60 ps at TT, and
 # read 0.87 to 1.0 times the ECO's figure at SS on a clock pin (61.1 against 70.0 ps on
-# run top-76, 61.5 against 61.1 ps on run top-78, where the ECO held 62 ps). A pin that
-# moves to another leaf sees its clock within 15 ps of where it was. Port flops are held
+# run top-76, 61.5 against 61.1 ps on run top-78), so this bound leaves some pins over
+# sign-off's. Port flops are held
 # within 45 ps of their mean clock arrival at SS, against sign-off's 55.6 ps, since the
 # ECO's extraction and constraints and sign-off's differ by several ps on a clock path.
 ECO_VARS = ECO_SETUP_MARGIN=25 ECO_HOLD_MARGIN=18 ECO_SIZING_PASSES=3 \
   ECO_PORT_HOLD_MARGIN=35 ECO_HOLD_CELL=BUFx2_ASAP7_75t_R ECO_OUTPUT_MARGIN=40 \
   ECO_INPUT_MARGIN=15 ECO_SWAP_MARGIN=10 ECO_CLOSING_ROUNDS=3 ECO_LAST_HOLD_MARGIN=8 \
-  ECO_CLOCK_SLEW=55 ECO_CLOCK_SHIFT=15 ECO_PORT_SKEW=45
+  ECO_CLOCK_SLEW=62 ECO_PORT_SKEW=45

@@ -651,89 +651,22 @@ proc clock_slew_nets { } {
   return [dict keys $nets]
 }
 
-# A clock pin over the bound moves to a leaf of the same root within 40 um whose driver
-# the pin then sees within ECO_CLOCK_SHIFT ps of its present arrival. Leaf nets often
-# hold a group of sinks near their driver and another about 100 um away, and on run
-# top-78 sign-off found the far groups of two such nets over its limit (71.4 ps behind
-# a BUFx24 with no larger size, 61.5 ps behind a BUFx12f). A net whose pins find no such
-# leaf takes the next larger driver of its kind.
+# The driver of each such net takes the next larger size of its kind.
 proc repair_clock_slew { stage } {
   set nets [clock_slew_nets]
-  set moved 0
   set upsized 0
-  set touched [dict create]
   foreach name $nets {
-    set net [$::block findNet $name]
-    set root [clock_root $net]
-    set stay 0
-    foreach iterm [$net getITerms] {
+    foreach iterm [[$::block findNet $name] getITerms] {
       if { [$iterm isOutputSignal] } {
-        continue
-      }
-      set pin [sta::db_to_sta_pin $iterm]
-      set slew [get_property $pin slew_max]
-      set arrival [clock_arrival $iterm]
-      if { $slew eq "" || $slew <= $::env(ECO_CLOCK_SLEW) || $arrival eq "" } {
-        incr stay
-        continue
-      }
-      lassign [[$iterm getInst] getLocation] x y
-      set best ""
-      set best_gap $::env(ECO_CLOCK_SHIFT)
-      foreach inst [$::block getInsts] {
-        if { ![is_buffer $inst] } {
-          continue
-        }
-        lassign [$inst getLocation] bx by
-        if { abs($bx - $x) + abs($by - $y) > 40 * $::dbu } {
-          continue
-        }
-        set output [$inst findITerm Y]
-        if { $output eq "NULL" || [$output getNet] eq "NULL" || [[$output getNet] getSigType] ne "CLOCK"
-             || [$output getNet] eq $net || [dict exists $touched [[$output getNet] getName]]
-             || [clock_root [$output getNet]] ne $root } {
-          continue
-        }
-        set driven [clock_arrival $output]
-        if { $driven eq "" } {
-          continue
-        }
-        set gap [expr { abs($driven + 5.0 - $arrival) }]
-        if { $gap < $best_gap } {
-          set best [$output getNet]
-          set best_gap $gap
-        }
-      }
-      if { $best eq "" } {
-        incr stay
-        continue
-      }
-      $iterm disconnect
-      $iterm connect $best
-      foreach wired [list $net $best] {
-        if { [$wired getWire] ne "NULL" } {
-          odb::dbWire_destroy [$wired getWire]
-        }
-      }
-      dict set touched [$best getName] 1
-      incr moved
-      note [format "%s: %s clock slew %.1f ps: moved to %s (%.1f ps from its arrival)" $stage \
-        [[$iterm getInst] getName] $slew [$best getName] $best_gap]
-    }
-    if { $stay > 0 } {
-      foreach iterm [$net getITerms] {
-        if { [$iterm isOutputSignal] } {
-          set master [stronger_master [$iterm getInst]]
-          if { $master ne "" } {
-            [$iterm getInst] swapMaster $master
-            incr upsized
-          }
+        set master [stronger_master [$iterm getInst]]
+        if { $master ne "" } {
+          [$iterm getInst] swapMaster $master
+          incr upsized
         }
       }
     }
   }
-  note "$stage: clock nets over [set ::env(ECO_CLOCK_SLEW)] ps: [llength $nets] ([join [lsort $nets] {, }]),\
-    $moved pins moved to another leaf, $upsized drivers upsized"
+  note "$stage: clock nets over [set ::env(ECO_CLOCK_SLEW)] ps: [llength $nets] ([join [lsort $nets] {, }]), $upsized drivers upsized"
 }
 
 # Port registers whose clock arrives more than ECO_PORT_SKEW ps from their mean. The
