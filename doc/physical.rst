@@ -682,7 +682,7 @@ The rounds:
 On run top-78 it took setup at SS from -4.9 to +3.0 ps in the functional mode on the
 flow's extraction, hold at FF from +1.9 to +16.7 ps, and the pins over its 288 ps slew or
 a capacitance limit from 77 to 1 (*Runs top-77 and top-78*). The closing rounds upsized
-the drivers of 15, 11 and 9 clock nets and moved two port flops to another leaf. Sign-off
+the drivers of 15, 11 and 5 clock nets (of 15, 11 and 9 over its bound) and moved two port flops to another leaf. Sign-off
 figures for this layout are those of run signoff-08. The top's flops see the clock
 588 to 724 ps after the pin at SS (651.8 ps on average, level report of run signoff-08),
 so the derates still cost about 65 ps between far-apart flops.

@@ -5,7 +5,10 @@ The sign-off command ran on the layouts of runs tile-40 and top-78, both built f
 commit 56e9a0a (``signoff run signoff/sch_tile.toml --record`` with 4 cores, and
 ``signoff run signoff/desna_sch.toml --record`` with 5), and ``make -k own-checks`` and
 ``make handoff`` ran beside the top's run, which took 98 minutes. The tile is signed
-off, and the top is not.
+off, and the top is not. The ECO of commit e3c00ff, which differs from that of 56e9a0a
+only by a guard in its last round, rebuilt top-78 from its filled database with the
+same routed DEF, netlist and SPEF, and a GDS that differs only in the date fields of
+the library and its 208 structures.
 
 Tile
 ----

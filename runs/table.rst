@@ -226,6 +226,8 @@ top-77a     ECO          -8.1       -8.1         +18.1  171       0      795.7 x
                                                                                         hold, clock slew and port skew
 top-78      ECO          +3.0       0            +16.7  30        0      795.7 x 192.2  top-77: channel ends blocked;
                                                                                         signoff-08
+top-79      ECO          +5.4       0            +16.6  30        0      795.7 x 192.2  top-77: clock pins moved to nearby
+                                                                                        leaves; not kept
 flat-01     placement    -49.1      -4,826                                              w10-03: tiles of tile-02, top-14
 flat-02     placement    -46.7      -6,496                                              w10-03: tiles of tile-03, top-15
 flat-03     placement    -23.0      -2,299                                              top-17: routed tile of tile-04, top-17

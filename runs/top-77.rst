@@ -78,15 +78,34 @@ flow final SS setup / FF hold (ps)             +0.4 / +18.1    +9.8 / +16.7
 top cells after placement (own report)         47,050          47,721
 =============================================  ==============  ==============
 
-The closing rounds upsized the drivers of 15, 11 and 9 clock nets in turn and moved one
+The closing rounds upsized the drivers of 15, 11 and 5 clock nets in turn (of 15, 11 and 9
+over 62 ps; no larger size was found for the other four) and moved one
 port flop in each of rounds 2 and 3. Nine clock nets were still over 62 ps at SS after
 round 3 in the ECO's view, among them leaf wires of 105 to 210 um from BUFx12f to BUFx24
 drivers, where a larger driver no longer helps. Sign-off's figures for top-78 are those
 of run signoff-08.
 
+The eight clock pins that sign-off then found over 60 ps at TT lie in the far groups of
+two leaf nets, each of which has one group of sinks near its driver and another about
+100 um away: ``rdata_returned[5]`` and ``[6]`` at x = 97 um behind a BUFx24 at x = 202 um,
+and six ``tile_slot_step`` copies at x = 340 um behind a BUFx12f at x = 263 um. Giving such
+a far group a leaf of the same root near it, as the port-skew step does for port flops,
+was not tried.
+
 Tried and not kept
 ------------------
 
+* Run top-79: top-78's filled database through an ECO whose closing rounds also moved
+  each clock pin over 55 ps of slew at SS to a leaf of the same root within 40 um whose
+  driver it would then see within 15 ps of its present arrival (commit 8ca04d9). The
+  rounds moved 14 clock pins, among them the far ``tile_slot_step`` copies, and
+  upsized 57 drivers, and the ECO ended at +5.4 ps of setup and +16.6 ps of hold with
+  one pin over its limits. But ``rdata_returned[5]`` and ``[6]`` found no leaf of the
+  same root within reach and ended at 80.7 ps at SS on the flow's extraction, against
+  73.1 ps on top-78, so the clocks check would still fail there. Its first try had
+  stopped in the round of RVT twins on a property query that found no object
+  (STA-2200); that round's guard stays (commit 2ce798f), and the moves were reverted
+  (commit e3c00ff). The sign-off run on top-79 was stopped after its first checks.
 * The first port-skew step counted clock gates and every flop that ``scan_en`` reaches as
   port registers (1,872) and moved 115 clocks, clock gates among them, to other leaves.
   On top-77's database the first closing round then read -421.7 ps of setup and
