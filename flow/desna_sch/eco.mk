@@ -28,10 +28,10 @@
 # delay_pin). With the buffers on the bus inputs' branches (run top-45), flat timing's
 # worst hold at FF lies inside the tiles again (+4.6 ps, run flat-15).
 #
-# Outputs are timed 40 ps tighter than their budgets: flat timing counts the budgets from
-# the whole design's mean clock arrival, 18.5 ps before the top's own at SS on run
-# top-56, and at 25 ps the outputs bist_done, xbar_valid[0], xbar_input[3] and
-# xbar_input[34] still missed flat by up to 4.6 ps (run signoff-04).
+# Outputs are timed 70 ps tighter than their budgets: flat timing counts the budgets from
+# the whole design's mean clock arrival, which the tiles' registers set, and reads an
+# output up to 61 ps worse than the top alone at SS (bist_fail on run top-78: +47.4 ps
+# alone, -13.4 ps flat, with 40 ps here).
 #
 # After the fillers' route, ends under 10 ps in the functional mode get LVT twins of the
 # RVT cells on their paths (run top-70h): that route moved the BIST engine gate's enable
@@ -43,13 +43,16 @@
 # ends that data inputs reach to their 35 ps, since on run top-76 flat timing missed hold
 # by 1.3 ps at one (haddr[26] into the bus slave's hreadyout) after the last routes.
 #
-# Clock pins are held to 62 ps of slew at SS. Sign-off holds them to 60 ps at TT, and
+# Clock pins are held to 57 ps of slew at SS. Sign-off holds them to 60 ps at TT, and
 # read 0.87 to 1.0 times the ECO's figure at SS on a clock pin (61.1 against 70.0 ps on
-# run top-76, 61.5 against 61.1 ps on run top-78), so this bound leaves some pins over
-# sign-off's. Port flops are held
+# run top-76, 61.5 against 61.1 ps on run top-78). Registers more than 40 um from their
+# leaf's driver, in a group with a pin over the bound, get a BUFx6f of their own where
+# their outputs keep 40 ps of setup slack (one buffer adds about 15 ps to their clock),
+# in the closing rounds ahead of the last. Port flops are held
 # within 45 ps of their mean clock arrival at SS, against sign-off's 55.6 ps, since the
 # ECO's extraction and constraints and sign-off's differ by several ps on a clock path.
 ECO_VARS = ECO_SETUP_MARGIN=25 ECO_HOLD_MARGIN=18 ECO_SIZING_PASSES=3 \
-  ECO_PORT_HOLD_MARGIN=35 ECO_HOLD_CELL=BUFx2_ASAP7_75t_R ECO_OUTPUT_MARGIN=40 \
+  ECO_PORT_HOLD_MARGIN=35 ECO_HOLD_CELL=BUFx2_ASAP7_75t_R ECO_OUTPUT_MARGIN=70 \
   ECO_INPUT_MARGIN=15 ECO_SWAP_MARGIN=10 ECO_CLOSING_ROUNDS=3 ECO_LAST_HOLD_MARGIN=8 \
-  ECO_CLOCK_SLEW=62 ECO_PORT_SKEW=45
+  ECO_CLOCK_SLEW=57 ECO_CLOCK_FAR=40 ECO_CLOCK_SPLIT_CELL=BUFx6f_ASAP7_75t_L ECO_CLOCK_SPLIT_SLACK=40 \
+  ECO_PORT_SKEW=45

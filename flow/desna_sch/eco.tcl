@@ -13,8 +13,9 @@
 #      buffers at the fast corner where an end misses the hold margin, more of them
 #      at ends that data inputs reach, and repeaters again where a pin is over a limit;
 #   3. closing: hold buffers and repeaters again where the last route left an end under
-#      the hold margin or a pin over a limit, stronger drivers on clock nets over the
-#      clock slew, and port registers moved to a leaf nearer the ports' mean clock.
+#      the hold margin or a pin over a limit, on clock nets over the clock slew a buffer
+#      of their own for far groups of registers, else a stronger driver, and port
+#      registers moved to a leaf nearer the ports' mean clock.
 # Fillers come out first and go back in at the end. Behind the fillers' route, the LVT
 # twins of cells on the late paths and the RVT twins of cells on the early ones, which
 # share footprint and pins and change no wire. The figures of each step go to REPORT.
@@ -525,8 +526,8 @@ read_sdc $::env(SDC)
 set_propagated_clock [all_clocks]
 
 # Output budgets. Flat timing counts them from the whole design's mean clock arrival,
-# which the tiles' registers set, and at SS that lay 18.5 ps before the top's own mean
-# (xbar_input[3]: +14.2 ps on the top alone, -4.3 ps flat, run top-56). The ECO times
+# which the tiles' registers set, and at SS it read an output up to 61 ps worse than the
+# top alone (bist_fail: +47.4 ps alone, -13.4 ps flat, run top-78). The ECO times
 # every output's -max budget of the constraints ECO_OUTPUT_MARGIN ps tighter; sign-off and
 # the flat check keep the specification's budgets.
 set tightened 0
@@ -651,13 +652,151 @@ proc clock_slew_nets { } {
   return [dict keys $nets]
 }
 
-# The driver of each such net takes the next larger size of its kind.
-proc repair_clock_slew { stage } {
+# A leaf whose registers lie in two groups far apart: on run top-78 the bus slave's
+# returned read data bits 5 and 6 sat 105 um from their leaf's BUFx24 (73.1 ps at SS,
+# 71.4 ps at TT in sign-off), and six slot step copies 77 um from a BUFx12f (61.1 ps at
+# SS, 61.5 ps at TT), where a larger driver no longer helps against the wire. The
+# registers of such a net farther than ECO_CLOCK_FAR um from its driver are grouped (a
+# register joins a group when it lies within 25 um of one of its members), and each group
+# that holds a pin over the bound gets a buffer of ECO_CLOCK_SPLIT_CELL at its centre,
+# fed from the leaf, that drives the group alone. Its clock then comes one buffer later,
+# so a group is split only where each register's outputs have ECO_CLOCK_SPLIT_SLACK ps of
+# setup slack at the slow corner, and only ahead of the last closing round, whose hold
+# repair takes in the inputs that the later clock leaves short (scan inputs of the slot
+# step copies held 21 to 30 ps at the fast corner on run top-80).
+set clock_splits 0
+
+proc centre { inst } {
+  set box [$inst getBBox]
+  return [list [expr { ([$box xMin] + [$box xMax]) / 2.0 / $::dbu }] [expr { ([$box yMin] + [$box yMax]) / 2.0 / $::dbu }]]
+}
+
+proc far_groups { net driver } {
+  lassign [centre $driver] dx dy
+  set far [list]
+  foreach iterm [$net getITerms] {
+    if { [$iterm isInputSignal] && [is_flop [$iterm getInst]] } {
+      lassign [centre [$iterm getInst]] x y
+      if { abs($x - $dx) + abs($y - $dy) > $::env(ECO_CLOCK_FAR) } {
+        lappend far [list $iterm $x $y]
+      }
+    }
+  }
+  set groups [list]
+  while { [llength $far] > 0 } {
+    set group [list [lindex $far 0]]
+    set far [lrange $far 1 end]
+    for {set i 0} {$i < [llength $group]} {incr i} {
+      lassign [lindex $group $i] member gx gy
+      set rest [list]
+      foreach entry $far {
+        lassign $entry member x y
+        if { abs($x - $gx) + abs($y - $gy) <= 25.0 } {
+          lappend group $entry
+        } else {
+          lappend rest $entry
+        }
+      }
+      set far $rest
+    }
+    lappend groups $group
+  }
+  return $groups
+}
+
+# Whether a register's outputs keep ECO_CLOCK_SPLIT_SLACK ps of setup with a later clock
+proc split_safe { inst } {
+  foreach iterm [$inst getITerms] {
+    if { ![$iterm isOutputSignal] || [$iterm getNet] eq "NULL" } {
+      continue
+    }
+    set slack [get_property [sta::db_to_sta_pin $iterm] slack_max]
+    if { [string is double -strict $slack] && $slack < $::env(ECO_CLOCK_SPLIT_SLACK) } {
+      return 0
+    }
+  }
+  return 1
+}
+
+proc split_clock_net { stage net driver } {
+  set split 0
+  foreach group [far_groups $net [$driver getInst]] {
+    set over 0
+    set safe 1
+    set sx 0.0
+    set sy 0.0
+    foreach entry $group {
+      lassign $entry iterm x y
+      set sx [expr { $sx + $x }]
+      set sy [expr { $sy + $y }]
+      if { [get_property [sta::db_to_sta_pin $iterm] slew_max] > $::env(ECO_CLOCK_SLEW) } {
+        set over 1
+      }
+      if { ![split_safe [$iterm getInst]] } {
+        set safe 0
+      }
+    }
+    if { !$over } {
+      continue
+    }
+    set sx [expr { $sx / [llength $group] }]
+    set sy [expr { $sy / [llength $group] }]
+    if { !$safe } {
+      note [format "%s: %s: %d registers near (%.1f, %.1f) um lack %s ps of setup slack, not split" $stage \
+        [$net getName] [llength $group] $sx $sy $::env(ECO_CLOCK_SPLIT_SLACK)]
+      continue
+    }
+    set name "eco_clock_split_[incr ::clock_splits]"
+    set master [[ord::get_db] findMaster $::env(ECO_CLOCK_SPLIT_CELL)]
+    if { $master eq "NULL" } {
+      error "ECO: no cell $::env(ECO_CLOCK_SPLIT_CELL)"
+    }
+    set buffer [odb::dbInst_create $::block $master $name]
+    $buffer setLocation [expr { round(($sx - [$master getWidth] / 2.0 / $::dbu) * $::dbu) }] \
+      [expr { round(($sy - [$master getHeight] / 2.0 / $::dbu) * $::dbu) }]
+    $buffer setPlacementStatus PLACED
+    set output [odb::dbNet_create $::block $name]
+    $output setSigType CLOCK
+    foreach iterm [$buffer getITerms] {
+      set mterm [$iterm getMTerm]
+      if { [$mterm getSigType] in {POWER GROUND} } {
+        continue
+      }
+      if { [$mterm getIoType] eq "INPUT" } {
+        $iterm connect $net
+      } else {
+        $iterm connect $output
+      }
+    }
+    foreach entry $group {
+      set iterm [lindex $entry 0]
+      $iterm disconnect
+      $iterm connect $output
+    }
+    incr split
+    note [format "%s: %s: %d registers near (%.1f, %.1f) um split off behind %s" $stage [$net getName] \
+      [llength $group] $sx $sy $name]
+  }
+  return $split
+}
+
+# Each such net's far groups are split off where may_split allows, and where none is, its
+# driver takes the next larger size of its kind.
+proc repair_clock_slew { stage may_split } {
   set nets [clock_slew_nets]
   set upsized 0
+  set split 0
   foreach name $nets {
-    foreach iterm [[$::block findNet $name] getITerms] {
+    set net [$::block findNet $name]
+    foreach iterm [$net getITerms] {
       if { [$iterm isOutputSignal] } {
+        if { $may_split && [is_buffer [$iterm getInst]] } {
+          set groups [split_clock_net $stage $net $iterm]
+          if { $groups > 0 } {
+            incr split $groups
+            continue
+          }
+        }
         set master [stronger_master [$iterm getInst]]
         if { $master ne "" } {
           [$iterm getInst] swapMaster $master
@@ -666,7 +805,8 @@ proc repair_clock_slew { stage } {
       }
     }
   }
-  note "$stage: clock nets over [set ::env(ECO_CLOCK_SLEW)] ps: [llength $nets] ([join [lsort $nets] {, }]), $upsized drivers upsized"
+  note "$stage: clock nets over [set ::env(ECO_CLOCK_SLEW)] ps: [llength $nets] ([join [lsort $nets] {, }]),\
+    $split groups split off, $upsized drivers upsized"
 }
 
 # Port registers whose clock arrives more than ECO_PORT_SKEW ps from their mean. The
@@ -856,10 +996,11 @@ proc port_skew { stage } {
 # Closing rounds: the route of the last pass can leave pins over the slew or capacitance
 # limit, and lay wires shorter on ends whose hold it then takes under the margin. Each
 # round buffers the ends under ECO_HOLD_MARGIN at the fast corner and the ends that data
-# inputs reach under ECO_PORT_HOLD_MARGIN, repairs the nets over a limit alone, upsizes
-# the drivers of clock pins over ECO_CLOCK_SLEW, moves port registers beyond
-# ECO_PORT_SKEW to a nearer leaf, and routes again, up to ECO_CLOSING_ROUNDS times, until
-# none of these is left and the worst hold is at least ECO_LAST_HOLD_MARGIN.
+# inputs reach under ECO_PORT_HOLD_MARGIN, repairs the nets over a limit alone, splits
+# far registers off the clock nets with pins over ECO_CLOCK_SLEW or upsizes their
+# drivers, moves port registers beyond ECO_PORT_SKEW to a nearer leaf, and routes again,
+# up to ECO_CLOSING_ROUNDS times, until none of these is left and the worst hold is at
+# least ECO_LAST_HOLD_MARGIN.
 for {set round 1} {$round <= $::env(ECO_CLOSING_ROUNDS)} {incr round} {
   set hold [ps [sta::worst_slack_cmd min]]
   if { [llength [slew_violators]] == 0 && [llength [clock_slew_nets]] == 0 && [port_skew_outliers] == 0
@@ -874,7 +1015,7 @@ for {set round 1} {$round <= $::env(ECO_CLOSING_ROUNDS)} {incr round} {
   }
   port_hold "closing $round"
   repair_slew "closing $round"
-  repair_clock_slew "closing $round"
+  repair_clock_slew "closing $round" [expr { $round < $::env(ECO_CLOSING_ROUNDS) }]
   port_skew "closing $round"
   legalize
   reroute $places "closing $round"
