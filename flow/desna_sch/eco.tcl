@@ -755,7 +755,9 @@ proc split_clock_net { stage net driver } {
     $buffer setLocation [expr { round(($sx - [$master getWidth] / 2.0 / $::dbu) * $::dbu) }] \
       [expr { round(($sy - [$master getHeight] / 2.0 / $::dbu) * $::dbu) }]
     $buffer setPlacementStatus PLACED
-    set output [odb::dbNet_create $::block $name]
+    # the net takes a name of its own: a net and an instance of one name stop the
+    # simulator's build of the netlist (run top-81)
+    set output [odb::dbNet_create $::block "${name}_out"]
     $output setSigType CLOCK
     foreach iterm [$buffer getITerms] {
       set mterm [$iterm getMTerm]
