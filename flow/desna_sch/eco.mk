@@ -47,7 +47,7 @@
 # read 0.87 to 1.0 times the ECO's figure at SS on a clock pin (61.1 against 70.0 ps on
 # run top-76, 61.5 against 61.1 ps on run top-78). Registers more than 40 um from their
 # leaf's driver, in a group with a pin over the bound, get a BUFx6f of their own where
-# their outputs keep 40 ps of setup slack (one buffer adds about 15 ps to their clock),
+# their outputs keep 40 ps of setup slack (the buffer put 24 to 27 ps on their clock),
 # in the closing rounds ahead of the last. Port flops are held
 # within 45 ps of their mean clock arrival at SS, against sign-off's 55.6 ps, since the
 # ECO's extraction and constraints and sign-off's differ by several ps on a clock path.
