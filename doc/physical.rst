@@ -27,7 +27,7 @@ holds the core area on whole rail pairs (0.54 um), and takes the one that comes 
 1.3:1. The height is only ever rounded up, so the cells never start above 58%. The
 numbers of the top's row live in ``flow/common/tile_row.tcl``, which both levels read.
 
-The netlist of run tile-40, the tile of sign-off run signoff-08, has 4,933.3 um2 of cells
+The netlist of run tile-40, the tile of sign-off runs signoff-08 and signoff-09, has 4,933.3 um2 of cells
 and 365.4 um2 of scan, and gets a core of 83.538 um by 109.620 um (1.312:1) and a die of
 85.698 um by 111.780 um (9,579 um2), where the cells start at 57.86%. The trial below
 shows the rule on the first 14-bit netlist.
@@ -301,7 +301,7 @@ to the south. The eight tiles sit in one row, tile 0 (inputs 0 to 3) at the west
 each with its two SRAMs in the channel to its east. The reductions of outputs 0 to 15 run
 in a band north of the row and those of outputs 16 to 31 in a band south of it. The
 AHB-Lite pins, the resets and the test controls enter at the west end. With the tile of
-run tile-40 the die of run top-78 is 795.744 um by 192.240 um (152,974 um2, 4.14:1) with
+run tile-40 the die of run top-82 is 795.744 um by 192.240 um (152,974 um2, 4.14:1) with
 a channel of 11.5 um, as for the taller tile of run tile-39 (``runs/top-72.rst``). The figures below are for the trial tile of
 run tile-37 (83.538 um by 109.62 um, 14-bit keys) and come from run top-71i, unless
 another run is named.
@@ -639,10 +639,10 @@ The rounds:
   every long net and every net over a tile. It reads placement estimates, so a net found
   over the limit again gets 20 points more margin each pass (one scan-enable net read
   344 ps against 320 at sign-off after three passes at 20%, run top-55);
-- every output timed 40 ps tighter than its budget, since flat timing counts the
-  budgets from the whole design's mean clock arrival, which at SS lay 18.5 ps before
-  the top's own (run top-56: +14.2 ps alone, -4.3 ps flat on the crossbar outputs), and
-  at 25 ps four outputs still missed flat timing by up to 4.6 ps (run signoff-04);
+- every output timed 70 ps tighter than its budget, since flat timing counts the
+  budgets from the whole design's mean clock arrival, which the tiles' registers set,
+  and at SS read an output up to 61 ps worse than the top alone (``bist_fail`` on run
+  top-78: +47.4 ps alone, -13.4 ps flat, with 40 ps here);
 - passes of sizing for setup at SS (three, aiming for 25 ps), with no buffers added or
   removed and no logic rebuilt, so that the strip's repeaters grow to the size their
   wires need; hold buffers at FF where an end has under 18 ps; and 35 ps of hold at ends
@@ -656,15 +656,20 @@ The rounds:
   ``eco.mk``;
 - up to three closing rounds, until none of the following is left and hold at FF is at
   least 8 ps: hold buffers where an end has under 18 ps, and again at the ends that data
-  inputs reach where they have under 35 ps; design repair on the nets over a limit; the
-  next size for the driver of every clock net with a pin over 62 ps of slew at SS; and a
-  new leaf for every port flop whose clock arrives more than 45 ps from the port flops'
-  mean. The last sizing pass's route leaves a few of each, since it lays some wires
-  shorter and others longer. Sign-off holds clock pins to 60 ps of slew at TT, and read
-  0.87 to 1.0 times the ECO's figure at SS on runs top-76 and top-78, so the ECO's bound
-  of 62 ps leaves some pins over sign-off's. It holds port registers to 55.6 ps of the
-  mean at every corner. The port flops are those on paths from data inputs and to outputs, scan and
-  test ports aside (790 on run top-78, against sign-off's 789). A flop beyond the bound
+  inputs reach where they have under 35 ps; design repair on the nets over a limit; on
+  every clock net with a pin over 57 ps of slew at SS, a BUFx6f fed from the same net
+  for each group of registers more than 40 um from its driver that holds such a pin
+  (registers within 25 um of a member join the group), where their outputs keep 40 ps
+  of setup slack and a later round follows to repair hold, and elsewhere the next size
+  for the driver; and a new leaf for every port flop whose clock arrives more than
+  45 ps from the port flops' mean. The last sizing pass's route leaves a few of each,
+  since it lays some wires shorter and others longer. Sign-off holds clock pins to 60 ps
+  of slew at TT, and read 0.87 to 1.0 times the ECO's figure at SS on runs top-76 and
+  top-78, hence the bound of 57 ps. Where a leaf's registers lie in two groups 80 to
+  105 um apart, a larger driver, even a BUFx24, left the far group over the bound, since
+  the slew there comes from the wire (*Runs top-80, top-81 and top-82*). Sign-off holds
+  port registers to 55.6 ps of the mean at every corner. The port flops are those on
+  paths from data inputs and to outputs, scan and test ports aside (790 on run top-82, against sign-off's 789). A flop beyond the bound
   takes its clock from the nearest leaf within 40 um whose buffer has the same root, the
   clock port or the same gate, and whose arrival lies nearest the mean;
 - fillers back, a last route and extraction. The ECO puts back the plain fillers
@@ -679,13 +684,14 @@ The rounds:
   wire changes; a swap is taken back if it lowers the worst hold, or, for the RVT
   twins, if it leaves its end no better or takes the worst setup under its floor.
 
-On run top-78 it took setup at SS from -4.9 to +3.0 ps in the functional mode on the
-flow's extraction, hold at FF from +1.9 to +16.7 ps, and the pins over its 288 ps slew or
-a capacitance limit from 77 to 1 (*Runs top-77 and top-78*). The closing rounds upsized
-the drivers of 15, 11 and 5 clock nets (of 15, 11 and 9 over its bound) and moved two port flops to another leaf. Sign-off
-figures for this layout are those of run signoff-08. The top's flops see the clock
-588 to 724 ps after the pin at SS (651.8 ps on average, level report of run signoff-08),
-so the derates still cost about 65 ps between far-apart flops.
+On run top-82 it took setup at SS from -24.9 to +3.3 ps in the functional mode on the
+flow's extraction, with the outputs 70 ps tight, hold at FF from +1.9 to +13.3 ps, and
+the pins over its 288 ps slew or a capacitance limit from 77 to 0 (*Runs top-80, top-81
+and top-82*). The first closing round split nine groups of 27 registers off seven clock
+nets; the rounds upsized 17, 20 and 7 clock drivers and moved three port flops to
+another leaf. Sign-off figures for this layout are those of run signoff-09. The top's
+flops see the clock 588 to 726 ps after the pin at SS (650.6 ps on average, level report
+of run signoff-09), so the derates still cost about 65 ps between far-apart flops.
 
 Timing across the hierarchy
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~

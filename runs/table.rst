@@ -228,6 +228,12 @@ top-78      ECO          +3.0       0            +16.7  30        0      795.7 x
                                                                                         signoff-08
 top-79      ECO          +5.4       0            +16.6  30        0      795.7 x 192.2  top-77: clock pins moved to nearby
                                                                                         leaves; not kept
+top-80      ECO          +10.3      0            +8.3   30        0      795.7 x 192.2  top-80: far clock groups, hold guard;
+                                                                                        none split, not kept
+top-81      ECO          +3.3       0            +13.3  30        0      795.7 x 192.2  top-80: nine far clock groups split
+                                                                                        off; outputs 70 ps tight
+top-82      ECO          +3.3       0            +13.3  30        0      795.7 x 192.2  top-80: top-81 with the new nets
+                                                                                        renamed; signoff-09
 flat-01     placement    -49.1      -4,826                                              w10-03: tiles of tile-02, top-14
 flat-02     placement    -46.7      -6,496                                              w10-03: tiles of tile-03, top-15
 flat-03     placement    -23.0      -2,299                                              top-17: routed tile of tile-04, top-17
@@ -246,4 +252,6 @@ flat-18     routed       +4.5       0            +3.7                           
 flat-19     routed       +5.9       0            +4.5                                   top-70: tile-36d and top-70h, flat
 flat-20     routed       -141.8     -51,452      +1.1                                   signoff-06: tile-39 and top-74, flat
 flat-21     routed       -13.4      -13.4        +3.2                                   signoff-08: tile-40 and top-78, flat
+flat-22     routed       +7.1       0            +3.2                                   top-80: tile-40 and top-81, flat
+flat-23     routed       +7.1       0            +3.2                                   signoff-09: tile-40 and top-82, flat
 ==========  ===========  =========  ===========  =====  ========  =====  =============  ========================================
