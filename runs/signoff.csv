@@ -17,19 +17,19 @@ desna_sch,bench_shares_output14_ratio,2
 desna_sch,bench_shares_output7_input3_grants,300
 desna_sch,bench_shares_output7_input5_grants,150
 desna_sch,bench_shares_output7_ratio,2
-desna_sch,cell_area_um2,6840.7
+desna_sch,cell_area_um2,6865.52
 desna_sch,core_area_um2,148724
 desna_sch,die_area_um2,152974
 desna_sch,excepted_endpoints,14
 desna_sch,exceptions,16
-desna_sch,hold_slack_ns,0.006801
-desna_sch,max_delays_ns,14.6165
+desna_sch,hold_slack_ns,0.007008
+desna_sch,max_delays_ns,14.6138
 desna_sch,period_ns,1.111
-desna_sch,power_mw,47.1909
-desna_sch,setup_slack_ns,0.012722
+desna_sch,power_mw,47.2372
+desna_sch,setup_slack_ns,0.012065
 desna_sch,synth_cells,29939
 desna_sch,timed_endpoints,36923
-desna_sch,wire_length_um,2.30313e+06
+desna_sch,wire_length_um,2.30028e+06
 sch_tile,bench_closing_input13_output29_grants,160
 sch_tile,bench_closing_input29_output29_grants,80
 sch_tile,bench_drift_input10_output20_grants,1200
