@@ -82,6 +82,8 @@ is, that fixed part would have to fall by about 1.8 mW. What raised the ratio fr
 Hand-off
 --------
 
-``make handoff`` wrote the 20 view files and the manifest from these layouts. Its GDS
-check found ``sch_tile`` in its 8 places and the 16 SRAM cells empty. ``make
+``make handoff`` wrote the 20 view files and the manifest from these layouts, and wrote
+them again from the same databases at commit 013a411 with a clean tree (844 MB with the
+work folder). Its GDS check found ``sch_tile`` in its 8 places and the 16 SRAM cells
+empty. ``make
 doc-images`` drew the pictures in ``doc/images``.
