@@ -50,6 +50,7 @@ e5dd2aa  beside the top's sign-off run signoff-07        13.2      pass
 56e9a0a  beside the top's sign-off run signoff-08        15.9      pass
 0a659e6  signoff-08 records, idle machine               10.9      pass
 db82e2d  beside the second top run of signoff-09        11.6      pass
+698db7e  signoff-09 records, idle machine               10.7      pass
 =======  =============================================  ========  =======
 
 The first run of the clone of 6a8a89b stopped in the top's bench step of the sign-off
